@@ -160,9 +160,9 @@ of the threads.
      - Result
    * - messages_ordering
      - one domain, one line, flags and fences, no snoops
-     - 42,930 to 59,159
-     - 5
-     - fails, see below
+     - 14,821,512
+     - 156
+     - pass
    * - messages_domains
      - two domains, one line, flags in both, fences in one, no plain writes,
        no snoops
@@ -212,10 +212,11 @@ Aged flag passes an older plain write to its line
   east before P2. The host then writes P2's data over the flag, and a consumer
   that polls the flag can wait for ever. The age limit of 32 cycles is reached
   in practice when the slice input is held by a full set for a GO round trip.
-  The proposed fix is that an aged flag yields to a plain write in ``is_*`` to
-  its own line, which then takes the credit first. With this rule
-  (``AGED_FLAG_YIELDS``) the ``messages_ordering`` run passes (14,821,512
-  states, 145 s). The directed bench test holds the GOs of the set of line A
+  The fix, now in the steering, is that an aged flag yields to a plain write
+  in ``is_*`` to its own line, which then takes the credit first. The model
+  has this rule on by default (``AGED_FLAG_YIELDS``), and the
+  ``messages_ordering`` run then passes (14,821,512 states, 145 s). With
+  ``AGED_FLAG_YIELDS=false`` the same run fails as described. The directed bench test holds the GOs of the set of line A
   so that writes to A fill its ways, the set-conflict buffer and the slice
   input, then sends a plain write to A and a flag to A in one domain with no
   fence, waits more than 32 cycles, returns one GO, and checks that the plain
@@ -277,14 +278,11 @@ The trace writes two entries, keeps the bank busy with snoops every second
 cycle, returns the GO of the second write at the shortest round trip, and
 reads the previous word of its way.
 
-The variants with the proposed aged-flag rule and without the ack forward are
-run by adding them through ``EXTRA_RUNS``, for example
-``EXTRA_RUNS="messages_ordering_yield ftr_messages DOMAINS=1 LINES=1
-SNOOP_TRAFFIC=false FENCE_DOMAINS=1 PLAIN_DOMAINS=1 AGED_FLAG_YIELDS=true"``.
-
-Until the specification adopts a fix for the aged flag, ``make model`` fails in
-``messages_ordering``. The ``pipeline_engine`` run takes about 230 s of its
-300 s limit.
+Variants are run by adding them through ``EXTRA_RUNS``, for example
+``EXTRA_RUNS="messages_ordering_no_yield ftr_messages DOMAINS=1 LINES=1
+SNOOP_TRAFFIC=false FENCE_DOMAINS=1 PLAIN_DOMAINS=1 AGED_FLAG_YIELDS=false"``,
+which fails with the aged flag overtaking an older plain write. The
+``pipeline_engine`` run takes about 230 s of its 300 s limit.
 
 Decisions
 ---------

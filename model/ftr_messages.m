@@ -10,7 +10,7 @@ const
   MAX_COUNT: 9;
   MAX_RANK: 8;
   -- the proposed aged-flag rule, and the traffic a run may switch off
-  AGED_FLAG_YIELDS: false;
+  AGED_FLAG_YIELDS: true;
   SNOOP_TRAFFIC: true;
   ORDER_TRAFFIC: true;
   FENCE_DOMAINS: 2;
