@@ -1,0 +1,158 @@
+Design review
+=============
+
+Before design work, the architecture (Sainfoin-FTR architecture) was reviewed by reviewers who had
+no part in it and were given only the requirements and the architecture. They worked concrete cases
+through it step by step, recomputed its budgets and reported only the faults that they could show
+with a failing case. The architecture was then fixed. The changed architecture was reviewed again in
+the same way, and that review's cases are rows R2-1 to R2-5.
+
+The column on coverage names the bench runs (``+test=NAME`` of the top-level testbench), the protocol
+models (Protocol models) and the sign-off checks that must cover each case. Their results are kept
+in the run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-01
+     - A write leaves east at once while snoop lookups to its bank keep its entry write in the write
+       buffer. Its GO comes back over the shortest round trip and the GO read reaches the macro
+       first and retires the previous occupant's domain and epoch.
+     - high
+     - The GO path also reads the write buffer by set and way.
+     - ``+test=dr_01_go_bypass`` (GOs at the shortest round trip during snoop bursts to one bank),
+       pipeline model
+   * - DR-02
+     - One miss snoop a cycle to one bank takes its four macros in every cycle. Entry writes and GO
+       reads to that bank never run, the write buffer and GO queue fill and only snoops move.
+     - high
+     - Snoop credits at most one every second cycle, and no macro read for a set with no pending way.
+     - ``+test=dr_02_snoop_storm`` (misses to one bank at the credit limit with writes and GOs
+       running, rates kept)
+   * - DR-03
+     - Drain checks at each fence's close and at each head advance share the ack pipeline with
+       retires. A fence every eight writes needs 1.11 slots a cycle, and a bounded check queue can
+       fill and wait on itself. With ``fc_ready`` low a full completion queue holds retires, then GOs,
+       then snoop answers.
+     - high
+     - Balanced bits and head advance in flip-flops per domain, unreported completions counted per
+       domain and reported round robin, a fence waits while three epochs are closed and unreported.
+       The ack pipeline takes only retires.
+     - ``+test=dr_03_fence_burst`` (all 128 domains, three epochs each, ``fc_ready`` low),
+       ``+test=workload`` with a fence every eight writes, pipeline model
+   * - DR-04
+     - A write that waits on a full set uses up its slice's credits and stops the in-order steering
+       for every slice. At a 512-cycle GO round trip the write rate falls to about 0.87, and a line
+       written five times within one round trip stops the block.
+     - high
+     - A four-entry set-conflict buffer in each slice. Later writes to the same set follow it there.
+     - ``+test=workload`` at a 512-cycle round trip, ``+test=dr_04_one_line`` (one line five times in
+       a round trip)
+   * - DR-05
+     - Sixteen snoops held on one line fill slice 0's queue, a 17th snoop to slice 0 waits in the top,
+       and a miss to slice 1 behind it waits for a GO under the host's control. Wake-up answers from
+       three slices can also hold a miss in the merge for three cycles, 8 against 6.
+     - high
+     - At most ``SNOOP_QUEUE_DEPTH`` snoops in the block from credit to answer, and immediate answers
+       ahead of queued ones in the slice and in the merge.
+     - ``+test=dr_05_queue_full`` (16 hits to one line, then misses to each slice),
+       ``+test=latency`` with a full queue and wake-up bursts
+   * - DR-06
+     - A flag of one domain waits a round trip at the head of a single flag FIFO. Flags of other
+       domains that are free to go wait behind it, and after 64 flags intake stops for every domain.
+     - medium
+     - One linked list a domain in the flag macro, released round robin among domains whose first
+       flag is free.
+     - ``+test=dr_06_flag_domains`` (one domain's flag waits while another streams flags)
+   * - DR-07
+     - A flag takes an intake slot and later a steering slot. Three writes and a flag then run at
+       0.8 writes a cycle. If releases go ahead of new descriptors, 64 released flags delay a plain write
+       to 69 cycles.
+     - medium
+     - A two-entry release buffer per slice, entered in cycles in which no plain write is steered.
+     - ``+test=workload`` with flags, ``+test=latency`` while flags release
+   * - DR-08
+     - A core reset alone during a counter snapshot leaves ``hreadyout`` low for the whole reset,
+       and AHB-Lite has no time-out. A one-cycle error pulse passes a two-flop synchronizer into
+       ``hclk`` only about half the time.
+     - medium
+     - Sticky error bits in ``core_clk`` that cross as levels, a four-phase handshake for the clear,
+       the core reset synchronized into ``hclk`` with ERROR answers while it is set, and minimum reset
+       lengths of 10 ns. The mask crosses as levels, because each bit acts alone.
+     - ``+test=dr_08_resets`` (each reset alone and both together at the minimum length, in each
+       cycle of a handshake, with an access in the first cycle after), ``+test=dr_08_errors``
+       (errors injected under traffic)
+   * - DR-09
+     - At an estimated 1.4 to 1.7 W/mm2, one feed point a bump at a 50 um pitch gives about 2.3 to
+       2.9% drop at the top against its 2.0% share. M8 runs the same way as the partitions' M6
+       supply pins, so the two can't meet without M7.
+     - medium
+     - Each bump is given as points on the M9 straps under its 16 um pad, and M6 is joined to M8
+       through M7 at a fixed pitch on reserved tracks.
+     - Sign-off drop check of ``fence_tracker``, base and second revision
+   * - DR-10
+     - With 1,250 ps port budgets on a 2,500 ps ``hclk``, a registered address phase can change
+       ``hreadyout`` only one cycle into the data phase, and holding it low when idle breaks the
+       zero-wait answer to IDLE.
+     - medium
+     - ``hsel``, ``htrans`` and ``hready`` feed the ``hreadyout`` and ``hresp`` registers directly,
+       with 1,175 ps available. Transfers take one wait state.
+     - ``+test=dr_10_ahb`` (IDLE, back-to-back read and write, read after write to one register)
+   * - DR-11
+     - The kit's ``fakeram7_128x64`` model is an empty stub, and the ``fakeregfile`` models have
+       single-port ports and OR each write into the word, so the zeroing after reset would clear
+       nothing.
+     - medium
+     - The project's own models of all three macros, written from their Liberty and LEF.
+     - Sign-off macro check, every bench run on those models
+   * - R2-1
+     - A flag to a line is held for an older epoch while a later plain write to the same line leaves
+       at once. The flag is written after it, so the line ends with the older data.
+     - medium
+     - None in the design, because holding plain writes behind flags would cost the write rate.
+       Settled in the specification: a later plain write may overtake a held flag to its line, and
+       the transmit engine waits for the completion of the flag's epoch before rewriting that line.
+     - ``+test=r2_1_flag_overtake`` (the order is one that the specification permits), message model
+   * - R2-2
+     - After a core reset a GO or snoop for a write issued before it arrives. Its tag may now name a
+       new write, which it would retire, draining that write's epoch early.
+     - high
+     - None in the design. Settled in the specification as the reset rule: ``core_rst_n`` is asserted
+       only together with the link layer's reset, nothing for an earlier write is delivered
+       afterwards, and credits restart from zero on both sides.
+     - ``+test=r2_2_core_reset`` (link model reset with the block, traffic before and after),
+       message model
+   * - R2-3
+     - A released flag enters its slice only in a cycle with no plain write. Under a sustained
+       stream of plain writes that cycle never comes. The flag's epoch then never drains and the
+       domain's fences never complete.
+     - medium
+     - Flag aging. A released flag that has waited 32 cycles takes its slice's next entry slot ahead
+       of new descriptors.
+     - ``+test=r2_3_flag_aging`` (release under a full-rate plain stream), pipeline model
+   * - R2-4
+     - With the slice and bank on the high fold bits, sequential lines stay in one slice and one
+       bank, and every entry write and GO read lands on way 0, one single-port macro. A sequential
+       stream runs at half rate.
+     - high
+     - New fold split, slice = ``fold[1:0]`` and set = ``{fold[2], fold[9:3]}``.
+     - ``+test=r2_4_sequential`` (sequential stream at full rate), ``+test=workload``
+   * - R2-5
+     - A slice with one answer port sends a queued answer that has just been woken ahead of a miss.
+       A burst of wake-ups then delays the miss past the 6-cycle bound.
+     - high
+     - A separate port for queued answers (``sq_*``), so an immediate answer never waits for a
+       queued one in the slice.
+     - ``+test=latency`` with wake-up bursts, ``+test=r2_5_wake_burst``
+
+The reviews also checked and found sound the forwarding on issued-count copies A and B, the race
+between a fence and the last retire of its epoch, the per-line snoop order, the tag and fold widths,
+the macro stages at the slow corner (compare about 0.57 ns and counter update about 0.62 ns of
+1.25 ns), 200 um of M7 at about 36 ps, the pins and tracks on the slice edges and in the west channel,
+and the 12 scan chains. These figures are estimates from the review, not measurements.
