@@ -1,7 +1,7 @@
 package ftr_pkg;
 
   // sizes
-  localparam int SNOOP_QUEUE_DEPTH = 16;
+  localparam int SNOOP_QUEUE_DEPTH = 8;
   localparam int ADDR_W = 46;
   localparam int DOMAIN_W = 7;
   localparam int EPOCH_W = 2;

@@ -3,7 +3,7 @@
 module fence_tracker_tb;
 
   // sizes of the design, kept equal to ftr_pkg by hand because the netlist runs have no package
-  localparam int SNOOP_QUEUE_DEPTH = 16;
+  localparam int SNOOP_QUEUE_DEPTH = 8;
   localparam int IW_CREDIT_MAX = 32;
   localparam int FLAG_AGE_LIMIT = 32;
 
