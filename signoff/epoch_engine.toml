@@ -1,0 +1,30 @@
+include = "signoff/epoch_engine.limits.toml"
+design = "designs/epoch_engine.json"
+
+[files]
+synth = "build/epoch_engine/synth.v"
+odb = "build/epoch_engine/final.odb"
+gds = "build/epoch_engine/final.gds"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+# the slices' macro, which the bench runs around this engine
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.v"]
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/epoch_engine.sdc"]
+vars = { SIGNOFF_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/epoch_engine.sdc"]
+vars = { SIGNOFF_MODE = "shift" }

@@ -1,0 +1,30 @@
+include = "signoff/line_slice.limits.toml"
+design = "designs/line_slice.json"
+
+[files]
+synth = "build/line_slice/synth.v"
+odb = "build/line_slice/final.odb"
+gds = "build/line_slice/final.gds"
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.v"]
+
+# macros of the rest of the design, which the bench runs around this slice
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/line_slice.sdc"]
+vars = { SIGNOFF_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/line_slice.sdc"]
+vars = { SIGNOFF_MODE = "shift" }
