@@ -667,15 +667,20 @@ RTL and the chains are stitched in the flow.
      - 1, 1, 7, 2
      - valid/ready, as at the top
    * - plain writes
-     - ``is_valid``, ``is_ready``, ``is_slice``, ``is_addr``, ``is_domain``, ``is_epoch``
-     - out, in, out, out, out, out
-     - 1, 1, 2, 46, 7, 2
-     - valid/ready, intake order
+     - ``is_valid``, ``is_ready``, ``is_slice``, ``is_addr``, ``is_domain``, ``is_epoch``, ``is_flag``
+     - out, in, out, out, out, out, out
+     - 1, 1, 2, 46, 7, 2, 1
+     - valid/ready, intake order, ``is_flag`` marks a flag that skipped the queue
    * - flag releases
      - ``fr_valid``, ``fr_ready``, ``fr_slice``, ``fr_addr``, ``fr_domain``, ``fr_epoch``
      - out, in, out, out, out, out
      - 1, 1, 2, 46, 7, 2
      - valid/ready
+   * - flag status
+     - ``fr_done``, ``flag_inside``
+     - in, in
+     - 1, 1
+     - from top registers: a released flag entered its slice (pulse), a slice holds a flag
    * - retires
      - ``rt_valid``, ``rt_domain``, ``rt_epoch``
      - in

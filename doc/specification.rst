@@ -241,6 +241,15 @@ completions, and leave on ``fr_*`` with the flag's slice, line, domain and epoch
 leave in intake order, while flags of different domains leave in any order. A flag that waits in one
 domain does not hold the flags of another.
 
+A flag that is free when it is taken skips the queue and leaves on ``is_*`` with ``is_flag`` high,
+in intake order with the plain writes, so that it needs no steering slot of its own. It is free when
+``head`` equals ``tail`` in its domain and no flag of its domain is in the queue or its push stage.
+So that it can't overtake an earlier flag of its domain further on, it also takes the queue while any
+released flag has not yet entered its slice, while any slice holds a flag (``flag_inside``) and
+while a flag is in the ``is_*`` register or its skid entry. The engine counts a release when the
+queue pops it and uncounts it on ``fr_done``, a pulse from the top when a released flag enters its
+slice.
+
 Line slice
 ----------
 
@@ -402,7 +411,8 @@ The top steers plain writes from the engine's ``is_*`` register to the slice giv
 ``is_ready`` is high when the top holds a write credit for that slice and no aged flag takes the cycle.
 It is formed in the top from top registers and ``is_slice``.
 
-Released flags wait in a two-entry release buffer for each slice, filled from ``fr_*``. A released
+A flag on ``is_*`` (``is_flag`` high) is steered like a plain write, with ``wr_flag`` set. Released
+flags wait in a two-entry release buffer for each slice, filled from ``fr_*``. A released
 flag enters its slice only in a cycle in which no plain write is steered to any slice. At most one
 write thus enters the slices in a cycle, and writes reach the issued-write merge one a cycle, which
 keeps the plain-write latency fixed. New descriptors never wait for flags (Design review, DR-07).
@@ -411,6 +421,13 @@ A flag that has waited ``FLAG_AGE_LIMIT`` (32) cycles at the head of its release
 aged flag whose slice has a credit takes the next steering slot, and the plain write of that cycle
 waits, whatever its slice (Design review, R2-3). Ages saturate at the limit, and aged flags of
 different slices are taken round robin.
+
+A slice holds one flag at a time. A flag of either kind enters a slice only after the flag that
+entered it before has left east, and an aged flag that waits for this holds back no plain write. A
+flag on ``is_*`` that waits for this holds the writes behind it, which the engine's bypass conditions
+make rare. A slice can reorder writes to different sets through its set-conflict buffer, and flags leave east in
+the order in which they entered the slices, which then names each flag exactly and keeps the flags
+of a domain in order.
 
 GO and snoop steering
 ~~~~~~~~~~~~~~~~~~~~~

@@ -3,7 +3,7 @@ module epoch_completion
 (
   input  logic                                 core_clk,
   input  logic                                 rst_n,
-  input  logic [(1<<DOMAIN_W)-1:0][EPOCH_W-1:0] unreported,
+  input  logic [(1<<DOMAIN_W)-1:0][EPOCH_W-1:0] due,
   input  logic [(1<<DOMAIN_W)-1:0][EPOCH_W-1:0] head,
   output logic                                 report_valid,
   output logic [DOMAIN_W-1:0]                  report_domain,
@@ -42,7 +42,7 @@ module epoch_completion
 
     // the domain taken last cycle still shows its old count
     for (genvar i = 0; i < GROUP_SIZE; i++) begin : g_request
-      assign request[i] = (unreported[g*GROUP_SIZE+i] != '0) &&
+      assign request[i] = (due[g*GROUP_SIZE+i] != '0) &&
                           !(report_valid && report_domain == DOMAIN_W'(g*GROUP_SIZE+i));
     end
 
@@ -62,7 +62,7 @@ module epoch_completion
       .grant_index (grant_index)
     );
 
-    // head less unreported stays fixed until the report
+    // head less due stays fixed until the report
     always_ff @(posedge core_clk) begin
       if (!rst_n) begin
         pick_valid[g] <= 1'b0;
@@ -76,7 +76,7 @@ module epoch_completion
     always_ff @(posedge core_clk) begin
       if (load) begin
         pick_member[g] <= grant_index;
-        pick_epoch[g] <= head[grant_domain] - unreported[grant_domain];
+        pick_epoch[g] <= head[grant_domain] - due[grant_domain];
       end
     end
   end

@@ -19,12 +19,15 @@ module epoch_engine
   output logic [ADDR_W-1:0]   is_addr,
   output logic [DOMAIN_W-1:0] is_domain,
   output logic [EPOCH_W-1:0]  is_epoch,
+  output logic                is_flag,
   output logic                fr_valid,
   input  logic                fr_ready,
   output logic [1:0]          fr_slice,
   output logic [ADDR_W-1:0]   fr_addr,
   output logic [DOMAIN_W-1:0] fr_domain,
   output logic [EPOCH_W-1:0]  fr_epoch,
+  input  logic                fr_done,
+  input  logic                flag_inside,
   input  logic                rt_valid,
   input  logic [DOMAIN_W-1:0] rt_domain,
   input  logic [EPOCH_W-1:0]  rt_epoch,
@@ -45,6 +48,8 @@ module epoch_engine
   logic [DOMAINS-1:0][EPOCH_W-1:0] tail;
   logic [DOMAINS-1:0][EPOCH_W-1:0] head;
   logic [DOMAINS-1:0][EPOCH_W-1:0] unreported;
+  logic [DOMAINS-1:0][EPOCH_W-1:0] due;
+  logic [DOMAINS-1:0]              bypass_open;
   logic [DOMAINS-1:0][SLOTS-1:0]   balanced;
   logic [DOMAINS-1:0]              fence_blocked;
 
@@ -111,7 +116,11 @@ module epoch_engine
   logic                in_fence;
   logic [EPOCH_W-1:0]  in_tail;
   logic                flag_full;
+  logic                flag_releasing;
+  logic                in_bypass;
+  logic                in_queue;
   logic                is_skid_valid;
+  logic                is_skid_flag;
   logic                count_accept;
 
   assign in_addr = in_data[45:0];
@@ -125,10 +134,17 @@ module epoch_engine
   assign in_fence = in_good && in_type == TYPE_FENCE;
   assign in_tail = tail[in_domain];
 
+  // a flag that is free on arrival goes out with the plain writes. the release count and the
+  // flags in the slices and on is_* stand in for per-domain checks, so that no flag overtakes
+  // one of its domain in the top and a bypass rarely waits for a slice
+  assign in_bypass = in_flag && bypass_open[in_domain] && !flag_releasing && !flag_inside &&
+                     !(is_valid && is_flag) && !(is_skid_valid && is_skid_flag);
+  assign in_queue = in_flag && !in_bypass;
+
   // a bad descriptor is taken and dropped
   assign accept = in_valid && (!in_good ||
-                               (in_plain && !is_skid_valid) ||
-                               (in_flag && !flag_full) ||
+                               ((in_plain || in_bypass) && !is_skid_valid) ||
+                               (in_queue && !flag_full) ||
                                (in_fence && !fence_blocked[in_domain]));
   assign count_accept = accept && (in_plain || in_flag);
 
@@ -152,7 +168,7 @@ module epoch_engine
   logic [EPOCH_W-1:0]  is_skid_epoch;
 
   assign is_take = is_valid && is_ready;
-  assign plain_accept = accept && in_plain;
+  assign plain_accept = accept && (in_plain || in_bypass);
   assign in_slice = addr_slice(in_addr);
 
   always_ff @(posedge core_clk) begin
@@ -174,11 +190,13 @@ module epoch_engine
         is_addr <= is_skid_addr;
         is_domain <= is_skid_domain;
         is_epoch <= is_skid_epoch;
+        is_flag <= is_skid_flag;
       end else begin
         is_slice <= in_slice;
         is_addr <= in_addr;
         is_domain <= in_domain;
         is_epoch <= in_tail;
+        is_flag <= in_flag;
       end
     end
     if (!is_skid_valid) begin
@@ -186,6 +204,7 @@ module epoch_engine
       is_skid_addr <= in_addr;
       is_skid_domain <= in_domain;
       is_skid_epoch <= in_tail;
+      is_skid_flag <= in_flag;
     end
   end
 
@@ -353,22 +372,41 @@ module epoch_engine
   // epochs, head advance and balanced bits
   logic                report_valid;
   logic [DOMAIN_W-1:0] report_domain;
+  logic                leave_valid;
+  logic [DOMAIN_W-1:0] leave_domain;
+  logic [DOMAINS-1:0]  flag_held;
+
+  // a completion counts until it has left west; registered to keep fc_ready off the counts
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      leave_valid <= 1'b0;
+    end else begin
+      leave_valid <= fc_valid && fc_ready;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    leave_domain <= fc_domain;
+  end
 
   for (genvar d = 0; d < DOMAINS; d++) begin : g_domain
     logic                 advance;
     logic                 report;
+    logic                 leave;
     logic                 fence;
     logic [SLOTS-1:0]     clear;
     logic [SLOTS-1:0]     settle;
     logic [EPOCH_W-1:0]   tail_q;
     logic [EPOCH_W-1:0]   head_q;
     logic [EPOCH_W-1:0]   unreported_q;
+    logic [EPOCH_W-1:0]   due_q;
     logic [SLOTS-1:0]     balanced_q;
     logic [EPOCH_W-1:0]   open_slots;
     logic                 blocked_q;
 
     assign advance = head_q != tail_q && balanced_q[head_q];
     assign report = report_valid && report_domain == DOMAIN_W'(d);
+    assign leave = leave_valid && leave_domain == DOMAIN_W'(d);
     assign fence = accept && in_fence && in_domain == DOMAIN_W'(d);
 
     // a newly counted write wins over a retire of the same slot
@@ -382,17 +420,19 @@ module epoch_engine
         tail_q <= '0;
         head_q <= '0;
         unreported_q <= '0;
+        due_q <= '0;
         balanced_q <= '1;
       end else begin
         tail_q <= tail_q + EPOCH_W'(fence);
         head_q <= head_q + EPOCH_W'(advance);
-        unreported_q <= unreported_q + EPOCH_W'(advance) - EPOCH_W'(report);
+        unreported_q <= unreported_q + EPOCH_W'(advance) - EPOCH_W'(leave);
+        due_q <= due_q + EPOCH_W'(advance) - EPOCH_W'(report);
         balanced_q <= (balanced_q & ~clear & ~settle) | ({SLOTS{done_result}} & settle & ~clear);
       end
     end
 
-    // a slot is reused only after its completion has been reported. the flag is registered and
-    // ignores reports, so a fence may wait one cycle longer than needed
+    // a slot is reused only after its completion has left west. the flag is registered and
+    // ignores leaves, so a fence may wait one cycle longer than needed
     assign open_slots = tail_q - head_q + unreported_q;
 
     always_ff @(posedge core_clk) begin
@@ -406,6 +446,8 @@ module epoch_engine
     assign tail[d] = tail_q;
     assign head[d] = head_q;
     assign unreported[d] = unreported_q;
+    assign due[d] = due_q;
+    assign bypass_open[d] = head_q == tail_q && !flag_held[d];
     assign balanced[d] = balanced_q;
     assign fence_blocked[d] = blocked_q;
   end
@@ -414,7 +456,7 @@ module epoch_engine
   epoch_completion u_completion (
     .core_clk      (core_clk),
     .rst_n         (rst_n),
-    .unreported    (unreported),
+    .due           (due),
     .head          (head),
     .report_valid  (report_valid),
     .report_domain (report_domain),
@@ -428,12 +470,15 @@ module epoch_engine
   epoch_flag_queue u_flag_queue (
     .core_clk    (core_clk),
     .rst_n       (rst_n),
-    .push_valid  (accept && in_flag),
+    .push_valid  (accept && in_queue),
     .push_domain (in_domain),
     .push_epoch  (in_tail),
     .push_addr   (in_addr),
     .push_slice  (in_slice),
     .full        (flag_full),
+    .held        (flag_held),
+    .releasing   (flag_releasing),
+    .done        (fr_done),
     .head        (head),
     .fr_valid    (fr_valid),
     .fr_ready    (fr_ready),

@@ -9,6 +9,9 @@ module epoch_flag_queue
   input  logic [ADDR_W-1:0]                    push_addr,
   input  logic [1:0]                           push_slice,
   output logic                                 full,
+  output logic [(1<<DOMAIN_W)-1:0]             held,
+  output logic                                 releasing,
+  input  logic                                 done,
   input  logic [(1<<DOMAIN_W)-1:0][EPOCH_W-1:0] head,
   output logic                                 fr_valid,
   input  logic                                 fr_ready,
@@ -74,6 +77,8 @@ module epoch_flag_queue
   logic                             fr_skid_valid;
   logic [WORD_W-1:0]                fr_skid_word;
   logic                             fr_take;
+  logic [3:0]                       released;
+  logic [3:0]                       released_next;
 
   // push stage
   always_ff @(posedge core_clk) begin
@@ -140,6 +145,26 @@ module epoch_flag_queue
   end
 
   assign push_append = stage_valid && list_valid[stage_domain];
+
+  // domains with a flag in a list or in the push stage
+  always_comb begin
+    for (int d = 0; d < DOMAINS; d++) begin
+      held[d] = list_valid[d] || (stage_valid && stage_domain == DOMAIN_W'(d));
+    end
+  end
+
+  // flags popped and not yet in a slice: read stage, release output and the top's buffers
+  assign released_next = released + 4'(pop) - 4'(done);
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      released <= '0;
+      releasing <= 1'b0;
+    end else begin
+      released <= released_next;
+      releasing <= released_next != '0;
+    end
+  end
   assign push_tail = list_tail[stage_domain];
 
   // entry store

@@ -62,12 +62,14 @@ module fence_tracker
   logic [ADDR_W-1:0]     is_addr;
   logic [DOMAIN_W-1:0]   is_domain;
   logic [EPOCH_W-1:0]    is_epoch;
+  logic                  is_flag;
   logic                  fr_valid;
   logic                  fr_ready;
   logic [1:0]            fr_slice;
   logic [ADDR_W-1:0]     fr_addr;
   logic [DOMAIN_W-1:0]   fr_domain;
   logic [EPOCH_W-1:0]    fr_epoch;
+  logic                  fr_done;
   logic                  rt_valid;
   logic [DOMAIN_W-1:0]   rt_domain;
   logic [EPOCH_W-1:0]    rt_epoch;
@@ -112,6 +114,8 @@ module fence_tracker
   logic [3:0] flag_allowed;
   logic       flag_issued;
   logic       flag_room;
+  logic [3:0] flag_holding;
+  logic       flag_inside;
 
   // events and errors
   logic       go_accepted;
@@ -175,12 +179,15 @@ module fence_tracker
     .is_addr       (is_addr),
     .is_domain     (is_domain),
     .is_epoch      (is_epoch),
+    .is_flag       (is_flag),
     .fr_valid      (fr_valid),
     .fr_ready      (fr_ready),
     .fr_slice      (fr_slice),
     .fr_addr       (fr_addr),
     .fr_domain     (fr_domain),
     .fr_epoch      (fr_epoch),
+    .fr_done       (fr_done),
+    .flag_inside   (flag_inside),
     .rt_valid      (rt_valid),
     .rt_domain     (rt_domain),
     .rt_epoch      (rt_epoch),
@@ -345,37 +352,42 @@ module fence_tracker
 
   // west side: steering into the slices
   ftr_steer u_steer (
-    .core_clk  (core_clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .is_valid  (is_valid),
-    .is_ready  (is_ready),
-    .is_slice  (is_slice),
-    .is_addr   (is_addr),
-    .is_domain (is_domain),
-    .is_epoch  (is_epoch),
-    .fr_valid  (fr_valid),
-    .fr_ready  (fr_ready),
-    .fr_slice  (fr_slice),
-    .fr_addr   (fr_addr),
-    .fr_domain (fr_domain),
-    .fr_epoch  (fr_epoch),
-    .wr_valid  (slice_wr_valid),
-    .wr_addr   (slice_wr_addr),
-    .wr_domain (slice_wr_domain),
-    .wr_epoch  (slice_wr_epoch),
-    .wr_flag   (slice_wr_flag),
-    .wr_credit (slice_wr_credit),
-    .flag_room (flag_room)
+    .core_clk     (core_clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .is_valid     (is_valid),
+    .is_ready     (is_ready),
+    .is_slice     (is_slice),
+    .is_addr      (is_addr),
+    .is_domain    (is_domain),
+    .is_epoch     (is_epoch),
+    .is_flag      (is_flag),
+    .fr_valid     (fr_valid),
+    .fr_ready     (fr_ready),
+    .fr_slice     (fr_slice),
+    .fr_addr      (fr_addr),
+    .fr_domain    (fr_domain),
+    .fr_epoch     (fr_epoch),
+    .fr_done      (fr_done),
+    .wr_valid     (slice_wr_valid),
+    .wr_addr      (slice_wr_addr),
+    .wr_domain    (slice_wr_domain),
+    .wr_epoch     (slice_wr_epoch),
+    .wr_flag      (slice_wr_flag),
+    .wr_credit    (slice_wr_credit),
+    .flag_room    (flag_room),
+    .flag_holding (flag_holding)
   );
 
   ftr_flag_order u_flag_order (
-    .core_clk (core_clk),
-    .rst_n    (rst_n),
-    .entered  (slice_wr_flag),
-    .issued   (flag_issued),
-    .allowed  (flag_allowed),
-    .room     (flag_room)
+    .core_clk    (core_clk),
+    .rst_n       (rst_n),
+    .entered     (slice_wr_flag),
+    .issued      (flag_issued),
+    .allowed     (flag_allowed),
+    .holding     (flag_holding),
+    .holding_any (flag_inside),
+    .room        (flag_room)
   );
 
   ftr_retire_merge u_retire_merge (

@@ -4,6 +4,8 @@ module ftr_flag_order (
   input  logic [3:0] entered,
   input  logic       issued,
   output logic [3:0] allowed,
+  output logic [3:0] holding,
+  output logic       holding_any,
   output logic       room
 );
 
@@ -44,6 +46,26 @@ module ftr_flag_order (
   always_ff @(posedge core_clk) begin
     if (push) begin
       slot[write_pointer] <= entered_slice;
+    end
+  end
+
+  // a slice can reorder flags to different sets through its set-conflict buffer, so it
+  // holds one flag at a time, and the order above then names each flag exactly
+  logic [3:0] holding_next;
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      holding_next[s] = entered[s] || (holding[s] && !(issued && slot[read_pointer] == 2'(s)));
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      holding <= '0;
+      holding_any <= 1'b0;
+    end else begin
+      holding <= holding_next;
+      holding_any <= |holding_next;
     end
   end
 

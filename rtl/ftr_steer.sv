@@ -11,6 +11,7 @@ module ftr_steer
   input  logic [ADDR_W-1:0]            is_addr,
   input  logic [DOMAIN_W-1:0]          is_domain,
   input  logic [EPOCH_W-1:0]           is_epoch,
+  input  logic                         is_flag,
 
   input  logic                         fr_valid,
   output logic                         fr_ready,
@@ -18,6 +19,7 @@ module ftr_steer
   input  logic [ADDR_W-1:0]            fr_addr,
   input  logic [DOMAIN_W-1:0]          fr_domain,
   input  logic [EPOCH_W-1:0]           fr_epoch,
+  output logic                         fr_done,
 
   output logic [3:0]                   wr_valid,
   output logic [3:0][ADDR_W-1:0]       wr_addr,
@@ -26,7 +28,8 @@ module ftr_steer
   output logic [3:0]                   wr_flag,
   input  logic [3:0]                   wr_credit,
 
-  input  logic                         flag_room
+  input  logic                         flag_room,
+  input  logic [3:0]                   flag_holding
 );
 
   localparam int ENTRY_W = ADDR_W + DOMAIN_W + EPOCH_W;
@@ -73,24 +76,26 @@ module ftr_steer
   // an aged flag still yields to a plain write to its own line waiting at the
   // engine, because that write may be older and per-line order must hold
   assign next_yields = is_valid && is_addr == head_entry[next_slice][ENTRY_W-1 -: ADDR_W];
-  assign next_urgent = next_aged && !next_yields;
-  assign next_credit = credit_ok[next_slice] && flag_room;
+  // an aged flag whose slice still holds a flag can't go, so it holds back nothing
+  assign next_urgent = next_aged && !next_yields && !flag_holding[next_slice];
+  assign next_credit = credit_ok[next_slice] && flag_room && !flag_holding[next_slice];
 
   // an aged flag that can go holds back the plain write of every slice, so
   // that at most one write enters the slices a cycle
   assign aged_go = next_valid && next_urgent && next_credit;
   assign aged_holds = next_valid && next_urgent && next_slice == is_slice;
-  assign is_ready = credit_ok[is_slice] && !aged_go && !aged_holds;
+  assign is_ready = credit_ok[is_slice] && !aged_go && !aged_holds && (!is_flag || (flag_room && !flag_holding[is_slice]));
   assign plain_go = is_valid && is_ready;
   assign flag_go = next_valid && next_credit && (next_urgent || !plain_go);
 
   // writes toward the slices; the data select leaves out the flag decision,
-  // so that the wide multiplexers hang only on engine and local registers
+  // so that the wide multiplexers hang only on engine and local registers.
+  // a flag from the engine's plain path is steered like a plain write
   always_comb begin
     for (int s = 0; s < 4; s++) begin
       flag_grant[s] = flag_go && next_slice == 2'(s);
       wr_valid[s] = (plain_go && is_slice == 2'(s)) || flag_grant[s];
-      wr_flag[s] = flag_grant[s];
+      wr_flag[s] = flag_grant[s] || (plain_go && is_slice == 2'(s) && is_flag);
       if (!is_valid || is_slice != 2'(s) || (next_valid && next_urgent && next_slice == 2'(s))) begin
         {wr_addr[s], wr_domain[s], wr_epoch[s]} = head_entry[s];
       end else begin
@@ -148,6 +153,15 @@ module ftr_steer
   always_comb begin
     for (int s = 0; s < 4; s++) begin
       credit_next[s] = credit_count[s] - CREDIT_W'(wr_valid[s]) + CREDIT_W'(wr_credit[s]);
+    end
+  end
+
+  // released flag in its slice, for the engine's release count
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      fr_done <= 1'b0;
+    end else begin
+      fr_done <= flag_go;
     end
   end
 

@@ -14,6 +14,7 @@ module epoch_engine_tb;
     logic [45:0] addr;
     int          domain;
     int          epoch;
+    int          seq;
   } write_t;
 
   typedef struct {
@@ -38,6 +39,7 @@ module epoch_engine_tb;
   logic        is_valid;
   logic        is_ready = 1'b1;
   logic [1:0]  is_slice;
+  logic        is_flag;
   logic [45:0] is_addr;
   logic [6:0]  is_domain;
   logic [1:0]  is_epoch;
@@ -47,6 +49,8 @@ module epoch_engine_tb;
   logic [45:0] fr_addr;
   logic [6:0]  fr_domain;
   logic [1:0]  fr_epoch;
+  logic        fr_done = 1'b0;
+  logic        flag_inside = 1'b0;
   logic        rt_valid = 1'b0;
   logic [6:0]  rt_domain = '0;
   logic [1:0]  rt_epoch = '0;
@@ -75,12 +79,15 @@ module epoch_engine_tb;
     .is_addr       (is_addr),
     .is_domain     (is_domain),
     .is_epoch      (is_epoch),
+    .is_flag       (is_flag),
     .fr_valid      (fr_valid),
     .fr_ready      (fr_ready),
     .fr_slice      (fr_slice),
     .fr_addr       (fr_addr),
     .fr_domain     (fr_domain),
     .fr_epoch      (fr_epoch),
+    .fr_done       (fr_done),
+    .flag_inside   (flag_inside),
     .rt_valid      (rt_valid),
     .rt_domain     (rt_domain),
     .rt_epoch      (rt_epoch),
@@ -97,6 +104,8 @@ module epoch_engine_tb;
   int  fr_ready_pct = 100;
   int  fc_ready_pct = 100;
   int  rt_delay_max = 0;
+  int  done_delay_max = 4;
+  int  inside_pct = 0;
   bit  hold_all = 1'b0;
   bit  hold[DOMAINS];
   int  allow[DOMAINS];
@@ -115,6 +124,12 @@ module epoch_engine_tb;
   int          seen_err_type;
   int          seen_err_bits;
   int          flags_released;
+  int          flags_bypassed;
+  int          intake_seq;
+  int          last_is_seq;
+  int          done_due[$];
+  int          done_domain[$];
+  int          in_top[DOMAINS];
   int          fences_done;
   int          writes_seen;
   int          fc_order[$];
@@ -134,7 +149,7 @@ module epoch_engine_tb;
   bit prev_is_stall;
   bit prev_fr_stall;
   bit prev_fc_stall;
-  logic [56:0] prev_is;
+  logic [57:0] prev_is;
   logic [56:0] prev_fr;
   logic [8:0]  prev_fc;
   bit prev_is_valid;
@@ -180,6 +195,12 @@ module epoch_engine_tb;
       allow[d] = 0;
     end
     hold_all = 1'b0;
+    done_due.delete();
+    done_domain.delete();
+    for (int d = 0; d < DOMAINS; d++) begin
+      in_top[d] = 0;
+    end
+    last_is_seq = intake_seq;
   endtask
 
   // intake into the model, in descriptor order
@@ -197,6 +218,8 @@ module epoch_engine_tb;
     item.addr = data[45:0];
     item.domain = domain;
     item.epoch = m_tail[domain];
+    intake_seq++;
+    item.seq = intake_seq;
     if (kind == 0) begin
       expect_is.push_back(item);
       issued[key(domain, item.epoch)]++;
@@ -248,6 +271,16 @@ module epoch_engine_tb;
     is_ready = chance(is_ready_pct);
     fr_ready = chance(fr_ready_pct);
     fc_ready = chance(fc_ready_pct);
+    flag_inside = chance(inside_pct);
+
+    // the top's release buffers: a taken release reports its slice entry later, one a cycle
+    fr_done = 1'b0;
+    if (rst_n && done_due.size() > 0 && done_due[0] <= cycle) begin
+      fr_done = 1'b1;
+      in_top[done_domain[0]]--;
+      void'(done_due.pop_front());
+      void'(done_domain.pop_front());
+    end
     rt_valid = 1'b0;
     if (rst_n) begin
       for (int i = 0; i < retires.size(); i++) begin
@@ -281,10 +314,38 @@ module epoch_engine_tb;
       if (is_valid && !prev_is_valid) begin
         is_latency = cycle - desc_cycle;
       end
-      if (prev_is_stall && {is_slice, is_addr, is_domain, is_epoch} != prev_is) begin
+      if (prev_is_stall && {is_flag, is_slice, is_addr, is_domain, is_epoch} != prev_is) begin
         fail("is_* changed while stalled");
       end
-      if (is_valid && is_ready) begin
+
+      // a flag on the plain path: next of its domain, in intake order, none of its domain in the top
+      if (is_valid && is_ready && is_flag) begin
+        int domain;
+        domain = int'(is_domain);
+        if (expect_flag[domain].size() == 0) begin
+          fail($sformatf("unexpected bypassed flag %h domain %0d", is_addr, domain));
+        end else begin
+          write_t item;
+          item = expect_flag[domain].pop_front();
+          if (is_addr != item.addr || int'(is_epoch) != item.epoch % 4 || is_slice != addr_slice(item.addr)) begin
+            fail($sformatf("bypassed flag %h d%0d e%0d, expected %h e%0d", is_addr, domain, is_epoch, item.addr,
+                           item.epoch % 4));
+          end
+          if (m_head[domain] < item.epoch) begin
+            fail($sformatf("flag of domain %0d epoch %0d bypassed before epoch %0d drained", domain, item.epoch,
+                           m_head[domain]));
+          end
+          if (item.seq < last_is_seq || (expect_is.size() > 0 && expect_is[0].seq < item.seq)) begin
+            fail($sformatf("bypassed flag %h out of intake order", is_addr));
+          end
+          if (in_top[domain] != 0) begin
+            fail($sformatf("bypassed flag %h of domain %0d overtakes a released one", is_addr, domain));
+          end
+          last_is_seq = item.seq;
+          schedule_retire(domain, item.epoch);
+          flags_bypassed++;
+        end
+      end else if (is_valid && is_ready) begin
         if (expect_is.size() == 0) begin
           fail($sformatf("unexpected write %h domain %0d", is_addr, is_domain));
         end else begin
@@ -295,6 +356,10 @@ module epoch_engine_tb;
             fail($sformatf("write %h d%0d e%0d s%0d, expected %h d%0d e%0d", is_addr, is_domain, is_epoch,
                            is_slice, item.addr, item.domain, item.epoch % 4));
           end
+          if (item.seq < last_is_seq) begin
+            fail($sformatf("write %h out of intake order", is_addr));
+          end
+          last_is_seq = item.seq;
           schedule_retire(item.domain, item.epoch);
           writes_seen++;
         end
@@ -326,6 +391,9 @@ module epoch_engine_tb;
           schedule_retire(domain, item.epoch);
           flags_released++;
           fr_order.push_back(domain);
+          in_top[domain]++;
+          done_due.push_back(cycle + 1 + int'($urandom_range(done_delay_max)));
+          done_domain.push_back(domain);
         end
       end
 
@@ -388,7 +456,7 @@ module epoch_engine_tb;
     prev_is_stall = is_valid && !is_ready;
     prev_fr_stall = fr_valid && !fr_ready;
     prev_fc_stall = fc_valid && !fc_ready;
-    prev_is = {is_slice, is_addr, is_domain, is_epoch};
+    prev_is = {is_flag, is_slice, is_addr, is_domain, is_epoch};
     prev_fr = {fr_slice, fr_addr, fr_domain, fr_epoch};
     prev_fc = {fc_domain, fc_epoch};
   end
@@ -592,6 +660,7 @@ module epoch_engine_tb;
   // one domain's flag waits while another domain streams flags
   task automatic test_flag_streams();
     int released_start;
+    int bypassed_start;
     hold[3] = 1'b1;
     send(0, 3);
     send(2, 3);
@@ -600,8 +669,13 @@ module epoch_engine_tb;
       send(1, 7);
     end
     released_start = flags_released;
+    bypassed_start = flags_bypassed;
     step(250);
-    if (flags_released - released_start != 40) fail($sformatf("%0d flags of domain 7 released, expected 40", flags_released - released_start));
+    if (flags_released + flags_bypassed - released_start - bypassed_start != 40) begin
+      fail($sformatf("%0d flags of domain 7 out, expected 40", flags_released + flags_bypassed - released_start - bypassed_start));
+    end
+    // back to back, only the first flag finds no flag on is_* ahead of it
+    if (flags_bypassed - bypassed_start != 1) fail($sformatf("%0d of 40 back-to-back flags bypassed the queue, expected 1", flags_bypassed - bypassed_start));
     if (expect_flag[3].size() != 1) fail("flag of domain 3 released before its epoch drained");
     hold[3] = 1'b0;
     step(40);
@@ -611,19 +685,91 @@ module epoch_engine_tb;
     $display("release latency: last retire of the older epoch to fr_valid sampled %0d cycles", fr_latency);
     wait_idle("flag streams", 400);
 
-    // a backlog of flags over 32 domains leaves in rotation
+    // a backlog of flags over 32 domains leaves in rotation, each behind a closed epoch
     fr_ready_pct = 0;
+    hold_all = 1'b1;
+    for (int d = 0; d < DOMAINS; d += 4) begin
+      send(0, d);
+      send(2, d);
+    end
     for (int round = 0; round < 2; round++) begin
       for (int d = 0; d < DOMAINS; d += 4) begin
         send(1, d);
       end
     end
     step(150);
+    hold_all = 1'b0;
+    step(150);
     fr_order.delete();
     fr_ready_pct = 100;
     step(200);
     check_rotation("flag releases", fr_order, 48);
     wait_idle("flag rotation", 400);
+  endtask
+
+  // flags that are free on arrival take the plain path, others the queue
+  task automatic test_flag_bypass();
+    int bypassed_start;
+    int released_start;
+
+    // free domain: the flag follows the write ahead of it on is_*
+    bypassed_start = flags_bypassed;
+    send(0, 30);
+    send(1, 30);
+    send(0, 31);
+    step(10);
+    if (flags_bypassed - bypassed_start != 1) fail("free flag did not take the plain path");
+    send(1, 30);
+    step(10);
+    if (is_latency != IS_LATENCY) fail($sformatf("bypassed flag latency %0d cycles, expected %0d", is_latency, IS_LATENCY));
+    wait_idle("bypass free", 200);
+
+    // behind a closed epoch the flag queues, and so does the next one of its domain
+    hold[32] = 1'b1;
+    bypassed_start = flags_bypassed;
+    released_start = flags_released;
+    send(0, 32);
+    send(2, 32);
+    send(1, 32);
+    send(1, 32);
+    step(40);
+    if (flags_bypassed != bypassed_start || expect_flag[32].size() != 2) fail("flag behind a closed epoch left early");
+    hold[32] = 1'b0;
+    wait_idle("bypass closed epoch", 400);
+    if (flags_released - released_start != 2) fail("flags behind a closed epoch did not use the queue");
+
+    // a released flag still in the top holds back the next flag of its domain
+    hold[33] = 1'b1;
+    done_delay_max = 0;
+    send(0, 33);
+    send(2, 33);
+    send(1, 33);
+    step(20);
+    fr_ready_pct = 0;
+    hold[33] = 1'b0;
+    step(40);
+    bypassed_start = flags_bypassed;
+    send(1, 33);
+    send(1, 34);
+    step(20);
+    if (flags_bypassed - bypassed_start != 0) fail("flag bypassed while a release was pending");
+    fr_ready_pct = 100;
+    done_delay_max = 40;
+    step(4);
+    send(1, 33);
+    wait_idle("bypass release pending", 400);
+    done_delay_max = 4;
+
+    // a flag inside a slice sends new flags to the queue
+    inside_pct = 100;
+    bypassed_start = flags_bypassed;
+    released_start = flags_released;
+    for (int i = 0; i < 8; i++) begin
+      send(1, 35 + i);
+    end
+    wait_idle("bypass slice busy", 400);
+    if (flags_bypassed != bypassed_start || flags_released - released_start != 8) fail("flag bypassed while a slice held one");
+    inside_pct = 0;
   endtask
 
   // a full flag queue stops intake
@@ -657,19 +803,21 @@ module epoch_engine_tb;
       fail($sformatf("fence burst stalled: descriptors %0d, writes %0d, retires %0d", desc_queue.size(),
                      expect_is.size(), retires.size()));
     end
+    // a completion waiting in the output register has not left, so it still counts
     unreported_sum = 0;
-    blocked = -1;
+    blocked = fc_valid ? int'(fc_domain) : -1;
     for (int d = 0; d < DOMAINS; d++) begin
       query(d, state);
       unreported_sum += int'(state[5:4]);
-      if (state[5:4] == 2'd3) blocked = d;
+      if (state[5:4] != 2'd3) fail($sformatf("fence burst: domain %0d has %0d unreported", d, state[5:4]));
       if (state[9:6] != 4'b1111 || state[3:2] != 2'(m_tail[d]) || state[1:0] != 2'(m_tail[d])) begin
         fail($sformatf("fence burst: domain %0d state %b", d, state));
       end
     end
-    if (unreported_sum != 3 * DOMAINS - 2) fail($sformatf("fence burst: %0d unreported", unreported_sum));
+    if (unreported_sum != 3 * DOMAINS) fail($sformatf("fence burst: %0d unreported", unreported_sum));
+    if (blocked < 0) fail("fence burst: no completion offered");
 
-    // a fourth fence waits, and the write behind it too
+    // a fourth fence of the domain in the output register waits, and the write behind it too
     send(2, blocked);
     send(0, 1);
     step(40);
@@ -712,6 +860,8 @@ module epoch_engine_tb;
   endtask
 
   task automatic test_random(input int chunks, input int domains);
+    done_delay_max = int'($urandom_range(30));
+    inside_pct = int'($urandom_range(20));
     desc_gap_pct = int'($urandom_range(30));
     is_ready_pct = 50 + int'($urandom_range(50));
     fr_ready_pct = 40 + int'($urandom_range(60));
@@ -774,6 +924,7 @@ module epoch_engine_tb;
       test_race();
       test_reserved();
       test_flag_streams();
+      test_flag_bypass();
       test_flag_full();
       test_fence_burst();
       test_reset_midway();
@@ -790,7 +941,8 @@ module epoch_engine_tb;
     if (seen_err_type != expect_err_type || seen_err_bits != expect_err_bits) begin
       fail($sformatf("error pulses %0d/%0d, expected %0d/%0d", seen_err_type, seen_err_bits, expect_err_type, expect_err_bits));
     end
-    $display("writes %0d, flags %0d, fences %0d, cycles %0d", writes_seen, flags_released, fences_done, cycle);
+    $display("writes %0d, flags released %0d, flags bypassed %0d, fences %0d, cycles %0d", writes_seen, flags_released,
+             flags_bypassed, fences_done, cycle);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
