@@ -26,14 +26,14 @@ in the run records.
        first and retires the previous occupant's domain and epoch.
      - high
      - The GO path also reads the write buffer by set and way.
-     - ``+test=dr_01_go_bypass`` (GOs at the shortest round trip during snoop bursts to one bank),
+     - ``+test=link`` (GOs at the shortest round trip during snoop bursts to one bank),
        pipeline model
    * - DR-02
      - One miss snoop a cycle to one bank takes its four macros in every cycle. Entry writes and GO
        reads to that bank never run, the write buffer and GO queue fill and only snoops move.
      - high
      - Snoop credits at most one every second cycle, and no macro read for a set with no pending way.
-     - ``+test=dr_02_snoop_storm`` (misses to one bank at the credit limit with writes and GOs
+     - ``+test=link`` (misses to one bank at the credit limit with writes and GOs
        running, rates kept)
    * - DR-03
      - Drain checks at each fence's close and at each head advance share the ack pipeline with
@@ -44,15 +44,15 @@ in the run records.
      - Balanced bits and head advance in flip-flops per domain, unreported completions counted per
        domain and reported round robin, a fence waits while three epochs are closed and unreported.
        The ack pipeline takes only retires.
-     - ``+test=dr_03_fence_burst`` (all 128 domains, three epochs each, ``fc_ready`` low),
-       ``+test=workload`` with a fence every eight writes, pipeline model
+     - ``+test=order`` (all 128 domains, three epochs each, ``fc_ready`` low),
+       ``+test=order`` with a fence every eight writes, pipeline model
    * - DR-04
      - A write that waits on a full set uses up its slice's credits and stops the in-order steering
        for every slice. At a 512-cycle GO round trip the write rate falls to about 0.87, and a line
        written five times within one round trip stops the block.
      - high
      - A four-entry set-conflict buffer in each slice. Later writes to the same set follow it there.
-     - ``+test=workload`` at a 512-cycle round trip, ``+test=dr_04_one_line`` (one line five times in
+     - ``+test=workload`` at a 512-cycle round trip, ``+test=link`` (one line five times in
        a round trip)
    * - DR-05
      - Sixteen snoops held on one line fill slice 0's queue, a 17th snoop to slice 0 waits in the top,
@@ -61,7 +61,7 @@ in the run records.
      - high
      - At most ``SNOOP_QUEUE_DEPTH`` snoops in the block from credit to answer, and immediate answers
        ahead of queued ones in the slice and in the merge.
-     - ``+test=dr_05_queue_full`` (16 hits to one line, then misses to each slice),
+     - ``+test=link`` (``SNOOP_QUEUE_DEPTH`` hits to one line, then misses to each slice),
        ``+test=latency`` with a full queue and wake-up bursts
    * - DR-06
      - A flag of one domain waits a round trip at the head of a single flag FIFO. Flags of other
@@ -69,7 +69,7 @@ in the run records.
      - medium
      - One linked list a domain in the flag macro, released round robin among domains whose first
        flag is free.
-     - ``+test=dr_06_flag_domains`` (one domain's flag waits while another streams flags)
+     - ``+test=order`` (one domain's flag waits while another streams flags)
    * - DR-07
      - A flag takes an intake slot and later a steering slot. Three writes and a flag then run at
        0.8 writes a cycle. If releases go ahead of new descriptors, 64 released flags delay a plain write
@@ -85,8 +85,9 @@ in the run records.
      - Sticky error bits in ``core_clk`` that cross as levels, a four-phase handshake for the clear,
        the core reset synchronized into ``hclk`` with ERROR answers while it is set, and minimum reset
        lengths of 10 ns. The mask crosses as levels, because each bit acts alone.
-     - ``+test=dr_08_resets`` (each reset alone and both together at the minimum length, in each
-       cycle of a handshake, with an access in the first cycle after), ``+test=dr_08_errors``
+     - ``+test=resets`` (each reset alone and both together at the minimum length, with an access in
+       the first cycle after), ``+test=handshake_resets`` (each reset in each cycle of a handshake),
+       ``+test=errors``
        (errors injected under traffic)
    * - DR-09
      - At an estimated 1.4 to 1.7 W/mm2, one feed point a bump at a 50 um pitch gives about 2.3 to
@@ -103,7 +104,7 @@ in the run records.
      - medium
      - ``hsel``, ``htrans`` and ``hready`` feed the ``hreadyout`` and ``hresp`` registers directly,
        with 1,175 ps available. Transfers take one wait state.
-     - ``+test=dr_10_ahb`` (IDLE, back-to-back read and write, read after write to one register)
+     - ``+test=ahb`` (IDLE, back-to-back read and write, read after write to one register)
    * - DR-11
      - The kit's ``fakeram7_128x64`` model is an empty stub, and the ``fakeregfile`` models have
        single-port ports and OR each write into the word, so the zeroing after reset would clear
@@ -118,7 +119,7 @@ in the run records.
      - None in the design, because holding plain writes behind flags would cost the write rate.
        Settled in the specification: a later plain write may overtake a held flag to its line, and
        the transmit engine waits for the completion of the flag's epoch before rewriting that line.
-     - ``+test=r2_1_flag_overtake`` (the order is one that the specification permits), message model
+     - ``+test=order`` (the order is one that the specification permits), message model
    * - R2-2
      - After a core reset a GO or snoop for a write issued before it arrives. Its tag may now name a
        new write, which it would retire, draining that write's epoch early.
@@ -126,7 +127,7 @@ in the run records.
      - None in the design. Settled in the specification as the reset rule: ``core_rst_n`` is asserted
        only together with the link layer's reset, nothing for an earlier write is delivered
        afterwards, and credits restart from zero on both sides.
-     - ``+test=r2_2_core_reset`` (link model reset with the block, traffic before and after),
+     - ``+test=resets`` (link model reset with the block, traffic before and after),
        message model
    * - R2-3
      - A released flag enters its slice only in a cycle with no plain write. Under a sustained
@@ -135,21 +136,68 @@ in the run records.
      - medium
      - Flag aging. A released flag that has waited 32 cycles takes its slice's next entry slot ahead
        of new descriptors.
-     - ``+test=r2_3_flag_aging`` (release under a full-rate plain stream), pipeline model
+     - ``+test=order`` (release under a full-rate plain stream), message model
    * - R2-4
      - With the slice and bank on the high fold bits, sequential lines stay in one slice and one
        bank, and every entry write and GO read lands on way 0, one single-port macro. A sequential
        stream runs at half rate.
      - high
      - New fold split, slice = ``fold[1:0]`` and set = ``{fold[2], fold[9:3]}``.
-     - ``+test=r2_4_sequential`` (sequential stream at full rate), ``+test=workload``
+     - ``+test=order`` (sequential stream at full rate), ``+test=workload``
    * - R2-5
      - A slice with one answer port sends a queued answer that has just been woken ahead of a miss.
        A burst of wake-ups then delays the miss past the 6-cycle bound.
      - high
      - A separate port for queued answers (``sq_*``), so an immediate answer never waits for a
        queued one in the slice.
-     - ``+test=latency`` with wake-up bursts, ``+test=r2_5_wake_burst``
+     - ``+test=latency`` with wake-up bursts, ``+test=link``
+
+Later findings
+--------------
+
+The following faults were found after the reviews, by the protocol models and the top-level
+testbench, and fixed in the design. The fixes have not had a separate review of the kind described
+above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - L-01
+     - Plain write P2 to line A waits for a write credit of its slice. Flag F to line A, taken in
+       after P2, is released at once and ages in its release buffer. When the credit returns the
+       aged flag goes first and is issued east ahead of the older P2, whose data then overwrites the
+       flag.
+     - high
+     - An aged flag yields to a plain write to its own line waiting at the engine's output.
+     - message model (``messages_ordering``, and the variant without the rule fails)
+   * - L-02
+     - Three epochs of one domain are closed and unreported, the oldest completion waits in the
+       ``fc_*`` register with ``fc_ready`` low. The unreported count had already dropped, so a
+       fourth fence was taken and writes behind it were issued into a slot still in use.
+     - high
+     - The unreported count drops only when the completion leaves the block.
+     - ``+test=order``, the engine's unit bench
+   * - L-03
+     - With one flag in 64 descriptors and one fence in 256, every flag took an intake slot and
+       later a steering slot, and aged flags took slots from the plain stream. The write and GO
+       rates were 98.77% against 99%.
+     - medium
+     - A flag whose epoch is already the head of its domain, with no earlier flag of the domain
+       anywhere in the block, goes down the plain path in intake order.
+     - ``+test=workload``
+   * - L-04
+     - Two flags of one domain to different sets of one slice. The first waits in the set-conflict
+       buffer for a free way while the second is allocated and issued ahead of it.
+     - medium
+     - Each slice holds at most one flag at a time. A flag for a slice that already holds one waits
+       at the steering.
+     - ``+test=order`` (seeds 7, 9 and 14 showed it before the fix; the bench's run list uses seed 1)
 
 The reviews also checked and found sound the forwarding on issued-count copies A and B, the race
 between a fence and the last retire of its epoch, the per-line snoop order, the tag and fold widths,

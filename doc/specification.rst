@@ -613,6 +613,13 @@ to 24. It is set after the first synthesis to the value within that range that b
 total nearest 111,000 cells, and is fixed in the package ``ftr_pkg``. Partitions are instantiated
 without parameter overrides.
 
+The first synthesis counted 26,827 cells in a slice (run ``line_slice-20261223-1814``), 36,219 in the
+epoch engine (``epoch_engine-20261223-1814``) and 6,728 of the top's own (``fence_tracker-20261223-1903``).
+Placed, that was 27,804, 37,850 and 10,554 cells, or about 159,600 with four slices, against the
+estimate of 111,000. The queue depth is therefore the lowest accepted value, 8. The engine is well
+above its estimate mainly because of the per-domain flag list pointers and domain state in
+flip-flops, and the slice because of its write buffers (eight entries a bank).
+
 Floorplan
 ---------
 

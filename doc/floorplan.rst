@@ -1,0 +1,285 @@
+Floorplan
+=========
+
+The top ``fence_tracker`` is a rectangle, wider west to east. The epoch engine ``u_epoch`` stands as a
+column on the west edge of the core. East of it, across the west channel, the four slices are stacked
+north to south as lanes, ``u_slice0`` at the north. Each slice reads its write requests at its west
+end and meets the link ports at its east end. An east strip of top logic holds the east port
+registers, the GO and snoop steering, the merges and the credit counters. A south strip holds the
+register file, the synchronizers and the clock, reset and scan entry. The north tenth of the outline
+is a reserve that holds no cell, no strap and no signal route, and no pin other than the two error
+outputs. The partitions are hardened once and placed by abstract, so the four slices have identical
+layouts.
+
+.. image:: ../runs/line_slice_placed.png
+   :width: 100%
+
+Outlines
+--------
+
+A partition's core area is its synthesized cell area, with every flop counted at the size of the scan
+flop that replaces it, plus its macro area, divided by its utilization target (Sainfoin-FTR
+requirements, Targets: 52% in the slices, 54% in the epoch engine). Taps are not counted when the
+outline is sized and add about 0.2 points. Each core has a margin of 1.08 um (four rows) to its die.
+
+The slice height is fixed by its macros: two macros of 21.6 um stacked, with 14 rows (3.78 um) above
+and below, give a core of 50.76 um and a die of 52.92 um. The width follows from the area. The engine
+is exactly as tall as the slice stack beside it, four slice dies and three gaps of 2.16 um, which is
+a die of 218.16 um and a core of 216.00 um. Its width follows from its area.
+
+.. list-table:: Outlines at first placement
+   :header-rows: 1
+
+   * - Level
+     - Cells at synthesis
+     - Flops
+     - Cell area with scan (um2)
+     - Macro area (um2)
+     - Die (um)
+     - Utilization at floorplan
+     - Utilization placed
+   * - ``line_slice``
+     - 26,827
+     - 3,380
+     - 3,523.9
+     - 2,889.2
+     - 245.16 x 52.92
+     - 52.0%
+     - 52.0%
+   * - ``epoch_engine``
+     - 36,219
+     - 4,983
+     - 4,859.3
+     - 1,076.8
+     - 53.08 x 218.16
+     - 54.0%
+     - 54.0%
+
+The top's width is the engine, the west channel (10.8 um, against a limit of 12 um), the slice and
+the east strip. The east strip is at least 10.8 um wide, and wider where the top's own cells, taken at
+50% utilization, need more than the west channel and the south strip give them. The south strip is
+12.96 um tall. The core height is the south strip plus the slice stack, and the die adds the margins
+and the north reserve, which is one ninth of the rest and so one tenth of the die.
+
+Line slice
+----------
+
+The eight ``fakeram7_128x64`` macros (16.72 x 21.6 um) stand in four columns of two. Macro ``4b+w``
+holds way ``w`` of bank ``b``. Bank 0 is placed at the west end with its pins facing east (MY), and
+bank 1 at the east end with its pins facing west (R0), so that a snoop's four ways come out on one
+side. The logic lies between the two banks.
+
+.. list-table:: Slice macro columns (x from the core's west edge)
+   :header-rows: 1
+
+   * - Column
+     - Macros
+     - Orientation
+     - Pin edge faces
+   * - west outer, at 4.32 um
+     - 0, 1
+     - MY
+     - the 6.48 um pin channel to the west inner column
+   * - west inner, 6.48 um further east
+     - 2, 3
+     - MY
+     - the logic
+   * - east inner
+     - 4, 5
+     - R0
+     - the logic
+   * - east outer, 4.32 um from the east edge
+     - 6, 7
+     - R0
+     - the 6.48 um pin channel to the east inner column
+
+The macro pins are on M4 along the macro's left edge and need hold buffers at every corner, about
+five an input. The pin channels keep 4.32 um of rows between the keep-outs for them. The 4.32 um
+strips between the outer columns and the die edge carry the port buffers and the routes of the ports
+around the macros.
+
+Epoch engine
+------------
+
+The four register files stand in one column 4.32 um from the west core edge, all MY, so their pins
+face east into the logic. From south to north they are the flag queue (``fakeregfile_64x64``), the
+acked counts, issued copy B and issued copy A (``fakeregfile_128x64``), 2.16 um apart and centred on
+the core height. Copy B, which both pipelines read, lies between the acked counts and copy A.
+
+Keep-outs
+---------
+
+Rows are cut 1.08 um around every macro, so no cell stands closer to one. At the top the same halo
+keeps the top's cells off the partitions. The north reserve of the top has no rows, and M1 to M7 carry
+routing obstructions over it, except for a corridor 6.48 um wide above the east strip, in which the
+two error outputs are placed. The corridor can't stand above a slice, because no signal crosses a
+slice from west to east below M8. The two error registers, with the inverter or buffer between each
+and its pin, are fixed at the north end of the east strip, under the corridor.
+
+Pins
+----
+
+Signal pins are placed by ``place_pins`` on M4 on the west and east edges and on M5 on the south and
+north edges, at least 0.144 um apart and 2.16 um from the corners. West and east pins of the top stay
+below the north reserve.
+
+.. list-table:: Pin edges
+   :header-rows: 1
+
+   * - Level
+     - West
+     - East
+     - South
+     - North
+   * - ``line_slice``
+     - ``core_clk``, ``rst_n``, ``scan_*``, ``wr_*``, ``rt_*``
+     - ``iw_*``, ``go_*``, ``sn_*``, ``sr_*``, ``sq_*``, ``err_go``, ``occupancy``
+     -
+     -
+   * - ``epoch_engine``
+     - ``desc_*``, ``fc_*``
+     - ``is_*``, ``fr_*``, ``rt_*``, ``err_desc_*``
+     - ``core_clk``, ``rst_n``, ``scan_*``, ``query_*``
+     -
+   * - ``fence_tracker``
+     - ``desc_*``, ``fc_*``
+     - ``iw_*``, ``go_*``, ``snp_*``, ``sr_*``
+     - clocks, resets, AHB-Lite, ``scan_en``, ``test_mode``, ``scan_*``
+     - ``err_link``, ``err_descriptor``
+
+Routing layers
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Signals
+     - Supply
+   * - partitions
+     - M1 to M6
+     - M1 and M2 rails, M5 and M6 straps, supply pins on M6
+   * - top
+     - M1 to M7, over a partition on M7 only
+     - M1 and M2 rails, M5 to M9 straps
+
+Power grid
+----------
+
+In a partition, M1 and M2 rails follow the rows. M5 straps (0.12 um wide, 5.4 um pitch) cross them and
+the macros, whose M4 rails they pick up, and M6 straps (0.288 um wide, 5.4 um pitch) cross the M5
+straps. Every M6 strap is a supply pin of the partition. The top's own rows have the same rails and
+M5 and M6 straps. M7 straps (0.544 um wide, 10.8 um pitch) run north to south over the whole core and
+join the partitions' M6 pins, which run west to east, to the M8 straps above (1.6 um wide, 21.6 um
+pitch). M9 straps (1.6 um wide, 25.0 um pitch) carry the supply from the bumps. The vias from M6 to M7
+are cut at a 0.078 um pitch and those from M8 to M9 at 0.114 um, within the kit's cut spacing. The
+static drop is shared as 1.0% inside each partition and 2.0% at the top (Sainfoin-FTR plan, Floorplan).
+
+Port budgets
+------------
+
+Budgets are in ps against the mean clock arrival at the registers of the level. The top's budgets
+are the specification's (Sainfoin-FTR requirements, Targets).
+
+.. list-table:: Top budgets in func
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+   * - ``desc_*``, ``fc_*``
+     - ``core_clk``
+     - 500
+     - 560
+   * - ``go_*``, ``snp_*``, ``iw_*``, ``sr_*``
+     - ``core_clk``
+     - 680
+     - 625
+   * - AHB-Lite
+     - ``hclk``
+     - 1,250
+     - 1,250
+   * - ``core_rst_n``, ``scan_en``, ``test_mode``, ``scan_*``, ``err_*``
+     - ``core_clk`` (``hclk`` for ``hresetn``, ``scan_in[1]``, ``scan_out[1]``)
+     - 625
+     - 625
+
+A partition's budget is the time that the top takes outside it. The epoch engine owns the west port
+registers, so its ``desc_*`` and ``fc_*`` budgets are the top's plus 25 ps for the top's port buffer
+and the wire from the top's west edge to the engine's. Every other partition port meets the top's own
+logic. The top keeps the split of its own unnamed ports there, half a period each way, because the
+partition drives or captures the port with a register and the top needs one register stage of its
+own. A ready that the top computes from the partition's registered valid (a merge grant) arrives 75
+ps later, at 700 ps, which leaves the partition 515 ps for its own use of it.
+
+.. list-table:: Partition budgets in func
+   :header-rows: 1
+
+   * - Level
+     - Ports
+     - Input delay
+     - Output delay
+   * - ``epoch_engine``
+     - ``desc_*``, ``fc_*``
+     - 525
+     - 585
+   * - ``epoch_engine``
+     - ``is_*``, ``fr_*``, ``rt_*``, ``query_*``, ``err_desc_*``, ``rst_n``, ``scan_*``
+     - 625
+     - 625
+   * - ``epoch_engine``
+     - ``is_ready``, ``fr_ready``
+     - 700
+     -
+   * - ``line_slice``
+     - ``wr_*``, ``rt_*``, ``iw_*``, ``go_*``, ``sn_*``, ``sr_*``, ``sq_*``, ``err_go``, ``occupancy``, ``rst_n``, ``scan_*``
+     - 625
+     - 625
+   * - ``line_slice``
+     - ``rt_ready``, ``iw_ready``, ``sr_ready``, ``sq_ready``
+     - 700
+     -
+
+In shift, every port of every level has 4,000 ps each way, as at the top. Minimum delays are 0.
+Inputs are driven by ``BUFx4_ASAP7_75t_R`` and outputs load 10 fF, as at the top. The partitions'
+clock ports have no driving cell, because the timing model would count it into every arc.
+
+Scan
+----
+
+Synthesis maps every flop to ``DFFHQN``, and before global placement each is rebuilt as the ``SDFH``
+of the same drive and threshold with its scan enable on ``scan_en``. After global placement the scan
+flops of a partition are split by position into its two chains, and the top's flops by clock into
+chain 0 (``core_clk``) and chain 1 (``hclk``). Each chain snakes through bands of 40 rows. ``SDFH`` has
+only an inverted output, so every link inverts. The reset synchronizers of the top keep their
+asynchronous flops, which have no scan twin, so they are not on a chain.
+
+Flow
+----
+
+Synthesis runs in OpenROAD-flow-scripts with the slang front end and the macros as black boxes. The
+later stages are the project's own scripts in ``flow/scripts`` and save a database each in
+``build/LEVEL``: ``synth.v``, ``floorplan.odb``, ``pdn.odb``, ``global_place.odb`` and
+``placed.odb``. A stage reruns when the hash of its input files and settings changes. The top is
+synthesized and floorplanned against the abstracts of its placed partitions (``make abstract-LEVEL``),
+so the partitions are built first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result
+   * - ``make synth-LEVEL``, ``floorplan-LEVEL``, ``pdn-LEVEL``, ``global-place-LEVEL``, ``place-LEVEL``
+     - the level through that stage
+   * - ``make place``
+     - every level through placement, partitions first
+   * - ``make ci-place``
+     - ``line_slice`` through global placement, failing on an unconstrained endpoint, an unmatched
+       constraint, an illegal macro or an unconnected supply
+   * - ``make check-floorplan-LEVEL``
+     - ``scripts/check_floorplan.py`` on the placed level
+   * - ``make image-LEVEL``
+     - ``runs/LEVEL_placed.png``
+
+Runs use 4 threads (``NUM_CORES=4``), so that two levels can be built side by side.

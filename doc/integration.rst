@@ -1,0 +1,56 @@
+Integration notes
+=================
+
+These notes are for the chip team that places ``fence_tracker`` between the RDMA transmit engine
+(west) and the coherent link layer (east). The ports, link rules and registers are specified in the
+Interface chapter, and the outline, pins and grid in the Floorplan chapter.
+
+Link layer
+----------
+
+The link layer must follow these rules, which the block relies on and does not check beyond the
+errors it reports.
+
+* The block grants snoop credits at most one every second cycle, and never has more than
+  ``SNOOP_QUEUE_DEPTH`` (8) snoops in flight, counted from ``snp_credit`` to the response. A snoop
+  sent without a credit is dropped and raises ``err_link``. Saved credits may be spent back to back.
+* GOs and issued-write credits must be returned without waiting for snoop responses. A snoop can wait
+  on a pending write, and that write is retired only by its GO.
+* ``core_rst_n`` is asserted only together with the link layer's own reset. No GO or snoop for a
+  write issued before the reset may arrive after it, and both sides start again with no credits. A
+  GO for an old tag would otherwise retire a new write that took the same tag.
+* ``go_valid`` may be held with ``go_ready`` low. Every other east input is taken in the cycle in
+  which it is valid.
+
+Transmit engine
+---------------
+
+* A later plain write to a line may be issued ahead of a flag write to that line that is still held
+  behind older epochs. The transmit engine must wait for the completion of the flag's epoch before it
+  writes the flag's line again.
+* Descriptors are refused (``desc_ready`` low) for 129 cycles after the core reset while the epoch
+  counters are cleared, while a fence waits for a free epoch slot of its domain, and while the flag
+  queue is full.
+* ``fc_ready`` held low stops only the descriptor input, through fences that wait, and never the
+  east links.
+
+Clocks, resets and test
+-----------------------
+
+``core_clk`` (800 MHz) and ``hclk`` (400 MHz) are asynchronous. Both resets are asserted
+asynchronously and released through a synchronizer in their own domain. The minimum lengths are
+given in the Specification chapter, section Resets. The AHB-Lite master must keep ``htrans`` at IDLE
+until the first ``hclk`` cycle after ``hresetn`` has been released through its synchronizer (two
+edges).
+
+Scan uses 12 chains with ``scan_en`` and ``test_mode`` high in the ``shift`` mode, both clocks at
+100 MHz. ``test_mode`` bypasses the reset synchronizers.
+
+Hand-off views
+--------------
+
+GDS, LEF abstracts, Liberty timing models, netlists, SPEF and SDC of each level are to be built by
+the project's ``Makefile`` from the routed databases. The flow now ends at placement, and only the
+placement-stage abstracts of the partitions exist. The partitions' timing views are written one corner per session, from an
+SDC without a driving cell on the clock, so that the fast view carries the fast clock-to-output.
+Figures that rest on the macros' typical-only Liberty views are estimates.
