@@ -27,7 +27,7 @@ and below, give a core of 50.76 um and a die of 52.92 um. The width follows from
 is exactly as tall as the slice stack beside it, four slice dies and three gaps of 2.16 um, which is
 a die of 218.16 um and a core of 216.00 um. Its width follows from its area.
 
-.. list-table:: Outlines at first placement
+.. list-table:: Outlines at placement
    :header-rows: 1
 
    * - Level
@@ -39,27 +39,37 @@ a die of 218.16 um and a core of 216.00 um. Its width follows from its area.
      - Utilization at floorplan
      - Utilization placed
    * - ``line_slice``
-     - 26,827
-     - 3,380
-     - 3,523.9
+     - 28,295
+     - 3,543
+     - 3,700.1
      - 2,889.2
-     - 245.16 x 52.92
+     - 251.802 x 52.920
      - 52.0%
-     - 52.0%
+     - 52.2%
    * - ``epoch_engine``
-     - 36,219
-     - 4,983
-     - 4,859.3
+     - 39,536
+     - 5,382
+     - 5,299.0
      - 1,076.8
-     - 53.08 x 218.16
+     - 56.862 x 218.160
      - 54.0%
-     - 54.0%
+     - 54.4%
+   * - ``fence_tracker``
+     - 7,312
+     - 1,667
+     - 1,122.4
+     - 65,706.5 (partitions)
+     - 332.424 x 259.740
+     - 87.4%
+     - 87.6%
 
-The top's width is the engine, the west channel (10.8 um, against a limit of 12 um), the slice and
+The top's width is the engine, the west channel (10.8 um planned and 10.776 um as placed, against a limit of 12 um), the slice and
 the east strip. The east strip is at least 10.8 um wide, and wider where the top's own cells, taken at
 50% utilization, need more than the west channel and the south strip give them. The south strip is
-12.96 um tall. The core height is the south strip plus the slice stack, and the die adds the margins
-and the north reserve, which is one ninth of the rest and so one tenth of the die.
+12.96 um tall. The core height is the south strip plus the slice stack and one row of headroom,
+because ``place_macro`` moves a macro onto its pin tracks (the engine by 0.024 um). The die adds the
+margins and the north reserve, which is one ninth of the rest and so one tenth of the die (26.19 um
+of 259.74 um).
 
 Line slice
 ----------
@@ -138,7 +148,7 @@ below the north reserve.
      -
    * - ``epoch_engine``
      - ``desc_*``, ``fc_*``
-     - ``is_*``, ``fr_*``, ``rt_*``, ``err_desc_*``
+     - ``is_*``, ``fr_*``, ``flag_inside``, ``rt_*``, ``err_desc_*``
      - ``core_clk``, ``rst_n``, ``scan_*``, ``query_*``
      -
    * - ``fence_tracker``
@@ -225,7 +235,7 @@ ps later, at 700 ps, which leaves the partition 515 ps for its own use of it.
      - 525
      - 585
    * - ``epoch_engine``
-     - ``is_*``, ``fr_*``, ``rt_*``, ``query_*``, ``err_desc_*``, ``rst_n``, ``scan_*``
+     - ``is_*``, ``fr_*``, ``flag_inside``, ``rt_*``, ``query_*``, ``err_desc_*``, ``rst_n``, ``scan_*``
      - 625
      - 625
    * - ``epoch_engine``

@@ -1,0 +1,177 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+NUM_CORES ?= 4
+PARTITIONS := line_slice epoch_engine
+LEVELS := $(PARTITIONS) fence_tracker
+
+export FLOW_HOME PLATFORM_DIR NUM_CORES
+
+.PHONY: all place ci-place FORCE
+all: place
+
+FORCE:
+
+# levels
+# each target runs a make of its own for one level, which reads that level's settings
+
+place: $(addprefix place-,$(LEVELS))
+
+synth-%:
+	$(MAKE) --no-print-directory LEVEL=$* level-synth
+floorplan-%:
+	$(MAKE) --no-print-directory LEVEL=$* level-floorplan
+pdn-%:
+	$(MAKE) --no-print-directory LEVEL=$* level-pdn
+global-place-%:
+	$(MAKE) --no-print-directory LEVEL=$* level-global-place
+place-%:
+	$(MAKE) --no-print-directory LEVEL=$* level-place
+abstract-%:
+	$(MAKE) --no-print-directory LEVEL=$* level-abstract
+check-floorplan-%:
+	$(MAKE) --no-print-directory LEVEL=$* level-check-floorplan
+image-%:
+	$(MAKE) --no-print-directory LEVEL=$* level-image
+
+# the top is synthesized and floorplanned against its partitions' abstracts, so they are placed first
+$(addsuffix -fence_tracker,synth floorplan pdn global-place place check-floorplan image): $(addprefix abstract-,$(PARTITIONS))
+
+# continuous integration
+# the main partition goes through global placement, and a line of its logs or reports that shows
+# an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected supply fails
+ci-place:
+	$(MAKE) --no-print-directory LEVEL=line_slice level-global-place level-ci-check
+
+ifneq ($(LEVEL),)
+
+include flow/$(LEVEL)/config.mk
+include $(PLATFORM_DIR)/config.mk
+
+BUILD_DIR := $(abspath build/$(LEVEL))
+SCRIPTS := $(abspath flow/scripts)
+ORFS_WORK := $(BUILD_DIR)/orfs
+ORFS_RESULTS := $(ORFS_WORK)/results/asap7/$(LEVEL)/base
+ORFS_REPORTS := $(ORFS_WORK)/reports/asap7/$(LEVEL)/base
+RUN := $(LEVEL)-$(shell date -u +%Y%m%d-%H%M)
+
+# the platform overwrites DONT_USE_CELLS in its own file, so synthesis gets it on the command line;
+# DFFHQx4 has no scan twin, and SDF and ICG cells are instantiated by name only
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+export FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+export BUILD_DIR
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLOW_MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(FAST_MACRO_LIBS)
+
+OPENROAD := openroad -exit -no_init -threads $(NUM_CORES)
+
+# a stage reruns when the hash of its input files and settings changes, not their dates
+define stamp
+	@mkdir -p $(@D)
+	@{ cat $(1) | sha256sum; printf '%s\n' $(foreach v,$(2),'$(v)=$($(v))'); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(@F:.hash=) changed"; fi
+endef
+
+define openroad
+	@mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports
+	cd $(BUILD_DIR) && $(OPENROAD) $(SCRIPTS)/$(1).tcl 2>&1 | tee $(BUILD_DIR)/logs/$(1).log
+endef
+
+# synthesis
+# ORFS starts from a clean environment, so that none of this make's exports is added twice
+SYNTH_VARIABLES := DESIGN_NAME VERILOG_FILES SYNTH_HDL_FRONTEND SYNTH_BLACKBOXES CORNER ASAP7_USE_VT \
+  ADDER_MAP_FILE SYNTH_ARGS ABC_CLOCK_PERIOD_IN_PS ADDITIONAL_LEFS ADDITIONAL_LIBS SYNTH_DONT_USE
+
+$(BUILD_DIR)/synth.hash: FORCE
+	$(call stamp,$(VERILOG_FILES) $(ADDITIONAL_LIBS) $(SCRIPTS)/rtl_files.tcl,$(SYNTH_VARIABLES))
+
+$(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.hash
+	rm -rf $(ORFS_WORK)
+	@mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports
+	env -i PATH="$$PATH" HOME="$$HOME" make --no-print-directory -C $(FLOW_HOME) \
+	  DESIGN_CONFIG=$(abspath flow/$(LEVEL)/config.mk) WORK_HOME=$(ORFS_WORK) FLOW_VARIANT=base \
+	  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(SYNTH_DONT_USE)' $(ORFS_RESULTS)/1_2_yosys.v \
+	  2>&1 | tee $(BUILD_DIR)/logs/synth.log
+	cp $(ORFS_REPORTS)/synth_stat.txt $(BUILD_DIR)/reports/synth_stat.txt
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+	awk '/cells$$/ && !cells {cells = $$1} /Chip area/ {area = $$NF} \
+	  END {printf "$(RUN),$(LEVEL),synth,n/a,n/a,n/a,n/a,%.1f,n/a,%d,$(NUM_CORES)\n", area, cells}' \
+	  $(BUILD_DIR)/reports/synth_stat.txt >> runs/runs.csv
+
+# floorplan
+FLOORPLAN_VARIABLES := CORE_UTILIZATION CORE_HEIGHT CORE_MARGIN MACRO_HALO MACRO_CHANNEL MACRO_EDGE_STRIP \
+  SLICE_GAP WEST_CHANNEL SOUTH_STRIP EAST_STRIP_MIN PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL ADDITIONAL_LEFS
+
+$(BUILD_DIR)/floorplan.hash: $(BUILD_DIR)/synth.v FORCE
+	$(call stamp,$< $(SCRIPTS)/load.tcl $(SCRIPTS)/floorplan.tcl $(ADDITIONAL_LEFS),$(FLOORPLAN_VARIABLES))
+
+$(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/floorplan.hash
+	$(call openroad,floorplan)
+
+# power grid
+$(BUILD_DIR)/pdn.hash: $(BUILD_DIR)/floorplan.odb FORCE
+	$(call stamp,$< $(SCRIPTS)/load.tcl $(SCRIPTS)/pdn.tcl,SUPPLY_PIN_LAYER MACRO_HALO)
+
+$(BUILD_DIR)/pdn.odb: $(BUILD_DIR)/pdn.hash
+	$(call openroad,pdn)
+
+# placement
+PLACE_VARIABLES := PLACE_DENSITY MAX_ROUTING_LAYER SETUP_SLACK_MARGIN SCAN_DOMAINS SLOW_LIB_FILES FAST_LIB_FILES FLOW_DONT_USE
+
+$(BUILD_DIR)/global_place.hash: $(BUILD_DIR)/pdn.odb FORCE
+	$(call stamp,$< $(SDC_FILE) $(SCRIPTS)/load.tcl $(SCRIPTS)/scan_swap.tcl $(SCRIPTS)/global_place.tcl,$(PLACE_VARIABLES))
+
+$(BUILD_DIR)/global_place.odb: $(BUILD_DIR)/global_place.hash
+	$(call openroad,global_place)
+
+$(BUILD_DIR)/place.hash: $(BUILD_DIR)/global_place.odb FORCE
+	$(call stamp,$< $(SDC_FILE) $(SCRIPTS)/load.tcl $(SCRIPTS)/scan_stitch.tcl $(SCRIPTS)/place.tcl,$(PLACE_VARIABLES))
+
+$(BUILD_DIR)/placed.odb: $(BUILD_DIR)/place.hash
+	$(call openroad,place)
+	tail -n +2 $(BUILD_DIR)/reports/place.csv | sed 's/^/$(RUN),/' >> runs/runs.csv
+
+# abstract views
+# one session a corner, because with both loaded the fast view gets the slow clock-to-output
+$(BUILD_DIR)/abstract.hash: $(BUILD_DIR)/placed.odb FORCE
+	$(call stamp,$< $(SDC_FILE) $(SCRIPTS)/load.tcl $(SCRIPTS)/abstract.tcl,SLOW_LIB_FILES FAST_LIB_FILES)
+
+$(BUILD_DIR)/abstract/$(LEVEL).lef: $(BUILD_DIR)/abstract.hash
+	cd $(BUILD_DIR) && ABSTRACT_CORNER=slow $(OPENROAD) $(SCRIPTS)/abstract.tcl 2>&1 | tee logs/abstract_slow.log
+	cd $(BUILD_DIR) && ABSTRACT_CORNER=fast $(OPENROAD) $(SCRIPTS)/abstract.tcl 2>&1 | tee logs/abstract_fast.log
+
+# checks
+# an object that a constraint names and the timer can't find, a macro that global_place.tcl
+# finds out of place, or a supply pin off its net; check_setup's report must be empty
+CI_PATTERNS := (port|pin|instance|net|clock|cell|lib cell|library) '[^']*' not found|no valid objects|illegal macro|unconnected supply|\[ERROR
+
+.PHONY: level-synth level-floorplan level-pdn level-global-place level-place level-abstract \
+  level-check-floorplan level-ci-check level-image
+
+level-synth: $(BUILD_DIR)/synth.v
+	@grep -E "cells$$|Chip area" $(BUILD_DIR)/reports/synth_stat.txt | head -2
+level-floorplan: $(BUILD_DIR)/floorplan.odb
+level-pdn: $(BUILD_DIR)/pdn.odb
+level-global-place: $(BUILD_DIR)/global_place.odb
+level-place: $(BUILD_DIR)/placed.odb
+level-abstract: $(BUILD_DIR)/abstract/$(LEVEL).lef
+
+level-ci-check:
+	@if grep -HE "$(CI_PATTERNS)" $(BUILD_DIR)/logs/{floorplan,pdn,global_place}.log \
+	    || grep -H . $(BUILD_DIR)/reports/check_setup.rpt; then \
+	  echo "ci-place: FAIL"; exit 1; fi
+	@echo "ci-place: pass"
+
+level-check-floorplan: $(BUILD_DIR)/placed.odb
+	python3 scripts/check_floorplan.py --config flow/$(LEVEL)/config.mk --def $(BUILD_DIR)/placed.def \
+	  --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
+
+# the picture is reduced to 16 colours to stay under 200 kB
+level-image: $(BUILD_DIR)/placed.odb
+	cd $(BUILD_DIR) && QT_QPA_PLATFORM=offscreen IMAGE_FILE=$(BUILD_DIR)/placed.png \
+	  openroad -gui -no_init $(SCRIPTS)/image.tcl 2>&1 | tee logs/image.log
+	convert $(BUILD_DIR)/placed.png -colors 16 PNG8:runs/$(LEVEL)_placed.png
+
+endif

@@ -1,0 +1,45 @@
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+PARTITION_VIEWS := $(PROJECT_DIR)/build
+
+export DESIGN_NAME = fence_tracker
+export PLATFORM = asap7
+
+# synthesis
+# the partitions are black boxes, known by the abstracts of their placed layouts
+export VERILOG_FILES = $(shell tclsh $(PROJECT_DIR)/flow/scripts/rtl_files.tcl $(PROJECT_DIR)/rtl fence_tracker line_slice epoch_engine)
+export SDC_FILE = $(PROJECT_DIR)/flow/sdc/fence_tracker.sdc
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_BLACKBOXES = line_slice epoch_engine
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 1250
+export ADDITIONAL_LEFS = $(PARTITION_VIEWS)/line_slice/abstract/line_slice.lef \
+  $(PARTITION_VIEWS)/epoch_engine/abstract/epoch_engine.lef
+export ADDITIONAL_LIBS = $(PARTITION_VIEWS)/line_slice/abstract/line_slice_slow.lib \
+  $(PARTITION_VIEWS)/epoch_engine/abstract/epoch_engine_slow.lib
+
+# corners
+export SLOW_MACRO_LIBS = $(ADDITIONAL_LIBS)
+export FAST_MACRO_LIBS = $(PARTITION_VIEWS)/line_slice/abstract/line_slice_fast.lib \
+  $(PARTITION_VIEWS)/epoch_engine/abstract/epoch_engine_fast.lib
+
+# floorplan
+# the top's own cells are sized at half of the area left to them; the north reserve is added on top
+export CORE_UTILIZATION = 50
+export CORE_MARGIN = 1.08
+export MACRO_HALO = 1.08
+export SLICE_GAP = 2.16
+export WEST_CHANNEL = 10.8
+export SOUTH_STRIP = 12.96
+export EAST_STRIP_MIN = 10.8
+export PIN_LAYER_HORIZONTAL = M4
+export PIN_LAYER_VERTICAL = M5
+
+# placement
+# the scan chains stitched here, by position or by clock
+export SCAN_DOMAINS = core_clk hclk
+export PLACE_DENSITY = 0.55
+export MAX_ROUTING_LAYER = M7
+export SETUP_SLACK_MARGIN = 0

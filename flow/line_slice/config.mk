@@ -1,0 +1,42 @@
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+
+export DESIGN_NAME = line_slice
+export PLATFORM = asap7
+
+# synthesis
+export VERILOG_FILES = $(shell tclsh $(PROJECT_DIR)/flow/scripts/rtl_files.tcl $(PROJECT_DIR)/rtl line_slice)
+export SDC_FILE = $(PROJECT_DIR)/flow/sdc/line_slice.sdc
+export SYNTH_HDL_FRONTEND = slang
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 1250
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
+
+# corners
+# the macros have one typical view, which serves both corners
+export SLOW_MACRO_LIBS = $(ADDITIONAL_LIBS)
+export FAST_MACRO_LIBS = $(ADDITIONAL_LIBS)
+
+# floorplan
+# the core is two macros tall plus 14 rows above and below them, and as wide as the utilization needs
+export CORE_UTILIZATION = 52
+export CORE_HEIGHT = 50.76
+export CORE_MARGIN = 1.08
+export MACRO_HALO = 1.08
+export MACRO_CHANNEL = 6.48
+export MACRO_EDGE_STRIP = 4.32
+export PIN_LAYER_HORIZONTAL = M4
+export PIN_LAYER_VERTICAL = M5
+
+# power grid
+export SUPPLY_PIN_LAYER = M6
+
+# placement
+# the scan chains stitched here, by position or by clock
+export SCAN_DOMAINS = position position
+export PLACE_DENSITY = 0.62
+export MAX_ROUTING_LAYER = M6
+export SETUP_SLACK_MARGIN = 0

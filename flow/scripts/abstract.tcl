@@ -1,0 +1,15 @@
+# one corner a session, because with several loaded every view gets the slow clock-to-output
+set corner $::env(ABSTRACT_CORNER)
+set load_corners [list $corner]
+set load_database $::env(BUILD_DIR)/placed.odb
+source [file join [file dirname [info script]] load.tcl]
+set timing_model_view 1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+
+file mkdir $::env(BUILD_DIR)/abstract
+write_timing_model -library_name $::env(DESIGN_NAME)_$corner \
+  $::env(BUILD_DIR)/abstract/$::env(DESIGN_NAME)_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $::env(BUILD_DIR)/abstract/$::env(DESIGN_NAME).lef
+}

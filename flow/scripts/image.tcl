@@ -1,0 +1,11 @@
+# layout picture of the placed level, with cell outlines but no layers; below about 0.25 um
+# a pixel the viewer leaves standard cells out
+read_db $::env(BUILD_DIR)/placed.odb
+set die [[ord::get_db_block] getDieArea]
+set width [ord::dbu_to_microns [$die dx]]
+set height [ord::dbu_to_microns [$die dy]]
+gui::set_display_controls "Layers/*" visible false
+gui::set_display_controls "Instances/Physical/*" visible false
+save_image -area [list 0 0 $width $height] -resolution [expr {max($width, $height) / 1000.0}] \
+  $::env(IMAGE_FILE)
+exit

@@ -1,0 +1,79 @@
+# scan chains
+# a partition's scan flops are split into its two chains by position from west to east; the top's
+# chain 0 takes its core_clk flops and chain 1 its hclk flops. Each chain snakes through bands of
+# 40 rows so that its links stay short.
+proc clock_root {net} {
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm CLK] getNet]
+  }
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach bterm [$net getBTerms] {
+    return [$bterm getName]
+  }
+  return ""
+}
+
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    lassign [$inst getLocation] x y
+    lappend flops [list $x $y $inst [clock_root [[$inst findITerm CLK] getNet]]]
+  }
+}
+set flops [lsort -integer -index 0 $flops]
+set domains $::env(SCAN_DOMAINS)
+set chains [llength $domains]
+set band [ord::microns_to_dbu 10.8]
+set per_chain [expr {int(ceil([llength $flops] / double($chains)))}]
+
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set domain [lindex $domains $chain]
+  if {$domain eq "position"} {
+    set members [lrange $flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
+  } else {
+    set members [lsearch -all -inline -exact -index 3 $flops $domain]
+  }
+  set ordered [lsort -command {apply {{a b} {
+    set band_a [expr {[lindex $a 1] / $::band}]
+    set band_b [expr {[lindex $b 1] / $::band}]
+    if {$band_a != $band_b} {
+      return [expr {$band_a - $band_b}]
+    }
+    set sign [expr {$band_a % 2 ? -1 : 1}]
+    return [expr {$sign * ([lindex $a 0] - [lindex $b 0])}]
+  }}} $members]
+
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set previous [$scan_in getNet]
+  if {$previous eq "NULL"} {
+    set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $scan_in connect $previous
+  }
+  foreach entry $ordered {
+    set inst [lindex $entry 2]
+    [$inst findITerm SI] connect $previous
+    set output [$inst findITerm QN]
+    set previous [$output getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "[$inst getName]_scan"]
+      $output connect $previous
+    }
+  }
+
+  # the last flop drives scan_out in place of the tie cell that synthesis left on it
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  set tie_net [$scan_out getNet]
+  $scan_out disconnect
+  $scan_out connect $previous
+  if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0 && [llength [$tie_net getITerms]] == 1} {
+    odb::dbInst_destroy [[lindex [$tie_net getITerms] 0] getInst]
+    odb::dbNet_destroy $tie_net
+  }
+  puts "scan chain $chain: [llength $ordered] flops"
+}

@@ -1,0 +1,99 @@
+# times in ps, loads in fF
+
+if {[info exists ::SIGNOFF_MODE]} {
+  set mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+} else {
+  set mode func
+}
+
+# core_clk
+set core_period [dict get {func 1250 shift 10000} $mode]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+set_clock_uncertainty -setup 35 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# test mode
+if {$mode eq "func"} {
+  # scan_en is low in func, so only the flops' functional inputs are timed
+  set_case_analysis 0 [get_ports scan_en]
+} else {
+  # scan_en is high in shift, so only the scan inputs are timed
+  set_case_analysis 1 [get_ports scan_en]
+}
+
+# derates
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# the macro has a typical view only, so it is derated by 10%
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram7_128x64]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram7_128x64]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+# the clock's driver is left out where the timing model is written, which would add it to every arc
+if {![info exists ::timing_model_view]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports core_clk]
+}
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+
+if {$mode eq "func"} {
+  # write requests and credits, west
+  set inputs [get_ports {wr_valid wr_addr[*] wr_domain[*] wr_epoch[*] wr_flag}]
+  set_input_delay {*}$outside -max 625 $inputs
+  set_input_delay {*}$outside -min 0 $inputs
+  set_output_delay {*}$outside -max 625 [get_ports wr_credit]
+  set_output_delay {*}$outside -min 0 [get_ports wr_credit]
+
+  # retires, west
+  set outputs [get_ports {rt_valid rt_domain[*] rt_epoch[*]}]
+  set_output_delay {*}$outside -max 625 $outputs
+  set_output_delay {*}$outside -min 0 $outputs
+  set_input_delay {*}$outside -max 700 [get_ports rt_ready]
+  set_input_delay {*}$outside -min 0 [get_ports rt_ready]
+
+  # issued writes, east
+  set outputs [get_ports {iw_valid iw_addr[*] iw_tag[*] iw_flag}]
+  set_output_delay {*}$outside -max 625 $outputs
+  set_output_delay {*}$outside -min 0 $outputs
+  set_input_delay {*}$outside -max 700 [get_ports iw_ready]
+  set_input_delay {*}$outside -min 0 [get_ports iw_ready]
+
+  # go acknowledgments, east
+  set inputs [get_ports {go_valid go_tag[*]}]
+  set_input_delay {*}$outside -max 625 $inputs
+  set_input_delay {*}$outside -min 0 $inputs
+  set_output_delay {*}$outside -max 625 [get_ports go_credit]
+  set_output_delay {*}$outside -min 0 [get_ports go_credit]
+
+  # snoops and responses, east
+  set inputs [get_ports {sn_valid sn_addr[*] sn_id[*]}]
+  set_input_delay {*}$outside -max 625 $inputs
+  set_input_delay {*}$outside -min 0 $inputs
+  set outputs [get_ports {sr_valid sr_id[*] sq_valid sq_id[*] sq_hit}]
+  set_output_delay {*}$outside -max 625 $outputs
+  set_output_delay {*}$outside -min 0 $outputs
+  set_input_delay {*}$outside -max 700 [get_ports {sr_ready sq_ready}]
+  set_input_delay {*}$outside -min 0 [get_ports {sr_ready sq_ready}]
+
+  # status
+  set outputs [get_ports {err_go occupancy[*]}]
+  set_output_delay {*}$outside -max 625 $outputs
+  set_output_delay {*}$outside -min 0 $outputs
+
+  # reset and scan
+  set inputs [get_ports {rst_n scan_en scan_in[*]}]
+  set_input_delay {*}$outside -max 625 $inputs
+  set_input_delay {*}$outside -min 0 $inputs
+  set_output_delay {*}$outside -max 625 [get_ports {scan_out[*]}]
+  set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+} else {
+  set_input_delay {*}$outside -max 4000 [all_inputs -no_clocks]
+  set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
+  set_output_delay {*}$outside -max 4000 [all_outputs]
+  set_output_delay {*}$outside -min 0 [all_outputs]
+}

@@ -1,0 +1,321 @@
+#!/usr/bin/env python3
+"""Hold a placed level and its flow settings to the floorplan and scan targets."""
+
+import argparse
+import re
+import sys
+
+# pin sides of each level, by port name pattern
+PIN_SIDES = {
+    "line_slice": {
+        "west": [r"core_clk", r"rst_n", r"scan_.*", r"wr_.*", r"rt_.*"],
+        "east": [r"iw_.*", r"go_.*", r"sn_.*", r"sr_.*", r"sq_.*", r"err_go", r"occupancy.*"],
+    },
+    "epoch_engine": {
+        "west": [r"desc_.*", r"fc_.*"],
+        "east": [r"is_.*", r"fr_.*", r"flag_inside", r"rt_.*", r"err_desc_.*"],
+        "south": [r"core_clk", r"rst_n", r"scan_.*", r"query_.*"],
+    },
+    "fence_tracker": {
+        "west": [r"desc_.*", r"fc_.*"],
+        "east": [r"iw_.*", r"go_.*", r"snp_.*", r"sr_.*"],
+        "south": [r"core_clk", r"core_rst_n", r"hclk", r"hresetn", r"h.*", r"scan_.*", r"test_mode"],
+        "north": [r"err_link", r"err_descriptor"],
+    },
+}
+
+# highest signal layer, supply pin layer and scan chains of each level
+LIMITS = {
+    "line_slice": {"signal_layer": 6, "supply_pin_layer": 6, "chains": 2},
+    "epoch_engine": {"signal_layer": 6, "supply_pin_layer": 6, "chains": 2},
+    "fence_tracker": {"signal_layer": 7, "supply_pin_layer": 9, "chains": 2},
+}
+
+# utilization may lie a point under the floorplan target, where placement removed synthesis
+# buffers, and up to ten points over it, where repair added cells
+UTILIZATION_BELOW = 1.0
+UTILIZATION_ABOVE = 10.0
+
+FLOP = re.compile(r"^(DFF|SDF|ASYNC_DFF)")
+SCAN_FLOP = re.compile(r"^SDF")
+
+
+def read_config(path):
+    settings = {}
+    for line in open(path):
+        match = re.match(r"^\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
+        if match:
+            settings[match.group(1)] = match.group(2)
+    return settings
+
+
+def read_lefs(paths):
+    macros = {}
+    for path in paths:
+        name = None
+        pin = None
+        for line in open(path):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] in ("SITE", "LAYER", "VIA") and name is None or words[0] == "SITE" and len(words) > 2:
+                name = None
+                continue
+            if words[0] == "MACRO":
+                name = words[1]
+                macros[name] = {"class": "", "size": (0.0, 0.0), "pin_x": []}
+            elif name is None:
+                continue
+            elif words[0] == "CLASS" and not macros[name]["class"]:
+                macros[name]["class"] = words[1]
+            elif words[0] == "SIZE":
+                macros[name]["size"] = (float(words[1]), float(words[3]))
+            elif words[0] == "PIN":
+                pin = words[1]
+            elif words[0] == "USE" and pin is not None and words[1] in ("POWER", "GROUND"):
+                pin = None
+            elif words[0] == "RECT" and pin is not None:
+                macros[name]["pin_x"].append((float(words[1]) + float(words[3])) / 2)
+            elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+                pin = None
+    return macros
+
+
+def statements(text, section):
+    match = re.search(r"^%s\b.*?;(.*?)^END %s" % (section, section), text, re.S | re.M)
+    if not match:
+        return []
+    return [s.strip() for s in match.group(1).split(";") if s.strip().startswith("-")]
+
+
+def read_def(path):
+    text = open(path).read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [float(v) / units for v in re.search(r"DIEAREA\s*\(\s*(\S+)\s+(\S+)\s*\)\s*\(\s*(\S+)\s+(\S+)\s*\)", text).groups()]
+
+    rows = []
+    for match in re.finditer(r"^ROW \S+ \S+ (\S+) (\S+) \S+ DO (\d+) BY (\d+) STEP (\S+) (\S+)", text, re.M):
+        x, y, count, _, step, _ = match.groups()
+        rows.append((float(x) / units, float(y) / units, float(x) / units + int(count) * float(step) / units))
+
+    components = {}
+    for statement in statements(text, "COMPONENTS"):
+        words = statement.split()
+        placed = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (\S+) (\S+) \) (\S+)", statement)
+        components[words[1]] = {
+            "master": words[2],
+            "status": placed.group(1) if placed else "UNPLACED",
+            "x": float(placed.group(2)) / units if placed else None,
+            "y": float(placed.group(3)) / units if placed else None,
+            "orient": placed.group(4) if placed else None,
+        }
+
+    pins = {}
+    for statement in statements(text, "PINS"):
+        words = statement.split()
+        layer = re.search(r"\+ LAYER (\S+)", statement)
+        placed = re.search(r"\+ (?:PLACED|FIXED) \( (\S+) (\S+) \)", statement)
+        use = re.search(r"\+ USE (\S+)", statement)
+        pins.setdefault(words[1], []).append({
+            "layer": layer.group(1) if layer else None,
+            "layers": re.findall(r"\+ LAYER (\S+)", statement),
+            "x": float(placed.group(1)) / units if placed else None,
+            "y": float(placed.group(2)) / units if placed else None,
+            "use": use.group(1) if use else "SIGNAL",
+        })
+
+    nets = {}
+    for statement in statements(text, "NETS"):
+        name = statement.split()[1]
+        nets[name] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement)
+
+    special_layers = set(re.findall(r"^\s*(?:\+ ROUTED|NEW) (M\d+)", "\n".join(
+        statements(text, "SPECIALNETS")), re.M))
+    return die, rows, components, pins, nets, special_layers
+
+
+def layer_number(name):
+    return int(re.sub(r"\D", "", name or "0") or 0)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--config", required=True)
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    args = parser.parse_args()
+
+    settings = read_config(args.config)
+    level = settings["DESIGN_NAME"]
+    cells = read_lefs(args.lef)
+    die, rows, components, pins, nets, special_layers = read_def(args.def_path)
+    failures = []
+
+    def check(condition, message):
+        print(("ok    " if condition else "FAIL  ") + message)
+        if not condition:
+            failures.append(message)
+
+    # utilization
+    core = (min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows), max(r[1] for r in rows) + 0.27)
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    cell_area = 0.0
+    macro_area = 0.0
+    macros = {}
+    for name, component in components.items():
+        master = cells.get(component["master"])
+        check(master is not None, "%s has a LEF view (%s)" % (name, component["master"])) if master is None else None
+        if master is None:
+            continue
+        area = master["size"][0] * master["size"][1]
+        if master["class"] == "BLOCK":
+            macro_area += area
+            macros[name] = component
+        else:
+            cell_area += area
+    utilization = 100.0 * (cell_area + macro_area) / core_area
+    target = float(settings["CORE_UTILIZATION"])
+    if level == "fence_tracker":
+        print("info  top utilization %.1f%% (own cells and partitions over the core)" % utilization)
+    else:
+        low = target - UTILIZATION_BELOW
+        high = target + UTILIZATION_ABOVE
+        check(low <= utilization <= high, "utilization %.1f%% lies between %.0f%% and %.0f%%" % (utilization, low, high))
+    check(all(c["status"] != "UNPLACED" for c in components.values()), "every instance is placed")
+
+    # macros, keep-outs and pin channels
+    halo = float(settings.get("MACRO_HALO", "0"))
+    channel = float(settings.get("MACRO_CHANNEL", "0"))
+    boxes = {}
+    for name, macro in macros.items():
+        width, height = cells[macro["master"]]["size"]
+        boxes[name] = (macro["x"], macro["y"], macro["x"] + width, macro["y"] + height)
+    for name, macro in sorted(macros.items()):
+        box = boxes[name]
+        check(macro["status"] in ("FIXED", "FIRM", "COVER"), "%s is fixed" % name)
+        check(macro["orient"] in ("N", "FN"), "%s is R0 or MY (%s)" % (name, macro["orient"]))
+        check(core[0] <= box[0] and core[1] <= box[1] and box[2] <= core[2] and box[3] <= core[3], "%s lies in the core" % name)
+        pin_x = cells[macro["master"]]["pin_x"]
+        if pin_x and level != "fence_tracker" and channel > 0:
+            west = sum(pin_x) / len(pin_x) < cells[macro["master"]]["size"][0] / 2
+            if macro["orient"] == "FN":
+                west = not west
+            front = (box[0] - channel, box[1], box[0], box[3]) if west else (box[2], box[1], box[2] + channel, box[3])
+            blocked = [other for other, b in boxes.items() if other != name
+                       and max(front[0], b[0]) < min(front[2], b[2]) and max(front[1], b[1]) < min(front[3], b[3])]
+            check(not blocked and core[0] <= front[0] and front[2] <= core[2],
+                  "%s has a clear %.2f um pin channel on its %s edge" % (name, channel, "west" if west else "east"))
+        intruders = []
+        for other, component in components.items():
+            if other in macros or component["x"] is None:
+                continue
+            width, height = cells[component["master"]]["size"]
+            if (component["x"] < box[2] + halo - 1e-3 and component["x"] + width > box[0] - halo + 1e-3
+                    and component["y"] < box[3] + halo - 1e-3 and component["y"] + height > box[1] - halo + 1e-3):
+                intruders.append(other)
+        check(not intruders, "no cell within the %.2f um keep-out of %s%s" % (halo, name, (" (%s ...)" % intruders[0]) if intruders else ""))
+
+    # north reserve of the top
+    if level == "fence_tracker":
+        reserve = die[1] + 0.9 * (die[3] - die[1])
+        inside = [n for n, c in components.items() if c["y"] is not None and c["y"] + 0.27 > reserve + 1e-3]
+        check(not inside, "no cell in the north tenth")
+        stray = [p for p, shapes in pins.items() if p not in ("err_link", "err_descriptor")
+                 and any(s["use"] == "SIGNAL" and s["y"] is not None and s["y"] > reserve for s in shapes)]
+        check(not stray, "no pin but the error outputs in the north tenth")
+
+    # pin sides
+    sides = PIN_SIDES[level]
+    tolerance = 0.5
+    for pin, shapes in sorted(pins.items()):
+        shape = shapes[0]
+        if shape["use"] in ("POWER", "GROUND"):
+            continue
+        base = re.sub(r"\[\d+\]$", "", pin)
+        expected = [side for side, patterns in sides.items() if any(re.fullmatch(p, base) for p in patterns)]
+        if shape["x"] is None:
+            check(False, "pin %s is placed" % pin)
+            continue
+        actual = ("west" if abs(shape["x"] - die[0]) < tolerance else
+                  "east" if abs(shape["x"] - die[2]) < tolerance else
+                  "south" if abs(shape["y"] - die[1]) < tolerance else
+                  "north" if abs(shape["y"] - die[3]) < tolerance else "inside")
+        if not expected or actual != expected[0]:
+            check(False, "pin %s is on the %s edge, planned %s" % (pin, actual, expected[0] if expected else "nowhere"))
+    signal_pins = [p for p, s in pins.items() if s[0]["use"] not in ("POWER", "GROUND")]
+    print("info  %d signal pins checked against their planned edges" % len(signal_pins))
+
+    # routing layers
+    limits = LIMITS[level]
+    top = settings.get("MAX_ROUTING_LAYER", "M%d" % limits["signal_layer"])
+    check(layer_number(top) <= limits["signal_layer"], "signal routing ends at %s (at most M%d)" % (top, limits["signal_layer"]))
+    wrong = [p for p in signal_pins if layer_number(pins[p][0]["layer"]) > limits["signal_layer"]]
+    check(not wrong, "signal pins lie on M%d or below" % limits["signal_layer"])
+    supply = [l for p, shapes in pins.items() for s in shapes if s["use"] in ("POWER", "GROUND") for l in s["layers"]]
+    if level != "fence_tracker":
+        check(supply and all(layer_number(l) == limits["supply_pin_layer"] for l in supply),
+              "supply pins lie on M%d (%d shapes)" % (limits["supply_pin_layer"], len(supply)))
+    check(all(layer_number(l) <= limits["supply_pin_layer"] for l in special_layers),
+          "supply straps end at M%d (%s)" % (limits["supply_pin_layer"], " ".join(sorted(special_layers))))
+
+    # scan chains
+    flops = {n: c for n, c in components.items() if FLOP.match(c["master"])}
+    scan = {n for n, c in flops.items() if SCAN_FLOP.match(c["master"])}
+    plain = sorted(set(flops) - scan)
+    check(not plain, "every flop is a scan flop (%d of %d)%s" % (len(scan), len(flops), (" e.g. %s" % plain[0]) if plain else ""))
+    si_loads = {}
+    qn_net = {}
+    buffer_outputs = {}
+    port_net = {}
+    buffer_pins = {}
+    for net, terminals in nets.items():
+        for component, pin in terminals:
+            if component == "PIN":
+                port_net[pin] = net
+            elif component in scan and pin == "SI":
+                si_loads.setdefault(net, []).append(component)
+            elif component in scan and pin == "QN":
+                qn_net[component] = net
+            elif component in components and components[component]["master"].startswith("BUF"):
+                buffer_pins.setdefault(component, {})[pin] = net
+    for pins_of in buffer_pins.values():
+        if "A" in pins_of and "Y" in pins_of:
+            buffer_outputs.setdefault(pins_of["A"], []).append(pins_of["Y"])
+
+    def reach(net):
+        # the nets that a net reaches through buffers, which repair and port buffering insert
+        found = [net]
+        for hop in found:
+            found.extend(n for n in buffer_outputs.get(hop, []) if n not in found)
+        return found
+
+    if not si_loads:
+        print("info  scan chains unstitched")
+    else:
+        chained = set()
+        for chain in range(limits["chains"]):
+            scan_out = port_net.get("scan_out[%d]" % chain)
+            net = port_net.get("scan_in[%d]" % chain)
+            length = 0
+            ends = False
+            while net is not None:
+                reached = reach(net)
+                if length > 0 and scan_out in reached:
+                    ends = True
+                    break
+                nexts = [flop for n in reached for flop in si_loads.get(n, [])]
+                if len(nexts) != 1 or nexts[0] in chained:
+                    break
+                chained.add(nexts[0])
+                length += 1
+                net = qn_net.get(nexts[0])
+            check(ends, "scan chain %d runs from scan_in[%d] to scan_out[%d] through %d flops"
+                  % (chain, chain, chain, length))
+        check(chained == scan, "every scan flop is on a chain (%d of %d)" % (len(chained), len(scan)))
+
+    print("%s: %d failures" % (level, len(failures)))
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
