@@ -175,3 +175,41 @@ level-image: $(BUILD_DIR)/placed.odb
 	convert $(BUILD_DIR)/placed.png -colors 16 PNG8:runs/$(LEVEL)_placed.png
 
 endif
+
+# verification
+# the sign-off command judges the bench, coverage and mutants; make only starts it
+SIGNOFF_JOBS ?= 4
+FUNCTION_CHECKS ?= lock,design,bench,mutants
+
+.PHONY: model model-test function-% early-% ci ci-function ci-early ci-synth-top
+
+model:
+	model/run_models.sh build/model
+
+model-test:
+	python3 model/test_ftr_model.py
+
+function-%:
+	signoff run signoff/$*.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/function_$*
+
+# continuous integration
+# the main partition is placed; the engine is judged on its netlist, and the top on a netlist
+# synthesized with its partitions known only by their RTL ports
+ci-synth-top:
+	$(MAKE) --no-print-directory LEVEL=fence_tracker TOP_WITHOUT_VIEWS=1 \
+	  BUILD_DIR=$(abspath build/fence_tracker_ci) level-synth
+
+early-line_slice: place-line_slice
+	signoff run signoff/line_slice.toml --early build/line_slice/placed.odb -j $(SIGNOFF_JOBS)
+early-epoch_engine: synth-epoch_engine
+	signoff run signoff/epoch_engine.toml --early build/epoch_engine/synth.v -j $(SIGNOFF_JOBS)
+early-fence_tracker: ci-synth-top
+	signoff run signoff/fence_tracker.toml --early build/fence_tracker_ci/synth.v -j $(SIGNOFF_JOBS)
+
+ci-function: model-test $(addprefix function-,$(LEVELS))
+
+ci-early: $(addprefix early-,$(LEVELS))
+
+ci:
+	$(MAKE) --no-print-directory -j 3 ci-function ci-place ci-synth-top synth-epoch_engine
+	$(MAKE) --no-print-directory ci-early check-floorplan-line_slice

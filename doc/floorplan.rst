@@ -215,13 +215,11 @@ are the specification's (Sainfoin-FTR requirements, Targets).
      - 625
      - 625
 
-A partition's budget is the time that the top takes outside it. The epoch engine owns the west port
-registers, so its ``desc_*`` and ``fc_*`` budgets are the top's plus 25 ps for the top's port buffer
-and the wire from the top's west edge to the engine's. Every other partition port meets the top's own
-logic. The top keeps the split of its own unnamed ports there, half a period each way, because the
-partition drives or captures the port with a register and the top needs one register stage of its
-own. A ready that the top computes from the partition's registered valid (a merge grant) arrives 75
-ps later, at 700 ps, which leaves the partition 515 ps for its own use of it.
+The partitions' budgets are derived in the Specification chapter, section Partition port budgets,
+from one period shared across the channel: 250 ps for the driving partition's clock to output, 300
+ps for the top's channel and its steering or merge logic, 665 ps for the receiving partition and 35
+ps of uncertainty. The engine's west ports add 50 ps for the top's port buffer and wire to the top's
+own budgets.
 
 .. list-table:: Partition budgets in func
    :header-rows: 1
@@ -232,24 +230,16 @@ ps later, at 700 ps, which leaves the partition 515 ps for its own use of it.
      - Output delay
    * - ``epoch_engine``
      - ``desc_*``, ``fc_*``
-     - 525
-     - 585
+     - 550
+     - 610
    * - ``epoch_engine``
-     - ``is_*``, ``fr_*``, ``flag_inside``, ``rt_*``, ``query_*``, ``err_desc_*``, ``rst_n``, ``scan_*``
-     - 625
-     - 625
-   * - ``epoch_engine``
-     - ``is_ready``, ``fr_ready``
-     - 700
-     -
+     - every other port
+     - 550
+     - 965
    * - ``line_slice``
-     - ``wr_*``, ``rt_*``, ``iw_*``, ``go_*``, ``sn_*``, ``sr_*``, ``sq_*``, ``err_go``, ``occupancy``, ``rst_n``, ``scan_*``
-     - 625
-     - 625
-   * - ``line_slice``
-     - ``rt_ready``, ``iw_ready``, ``sr_ready``, ``sq_ready``
-     - 700
-     -
+     - every port
+     - 550
+     - 965
 
 In shift, every port of every level has 4,000 ps each way, as at the top. Minimum delays are 0.
 Inputs are driven by ``BUFx4_ASAP7_75t_R`` and outputs load 10 fF, as at the top. The partitions'

@@ -113,7 +113,6 @@ module fence_tracker
   // flag order
   logic [3:0] flag_allowed;
   logic       flag_issued;
-  logic       flag_room;
   logic [3:0] flag_holding;
   logic       flag_inside;
 
@@ -375,7 +374,6 @@ module fence_tracker
     .wr_epoch     (slice_wr_epoch),
     .wr_flag      (slice_wr_flag),
     .wr_credit    (slice_wr_credit),
-    .flag_room    (flag_room),
     .flag_holding (flag_holding)
   );
 
@@ -386,8 +384,7 @@ module fence_tracker
     .issued      (flag_issued),
     .allowed     (flag_allowed),
     .holding     (flag_holding),
-    .holding_any (flag_inside),
-    .room        (flag_room)
+    .holding_any (flag_inside)
   );
 
   ftr_retire_merge u_retire_merge (

@@ -5,11 +5,11 @@ module ftr_flag_order (
   input  logic       issued,
   output logic [3:0] allowed,
   output logic [3:0] holding,
-  output logic       holding_any,
-  output logic       room
+  output logic       holding_any
 );
 
-  localparam int DEPTH = 16;
+  // a slice holds one flag at a time, so at most four are in order here
+  localparam int DEPTH = 8;
   localparam int POINTER_W = $clog2(DEPTH);
 
   logic [DEPTH-1:0][1:0]  slot;
@@ -30,7 +30,6 @@ module ftr_flag_order (
       read_pointer <= '0;
       write_pointer <= '0;
       count <= '0;
-      room <= 1'b1;
     end else begin
       if (push) begin
         write_pointer <= write_pointer + 1'b1;
@@ -39,7 +38,6 @@ module ftr_flag_order (
         read_pointer <= read_pointer + 1'b1;
       end
       count <= count_next;
-      room <= count_next < (POINTER_W + 1)'(DEPTH);
     end
   end
 

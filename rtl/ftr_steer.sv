@@ -28,7 +28,6 @@ module ftr_steer
   output logic [3:0]                   wr_flag,
   input  logic [3:0]                   wr_credit,
 
-  input  logic                         flag_room,
   input  logic [3:0]                   flag_holding
 );
 
@@ -78,13 +77,13 @@ module ftr_steer
   assign next_yields = is_valid && is_addr == head_entry[next_slice][ENTRY_W-1 -: ADDR_W];
   // an aged flag whose slice still holds a flag can't go, so it holds back nothing
   assign next_urgent = next_aged && !next_yields && !flag_holding[next_slice];
-  assign next_credit = credit_ok[next_slice] && flag_room && !flag_holding[next_slice];
+  assign next_credit = credit_ok[next_slice] && !flag_holding[next_slice];
 
   // an aged flag that can go holds back the plain write of every slice, so
   // that at most one write enters the slices a cycle
   assign aged_go = next_valid && next_urgent && next_credit;
   assign aged_holds = next_valid && next_urgent && next_slice == is_slice;
-  assign is_ready = credit_ok[is_slice] && !aged_go && !aged_holds && (!is_flag || (flag_room && !flag_holding[is_slice]));
+  assign is_ready = credit_ok[is_slice] && !aged_go && !aged_holds && (!is_flag || !flag_holding[is_slice]);
   assign plain_go = is_valid && is_ready;
   assign flag_go = next_valid && next_credit && (next_urgent || !plain_go);
 

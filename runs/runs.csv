@@ -46,3 +46,8 @@ fence_tracker-20261223-2112,fence_tracker,place,-0.195,-0.195,-0.000,n/a,1277.6,
 epoch_engine-20261223-2127,epoch_engine,place,-0.021,-0.264,-0.012,n/a,5350.3,54.4,41468,4
 fence_tracker-20261223-2135,fence_tracker,synth,n/a,n/a,n/a,n/a,32927.6,n/a,7312,4
 fence_tracker-20261223-2135,fence_tracker,place,-0.196,-0.196,0.000,n/a,1273.5,87.6,11259,4
+fence_tracker-20261223-2144,fence_tracker,synth,n/a,n/a,n/a,n/a,32905.3,n/a,7151,6
+fence_tracker-20261223-2146,fence_tracker,synth,n/a,n/a,n/a,n/a,32905.3,n/a,7151,2
+fence_tracker-20261223-2144,fence_tracker,place,0.025,0.000,-0.000,n/a,1252.5,87.6,11101,6
+line_slice-20261223-2144,line_slice,place,0.001,0.000,-0.000,n/a,3722.2,52.2,29495,4
+epoch_engine-20261223-2144,epoch_engine,place,0.009,0.000,-0.012,n/a,5346.8,54.4,41417,4

@@ -28,3 +28,20 @@ vars = { SIGNOFF_MODE = "func" }
 name = "shift"
 sdc = ["flow/sdc/line_slice.sdc"]
 vars = { SIGNOFF_MODE = "shift" }
+
+# partition budgets, derived from the top's in the specification
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.965]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0

@@ -20,6 +20,13 @@ export ADDITIONAL_LEFS = $(PARTITION_VIEWS)/line_slice/abstract/line_slice.lef \
 export ADDITIONAL_LIBS = $(PARTITION_VIEWS)/line_slice/abstract/line_slice_slow.lib \
   $(PARTITION_VIEWS)/epoch_engine/abstract/epoch_engine_slow.lib
 
+# continuous integration synthesizes the top before any partition is placed, with the partitions
+# known only by their RTL ports
+ifeq ($(TOP_WITHOUT_VIEWS),1)
+export ADDITIONAL_LEFS =
+export ADDITIONAL_LIBS =
+endif
+
 # corners
 export SLOW_MACRO_LIBS = $(ADDITIONAL_LIBS)
 export FAST_MACRO_LIBS = $(PARTITION_VIEWS)/line_slice/abstract/line_slice_fast.lib \

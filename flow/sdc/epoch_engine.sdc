@@ -44,52 +44,52 @@ set outside [at_mean_arrival core_clk]
 
 if {$mode eq "func"} {
   # descriptors, west
-  # the top's budget plus 25 ps for its input buffer and the wire to this edge
+  # the top's budget plus 50 ps for its port buffer and the wire to this edge
   set inputs [get_ports {desc_valid desc_data[*]}]
-  set_input_delay {*}$outside -max 525 $inputs
+  set_input_delay {*}$outside -max 550 $inputs
   set_input_delay {*}$outside -min 0 $inputs
-  set_output_delay {*}$outside -max 585 [get_ports desc_ready]
+  set_output_delay {*}$outside -max 610 [get_ports desc_ready]
   set_output_delay {*}$outside -min 0 [get_ports desc_ready]
 
   # fence completions, west
   set outputs [get_ports {fc_valid fc_domain[*] fc_epoch[*]}]
-  set_output_delay {*}$outside -max 585 $outputs
+  set_output_delay {*}$outside -max 610 $outputs
   set_output_delay {*}$outside -min 0 $outputs
-  set_input_delay {*}$outside -max 525 [get_ports fc_ready]
+  set_input_delay {*}$outside -max 550 [get_ports fc_ready]
   set_input_delay {*}$outside -min 0 [get_ports fc_ready]
 
   # plain writes and flag releases to the steering, east
   set outputs [get_ports {is_valid is_slice[*] is_addr[*] is_domain[*] is_epoch[*] is_flag}]
-  set_output_delay {*}$outside -max 625 $outputs
+  set_output_delay {*}$outside -max 965 $outputs
   set_output_delay {*}$outside -min 0 $outputs
   set outputs [get_ports {fr_valid fr_slice[*] fr_addr[*] fr_domain[*] fr_epoch[*]}]
-  set_output_delay {*}$outside -max 625 $outputs
+  set_output_delay {*}$outside -max 965 $outputs
   set_output_delay {*}$outside -min 0 $outputs
-  set_input_delay {*}$outside -max 700 [get_ports {is_ready fr_ready}]
+  set_input_delay {*}$outside -max 550 [get_ports {is_ready fr_ready}]
   set_input_delay {*}$outside -min 0 [get_ports {is_ready fr_ready}]
 
   # flag release and flag order state from the steering, east
   set inputs [get_ports {fr_done flag_inside}]
-  set_input_delay {*}$outside -max 625 $inputs
+  set_input_delay {*}$outside -max 550 $inputs
   set_input_delay {*}$outside -min 0 $inputs
 
   # retires from the merge, east
   set inputs [get_ports {rt_valid rt_domain[*] rt_epoch[*]}]
-  set_input_delay {*}$outside -max 625 $inputs
+  set_input_delay {*}$outside -max 550 $inputs
   set_input_delay {*}$outside -min 0 $inputs
 
   # errors and domain query
   set outputs [get_ports {err_desc_type err_desc_bits query_state[*]}]
-  set_output_delay {*}$outside -max 625 $outputs
+  set_output_delay {*}$outside -max 965 $outputs
   set_output_delay {*}$outside -min 0 $outputs
-  set_input_delay {*}$outside -max 625 [get_ports {query_domain[*]}]
+  set_input_delay {*}$outside -max 550 [get_ports {query_domain[*]}]
   set_input_delay {*}$outside -min 0 [get_ports {query_domain[*]}]
 
   # reset and scan
   set inputs [get_ports {rst_n scan_en scan_in[*]}]
-  set_input_delay {*}$outside -max 625 $inputs
+  set_input_delay {*}$outside -max 550 $inputs
   set_input_delay {*}$outside -min 0 $inputs
-  set_output_delay {*}$outside -max 625 [get_ports {scan_out[*]}]
+  set_output_delay {*}$outside -max 965 [get_ports {scan_out[*]}]
   set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 } else {
   set_input_delay {*}$outside -max 4000 [all_inputs -no_clocks]

@@ -44,52 +44,52 @@ set outside [at_mean_arrival core_clk]
 if {$mode eq "func"} {
   # write requests and credits, west
   set inputs [get_ports {wr_valid wr_addr[*] wr_domain[*] wr_epoch[*] wr_flag}]
-  set_input_delay {*}$outside -max 625 $inputs
+  set_input_delay {*}$outside -max 550 $inputs
   set_input_delay {*}$outside -min 0 $inputs
-  set_output_delay {*}$outside -max 625 [get_ports wr_credit]
+  set_output_delay {*}$outside -max 965 [get_ports wr_credit]
   set_output_delay {*}$outside -min 0 [get_ports wr_credit]
 
   # retires, west
   set outputs [get_ports {rt_valid rt_domain[*] rt_epoch[*]}]
-  set_output_delay {*}$outside -max 625 $outputs
+  set_output_delay {*}$outside -max 965 $outputs
   set_output_delay {*}$outside -min 0 $outputs
-  set_input_delay {*}$outside -max 700 [get_ports rt_ready]
+  set_input_delay {*}$outside -max 550 [get_ports rt_ready]
   set_input_delay {*}$outside -min 0 [get_ports rt_ready]
 
   # issued writes, east
   set outputs [get_ports {iw_valid iw_addr[*] iw_tag[*] iw_flag}]
-  set_output_delay {*}$outside -max 625 $outputs
+  set_output_delay {*}$outside -max 965 $outputs
   set_output_delay {*}$outside -min 0 $outputs
-  set_input_delay {*}$outside -max 700 [get_ports iw_ready]
+  set_input_delay {*}$outside -max 550 [get_ports iw_ready]
   set_input_delay {*}$outside -min 0 [get_ports iw_ready]
 
   # go acknowledgments, east
   set inputs [get_ports {go_valid go_tag[*]}]
-  set_input_delay {*}$outside -max 625 $inputs
+  set_input_delay {*}$outside -max 550 $inputs
   set_input_delay {*}$outside -min 0 $inputs
-  set_output_delay {*}$outside -max 625 [get_ports go_credit]
+  set_output_delay {*}$outside -max 965 [get_ports go_credit]
   set_output_delay {*}$outside -min 0 [get_ports go_credit]
 
   # snoops and responses, east
   set inputs [get_ports {sn_valid sn_addr[*] sn_id[*]}]
-  set_input_delay {*}$outside -max 625 $inputs
+  set_input_delay {*}$outside -max 550 $inputs
   set_input_delay {*}$outside -min 0 $inputs
   set outputs [get_ports {sr_valid sr_id[*] sq_valid sq_id[*] sq_hit}]
-  set_output_delay {*}$outside -max 625 $outputs
+  set_output_delay {*}$outside -max 965 $outputs
   set_output_delay {*}$outside -min 0 $outputs
-  set_input_delay {*}$outside -max 700 [get_ports {sr_ready sq_ready}]
+  set_input_delay {*}$outside -max 550 [get_ports {sr_ready sq_ready}]
   set_input_delay {*}$outside -min 0 [get_ports {sr_ready sq_ready}]
 
   # status
   set outputs [get_ports {err_go occupancy[*]}]
-  set_output_delay {*}$outside -max 625 $outputs
+  set_output_delay {*}$outside -max 965 $outputs
   set_output_delay {*}$outside -min 0 $outputs
 
   # reset and scan
   set inputs [get_ports {rst_n scan_en scan_in[*]}]
-  set_input_delay {*}$outside -max 625 $inputs
+  set_input_delay {*}$outside -max 550 $inputs
   set_input_delay {*}$outside -min 0 $inputs
-  set_output_delay {*}$outside -max 625 [get_ports {scan_out[*]}]
+  set_output_delay {*}$outside -max 965 [get_ports {scan_out[*]}]
   set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 } else {
   set_input_delay {*}$outside -max 4000 [all_inputs -no_clocks]
