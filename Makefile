@@ -118,16 +118,17 @@ $(BUILD_DIR)/pdn.odb: $(BUILD_DIR)/pdn.hash
 	$(call openroad,pdn)
 
 # placement
+# the timing views of macros and partitions are inputs too, so a partition's new view replaces the top's placement
 PLACE_VARIABLES := PLACE_DENSITY MAX_ROUTING_LAYER SETUP_SLACK_MARGIN SCAN_DOMAINS SLOW_LIB_FILES FAST_LIB_FILES FLOW_DONT_USE
 
 $(BUILD_DIR)/global_place.hash: $(BUILD_DIR)/pdn.odb FORCE
-	$(call stamp,$< $(SDC_FILE) $(SCRIPTS)/load.tcl $(SCRIPTS)/scan_swap.tcl $(SCRIPTS)/global_place.tcl,$(PLACE_VARIABLES))
+	$(call stamp,$< $(SDC_FILE) $(SCRIPTS)/load.tcl $(SCRIPTS)/scan_swap.tcl $(SCRIPTS)/global_place.tcl $(ADDITIONAL_LIBS) $(FAST_MACRO_LIBS),$(PLACE_VARIABLES))
 
 $(BUILD_DIR)/global_place.odb: $(BUILD_DIR)/global_place.hash
 	$(call openroad,global_place)
 
 $(BUILD_DIR)/place.hash: $(BUILD_DIR)/global_place.odb FORCE
-	$(call stamp,$< $(SDC_FILE) $(SCRIPTS)/load.tcl $(SCRIPTS)/scan_stitch.tcl $(SCRIPTS)/place.tcl,$(PLACE_VARIABLES))
+	$(call stamp,$< $(SDC_FILE) $(SCRIPTS)/load.tcl $(SCRIPTS)/scan_stitch.tcl $(SCRIPTS)/place.tcl $(ADDITIONAL_LIBS) $(FAST_MACRO_LIBS),$(PLACE_VARIABLES))
 
 $(BUILD_DIR)/placed.odb: $(BUILD_DIR)/place.hash
 	$(call openroad,place)

@@ -27,3 +27,10 @@ vars = { SIGNOFF_MODE = "func" }
 name = "shift"
 sdc = ["flow/sdc/fence_tracker.sdc"]
 vars = { SIGNOFF_MODE = "shift" }
+
+# hardened partitions; their abstracts come from the partitions' own layouts
+[[macro]]
+name = "line_slice"
+
+[[macro]]
+name = "epoch_engine"
