@@ -48,3 +48,31 @@ with only registered signals to the steering.
 The six flops of the reset synchronizers have an asynchronous reset and no scan twin, so they stay
 off the chains, and ``check_floorplan.py`` fails the top on that count. Not checked here: hold with a
 real tree, shift mode, the crossings between ``core_clk`` and ``hclk``, and the drop at the bumps.
+
+Flag-order path removed
+-----------------------
+
+With one flag at a time in each slice, at most four flags are ever in the flag order, so its room
+flag could never fall and was removed together with the path above. The partitions' budgets were set
+at the same time to the split that the specification derives (550 ps in, 965 ps out), and the
+partitions were placed again before the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - WNS at SS, func
+     - TNS
+     - Top cells placed
+   * - ``fence_tracker-20261223-2135``
+     - -0.196 ns
+     - -0.196 ns
+     - 11,259
+   * - ``fence_tracker-20261223-2202``
+     - +0.010 ns
+     - 0
+     - 11,080
+
+The partitions in the second run placed at +0.001 ns (``line_slice-20261223-2153``) and +0.009 ns
+(``epoch_engine-20261223-2156``), the same figures as their runs at 4 threads, so the placement
+repeats across thread counts here. Hold and the reset fan-out are left to the clock-tree stage.

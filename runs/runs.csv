@@ -51,3 +51,7 @@ fence_tracker-20261223-2146,fence_tracker,synth,n/a,n/a,n/a,n/a,32905.3,n/a,7151
 fence_tracker-20261223-2144,fence_tracker,place,0.025,0.000,-0.000,n/a,1252.5,87.6,11101,6
 line_slice-20261223-2144,line_slice,place,0.001,0.000,-0.000,n/a,3722.2,52.2,29495,4
 epoch_engine-20261223-2144,epoch_engine,place,0.009,0.000,-0.012,n/a,5346.8,54.4,41417,4
+fence_tracker-20261223-2152,fence_tracker,synth,n/a,n/a,n/a,n/a,32907.9,n/a,7151,8
+line_slice-20261223-2153,line_slice,place,0.001,0.000,-0.000,n/a,3722.2,52.2,29495,8
+epoch_engine-20261223-2156,epoch_engine,place,0.009,0.000,-0.012,n/a,5346.8,54.4,41417,8
+fence_tracker-20261223-2202,fence_tracker,place,0.010,0.000,0.000,n/a,1246.1,87.6,11080,8

@@ -14,7 +14,7 @@ register-file macros). The specification, interface, floorplan and review table 
 ![fence_tracker placed](runs/fence_tracker_placed.png)
 
 The top placed at SS, with the epoch engine on the west edge, the four slice lanes, the east and
-south strips of top logic and the free north tenth (run `fence_tracker-20261223-2144`).
+south strips of top logic and the free north tenth (run `fence_tracker-20261223-2202`).
 
 ## Status
 
@@ -22,8 +22,8 @@ The design is **not signed off**. Every level is synthesized and placed at full 
 floorplan at the real clock. Clock trees, routing, GDS, the full `signoff run` and the hand-off views
 are not built yet, so most targets below are open. RTL freeze has not been declared.
 
-The figures below come from commit "Flag-order room removed; partition budgets as derived; CI
-target" and the runs named in the table. Placement timing uses ideal clocks and placement parasitics.
+The figures below come from commit "README; placement reruns on new partition views; top names its
+partitions" and the runs named in the table, which are rows of `runs/runs.csv`. Placement timing uses ideal clocks and placement parasitics.
 The macros have typical-only Liberty views, so every figure that involves a macro path is an
 estimate.
 
@@ -33,10 +33,10 @@ estimate.
 | GO rate | at least 99% | 99.60% | bench `+test=workload` |
 | Plain write, west to east | at most 7 cycles | 4 | bench `+test=latency` |
 | Snoop miss, east to east | at most 6 cycles | 5 | bench `+test=latency` |
-| Setup at SS, func, placed | WNS no worse than -0.062 ns at placement | line_slice +0.001, epoch_engine +0.009, fence_tracker +0.025 ns | `line_slice-20261223-2144`, `epoch_engine-20261223-2144`, `fence_tracker-20261223-2144` |
+| Setup at SS, func, placed | WNS no worse than -0.062 ns at placement | line_slice +0.001, epoch_engine +0.009, fence_tracker +0.010 ns | `line_slice-20261223-2153`, `epoch_engine-20261223-2156`, `fence_tracker-20261223-2202` |
 | Setup and hold, routed, every mode and corner | 0 or better | not run | |
 | Utilization | 52% slices, 54% engine | 52.2%, 54.4% | same placement runs |
-| Channel between partitions | at most 12 um | 10.776 um (west), 2.16 um (between slices) | `fence_tracker-20261223-2144` |
+| Channel between partitions | at most 12 um | 10.776 um (west), 2.16 um (between slices) | `fence_tracker-20261223-2202` |
 | SLVT share of cells | at most 35% | 16.2%, 12.0%, 11.8% | same placement runs |
 | Static IR drop | 1.0% each partition, 2.0% top | not run | |
 | Cells, placed total | about 111,000 (estimate) | about 170,500 | same placement runs |
