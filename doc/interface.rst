@@ -530,8 +530,9 @@ reported, which limits a domain to three outstanding completions.
 
 A released flag waits in a small buffer for its slice and enters the slice in a cycle in which no
 plain write enters any slice. A released flag that has waited ``FLAG_AGE_LIMIT`` (32) cycles takes its
-slice's next entry slot ahead of new descriptors (Design review, R2-3). Flags thus can't starve
-behind a stream of plain writes.
+slice's next entry slot ahead of new descriptors (Design review, R2-3), unless a plain write to the
+flag's own line is waiting at the engine, which then goes first. A stream of plain writes to other
+lines therefore can't hold a released flag back for longer than that.
 
 A snoop and a write to one line
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

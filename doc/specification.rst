@@ -415,12 +415,15 @@ A flag on ``is_*`` (``is_flag`` high) is steered like a plain write, with ``wr_f
 flags wait in a two-entry release buffer for each slice, filled from ``fr_*``. A released
 flag enters its slice only in a cycle in which no plain write is steered to any slice. At most one
 write thus enters the slices in a cycle, and writes reach the issued-write merge one a cycle, which
-keeps the plain-write latency fixed. New descriptors never wait for flags (Design review, DR-07).
+keeps the plain-write latency fixed. New descriptors do not wait for released flags (Design review,
+DR-07), except for the aged flags below and the one-flag rule of a slice.
 
 A flag that has waited ``FLAG_AGE_LIMIT`` (32) cycles at the head of its release buffer is aged. An
 aged flag whose slice has a credit takes the next steering slot, and the plain write of that cycle
-waits, whatever its slice (Design review, R2-3). Ages saturate at the limit, and aged flags of
-different slices are taken round robin.
+waits, whatever its slice (Design review, R2-3). Ages saturate at the limit, and released flags
+enter the slices in the order of their release. An aged flag still yields to a plain write to its own
+line that waits on ``is_*``, because that write can be older than the flag and writes to one line
+must keep their order (Design review, L-01).
 
 A slice holds one flag at a time. A flag of either kind enters a slice only after the flag that
 entered it before has left east, and an aged flag that waits for this holds back no plain write. A
