@@ -76,4 +76,4 @@ The figures after the fix come from ``signoff run signoff/fence_tracker.toml --o
 lock,design,bench`` on commit "Fence slot held until its completion leaves". Two weaknesses remain
 outside the run list, which uses seed 1: with seeds 2, 9, 12, 15 and 16 the order run's flag bound
 fails when a flag's set is full, and with seeds 7, 8 and 21 the link run's rate check fails while one
-set is full. Both stand in ``tb/pending``.
+set is full. Both stand in ``signoff/pending``.

@@ -50,7 +50,7 @@ The count is recorded, not met, and nothing was cut or added to move it.
 
 * Mutant scores on the first draw were below the bars (line_slice 24 of 30 and 12 of 20, epoch_engine
   22 of 30 and 13 of 20). They stand in `signoff/pending` until the bench catches more.
-* The bench misses listed in `tb/pending`: the order run's flag bound at other seeds, and the link
+* The bench misses listed in `signoff/pending`: the order run's flag bound at other seeds, and the link
   run's rate check while one set is full at other seeds.
 * Clock trees, routing, GDS, views, IR drop, DRC, LVS, the scan shift simulation, the four-state reset
   simulation and flat timing are not built or run yet.
