@@ -92,7 +92,8 @@ $(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.hash
 	@mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports
 	env -i PATH="$$PATH" HOME="$$HOME" make --no-print-directory -C $(FLOW_HOME) \
 	  DESIGN_CONFIG=$(abspath flow/$(LEVEL)/config.mk) WORK_HOME=$(ORFS_WORK) FLOW_VARIANT=base \
-	  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(SYNTH_DONT_USE)' $(ORFS_RESULTS)/1_2_yosys.v \
+	  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(SYNTH_DONT_USE)' TOP_WITHOUT_VIEWS=$(TOP_WITHOUT_VIEWS) \
+	  $(ORFS_RESULTS)/1_2_yosys.v \
 	  2>&1 | tee $(BUILD_DIR)/logs/synth.log
 	cp $(ORFS_REPORTS)/synth_stat.txt $(BUILD_DIR)/reports/synth_stat.txt
 	cp $(ORFS_RESULTS)/1_2_yosys.v $@
