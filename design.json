@@ -80,7 +80,8 @@
       "+test=handshake_resets",
       "+test=random +seed=1",
       "+test=random +seed=2 +hclk_ns=2.5 +hclk_phase_ns=0.2",
-      "+test=random +seed=3"
+      "+test=random +seed=3",
+      "+test=slices"
     ]
   },
   "spec": "doc/specification.rst",
@@ -88,7 +89,9 @@
   "macros": [
     "fakeram7_128x64",
     "fakeregfile_128x64",
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "line_slice",
+    "epoch_engine"
   ],
   "platform": "asap7",
   "flow": {

@@ -69,7 +69,8 @@
       "+test=handshake_resets",
       "+test=random +seed=1",
       "+test=random +seed=2 +hclk_ns=2.5 +hclk_phase_ns=0.2",
-      "+test=random +seed=3"
+      "+test=random +seed=3",
+      "+test=slices"
     ]
   },
   "spec": "doc/specification.rst",

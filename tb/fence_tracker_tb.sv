@@ -10,6 +10,7 @@ module fence_tracker_tb;
   // bounds and windows
   localparam int WRITE_BOUND = 7;
   localparam int SNOOP_BOUND = 6;
+  localparam int SNOOP_CYCLES = 5;
   localparam int CORE_RESET_MIN = 8;
   localparam int HRESET_MIN = 4;
   localparam int ZERO_CYCLES = 128;
@@ -347,6 +348,21 @@ module fence_tracker_tb;
   int snoop_bank = -1;
   bit snoop_nocredit = 1'b0;
   int snoop_nocredit_id = -1;
+  int snoop_busy_pct = 0;
+
+  // slice stress
+  int place_go_t [1024];
+  bit hold_all_gos = 1'b0;
+  bit answer_order_check = 1'b0;
+  bit answer_order_record = 1'b0;
+  int answer_order_mask = 15;
+  int answer_order [4][$];
+  int id_of_line [logic [45:0]];
+  int answers_seen = 0;
+  bit quiet_check = 1'b0;
+  bit miss_exact = 1'b0;
+  int fc_log [$];
+  int flag_log [$];
 
   // checks and figures
   bit latency_check = 1'b0;
@@ -449,6 +465,10 @@ module fence_tracker_tb;
       recent_go_place[i] = -1;
       recent_go_time[i] = -1000;
     end
+    for (int i = 0; i < 1024; i++)
+      place_go_t[i] = -1000;
+    for (int i = 0; i < 4; i++)
+      answer_order[i].delete();
     recent_count = 0;
     accepted_count = 0;
     drain_t = -1000;
@@ -651,6 +671,7 @@ module fence_tracker_tb;
           ready = ep_lastgo[d][k % 16];
       end
       cnt_flag_issue++;
+      flag_log.push_back(d);
       if (t - ready > flag_wait_max)
         flag_wait_max = t - ready;
       flag_wait_n++;
@@ -664,6 +685,13 @@ module fence_tracker_tb;
       fail($sformatf("tag %h does not locate line %h (slice %0d set %0d)", tag, a, slice_of(a), set_of(a)));
     if (tag_owner[tag] >= 0)
       fail($sformatf("tag %h issued for %h while still pending for %h", tag, a, w_line[tag_owner[tag] % NW]));
+
+    // allocation takes the first free way, which the bench knows while no GO to the set is near
+    if (place_go_t[place_of(a)] < w_ta[x] - 48)
+      for (int v = 0; v < int'(tag[1:0]); v++)
+        if (tag_owner[{tag[11:2], 2'(v)}] < 0)
+          fail($sformatf("write %h took way %0d of slice %0d set %0d while way %0d was free",
+                         a, tag[1:0], slice_of(a), set_of(a), v));
     tag_owner[tag] = w;
     w_ti[x] = t;
     w_tag[x] = int'(tag);
@@ -741,6 +769,7 @@ module fence_tracker_tb;
     recent_go_place[recent_go_ptr] = place_of(w_line[x]);
     recent_go_time[recent_go_ptr] = t;
     recent_go_ptr = (recent_go_ptr + 1) % 32;
+    place_go_t[place_of(w_line[x])] = t;
     retired_q.push_back(w);
   endfunction
 
@@ -789,6 +818,9 @@ module fence_tracker_tb;
     end
     last_snoop_on_line[a] = s;
     seq_of_id[id] = s;
+    id_of_line[a] = id;
+    if (answer_order_record)
+      answer_order[slice_of(a)].push_back(id);
   endfunction
 
   // snoop response taken
@@ -810,6 +842,16 @@ module fence_tracker_tb;
     x = s % NS;
     a = s_line[x];
     ts = s_ts[x];
+    answers_seen++;
+
+    // immediate answers of one slice leave through its FIFO in arrival order
+    if (answer_order_check && answer_order_mask[slice_of(a)]) begin
+      if (answer_order[slice_of(a)].size() == 0 || answer_order[slice_of(a)][0] != id)
+        fail($sformatf("immediate answer id %0d of slice %0d out of arrival order (expected id %0d)", id, slice_of(a),
+                       answer_order[slice_of(a)].size() > 0 ? answer_order[slice_of(a)][0] : -1));
+      else
+        void'(answer_order[slice_of(a)].pop_front());
+    end
 
     // per-line answer order
     p = s_pred[x];
@@ -855,6 +897,8 @@ module fence_tracker_tb;
         max_snoop_latency = t - ts - 1;
       if (t - ts - 1 > SNOOP_BOUND)
         fail($sformatf("miss snoop id %0d to %h answered after %0d cycles, bound %0d", id, a, t - ts - 1, SNOOP_BOUND));
+      else if (miss_exact && t - ts - 1 != SNOOP_CYCLES)
+        fail($sformatf("miss snoop id %0d to %h answered after %0d cycles on an idle port, designed %0d", id, a, t - ts - 1, SNOOP_CYCLES));
     end
 
     if (hit)
@@ -892,6 +936,7 @@ module fence_tracker_tb;
       end
     end
     if (taken) begin
+      fc_log.push_back(d);
       dom_report[d]++;
       cnt_fc++;
       fc_hold = 0;
@@ -988,6 +1033,8 @@ module fence_tracker_tb;
       seq_line = seq_line + 1;
       while (set_of(seq_line) == RESERVED_SET)
         seq_line = seq_line + 1;
+    end else if (addr_mode == 3 && snoop_bank >= 0) begin
+      line = line_at(snoop_bank / 2, (snoop_bank % 2) * 128 + rnd(127), rnd36());
     end else if (addr_mode == 2 && snoop_bank >= 0 && chance(10)) begin
       line = line_at(snoop_bank / 2, (snoop_bank % 2) * 128 + rnd(127), rnd36());
     end else begin
@@ -1009,6 +1056,10 @@ module fence_tracker_tb;
       a = accepted_lines[rnd(accepted_count < 16 ? accepted_count : 16)];
     else
       a = random_line();
+    if (recent_count > 0 && chance(snoop_busy_pct)) begin
+      a = recent_lines[rnd(recent_count < 64 ? recent_count : 64)];
+      a = line_at(slice_of(a), set_of(a), rnd36());
+    end
     if (snoop_bank >= 0) begin
       for (int i = 0; i < 8 && r < snoop_hit_pct && recent_count > 0; i++) begin
         if (slice_of(a) == snoop_bank / 2 && set_of(a) / 128 == snoop_bank % 2)
@@ -1112,6 +1163,9 @@ module fence_tracker_tb;
     end
     if (!sr_ready)
       sr_low_last = t;
+    if (quiet_check && (iw_valid || sr_valid || fc_valid || err_link || err_descriptor))
+      fail($sformatf("output moved with nothing to send: iw_valid %b sr_valid %b fc_valid %b err_link %b err_descriptor %b",
+                     iw_valid, sr_valid, fc_valid, err_link, err_descriptor));
 
     if (fc_valid)
       on_fc(int'(fc_domain), int'(fc_epoch), fc_ready, t);
@@ -1209,7 +1263,7 @@ module fence_tracker_tb;
         int w;
         tg = due[k];
         w = tag_owner[tg];
-        if (w >= 0 && hold_line.exists(w_line[w % NW]))
+        if (w >= 0 && (hold_all_gos || hold_line.exists(w_line[w % NW])))
           go_held.push_back(tg);
         else
           go_fifo.push_back(tg);
@@ -1633,6 +1687,7 @@ module fence_tracker_tb;
     if (fc_ready_pct < 50)
       fc_ready_pct = 100;
     hold_line.delete();
+    hold_all_gos = 1'b0;
     while (go_held.size() > 0)
       go_fifo.push_back(go_held.pop_front());
     n = 0;
@@ -2681,6 +2736,577 @@ module fence_tracker_tb;
     end
   endtask
 
+  // every place of every slice filled to its four ways, some with a fifth write behind
+  task automatic sweep_places(int fifth_every);
+    for (int k = 0; k < 256; k++) begin
+      if (k == RESERVED_SET)
+        continue;
+      for (int sl = 0; sl < 4; sl++) begin
+        int n;
+        n = (fifth_every > 0 && (k + sl) % fifth_every == 0) ? 5 : 4;
+        for (int i = 0; i < n; i++)
+          push_write(0, (k + i) % 128, line_at(sl, k, rnd36()));
+      end
+      if (k % 16 == 15)
+        wait_west_empty();
+    end
+    wait_west_empty();
+  endtask
+
+  // miss snoops with sr_ready low fill the answer path, then leave in arrival order
+  task automatic fill_answers(int slice_mask, int ready_pct);
+    answer_order_check = 1'b1;
+    answer_order_record = 1'b1;
+    sr_ready_pct = 0;
+    wait_core(4);
+    for (int i = 0; i < SNOOP_QUEUE_DEPTH; i++) begin
+      int sl;
+      do
+        sl = rnd(4);
+      while (!slice_mask[sl]);
+      snoop_q.push_back(line_at(sl, rnd(255), rnd36()));
+    end
+    wait_core(60);
+    if (snoops_open != SNOOP_QUEUE_DEPTH || snp_credits != 0 || snoop_q.size() != 0)
+      fail($sformatf("answer path full: %0d snoops in the block, %0d credits held, %0d not sent, expected %0d, 0, 0",
+                     snoops_open, snp_credits, snoop_q.size(), SNOOP_QUEUE_DEPTH));
+    if (!sr_valid)
+      fail("sr_valid low with the answer path full");
+    sr_ready_pct = ready_pct;
+    wait_snoops_answered(400);
+    for (int i = 0; i < 4; i++)
+      if (answer_order[i].size() != 0)
+        fail($sformatf("%0d immediate answers of slice %0d missing", answer_order[i].size(), i));
+    answer_order_check = 1'b0;
+    answer_order_record = 1'b0;
+    sr_ready_pct = 100;
+  endtask
+
+  task automatic wait_line_retired(logic [45:0] line, int limit);
+    int n;
+    n = 0;
+    while (line_plain.exists(line) || issued_writes_of_line(line) > 0 && go_pending_of_line(line)) begin
+      @(posedge core_clk);
+      n++;
+      if (n > limit) begin
+        fail($sformatf("line %h not retired after %0d cycles", line, limit));
+        return;
+      end
+    end
+  endtask
+
+  function automatic bit go_pending_of_line(logic [45:0] line);
+    if (line_hist.exists(line))
+      for (int k = 0; k < line_hist[line].size(); k++)
+        if (w_tg[line_hist[line][k] % NW] < 0)
+          return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // queued snoops of one slice, freed while the output is blocked, leave oldest first;
+  // a snoop to a line whose earlier snoop still waits in a slot follows it
+  task automatic queued_answer_order(int sl, bit reverse);
+    logic [45:0] ahead [2];
+    logic [45:0] waiting [4];
+    int expect_ids [$];
+    for (int i = 0; i < 2; i++)
+      ahead[i] = line_at(sl, rnd(255), rnd36());
+    for (int i = 0; i < 4; i++)
+      waiting[i] = line_at(sl, rnd(255), rnd36());
+    sr_ready_pct = 100;
+    for (int i = 0; i < 2; i++)
+      hold_snoops(ahead[i], 70 + i, 1);
+    for (int i = 0; i < 4; i++)
+      hold_snoops(waiting[i], 72 + i, 1);
+    wait_core(40);
+
+    // the top's response register and skid entry taken by misses of another slice
+    sr_ready_pct = 0;
+    for (int i = 0; i < 2; i++)
+      snoop_q.push_back(line_at((sl + 1) % 4, rnd(255), rnd36()));
+    wait_core(30);
+
+    // two answers fill the slice's queued-answer registers, the other four stay in slots
+    for (int i = 0; i < 2; i++) begin
+      release_line(ahead[i]);
+      wait_line_retired(ahead[i], 400);
+      wait_core(10);
+      expect_ids.push_back(id_of_line[ahead[i]]);
+    end
+    for (int i = 0; i < 4; i++) begin
+      int k;
+      k = reverse ? 3 - i : i;
+      release_line(waiting[k]);
+      wait_line_retired(waiting[k], 400);
+      wait_core(6);
+    end
+    for (int i = 0; i < 4; i++)
+      expect_ids.push_back(id_of_line[waiting[i]]);
+    wait_core(20);
+    if (snoops_open != SNOOP_QUEUE_DEPTH)
+      fail($sformatf("%0d snoops in the block with the output blocked, expected %0d", snoops_open, SNOOP_QUEUE_DEPTH));
+
+    answer_order[sl] = expect_ids;
+    answer_order_mask = 1 << sl;
+    answer_order_check = 1'b1;
+    sr_ready_pct = 100;
+    wait_snoops_answered(400);
+    if (answer_order[sl].size() != 0)
+      fail($sformatf("%0d queued answers of slice %0d missing", answer_order[sl].size(), sl));
+    answer_order_check = 1'b0;
+    answer_order_mask = 15;
+    answer_order[sl].delete();
+  endtask
+
+  // a snoop that finds its line free while an earlier snoop to it still waits in a slot
+  task automatic snoop_behind_queued(int sl);
+    logic [45:0] ahead [2];
+    logic [45:0] line;
+    logic [45:0] other;
+    for (int i = 0; i < 2; i++)
+      ahead[i] = line_at(sl, rnd(255), rnd36());
+    line = line_at(sl, rnd(255), rnd36());
+    other = line_at(sl, set_of(line), rnd36());
+    sr_ready_pct = 100;
+    for (int i = 0; i < 2; i++)
+      hold_snoops(ahead[i], 70 + i, 1);
+    hold_snoops(line, 72, 1);
+    wait_core(40);
+    sr_ready_pct = 0;
+    for (int i = 0; i < 2; i++)
+      snoop_q.push_back(line_at((sl + 1) % 4, rnd(255), rnd36()));
+    wait_core(30);
+    for (int i = 0; i < 2; i++) begin
+      release_line(ahead[i]);
+      wait_line_retired(ahead[i], 400);
+    end
+    release_line(line);
+    wait_line_retired(line, 400);
+    wait_core(10);
+    // three credits are free: the line, a line of its set, the line again
+    snoop_q.push_back(line);
+    snoop_q.push_back(other);
+    snoop_q.push_back(line);
+    wait_core(30);
+    sr_ready_pct = 100;
+    wait_snoops_answered(400);
+  endtask
+
+  // the flag queue filled with one flag a domain, then with lists of several, in every group
+  task automatic flag_queue_rounds();
+    for (int round = 0; round < 4; round++) begin
+      logic [45:0] held [$];
+      int doms [$];
+      int pending;
+      int per_domain;
+      per_domain = (round < 2) ? 1 : 4;
+      for (int i = 0; i < 64 / per_domain; i++)
+        doms.push_back(round < 2 ? 2 * i + round : 8 * i + 2 * round - 3);
+      foreach (doms[i]) begin
+        logic [45:0] l;
+        l = random_line();
+        held.push_back(l);
+        hold_line[l] = 1'b1;
+        push_write(0, doms[i], l);
+        push_fence(doms[i]);
+      end
+      // lists interleave in the queue's entries, with a fence inside some of them
+      for (int k = 0; k < per_domain; k++)
+        foreach (doms[i]) begin
+          push_write(1, doms[i], random_line());
+          if (k == 1 && i % 2 == 0)
+            push_fence(doms[i]);
+        end
+      wait_west_empty();
+      wait_core(100);
+
+      // a full queue holds the input
+      pending = cnt_iw;
+      push_write(1, doms[0], random_line());
+      for (int i = 0; i < 8; i++)
+        push_write(0, 127 - i, random_line());
+      wait_core(200);
+      if (cnt_iw != pending)
+        fail($sformatf("%0d writes issued behind a full flag queue", cnt_iw - pending));
+      if (west_q.size() < 4)
+        fail($sformatf("descriptor input kept taking descriptors with the flag queue full (%0d left)", west_q.size()));
+
+      // domains drain in a random order, a few at a time
+      held.shuffle();
+      foreach (held[i]) begin
+        release_line(held[i]);
+        if (i % 4 == 3)
+          wait_core(rnd(12));
+      end
+      drain(4000);
+    end
+
+    // flags arriving while others leave, few domains
+    rtt_min = 20;
+    rtt_max = 300;
+    p_fence = 150;
+    p_flag = 400;
+    dom_count = 6;
+    dom_base = 60;
+    fc_ready_pct = 50;
+    west_on = 1'b1;
+    wait_core(3000);
+    drain(6000);
+    p_fence = 0;
+    p_flag = 0;
+    dom_count = 128;
+    dom_base = 0;
+    fc_ready_pct = 100;
+  endtask
+
+  // misses that share their upper line bits with snoops waiting in every slot but one
+  task automatic same_tag_misses(int sl);
+    logic [35:0] upper;
+    logic [45:0] held [7];
+    upper = rnd36();
+    sr_ready_pct = 100;
+    for (int i = 0; i < 7; i++) begin
+      held[i] = line_at(sl, 16 * i + rnd(16), upper);
+      hold_snoops(held[i], 80 + i, 1);
+    end
+    wait_core(30);
+    // a miss with no earlier snoop to its line takes the immediate path, whose latency is fixed
+    miss_exact = 1'b1;
+    for (int i = 0; i < 4; i++) begin
+      snoop_q.push_back(line_at(sl, 128 + 16 * i + rnd(16), upper));
+      wait_core(20);
+    end
+    miss_exact = 1'b0;
+    foreach (held[i])
+      release_line(held[i]);
+    wait_snoops_answered(400);
+  endtask
+
+  // of the first 2k entries of a log, each of k requesters must own one
+  function automatic void check_turns(int log [$], int who [$], string what);
+    foreach (who[i]) begin
+      bit seen;
+      seen = 1'b0;
+      for (int k = 0; k < 2 * who.size() && k < log.size(); k++)
+        if (log[k] == who[i])
+          seen = 1'b1;
+      if (!seen)
+        fail($sformatf("%s: domain %0d had no turn in the first %0d of %0d", what, who[i], 2 * who.size(), log.size()));
+    end
+  endfunction
+
+  // with every requester waiting from the start, the first k grants go to k different ones
+  function automatic void check_first_round(int log [$], int who [$], string what);
+    for (int k = 0; k < who.size(); k++) begin
+      if (k >= log.size()) begin
+        fail($sformatf("%s: %0d grants, expected at least %0d", what, log.size(), who.size()));
+        return;
+      end
+      for (int j = 0; j < k; j++)
+        if (log[j] == log[k])
+          fail($sformatf("%s: domain %0d granted twice in the first round of %0d", what, log[k], who.size()));
+    end
+  endfunction
+
+  // round robin among domains, within one group of 16 and over the groups
+  task automatic arbitration_rounds();
+    for (int g = 0; g < 9; g++) begin
+      int doms [$];
+      logic [45:0] held [$];
+      if (g < 8) begin
+        doms = '{g * 16 + 1, g * 16 + 4, g * 16 + 9, g * 16 + 14};
+      end else begin
+        doms.delete();
+        for (int k = 0; k < 8; k++)
+          doms.push_back(k * 16 + 3 + k);
+      end
+
+      // completions: three unreported in each domain, then fc_ready opens
+      fc_ready_pct = 0;
+      for (int r = 0; r < 3; r++)
+        foreach (doms[i])
+          push_fence(doms[i]);
+      wait_west_empty();
+      wait_core(60);
+      fc_log.delete();
+      fc_ready_pct = 100;
+      drain(2000);
+      check_turns(fc_log, doms, $sformatf("completions of group %0d", g));
+      check_first_round(fc_log, doms, $sformatf("completions of group %0d", g));
+
+      // flags: six queued in each domain, all to one slice, freed together
+      foreach (doms[i]) begin
+        logic [45:0] l;
+        l = random_line();
+        held.push_back(l);
+        hold_line[l] = 1'b1;
+        push_write(0, doms[i], l);
+        push_fence(doms[i]);
+      end
+      for (int k = 0; k < 6; k++)
+        foreach (doms[i])
+          push_write(1, doms[i], line_at(g % 4, rnd(255), rnd36()));
+      wait_west_empty();
+      for (int n = 0; n < 2000 && go_held.size() < held.size(); n++)
+        @(posedge core_clk);
+      if (go_held.size() != held.size())
+        fail($sformatf("%0d of %0d held GOs due", go_held.size(), held.size()));
+      wait_core(20);
+      flag_log.delete();
+      foreach (held[i])
+        release_line(held[i]);
+      drain(3000);
+      check_turns(flag_log, doms, $sformatf("flag releases of group %0d", g));
+      check_first_round(flag_log, doms, $sformatf("flag releases of group %0d", g));
+    end
+  endtask
+
+  // a fourth unreported epoch holds the input, in every domain
+  task automatic fence_limit_rounds();
+    for (int d = 0; d < 128; d++) begin
+      int pending;
+      fc_ready_pct = 0;
+      for (int r = 0; r < 3; r++)
+        push_fence(d);
+      wait_west_empty();
+      wait_core(12);
+      pending = cnt_iw;
+      push_fence(d);
+      for (int i = 0; i < 4; i++)
+        push_write(0, (d + 1 + i) % 128, random_line());
+      wait_core(30);
+      if (cnt_iw != pending)
+        fail($sformatf("domain %0d: %0d writes issued behind a fourth unreported epoch", d, cnt_iw - pending));
+      if (west_q.size() < 2)
+        fail($sformatf("domain %0d: descriptor input kept taking descriptors behind a fourth unreported epoch", d));
+      fc_ready_pct = 100;
+      drain(500);
+    end
+  endtask
+
+  // a flag right behind a queued flag of its domain, while the domain drains
+  task automatic flag_behind_staged();
+    for (int k = 0; k < 24; k++) begin
+      logic [45:0] l;
+      int d;
+      d = 20 + k % 8;
+      l = random_line();
+      hold_line[l] = 1'b1;
+      push_write(0, d, l);
+      push_fence(d);
+      wait_west_empty();
+      wait_issued(l, 1, 200);
+      wait_core(40);
+      if (k % 2 == 0)
+        release_line(l);
+      wait_core(k / 2);
+      push_write(1, d, line_at(k % 4, rnd(255), rnd36()));
+      push_write(1, d, line_at((k + 1) % 4, rnd(255), rnd36()));
+      push_write(1, d, line_at((k + 2) % 4, rnd(255), rnd36()));
+      if (k % 2 == 1) begin
+        wait_core(k / 2);
+        release_line(l);
+      end
+      drain(2000);
+    end
+  endtask
+
+  task automatic run_slices();
+    int resp;
+    rtt_min = 24;
+    rtt_max = 24;
+    p_fence = 0;
+    p_flag = 0;
+    sr_ready_pct = 100;
+    fc_ready_pct = 100;
+    latency_check = 1'b0;
+
+    // four ways of every set, then a fifth write for a quarter of them
+    sweep_places(0);
+    drain(4000);
+    rtt_min = 20;
+    rtt_max = 60;
+    sweep_places(4);
+    drain(4000);
+
+    // occupancy and counters exactly, with every GO held
+    hold_all_gos = 1'b1;
+    for (int i = 0; i < 300; i++)
+      push_write(0, rnd(128), random_line());
+    wait_west_empty();
+    wait_core(60);
+    if (cnt_iw != cnt_write)
+      fail($sformatf("%0d of %0d writes issued with GOs held", cnt_iw, cnt_write));
+    snapshot_check(1'b1, "snapshot with GOs held");
+    drain(4000);
+    snapshot_check(1'b1, "snapshot after held GOs");
+
+    // answer FIFOs filled, in one slice and over several
+    for (int sl = 0; sl < 4; sl++)
+      fill_answers(1 << sl, 100);
+    for (int round = 0; round < 6; round++)
+      fill_answers(round < 3 ? 4'b0011 << round : 4'b1111, 20 + 30 * (round % 3));
+
+    // immediate answers pushed and popped together at every fill level
+    answer_order_check = 1'b1;
+    answer_order_record = 1'b1;
+    snoop_on = 1'b1;
+    snoop_hit_pct = 0;
+    snoop_acc_pct = 0;
+    for (int sl = 0; sl < 4; sl++) begin
+      snoop_bank = 2 * sl + rnd(2);
+      sr_ready_pct = 30 + 20 * (sl % 3);
+      wait_core(300);
+    end
+    snoop_on = 1'b0;
+    snoop_bank = -1;
+    sr_ready_pct = 100;
+    wait_snoops_answered(400);
+    answer_order_check = 1'b0;
+    answer_order_record = 1'b0;
+
+    // per-line answer order while the output is blocked
+    for (int sl = 0; sl < 4; sl++) begin
+      snoop_behind_queued(sl);
+      same_tag_misses(sl);
+      queued_answer_order(sl, sl % 2 == 0);
+    end
+    drain(2000);
+
+    // set-conflict chains over several sets, retries meeting a full issue path
+    rtt_min = 8;
+    rtt_max = 80;
+    for (int round = 0; round < 8; round++) begin
+      int sets [6];
+      int sl;
+      sl = round % 4;
+      for (int i = 0; i < 6; i++)
+        sets[i] = (round * 37 + i * 41) % 255;
+      iw_credit_mode = 1;
+      iw_credit_pct = (round < 4) ? 15 : 40;
+      for (int i = 0; i < 48; i++) begin
+        push_write(0, rnd(8), line_at(sl, sets[rnd(round < 4 ? 3 : 6)], rnd36()));
+        if (i % 4 == 3)
+          push_write(0, rnd(8), random_line());
+        if (i % 12 == 11)
+          push_fence(rnd(8));
+      end
+      wait_west_empty();
+      wait_core(200);
+      iw_credit_mode = 0;
+      drain(4000);
+    end
+
+    // every way of a set freed while the issue path is stopped, with writes waiting for the set
+    for (int sl = 0; sl < 4; sl++) begin
+      int set;
+      set = rnd(255);
+      rtt_min = 120;
+      rtt_max = 140;
+      for (int i = 0; i < 6; i++)
+        push_write(0, 96 + sl, line_at(sl, set, rnd36()));
+      wait_west_empty();
+      iw_credit_mode = 1;
+      iw_credit_pct = 0;
+      for (int i = 0; i < 60; i++)
+        push_write(0, 100 + sl, line_at(sl, (set + 1 + rnd(200)) % 255, rnd36()));
+      wait_core(500);
+      iw_credit_mode = 0;
+      drain(3000);
+    end
+
+    // a retry that fails again must leave the allocation to writes of other sets
+    for (int sl = 0; sl < 4; sl++) begin
+      logic [45:0] lines [7];
+      int set;
+      set = rnd(255);
+      for (int i = 0; i < 7; i++) begin
+        lines[i] = line_at(sl, set, rnd36());
+        hold_line[lines[i]] = 1'b1;
+        push_write(0, 90 + sl, lines[i]);
+      end
+      wait_west_empty();
+      wait_issued(lines[3], 1, 200);
+      wait_core(40);
+      release_line(lines[0]);
+      wait_issued(lines[4], 1, 400);
+      wait_core(20);
+      for (int i = 0; i < 24; i++) begin
+        logic [45:0] l;
+        l = line_at(sl, (set + 1 + rnd(200)) % 255, rnd36());
+        push_write(0, 94 + sl, l);
+        if (i == 23) begin
+          wait_west_empty();
+          wait_issued(l, 1, 200);
+        end
+      end
+      drain(2000);
+    end
+
+    // one bank takes every write while snoops read it and GOs return to it
+    for (int round = 0; round < 4; round++) begin
+      snoop_bank = 2 * round + round % 2;
+      addr_mode = 3;
+      rtt_min = 1;
+      rtt_max = 24 + 16 * round;
+      p_fence = 40;
+      p_flag = 20;
+      dom_count = 8;
+      dom_base = 8 * round;
+      snoop_hit_pct = 20;
+      snoop_acc_pct = 0;
+      snoop_busy_pct = 60;
+      snoop_pct = 100;
+      fc_ready_pct = 80;
+      start_traffic();
+      wait_core(2500);
+      // GOs held, then let go together so that the slice's GO queue fills behind the snoops
+      hold_all_gos = 1'b1;
+      wait_core(400);
+      hold_all_gos = 1'b0;
+      while (go_held.size() > 0)
+        go_fifo.push_back(go_held.pop_front());
+      wait_core(600);
+      if (round % 2 == 1) begin
+        // a core reset with the slice's buffers full, then nothing may come out until a descriptor is taken
+        int stalled;
+        iw_credit_mode = 1;
+        iw_credit_pct = 0;
+        stalled = 0;
+        for (int n = 0; n < 3000 && stalled < 40; n++) begin
+          @(posedge core_clk);
+          stalled = (desc_valid && !desc_ready) ? stalled + 1 : 0;
+        end
+        if (stalled < 40)
+          fail("descriptor input never backed up with the issue path stopped");
+        iw_credit_mode = 0;
+        west_on = 1'b0;
+        snoop_on = 1'b0;
+        core_reset(CORE_RESET_MIN);
+        quiet_check = 1'b1;
+        wait_desc_ready();
+        quiet_check = 1'b0;
+        start_traffic();
+        wait_core(1000);
+      end
+      drain(8000);
+    end
+    addr_mode = 0;
+    snoop_bank = -1;
+    snoop_busy_pct = 0;
+    dom_count = 128;
+    dom_base = 0;
+    snapshot_check(1'b1, "snapshot after one-bank traffic");
+
+    rtt_min = 24;
+    rtt_max = 24;
+    flag_queue_rounds();
+    flag_behind_staged();
+    arbitration_rounds();
+    fence_limit_rounds();
+    snapshot_check(1'b1, "snapshot after flag queue rounds");
+  endtask
+
   task automatic run_random();
     rtt_min = 1 + rnd(40);
     rtt_max = rtt_min + rnd(400);
@@ -2764,6 +3390,7 @@ module fence_tracker_tb;
       "resets": run_resets();
       "handshake_resets": run_handshake_resets();
       "random": run_random();
+      "slices": run_slices();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
