@@ -629,7 +629,7 @@ The write latency is counted from the rising edge at which a plain write's descr
 west port to the rising edge after which ``iw_valid`` is high for it. The snoop latency is counted from
 the rising edge at which a snoop is taken to the rising edge after which ``sr_valid`` is high with its
 response. The bounds are 7 cycles for a plain write and 6 cycles for a snoop to a line with no pending
-write. The design takes 5 cycles for each. The conditions under which each bound holds are given in
+write. The design takes 4 cycles for a plain write and 5 for a snoop miss. The conditions under which each bound holds are given in
 Specification, Latency bounds.
 
 Partition ports

@@ -536,16 +536,13 @@ cycles between the designed count and the bound are kept for a repeater stage, s
      - Slice input buffer
      - ``line_slice``
    * - 3
-     - Allocation
+     - Issue register (``iw_*``), loaded from the allocation in the same cycle
      - ``line_slice``
    * - 4
-     - Issue register (``iw_*``)
-     - ``line_slice``
-   * - 5
      - East output register, ``iw_valid`` high
      - top (merge)
 
-The write takes 5 cycles against 7, and this holds while the write's set has a free way, no
+The write takes 4 cycles against 7, as the top-level testbench measures it (``+test=latency``), and this holds while the write's set has a free way, no
 set-conflict buffer is draining into the allocation stage, an issued-write credit is held and no aged
 flag takes the steering slot. The latency counts from the descriptor's acceptance and leaves out any
 time spent with ``desc_ready`` low.

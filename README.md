@@ -40,6 +40,7 @@ estimate.
 | SLVT share of cells | at most 35% | 16.2%, 12.0%, 11.8% | same placement runs |
 | Static IR drop | 1.0% each partition, 2.0% top | not run | |
 | Cells, placed total | about 111,000 (estimate) | about 170,500 | same placement runs |
+| Mutants caught (bars 26 of 30, 14 of 20) | every level | line_slice 29 and 15, epoch_engine 27 and 17, fence_tracker 26 and 19 | `signoff run --only mutants` of each level |
 | Scan chains | 12 | 12 stitched at placement; the top's six reset-synchronizer flops are on none | `make check-floorplan-LEVEL` |
 
 Cell counts are estimates in the specification. At the lowest accepted `SNOOP_QUEUE_DEPTH` (8) the
@@ -48,8 +49,6 @@ The count is recorded, not met, and nothing was cut or added to move it.
 
 ## Open items
 
-* Mutant scores on the first draw were below the bars (line_slice 24 of 30 and 12 of 20, epoch_engine
-  22 of 30 and 13 of 20). They stand in `signoff/pending` until the bench catches more.
 * The bench misses listed in `signoff/pending`: the order run's flag bound at other seeds, and the link
   run's rate check while one set is full at other seeds.
 * Clock trees, routing, GDS, views, IR drop, DRC, LVS, the scan shift simulation, the four-state reset
