@@ -23,8 +23,10 @@ export ADDITIONAL_LIBS = $(PARTITION_VIEWS)/line_slice/abstract/line_slice_slow.
 # continuous integration synthesizes the top before any partition is placed, with the partitions
 # known only by their RTL ports
 ifeq ($(TOP_WITHOUT_VIEWS),1)
+export VERILOG_FILES = $(shell tclsh $(PROJECT_DIR)/flow/scripts/rtl_files.tcl $(PROJECT_DIR)/rtl fence_tracker)
 export ADDITIONAL_LEFS =
-export ADDITIONAL_LIBS =
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
+  $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 endif
 
 # corners
