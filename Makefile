@@ -197,9 +197,12 @@ function-%:
 # continuous integration
 # the main partition is placed; the engine is judged on its netlist, and the top on a netlist
 # synthesized with its partitions known only by their RTL ports
+# the black-boxed partitions come out with their local parameters as overrides, which the timer
+# can't read, so they are dropped from the instances
 ci-synth-top:
 	$(MAKE) --no-print-directory LEVEL=fence_tracker TOP_WITHOUT_VIEWS=1 \
 	  BUILD_DIR=$(abspath build/fence_tracker_ci) level-synth
+	perl -0pi -e 's/\b(line_slice|epoch_engine) #\(.*?\n\s*\) (u_\w+)/$$1 $$2/gs' build/fence_tracker_ci/synth.v
 
 early-line_slice: place-line_slice
 	signoff run signoff/line_slice.toml --early build/line_slice/placed.odb -j $(SIGNOFF_JOBS)
