@@ -40,7 +40,7 @@ estimate.
 | SLVT share of cells | at most 35% | 16.2%, 12.0%, 11.8% | same placement runs |
 | Static IR drop | 1.0% each partition, 2.0% top | not run | |
 | Cells, placed total | about 111,000 (estimate) | about 170,500 | same placement runs |
-| Mutants caught (bars 26 of 30, 14 of 20) | every level | line_slice 29 and 15, epoch_engine 27 and 17, fence_tracker 26 and 19 | `signoff run --only mutants` of each level |
+| Mutants caught (bars 26 of 30, 14 of 20) | every level | line_slice 29 and 15, epoch_engine 27 and 17, fence_tracker 27 and 19 | `make ci` in a clean checkout |
 | Scan chains | 12 | 12 stitched at placement; the top's six reset-synchronizer flops are on none | `make check-floorplan-LEVEL` |
 
 Cell counts are estimates in the specification. At the lowest accepted `SNOOP_QUEUE_DEPTH` (8) the
@@ -67,7 +67,7 @@ for the protocol models.
 
 | Command | Result |
 |---|---|
-| `.ci/run` | the continuous-integration test, which runs `make ci` |
+| `.ci/run` | the continuous-integration test, which runs `make ci` (19 minutes in a clean checkout, with an empty HOME) |
 | `make ci` | model test, lock, design, bench and mutants of every level, `line_slice` through placement with its log and floorplan checks, and `signoff run --early` on each level |
 | `make place` | every level through placement, partitions first |
 | `make synth-LEVEL`, `floorplan-LEVEL`, `pdn-LEVEL`, `global-place-LEVEL`, `place-LEVEL` | one level through that stage |
