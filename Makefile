@@ -9,7 +9,7 @@ LEVELS := $(PARTITIONS) fence_tracker
 
 export FLOW_HOME PLATFORM_DIR NUM_CORES
 
-.PHONY: all place ci-place FORCE
+.PHONY: all place ci-place bumps FORCE
 all: place
 
 FORCE:
@@ -29,15 +29,30 @@ global-place-%:
 	$(MAKE) --no-print-directory LEVEL=$* level-global-place
 place-%:
 	$(MAKE) --no-print-directory LEVEL=$* level-place
+cts-%:
+	$(MAKE) --no-print-directory LEVEL=$* level-cts
+groute-%:
+	$(MAKE) --no-print-directory LEVEL=$* level-groute
+final-%:
+	$(MAKE) --no-print-directory LEVEL=$* level-final
+gds-%:
+	$(MAKE) --no-print-directory LEVEL=$* level-gds
 abstract-%:
 	$(MAKE) --no-print-directory LEVEL=$* level-abstract
+bumps:
+	$(MAKE) --no-print-directory LEVEL=fence_tracker level-bumps
 check-floorplan-%:
 	$(MAKE) --no-print-directory LEVEL=$* level-check-floorplan
+check-final-%:
+	$(MAKE) --no-print-directory LEVEL=$* level-check-final
+script-%:
+	$(MAKE) --no-print-directory LEVEL=$* level-script
 image-%:
 	$(MAKE) --no-print-directory LEVEL=$* level-image
 
 # the top is synthesized and floorplanned against its partitions' abstracts, so they are placed first
-$(addsuffix -fence_tracker,synth floorplan pdn global-place place check-floorplan image): $(addprefix abstract-,$(PARTITIONS))
+$(addsuffix -fence_tracker,synth floorplan pdn global-place place cts groute final gds check-floorplan image): \
+  $(addprefix abstract-,$(PARTITIONS)) $(addprefix gds-,$(PARTITIONS))
 
 # continuous integration
 # the main partition goes through global placement, and a line of its logs or reports that shows
@@ -64,6 +79,7 @@ export FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 export BUILD_DIR
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLOW_MACRO_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(FAST_MACRO_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SLOW_MACRO_LIBS)
 
 OPENROAD := openroad -exit -no_init -threads $(NUM_CORES)
 
@@ -98,7 +114,7 @@ $(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.hash
 	cp $(ORFS_REPORTS)/synth_stat.txt $(BUILD_DIR)/reports/synth_stat.txt
 	cp $(ORFS_RESULTS)/1_2_yosys.v $@
 	awk '/cells$$/ && !cells {cells = $$1} /Chip area/ {area = $$NF} \
-	  END {printf "$(RUN),$(LEVEL),synth,n/a,n/a,n/a,n/a,%.1f,n/a,%d,$(NUM_CORES)\n", area, cells}' \
+	  END {printf "$(RUN),$(LEVEL),synth,n/a,n/a,n/a,n/a,%.1f,n/a,%d,$(NUM_CORES),n/a\n", area, cells}' \
 	  $(BUILD_DIR)/reports/synth_stat.txt >> runs/runs.csv
 
 # floorplan
@@ -118,6 +134,10 @@ $(BUILD_DIR)/pdn.hash: $(BUILD_DIR)/floorplan.odb FORCE
 $(BUILD_DIR)/pdn.odb: $(BUILD_DIR)/pdn.hash
 	$(call openroad,pdn)
 
+# supply bumps of the top, as sign-off's feed points
+$(BUILD_DIR)/bumps.toml: $(BUILD_DIR)/pdn.odb $(SCRIPTS)/bumps.tcl
+	$(call openroad,bumps)
+
 # placement
 # the timing views of macros and partitions are inputs too, so a partition's new view replaces the top's placement
 PLACE_VARIABLES := PLACE_DENSITY MAX_ROUTING_LAYER SETUP_SLACK_MARGIN SCAN_DOMAINS SLOW_LIB_FILES FAST_LIB_FILES FLOW_DONT_USE
@@ -133,23 +153,68 @@ $(BUILD_DIR)/place.hash: $(BUILD_DIR)/global_place.odb FORCE
 
 $(BUILD_DIR)/placed.odb: $(BUILD_DIR)/place.hash
 	$(call openroad,place)
-	tail -n +2 $(BUILD_DIR)/reports/place.csv | sed 's/^/$(RUN),/' >> runs/runs.csv
+	tail -n +2 $(BUILD_DIR)/reports/place.csv | sed 's/^/$(RUN),/; s/$$/,n\/a/' >> runs/runs.csv
+
+# clock tree
+CTS_VARIABLES := CTS_ROOT_BUFFER CTS_BUFFERS CTS_MACRO_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN \
+  MAX_ROUTING_LAYER SLOW_LIB_FILES FAST_LIB_FILES FLOW_DONT_USE
+
+$(BUILD_DIR)/cts.hash: $(BUILD_DIR)/placed.odb FORCE
+	$(call stamp,$< $(SDC_FILE) $(SCRIPTS)/load.tcl $(SCRIPTS)/cts.tcl $(SCRIPTS)/stage_figures.tcl,$(CTS_VARIABLES))
+
+$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts.hash
+	$(call openroad,cts)
+	tail -n +2 $(BUILD_DIR)/reports/cts.csv | sed 's/^/$(RUN),/' >> runs/runs.csv
+
+# global route
+ROUTE_VARIABLES := ROUTE_ADJUST_M2 ROUTE_ADJUST $(CTS_VARIABLES)
+
+$(BUILD_DIR)/groute.hash: $(BUILD_DIR)/cts.odb FORCE
+	$(call stamp,$< $(SDC_FILE) $(SCRIPTS)/load.tcl $(SCRIPTS)/groute.tcl $(SCRIPTS)/stage_figures.tcl,$(ROUTE_VARIABLES))
+
+$(BUILD_DIR)/groute.odb: $(BUILD_DIR)/groute.hash
+	$(call openroad,groute)
+	tail -n +2 $(BUILD_DIR)/reports/groute.csv | sed 's/^/$(RUN),/' >> runs/runs.csv
+
+# detailed route and fill
+$(BUILD_DIR)/droute.hash: $(BUILD_DIR)/groute.odb FORCE
+	$(call stamp,$< $(SDC_FILE) $(SCRIPTS)/load.tcl $(SCRIPTS)/droute.tcl $(SCRIPTS)/stage_figures.tcl,$(ROUTE_VARIABLES) FILL_CELLS)
+
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/droute.hash
+	$(call openroad,droute)
+	tail -n +2 $(BUILD_DIR)/reports/droute.csv | sed 's/^/$(RUN),/' >> runs/runs.csv
+
+# stream out
+# the flow's layer map and technology file, with the cells', macros' and partitions' layouts merged in
+GDS_INPUTS := $(GDS_FILES) $(PARTITION_GDS)
+export GDS_ALLOW_EMPTY := fake.*
+
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb
+	@mkdir -p $(BUILD_DIR)/gds
+	cp $(TECH_LEF) $(BUILD_DIR)/gds/tech.lef
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH_FILE) \
+	  --output $(BUILD_DIR)/gds/klayout.lyt --lef-files $(BUILD_DIR)/gds/tech.lef $(SC_LEF) $(ADDITIONAL_LEFS) \
+	  --reference-dir $(BUILD_DIR) --map-files $(wildcard $(PLATFORM_DIR)/*map)
+	klayout -zz -rd design_name=$(LEVEL) -rd in_def=$(BUILD_DIR)/final.def -rd in_files="$(GDS_INPUTS)" \
+	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD_DIR)/gds/klayout.lyt -rd layer_map=$(GDS_LAYER_MAP) \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD_DIR)/logs/gds.log
 
 # abstract views
 # one session a corner, because with both loaded the fast view gets the slow clock-to-output
-$(BUILD_DIR)/abstract.hash: $(BUILD_DIR)/placed.odb FORCE
-	$(call stamp,$< $(SDC_FILE) $(SCRIPTS)/load.tcl $(SCRIPTS)/abstract.tcl,SLOW_LIB_FILES FAST_LIB_FILES)
+$(BUILD_DIR)/abstract.hash: $(BUILD_DIR)/final.odb FORCE
+	$(call stamp,$< $(SDC_FILE) $(SCRIPTS)/load.tcl $(SCRIPTS)/abstract.tcl,SLOW_LIB_FILES FAST_LIB_FILES TYPICAL_LIB_FILES)
 
 $(BUILD_DIR)/abstract/$(LEVEL).lef: $(BUILD_DIR)/abstract.hash
-	cd $(BUILD_DIR) && ABSTRACT_CORNER=slow $(OPENROAD) $(SCRIPTS)/abstract.tcl 2>&1 | tee logs/abstract_slow.log
-	cd $(BUILD_DIR) && ABSTRACT_CORNER=fast $(OPENROAD) $(SCRIPTS)/abstract.tcl 2>&1 | tee logs/abstract_fast.log
+	cd $(BUILD_DIR) && for corner in slow typical fast; do \
+	  ABSTRACT_CORNER=$$corner $(OPENROAD) $(SCRIPTS)/abstract.tcl 2>&1 | tee logs/abstract_$$corner.log; done
 
 # checks
 # an object that a constraint names and the timer can't find, a macro that global_place.tcl
 # finds out of place, or a supply pin off its net; check_setup's report must be empty
 CI_PATTERNS := (port|pin|instance|net|clock|cell|lib cell|library) '[^']*' not found|no valid objects|illegal macro|unconnected supply|\[ERROR
 
-.PHONY: level-synth level-floorplan level-pdn level-global-place level-place level-abstract \
+.PHONY: level-synth level-floorplan level-pdn level-global-place level-place level-cts level-groute level-final \
+  level-gds level-abstract level-bumps level-check-final level-script \
   level-check-floorplan level-ci-check level-image
 
 level-synth: $(BUILD_DIR)/synth.v
@@ -158,7 +223,12 @@ level-floorplan: $(BUILD_DIR)/floorplan.odb
 level-pdn: $(BUILD_DIR)/pdn.odb
 level-global-place: $(BUILD_DIR)/global_place.odb
 level-place: $(BUILD_DIR)/placed.odb
+level-cts: $(BUILD_DIR)/cts.odb
+level-groute: $(BUILD_DIR)/groute.odb
+level-final: $(BUILD_DIR)/final.odb
+level-gds: $(BUILD_DIR)/final.gds
 level-abstract: $(BUILD_DIR)/abstract/$(LEVEL).lef
+level-bumps: $(BUILD_DIR)/bumps.toml
 
 level-ci-check:
 	@if grep -HE "$(CI_PATTERNS)" $(BUILD_DIR)/logs/{floorplan,pdn,global_place}.log \
@@ -168,6 +238,14 @@ level-ci-check:
 
 level-check-floorplan: $(BUILD_DIR)/placed.odb
 	python3 scripts/check_floorplan.py --config flow/$(LEVEL)/config.mk --def $(BUILD_DIR)/placed.def \
+	  --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
+
+# a script of one's own in the level's settings, for inspection
+level-script:
+	cd $(BUILD_DIR) && $(OPENROAD) $(abspath $(SCRIPT))
+
+level-check-final: $(BUILD_DIR)/final.odb
+	python3 scripts/check_floorplan.py --config flow/$(LEVEL)/config.mk --def $(BUILD_DIR)/final.def \
 	  --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
 
 # the picture is reduced to 16 colours to stay under 200 kB

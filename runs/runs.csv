@@ -1,57 +1,62 @@
-run,level,stage,wns_ns,tns_ns,hold_ns,overflow,area_um2,utilization_pct,cells,threads
-epoch_engine-20261223-1809,epoch_engine,synth,n/a,n/a,n/a,n/a,5622.0,n/a,37530,4
-line_slice-20261223-1812,line_slice,place,0.013,0.000,0.000,n/a,3523.2,52.0,27804,4
-line_slice-20261223-1814,line_slice,synth,n/a,n/a,n/a,n/a,6029.4,n/a,26827,4
-epoch_engine-20261223-1814,epoch_engine,synth,n/a,n/a,n/a,n/a,5551.0,n/a,36219,4
-epoch_engine-20261223-1820,epoch_engine,place,0.010,0.000,-0.006,n/a,4870.2,54.1,37850,4
-epoch_engine-20261223-1828,epoch_engine,synth,n/a,n/a,n/a,n/a,5599.5,n/a,36523,4
-epoch_engine-20261223-1834,epoch_engine,place,0.054,0.000,-0.004,n/a,4922.4,54.0,38039,4
-line_slice-20261223-1839,line_slice,synth,n/a,n/a,n/a,n/a,6041.3,n/a,27138,4
-line_slice-20261223-1839,line_slice,synth,n/a,n/a,n/a,n/a,6041.3,n/a,27138,4
-line_slice-20261223-1843,line_slice,place,0.017,0.000,0.000,n/a,3550.8,52.1,28239,4
-line_slice-20261223-1849,line_slice,synth,n/a,n/a,n/a,n/a,5997.2,n/a,26633,4
-epoch_engine-20261223-1849,epoch_engine,synth,n/a,n/a,n/a,n/a,5669.0,n/a,37404,4
-line_slice-20261223-1853,line_slice,place,0.006,0.000,0.000,n/a,3513.7,52.2,27852,4
-line_slice-20261223-1859,line_slice,synth,n/a,n/a,n/a,n/a,6002.9,n/a,26993,4
-epoch_engine-20261223-1859,epoch_engine,place,0.005,0.000,-0.004,n/a,4992.8,54.0,38962,4
-line_slice-20261223-1902,line_slice,place,0.003,0.000,0.000,n/a,3516.0,52.1,28150,4
-fence_tracker-20261223-1903,fence_tracker,synth,n/a,n/a,n/a,n/a,31683.5,n/a,6728,4
-line_slice-20261223-1907,line_slice,synth,n/a,n/a,n/a,n/a,5961.3,n/a,26634,4
-line_slice-20261223-1911,line_slice,place,0.061,0.000,0.000,n/a,3467.4,52.1,27617,4
-fence_tracker-20261223-1912,fence_tracker,synth,n/a,n/a,n/a,n/a,31498.9,n/a,6728,4
-fence_tracker-20261223-1926,fence_tracker,place,-0.099,-0.136,-0.000,n/a,1192.9,87.5,10554,4
-fence_tracker-20261223-1938,fence_tracker,place,-0.104,-0.104,0.000,n/a,1191.5,87.5,10543,4
-line_slice-20261223-1940,line_slice,synth,n/a,n/a,n/a,n/a,6167.5,n/a,28042,4
-line_slice-20261223-1945,line_slice,place,0.096,0.000,0.000,n/a,3688.9,52.1,29153,4
-epoch_engine-20261223-1944,epoch_engine,place,0.042,0.000,-0.005,n/a,4991.3,54.0,38947,4
-fence_tracker-20261223-1948,fence_tracker,synth,n/a,n/a,n/a,n/a,32417.7,n/a,7168,4
-fence_tracker-20261223-1950,fence_tracker,place,-0.125,-1.051,-0.000,n/a,1241.2,87.5,11029,4
-line_slice-20261223-1959,line_slice,synth,n/a,n/a,n/a,n/a,6634.1,n/a,31576,4
-line_slice-20261223-2004,line_slice,place,0.043,0.000,-0.000,n/a,4188.1,52.1,32666,4
-fence_tracker-20261223-2017,fence_tracker,synth,n/a,n/a,n/a,n/a,34403.3,n/a,7168,4
-fence_tracker-20261223-2017,fence_tracker,place,-0.090,-0.649,-0.000,n/a,1250.7,87.8,11120,4
-line_slice-20261223-2030,line_slice,synth,n/a,n/a,n/a,n/a,6193.7,n/a,28295,4
-epoch_engine-20261223-2030,epoch_engine,synth,n/a,n/a,n/a,n/a,5669.0,n/a,37404,4
-line_slice-20261223-2030,line_slice,place,0.019,0.000,0.000,n/a,3720.7,52.2,29486,4
-fence_tracker-20261223-2035,fence_tracker,synth,n/a,n/a,n/a,n/a,32548.3,n/a,7192,4
-fence_tracker-20261223-2035,fence_tracker,place,-0.110,-0.697,-0.000,n/a,1256.7,87.6,11175,4
-epoch_engine-20261223-2040,epoch_engine,synth,n/a,n/a,n/a,n/a,5930.2,n/a,39177,4
-epoch_engine-20261223-2040,epoch_engine,place,-0.032,-0.129,-0.012,n/a,5306.4,54.3,41070,4
-fence_tracker-20261223-2050,fence_tracker,synth,n/a,n/a,n/a,n/a,32873.5,n/a,7251,4
-fence_tracker-20261223-2050,fence_tracker,place,-0.224,-0.320,-0.000,n/a,1258.5,87.6,11128,4
-epoch_engine-20261223-2104,epoch_engine,synth,n/a,n/a,n/a,n/a,5961.6,n/a,39536,4
-epoch_engine-20261223-2104,epoch_engine,place,0.017,0.000,-0.012,n/a,5331.7,54.2,41356,4
-fence_tracker-20261223-2112,fence_tracker,synth,n/a,n/a,n/a,n/a,32908.9,n/a,7312,4
-fence_tracker-20261223-2112,fence_tracker,place,-0.195,-0.195,-0.000,n/a,1277.6,87.7,11275,4
-epoch_engine-20261223-2127,epoch_engine,place,-0.021,-0.264,-0.012,n/a,5350.3,54.4,41468,4
-fence_tracker-20261223-2135,fence_tracker,synth,n/a,n/a,n/a,n/a,32927.6,n/a,7312,4
-fence_tracker-20261223-2135,fence_tracker,place,-0.196,-0.196,0.000,n/a,1273.5,87.6,11259,4
-fence_tracker-20261223-2144,fence_tracker,synth,n/a,n/a,n/a,n/a,32905.3,n/a,7151,6
-fence_tracker-20261223-2146,fence_tracker,synth,n/a,n/a,n/a,n/a,32905.3,n/a,7151,2
-fence_tracker-20261223-2144,fence_tracker,place,0.025,0.000,-0.000,n/a,1252.5,87.6,11101,6
-line_slice-20261223-2144,line_slice,place,0.001,0.000,-0.000,n/a,3722.2,52.2,29495,4
-epoch_engine-20261223-2144,epoch_engine,place,0.009,0.000,-0.012,n/a,5346.8,54.4,41417,4
-fence_tracker-20261223-2152,fence_tracker,synth,n/a,n/a,n/a,n/a,32907.9,n/a,7151,8
-line_slice-20261223-2153,line_slice,place,0.001,0.000,-0.000,n/a,3722.2,52.2,29495,8
-epoch_engine-20261223-2156,epoch_engine,place,0.009,0.000,-0.012,n/a,5346.8,54.4,41417,8
-fence_tracker-20261223-2202,fence_tracker,place,0.010,0.000,0.000,n/a,1246.1,87.6,11080,8
+run,level,stage,wns_ns,tns_ns,hold_ns,overflow,area_um2,utilization_pct,cells,threads,drc
+epoch_engine-20261223-1809,epoch_engine,synth,n/a,n/a,n/a,n/a,5622.0,n/a,37530,4,n/a
+line_slice-20261223-1812,line_slice,place,0.013,0.000,0.000,n/a,3523.2,52.0,27804,4,n/a
+line_slice-20261223-1814,line_slice,synth,n/a,n/a,n/a,n/a,6029.4,n/a,26827,4,n/a
+epoch_engine-20261223-1814,epoch_engine,synth,n/a,n/a,n/a,n/a,5551.0,n/a,36219,4,n/a
+epoch_engine-20261223-1820,epoch_engine,place,0.010,0.000,-0.006,n/a,4870.2,54.1,37850,4,n/a
+epoch_engine-20261223-1828,epoch_engine,synth,n/a,n/a,n/a,n/a,5599.5,n/a,36523,4,n/a
+epoch_engine-20261223-1834,epoch_engine,place,0.054,0.000,-0.004,n/a,4922.4,54.0,38039,4,n/a
+line_slice-20261223-1839,line_slice,synth,n/a,n/a,n/a,n/a,6041.3,n/a,27138,4,n/a
+line_slice-20261223-1839,line_slice,synth,n/a,n/a,n/a,n/a,6041.3,n/a,27138,4,n/a
+line_slice-20261223-1843,line_slice,place,0.017,0.000,0.000,n/a,3550.8,52.1,28239,4,n/a
+line_slice-20261223-1849,line_slice,synth,n/a,n/a,n/a,n/a,5997.2,n/a,26633,4,n/a
+epoch_engine-20261223-1849,epoch_engine,synth,n/a,n/a,n/a,n/a,5669.0,n/a,37404,4,n/a
+line_slice-20261223-1853,line_slice,place,0.006,0.000,0.000,n/a,3513.7,52.2,27852,4,n/a
+line_slice-20261223-1859,line_slice,synth,n/a,n/a,n/a,n/a,6002.9,n/a,26993,4,n/a
+epoch_engine-20261223-1859,epoch_engine,place,0.005,0.000,-0.004,n/a,4992.8,54.0,38962,4,n/a
+line_slice-20261223-1902,line_slice,place,0.003,0.000,0.000,n/a,3516.0,52.1,28150,4,n/a
+fence_tracker-20261223-1903,fence_tracker,synth,n/a,n/a,n/a,n/a,31683.5,n/a,6728,4,n/a
+line_slice-20261223-1907,line_slice,synth,n/a,n/a,n/a,n/a,5961.3,n/a,26634,4,n/a
+line_slice-20261223-1911,line_slice,place,0.061,0.000,0.000,n/a,3467.4,52.1,27617,4,n/a
+fence_tracker-20261223-1912,fence_tracker,synth,n/a,n/a,n/a,n/a,31498.9,n/a,6728,4,n/a
+fence_tracker-20261223-1926,fence_tracker,place,-0.099,-0.136,-0.000,n/a,1192.9,87.5,10554,4,n/a
+fence_tracker-20261223-1938,fence_tracker,place,-0.104,-0.104,0.000,n/a,1191.5,87.5,10543,4,n/a
+line_slice-20261223-1940,line_slice,synth,n/a,n/a,n/a,n/a,6167.5,n/a,28042,4,n/a
+line_slice-20261223-1945,line_slice,place,0.096,0.000,0.000,n/a,3688.9,52.1,29153,4,n/a
+epoch_engine-20261223-1944,epoch_engine,place,0.042,0.000,-0.005,n/a,4991.3,54.0,38947,4,n/a
+fence_tracker-20261223-1948,fence_tracker,synth,n/a,n/a,n/a,n/a,32417.7,n/a,7168,4,n/a
+fence_tracker-20261223-1950,fence_tracker,place,-0.125,-1.051,-0.000,n/a,1241.2,87.5,11029,4,n/a
+line_slice-20261223-1959,line_slice,synth,n/a,n/a,n/a,n/a,6634.1,n/a,31576,4,n/a
+line_slice-20261223-2004,line_slice,place,0.043,0.000,-0.000,n/a,4188.1,52.1,32666,4,n/a
+fence_tracker-20261223-2017,fence_tracker,synth,n/a,n/a,n/a,n/a,34403.3,n/a,7168,4,n/a
+fence_tracker-20261223-2017,fence_tracker,place,-0.090,-0.649,-0.000,n/a,1250.7,87.8,11120,4,n/a
+line_slice-20261223-2030,line_slice,synth,n/a,n/a,n/a,n/a,6193.7,n/a,28295,4,n/a
+epoch_engine-20261223-2030,epoch_engine,synth,n/a,n/a,n/a,n/a,5669.0,n/a,37404,4,n/a
+line_slice-20261223-2030,line_slice,place,0.019,0.000,0.000,n/a,3720.7,52.2,29486,4,n/a
+fence_tracker-20261223-2035,fence_tracker,synth,n/a,n/a,n/a,n/a,32548.3,n/a,7192,4,n/a
+fence_tracker-20261223-2035,fence_tracker,place,-0.110,-0.697,-0.000,n/a,1256.7,87.6,11175,4,n/a
+epoch_engine-20261223-2040,epoch_engine,synth,n/a,n/a,n/a,n/a,5930.2,n/a,39177,4,n/a
+epoch_engine-20261223-2040,epoch_engine,place,-0.032,-0.129,-0.012,n/a,5306.4,54.3,41070,4,n/a
+fence_tracker-20261223-2050,fence_tracker,synth,n/a,n/a,n/a,n/a,32873.5,n/a,7251,4,n/a
+fence_tracker-20261223-2050,fence_tracker,place,-0.224,-0.320,-0.000,n/a,1258.5,87.6,11128,4,n/a
+epoch_engine-20261223-2104,epoch_engine,synth,n/a,n/a,n/a,n/a,5961.6,n/a,39536,4,n/a
+epoch_engine-20261223-2104,epoch_engine,place,0.017,0.000,-0.012,n/a,5331.7,54.2,41356,4,n/a
+fence_tracker-20261223-2112,fence_tracker,synth,n/a,n/a,n/a,n/a,32908.9,n/a,7312,4,n/a
+fence_tracker-20261223-2112,fence_tracker,place,-0.195,-0.195,-0.000,n/a,1277.6,87.7,11275,4,n/a
+epoch_engine-20261223-2127,epoch_engine,place,-0.021,-0.264,-0.012,n/a,5350.3,54.4,41468,4,n/a
+fence_tracker-20261223-2135,fence_tracker,synth,n/a,n/a,n/a,n/a,32927.6,n/a,7312,4,n/a
+fence_tracker-20261223-2135,fence_tracker,place,-0.196,-0.196,0.000,n/a,1273.5,87.6,11259,4,n/a
+fence_tracker-20261223-2144,fence_tracker,synth,n/a,n/a,n/a,n/a,32905.3,n/a,7151,6,n/a
+fence_tracker-20261223-2146,fence_tracker,synth,n/a,n/a,n/a,n/a,32905.3,n/a,7151,2,n/a
+fence_tracker-20261223-2144,fence_tracker,place,0.025,0.000,-0.000,n/a,1252.5,87.6,11101,6,n/a
+line_slice-20261223-2144,line_slice,place,0.001,0.000,-0.000,n/a,3722.2,52.2,29495,4,n/a
+epoch_engine-20261223-2144,epoch_engine,place,0.009,0.000,-0.012,n/a,5346.8,54.4,41417,4,n/a
+fence_tracker-20261223-2152,fence_tracker,synth,n/a,n/a,n/a,n/a,32907.9,n/a,7151,8,n/a
+line_slice-20261223-2153,line_slice,place,0.001,0.000,-0.000,n/a,3722.2,52.2,29495,8,n/a
+epoch_engine-20261223-2156,epoch_engine,place,0.009,0.000,-0.012,n/a,5346.8,54.4,41417,8,n/a
+fence_tracker-20261223-2202,fence_tracker,place,0.010,0.000,0.000,n/a,1246.1,87.6,11080,8,n/a
+line_slice-20261224-0001,line_slice,synth,n/a,n/a,n/a,n/a,6193.7,n/a,28295,7
+epoch_engine-20261224-0001,epoch_engine,synth,n/a,n/a,n/a,n/a,5961.6,n/a,39536,7
+line_slice-20261224-0001,line_slice,place,0.001,0.000,-0.000,n/a,3722.2,52.2,29495,7
+epoch_engine-20261224-0001,epoch_engine,place,0.009,0.000,-0.012,n/a,5346.8,54.4,41417,7
+line_slice-20261224-0016,line_slice,cts,-0.001,-0.001,0.002,n/a,3810.8,52.9,30225,7,n/a

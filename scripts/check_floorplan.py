@@ -37,7 +37,13 @@ UTILIZATION_BELOW = 1.0
 UTILIZATION_ABOVE = 10.0
 
 FLOP = re.compile(r"^(DFF|SDF|ASYNC_DFF)")
+FILL = re.compile(r"^(FILLER|DECAP)")
+PARTITIONS = ("line_slice", "epoch_engine")
+SLVT_SHARE = 35.0
+CHANNEL_MAX = 12.0
 SCAN_FLOP = re.compile(r"^SDF")
+RESET_SYNC = re.compile(r"u_(core|hclk|hclk_core)_reset[./]")
+SYNC_FIRST_STAGE = re.compile(r"u_\w*sync[./]meta")
 
 
 def read_config(path):
@@ -167,6 +173,8 @@ def main():
         check(master is not None, "%s has a LEF view (%s)" % (name, component["master"])) if master is None else None
         if master is None:
             continue
+        if FILL.match(component["master"]):
+            continue
         area = master["size"][0] * master["size"][1]
         if master["class"] == "BLOCK":
             macro_area += area
@@ -182,6 +190,50 @@ def main():
         high = target + UTILIZATION_ABOVE
         check(low <= utilization <= high, "utilization %.1f%% lies between %.0f%% and %.0f%%" % (utilization, low, high))
     check(all(c["status"] != "UNPLACED" for c in components.values()), "every instance is placed")
+
+    # threshold voltage mix
+    logic = [c["master"] for c in components.values()
+             if c["master"] in cells and cells[c["master"]]["class"] != "BLOCK" and not FILL.match(c["master"])]
+    slvt = sum(1 for master in logic if master.endswith("_SL"))
+    share = 100.0 * slvt / max(len(logic), 1)
+    check(logic and share <= SLVT_SHARE, "SLVT cells are %.1f%% of %d cells (at most %.0f%%)" % (share, len(logic), SLVT_SHARE))
+
+    # channels between partitions
+    # two partitions face each other where their outlines overlap along the gap, and the gap
+    # between them must stay a plain channel
+    if level == "fence_tracker":
+        outlines = {}
+        for name, component in components.items():
+            if component["master"] in PARTITIONS and component["x"] is not None:
+                width, height = cells[component["master"]]["size"]
+                if component["orient"] in ("E", "W", "FE", "FW"):
+                    width, height = height, width
+                outlines[name] = (component["x"], component["y"], component["x"] + width, component["y"] + height)
+        check(len(outlines) == 5, "five partitions placed (%d)" % len(outlines))
+        widest = 0.0
+        for first in sorted(outlines):
+            for second in sorted(outlines):
+                a, b = outlines[first], outlines[second]
+                if first >= second:
+                    continue
+                overlap_y = min(a[3], b[3]) - max(a[1], b[1])
+                overlap_x = min(a[2], b[2]) - max(a[0], b[0])
+                if overlap_y > 0 and overlap_x <= 0:
+                    gap = -overlap_x
+                    space = (min(a[2], b[2]), max(a[1], b[1]), max(a[0], b[0]), min(a[3], b[3]))
+                elif overlap_x > 0 and overlap_y <= 0:
+                    gap = -overlap_y
+                    space = (max(a[0], b[0]), min(a[3], b[3]), min(a[2], b[2]), max(a[1], b[1]))
+                else:
+                    continue
+                between = [n for n, o in outlines.items() if n not in (first, second)
+                           and o[0] < space[2] and o[2] > space[0] and o[1] < space[3] and o[3] > space[1]]
+                if between:
+                    continue
+                widest = max(widest, gap)
+                check(gap <= CHANNEL_MAX, "channel between %s and %s is %.2f um (at most %.0f um)"
+                      % (first, second, gap, CHANNEL_MAX))
+        print("info  widest channel between partitions %.2f um" % widest)
 
     # macros, keep-outs and pin channels
     halo = float(settings.get("MACRO_HALO", "0"))
@@ -260,9 +312,13 @@ def main():
 
     # scan chains
     flops = {n: c for n, c in components.items() if FLOP.match(c["master"])}
+    # the reset synchronizers assert asynchronously, and no scan flop of the kit has an asynchronous reset;
+    # test_mode bypasses them, so they stay off the chains
     scan = {n for n, c in flops.items() if SCAN_FLOP.match(c["master"])}
-    plain = sorted(set(flops) - scan)
-    check(not plain, "every flop is a scan flop (%d of %d)%s" % (len(scan), len(flops), (" e.g. %s" % plain[0]) if plain else ""))
+    reset_sync = {n for n in flops if RESET_SYNC.search(n)}
+    plain = sorted(set(flops) - scan - reset_sync)
+    check(not plain, "every flop outside the reset synchronizers is a scan flop (%d of %d)%s"
+          % (len(scan), len(flops) - len(reset_sync), (" e.g. %s" % plain[0]) if plain else ""))
     si_loads = {}
     qn_net = {}
     buffer_outputs = {}
@@ -298,6 +354,7 @@ def main():
             net = port_net.get("scan_in[%d]" % chain)
             length = 0
             ends = False
+            last = None
             while net is not None:
                 reached = reach(net)
                 if length > 0 and scan_out in reached:
@@ -307,10 +364,13 @@ def main():
                 if len(nexts) != 1 or nexts[0] in chained:
                     break
                 chained.add(nexts[0])
+                last = nexts[0]
                 length += 1
                 net = qn_net.get(nexts[0])
             check(ends, "scan chain %d runs from scan_in[%d] to scan_out[%d] through %d flops"
                   % (chain, chain, chain, length))
+            check(last is None or not SYNC_FIRST_STAGE.search(last),
+                  "scan chain %d ends on %s, not on a synchronizer's first stage" % (chain, last))
         check(chained == scan, "every scan flop is on a chain (%d of %d)" % (len(chained), len(scan)))
 
     print("%s: %d failures" % (level, len(failures)))

@@ -19,6 +19,15 @@ model = ["models/fakeregfile_64x64.v"]
 name = "fakeram7_128x64"
 model = ["models/fakeram7_128x64.v"]
 
+# scan
+# the flops are swapped to scan flops and stitched after synthesis; the scan ports stand in the RTL,
+# with scan_out tied low there
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted in the layout flow, after synthesis"
+
 [[mode]]
 name = "func"
 sdc = ["flow/sdc/epoch_engine.sdc"]

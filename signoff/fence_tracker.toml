@@ -18,6 +18,15 @@ model = ["models/fakeregfile_128x64.v"]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.v"]
 
+# scan
+# the flops are swapped to scan flops and stitched after synthesis; the scan ports stand in the RTL,
+# with scan_out tied low there
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted in the layout flow, after synthesis"
+
 [[mode]]
 name = "func"
 sdc = ["flow/sdc/fence_tracker.sdc"]
@@ -31,6 +40,12 @@ vars = { SIGNOFF_MODE = "shift" }
 # hardened partitions; their abstracts come from the partitions' own layouts
 [[macro]]
 name = "line_slice"
+lef = "build/line_slice/abstract/line_slice.lef"
+gds = "build/line_slice/final.gds"
+lib = { slow = "build/line_slice/abstract/line_slice_slow.lib", typical = "build/line_slice/abstract/line_slice_typical.lib", fast = "build/line_slice/abstract/line_slice_fast.lib" }
 
 [[macro]]
 name = "epoch_engine"
+lef = "build/epoch_engine/abstract/epoch_engine.lef"
+gds = "build/epoch_engine/final.gds"
+lib = { slow = "build/epoch_engine/abstract/epoch_engine_slow.lib", typical = "build/epoch_engine/abstract/epoch_engine_typical.lib", fast = "build/epoch_engine/abstract/epoch_engine_fast.lib" }

@@ -40,3 +40,17 @@ export SCAN_DOMAINS = position position
 export PLACE_DENSITY = 0.64
 export MAX_ROUTING_LAYER = M6
 export SETUP_SLACK_MARGIN = 0
+
+# clock tree
+# the tree is built from LVT buffers, the flops' own threshold
+export CTS_ROOT_BUFFER = BUFx24_ASAP7_75t_L
+export CTS_BUFFERS = BUFx12_ASAP7_75t_L
+export CTS_MACRO_BUFFER = BUFx12_ASAP7_75t_L
+export CTS_CLUSTER_SIZE = 20
+export CTS_CLUSTER_DIAMETER = 40
+# flat timing reads hold 4 to 6 ps worse inside a partition than the partition alone
+export HOLD_SLACK_MARGIN = 10
+
+# routing
+export ROUTE_ADJUST_M2 = 0.5
+export ROUTE_ADJUST = 0.25

@@ -52,3 +52,19 @@ export SCAN_DOMAINS = core_clk hclk
 export PLACE_DENSITY = 0.55
 export MAX_ROUTING_LAYER = M7
 export SETUP_SLACK_MARGIN = 0
+
+# clock tree
+# the partitions' clock pins are sinks whose insertion delay comes from their timing views
+export CTS_ROOT_BUFFER = BUFx24_ASAP7_75t_L
+export CTS_BUFFERS = BUFx12_ASAP7_75t_L
+export CTS_CLUSTER_SIZE = 20
+export CTS_CLUSTER_DIAMETER = 40
+export HOLD_SLACK_MARGIN = 10
+
+# routing
+# the partitions' abstracts block M1 to M6, so the top crosses them on M7 only
+export ROUTE_ADJUST_M2 = 0.5
+export ROUTE_ADJUST = 0.25
+
+# stream out
+export PARTITION_GDS = $(PARTITION_VIEWS)/line_slice/final.gds $(PARTITION_VIEWS)/epoch_engine/final.gds

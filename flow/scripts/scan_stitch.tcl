@@ -49,6 +49,12 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     return [expr {$sign * ([lindex $a 0] - [lindex $b 0])}]
   }}} $members]
 
+  # a synchronizer's first stage may go anywhere in a chain but at its end, where scan_out would
+  # carry its metastable value out of the level
+  if {[llength $ordered] > 1 && [regexp {u_\w*sync[./]meta} [[lindex $ordered end 2] getName]]} {
+    set ordered [linsert [lrange $ordered 0 end-2] end [lindex $ordered end] [lindex $ordered end-1]]
+  }
+
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
   set previous [$scan_in getNet]
   if {$previous eq "NULL"} {

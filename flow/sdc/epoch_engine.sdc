@@ -5,7 +5,10 @@ if {[info exists ::SIGNOFF_MODE]} {
 } elseif {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
 } else {
+  # the layout flow times func with the test inputs left free, so that scan_en gets a buffer tree
+  # and the scan paths get hold repair
   set mode func
+  set flow_run 1
 }
 
 # core_clk
@@ -15,12 +18,14 @@ set_clock_uncertainty -setup 35 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
 # test mode
-if {$mode eq "func"} {
-  # scan_en is low in func, so only the flops' functional inputs are timed
-  set_case_analysis 0 [get_ports scan_en]
-} else {
-  # scan_en is high in shift, so only the scan inputs are timed
-  set_case_analysis 1 [get_ports scan_en]
+if {![info exists flow_run]} {
+  if {$mode eq "func"} {
+    # scan_en is low in func, so only the flops' functional inputs are timed
+    set_case_analysis 0 [get_ports scan_en]
+  } else {
+    # scan_en is high in shift, so only the scan inputs are timed
+    set_case_analysis 1 [get_ports scan_en]
+  }
 }
 
 # derates

@@ -5,7 +5,10 @@ if {[info exists ::SIGNOFF_MODE]} {
 } elseif {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
 } else {
+  # the layout flow times func with the test inputs left free, so that scan_en gets a buffer tree
+  # and the scan paths get hold repair
   set mode func
+  set flow_run 1
 }
 
 # core_clk
@@ -32,12 +35,14 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
 
 # test mode
-if {$mode eq "func"} {
-  # scan_en and test_mode are low in func, so the flops' functional inputs and the reset synchronizers are timed
-  set_case_analysis 0 [get_ports {scan_en test_mode}]
-} else {
-  # both are high in shift, where the scan inputs are timed and test_mode bypasses the reset synchronizers
-  set_case_analysis 1 [get_ports {scan_en test_mode}]
+if {![info exists flow_run]} {
+  if {$mode eq "func"} {
+    # scan_en and test_mode are low in func, so the flops' functional inputs and the reset synchronizers are timed
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+  } else {
+    # both are high in shift, where the scan inputs are timed and test_mode bypasses the reset synchronizers
+    set_case_analysis 1 [get_ports {scan_en test_mode}]
+  }
 }
 
 # derates

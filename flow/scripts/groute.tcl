@@ -1,0 +1,53 @@
+set load_database $::env(BUILD_DIR)/cts.odb
+source [file join [file dirname [info script]] load.tcl]
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+set reports $::env(BUILD_DIR)/reports
+
+# routing resources
+# lower layers keep more room for pin access, because the cells' pins sit on M1 and M2
+set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment M2 $::env(ROUTE_ADJUST_M2)
+set_global_routing_layer_adjustment M3-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_ADJUST)
+
+# global route
+pin_access
+global_route -congestion_iterations 100 -allow_congestion \
+  -congestion_report_file $reports/congestion.rpt -verbose
+
+# repair against routed parasitics
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence "unbuffer,sizeup,swap,buffer"
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 20
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_repair_timing.rpt
+
+# reports
+# each line of the congestion report that names a layer is one overflowed edge
+set overflow 0
+set channel [open $reports/congestion_repair_timing.rpt]
+foreach line [split [read $channel] \n] {
+  if {[regexp {^\s*violation type: Horizontal congestion|^\s*violation type: Vertical congestion} $line]} {
+    incr overflow
+  }
+}
+close $channel
+estimate_parasitics -global_routing
+report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded \
+  -fields {fanout cap slew} -digits 1 > $reports/groute_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 10 -format full_clock_expanded -digits 1 > $reports/groute_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/groute_electrical.rpt
+check_antennas -report_file $reports/groute_antennas.rpt
+set stage groute
+source [file join [file dirname [info script]] stage_figures.tcl]
+
+write_guides $::env(BUILD_DIR)/route.guide
+write_db $::env(BUILD_DIR)/groute.odb
