@@ -3,6 +3,7 @@ module epoch_completion
 (
   input  logic                                 core_clk,
   input  logic                                 rst_n,
+  input  logic                                 port_rst_n,
   input  logic [(1<<DOMAIN_W)-1:0][EPOCH_W-1:0] due,
   input  logic [(1<<DOMAIN_W)-1:0][EPOCH_W-1:0] head,
   output logic                                 report_valid,
@@ -118,8 +119,10 @@ module epoch_completion
   // fence completion output and skid
   assign fc_take = fc_valid && fc_ready;
 
+  // the port register takes the partition's reset input directly, so that it drops in the first
+  // cycle of a reset
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!port_rst_n) begin
       fc_valid <= 1'b0;
       fc_skid_valid <= 1'b0;
     end else if (!fc_valid || fc_take) begin

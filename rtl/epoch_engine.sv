@@ -44,6 +44,15 @@ module epoch_engine
   // scan chains are stitched in the flow
   assign scan_out = 2'b00;
 
+  // local reset
+  // the reset reaches several thousand flops across the partition, so it is registered at the port
+  // and gets a whole cycle to fan out; the partition enters and leaves reset one cycle after the top
+  logic reset_n;
+
+  always_ff @(posedge core_clk) begin
+    reset_n <= rst_n;
+  end
+
   // per-domain state
   logic [DOMAINS-1:0][EPOCH_W-1:0] tail;
   logic [DOMAINS-1:0][EPOCH_W-1:0] head;
@@ -58,7 +67,7 @@ module epoch_engine
   logic [DOMAIN_W-1:0] zero_index;
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       zero_done <= 1'b0;
       zero_index <= '0;
     end else if (!zero_done) begin
@@ -81,6 +90,8 @@ module epoch_engine
   assign in_free = !in_valid || accept;
   assign skid_valid_next = skid_valid ? !in_free : desc_fire && !in_free;
 
+  // the port registers take the reset input directly, so that no descriptor is taken in the first
+  // cycle of a reset
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       in_valid <= 1'b0;
@@ -149,7 +160,7 @@ module epoch_engine
   assign count_accept = accept && (in_plain || in_flag);
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       err_desc_type <= 1'b0;
       err_desc_bits <= 1'b0;
     end else begin
@@ -172,7 +183,7 @@ module epoch_engine
   assign in_slice = addr_slice(in_addr);
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       is_valid <= 1'b0;
       is_skid_valid <= 1'b0;
     end else if (!is_valid || is_take) begin
@@ -223,7 +234,7 @@ module epoch_engine
   logic                      issue_forward;
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       issue_valid <= 1'b0;
       last_issue_valid <= 1'b0;
     end else begin
@@ -266,7 +277,7 @@ module epoch_engine
   logic                      ack_issue_forward;
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       retire_valid <= 1'b0;
       ack_valid <= 1'b0;
       last_ack_valid <= 1'b0;
@@ -304,7 +315,7 @@ module epoch_engine
   logic                      done_result;
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       done_valid <= 1'b0;
     end else begin
       done_valid <= ack_valid;
@@ -378,7 +389,7 @@ module epoch_engine
 
   // a completion counts until it has left west; registered to keep fc_ready off the counts
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       leave_valid <= 1'b0;
     end else begin
       leave_valid <= fc_valid && fc_ready;
@@ -416,7 +427,7 @@ module epoch_engine
     end
 
     always_ff @(posedge core_clk) begin
-      if (!rst_n) begin
+      if (!reset_n) begin
         tail_q <= '0;
         head_q <= '0;
         unreported_q <= '0;
@@ -436,7 +447,7 @@ module epoch_engine
     assign open_slots = tail_q - head_q + unreported_q;
 
     always_ff @(posedge core_clk) begin
-      if (!rst_n) begin
+      if (!reset_n) begin
         blocked_q <= 1'b0;
       end else begin
         blocked_q <= open_slots == EPOCH_W'(3) || (open_slots == EPOCH_W'(2) && fence);
@@ -455,7 +466,8 @@ module epoch_engine
   // fence completions
   epoch_completion u_completion (
     .core_clk      (core_clk),
-    .rst_n         (rst_n),
+    .rst_n         (reset_n),
+    .port_rst_n    (rst_n),
     .due           (due),
     .head          (head),
     .report_valid  (report_valid),
@@ -469,7 +481,7 @@ module epoch_engine
   // flag queue
   epoch_flag_queue u_flag_queue (
     .core_clk    (core_clk),
-    .rst_n       (rst_n),
+    .rst_n       (reset_n),
     .push_valid  (accept && in_queue),
     .push_domain (in_domain),
     .push_epoch  (in_tail),
@@ -496,7 +508,7 @@ module epoch_engine
   logic [7:0][9:0]      query_member;
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       query_index <= '0;
       query_select <= '0;
       query_high <= '0;

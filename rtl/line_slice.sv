@@ -51,6 +51,15 @@ module line_slice
   // scan chains are stitched in the flow
   assign scan_out = 2'b00;
 
+  // local reset
+  // the reset reaches several thousand flops across the partition, so it is registered at the port
+  // and gets a whole cycle to fan out; the partition enters and leaves reset one cycle after the top
+  logic reset_n;
+
+  always_ff @(posedge core_clk) begin
+    reset_n <= rst_n;
+  end
+
   logic                   clear_valid;
   logic [SLICE_TAG_W-1:0] clear_tag;
 
@@ -70,7 +79,7 @@ module line_slice
 
   slice_pending u_pending (
     .clk           (core_clk),
-    .rst_n         (rst_n),
+    .rst_n         (reset_n),
     .alloc_valid   (alloc_valid),
     .alloc_set     (alloc_set),
     .alloc_way     (alloc_way),
@@ -97,7 +106,7 @@ module line_slice
 
   slice_write u_write (
     .clk          (core_clk),
-    .rst_n        (rst_n),
+    .rst_n        (reset_n),
     .wr_valid     (wr_valid),
     .wr_addr      (wr_addr),
     .wr_domain    (wr_domain),
@@ -150,7 +159,7 @@ module line_slice
       .DEPTH (WRITE_BUFFER_DEPTH)
     ) u_buffer (
       .clk           (core_clk),
-      .rst_n         (rst_n),
+      .rst_n         (reset_n),
       .push          (alloc_valid & (alloc_set[7] == 1'(b))),
       .push_set      (alloc_set),
       .push_way      (alloc_way),
@@ -192,7 +201,7 @@ module line_slice
 
   slice_go u_go (
     .clk           (core_clk),
-    .rst_n         (rst_n),
+    .rst_n         (reset_n),
     .go_valid      (go_valid),
     .go_tag        (go_tag),
     .go_credit     (go_credit),
@@ -232,7 +241,7 @@ module line_slice
 
   slice_snoop u_snoop (
     .clk          (core_clk),
-    .rst_n        (rst_n),
+    .rst_n        (reset_n),
     .sn_valid     (sn_valid),
     .sn_addr      (sn_addr),
     .sn_id        (sn_id),
@@ -264,7 +273,7 @@ module line_slice
 
   slice_snoop_queue u_queue (
     .clk         (core_clk),
-    .rst_n       (rst_n),
+    .rst_n       (reset_n),
     .insert      (queue_insert),
     .insert_id   (queue_id),
     .insert_set  (queue_set),
@@ -300,7 +309,7 @@ module line_slice
   end
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       go_turn <= 1'b0;
     end else if (collide && !snoop_bank[go_read_bank]) begin
       go_turn <= ~go_turn;

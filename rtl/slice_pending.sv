@@ -34,10 +34,10 @@ module slice_pending (
 
   assign alloc_high = 16'b1 << alloc_set[7:4];
   assign alloc_low = 16'b1 << alloc_set[3:0];
-  assign alloc_onehot = {3'b0, alloc_valid} << alloc_way;
+  assign alloc_onehot = alloc_valid ? 4'b1 << alloc_way : 4'b0;
   assign clear_high = 16'b1 << clear_tag[9:6];
   assign clear_low = 16'b1 << clear_tag[5:2];
-  assign clear_onehot = {3'b0, clear_valid} << clear_tag[1:0];
+  assign clear_onehot = clear_valid ? 4'b1 << clear_tag[1:0] : 4'b0;
 
   for (genvar s = 0; s < 256; s++) begin : g_set
     logic alloc_here;

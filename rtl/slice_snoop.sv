@@ -94,7 +94,7 @@ module slice_snoop
 
   assign buffer_set = compare_set;
   assign buffer_tag = compare_tag;
-  assign compare_cleared = {3'b0, clear_valid & (clear_tag[9:2] == compare_set)} << clear_tag[1:0];
+  assign compare_cleared = clear_valid && clear_tag[9:2] == compare_set ? 4'b1 << clear_tag[1:0] : 4'b0;
   assign compare_pending = compare_ways & ~compare_cleared;
 
   for (genvar w = 0; w < 4; w++) begin : g_way
@@ -130,7 +130,7 @@ module slice_snoop
   logic [3:0] own_mask;
   logic       answer;
 
-  assign respond_cleared = {3'b0, clear_valid & (clear_tag[9:2] == respond_set)} << clear_tag[1:0];
+  assign respond_cleared = clear_valid && clear_tag[9:2] == respond_set ? 4'b1 << clear_tag[1:0] : 4'b0;
   assign own_mask = respond_mask & ~respond_cleared;
   assign queue_insert = respond_valid & ((|own_mask) | line_busy);
   assign queue_id = respond_id;

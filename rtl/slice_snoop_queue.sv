@@ -38,7 +38,7 @@ module slice_snoop_queue
   logic [DEPTH-1:0] free;
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_wake
-    assign woken[i] = slot_mask[i] & ~({3'b0, clear_valid & (slot_set[i] == clear_tag[9:2])} << clear_tag[1:0]);
+    assign woken[i] = slot_mask[i] & ~(clear_valid && slot_set[i] == clear_tag[9:2] ? 4'b1 << clear_tag[1:0] : 4'b0);
     assign free[i] = slot_valid[i] & (slot_mask[i] == '0);
   end
 

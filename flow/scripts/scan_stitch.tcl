@@ -80,6 +80,10 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0 && [llength [$tie_net getITerms]] == 1} {
     odb::dbInst_destroy [[lindex [$tie_net getITerms] 0] getInst]
     odb::dbNet_destroy $tie_net
+  } elseif {$tie_net ne "NULL" && [$tie_net getName] eq [$scan_out getName]} {
+    # a tie net that still feeds other pins keeps working under a name of its own, since a netlist
+    # would otherwise short it to the port of the same name
+    $tie_net rename "scan_out_tie_$chain"
   }
   puts "scan chain $chain: [llength $ordered] flops"
 }
