@@ -261,7 +261,7 @@ endif
 SIGNOFF_JOBS ?= 4
 FUNCTION_CHECKS ?= lock,design,bench,mutants
 
-.PHONY: model model-test function-% early-% ci ci-function ci-early ci-synth-top
+.PHONY: model model-test function-% early-% ci ci-function ci-early ci-synth-top four-state scan-shift-%
 
 model:
 	model/run_models.sh build/model
@@ -289,7 +289,15 @@ early-epoch_engine: synth-epoch_engine
 early-fence_tracker: ci-synth-top
 	signoff run signoff/fence_tracker.toml --early build/fence_tracker_ci/synth.v -j $(SIGNOFF_JOBS)
 
-ci-function: model-test $(addprefix function-,$(LEVELS))
+# four-state simulation of the RTL, in which no control output may be unknown after reset
+four-state:
+	scripts/four_state_sim.sh --out build/four_state
+
+# scan shift through every chain of a level's final netlist, as sign-off wrote it
+scan-shift-%:
+	scripts/scan_shift_sim.py $* build/signoff/$*/layout/final.v --out build/scan_shift/$*
+
+ci-function: model-test four-state $(addprefix function-,$(LEVELS))
 
 ci-early: $(addprefix early-,$(LEVELS))
 
