@@ -297,6 +297,28 @@ four-state:
 scan-shift-%:
 	scripts/scan_shift_sim.py $* build/signoff/$*/layout/final.v --out build/scan_shift/$*
 
+# sign-off
+# every level is rebuilt to its stream-out, the partitions first, and judged in full by the sign-off
+# command; the project's own checks follow. A failure is recorded and the rest still runs, and the
+# summary's last line gives the outcome.
+SIGNOFF_RECORD := build/signoff/summary.txt
+
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory $(addprefix gds-,$(LEVELS)) $(addprefix abstract-,$(PARTITIONS))
+	@mkdir -p build/signoff
+	@: > $(SIGNOFF_RECORD)
+	@for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) > build/signoff/$$level.log 2>&1; \
+	  echo "$$level: $$(tail -n 1 build/signoff/$$level.log)" | tee -a $(SIGNOFF_RECORD); \
+	done
+	@for check in $(addprefix check-final-,$(LEVELS)) $(addprefix scan-shift-,$(LEVELS)) four-state flat-timing; do \
+	  if $(MAKE) --no-print-directory $$check > build/signoff/$$check.log 2>&1; then result=PASS; else result=FAIL; fi; \
+	  echo "$$check: $$result" | tee -a $(SIGNOFF_RECORD); \
+	done
+	@if grep -qv -e ": SIGNOFF PASS" -e ": PASS" $(SIGNOFF_RECORD); then echo "make signoff: not signed off"; exit 1; fi
+	@echo "make signoff: every level passed"
+
 ci-function: model-test four-state $(addprefix function-,$(LEVELS))
 
 ci-early: $(addprefix early-,$(LEVELS))

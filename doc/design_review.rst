@@ -198,6 +198,23 @@ above.
      - Each slice holds at most one flag at a time. A flag for a slice that already holds one waits
        at the steering.
      - ``+test=order`` (seeds 7, 9 and 14 showed it before the fix; the bench's run list uses seed 1)
+   * - L-05
+     - The synchronized core reset enters a partition at the end of its 550 ps input budget and
+       reaches about 4,000 flip-flops through a chain of buffers. At placement the engine's reset
+       paths missed setup by 134 ps (1,467 endpoints after the clock tree).
+     - medium
+     - Each partition registers ``rst_n`` at its port and resets its logic a cycle later. The
+       engine's west port registers keep the direct reset, so no descriptor is taken and no
+       completion offered in the first cycle of a reset.
+     - ``+test=resets``, ``+test=handshake_resets``, ``+test=ahb`` (port checks during reset)
+   * - L-06
+     - A GO clear is formed by shifting its valid bit by the way bits of its tag. Before the first
+       GO the tag is unknown in four-state simulation, so the shift gives an unknown mask even with
+       the valid bit low. Pending bits and snoop masks then turn unknown and a snoop is never
+       answered. Gates do not show this, but it hides real unknowns.
+     - low
+     - The masks are selected by the valid bit (five places in the slice).
+     - four-state simulation (``make four-state``)
 
 The reviews also checked and found sound the forwarding on issued-count copies A and B, the race
 between a fence and the last retire of its epoch, the per-line snoop order, the tag and fold widths,

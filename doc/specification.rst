@@ -950,6 +950,13 @@ synchronizer in their own domain. Logic behind them uses the synchronized reset 
 reset ends, for the logic behind it, at the second rising edge of its clock after the reset input
 rises. The cycle that begins there is the first cycle after the reset.
 
+Each partition registers ``rst_n`` at its port and resets its logic from that register, because the
+reset reaches several thousand flip-flops across a partition and needs a whole cycle to fan out
+(the engine's reset paths were 134 ps short at placement without it). The partitions therefore
+enter and leave reset one core cycle after the top's logic. The engine's west port registers
+(``desc_ready``, the input register and its skid, ``fc_valid`` and its skid) take ``rst_n``
+directly, so that the block's ports fall in the first cycle of a reset like the top's own.
+
 Minimum lengths
 ~~~~~~~~~~~~~~~
 
@@ -961,7 +968,7 @@ Minimum lengths
      - What it must cover
    * - ``core_rst_n``
      - 8 ``core_clk`` cycles, 4 ``hclk`` cycles (10 ns)
-     - Every core register clears at the first core edge, acknowledges included. The register file
+     - Every core register clears within two core edges, acknowledges included. The register file
        needs one ``hclk`` edge to see the reset and drop its requests, and three more (two
        synchronizer stages and one of sampling uncertainty) to see every acknowledge low. The core
        then leaves reset with every handshake idle on both sides.
@@ -972,8 +979,9 @@ Minimum lengths
        sampling uncertainty and its acknowledge register, 4 ``core_clk`` or 2 ``hclk`` cycles. The
        3 ``hclk`` cycles needed are rounded up to the core reset's 10 ns.
 
-Both resets are thus held at least 10 ns. Every pipeline in either domain clears at its first clock
-edge in reset, because every valid bit and state register has a synchronous reset.
+Both resets are thus held at least 10 ns. Every pipeline in either domain clears within two clock
+edges in reset (one in the top, two in a partition), because every valid bit and state register has
+a synchronous reset.
 
 A reset of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -60,3 +60,12 @@ epoch_engine-20261224-0001,epoch_engine,synth,n/a,n/a,n/a,n/a,5961.6,n/a,39536,7
 line_slice-20261224-0001,line_slice,place,0.001,0.000,-0.000,n/a,3722.2,52.2,29495,7
 epoch_engine-20261224-0001,epoch_engine,place,0.009,0.000,-0.012,n/a,5346.8,54.4,41417,7
 line_slice-20261224-0016,line_slice,cts,-0.001,-0.001,0.002,n/a,3810.8,52.9,30225,7,n/a
+line_slice-20261224-0022,line_slice,place,-0.007,-0.012,0.000,n/a,3787.8,52.7,29756,7,n/a
+line_slice-20261224-0022,line_slice,cts,-0.002,-0.002,0.010,n/a,3869.4,53.3,30380,7,n/a
+epoch_engine-20261224-0022,epoch_engine,place,-0.134,-19.953,-0.011,n/a,5419.2,55.0,41668,7,n/a
+line_slice-20261224-0042,line_slice,synth,n/a,n/a,n/a,n/a,6155.8,n/a,27920,7,n/a
+epoch_engine-20261224-0042,epoch_engine,synth,n/a,n/a,n/a,n/a,5917.4,n/a,38923,7,n/a
+line_slice-20261224-0042,line_slice,place,-0.022,-0.022,0.000,n/a,3750.8,52.7,29399,7,n/a
+epoch_engine-20261224-0042,epoch_engine,place,0.035,0.000,-0.012,n/a,5285.8,54.2,40852,7,n/a
+line_slice-20261224-0042,line_slice,cts,0.000,0.000,0.010,n/a,3843.8,53.4,30188,7,n/a
+epoch_engine-20261224-0042,epoch_engine,cts,0.023,0.000,0.009,n/a,5415.9,55.3,41910,7,n/a

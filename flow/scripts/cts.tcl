@@ -27,9 +27,10 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFF
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -repair_clock_nets
 
-# macros onto the leaves
-# each macro clock pin gets a buffer of its own beside the pin, driven from the leaf net of the
-# nearest flop, because the leaf's wire alone gives the pin too slow a slew
+# macros onto the tree
+# each macro clock pin gets a buffer of its own beside the pin, because a leaf's wire alone gives
+# the pin too slow a slew. The buffer is driven from the net one level above the nearest flop's
+# leaf, so that it stands in for the leaf buffer and the macro is clocked with the flops.
 set leaves {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -52,6 +53,8 @@ foreach entry $macro_clocks {
       set best [lindex $leaf 2]
     }
   }
+  set leaf_driver [[$best getFirstOutput] getInst]
+  set best [[$leaf_driver findITerm A] getNet]
   set name "clkbuf_macro_[llength [lsearch -all -glob [lmap i [$block getInsts] {$i getName}] clkbuf_macro_*]]"
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_MACRO_BUFFER)] $name]
   set pin_net [odb::dbNet_create $block ${name}_net]
@@ -68,7 +71,7 @@ foreach entry $macro_clocks {
   }
   $buffer setLocation $buffer_x $y
   $buffer setPlacementStatus PLACED
-  puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on $name from [$best getName], [format %.1f [ord::dbu_to_microns $best_distance]] um from its flop"
+  puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on $name from [$best getName], [format %.1f [ord::dbu_to_microns $best_distance]] um from the nearest flop"
 }
 global_connect
 

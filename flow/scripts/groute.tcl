@@ -31,15 +31,17 @@ detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_repair_timing.rpt
 
 # reports
-# each line of the congestion report that names a layer is one overflowed edge
+# the router writes a congestion report only when an edge overflows, one violation an edge
 set overflow 0
-set channel [open $reports/congestion_repair_timing.rpt]
-foreach line [split [read $channel] \n] {
-  if {[regexp {^\s*violation type: Horizontal congestion|^\s*violation type: Vertical congestion} $line]} {
-    incr overflow
+if {[file exists $reports/congestion_repair_timing.rpt]} {
+  set channel [open $reports/congestion_repair_timing.rpt]
+  foreach line [split [read $channel] \n] {
+    if {[string match "violation type:*congestion*" [string trim $line]]} {
+      incr overflow
+    }
   }
+  close $channel
 }
-close $channel
 estimate_parasitics -global_routing
 report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded \
   -fields {fanout cap slew} -digits 1 > $reports/groute_setup.rpt
