@@ -215,6 +215,16 @@ above.
      - low
      - The masks are selected by the valid bit (five places in the slice).
      - four-state simulation (``make four-state``)
+   * - L-07
+     - Flag F1 meets a full set and waits in its slice's set-conflict buffer for a GO. Flag F2,
+       released later into another slice, reaches the head of that slice's issue queue and must
+       leave east after F1, so the queue stops. The slice returns no write credits, the in-order
+       steering stops every slice, and the issued-write merge takes nothing for about 220 cycles.
+       The workload run's write rate falls to 97.35% (seed 20) and 98.09% (seed 7) of 30 seeds.
+     - high
+     - None yet. The rule that flags leave in the order in which they entered the slices
+       (L-04) is kept, and a fix must keep a waiting flag out of the head of its issue queue.
+     - ``+test=workload`` at seeds 7 and 20 (listed as open)
 
 The reviews also checked and found sound the forwarding on issued-count copies A and B, the race
 between a fence and the last retire of its epoch, the per-line snoop order, the tag and fold widths,

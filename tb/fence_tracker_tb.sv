@@ -270,6 +270,8 @@ module fence_tracker_tb;
   int tag_owner [4096];
   int retired_q [$];
   int drain_t = -1000;
+  int conflict_t = -1000;
+  int flag_way_waits = 0;
   int iw_idle_t = -1000;
   int w_idle [NW];
   int slice_conflicts [4];
@@ -598,6 +600,7 @@ module fence_tracker_tb;
     if (w_setfull[x]) begin
       set_blocked[place_of(line)]++;
       slice_conflicts[slice_of(line)]++;
+      conflict_t = t;
     end
 
     if (kind == 1) begin
@@ -620,6 +623,7 @@ module fence_tracker_tb;
     int rtt;
     int lat;
     int ready;
+    bit way_wait;
     last_progress = t;
     cnt_iw++;
     if (iw_credits < 1)
@@ -675,7 +679,13 @@ module fence_tracker_tb;
       if (t - ready > flag_wait_max)
         flag_wait_max = t - ready;
       flag_wait_n++;
-      if (flag_bound_check && t - ready > FLAG_AGE_LIMIT + 24)
+      // like the write bound, the flag bound holds only while no write waits for a free way,
+      // because a flag behind a full set, or behind an earlier flag there, waits for a GO
+      way_wait = w_setfull[x] || conflict_t >= ready || drain_t >= ready
+                 || slice_conflicts[0] + slice_conflicts[1] + slice_conflicts[2] + slice_conflicts[3] != 0;
+      if (way_wait)
+        flag_way_waits++;
+      if (flag_bound_check && !way_wait && t - ready > FLAG_AGE_LIMIT + 24)
         fail($sformatf("flag %h of domain %0d epoch %0d left %0d cycles after it was free to go (taken at %0d), bound %0d",
                        a, d, e, t - ready, w_ta[x], FLAG_AGE_LIMIT + 24));
     end
@@ -1103,7 +1113,8 @@ module fence_tracker_tb;
     end else if (core_reset_seen) begin
       rst_cycles = 0;
       in_reset = 0;
-      since_reset++;
+      // test_mode bypasses the reset synchronizer, so the logic leaves reset two edges earlier
+      since_reset = (since_reset == 0 && test_mode) ? 3 : since_reset + 1;
       core_step();
     end
   end
@@ -1324,6 +1335,7 @@ module fence_tracker_tb;
   bit ahb_done [int];
   int ahb_resp [int];
   logic [31:0] ahb_rdata [int];
+  int ahb_waits [int];
 
   bit ap_valid = 1'b0;
   ahb_req_t ap_req;
@@ -1376,6 +1388,8 @@ module fence_tracker_tb;
       return R_OK;
     if (!core_rst_n)
       return ($realtime > core_fall_t + 0.01) ? R_ERR : R_EITHER;
+    if (test_mode)
+      return R_OK;
     // the core reset is released in hclk within a few edges after core_rst_n rises
     if (h_since_core_rise <= 1)
       return R_ERR;
@@ -1398,6 +1412,7 @@ module fence_tracker_tb;
       fail($sformatf("AHB %s of %h answered OKAY, expected ERROR", dp_req.write ? "write" : "read", dp_req.addr));
     ahb_resp[tg] = resp;
     ahb_rdata[tg] = data;
+    ahb_waits[tg] = dp_cycles - 1;
     ahb_done[tg] = 1'b1;
     if (resp == 0) begin
       if (dp_req.write)
@@ -2318,6 +2333,7 @@ module fence_tracker_tb;
     end
     drain(3000);
     $display("FIGURE flag_issue_cycles %0d", flag_wait_max);
+    $display("flags issued while a write waited for a free way: %0d", flag_way_waits);
     flag_bound_check = 1'b0;
 
     // sequential addresses keep the rate
@@ -2338,6 +2354,7 @@ module fence_tracker_tb;
 
   task automatic run_ahb();
     int resp;
+    int tg;
     logic [31:0] data;
     int tags [$];
     logic [45:0] lines [$];
@@ -2421,6 +2438,42 @@ module fence_tracker_tb;
     read_expect(A_ERR_MASK, 32'h03, 32'hFFFF_FFFF, "ERR_MASK kept over a core reset");
     set_mask(5'h00);
 
+    // a core reset ends a transfer that waits on a handshake with ERROR
+    for (int kind = 0; kind < 3; kind++) begin
+      int first;
+      int waiting;
+      case (kind)
+        0: begin
+          first = ahb_push(1'b1, A_CTRL, 32'h1);
+          waiting = ahb_push(1'b1, A_CTRL, 32'h1);
+        end
+        1: begin
+          first = ahb_push(1'b1, A_QUERY, 32'd9);
+          waiting = ahb_push(1'b1, A_QUERY, 32'd10);
+        end
+        default: begin
+          first = ahb_push(1'b1, A_ERR_STAT, 32'h1F);
+          waiting = ahb_push(1'b0, A_ERR_STAT, 0);
+        end
+      endcase
+      ahb_wait(first);
+      while (!ahb_done[waiting] && !(dp_valid && dp_req.tag == waiting && dp_cycles >= 2))
+        @(posedge hclk);
+      if (ahb_done[waiting]) begin
+        fail($sformatf("transfer %0d behind a busy handshake ended after %0d wait states", kind, ahb_waits[waiting]));
+        continue;
+      end
+      core_reset(CORE_RESET_MIN);
+      ahb_wait(waiting);
+      if (ahb_resp[waiting] != 1)
+        fail($sformatf("transfer %0d waiting on its handshake answered OKAY across a core reset", kind));
+      wait_desc_ready();
+      if (kind == 0)
+        read_expect(A_CTRL, 0, 32'hFFFF_FFFF, "CTRL idle after a snapshot cut by a core reset");
+      if (kind == 1)
+        read_expect(A_QUERY, 9, 32'hFFFF_FFFF, "QUERY after a refused write");
+    end
+
     // counters and occupancy against a quiet design
     snapshot_check(1'b1, "snapshot after reset");
     rtt_min = 64;
@@ -2439,6 +2492,34 @@ module fence_tracker_tb;
     snapshot_check(1'b1, "snapshot with held writes");
     query_check(7, "domain with held writes");
     query_check(8, "idle domain");
+
+    // writes behind a crossing handshake wait for it, and the later one takes effect
+    void'(ahb_push(1'b1, A_QUERY, 32'd8));
+    tg = ahb_tag_next;
+    query_check(7, "query behind a query");
+    if (ahb_waits[tg] < 2)
+      fail($sformatf("QUERY write behind a query took %0d wait states", ahb_waits[tg]));
+    void'(ahb_push(1'b1, A_CTRL, 32'h1));
+    tg = ahb_tag_next;
+    snapshot_check(1'b1, "snapshot behind a snapshot");
+    if (ahb_waits[tg] < 2)
+      fail($sformatf("CTRL write behind a snapshot took %0d wait states", ahb_waits[tg]));
+
+    // a read of ERR_STAT right behind a clear waits for it and no longer shows the bit
+    inject_bad_desc(3);
+    settle_errors();
+    expect_err_pins(0, 1, "reserved type before the clear");
+    void'(ahb_push(1'b1, A_ERR_STAT, 32'h08));
+    tg = ahb_push(1'b0, A_ERR_STAT, 0);
+    ahb_wait(tg);
+    if (ahb_resp[tg] != 0)
+      fail("ERR_STAT read behind a clear answered ERROR");
+    else if (ahb_rdata[tg][3])
+      fail("ERR_STAT read behind a clear still shows bit 3");
+    if (ahb_waits[tg] < 2)
+      fail($sformatf("ERR_STAT read behind a clear took %0d wait states", ahb_waits[tg]));
+    settle_errors();
+    expect_err_pins(0, 0, "reserved type cleared");
     foreach (lines[i])
       release_line(lines[i]);
     drain(2000);
@@ -2676,6 +2757,34 @@ module fence_tracker_tb;
     start_traffic();
     wait_core(500);
     drain(4000);
+
+    // test_mode passes the reset pins straight through, two edges ahead of the synchronizers
+    begin
+      int release_cycles [2];
+      // the logic is live at the first edge after the release, so nothing may be offered in reset
+      junk_in_reset = 1'b0;
+      for (int mode = 0; mode < 2; mode++) begin
+        test_mode = (mode == 1);
+        core_reset(CORE_RESET_MIN);
+        // accepted at the second hclk edge after the release, which only the bypass lets through
+        tg = ahb_push(1'b0, A_ERR_STAT, 0);
+        release_cycles[mode] = 0;
+        while (!desc_ready && release_cycles[mode] < 1000) begin
+          @(posedge core_clk);
+          release_cycles[mode]++;
+        end
+        ahb_wait(tg);
+        if (ahb_resp[tg] != (mode == 1 ? 0 : 1))
+          fail($sformatf("ERR_STAT read at the second hclk edge after a core reset answered %s with test_mode %0d",
+                         ahb_resp[tg] == 0 ? "OKAY" : "ERROR", mode));
+        wait_h(4);
+        test_mode = 1'b0;
+        wait_desc_ready();
+      end
+      if (release_cycles[1] != release_cycles[0] - 2)
+        fail($sformatf("desc_ready rose %0d cycles after the core reset with test_mode high, %0d without",
+                       release_cycles[1], release_cycles[0]));
+    end
   endtask
 
   // resets of one domain in each cycle of a crossing handshake

@@ -7,8 +7,7 @@ set reports $::env(BUILD_DIR)/reports
 
 # detailed route
 set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
-detailed_route -bottom_routing_layer M2 -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -output_drc $reports/droute_drc.rpt -drc_report_iter_step 5 -verbose 1
+detailed_route -output_drc $reports/droute_drc.rpt -drc_report_iter_step 5 -verbose 1
 
 # fill and supplies
 filler_placement $::env(FILL_CELLS)
