@@ -180,9 +180,19 @@ $(BUILD_DIR)/groute.odb: $(BUILD_DIR)/groute.hash
 $(BUILD_DIR)/droute.hash: $(BUILD_DIR)/groute.odb FORCE
 	$(call stamp,$< $(SDC_FILE) $(SCRIPTS)/load.tcl $(SCRIPTS)/droute.tcl $(SCRIPTS)/stage_figures.tcl,$(ROUTE_VARIABLES) FILL_CELLS)
 
-$(BUILD_DIR)/final.odb: $(BUILD_DIR)/droute.hash
+$(BUILD_DIR)/routed.odb: $(BUILD_DIR)/droute.hash
 	$(call openroad,droute)
 	tail -n +2 $(BUILD_DIR)/reports/droute.csv | sed 's/^/$(RUN),/' >> runs/runs.csv
+
+# repair on the routed layout
+ECO_VARIABLES := ECO_SLEW_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN $(ROUTE_VARIABLES) FILL_CELLS
+
+$(BUILD_DIR)/eco.hash: $(BUILD_DIR)/routed.odb FORCE
+	$(call stamp,$< $(SDC_FILE) $(SCRIPTS)/load.tcl $(SCRIPTS)/eco.tcl $(SCRIPTS)/stage_figures.tcl,$(ECO_VARIABLES))
+
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/eco.hash
+	$(call openroad,eco)
+	tail -n +2 $(BUILD_DIR)/reports/eco.csv | sed 's/^/$(RUN),/' >> runs/runs.csv
 
 # stream out
 # the flow's layer map and technology file, with the cells', macros' and partitions' layouts merged in
@@ -261,7 +271,7 @@ endif
 SIGNOFF_JOBS ?= 4
 FUNCTION_CHECKS ?= lock,design,bench,mutants
 
-.PHONY: model model-test function-% early-% ci ci-function ci-early ci-synth-top four-state scan-shift-%
+.PHONY: model model-test function-% early-% ci ci-function ci-early ci-synth-top four-state scan-shift-% flat-timing
 
 model:
 	model/run_models.sh build/model
@@ -292,6 +302,10 @@ early-fence_tracker: ci-synth-top
 # four-state simulation of the RTL, in which no control output may be unknown after reset
 four-state:
 	scripts/four_state_sim.sh --out build/four_state
+
+# flat timing across the hierarchy, from the levels' final netlists and parasitics as sign-off wrote them
+flat-timing:
+	scripts/flat_timing.sh --out build/flat_timing --results build/signoff
 
 # scan shift through every chain of a level's final netlist, as sign-off wrote it
 scan-shift-%:

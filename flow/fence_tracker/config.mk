@@ -68,3 +68,8 @@ export ROUTE_ADJUST = 0.25
 
 # stream out
 export PARTITION_GDS = $(PARTITION_VIEWS)/line_slice/final.gds $(PARTITION_VIEWS)/epoch_engine/final.gds
+
+# repair on the routed layout
+export ECO_SLEW_MARGIN = 10
+export ECO_SETUP_MARGIN = 10
+export ECO_HOLD_MARGIN = 5

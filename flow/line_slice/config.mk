@@ -54,3 +54,8 @@ export HOLD_SLACK_MARGIN = 10
 # routing
 export ROUTE_ADJUST_M2 = 0.5
 export ROUTE_ADJUST = 0.25
+
+# repair on the routed layout
+export ECO_SLEW_MARGIN = 10
+export ECO_SETUP_MARGIN = 10
+export ECO_HOLD_MARGIN = 5

@@ -29,16 +29,16 @@ if {[file exists $reports/droute_drc.rpt]} {
 check_antennas -report_file $reports/droute_antennas.rpt
 
 # the database is written before extraction, which drops the router's patches
-write_db $::env(BUILD_DIR)/final.odb
-write_def $::env(BUILD_DIR)/final.def
-write_verilog $::env(BUILD_DIR)/final.v
+write_db $::env(BUILD_DIR)/routed.odb
+write_def $::env(BUILD_DIR)/routed.def
+write_verilog $::env(BUILD_DIR)/routed.v
 
 # extracted timing
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(BUILD_DIR)/final.spef
+write_spef $::env(BUILD_DIR)/routed.spef
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(BUILD_DIR)/final.spef
+  read_spef -corner $corner $::env(BUILD_DIR)/routed.spef
 }
 report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded \
   -fields {fanout cap slew} -digits 1 > $reports/droute_setup.rpt

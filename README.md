@@ -67,13 +67,17 @@ for the protocol models.
 
 | Command | Result |
 |---|---|
-| `.ci/run` | the continuous-integration test, which runs `make ci` (19 minutes in a clean checkout, with an empty HOME) |
-| `make ci` | model test, lock, design, bench and mutants of every level, `line_slice` through placement with its log and floorplan checks, and `signoff run --early` on each level |
-| `make place` | every level through placement, partitions first |
-| `make synth-LEVEL`, `floorplan-LEVEL`, `pdn-LEVEL`, `global-place-LEVEL`, `place-LEVEL` | one level through that stage |
+| `.ci/run` | the continuous-integration test, which runs `make ci` |
+| `make ci` | model test, four-state simulation, lock, design, bench and mutants of every level, `line_slice` through placement with its log and floorplan checks, and `signoff run --early` on each level |
+| `make signoff` | every level rebuilt to its GDS, partitions first, the full `signoff run` of each, then the project's own checks; `build/signoff/summary.txt` holds the outcome |
+| `make place`, `make gds-LEVEL` | every level through placement, or one level to its GDS |
+| `make synth-LEVEL`, `floorplan-`, `pdn-`, `global-place-`, `place-`, `cts-`, `groute-`, `final-`, `gds-`, `abstract-LEVEL` | one level through that stage |
 | `make function-LEVEL` | `signoff run` of lock, design, bench and mutants for one level |
+| `make four-state` | the four-state reset simulation of the RTL in Icarus |
+| `make scan-shift-LEVEL` | the scan shift simulation through every chain of a level's final netlist |
+| `make flat-timing` | flat timing across the hierarchy from the levels' final netlists and parasitics |
+| `make check-floorplan-LEVEL`, `check-final-LEVEL` | `scripts/check_floorplan.py` on a placed or a routed level |
 | `make model` | the Murphi protocol models (outside CI) |
-| `make check-floorplan-LEVEL` | `scripts/check_floorplan.py` on a placed level |
 
 Builds go to `build/`, which may be a link to a cache folder. A stage reruns when the content of its
 inputs changes.
