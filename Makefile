@@ -156,7 +156,7 @@ $(BUILD_DIR)/placed.odb: $(BUILD_DIR)/place.hash
 	tail -n +2 $(BUILD_DIR)/reports/place.csv | sed 's/^/$(RUN),/; s/$$/,n\/a/' >> runs/runs.csv
 
 # clock tree
-CTS_VARIABLES := CTS_ROOT_BUFFER CTS_BUFFERS CTS_MACRO_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN \
+CTS_VARIABLES := CTS_ROOT_BUFFER CTS_BUFFERS CTS_MACRO_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER ROUTE_SETUP_MARGIN HOLD_SLACK_MARGIN \
   MAX_ROUTING_LAYER SLOW_LIB_FILES FAST_LIB_FILES FLOW_DONT_USE
 
 $(BUILD_DIR)/cts.hash: $(BUILD_DIR)/placed.odb FORCE
@@ -185,13 +185,20 @@ $(BUILD_DIR)/routed.odb: $(BUILD_DIR)/droute.hash
 	tail -n +2 $(BUILD_DIR)/reports/droute.csv | sed 's/^/$(RUN),/' >> runs/runs.csv
 
 # repair on the routed layout
-ECO_VARIABLES := ECO_SLEW_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN $(ROUTE_VARIABLES) FILL_CELLS
+ECO_VARIABLES := ECO_SETUP_MARGIN $(ROUTE_VARIABLES) FILL_CELLS
+
+# the swaps are found on the routed database and applied to its DEF, which is read back whole
+ECO_SCRIPTS := $(SCRIPTS)/load.tcl $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_def.tcl $(SCRIPTS)/eco_apply.tcl \
+  $(SCRIPTS)/stage_figures.tcl scripts/apply_swaps.py
 
 $(BUILD_DIR)/eco.hash: $(BUILD_DIR)/routed.odb FORCE
-	$(call stamp,$< $(SDC_FILE) $(SCRIPTS)/load.tcl $(SCRIPTS)/eco.tcl $(SCRIPTS)/stage_figures.tcl,$(ECO_VARIABLES))
+	$(call stamp,$< $(SDC_FILE) $(ECO_SCRIPTS),$(ECO_VARIABLES))
 
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/eco.hash
 	$(call openroad,eco)
+	python3 scripts/apply_swaps.py $(BUILD_DIR)/eco_swaps.txt $(BUILD_DIR)/routed.def $(BUILD_DIR)/eco.def
+	$(call openroad,eco_def)
+	$(call openroad,eco_apply)
 	tail -n +2 $(BUILD_DIR)/reports/eco.csv | sed 's/^/$(RUN),/' >> runs/runs.csv
 
 # stream out

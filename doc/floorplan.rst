@@ -252,34 +252,80 @@ Synthesis maps every flop to ``DFFHQN``, and before global placement each is reb
 of the same drive and threshold with its scan enable on ``scan_en``. After global placement the scan
 flops of a partition are split by position into its two chains, and the top's flops by clock into
 chain 0 (``core_clk``) and chain 1 (``hclk``). Each chain snakes through bands of 40 rows. ``SDFH`` has
-only an inverted output, so every link inverts. The reset synchronizers of the top keep their
-asynchronous flops, which have no scan twin, so they are not on a chain.
+only an inverted output, so every link inverts. A chain never ends on a synchronizer's first stage:
+where one would be last, it trades places with the flop before it. The reset synchronizers of the top
+keep their asynchronous flops, which have no scan twin, so they are not on a chain, and ``test_mode``
+bypasses them.
+
+The layout flow reads the constraints with ``scan_en`` and ``test_mode`` free, so that the scan enable
+gets a buffer tree and the scan paths get hold repair. Sign-off holds them by case analysis in each
+mode.
+
+Clock tree
+----------
+
+Each level's tree is built from LVT buffers (``BUFx24`` at the root, ``BUFx12`` below, clusters of
+20 sinks within 40 um), with clock wires estimated on M5. Before the tree is built, the macros' clock
+pins are taken off the net, because the tree builder would give them a tree of their own clocked well
+apart from their flops. Afterwards each macro clock pin gets a ``BUFx12`` beside its pin, driven from
+the net one level above the nearest flop's leaf, so that the macro is clocked with the flops it talks
+to. The constraints are then read again, since the port budgets count from the mean clock arrival,
+which exists only once the tree is built, and setup and hold are repaired with a 10 ps hold margin.
+
+At the top, the partitions' clock pins are sinks whose insertion delay comes from the
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of their timing views (about 195 ps and 266 ps
+at SS for a slice).
+
+Routing and repair
+------------------
+
+Global routing leaves M2 half its tracks and the layers above three quarters, for pin access. Slews,
+setup and hold are repaired against the global routes. After detailed routing, a last repair on the
+routed layout makes threshold swaps only, which keep every cell's footprint and pins. It is judged in
+func with ``scan_en`` held low, as sign-off judges it. The swaps are found on the routed database and
+written into its DEF, which is then read back whole (``eco.tcl``, ``scripts/apply_swaps.py``,
+``eco_def.tcl``, ``eco_apply.tcl``), because the router drops the wires of every net on a cell whose
+master changes within a session. A repair that added buffers on the routed layout left the detailed
+router stuck on M1 shorts around the new cells and was given up, so slews that routing made worse are
+left as routed.
+
+Supply bumps
+------------
+
+VDD and VSS bumps each stand on a 50 um grid, the two grids offset by half a pitch in both
+directions. A bump column is centred on an M9 strap of its own net. Sign-off feeds the grid at five
+points along that strap under each 16 um pad, which ``flow/scripts/bumps.tcl`` finds in the top's
+power grid and writes as the sign-off configuration's supply sources.
 
 Flow
 ----
 
 Synthesis runs in OpenROAD-flow-scripts with the slang front end and the macros as black boxes. The
 later stages are the project's own scripts in ``flow/scripts`` and save a database each in
-``build/LEVEL``: ``synth.v``, ``floorplan.odb``, ``pdn.odb``, ``global_place.odb`` and
-``placed.odb``. A stage reruns when the hash of its input files and settings changes. The top is
-synthesized and floorplanned against the abstracts of its placed partitions (``make abstract-LEVEL``),
-so the partitions are built first.
+``build/LEVEL``: ``synth.v``, ``floorplan.odb``, ``pdn.odb``, ``global_place.odb``, ``placed.odb``,
+``cts.odb``, ``groute.odb``, ``routed.odb`` and ``final.odb``, followed by ``final.gds`` and, for a
+partition, its abstract and one timing view a corner in ``abstract/``. A stage reruns when the hash of
+its input files and settings changes. The top is synthesized and floorplanned against the abstracts of
+its routed partitions, so the partitions are built first.
 
 .. list-table::
    :header-rows: 1
 
    * - Command
      - Result
-   * - ``make synth-LEVEL``, ``floorplan-LEVEL``, ``pdn-LEVEL``, ``global-place-LEVEL``, ``place-LEVEL``
+   * - ``make synth-LEVEL``, ``floorplan-``, ``pdn-``, ``global-place-``, ``place-``, ``cts-``, ``groute-``, ``final-LEVEL``
      - the level through that stage
+   * - ``make gds-LEVEL``, ``abstract-LEVEL``
+     - the level's GDS, or a partition's abstract and timing views
    * - ``make place``
      - every level through placement, partitions first
    * - ``make ci-place``
      - ``line_slice`` through global placement, failing on an unconstrained endpoint, an unmatched
        constraint, an illegal macro or an unconnected supply
-   * - ``make check-floorplan-LEVEL``
-     - ``scripts/check_floorplan.py`` on the placed level
+   * - ``make check-floorplan-LEVEL``, ``check-final-LEVEL``
+     - ``scripts/check_floorplan.py`` on the placed or the routed level
    * - ``make image-LEVEL``
      - ``runs/LEVEL_placed.png``
 
-Runs use 4 threads (``NUM_CORES=4``), so that two levels can be built side by side.
+Partitions are routed with 7 threads and the top with 8 (``NUM_CORES``), and a run repeats exactly at
+the same thread count.

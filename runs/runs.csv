@@ -69,3 +69,18 @@ line_slice-20261224-0042,line_slice,place,-0.022,-0.022,0.000,n/a,3750.8,52.7,29
 epoch_engine-20261224-0042,epoch_engine,place,0.035,0.000,-0.012,n/a,5285.8,54.2,40852,7,n/a
 line_slice-20261224-0042,line_slice,cts,0.000,0.000,0.010,n/a,3843.8,53.4,30188,7,n/a
 epoch_engine-20261224-0042,epoch_engine,cts,0.023,0.000,0.009,n/a,5415.9,55.3,41910,7,n/a
+line_slice-20261224-0108,line_slice,groute,-0.002,-0.002,0.009,0,3852.3,53.5,30320,7,n/a
+epoch_engine-20261224-0108,epoch_engine,groute,0.020,0.000,0.010,0,5421.3,55.4,41984,7,n/a
+epoch_engine-20261224-0120,epoch_engine,droute,-0.008,-0.039,0.005,n/a,5421.3,55.4,41984,7,0
+line_slice-20261224-0227,line_slice,droute,-0.032,-2.104,0.004,n/a,3852.3,53.5,30320,7,4
+epoch_engine-20261224-0302,epoch_engine,eco,0.014,0.000,0.005,n/a,5421.3,55.4,41984,7,0
+line_slice-20261224-0306,line_slice,eco,0.011,0.000,0.004,n/a,3852.3,53.5,30320,7,4
+epoch_engine-20261224-0306,epoch_engine,eco,0.014,0.000,0.005,n/a,5421.3,55.4,41984,7,0
+fence_tracker-20261224-0313,fence_tracker,synth,n/a,n/a,n/a,n/a,33503.6,n/a,7151,8,n/a
+fence_tracker-20261224-0313,fence_tracker,place,-0.287,-36.053,-0.000,n/a,1279.9,87.6,11194,8,n/a
+fence_tracker-20261224-0335,fence_tracker,place,0.065,0.000,-0.000,n/a,1277.7,87.6,11196,8,n/a
+fence_tracker-20261224-0353,fence_tracker,cts,-0.562,-92.419,-0.361,n/a,1632.1,88.1,15007,8,n/a
+line_slice-20261224-0404,line_slice,cts,0.000,0.000,0.010,n/a,3843.8,53.4,30188,4,n/a
+epoch_engine-20261224-0404,epoch_engine,cts,0.023,0.000,0.009,n/a,5415.9,55.3,41910,4,n/a
+line_slice-20261224-0413,line_slice,eco,0.010,0.000,0.004,n/a,3852.3,53.5,30320,4,4
+epoch_engine-20261224-0413,epoch_engine,eco,0.014,0.000,0.005,n/a,5421.3,55.4,41984,4,0

@@ -1,4 +1,4 @@
-include = "signoff/fence_tracker.limits.toml"
+include = ["signoff/fence_tracker.limits.toml", "signoff/fence_tracker.bumps.toml"]
 design = "design.json"
 
 [files]
@@ -49,3 +49,8 @@ name = "epoch_engine"
 lef = "build/epoch_engine/abstract/epoch_engine.lef"
 gds = "build/epoch_engine/final.gds"
 lib = { slow = "build/epoch_engine/abstract/epoch_engine_slow.lib", typical = "build/epoch_engine/abstract/epoch_engine_typical.lib", fast = "build/epoch_engine/abstract/epoch_engine_fast.lib" }
+
+# the supply bumps, written from the top's power grid by flow/scripts/bumps.tcl (make bumps)
+[[rebuilt]]
+committed = "signoff/fence_tracker.bumps.toml"
+built = "build/fence_tracker/bumps.toml"

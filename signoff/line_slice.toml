@@ -19,6 +19,12 @@ model = ["models/fakeregfile_128x64.v"]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.v"]
 
+# inputs that the slice does not read
+[[allow]]
+what = "unread_input"
+names = ["sn_addr[0]", "sn_addr[1]"]
+reason = "address bits 1:0 enter only the fold's slice bits, which the top has already used to steer the snoop; the slice compares the stored tag (bits 45:10) and reads its set from fold bits 9:2"
+
 # scan
 # the flops are swapped to scan flops and stitched after synthesis; the scan ports stand in the RTL,
 # with scan_out tied low there

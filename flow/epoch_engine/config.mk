@@ -50,12 +50,11 @@ export CTS_CLUSTER_SIZE = 20
 export CTS_CLUSTER_DIAMETER = 40
 # flat timing reads hold 4 to 6 ps worse inside a partition than the partition alone
 export HOLD_SLACK_MARGIN = 10
+export ROUTE_SETUP_MARGIN = 0
 
 # routing
 export ROUTE_ADJUST_M2 = 0.5
 export ROUTE_ADJUST = 0.25
 
 # repair on the routed layout
-export ECO_SLEW_MARGIN = 10
 export ECO_SETUP_MARGIN = 10
-export ECO_HOLD_MARGIN = 5

@@ -86,13 +86,14 @@ report_clock_skew > $reports/cts_skew.rpt
 report_clock_latency > $reports/cts_latency.rpt
 
 # repair
-detailed_placement
+# at the top a delay buffer of the tree can land over a partition, up to 200 rows from free space
+detailed_placement -max_displacement {500 200}
 estimate_parasitics -placement
 repair_design
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence "unbuffer,sizeup,swap,buffer,clone"
+repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -sequence "unbuffer,sizeup,swap,buffer,clone"
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 20
-detailed_placement
+detailed_placement -max_displacement {500 200}
 check_placement -verbose
 estimate_parasitics -placement
 

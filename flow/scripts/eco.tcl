@@ -1,74 +1,37 @@
 set load_database $::env(BUILD_DIR)/routed.odb
 source [file join [file dirname [info script]] load.tcl]
 set ::clock_tree_built 1
+# judged in the functional mode as sign-off sees it, with scan_en held low; the scan enable's own
+# tree is timed only at the shift period there
+set ::SIGNOFF_MODE func
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 set reports $::env(BUILD_DIR)/reports
-set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(BUILD_DIR)/routed.spef
 }
 
 # repair on the routed layout
-# routing detours leave a few slews and paths short of what global routing promised; the repairs
-# keep a margin, since the new wires are estimated until they are extracted again
-remove_fillers
+# only threshold swaps are made, which keep every cell's footprint and pins, so the wires stay as
+# they are. The swaps are found here and applied to the routed DEF in eco_apply.tcl, because the
+# router drops the wires of every net on a cell whose master changes in a session. An earlier round
+# that added buffers left the router stuck on M1 shorts around them, so slews are left as routed.
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "sizeup,swap,buffer"
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+repair_timing -setup -match_cell_footprint -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "vt_swap"
 
-# cells that did not change stay where they are
-set changed 0
+set swaps [open $::env(BUILD_DIR)/eco_swaps.txt w]
+set count 0
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  } else {
-    incr changed
+  set master [[$inst getMaster] getName]
+  if {$master ne [dict get $masters [$inst getName]]} {
+    puts $swaps "[$inst getName] [dict get $masters [$inst getName]] $master"
+    incr count
   }
 }
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
-global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
-detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
-
-# fill and supplies
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-check_antennas -report_file $reports/eco_antennas.rpt
-
-set drc 0
-if {[file exists $reports/eco_drc.rpt]} {
-  set channel [open $reports/eco_drc.rpt]
-  foreach line [split [read $channel] \n] {
-    if {[string match "violation type:*" [string trim $line]]} {
-      incr drc
-    }
-  }
-  close $channel
-}
-
-# the database is written before extraction, which drops the router's patches
-write_db $::env(BUILD_DIR)/final.odb
-write_def $::env(BUILD_DIR)/final.def
-write_verilog $::env(BUILD_DIR)/final.v
-
-# extracted timing
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(BUILD_DIR)/final.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(BUILD_DIR)/final.spef
-}
-report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded \
-  -fields {fanout cap slew} -digits 1 > $reports/eco_setup.rpt
-report_checks -path_delay min -corner fast -group_path_count 10 -format full_clock_expanded -digits 1 > $reports/eco_hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical.rpt
-report_clock_skew > $reports/eco_skew.rpt
-set stage eco
-source [file join [file dirname [info script]] stage_figures.tcl]
+close $swaps
+puts "threshold swaps: $count"

@@ -20,14 +20,14 @@ global_route -congestion_iterations 100 -allow_congestion \
 estimate_parasitics -global_routing
 repair_design
 global_route -start_incremental
-detailed_placement
+detailed_placement -max_displacement {500 200}
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence "unbuffer,sizeup,swap,buffer"
+repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -sequence "unbuffer,sizeup,swap,buffer"
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 20
 global_route -start_incremental
-detailed_placement
+detailed_placement -max_displacement {500 200}
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_repair_timing.rpt
 
 # reports

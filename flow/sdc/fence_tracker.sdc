@@ -35,7 +35,14 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
 
 # test mode
-if {![info exists flow_run]} {
+if {[info exists flow_run]} {
+  # the flow closes func, where test_mode is low
+  set_case_analysis 0 [get_ports test_mode]
+  # scan_en stays free in the flow so that it gets a buffer tree, and its own paths matter only in
+  # shift, where it is held high; its input delay counts from the mean arrival of a tree that the
+  # partitions' insertion delay makes long, which would otherwise fail every clock gate's enable
+  set_false_path -from [get_ports scan_en]
+} else {
   if {$mode eq "func"} {
     # scan_en and test_mode are low in func, so the flops' functional inputs and the reset synchronizers are timed
     set_case_analysis 0 [get_ports {scan_en test_mode}]
