@@ -266,17 +266,19 @@ level-check-final: $(BUILD_DIR)/final.odb
 	  --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
 
 # the picture is reduced to 16 colours to stay under 200 kB
-level-image: $(BUILD_DIR)/placed.odb
-	cd $(BUILD_DIR) && QT_QPA_PLATFORM=offscreen IMAGE_FILE=$(BUILD_DIR)/placed.png \
+IMAGE_STAGE ?= placed
+
+level-image: $(BUILD_DIR)/$(IMAGE_STAGE).odb
+	cd $(BUILD_DIR) && QT_QPA_PLATFORM=offscreen IMAGE_FILE=$(BUILD_DIR)/$(IMAGE_STAGE).png IMAGE_STAGE=$(IMAGE_STAGE) \
 	  openroad -gui -no_init $(SCRIPTS)/image.tcl 2>&1 | tee logs/image.log
-	convert $(BUILD_DIR)/placed.png -colors 16 PNG8:runs/$(LEVEL)_placed.png
+	convert $(BUILD_DIR)/$(IMAGE_STAGE).png -colors 16 PNG8:runs/$(LEVEL)_$(IMAGE_STAGE).png
 
 endif
 
 # verification
 # the sign-off command judges the bench, coverage and mutants; make only starts it
 SIGNOFF_JOBS ?= 4
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: model model-test function-% early-% ci ci-function ci-early ci-synth-top four-state scan-shift-% flat-timing
 

@@ -1,6 +1,6 @@
-# layout picture of the placed level, with cell outlines but no layers; below about 0.25 um
+# layout picture of the level at a stage, with cell outlines but no layers; below about 0.25 um
 # a pixel the viewer leaves standard cells out
-read_db $::env(BUILD_DIR)/placed.odb
+read_db $::env(BUILD_DIR)/$::env(IMAGE_STAGE).odb
 set die [[ord::get_db_block] getDieArea]
 set width [ord::dbu_to_microns [$die dx]]
 set height [ord::dbu_to_microns [$die dy]]

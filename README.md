@@ -11,50 +11,69 @@ The design is a hierarchy: the top `fence_tracker`, four hardened `line_slice` p
 128x64 single-port macros each) and one hardened `epoch_engine` (three 128x64 and one 64x64
 register-file macros). The specification, interface, floorplan and review table are in `doc/`.
 
-![fence_tracker placed](runs/fence_tracker_placed.png)
+![line_slice routed](runs/line_slice_final.png)
 
-The top placed at SS, with the epoch engine on the west edge, the four slice lanes, the east and
-south strips of top logic and the free north tenth (run `fence_tracker-20261223-2202`).
+A routed slice (run `line_slice-20261224-0413`): the eight macros stand in two columns of two at each
+end, and the logic between them. The placed top, with the engine on the west edge, the four slice
+lanes, the east and south strips and the free north tenth, is in `runs/fence_tracker_placed.png`.
 
 ## Status
 
-The design is **not signed off**. Every level is synthesized and placed at full size on its own
-floorplan at the real clock. Clock trees, routing, GDS, the full `signoff run` and the hand-off views
-are not built yet, so most targets below are open. RTL freeze has not been declared.
+The design is **not signed off**. Both partitions are routed to GDS and have had the full
+`signoff run` in both modes. The top is placed against the routed partitions' views, but its clock
+tree and timing are far from closure (below), so its routing and sign-off are the next work. The
+items that fail stand in `signoff/pending` with their figures.
 
-The figures below come from commit "README; placement reruns on new partition views; top names its
-partitions" and the runs named in the table, which are rows of `runs/runs.csv`. Placement timing uses ideal clocks and placement parasitics.
-The macros have typical-only Liberty views, so every figure that involves a macro path is an
-estimate.
+RTL freeze is declared at commit "Partitions register their reset at the port, since placement showed
+rst_n fan-out paths 134 ps short in the engine" (`1f98410`). Any later RTL change needs a reason from a
+report, a review row or a failing test. Known RTL work after freeze: the flag that blocks the
+issued-write merge (review L-07) and the top's reset fan-out to its clock gates.
+
+Outlines at the stated utilization (cells and macros over the core, from the routed or placed DEF):
+
+| Level | Outline (um) | Utilization |
+|---|---|---|
+| `line_slice` | 250.398 x 52.920 | 52% planned, 53.5% routed |
+| `epoch_engine` | 56.484 x 218.160 | 54% planned, 55.4% routed |
+| `fence_tracker` | 330.642 x 259.740, with a north reserve of 26.19 | top cells only |
+
+Figures name the run that made them (rows of `runs/runs.csv`, records in `runs/`). The macros have
+typical-only Liberty views, so every figure on a macro path is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Write rate, spread addresses | at least 99% | 99.58% | bench `+test=workload` |
-| GO rate | at least 99% | 99.60% | bench `+test=workload` |
+| Write rate, spread addresses | at least 99% | 99.42% (seed 1); 97.35% and 98.09% at seeds 20 and 7 of 30 | bench `+test=workload`, `runs/bench_seed_sweep.rst` |
+| GO rate | at least 99% | 99.43% (seed 1) | bench `+test=workload` |
 | Plain write, west to east | at most 7 cycles | 4 | bench `+test=latency` |
 | Snoop miss, east to east | at most 6 cycles | 5 | bench `+test=latency` |
-| Setup at SS, func, placed | WNS no worse than -0.062 ns at placement | line_slice +0.001, epoch_engine +0.009, fence_tracker +0.010 ns | `line_slice-20261223-2153`, `epoch_engine-20261223-2156`, `fence_tracker-20261223-2202` |
-| Setup and hold, routed, every mode and corner | 0 or better | not run | |
-| Utilization | 52% slices, 54% engine | 52.2%, 54.4% | same placement runs |
-| Channel between partitions | at most 12 um | 10.776 um (west), 2.16 um (between slices) | `fence_tracker-20261223-2202` |
-| SLVT share of cells | at most 35% | 16.2%, 12.0%, 11.8% | same placement runs |
-| Static IR drop | 1.0% each partition, 2.0% top | not run | |
-| Cells, placed total | about 111,000 (estimate) | about 170,500 | same placement runs |
-| Mutants caught (bars 26 of 30, 14 of 20) | every level | line_slice 29 and 15, epoch_engine 27 and 17, fence_tracker 27 and 19 | `make ci` in a clean checkout |
-| Scan chains | 12 | 12 stitched at placement; the top's six reset-synchronizer flops are on none | `make check-floorplan-LEVEL` |
+| Setup and hold, every mode and corner, routed | met | `line_slice` met (36 of 36 items); `epoch_engine` in its sign-off run; top not routed | `signoff run`, `build/signoff/LEVEL` |
+| Slew | Liberty's 320 ps | `line_slice` 67 pins over (645 ps, a `scan_en` branch); `epoch_engine` 31 pins (360 ps) | same |
+| Utilization | 52% slices, 54% engine | 53.5%, 55.4% routed | `line_slice-20261224-0413`, `epoch_engine-20261224-0413` |
+| Channel between partitions | at most 12 um | 10.776 um (west), 2.16 um (between slices), placed | top placement |
+| SLVT share of cells | at most 35% | 18.1%, 11.0% routed; top 9.0% after its tree | same runs |
+| Static IR drop | 1.0% each partition, 2.0% top | partitions in their sign-off runs; top not run | |
+| Coverage, lines and branches | at least 90% | 100% at every level | `signoff run --only coverage` |
+| Mutants caught (bars 26 of 30, 14 of 20) | every level | `line_slice` 29 and 14, `epoch_engine` and top meet the bars | `make function-LEVEL` |
+| Scan chains | 12 | 12 stitched; four-state and scan shift simulations in `scripts/` | `make four-state`, `make scan-shift-LEVEL` |
+| Cells, placed total | about 111,000 (estimate) | about 168,000 | routed partitions and the placed top |
 
 Cell counts are estimates in the specification. At the lowest accepted `SNOOP_QUEUE_DEPTH` (8) the
-placed total is still well above 111,000, mainly in the epoch engine (about 41,000 against 19,000).
+placed total is still well above 111,000, mainly in the epoch engine (about 42,000 against 19,000).
 The count is recorded, not met, and nothing was cut or added to move it.
 
 ## Open items
 
-* The bench misses listed in `signoff/pending`: the order run's flag bound at other seeds, and the link
-  run's rate check while one set is full at other seeds.
-* Clock trees, routing, GDS, views, IR drop, DRC, LVS, the scan shift simulation, the four-state reset
-  simulation and flat timing are not built or run yet.
-* The top's reset synchronizers use flops with an asynchronous reset that have no scan twin, so
-  `check_floorplan.py` reports the top as not fully scanned.
+* The top: after its tree the top's registers sit about 950 ps down a tree that the partitions'
+  insertion delay (about 266 ps at SS) lengthens with delay buffers, while its clock gates hang near
+  the root. Setup repair stalled at -555 ps on the core reset's fan-out to the clock gates' enables,
+  and the reset input's 1.25 ns bound counts from that late mean arrival. The fix needs the top's
+  reset distribution and its clock gates moved onto the balanced tree.
+* Slews over the limit after routing in both partitions, and 4 router spacing violations on M4 between
+  stacked macros in the slice, whose fix changes the slice floorplan (`runs/partitions_route.rst`).
+* The bench misses listed in `signoff/pending`: the link run's rate check at 3 of 30 seeds and the
+  workload's write rate at 2 of 30 seeds (review L-07).
+* Flat timing, the scan shift simulation on the final netlists and the top's IR drop need the routed
+  top. The second revision has not been started.
 
 ## Tools
 
