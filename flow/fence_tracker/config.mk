@@ -60,10 +60,11 @@ export CTS_BUFFERS = BUFx12_ASAP7_75t_L
 export CTS_CLUSTER_SIZE = 20
 export CTS_CLUSTER_DIAMETER = 40
 export HOLD_SLACK_MARGIN = 10
-# setup repair at the top stalled after the tree on the reset's fan-out to the clock gates' enables
-# (-555 ps, 411 endpoints, no progress in 15 minutes), so this first pass makes none after the tree
-# and keeps hold repair; the misses stand in the pending list
-export ROUTE_SETUP_MARGIN = -1000
+# setup repair at the top stalled after the tree (-555 ps, 411 endpoints, no progress in 15 minutes)
+# and again at global route (-1,812 ps), on the reset's fan-out and a tree that the partitions'
+# insertion delay makes about 950 ps long, so this first pass makes none after the tree and keeps
+# hold repair; the misses stand in the pending list
+export ROUTE_SETUP_MARGIN = -5000
 
 # routing
 # the partitions' abstracts block M1 to M6, so the top crosses them on M7 only
