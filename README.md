@@ -20,9 +20,13 @@ lanes, the east and south strips and the free north tenth, is in `runs/fence_tra
 ## Status
 
 The design is **not signed off**. Both partitions are routed to GDS and have had the full
-`signoff run` in both modes. The top is placed against the routed partitions' views, but its clock
-tree and timing are far from closure (below), so its routing and sign-off are the next work. The
-items that fail stand in `signoff/pending` with their figures.
+`signoff run` in both modes: `SIGNOFF FAIL`, with setup, hold, DRC, LVS, equivalence, gate-level
+simulation, crossings and coverage passing, and slews, the engine's IR drop, four router violations
+and the RTL comparison in the slice failing (`runs/partitions_signoff.rst`). The top is placed against
+the routed partitions' views, but its first clock tree missed setup and hold by hundreds of
+picoseconds and the run stopped at global route (`runs/fence_tracker_cts.rst`), so the top has no
+routed database, GDS or sign-off run yet, and flat timing could not run. The items that fail stand in
+`signoff/pending` with their figures.
 
 RTL freeze is declared at commit "Partitions register their reset at the port, since placement showed
 rst_n fan-out paths 134 ps short in the engine" (`1f98410`). Any later RTL change needs a reason from a
@@ -46,15 +50,15 @@ typical-only Liberty views, so every figure on a macro path is an estimate.
 | GO rate | at least 99% | 99.43% (seed 1) | bench `+test=workload` |
 | Plain write, west to east | at most 7 cycles | 4 | bench `+test=latency` |
 | Snoop miss, east to east | at most 6 cycles | 5 | bench `+test=latency` |
-| Setup and hold, every mode and corner, routed | met | `line_slice` met (36 of 36 items); `epoch_engine` in its sign-off run; top not routed | `signoff run`, `build/signoff/LEVEL` |
-| Slew | Liberty's 320 ps | `line_slice` 67 pins over (645 ps, a `scan_en` branch); `epoch_engine` 31 pins (360 ps) | same |
+| Setup and hold, every mode and corner, routed | met | setup +0.016 and +0.014 ns, hold +0.007 and +0.005 ns in the partitions; top not routed | `runs/partitions_signoff.rst` |
+| Slew | Liberty's 320 ps, clock pins 60 ps at TT | `line_slice` 67 pins over (592 ps at SS, a `scan_en` branch) and one clock pin at 64.6 ps; `epoch_engine` 31 pins (358 ps) | same |
 | Utilization | 52% slices, 54% engine | 53.5%, 55.4% routed | `line_slice-20261224-0413`, `epoch_engine-20261224-0413` |
 | Channel between partitions | at most 12 um | 10.776 um (west), 2.16 um (between slices), placed | top placement |
 | SLVT share of cells | at most 35% | 18.1%, 11.0% routed; top 9.0% after its tree | same runs |
-| Static IR drop | 1.0% each partition, 2.0% top | partitions in their sign-off runs; top not run | |
-| Coverage, lines and branches | at least 90% | 100% at every level | `signoff run --only coverage` |
-| Mutants caught (bars 26 of 30, 14 of 20) | every level | `line_slice` 29 and 14, `epoch_engine` and top meet the bars | `make function-LEVEL` |
-| Scan chains | 12 | 12 stitched; four-state and scan shift simulations in `scripts/` | `make four-state`, `make scan-shift-LEVEL` |
+| Static IR drop | 1.0% each partition, 2.0% top | 0.437% slice, 1.023% engine; top not run | same |
+| Coverage, lines and branches | at least 90% | 100% of lines and branches at every level | `signoff run --only coverage` |
+| Mutants caught (bars 26 of 30, 14 of 20) | every level | `line_slice` 29 and 14, `epoch_engine` 26 and 17 | partitions' sign-off runs |
+| Scan chains | 12 | 12 stitched; the slice's two chains shift 3,586 bits on its final netlist; the four-state simulation passes | `make scan-shift-line_slice`, `make four-state` |
 | Cells, placed total | about 111,000 (estimate) | about 168,000 | routed partitions and the placed top |
 
 Cell counts are estimates in the specification. At the lowest accepted `SNOOP_QUEUE_DEPTH` (8) the
