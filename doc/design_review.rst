@@ -225,6 +225,16 @@ above.
      - None yet. The rule that flags leave in the order in which they entered the slices
        (L-04) is kept, and a fix must keep a waiting flag out of the head of its issue queue.
      - ``+test=workload`` at seeds 7 and 20 (listed as open)
+   * - L-08
+     - The top's tree is balanced against the partitions' insertion delay (266 ps at SS in a slice),
+       so its registers sit 590 to 950 ps down the tree, while its clock gates hang near the root.
+       The core reset leaves one synchronizer flop for about 1,300 flops and every clock gate's
+       enable, and misses the gates' setup by 0.56 ns. The reset input's 1.25 ns bound counts from
+       the late mean arrival and misses too.
+     - high
+     - None yet. The top's reset needs registering per region, as the partitions' (L-05), and the
+       clock gates need feeding from the balanced tree.
+     - the top's layout flow (``runs/fence_tracker_cts.rst``)
 
 The reviews also checked and found sound the forwarding on issued-count copies A and B, the race
 between a fence and the last retire of its epoch, the per-line snoop order, the tag and fold widths,
