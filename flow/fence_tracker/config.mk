@@ -75,4 +75,5 @@ export ROUTE_ADJUST = 0.25
 export PARTITION_GDS = $(PARTITION_VIEWS)/line_slice/final.gds $(PARTITION_VIEWS)/epoch_engine/final.gds
 
 # repair on the routed layout
-export ECO_SETUP_MARGIN = 10
+# no threshold swaps on the routed top in this first pass, for the same reason as above
+export ECO_SETUP_MARGIN = -5000
