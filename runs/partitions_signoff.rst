@@ -56,5 +56,5 @@ inputs, ``sn_addr[1:0]``, which only the top's steering reads, and they are now 
 reason.
 
 The failing items stand in the pending list with their figures. Not run: the ``record`` baseline
-(``--record``), the top's sign-off, flat timing, and the scan shift simulation of the engine's and the
-top's final netlists at the time of this record (the slice's passed, 3,586 bits in 153 s).
+(``--record``), the top's sign-off and flat timing. The scan shift simulation passed on both partitions' final netlists
+(3,586 bits in 153 s, and 5,425 bits in 420 s on a loaded machine).

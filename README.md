@@ -58,7 +58,7 @@ typical-only Liberty views, so every figure on a macro path is an estimate.
 | Static IR drop | 1.0% each partition, 2.0% top | 0.437% slice, 1.023% engine; top not run | same |
 | Coverage, lines and branches | at least 90% | 100% of lines and branches at every level | `signoff run --only coverage` |
 | Mutants caught (bars 26 of 30, 14 of 20) | every level | `line_slice` 29 and 14, `epoch_engine` 26 and 17 | partitions' sign-off runs |
-| Scan chains | 12 | 12 stitched; the slice's two chains shift 3,586 bits on its final netlist; the four-state simulation passes | `make scan-shift-line_slice`, `make four-state` |
+| Scan chains | 12 | 12 stitched; the partitions' chains shift 3,586 and 5,425 bits on their final netlists; the four-state simulation passes | `make scan-shift-LEVEL`, `make four-state` |
 | Cells, placed total | about 111,000 (estimate) | about 168,000 | routed partitions and the placed top |
 
 Cell counts are estimates in the specification. At the lowest accepted `SNOOP_QUEUE_DEPTH` (8) the
