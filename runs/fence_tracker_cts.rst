@@ -47,6 +47,14 @@ root:
      - -135.5 ns
      - -1.361 ns
 
+The tree was built again on the placement against the partitions' last views (run
+``fence_tracker-20261224-0504``, 6 threads): -0.489 ns and -96.635 ns of setup, -0.389 ns of hold, in
+the flow's mode with ``scan_en`` free. The same tree judged in func straight after it was built,
+before repair, gave -0.143 ns of setup (the reset into the clock gates' enables), -3.05 ns of TNS and
+-0.073 ns of hold. Built with ``-no_insertion_delay`` instead, the partitions' flops land about 266 ps
+after the top's and the worst setup path, from ``u_epoch`` into the flag order, fell to -0.257 ns, so
+balancing against the partitions' views stays.
+
 Setup repair after the tree made no progress in 15 minutes and was taken out of this pass
 (``ROUTE_SETUP_MARGIN``). The global route needed over 40 extra iterations for overflow and its hold
 repair started at -1.361 ns on scan paths (``clear_bits[2]/SI``), so the run was stopped before

@@ -86,3 +86,4 @@ line_slice-20261224-0413,line_slice,eco,0.010,0.000,0.004,n/a,3852.3,53.5,30320,
 epoch_engine-20261224-0413,epoch_engine,eco,0.014,0.000,0.005,n/a,5421.3,55.4,41984,4,0
 fence_tracker-20261224-0424,fence_tracker,synth,n/a,n/a,n/a,n/a,33504.0,n/a,7151,4,n/a
 fence_tracker-20261224-0424,fence_tracker,place,0.075,0.000,-0.000,n/a,1276.1,87.6,11183,4,n/a
+fence_tracker-20261224-0504,fence_tracker,cts,-0.489,-96.635,-0.389,n/a,1604.0,88.1,14641,6,n/a
