@@ -57,7 +57,7 @@ typical-only Liberty views, so every figure on a macro path is an estimate.
 | SLVT share of cells | at most 35% | 18.1%, 11.0% routed; top 9.0% after its tree | same runs |
 | Static IR drop | 1.0% each partition, 2.0% top | 0.437% slice, 1.023% engine; top not run | same |
 | Coverage, lines and branches | at least 90% | 100% of lines and branches at every level | `signoff run --only coverage` |
-| Mutants caught (bars 26 of 30, 14 of 20) | every level | `line_slice` 29 and 14, `epoch_engine` 26 and 17 | partitions' sign-off runs |
+| Mutants caught (bars 26 of 30, 14 of 20) | every level | `line_slice` 29 and 14, `epoch_engine` 26 and 17, `fence_tracker` 28 and 19 | `make ci` in a clean checkout |
 | Scan chains | 12 | 12 stitched; the partitions' chains shift 3,586 and 5,425 bits on their final netlists; the four-state simulation passes | `make scan-shift-LEVEL`, `make four-state` |
 | Cells, placed total | about 111,000 (estimate) | about 168,000 | routed partitions and the placed top |
 
@@ -90,7 +90,7 @@ for the protocol models.
 
 | Command | Result |
 |---|---|
-| `.ci/run` | the continuous-integration test, which runs `make ci` |
+| `.ci/run` | the continuous-integration test, which runs `make ci` (30 minutes in a clean checkout with an empty HOME, on a machine busy with other runs) |
 | `make ci` | model test, four-state simulation, lock, design, bench and mutants of every level, `line_slice` through placement with its log and floorplan checks, and `signoff run --early` on each level |
 | `make signoff` | every level rebuilt to its GDS, partitions first, the full `signoff run` of each, then the project's own checks; `build/signoff/summary.txt` holds the outcome |
 | `make place`, `make gds-LEVEL` | every level through placement, or one level to its GDS |
