@@ -15,7 +15,8 @@ register-file macros). The specification, interface, floorplan and review table 
 
 A routed slice (run `line_slice-20261224-0413`): the eight macros stand in two columns of two at each
 end, and the logic between them. The placed top, with the engine on the west edge, the four slice
-lanes, the east and south strips and the free north tenth, is in `runs/fence_tracker_placed.png`.
+lanes, the east and south strips and the free north tenth, is in `runs/fence_tracker_placed.png`
+(run `fence_tracker-20261224-0424`).
 
 ## Status
 
@@ -53,16 +54,17 @@ typical-only Liberty views, so every figure on a macro path is an estimate.
 | Setup and hold, every mode and corner, routed | met | setup +0.016 and +0.014 ns, hold +0.007 and +0.005 ns in the partitions; top not routed | `runs/partitions_signoff.rst` |
 | Slew | Liberty's 320 ps, clock pins 60 ps at TT | `line_slice` 67 pins over (592 ps at SS, a `scan_en` branch) and one clock pin at 64.6 ps; `epoch_engine` 31 pins (358 ps) | same |
 | Utilization | 52% slices, 54% engine | 53.5%, 55.4% routed | `line_slice-20261224-0413`, `epoch_engine-20261224-0413` |
-| Channel between partitions | at most 12 um | 10.776 um (west), 2.16 um (between slices), placed | top placement |
+| Channel between partitions | at most 12 um | 10.78 um (west), 2.14 to 2.18 um (between slices), placed | `fence_tracker-20261224-0424`, `make check-floorplan-fence_tracker` (0 failures) |
 | SLVT share of cells | at most 35% | 18.1%, 11.0% routed; top 9.0% after its tree | same runs |
 | Static IR drop | 1.0% each partition, 2.0% top | 0.437% slice, 1.023% engine; top not run | same |
 | Coverage, lines and branches | at least 90% | 100% of lines and branches at every level | `signoff run --only coverage` |
 | Mutants caught (bars 26 of 30, 14 of 20) | every level | `line_slice` 29 and 14, `epoch_engine` 26 and 17, `fence_tracker` 28 and 19 | `make ci` in a clean checkout |
 | Scan chains | 12 | 12 stitched; the partitions' chains shift 3,586 and 5,425 bits on their final netlists; the four-state simulation passes | `make scan-shift-LEVEL`, `make four-state` |
-| Cells, placed total | about 111,000 (estimate) | about 168,000 | routed partitions and the placed top |
+| Cells, placed total | about 111,000 (estimate) | about 174,000 (4 x 30,320, 41,984, 11,183) | routed partitions and the placed top |
 
 Cell counts are estimates in the specification. At the lowest accepted `SNOOP_QUEUE_DEPTH` (8) the
-placed total is still well above 111,000, mainly in the epoch engine (about 42,000 against 19,000).
+placed total is still well above 111,000, mainly in the epoch engine (about 42,000 against 19,000)
+and the slices (about 30,000 each against 20,000).
 The count is recorded, not met, and nothing was cut or added to move it.
 
 ## Open items
@@ -76,8 +78,9 @@ The count is recorded, not met, and nothing was cut or added to move it.
   stacked macros in the slice, whose fix changes the slice floorplan (`runs/partitions_route.rst`).
 * The bench misses listed in `signoff/pending`: the link run's rate check at 3 of 30 seeds and the
   workload's write rate at 2 of 30 seeds (review L-07).
-* Flat timing, the scan shift simulation on the final netlists and the top's IR drop need the routed
-  top. The second revision has not been started.
+* Flat timing, the scan shift simulation of the top's chains and the top's IR drop need the routed
+  top. The `record` baselines (`runs/signoff.csv`) are not written yet. The second revision has not
+  been started.
 
 ## Tools
 
