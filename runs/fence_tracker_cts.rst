@@ -60,8 +60,15 @@ Setup repair after the tree made no progress in 15 minutes and was taken out of 
 repair started at -1.361 ns on scan paths (``clear_bits[2]/SI``), so the run was stopped before
 detailed routing. The top has no routed database, GDS or sign-off run yet.
 
+Global routing from the second tree needed about 40 extra iterations for overflow, and its hold
+repair then stood at -1.249 ns (-238.8 ns TNS, first endpoint ``u_register_file.u_core_regs.clear_bits``
+on a scan input) without progress for 25 minutes, and it was stopped too. Hold that bad on scan
+links points at clock arrivals that differ by more than a nanosecond once the clock nets are routed
+around the partitions, which block M1 to M6, rather than on the straight M5 wires that the tree was
+built against.
+
 The causes are structural: the core reset fans out from one synchronizer flop to about 1,300 flops
 and every clock gate's enable through a buffer chain, the clock gates sit at the root of a tree that
 the partitions' insertion delay makes long, and the core reset's 1.25 ns bound counts from the
 late mean arrival. The next pass needs the top's reset registered per region, as in the partitions,
-and the clock gates fed from the balanced tree.
+the clock gates fed from the balanced tree, and a clock trunk planned over the partitions on M7.
