@@ -55,6 +55,16 @@ port``), which is how the lost wires were found. The slice's structure check als
 inputs, ``sn_addr[1:0]``, which only the top's steering reads, and they are now listed with that
 reason.
 
-The failing items stand in the pending list with their figures. Not run: the ``record`` baseline
-(``--record``), the top's sign-off and flat timing. The scan shift simulation passed on both partitions' final netlists
-(3,586 bits in 153 s, and 5,425 bits in 420 s on a loaded machine).
+The failing items stand in the pending list with their figures. A second full run of each with
+``--record`` (6 jobs each, same databases) wrote the baseline ``runs/signoff.csv`` (23 figures a
+level) and repeated every result above; its only failure was the pending rows for ``record``
+themselves, which were then removed:
+
+.. code-block:: text
+
+   SIGNOFF FAIL line_slice (not signed off): 23 passed; failed: record; open: rtl, routing, clocks, electrical
+   SIGNOFF FAIL epoch_engine (not signed off): 25 passed; failed: record; open: ir, electrical
+           fail pending/*: nothing fails under the pending row line_slice:record: remove the row
+
+Not run: the top's sign-off and flat timing. The scan shift simulation passed on both partitions'
+final netlists (3,586 bits in 153 s, and 5,425 bits in 420 s on a loaded machine).

@@ -23,7 +23,8 @@ lanes, the east and south strips and the free north tenth, is in `runs/fence_tra
 The design is **not signed off**. Both partitions are routed to GDS and have had the full
 `signoff run` in both modes: `SIGNOFF FAIL`, with setup, hold, DRC, LVS, equivalence, gate-level
 simulation, crossings and coverage passing, and slews, the engine's IR drop, four router violations
-and the RTL comparison in the slice failing (`runs/partitions_signoff.rst`). The top is placed against
+and the RTL comparison in the slice failing, each listed in `signoff/pending`; `runs/signoff.csv`
+holds their recorded figures, written by `signoff run --record` (`runs/partitions_signoff.rst`). The top is placed against
 the routed partitions' views, but its first clock tree missed setup and hold by hundreds of
 picoseconds and the run stopped at global route (`runs/fence_tracker_cts.rst`), so the top has no
 routed database, GDS or sign-off run yet, and flat timing could not run. The items that fail stand in
@@ -79,8 +80,7 @@ The count is recorded, not met, and nothing was cut or added to move it.
 * The bench misses listed in `signoff/pending`: the link run's rate check at 3 of 30 seeds and the
   workload's write rate at 2 of 30 seeds (review L-07).
 * Flat timing, the scan shift simulation of the top's chains and the top's IR drop need the routed
-  top. The `record` baselines (`runs/signoff.csv`) are not written yet. The second revision has not
-  been started.
+  top. The second revision has not been started.
 
 ## Tools
 
