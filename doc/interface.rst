@@ -576,7 +576,8 @@ after it, with ``sr_hit`` low. Responses for different lines leave in any order.
 Reset
 -----
 
-A reset ends, for the logic behind it, at the second rising edge of its clock after the reset input
+A core reset ends, for the logic behind it, at the third rising edge of ``core_clk`` after
+``core_rst_n`` rises, and an ``hclk`` reset at the second rising edge of ``hclk`` after ``hresetn``
 rises. The cycle that begins there is the first cycle after the reset. The minimum lengths and what a
 reset of one domain alone does are given in Specification, Resets.
 

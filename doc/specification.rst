@@ -947,15 +947,19 @@ Resets
 
 ``core_rst_n`` and ``hresetn`` are active low, asserted asynchronously and released through a reset
 synchronizer in their own domain. Logic behind them uses the synchronized reset synchronously. A
-reset ends, for the logic behind it, at the second rising edge of its clock after the reset input
+core reset ends, for the logic behind it, at the third rising edge of ``core_clk`` after
+``core_rst_n`` rises, and an ``hclk`` reset at the second rising edge of ``hclk`` after ``hresetn``
 rises. The cycle that begins there is the first cycle after the reset.
 
-Each partition registers ``rst_n`` at its port and resets its logic from that register, because the
-reset reaches several thousand flip-flops across a partition and needs a whole cycle to fan out
-(the engine's reset paths were 134 ps short at placement without it). The partitions therefore
-enter and leave reset one core cycle after the top's logic. The engine's west port registers
+The synchronized core reset is registered once more before it reaches any logic, because it fans
+out to thousands of flip-flops and clock-gate enables and needs a whole cycle to do so. Each
+partition registers ``rst_n`` at its port (the engine's reset paths were 134 ps short at placement
+without it), and each unit of the top takes it from a register of its own among its flip-flops (the
+top's single reset net missed its clock gates' enables by 143 ps after the clock tree). The top's
+logic and the partitions therefore enter reset at the second core edge after ``core_rst_n`` falls
+and leave it at the third edge after it rises, together. The engine's west port registers
 (``desc_ready``, the input register and its skid, ``fc_valid`` and its skid) take ``rst_n``
-directly, so that the block's ports fall in the first cycle of a reset like the top's own.
+directly, so that those ports fall in the first cycle of a reset.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
@@ -979,9 +983,9 @@ Minimum lengths
        sampling uncertainty and its acknowledge register, 4 ``core_clk`` or 2 ``hclk`` cycles. The
        3 ``hclk`` cycles needed are rounded up to the core reset's 10 ns.
 
-Both resets are thus held at least 10 ns. Every pipeline in either domain clears within two clock
-edges in reset (one in the top, two in a partition), because every valid bit and state register has
-a synchronous reset.
+Both resets are thus held at least 10 ns. Every core pipeline clears within two clock edges in
+reset, and every ``hclk`` pipeline within one, because every valid bit and state register has a
+synchronous reset.
 
 A reset of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -54,6 +54,15 @@ module fence_tracker
   logic rst_n;
   logic hclk_rst_n;
   logic hclk_core_rst_n;
+  logic steer_rst_n;
+  logic flag_rst_n;
+  logic retire_rst_n;
+  logic iw_rst_n;
+  logic go_rst_n;
+  logic snoop_rst_n;
+  logic response_rst_n;
+  logic regs_rst_n;
+  logic seen_rst_n;
 
   // engine links
   logic                  is_valid;
@@ -154,6 +163,24 @@ module fence_tracker
     .test_mode (test_mode),
     .rst_out_n (hclk_core_rst_n)
   );
+
+  // core reset fan-out
+  // every unit of the top takes the synchronized reset from a register of its own, placed among its
+  // flops, because a single flop can't reach every reset and clock-gate enable across the die within
+  // a cycle; the partitions register rst_n at their ports in the same way. keep stops synthesis from
+  // merging the copies.
+  (* keep *)
+  always_ff @(posedge core_clk) begin
+    steer_rst_n <= rst_n;
+    flag_rst_n <= rst_n;
+    retire_rst_n <= rst_n;
+    iw_rst_n <= rst_n;
+    go_rst_n <= rst_n;
+    snoop_rst_n <= rst_n;
+    response_rst_n <= rst_n;
+    regs_rst_n <= rst_n;
+    seen_rst_n <= rst_n;
+  end
 
   // scan chains of the top itself are stitched in the flow
   assign scan_out[1:0] = 2'b00;
@@ -352,7 +379,7 @@ module fence_tracker
   // west side: steering into the slices
   ftr_steer u_steer (
     .core_clk     (core_clk),
-    .rst_n        (rst_n),
+    .rst_n        (steer_rst_n),
     .scan_en      (scan_en),
     .is_valid     (is_valid),
     .is_ready     (is_ready),
@@ -379,7 +406,7 @@ module fence_tracker
 
   ftr_flag_order u_flag_order (
     .core_clk    (core_clk),
-    .rst_n       (rst_n),
+    .rst_n       (flag_rst_n),
     .entered     (slice_wr_flag),
     .issued      (flag_issued),
     .allowed     (flag_allowed),
@@ -389,7 +416,7 @@ module fence_tracker
 
   ftr_retire_merge u_retire_merge (
     .core_clk        (core_clk),
-    .rst_n           (rst_n),
+    .rst_n           (retire_rst_n),
     .slice_rt_valid  (slice_rt_valid),
     .slice_rt_ready  (slice_rt_ready),
     .slice_rt_domain (slice_rt_domain),
@@ -402,7 +429,7 @@ module fence_tracker
   // east side
   ftr_iw_merge u_iw_merge (
     .core_clk              (core_clk),
-    .rst_n                 (rst_n),
+    .rst_n                 (iw_rst_n),
     .slice_iw_valid        (slice_iw_valid),
     .slice_iw_ready        (slice_iw_ready),
     .slice_iw_addr         (slice_iw_addr),
@@ -420,7 +447,7 @@ module fence_tracker
 
   ftr_go_path u_go_path (
     .core_clk        (core_clk),
-    .rst_n           (rst_n),
+    .rst_n           (go_rst_n),
     .go_valid        (go_valid),
     .go_ready        (go_ready),
     .go_tag          (go_tag),
@@ -432,7 +459,7 @@ module fence_tracker
 
   ftr_snoop_path u_snoop_path (
     .core_clk        (core_clk),
-    .rst_n           (rst_n),
+    .rst_n           (snoop_rst_n),
     .snp_valid       (snp_valid),
     .snp_addr        (snp_addr),
     .snp_id          (snp_id),
@@ -447,7 +474,7 @@ module fence_tracker
 
   ftr_response_merge u_response_merge (
     .core_clk       (core_clk),
-    .rst_n          (rst_n),
+    .rst_n          (response_rst_n),
     .slice_sr_valid (slice_sr_valid),
     .slice_sr_ready (slice_sr_ready),
     .slice_sr_id    (slice_sr_id),
@@ -465,7 +492,7 @@ module fence_tracker
 
   // west handshakes seen for the counters, each signal straight into a flop
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!seen_rst_n) begin
       desc_valid_seen <= 1'b0;
       desc_ready_seen <= 1'b0;
       fc_valid_seen <= 1'b0;
@@ -503,7 +530,7 @@ module fence_tracker
   // register file and error outputs
   ftr_register_file u_register_file (
     .core_clk        (core_clk),
-    .core_rst_n      (rst_n),
+    .core_rst_n      (regs_rst_n),
     .hclk            (hclk),
     .hclk_rst_n      (hclk_rst_n),
     .hclk_core_rst_n (hclk_core_rst_n),

@@ -1094,7 +1094,7 @@ module fence_tracker_tb;
       if (rst_cycles >= 4)
         core_reset_seen = 1;
       // at power-up the reset synchronizer only acts at the first clock edge, so judge later
-      if (rst_cycles >= (core_reset_seen ? 2 : 4))
+      if (rst_cycles >= (core_reset_seen ? 3 : 4))
         check_reset_outputs();
       mask_unsure = cyc + MASK_SETTLE;
       for (int i = 0; i < 5; i++)
@@ -1127,8 +1127,8 @@ module fence_tracker_tb;
     t = cyc;
 
     // GO first, so that writes and completions in this cycle see it
-    // inputs at the first two edges after the reset input rises still meet logic in reset
-    go_taken = go_valid && go_ready && since_reset > 2;
+    // inputs at the first three edges after the reset input rises still meet logic in reset
+    go_taken = go_valid && go_ready && since_reset > 3;
     if (go_taken)
       on_go(go_tag, t);
 
@@ -1142,13 +1142,13 @@ module fence_tracker_tb;
       on_desc(desc_data, t);
     if (since_reset <= ZERO_CYCLES + 3 && desc_ready)
       fail($sformatf("desc_ready high %0d cycles after core reset, before the counts can be zeroed", since_reset));
-    if (since_reset <= 3 && (go_ready || snp_credit || iw_valid || sr_valid || fc_valid))
+    if (since_reset <= 4 && (go_ready || snp_credit || iw_valid || sr_valid || fc_valid))
       fail($sformatf("port active in the first cycle after core reset: go_ready %b snp_credit %b iw_valid %b sr_valid %b fc_valid %b",
                      go_ready, snp_credit, iw_valid, sr_valid, fc_valid));
     if (since_reset > 8 && since_reset < ZERO_CYCLES && !go_ready && !go_valid)
       fail("go_ready low after the core reset with no GO offered");
 
-    if (snp_valid && since_reset > 2) begin
+    if (snp_valid && since_reset > 3) begin
       if (snoop_nocredit) begin
         snoop_nocredit = 1'b0;
         cnt_snoop_all++;
@@ -1200,7 +1200,7 @@ module fence_tracker_tb;
     end
 
     // issued-write credits given in this cycle
-    if (iw_credit && since_reset > 2) begin
+    if (iw_credit && since_reset > 3) begin
       if (iw_extra_credit) begin
         iw_extra_credit = 1'b0;
         note_error(1, t);
@@ -1683,7 +1683,7 @@ module fence_tracker_tb;
   task automatic wait_desc_ready();
     int n;
     n = 0;
-    while (!(core_rst_n && desc_ready && since_reset > 2)) begin
+    while (!(core_rst_n && desc_ready && since_reset > 3)) begin
       @(posedge core_clk);
       n++;
       if (n > 2000) begin

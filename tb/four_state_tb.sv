@@ -129,7 +129,7 @@ module four_state_tb;
     end
   end
 
-  // the reset ends at the second rising edge after the reset input rises
+  // checked from the second rising edge after the reset input rises
   always @(negedge core_clk) begin
     if (core_live >= 2) begin
       check_known(0, desc_ready);
