@@ -25,13 +25,13 @@ module slice_snoop_queue
   localparam int COUNT_W = $clog2(DEPTH + 1);
 
   // slot 0 holds the oldest snoop, and later slots close up behind a departure
-  logic [SNOOP_ID_W-1:0] slot_id   [DEPTH];
-  logic [7:0]            slot_set  [DEPTH];
-  logic [35:0]           slot_tag  [DEPTH];
-  logic [3:0]            slot_mask [DEPTH];
-  logic                  slot_hit  [DEPTH];
-  logic [DEPTH-1:0]      slot_valid;
-  logic [COUNT_W-1:0]    count;
+  logic [DEPTH-1:0][SNOOP_ID_W-1:0] slot_id;
+  logic [DEPTH-1:0][7:0]            slot_set;
+  logic [DEPTH-1:0][35:0]           slot_tag;
+  logic [DEPTH-1:0][3:0]            slot_mask;
+  logic [DEPTH-1:0]                 slot_hit;
+  logic [DEPTH-1:0]                 slot_valid;
+  logic [COUNT_W-1:0]               count;
 
   // wake on the registered GO clear
   logic [3:0]       woken [DEPTH];
@@ -143,13 +143,13 @@ module slice_snoop_queue
   end
 
   // queued-answer register, two deep so that answers can leave every cycle
-  logic                  answer_valid [2];
-  logic [SNOOP_ID_W-1:0] answer_id    [2];
-  logic [7:0]            answer_set   [2];
-  logic [35:0]           answer_tag   [2];
-  logic                  answer_hit   [2];
-  logic                  answer_pop;
-  logic                  answer_second;
+  logic [1:0]                 answer_valid;
+  logic [1:0][SNOOP_ID_W-1:0] answer_id;
+  logic [1:0][7:0]            answer_set;
+  logic [1:0][35:0]           answer_tag;
+  logic [1:0]                 answer_hit;
+  logic                       answer_pop;
+  logic                       answer_second;
 
   assign answer_room = ~answer_valid[1];
   assign answer_pop = answer_valid[0] & sq_ready;
