@@ -232,9 +232,24 @@ above.
        enable, and misses the gates' setup by 0.56 ns. The reset input's 1.25 ns bound counts from
        the late mean arrival and misses too.
      - high
-     - None yet. The top's reset needs registering per region, as the partitions' (L-05), and the
-       clock gates need feeding from the balanced tree.
-     - the top's layout flow (``runs/fence_tracker_cts.rst``)
+     - Each unit of the top takes the core reset from a register of its own, so the top leaves
+       reset with the partitions, one core edge later than before. The top's clock is distributed
+       by hand to a tap for each strip of top logic and one for the partitions' clock pins, the
+       early branches are padded to the latest, and clock gates are moved up their trees until
+       their registers arrive with the plain ones (Floorplan, Clock tree).
+     - ``+test=resets`` (ports during and after reset), the top's layout flow
+       (``runs/fence_tracker_route.rst``)
+   * - L-09
+     - The top samples ``desc_valid``, ``desc_ready``, ``fc_valid``, ``fc_ready`` and the
+       descriptor's upper bits for its event counters, and buffers every west port. The pins and the
+       engine's west pins lie west of the engine, and the only rows near them were in the west
+       channel, east of it. No signal crosses the engine from west to east below M8, so the first
+       global route of the top overflowed on 10,902 edges over the engine.
+     - high
+     - A column of rows 3.24 um wide west of the engine holds the west ports' buffers and the cells
+       that read those ports. Global placement puts them level with their pins and keeps every
+       other cell out of the column, and the column has a clock tap of its own.
+     - the top's global route (no overflow)
 
 The reviews also checked and found sound the forwarding on issued-count copies A and B, the race
 between a fence and the last retire of its epoch, the per-line snoop order, the tag and fold widths,

@@ -63,8 +63,15 @@ a die of 218.16 um and a core of 216.00 um. Its width follows from its area.
      - 87.4%
      - 87.6%
 
-The top's width is the engine, the west channel (10.8 um planned and 10.776 um as placed, against a limit of 12 um), the slice and
-the east strip. The east strip is at least 10.8 um wide, and wider where the top's own cells, taken at
+The top's width is the west column, the engine, the west channel (10.8 um planned and 10.776 um as
+placed, against a limit of 12 um), the slice and the east strip. The west column is 3.24 um wide,
+which leaves 2.16 um of rows beside the engine's halo. It holds the cells that read the west ports:
+their port buffers and the registers that sample the west handshakes and the descriptor's upper
+bits for the event counters, with their reset gates and reset copy. These cells must stand west of
+the engine, because no signal crosses the engine from west to east below M8. Global placement puts
+them level with their pins and keeps every other cell out of the column (``global_place.tcl``).
+Without the column, the first global route of the top overflowed on 10,902 edges, nearly all over
+the engine, where descriptor bits ran to their port buffers in the west channel and back. The east strip is at least 10.8 um wide, and wider where the top's own cells, taken at
 50% utilization, need more than the west channel and the south strip give them. The south strip is
 12.96 um tall. The core height is the south strip plus the slice stack and one row of headroom,
 because ``place_macro`` moves a macro onto its pin tracks (the engine by 0.024 um). The die adds the
@@ -272,9 +279,19 @@ the net one level above the nearest flop's leaf, so that the macro is clocked wi
 to. The constraints are then read again, since the port budgets count from the mean clock arrival,
 which exists only once the tree is built, and setup and hold are repaired with a 10 ps hold margin.
 
-At the top, the partitions' clock pins are sinks whose insertion delay comes from the
-``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of their timing views (about 195 ps and 266 ps
-at SS for a slice).
+At the top, a tree built over the whole die put its branch buffers over the partitions, legalized up
+to 110 um away, and balanced the partitions' insertion delay against the clock gates' branches
+coarsely: the top's registers arrived 355 to 882 ps after the clock pin. The top's own registers
+lie in strips around the partitions, so its clock is distributed by ``top_clock.tcl``. A root buffer
+at the clock pin drives five taps in the south strip, one for each of the south, west and east
+strips, one for the west column and one for the partitions' clock pins, the east strip's through a
+repeater halfway along the south strip. The tree builder then works below each tap and each clock
+gate. A partition's arrival is counted as the arrival at its clock pin plus the middle of its view's
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs (195 ps and 266 ps at SS for a slice, 187 ps
+and 233 ps for the engine). Each early branch is padded with ``BUFx12`` buffers ahead of its tap
+until its plain registers arrive within 10 ps of the latest branch. The tree builder does not
+balance a clock gate's branch against the plain registers beside it, so a gate whose registers
+arrive late is moved up its tree one level at a time, and padded back where a level overshoots.
 
 Routing and repair
 ------------------

@@ -87,3 +87,10 @@ epoch_engine-20261224-0413,epoch_engine,eco,0.014,0.000,0.005,n/a,5421.3,55.4,41
 fence_tracker-20261224-0424,fence_tracker,synth,n/a,n/a,n/a,n/a,33504.0,n/a,7151,4,n/a
 fence_tracker-20261224-0424,fence_tracker,place,0.075,0.000,-0.000,n/a,1276.1,87.6,11183,4,n/a
 fence_tracker-20261224-0504,fence_tracker,cts,-0.489,-96.635,-0.389,n/a,1604.0,88.1,14641,6,n/a
+fence_tracker-20261224-0733,fence_tracker,synth,n/a,n/a,n/a,n/a,33510.3,n/a,7195,4,n/a
+fence_tracker-20261224-0733,fence_tracker,place,0.014,0.000,-0.000,n/a,1330.8,86.8,12853,4,n/a
+fence_tracker-20261224-0744,fence_tracker,place,0.014,0.000,-0.000,n/a,1329.5,86.8,12849,4,n/a
+fence_tracker-20261224-0749,fence_tracker,cts,0.002,0.000,0.010,n/a,1556.8,87.1,15065,6,n/a
+fence_tracker-20261224-0756,fence_tracker,cts,0.000,0.000,0.010,n/a,1513.3,87.1,14439,4,n/a
+fence_tracker-20261224-0829,fence_tracker,cts,0.003,0.000,0.010,n/a,1511.6,87.1,14312,6,n/a
+fence_tracker-20261224-0829,fence_tracker,groute,0.009,0.000,0.009,0,1530.0,87.1,14478,6,n/a

@@ -40,6 +40,7 @@ export CORE_UTILIZATION = 50
 export CORE_MARGIN = 1.08
 export MACRO_HALO = 1.08
 export SLICE_GAP = 2.16
+export WEST_COLUMN = 3.24
 export WEST_CHANNEL = 10.8
 export SOUTH_STRIP = 12.96
 export EAST_STRIP_MIN = 10.8
@@ -59,12 +60,11 @@ export CTS_ROOT_BUFFER = BUFx24_ASAP7_75t_L
 export CTS_BUFFERS = BUFx12_ASAP7_75t_L
 export CTS_CLUSTER_SIZE = 20
 export CTS_CLUSTER_DIAMETER = 40
+# each strip has a tree of its own below a tap, and the early branches are padded ahead of their
+# taps in steps of about one tree buffer's delay at SS (ps)
+export CLOCK_PAD_STEP = 20
 export HOLD_SLACK_MARGIN = 10
-# setup repair at the top stalled after the tree (-555 ps, 411 endpoints, no progress in 15 minutes)
-# and again at global route (-1,812 ps), on the reset's fan-out and a tree that the partitions'
-# insertion delay makes about 950 ps long, so this first pass makes none after the tree and keeps
-# hold repair; the misses stand in the pending list
-export ROUTE_SETUP_MARGIN = -5000
+export ROUTE_SETUP_MARGIN = 0
 
 # routing
 # the partitions' abstracts block M1 to M6, so the top crosses them on M7 only
@@ -75,5 +75,4 @@ export ROUTE_ADJUST = 0.25
 export PARTITION_GDS = $(PARTITION_VIEWS)/line_slice/final.gds $(PARTITION_VIEWS)/epoch_engine/final.gds
 
 # repair on the routed layout
-# no threshold swaps on the routed top in this first pass, for the same reason as above
-export ECO_SETUP_MARGIN = -5000
+export ECO_SETUP_MARGIN = 10

@@ -23,9 +23,13 @@ puts "macro clock pins held out of the tree: [llength $macro_clocks]"
 
 # clock tree
 repair_clock_inverters
-clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
-  -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -repair_clock_nets
+if {$::env(DESIGN_NAME) eq "fence_tracker"} {
+  source [file join [file dirname [info script]] top_clock.tcl]
+} else {
+  clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
+    -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+    -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -repair_clock_nets
+}
 
 # macros onto the tree
 # each macro clock pin gets a buffer of its own beside the pin, because a leaf's wire alone gives
@@ -92,7 +96,10 @@ estimate_parasitics -placement
 repair_design
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -sequence "unbuffer,sizeup,swap,buffer,clone"
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 20
+# the buffer cap ends repair with an error, and the rest of the stage still reports and saves
+if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 20} message]} {
+  puts "hold repair stopped: $message"
+}
 detailed_placement -max_displacement {500 200}
 check_placement -verbose
 estimate_parasitics -placement

@@ -65,9 +65,10 @@ if {$design ne "fence_tracker"} {
   set engine_height [ord::dbu_to_microns [$engine_master getHeight]]
   set slice_width [ord::dbu_to_microns [$slice_master getWidth]]
   set slice_height [ord::dbu_to_microns [$slice_master getHeight]]
+  set column $::env(WEST_COLUMN)
   set channel $::env(WEST_CHANNEL)
   set south_height $::env(SOUTH_STRIP)
-  set stack_width [expr {$engine_width + $channel + $slice_width}]
+  set stack_width [expr {$column + $engine_width + $channel + $slice_width}]
   set logic_area [expr {$cell_area / ($::env(CORE_UTILIZATION) / 100.0)}]
   set east_width [snap [expr {max($::env(EAST_STRIP_MIN), \
     ($logic_area - $channel * $engine_height - $south_height * $stack_width) / ($engine_height + $south_height))}] $site_width]
@@ -141,9 +142,11 @@ switch $design {
 
   fence_tracker {
     # partitions
-    # the engine column stands on the west edge of the core and the slices stack north to south
-    # beside it, u_slice0 at the north, with the plan's gap between them
-    set x $margin
+    # the engine column stands near the west edge of the core and the slices stack north to south
+    # beside it, u_slice0 at the north, with the plan's gap between them. A narrow column of rows
+    # west of the engine takes the west ports' buffers and the registers that sample them, because
+    # no signal can cross the engine from west to east below M8.
+    set x [expr {$margin + $column}]
     set y [expr {$margin + $south_height}]
     place_at [$block findInst u_epoch] $x $y R0
     set x [snap [expr {$x + $engine_width + $channel}] $site_width]

@@ -18,6 +18,8 @@ global_route -congestion_iterations 100 -allow_congestion \
 
 # repair against routed parasitics
 estimate_parasitics -global_routing
+report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded -digits 1 > $reports/groute_setup_before_repair.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded -digits 1 > $reports/groute_hold_before_repair.rpt
 repair_design
 global_route -start_incremental
 detailed_placement -max_displacement {500 200}

@@ -49,6 +49,26 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     return [expr {$sign * ([lindex $a 0] - [lindex $b 0])}]
   }}} $members]
 
+  # clock groups
+  # at the top, the flops behind one clock gate are linked together and the groups follow one
+  # another from west to east, because a link between two branches of the tree carries their skew
+  # into its hold check
+  if {$domain ne "position"} {
+    set groups {}
+    foreach entry $ordered {
+      dict lappend groups [[[[lindex $entry 2] findITerm CLK] getNet] getName] $entry
+    }
+    set keyed {}
+    dict for {name entries} $groups {
+      set sum 0.0
+      foreach entry $entries {
+        set sum [expr {$sum + [lindex $entry 0]}]
+      }
+      lappend keyed [list [expr {$sum / [llength $entries]}] $entries]
+    }
+    set ordered [concat {*}[lmap group [lsort -real -index 0 $keyed] {lindex $group 1}]]
+  }
+
   # a synchronizer's first stage may go anywhere in a chain but at its end, where scan_out would
   # carry its metastable value out of the level
   if {[llength $ordered] > 1 && [regexp {u_\w*sync[./]meta} [[lindex $ordered end 2] getName]]} {

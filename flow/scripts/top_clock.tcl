@@ -1,0 +1,284 @@
+# top clock distribution
+# the top's flops lie in strips around the partitions, and a tree built over the whole die put its
+# buffers over the partitions, far from any legal site. The south, west and east strips, the west
+# column and the partitions' clock pins each get a tap on a short trunk in the south strip, and the
+# tree builder works below each tap. Early branches are then padded ahead of their taps, a
+# partition counting the arrival at its clock pin plus the middle of its view's insertion delays.
+
+proc clock_buffer {name master input x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $buffer setPlacementStatus PLACED
+  return $net
+}
+
+# strips
+set engine [[$block findInst u_epoch] getBBox]
+set stack_west 1e18
+set stack_east 0
+foreach inst [$block getInsts] {
+  if {[string match u_slice* [$inst getName]]} {
+    set stack_west [expr {min($stack_west, [[$inst getBBox] xMin])}]
+    set stack_east [expr {max($stack_east, [[$inst getBBox] xMax])}]
+  }
+}
+set south_top [$engine yMin]
+
+# sinks of the core clock
+# every load of the clock port's net is taken off it and sorted into its strip by position
+set port_net [[$block findBTerm core_clk] getNet]
+set partition_pins {}
+set strip_pins {south {} column {} west {} east {}}
+foreach iterm [$port_net getITerms] {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    lappend partition_pins $iterm
+  } else {
+    lassign [$iterm getAvgXY] found x y
+    if {$y < $south_top} {
+      set strip south
+    } elseif {$x < [$engine xMin]} {
+      set strip column
+    } elseif {$x < $stack_west} {
+      set strip west
+    } elseif {$x > $stack_east} {
+      set strip east
+    } else {
+      set strip south
+    }
+    dict lappend strip_pins $strip $iterm
+  }
+  $iterm disconnect
+}
+
+# trunk
+# the root stands by the clock pin, and the east strip's tap is reached through one repeater in
+# the middle of the south strip
+set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set port_x [ord::dbu_to_microns [$pin_box xMin]]
+set row_y [ord::dbu_to_microns [[$block getCoreArea] yMin]]
+set south_y [expr {$row_y + 5 * 0.27}]
+set channel_x [expr {([ord::dbu_to_microns [$engine xMax]] + [ord::dbu_to_microns $stack_west]) / 2}]
+set east_x [expr {([ord::dbu_to_microns $stack_east] + [ord::dbu_to_microns [[$block getCoreArea] xMax]]) / 2}]
+set middle_x [expr {($port_x + $east_x) / 2}]
+set root_net [clock_buffer clock_root $::env(CTS_ROOT_BUFFER) $port_net $port_x $row_y]
+set repeater_net [clock_buffer clock_repeater_east $::env(CTS_ROOT_BUFFER) $root_net $middle_x $south_y]
+
+# taps
+set column_x [expr {([ord::dbu_to_microns [[$block getCoreArea] xMin]] + [ord::dbu_to_microns [$engine xMin]]) / 2}]
+set tap_inputs [dict create south $root_net column $root_net west $root_net east $repeater_net partitions $root_net]
+set tap_places [dict create south [list $middle_x $south_y] column [list $column_x $south_y] west [list $channel_x $south_y] \
+  east [list $east_x $south_y] partitions [list $channel_x [expr {$south_y + 2 * 0.27}]]]
+set tap_nets {}
+dict for {strip pins} [dict merge $strip_pins [dict create partitions $partition_pins]] {
+  lassign [dict get $tap_places $strip] x y
+  set net [clock_buffer clock_tap_$strip $::env(CTS_ROOT_BUFFER) [dict get $tap_inputs $strip] $x $y]
+  foreach iterm $pins {
+    $iterm connect $net
+  }
+  dict set tap_nets $strip $net
+  puts "clock tap $strip: [llength $pins] sinks"
+}
+global_connect
+detailed_placement -max_displacement {500 200}
+
+# trees below the taps
+# the tree builder is given the tap nets, the clock gates' outputs under them and the fabric clock
+set tree_nets [lmap net [dict values $tap_nets] {$net getName}]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+lappend tree_nets [[[$block findBTerm hclk] getNet] getName]
+clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
+  -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -repair_clock_nets
+detailed_placement -max_displacement {500 200}
+
+# insertion delays of the partitions' views
+set insertion {}
+foreach lib $::env(ADDITIONAL_LIBS) {
+  set channel [open $lib]
+  set text [read $channel]
+  close $channel
+  regexp {cell\s*\(\s*"?(\w+)"?\s*\)} $text match cell
+  regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([\d.]+)"\)} $text match shortest
+  regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([\d.]+)"\)} $text match longest
+  dict set insertion $cell [expr {($shortest + $longest) / 2}]
+  puts "insertion delay of $cell: $shortest to $longest ps"
+}
+
+# registers under each tap
+# a gated register counts with its clock gate, and the rest are the tap's plain registers
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+proc tap_of {iterm} {
+  set net [$iterm getNet]
+  for {set level 0} {$level < 40 && $net ne "NULL"} {incr level} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[regexp {^clock_tap_(\w+)$} [$inst getName] match strip]} {
+      return $strip
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm CLK]
+    }
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+proc registers_below {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDF* $master] || [string match DFF* $master]} {
+      lappend found $inst
+    } elseif {[string match BUF* $master] && [[$iterm getMTerm] getName] eq "A"} {
+      lappend found {*}[registers_below [[$inst findITerm Y] getNet]]
+    }
+  }
+  return $found
+}
+set gates {}
+set gated {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set strip [tap_of [$inst findITerm CLK]]
+    if {$strip ne ""} {
+      set registers [registers_below [[$inst findITerm GCLK] getNet]]
+      lappend gates [list $inst $strip $registers]
+      foreach register $registers {
+        dict set gated $register 1
+      }
+    }
+  }
+}
+set plain_registers {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {([string match SDF* $master] || [string match DFF* $master]) && ![dict exists $gated $inst]} {
+    set strip [tap_of [$inst findITerm CLK]]
+    if {$strip ne ""} {
+      dict lappend plain_registers $strip $inst
+    }
+  }
+}
+
+# branch arrivals
+# a strip's arrival is the mean over its plain registers, a partition's the arrival at its clock
+# pin plus the middle of its view's insertion delays
+proc mean_arrival {insts} {
+  set sum 0.0
+  foreach inst $insts {
+    set sum [expr {$sum + [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]}]
+  }
+  return [expr {[llength $insts] ? $sum / [llength $insts] : 0.0}]
+}
+proc branch_arrival {strip} {
+  if {$strip ne "partitions"} {
+    return [mean_arrival [dict get $::plain_registers $strip]]
+  }
+  set sum 0.0
+  foreach iterm $::partition_pins {
+    set inst [$iterm getInst]
+    set arrival [get_property [get_pins [$inst getName]/core_clk] arrival_max_rise]
+    set sum [expr {$sum + $arrival + [dict get $::insertion [[$inst getMaster] getName]]}]
+  }
+  return [expr {$sum / [llength $::partition_pins]}]
+}
+
+# padding
+# each early branch gets buffers ahead of its tap, one at a time, until it is within half a
+# buffer's delay of the latest
+estimate_parasitics -placement
+set arrivals [dict map {strip net} $tap_nets {branch_arrival $strip}]
+puts "branch arrivals before padding: $arrivals"
+set target [tcl::mathfunc::max {*}[dict values $arrivals]]
+set pads 0
+dict for {strip net} $tap_nets {
+  set tap [[$net getFirstOutput] getInst]
+  for {set count 0} {$count < 30} {incr count} {
+    if {$target - [branch_arrival $strip] < $::env(CLOCK_PAD_STEP) / 2.0} {
+      break
+    }
+    lassign [$tap getLocation] x y
+    set input [[$tap findITerm A] getNet]
+    [$tap findITerm A] disconnect
+    set pad_net [clock_buffer clock_pad_${strip}_$count $::env(CTS_BUFFERS) $input \
+      [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    [$tap findITerm A] connect $pad_net
+    estimate_parasitics -placement
+    incr pads
+  }
+}
+puts "clock pads: $pads"
+puts "branch arrivals after padding: [dict map {strip net} $tap_nets {branch_arrival $strip}]"
+
+# clock gates
+# the tree builder doesn't balance a gate's branch against the plain registers of its tap, so a
+# gate whose registers arrive late is moved up its tree one level at a time, through the tap and
+# its pads if need be, and one that went too far is padded back
+set moves 0
+foreach gate $gates {
+  lassign $gate inst strip registers
+  set plain [branch_arrival $strip]
+  for {set level 0} {$level < 12} {incr level} {
+    set clock [$inst findITerm CLK]
+    set driver [[[$clock getNet] getFirstOutput] getInst]
+    if {[mean_arrival $registers] - $plain < $::env(CLOCK_PAD_STEP) / 2.0 || [string match clock_r* [$driver getName]]} {
+      break
+    }
+    set parent [[$driver findITerm A] getNet]
+    $clock disconnect
+    $clock connect $parent
+    estimate_parasitics -placement
+    incr moves
+  }
+  for {set count 0} {$count < 8} {incr count} {
+    if {[mean_arrival $registers] - $plain > -$::env(CLOCK_PAD_STEP) / 2.0} {
+      break
+    }
+    set clock [$inst findITerm CLK]
+    set input [$clock getNet]
+    $clock disconnect
+    lassign [$inst getLocation] x y
+    set pad_net [clock_buffer clock_pad_[string map {. _ [ _ ] _ \\ {}} [$inst getName]]_$count $::env(CTS_BUFFERS) \
+      $input [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    $clock connect $pad_net
+    estimate_parasitics -placement
+    incr moves
+  }
+}
+puts "clock gate moves and pads: $moves"
+global_connect
+detailed_placement -max_displacement {500 200}
+estimate_parasitics -placement
+
+# spread of the registers' arrivals under each tap and gate
+dict for {strip registers} $plain_registers {
+  set arrivals [lsort -real [lmap inst $registers {get_property [get_pins [$inst getName]/CLK] arrival_max_rise}]]
+  puts [format "plain registers of tap %s: %d, arrival %.1f to %.1f ps" $strip [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end]]
+}
+foreach gate $gates {
+  lassign $gate inst strip registers
+  set arrivals [lsort -real [lmap register $registers {get_property [get_pins [$register getName]/CLK] arrival_max_rise}]]
+  puts [format "registers of gate %s: %d, arrival %.1f to %.1f ps" [$inst getName] [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end]]
+}
