@@ -94,3 +94,5 @@ fence_tracker-20261224-0749,fence_tracker,cts,0.002,0.000,0.010,n/a,1556.8,87.1,
 fence_tracker-20261224-0756,fence_tracker,cts,0.000,0.000,0.010,n/a,1513.3,87.1,14439,4,n/a
 fence_tracker-20261224-0829,fence_tracker,cts,0.003,0.000,0.010,n/a,1511.6,87.1,14312,6,n/a
 fence_tracker-20261224-0829,fence_tracker,groute,0.009,0.000,0.009,0,1530.0,87.1,14478,6,n/a
+fence_tracker-20261224-0845,fence_tracker,droute,0.007,0.000,0.003,n/a,1530.0,87.1,14478,7,1
+fence_tracker-20261224-0845,fence_tracker,eco,0.011,0.000,0.003,n/a,1530.0,87.1,14478,7,1
