@@ -21,15 +21,18 @@ export SLOW_MACRO_LIBS = $(ADDITIONAL_LIBS)
 export FAST_MACRO_LIBS = $(ADDITIONAL_LIBS)
 
 # floorplan
-# the core is two macros tall plus 14 rows above and below them, and as wide as the utilization needs
+# the core is two macros tall plus 28 rows, and as wide as the utilization needs
 export CORE_UTILIZATION = 52
 export CORE_HEIGHT = 50.76
 export CORE_MARGIN = 1.08
 export MACRO_HALO = 1.08
 export MACRO_CHANNEL = 6.48
 export MACRO_EDGE_STRIP = 4.32
+# two rows between the macros of a column, taken from the rows above and below the column
+export MACRO_STACK_GAP = 0.54
 export PIN_LAYER_HORIZONTAL = M4
 export PIN_LAYER_VERTICAL = M5
+export CLOCK_PIN_Y = 47.82
 
 # power grid
 export SUPPLY_PIN_LAYER = M6

@@ -93,8 +93,11 @@ switch $design {
     set ram_height 21.6
     set strip $::env(MACRO_EDGE_STRIP)
     set channel $::env(MACRO_CHANNEL)
-    set bottom [expr {$margin + [snap [expr {($core_height - 2 * $ram_height) / 2}] $row_height]}]
-    set top [expr {$bottom + $ram_height}]
+    # the two macros of a column stand a few rows apart, because the upper one's lowest pins lie
+    # 0.048 um above its edge and a wire to them breaks M4 spacing to the lower macro when they abut
+    set stack_gap $::env(MACRO_STACK_GAP)
+    set bottom [expr {$margin + [snap [expr {($core_height - 2 * $ram_height - $stack_gap) / 2}] $row_height]}]
+    set top [expr {$bottom + $ram_height + $stack_gap}]
     set west_outer [expr {$margin + $strip}]
     set west_inner [snap [expr {$west_outer + $ram_width + $channel}] $site_width]
     set east_outer [snap_down [expr {$margin + $core_width - $strip - $ram_width}] $site_width]
@@ -108,7 +111,11 @@ switch $design {
     }
 
     # pin edges
-    set west [get_ports {core_clk rst_n scan_en scan_in[*] scan_out[*] wr_* rt_*}]
+    # the clock pin stays where the top was planned with it, because its best place follows the
+    # macros' clock pins and moved when the columns got their gap
+    place_pin -pin_name core_clk -layer $::env(PIN_LAYER_HORIZONTAL) -location [list 0.042 $::env(CLOCK_PIN_Y)] \
+      -pin_size {0.084 0.024}
+    set west [get_ports {rst_n scan_en scan_in[*] scan_out[*] wr_* rt_*}]
     set east [get_ports {iw_* go_* sn_* sr_* sq_* err_go occupancy[*]}]
     set south {}
     set north {}
