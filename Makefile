@@ -129,7 +129,7 @@ $(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/floorplan.hash
 
 # power grid
 $(BUILD_DIR)/pdn.hash: $(BUILD_DIR)/floorplan.odb FORCE
-	$(call stamp,$< $(SCRIPTS)/load.tcl $(SCRIPTS)/pdn.tcl,SUPPLY_PIN_LAYER MACRO_HALO)
+	$(call stamp,$< $(SCRIPTS)/load.tcl $(SCRIPTS)/pdn.tcl,SUPPLY_PIN_LAYER MACRO_HALO MACRO_STRAP_PITCH)
 
 $(BUILD_DIR)/pdn.odb: $(BUILD_DIR)/pdn.hash
 	$(call openroad,pdn)

@@ -33,6 +33,8 @@ export PIN_LAYER_VERTICAL = M5
 
 # power grid
 export SUPPLY_PIN_LAYER = M6
+# M5 straps over the register files at a third of the core's pitch, for the flag queue's static drop
+export MACRO_STRAP_PITCH = 1.8
 
 # placement
 # the scan chains stitched here, by position or by clock

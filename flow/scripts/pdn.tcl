@@ -29,6 +29,14 @@ if {$design ne "fence_tracker"} {
   define_pdn_grid -name macros -voltage_domains CORE -macro -cells $masters \
     -halo [lrepeat 4 $::env(MACRO_HALO)]
   add_pdn_connect -grid macros -layers {M4 M5}
+
+  # denser straps over narrow macros
+  # a macro grid with straps of its own replaces the core's M5 straps over the macro and its halo,
+  # and at 5.4 um only two straps of a net cross an 8.36 um register file
+  if {[info exists ::env(MACRO_STRAP_PITCH)]} {
+    add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(MACRO_STRAP_PITCH) -offset 0.3
+    add_pdn_connect -grid macros -layers {M5 M6}
+  }
 } else {
   # top grid
   # rails and M5/M6 straps feed the top's own rows, M7 joins the partitions' M6 pins to M8,
