@@ -53,6 +53,9 @@ export CTS_CLUSTER_DIAMETER = 40
 # flat timing reads hold 4 to 6 ps worse inside a partition than the partition alone
 export HOLD_SLACK_MARGIN = 10
 export ROUTE_SETUP_MARGIN = 0
+# slew and load repaired to 75% and 80% of the limits ahead of routing
+export REPAIR_SLEW_MARGIN = 25
+export REPAIR_CAP_MARGIN = 20
 
 # routing
 export ROUTE_ADJUST_M2 = 0.5

@@ -86,10 +86,12 @@ report_clock_skew > $reports/cts_skew.rpt
 report_clock_latency > $reports/cts_latency.rpt
 
 # repair
+# a partition repairs slew and load with a margin, because its long scan_en and fan-out nets gain
+# slew once routed on thin layers and the routed layout gets no new buffers
 # at the top a delay buffer of the tree can land over a partition, up to 200 rows from free space
 detailed_placement -max_displacement {500 200}
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -sequence "unbuffer,sizeup,swap,buffer,clone"
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 20

@@ -18,7 +18,7 @@ global_route -congestion_iterations 100 -allow_congestion \
 
 # repair against routed parasitics
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
 global_route -start_incremental
 detailed_placement -max_displacement {500 200}
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_repair_design.rpt
