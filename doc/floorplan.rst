@@ -22,8 +22,8 @@ flop that replaces it, plus its macro area, divided by its utilization target (S
 requirements, Targets: 52% in the slices, 54% in the epoch engine). Taps are not counted when the
 outline is sized and add about 0.2 points. Each core has a margin of 1.08 um (four rows) to its die.
 
-The slice height is fixed by its macros: two macros of 21.6 um stacked, with 14 rows (3.78 um) above
-and below, give a core of 50.76 um and a die of 52.92 um. The width follows from the area. The engine
+The slice height is fixed by its macros. Two macros of 21.6 um stacked two rows (0.54 um) apart, with
+13 rows (3.51 um) above and below, give a core of 50.76 um and a die of 52.92 um. The width follows from the area. The engine
 is exactly as tall as the slice stack beside it, four slice dies and three gaps of 2.16 um, which is
 a die of 218.16 um and a core of 216.00 um. Its width follows from its area.
 
@@ -79,6 +79,11 @@ holds way ``w`` of bank ``b``. Bank 0 is placed at the west end with its pins fa
 bank 1 at the east end with its pins facing west (R0), so that a snoop's four ways come out on one
 side. The logic lies between the two banks.
 
+The two macros of a column stand two rows apart (``MACRO_STACK_GAP``), which ``place_macro`` turns into
+0.528 um when it moves each macro onto its pin tracks (lower macro at 4.608 um, upper at 26.736 um from
+the die's south edge). The upper macro's lowest pin (``rd_out[0]``) lies 0.048 um above its edge, and
+with the macros abutted the wire to it broke M4 spacing to the lower macro.
+
 .. list-table:: Slice macro columns (x from the core's west edge)
    :header-rows: 1
 
@@ -131,7 +136,9 @@ Pins
 
 Signal pins are placed by ``place_pins`` on M4 on the west and east edges and on M5 on the south and
 north edges, at least 0.144 um apart and 2.16 um from the corners. West and east pins of the top stay
-below the north reserve.
+below the north reserve. The slice's ``core_clk`` is placed by ``place_pin`` at y = 47.82 um
+(``CLOCK_PIN_Y``), where the top was planned with it, because ``place_pins`` follows the macros' clock
+pins and moved it by 0.288 um once the columns got their gap. Every other slice pin keeps its place.
 
 .. list-table:: Pin edges
    :header-rows: 1
@@ -178,7 +185,9 @@ Power grid
 
 In a partition, M1 and M2 rails follow the rows. M5 straps (0.12 um wide, 5.4 um pitch) cross them and
 the macros, whose M4 rails they pick up, and M6 straps (0.288 um wide, 5.4 um pitch) cross the M5
-straps. Every M6 strap is a supply pin of the partition. The top's own rows have the same rails and
+straps. In the engine, the M5 straps over each register file and its halo are placed at a 1.8 um pitch
+(``MACRO_STRAP_PITCH``) in place of the core's. A register file is only 8.36 um wide, so at 5.4 um two
+straps of each net crossed it, and the flag queue's macro dropped 1.023% against the partition's 1.0%. Every M6 strap is a supply pin of the partition. The top's own rows have the same rails and
 M5 and M6 straps. M7 straps (0.544 um wide, 10.8 um pitch) run north to south over the whole core and
 join the partitions' M6 pins, which run west to east, to the M8 straps above (1.6 um wide, 21.6 um
 pitch). M9 straps (1.6 um wide, 25.0 um pitch) carry the supply from the bumps. The vias from M6 to M7
@@ -280,7 +289,10 @@ Routing and repair
 ------------------
 
 Global routing leaves M2 half its tracks and the layers above three quarters, for pin access. Slews,
-setup and hold are repaired against the global routes. After detailed routing, a last repair on the
+setup and hold are repaired against the global routes. In the partitions, ``repair_design`` after the
+tree and at global route works to 75% of the slew limit and 80% of the capacitance limit
+(``REPAIR_SLEW_MARGIN`` 25, ``REPAIR_CAP_MARGIN`` 20), because the long nets of the ``scan_en`` tree
+gain slew once they are routed and no buffer can be added afterwards. The top repairs to the limits. After detailed routing, a last repair on the
 routed layout makes threshold swaps only, which keep every cell's footprint and pins. It is judged in
 func with ``scan_en`` held low, as sign-off judges it. The swaps are found on the routed database and
 written into its DEF, which is then read back whole (``eco.tcl``, ``scripts/apply_swaps.py``,
