@@ -87,3 +87,11 @@ epoch_engine-20261224-0413,epoch_engine,eco,0.014,0.000,0.005,n/a,5421.3,55.4,41
 fence_tracker-20261224-0424,fence_tracker,synth,n/a,n/a,n/a,n/a,33504.0,n/a,7151,4,n/a
 fence_tracker-20261224-0424,fence_tracker,place,0.075,0.000,-0.000,n/a,1276.1,87.6,11183,4,n/a
 fence_tracker-20261224-0504,fence_tracker,cts,-0.489,-96.635,-0.389,n/a,1604.0,88.1,14641,6,n/a
+line_slice-20261224-0712,line_slice,synth,n/a,n/a,n/a,n/a,6155.8,n/a,27920,4,n/a
+epoch_engine-20261224-0712,epoch_engine,synth,n/a,n/a,n/a,n/a,5917.4,n/a,38923,4,n/a
+line_slice-20261224-0720,line_slice,place,-0.018,-0.018,0.000,n/a,3708.8,52.4,29389,4,n/a
+epoch_engine-20261224-0720,epoch_engine,place,0.035,0.000,-0.012,n/a,5285.8,54.2,40852,4,n/a
+line_slice-20261224-0815,line_slice,cts,-0.041,-0.041,0.010,n/a,3798.2,53.1,30111,4,n/a
+epoch_engine-20261224-0815,epoch_engine,cts,0.023,0.000,0.009,n/a,5420.0,55.4,41933,4,n/a
+line_slice-20261224-0847,line_slice,groute,-0.029,-0.029,0.006,0,3808.7,53.2,30221,4,n/a
+epoch_engine-20261224-0847,epoch_engine,groute,0.008,0.000,0.010,0,5425.5,55.4,42005,4,n/a
