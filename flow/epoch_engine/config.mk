@@ -33,6 +33,8 @@ export PIN_LAYER_VERTICAL = M5
 
 # power grid
 export SUPPLY_PIN_LAYER = M6
+# M5 straps over the register files at a third of the core's pitch, for the flag queue's static drop
+export MACRO_STRAP_PITCH = 1.8
 
 # placement
 # the scan chains stitched here, by position or by clock
@@ -51,6 +53,9 @@ export CTS_CLUSTER_DIAMETER = 40
 # flat timing reads hold 4 to 6 ps worse inside a partition than the partition alone
 export HOLD_SLACK_MARGIN = 10
 export ROUTE_SETUP_MARGIN = 0
+# slew and load repaired to 75% and 80% of the limits ahead of routing
+export REPAIR_SLEW_MARGIN = 25
+export REPAIR_CAP_MARGIN = 20
 
 # routing
 export ROUTE_ADJUST_M2 = 0.5
