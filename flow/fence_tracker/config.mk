@@ -65,6 +65,10 @@ export CTS_CLUSTER_DIAMETER = 40
 export CLOCK_PAD_STEP = 20
 export HOLD_SLACK_MARGIN = 10
 export ROUTE_SETUP_MARGIN = 0
+# slew and load repaired to 75% and 80% of the limits ahead of routing, since 13 pins broke the
+# slew limit once routed at full margin
+export REPAIR_SLEW_MARGIN = 25
+export REPAIR_CAP_MARGIN = 20
 
 # routing
 # the partitions' abstracts block M1 to M6, so the top crosses them on M7 only

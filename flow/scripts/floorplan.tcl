@@ -183,7 +183,8 @@ switch $design {
     set south [get_ports {core_clk core_rst_n hclk hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hready
       hwdata[*] hrdata[*] hreadyout hresp scan_en test_mode scan_in[*] scan_out[*]}]
     set north [get_ports {err_link err_descriptor}]
-    set north_interval $corridor_left-$corridor_right
+    # the pins keep a micron from the reserve's obstructions, where a via at the pin broke M4 spacing
+    set north_interval [expr {$corridor_left + 1.08}]-[expr {$corridor_right - 1.08}]
   }
 }
 
