@@ -54,3 +54,66 @@ lib = { slow = "build/epoch_engine/abstract/epoch_engine_slow.lib", typical = "b
 [[rebuilt]]
 committed = "signoff/fence_tracker.bumps.toml"
 built = "build/fence_tracker/bumps.toml"
+
+# inputs that the top does not read
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]", "hwdata[7]", "hwdata[8]", "hwdata[9]", "hwdata[10]", "hwdata[11]", "hwdata[12]", "hwdata[13]", "hwdata[14]", "hwdata[15]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "htrans[1] alone tells NONSEQ and SEQ from IDLE and BUSY, and no writable register field lies above hwdata bit 6"
+
+# crossings between hclk and core_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_file.u_ahb_regs.error_mask", "u_register_file.u_errors.error_status", "u_register_file.u_clear_handshake.request", "u_register_file.u_clear_handshake.acknowledge", "u_register_file.u_query_handshake.request", "u_register_file.u_query_handshake.acknowledge", "u_register_file.u_snapshot_handshake.request", "u_register_file.u_snapshot_handshake.acknowledge"]
+reason = "two-flop synchronizers: the error mask and the sticky error status cross as levels, and each four-phase handshake's request and acknowledge cross on their own"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_file.u_ahb_regs.query_request"]
+to = ["u_register_file.u_core_regs.query_domain"]
+reason = "the queried domain is held stable from the query request until its acknowledge, and the core samples it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_file.u_ahb_regs.clear_request"]
+to = ["u_register_file.u_core_regs.clear_bits"]
+reason = "the bits to clear are held stable from the clear request until its acknowledge, and the core samples them on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_file.u_core_regs.query_result"]
+to = ["u_register_file.u_ahb_regs.query_copy"]
+reason = "the query result is held stable while the acknowledge is high, and the register file samples it on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_file.u_core_regs.snapshot_occupancy"]
+to = ["u_register_file.u_ahb_regs.occupancy_copy"]
+reason = "the occupancy snapshot is held stable while the acknowledge is high, and the register file samples it on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_file.u_core_regs.snapshot_count"]
+to = ["u_register_file.u_ahb_regs.count_copy"]
+reason = "the counter snapshot is held stable while the acknowledge is high, and the register file samples it on the synchronized acknowledge"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_hclk_reset.held", "u_hclk_reset.meta"]
+modes = ["func"]
+reason = "hresetn is asserted asynchronously and released through its own two-flop synchronizer in hclk"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.held", "u_core_reset.meta", "u_hclk_core_reset.held", "u_hclk_core_reset.meta"]
+modes = ["func"]
+reason = "core_rst_n is asserted asynchronously and released through a two-flop synchronizer in core_clk, and through another into hclk for the register file's view of the core reset"
+
+[[crossing]]
+scheme = "other"
+from = ["hresetn", "core_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers in shift, and both resets are held deasserted while the chains shift"
