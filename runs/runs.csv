@@ -104,3 +104,15 @@ fence_tracker-20261224-0829,fence_tracker,cts,0.003,0.000,0.010,n/a,1511.6,87.1,
 fence_tracker-20261224-0829,fence_tracker,groute,0.009,0.000,0.009,0,1530.0,87.1,14478,6,n/a
 fence_tracker-20261224-0845,fence_tracker,droute,0.007,0.000,0.003,n/a,1530.0,87.1,14478,7,1
 fence_tracker-20261224-0845,fence_tracker,eco,0.011,0.000,0.003,n/a,1530.0,87.1,14478,7,1
+line_slice-20261224-1016,line_slice,synth,n/a,n/a,n/a,n/a,6121.5,n/a,27875,5,n/a
+line_slice-20261224-1016,line_slice,place,0.004,0.000,0.000,n/a,3705.7,52.6,29324,5,n/a
+line_slice-20261224-1016,line_slice,cts,0.002,0.000,0.010,n/a,3791.4,53.3,29994,5,n/a
+line_slice-20261224-1016,line_slice,groute,-0.018,-0.028,-0.001,0,3808.0,53.4,30213,5,n/a
+epoch_engine-20261224-1004,epoch_engine,droute,-0.002,-0.007,0.006,n/a,5425.5,55.4,42005,5,0
+epoch_engine-20261224-1004,epoch_engine,eco,0.011,0.000,0.006,n/a,5425.5,55.4,42005,5,0
+line_slice-20261224-1016,line_slice,droute,-0.012,-0.194,0.001,n/a,3808.0,53.4,30213,5,0
+line_slice-20261224-1016,line_slice,eco,0.011,0.000,0.001,n/a,3808.0,53.4,30213,5,0
+fence_tracker-20261224-1442,fence_tracker,synth,n/a,n/a,n/a,n/a,33335.7,n/a,7195,6,n/a
+fence_tracker-20261224-1453,fence_tracker,place,0.027,0.000,-0.002,n/a,1330.7,86.8,12857,6,n/a
+fence_tracker-20261224-1453,fence_tracker,cts,0.002,0.000,0.010,n/a,1540.5,87.1,14589,6,n/a
+fence_tracker-20261224-1453,fence_tracker,groute,0.000,0.000,0.010,0,1566.5,87.1,14846,6,n/a
