@@ -285,7 +285,7 @@ endif
 SIGNOFF_JOBS ?= 4
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: model model-test function-% early-% ci ci-function ci-early ci-synth-top four-state scan-shift-% flat-timing
+.PHONY: model model-test function-% early-% ci ci-function ci-early ci-synth-top four-state scan-shift-% flat-timing top-ir
 
 model:
 	model/run_models.sh build/model
@@ -321,6 +321,15 @@ four-state:
 flat-timing:
 	scripts/flat_timing.sh --out build/flat_timing --results build/signoff
 
+# static drop of the top's grid, with each partition's current entering at its M6/M7 vias, where
+# sign-off's solver puts it at one node in the partition's centre
+top-ir:
+	TOP_IR_ODB=build/fence_tracker/final.odb TOP_IR_BUMPS=signoff/fence_tracker.bumps.toml \
+	  TOP_IR_TOP_REPORT=build/signoff/fence_tracker/report.json TOP_IR_SDC=flow/sdc/fence_tracker.sdc \
+	  TOP_IR_SPEF=build/fence_tracker/final.spef TOP_IR_OUT=build/top_ir \
+	  TOP_IR_PARTITIONS="line_slice=build/signoff/line_slice/report.json epoch_engine=build/signoff/epoch_engine/report.json" \
+	  openroad -exit -no_init -threads 4 scripts/top_ir.tcl
+
 # scan shift through every chain of a level's final netlist, as sign-off wrote it
 scan-shift-%:
 	scripts/scan_shift_sim.py $* build/signoff/$*/layout/final.v --out build/scan_shift/$*
@@ -340,7 +349,7 @@ signoff:
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) > build/signoff/$$level.log 2>&1; \
 	  echo "$$level: $$(tail -n 1 build/signoff/$$level.log)" | tee -a $(SIGNOFF_RECORD); \
 	done
-	@for check in $(addprefix check-final-,$(LEVELS)) $(addprefix scan-shift-,$(LEVELS)) four-state flat-timing; do \
+	@for check in $(addprefix check-final-,$(LEVELS)) $(addprefix scan-shift-,$(LEVELS)) four-state flat-timing top-ir; do \
 	  if $(MAKE) --no-print-directory $$check > build/signoff/$$check.log 2>&1; then result=PASS; else result=FAIL; fi; \
 	  echo "$$check: $$result" | tee -a $(SIGNOFF_RECORD); \
 	done

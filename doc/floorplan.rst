@@ -194,10 +194,14 @@ In a partition, M1 and M2 rails follow the rows. M5 straps (0.12 um wide, 5.4 um
 the macros, whose M4 rails they pick up, and M6 straps (0.288 um wide, 5.4 um pitch) cross the M5
 straps. In the engine, the M5 straps over each register file and its halo are placed at a 1.8 um pitch
 (``MACRO_STRAP_PITCH``) in place of the core's. A register file is only 8.36 um wide, so at 5.4 um two
-straps of each net crossed it, and the flag queue's macro dropped 1.023% against the partition's 1.0%. Every M6 strap is a supply pin of the partition. The top's own rows have the same rails and
-M5 and M6 straps. M7 straps (0.544 um wide, 10.8 um pitch) run north to south over the whole core and
-join the partitions' M6 pins, which run west to east, to the M8 straps above (1.6 um wide, 21.6 um
-pitch). M9 straps (1.6 um wide, 25.0 um pitch) carry the supply from the bumps. The vias from M6 to M7
+straps of each net crossed it, and the flag queue's macro dropped 1.023% against the partition's 1.0%.
+Every M6 strap is a supply pin of the partition. The top's own rows have the same rails and M5 and M6
+straps. M7 straps (0.544 um wide, 10.8 um pitch) run north to south over the whole core and join the
+partitions' M6 pins, which run west to east, to the M8 straps above (2.0 um wide, 10.8 um pitch). M9
+straps (2.0 um wide, 12.5 um pitch) carry the supply from the bumps. M8 and M9 carry no signals, so
+their straps are as wide as the layers allow and dense. With 1.6 um straps at 21.6 and 25.0 um the
+top's own drop check read 3.40% on VDD, and with the present grid 0.68% (``runs/top_power_grid.rst``).
+M7 keeps narrow straps because the top's signals cross the partitions on it. The vias from M6 to M7
 are cut at a 0.078 um pitch and those from M8 to M9 at 0.114 um, within the kit's cut spacing. The
 static drop is shared as 1.0% inside each partition and 2.0% at the top (Sainfoin-FTR plan, Floorplan).
 
@@ -322,9 +326,17 @@ Supply bumps
 ------------
 
 VDD and VSS bumps each stand on a 50 um grid, the two grids offset by half a pitch in both
-directions. A bump column is centred on an M9 strap of its own net. Sign-off feeds the grid at five
-points along that strap under each 16 um pad, which ``flow/scripts/bumps.tcl`` finds in the top's
-power grid and writes as the sign-off configuration's supply sources.
+directions. A bump column is centred on an M9 strap of its own net, and the rows are centred on the
+straps' height, so that the north and south slices have bumps of both nets over them. Sign-off feeds
+the grid at five points along that strap under each 16 um pad, which ``flow/scripts/bumps.tcl`` finds
+in the top's power grid and writes as the sign-off configuration's supply sources. The straps end at
+the north reserve, so every bump also lies inside the second revision's outline.
+
+Sign-off's drop check gives each partition's whole power to one node at the partition's centre,
+whereas the current enters the top's grid at every via between an M7 strap and the partition's M6
+pins. ``make top-ir`` (``scripts/top_ir.tcl``) solves the top's grid with the partition's power
+spread evenly over those vias, and the top's cells at sign-off's total for them, shared out by a flat
+activity of 0.1. It fails above the top's 2.0% share.
 
 Flow
 ----

@@ -46,12 +46,12 @@ if {$design ne "fence_tracker"} {
   add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
   add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
   add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-  # M8 and M9 carry only the grid and have about 0.4 ohm a square, so their straps take the
-  # layers' maximum width of 2 um. M7 keeps narrow straps because the top's signals cross the
-  # partitions on it.
+  # M8 and M9 carry only the grid and have about 0.4 ohm a square, so their straps are dense and
+  # take the layers' maximum width of 2 um. M7 keeps narrow straps because the top's signals cross
+  # the partitions on it.
   add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
-  add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.6 -pitch 21.6 -offset 3.0
-  add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.6 -pitch 25.0 -offset 5.0
+  add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.6 -pitch 10.8 -offset 3.0
+  add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.6 -pitch 12.5 -offset 5.0
   add_pdn_connect -grid core -layers {M1 M2}
   add_pdn_connect -grid core -layers {M2 M5}
   add_pdn_connect -grid core -layers {M5 M6}

@@ -1,0 +1,55 @@
+Top power grid and bumps
+========================
+
+The top's first routed layout (``fence_tracker-20261224-0845``) failed sign-off's static drop check
+at 9.56% on VDD and 8.80% on VSS, against the top's share of 2.0%. Its solver script gives each
+partition's power to the partition instance, and the solver then puts that current at one node at the
+instance's centre:
+
+.. code-block:: text
+
+   u_slice0,VDD,M1,196.8030,205.5570,0.633054
+   u_slice1,VDD,M1,196.8030,150.5010,0.639217
+   u_epoch,VDD,M1,32.5620,121.3410,0.681693
+
+In the layout, a partition's current enters the top's grid through every via between an M7 strap and
+its M6 supply pins (230 vias a net on each slice, 200 on the engine). ``scripts/top_ir.tcl`` solves
+the same grid, resistances and bump points with the current spread evenly over those vias. Run with
+one tap at each centre in place of the vias, it gives sign-off's figures exactly (66.9 mV, 9.56% on
+VDD, and 61.6 mV, 8.80% on VSS), so only the way the current enters differs. The sign-off item stays
+open with the reason 'tool:' in the pending list, and ``make top-ir`` stands in for it.
+
+With the current at the vias, the first layout still dropped 3.40% on VDD (at a tap of ``u_slice0``
+near the north-east corner) and 2.38% on VSS. Two causes were found. The bump rows started half a
+pitch above the die's south edge, so the row that would have fed the north slice's VDD ran past the
+end of the M9 straps and was left out, and no VDD bump stood north of y = 181 um. And the M8 and M9
+straps (1.6 um at 21.6 and 25.0 um) were narrow and sparse for about 2.2 W/mm2. The bump rows are now
+centred on the straps' height, and M8 and M9, which carry no signals, have straps at their maximum
+width of 2.0 um, at 10.8 and 12.5 um. Both were judged on the power grid stage alone, with the
+partitions' power only (188 mW):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid and bumps
+     - VDD
+     - VSS
+   * - 1.6 um straps at 21.6 and 25.0 um, rows from the south edge (routed layout, with the top's cells)
+     - 3.40%
+     - 2.38%
+   * - 2.0 um straps at 21.6 and 25.0 um, rows centred
+     - 1.53%
+     - 1.82%
+   * - 2.0 um straps at 10.8 and 12.5 um, rows centred (now built)
+     - 0.68%
+     - 1.02%
+
+The top's cells alone dropped 0.67% on VDD and 0.85% on VSS on the first layout, at clock buffers in
+the south-west. The figures for the rebuilt top are in ``runs/fence_tracker_route.rst``.
+
+The script spreads each partition's current evenly over its vias and leaves out where the current is
+drawn inside the partition, whose own drop is judged at its own level (1.0%). The top's cells get
+sign-off's total for them, spread by a flat activity of 0.1 rather than the workload's. It was seen to
+fail on a bumps file with a single VDD point (237%), with a limit below the result, with an empty VSS
+source list, with a partition's power left out, with an unreadable report, and on a copy of the
+database without the engine's M6/M7 vias.
