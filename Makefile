@@ -190,7 +190,7 @@ $(BUILD_DIR)/routed.odb: $(BUILD_DIR)/droute.hash
 	tail -n +2 $(BUILD_DIR)/reports/droute.csv | sed 's/^/$(RUN),/' >> runs/runs.csv
 
 # repair on the routed layout
-ECO_VARIABLES := ECO_SETUP_MARGIN $(ROUTE_VARIABLES) FILL_CELLS
+ECO_VARIABLES := ECO_SETUP_MARGIN ECO_HOLD_MARGIN $(ROUTE_VARIABLES) FILL_CELLS
 
 # the swaps are found on the routed database and applied to its DEF, which is read back whole
 ECO_SCRIPTS := $(SCRIPTS)/load.tcl $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_def.tcl $(SCRIPTS)/eco_apply.tcl \

@@ -44,7 +44,8 @@ until the first ``hclk`` cycle after ``hresetn`` has been released through its s
 edges).
 
 Scan uses 12 chains with ``scan_en`` and ``test_mode`` high in the ``shift`` mode, both clocks at
-100 MHz. ``test_mode`` bypasses the reset synchronizers.
+100 MHz. ``test_mode`` bypasses the reset synchronizers, and ``core_rst_n`` and ``hresetn`` must
+be held deasserted while the chains shift.
 
 Hand-off views
 --------------

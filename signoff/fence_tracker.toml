@@ -111,9 +111,3 @@ from = ["core_rst_n"]
 to = ["u_core_reset.held", "u_core_reset.meta", "u_hclk_core_reset.held", "u_hclk_core_reset.meta"]
 modes = ["func"]
 reason = "core_rst_n is asserted asynchronously and released through a two-flop synchronizer in core_clk, and through another into hclk for the register file's view of the core reset"
-
-[[crossing]]
-scheme = "other"
-from = ["hresetn", "core_rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers in shift, and both resets are held deasserted while the chains shift"

@@ -80,3 +80,6 @@ export PARTITION_GDS = $(PARTITION_VIEWS)/line_slice/final.gds $(PARTITION_VIEWS
 
 # repair on the routed layout
 export ECO_SETUP_MARGIN = 10
+# the AHB-Lite inputs missed hold at FF by up to 6 ps at sign-off, and the flow reads them about
+# 4 ps better, so routed-layout hold is repaired to 10 ps
+export ECO_HOLD_MARGIN = 10

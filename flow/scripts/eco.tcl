@@ -20,6 +20,92 @@ set masters {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
+# hold and slew by threshold swaps
+# where a path misses hold by less than the margin, one cell on it takes the next slower threshold,
+# if setup keeps its margin through that cell; a driver near the slew limit takes the next faster
+# one, if hold keeps its margin
+proc swap_threshold {inst step} {
+  set name [[$inst getMaster] getName]
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $name -> stem threshold]} {
+    return 0
+  }
+  set order {SL L R}
+  set index [expr {[lsearch $order $threshold] + $step}]
+  if {$index < 0 || $index >= [llength $order]} {
+    return 0
+  }
+  replace_cell [$inst getName] $stem[lindex $order $index]
+  return 1
+}
+
+# a path's data part ends at a register, a clock gate or a partition
+proc launch {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master isBlock] || [regexp {^(SDF|DFF|DHL|DLL|ICG)} [$master getName]]}]
+}
+
+if {[info exists ::env(ECO_HOLD_MARGIN)]} {
+  set hold_margin $::env(ECO_HOLD_MARGIN)
+  set setup_guard 100
+  for {set round 0} {$round < 8} {incr round} {
+    # the paths' output pins are listed before any other query, since a new search frees the paths
+    set paths {}
+    foreach end [find_timing_paths -path_delay min -corner fast -slack_max $hold_margin \
+        -group_path_count 1000 -endpoint_path_count 1] {
+      set outputs {}
+      # from the endpoint back; an input's path goes on into its reference clock's tree
+      foreach pin [[$end path] pins] {
+        if {[$pin is_top_level_port]} {
+          break
+        }
+        if {[get_property $pin direction] eq "output"} {
+          lappend outputs [get_full_name $pin]
+        }
+      }
+      lappend paths $outputs
+    }
+    set chosen {}
+    foreach outputs $paths {
+      foreach pin_name $outputs {
+        set pin [get_pins $pin_name]
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        if {[launch $inst]} {
+          break
+        }
+        if {[get_property $pin slack_max] > $setup_guard
+            && ![regexp {_75t_R$} [[$inst getMaster] getName]]} {
+          dict set chosen [$inst getName] $inst
+          break
+        }
+      }
+    }
+    set changed 0
+    foreach inst [dict values $chosen] {
+      incr changed [swap_threshold $inst 1]
+    }
+    puts [format "hold round %d: %d threshold swaps, worst hold %.1f ps at fast" $round $changed \
+      [sta::worst_slack -min -corner fast]]
+    if {$changed == 0} {
+      break
+    }
+  }
+
+  set slew_limit [expr {320.0 * 0.95}]
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      if {[get_property $pin slew_max] > $slew_limit && [get_property $pin slack_min] > $hold_margin} {
+        puts "slew [get_property $pin slew_max] ps at [get_full_name $pin]"
+        swap_threshold $inst -1
+      }
+    }
+  }
+}
+
+# setup
 set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
 repair_timing -setup -match_cell_footprint -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "vt_swap"

@@ -49,6 +49,9 @@ if {[info exists flow_run]} {
   } else {
     # both are high in shift, where the scan inputs are timed and test_mode bypasses the reset synchronizers
     set_case_analysis 1 [get_ports {scan_en test_mode}]
+    # the tester holds both resets deasserted while the chains shift, so the bypassed reset paths
+    # are not timed at the shift clock
+    set_case_analysis 1 [get_ports {core_rst_n hresetn}]
   }
 }
 
@@ -122,8 +125,7 @@ if {$mode eq "func"} {
 
 # asynchronous reset inputs
 # both resets are asserted asynchronously and released through a synchronizer, so the path from the
-# pin is bounded to one core period. In shift, test_mode bypasses the synchronizers and the bound
-# is the shift period.
-set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n hresetn}]
+# pin is bounded to one core period
+set_max_delay 1250 -ignore_clock_latency -from [get_ports {core_rst_n hresetn}]
 # and, being asynchronous, it has no hold check
 set_false_path -hold -from [get_ports {core_rst_n hresetn}]
