@@ -151,6 +151,16 @@ module fence_tracker_tb;
     return prng;
   endfunction
 
+  // idle bus values come from a stream of their own, so that the traffic does not change with them
+  longint unsigned idle_prng = 64'h2545_F491_4F6C_DD1D;
+
+  function automatic longint unsigned idle_rnd64();
+    idle_prng = idle_prng ^ (idle_prng << 13);
+    idle_prng = idle_prng ^ (idle_prng >> 7);
+    idle_prng = idle_prng ^ (idle_prng << 17);
+    return idle_prng;
+  endfunction
+
   function automatic int rnd(int n);
     if (n <= 1)
       return 0;
@@ -1292,8 +1302,14 @@ module fence_tracker_tb;
       go_valid <= 1'b0;
     end
 
-    // snoops
+    // snoops, with junk on the idle bus, which a credited link leaves undefined
     snp_valid <= 1'b0;
+    begin
+      longint unsigned junk;
+      junk = idle_rnd64();
+      snp_addr <= junk[45:0];
+      snp_id <= junk[63:56];
+    end
     if (snoop_nocredit_id >= 0) begin
       snp_valid <= 1'b1;
       snp_addr <= random_line();
@@ -2336,6 +2352,25 @@ module fence_tracker_tb;
     $display("flags issued while a write waited for a free way: %0d", flag_way_waits);
     flag_bound_check = 1'b0;
 
+    // a write in every domain with its GO held, then a fence: no epoch may complete before the GO,
+    // four times so that every slot of every domain is used
+    rtt_min = 24;
+    rtt_max = 24;
+    for (int round = 0; round < 4; round++) begin
+      int completed;
+      completed = cnt_fc;
+      hold_all_gos = 1'b1;
+      for (int d = 0; d < 128; d++) begin
+        push_write(0, d, random_line());
+        push_fence(d);
+      end
+      wait_west_empty();
+      wait_core(60);
+      if (cnt_fc != completed)
+        fail($sformatf("%0d epochs completed with the GOs of their writes held", cnt_fc - completed));
+      drain(3000);
+    end
+
     // sequential addresses keep the rate
     rtt_min = 512;
     rtt_max = 512;
@@ -3001,6 +3036,40 @@ module fence_tracker_tb;
     wait_snoops_answered(400);
   endtask
 
+  // snoops to lines whose queued answers wait in the slice's two answer registers, the output
+  // blocked; set bit 1 is set in both lines so that a lost set bit in the line check shows
+  task automatic snoop_behind_answers(int sl);
+    logic [45:0] ahead [2];
+    for (int i = 0; i < 2; i++)
+      ahead[i] = line_at(sl, 4 * rnd(63) + 2 + rnd(2), rnd36());
+    sr_ready_pct = 100;
+    for (int i = 0; i < 2; i++)
+      hold_snoops(ahead[i], 70 + i, 1);
+    wait_core(40);
+
+    // the top's response register and skid entry taken by misses of another slice
+    sr_ready_pct = 0;
+    for (int i = 0; i < 2; i++)
+      snoop_q.push_back(line_at((sl + 1) % 4, rnd(255), rnd36()));
+    wait_core(30);
+
+    // the first answer reaches the output register of the two, the second the one behind it
+    for (int i = 0; i < 2; i++) begin
+      release_line(ahead[i]);
+      wait_line_retired(ahead[i], 400);
+      wait_core(10);
+    end
+
+    // each line is free now, but its new snoop must wait behind the answer
+    snoop_q.push_back(ahead[1]);
+    snoop_q.push_back(ahead[0]);
+    wait_core(30);
+    if (snoops_open != 6)
+      fail($sformatf("%0d snoops in the block behind queued answers, expected 6", snoops_open));
+    sr_ready_pct = 100;
+    wait_snoops_answered(400);
+  endtask
+
   // the flag queue filled with one flag a domain, then with lists of several, in every group
   task automatic flag_queue_rounds();
     for (int round = 0; round < 4; round++) begin
@@ -3041,6 +3110,37 @@ module fence_tracker_tb;
         fail($sformatf("descriptor input kept taking descriptors with the flag queue full (%0d left)", west_q.size()));
 
       // domains drain in a random order, a few at a time
+      held.shuffle();
+      foreach (held[i]) begin
+        release_line(held[i]);
+        if (i % 4 == 3)
+          wait_core(rnd(12));
+      end
+      drain(4000);
+    end
+
+    // two flags a domain in consecutive entries, so that each even entry links to the next, with
+    // domains spread over every group; the flags are in epoch 0 in the first pass and in epoch 3
+    // in the second, so that each link carries both values of each epoch bit
+    for (int pass = 0; pass < 2; pass++) begin
+      logic [45:0] held [$];
+      for (int i = 0; i < 32; i++) begin
+        logic [45:0] l;
+        // empty epochs first, which drain at once, so that the held write's fence opens the epoch wanted
+        for (int k = 0; k < ((3 * pass - 1 - dom_tail[4 * i]) & 3); k++)
+          push_fence(4 * i);
+        l = random_line();
+        held.push_back(l);
+        hold_line[l] = 1'b1;
+        push_write(0, 4 * i, l);
+        push_fence(4 * i);
+      end
+      for (int i = 0; i < 32; i++) begin
+        push_write(1, 4 * i, random_line());
+        push_write(1, 4 * i, random_line());
+      end
+      wait_west_empty();
+      wait_core(100);
       held.shuffle();
       foreach (held[i]) begin
         release_line(held[i]);
@@ -3117,6 +3217,30 @@ module fence_tracker_tb;
     end
   endfunction
 
+  // while a requester still has grants to come, no other one may get two more than it
+  function automatic void check_round_robin(int log [$], int who [$], string what);
+    int total [int];
+    int seen [int];
+    foreach (who[i]) begin
+      total[who[i]] = 0;
+      seen[who[i]] = 0;
+    end
+    foreach (log[k])
+      if (total.exists(log[k]))
+        total[log[k]]++;
+    foreach (log[k]) begin
+      if (!seen.exists(log[k]))
+        continue;
+      seen[log[k]]++;
+      foreach (who[i])
+        if (seen[who[i]] < total[who[i]] && seen[log[k]] > seen[who[i]] + 1) begin
+          fail($sformatf("%s: domain %0d had its grant %0d of the log before domain %0d had its grant %0d",
+                         what, log[k], seen[log[k]], who[i], seen[who[i]] + 1));
+          return;
+        end
+    end
+  endfunction
+
   // round robin among domains, within one group of 16 and over the groups
   task automatic arbitration_rounds();
     for (int g = 0; g < 9; g++) begin
@@ -3142,6 +3266,7 @@ module fence_tracker_tb;
       drain(2000);
       check_turns(fc_log, doms, $sformatf("completions of group %0d", g));
       check_first_round(fc_log, doms, $sformatf("completions of group %0d", g));
+      check_round_robin(fc_log, doms, $sformatf("completions of group %0d", g));
 
       // flags: six queued in each domain, all to one slice, freed together
       foreach (doms[i]) begin
@@ -3167,6 +3292,7 @@ module fence_tracker_tb;
       drain(3000);
       check_turns(flag_log, doms, $sformatf("flag releases of group %0d", g));
       check_first_round(flag_log, doms, $sformatf("flag releases of group %0d", g));
+      check_round_robin(flag_log, doms, $sformatf("flag releases of group %0d", g));
     end
   endtask
 
@@ -3218,6 +3344,32 @@ module fence_tracker_tb;
       end
       drain(2000);
     end
+  endtask
+
+  // two flags of a domain back to back, the first arriving at each cycle from the GO of the
+  // domain's held write until after its epoch has drained
+  task automatic flags_at_drain(int domain, int offsets);
+    int rtt_was [2];
+    rtt_was = '{rtt_min, rtt_max};
+    rtt_min = 24;
+    rtt_max = 24;
+    for (int k = 0; k < offsets; k++) begin
+      logic [45:0] l;
+      l = random_line();
+      hold_line[l] = 1'b1;
+      push_write(0, domain, l);
+      push_fence(domain);
+      wait_west_empty();
+      wait_issued(l, 1, 200);
+      wait_core(40);
+      release_line(l);
+      wait_core(k);
+      push_write(1, domain, random_line());
+      push_write(1, domain, random_line());
+      drain(2000);
+    end
+    rtt_min = rtt_was[0];
+    rtt_max = rtt_was[1];
   endtask
 
   task automatic run_slices();
@@ -3279,6 +3431,7 @@ module fence_tracker_tb;
       snoop_behind_queued(sl);
       same_tag_misses(sl);
       queued_answer_order(sl, sl % 2 == 0);
+      snoop_behind_answers(sl);
     end
     drain(2000);
 
@@ -3411,6 +3564,7 @@ module fence_tracker_tb;
     rtt_max = 24;
     flag_queue_rounds();
     flag_behind_staged();
+    flags_at_drain(6, 24);
     arbitration_rounds();
     fence_limit_rounds();
     snapshot_check(1'b1, "snapshot after flag queue rounds");
@@ -3470,6 +3624,7 @@ module fence_tracker_tb;
       max_cycles = 200000;
     prng = 64'h9E37_79B9_7F4A_7C15 ^ (longint'(seed) * 64'h0000_0100_0000_01B3);
     void'(rnd64());
+    idle_prng = idle_prng ^ (longint'(seed) << 32);
     for (int i = 0; i < 5; i++) begin
       err_known[i] = 1'b0;
       err_unsure[i] = 0;
