@@ -25,9 +25,9 @@ integration. The testbench gained checks that reach the survivors' states. The r
      - 17 of 20
      - 20 of 20
    * - ``fence_tracker``
-     - 
+     - not recorded
      - 28 of 30
-     - 
+     - not recorded
      - 18 of 20
 
 The changes are these. Idle snoop cycles carry random address and id values from a stream of their

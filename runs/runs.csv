@@ -119,3 +119,6 @@ fence_tracker-20261224-1453,fence_tracker,groute,0.000,0.000,0.010,0,1566.5,87.1
 fence_tracker-20261224-1543,fence_tracker,place,0.027,0.000,-0.002,n/a,1330.7,86.8,12857,8,n/a
 fence_tracker-20261224-1543,fence_tracker,cts,0.002,0.000,0.010,n/a,1540.5,87.1,14589,8,n/a
 fence_tracker-20261224-1543,fence_tracker,groute,0.000,0.000,0.010,0,1566.5,87.1,14846,8,n/a
+fence_tracker-20261224-1543,fence_tracker,droute,-0.016,-0.045,-0.002,n/a,1566.5,87.1,14846,8,0
+fence_tracker-20261224-1543,fence_tracker,eco,0.010,0.000,-0.002,n/a,1566.5,87.1,14846,8,0
+fence_tracker-20261224-1723,fence_tracker,eco,0.010,0.000,0.001,n/a,1566.5,87.1,14846,8,0
