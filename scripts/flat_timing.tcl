@@ -176,6 +176,9 @@ if {[catch {
   # functional inputs' paths at the shift period
   if {$mode eq "shift"} {
     unset_case_analysis [get_ports scan_en]
+    # scan_en stays high through shift, so its paths into hclk registers are no crossing, and the
+    # functional bound from core_clk to hclk (1.25 ns) does not apply to them
+    set_false_path -from [get_ports scan_en] -to [get_clocks hclk]
   }
 
   # without a tree every register hangs on one clock net, where pessimism removal costs minutes

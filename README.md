@@ -15,33 +15,46 @@ register-file macros). The specification, interface, floorplan and review table 
 
 A routed slice (run `line_slice-20261224-0413`): the eight macros stand in two columns of two at each
 end, and the logic between them. The placed top, with the engine on the west edge, the four slice
-lanes, the east and south strips and the free north tenth, is in `runs/fence_tracker_placed.png`
-(run `fence_tracker-20261224-0424`).
+lanes, the east and south strips and the free north tenth, is in `runs/fence_tracker_placed.png`.
 
 ## Status
 
-The design is **not signed off**. Both partitions are routed to GDS and have had the full
-`signoff run` in both modes: `SIGNOFF FAIL`, with setup, hold, DRC, LVS, equivalence, gate-level
-simulation, crossings and coverage passing, and slews, the engine's IR drop, four router violations
-and the RTL comparison in the slice failing, each listed in `signoff/pending`; `runs/signoff.csv`
-holds their recorded figures, written by `signoff run --record` (`runs/partitions_signoff.rst`). The top is placed against
-the routed partitions' views, but its first clock tree missed setup and hold by hundreds of
-picoseconds and the run stopped at global route (`runs/fence_tracker_cts.rst`), so the top has no
-routed database, GDS or sign-off run yet, and flat timing could not run. The items that fail stand in
-`signoff/pending` with their figures.
+The design is **not signed off**. Every level is routed to GDS and has had the full `signoff run` in
+both modes, on the databases of runs `line_slice-20261224-1016`, `epoch_engine-20261224-1004` and
+`fence_tracker-20261224-1543` (repaired by `-1723`):
+
+| Level | Verdict | Failing items |
+|---|---|---|
+| `line_slice` | `SIGNOFF FAIL` | none of the design's own; only pending rows that no longer fail, since removed (`runs/partitions_final.rst`), and the control mutants (65%), since raised to 75% by new tests |
+| `epoch_engine` | `SIGNOFF FAIL` | none of the design's own; only pending rows that no longer fail, since removed |
+| `fence_tracker` | `SIGNOFF FAIL` | hold at FF (-2.9 ps on 5 AHB-Lite inputs), clock-pin slew (101 ps at the error registers), static drop (4.85%, a fault of the tool's solver, see below), levels, record |
+
+The partitions need a new whole run with the present testbench and pending list before the top's
+`levels` item can pass. The failures stand in `signoff/pending` with their figures and causes.
+Sign-off's drop check puts each partition's whole power at one node at the partition's centre, so its
+figure at the top is listed as a fault of the tool, and `make top-ir` stands in for it with the
+current entering at the partitions' supply vias (`runs/top_power_grid.rst`). Flat timing across the
+hierarchy misses setup at SS by 82 ps on 329 paths from the engine through the top's steering into
+the slices' inputs, which the top's timing on the partitions' views does not show.
 
 RTL freeze is declared at commit "Partitions register their reset at the port, since placement showed
-rst_n fan-out paths 134 ps short in the engine" (`1f98410`). Any later RTL change needs a reason from a
-report, a review row or a failing test. Known RTL work after freeze: the flag that blocks the
-issued-write merge (review L-07) and the top's reset fan-out to its clock gates.
+rst_n fan-out paths 134 ps short in the engine" (`1f98410`). Changes after freeze, each with its
+reason:
 
-Outlines at the stated utilization (cells and macros over the core, from the routed or placed DEF):
+| Commit | Change | Reason |
+|---|---|---|
+| `f55d69c` | each unit of the top takes the core reset from a register copy of its own | the top's first tree missed setup by 0.56 ns on the core reset's fan-out to the clock gates (review L-08, `runs/fence_tracker_cts.rst`) |
+| `ef5000f` | the slice's snoop-queue arrays packed | sign-off's `rtl` check found 219 registers named differently from the RTL, because synthesis took the unpacked arrays as memories |
+
+Known RTL work after freeze: the flag that blocks the issued-write merge (review L-07).
+
+Outlines at the stated utilization (cells and macros over the core, from the routed DEF):
 
 | Level | Outline (um) | Utilization |
 |---|---|---|
-| `line_slice` | 250.398 x 52.920 | 52% planned, 53.5% routed |
+| `line_slice` | 250.398 x 52.920 | 52% planned, 53.4% routed |
 | `epoch_engine` | 56.484 x 218.160 | 54% planned, 55.4% routed |
-| `fence_tracker` | 330.642 x 259.740, with a north reserve of 26.19 | top cells only |
+| `fence_tracker` | 333.882 x 259.740, with a north reserve of 26.19 | 87.1% (own cells and partitions) |
 
 Figures name the run that made them (rows of `runs/runs.csv`, records in `runs/`). The macros have
 typical-only Liberty views, so every figure on a macro path is an estimate.
@@ -52,35 +65,36 @@ typical-only Liberty views, so every figure on a macro path is an estimate.
 | GO rate | at least 99% | 99.43% (seed 1) | bench `+test=workload` |
 | Plain write, west to east | at most 7 cycles | 4 | bench `+test=latency` |
 | Snoop miss, east to east | at most 6 cycles | 5 | bench `+test=latency` |
-| Setup and hold, every mode and corner, routed | met | setup +0.016 and +0.014 ns, hold +0.007 and +0.005 ns in the partitions; top not routed | `runs/partitions_signoff.rst` |
-| Slew | Liberty's 320 ps, clock pins 60 ps at TT | `line_slice` 67 pins over (592 ps at SS, a `scan_en` branch) and one clock pin at 64.6 ps; `epoch_engine` 31 pins (358 ps) | same |
-| Utilization | 52% slices, 54% engine | 53.5%, 55.4% routed | `line_slice-20261224-0413`, `epoch_engine-20261224-0413` |
-| Channel between partitions | at most 12 um | 10.78 um (west), 2.14 to 2.18 um (between slices), placed | `fence_tracker-20261224-0424`, `make check-floorplan-fence_tracker` (0 failures) |
-| SLVT share of cells | at most 35% | 18.1%, 11.0% routed; top 9.0% after its tree | same runs |
-| Static IR drop | 1.0% each partition, 2.0% top | 0.437% slice, 1.023% engine; top not run | same |
-| Coverage, lines and branches | at least 90% | 100% of lines and branches at every level | `signoff run --only coverage` |
-| Mutants caught (bars 26 of 30, 14 of 20) | every level | `line_slice` 29 and 14, `epoch_engine` 26 and 17, `fence_tracker` 28 and 19 | `make ci` in a clean checkout |
-| Scan chains | 12 | 12 stitched; the partitions' chains shift 3,586 and 5,425 bits on their final netlists; the four-state simulation passes | `make scan-shift-LEVEL`, `make four-state` |
-| Cells, placed total | about 111,000 (estimate) | about 174,000 (4 x 30,320, 41,984, 11,183) | routed partitions and the placed top |
+| Setup, every mode and corner, routed | met | +0.013 and +0.011 ns in the partitions; the top met on the partitions' views; flat -0.082 ns at SS | `runs/partitions_final.rst`, `runs/fence_tracker_route.rst`, `make flat-timing` |
+| Hold, every mode and corner, routed | met | +0.003 and +0.006 ns in the partitions; the top -0.003 ns at FF on 5 AHB-Lite inputs, the same in flat timing | same |
+| Slew | Liberty's 320 ps, clock pins 60 ps at TT | no pin over in any level; 3 clock pins at 101 ps at the top's error registers | same |
+| Utilization | 52% slices, 54% engine | 53.4%, 55.4% routed | `make check-final-LEVEL` |
+| Channel between partitions | at most 12 um | 10.80 um (west), 2.14 to 2.18 um (between slices), routed | `make check-final-fence_tracker` |
+| SLVT share of cells | at most 35% | 14.8%, 11.0% and 7.0% routed | same |
+| Static IR drop | 1.0% each partition, 2.0% top | 0.431% slice, 0.523% engine; top 4.85% and 4.73% by sign-off's solver, 1.14% and 1.02% by `make top-ir` | `runs/partitions_final.rst`, `runs/top_power_grid.rst` |
+| Coverage, lines and branches | at least 90% | 100% of lines and branches at every level | `signoff run` |
+| Mutants caught (bars 26 of 30, 14 of 20) | every level | `line_slice` 29 and 15, `epoch_engine` 29 and 20, `fence_tracker` 28 and 18 | `runs/mutants_second_pass.rst` |
+| Scan chains | 12 | 12 stitched; every chain shifts on the final netlists (3,586, 5,425 and 1,692 bits checked) | `make scan-shift-LEVEL` |
+| Cells, placed total | about 111,000 (estimate) | about 178,000 (4 x 30,213, 42,005, 14,846) | routed levels |
 
 Cell counts are estimates in the specification. At the lowest accepted `SNOOP_QUEUE_DEPTH` (8) the
 placed total is still well above 111,000, mainly in the epoch engine (about 42,000 against 19,000)
-and the slices (about 30,000 each against 20,000).
-The count is recorded, not met, and nothing was cut or added to move it.
+and the slices (about 30,000 each against 20,000). The count is recorded, not met, and nothing was
+cut or added to move it.
 
 ## Open items
 
-* The top: after its tree the top's registers sit about 950 ps down a tree that the partitions'
-  insertion delay (about 266 ps at SS) lengthens with delay buffers, while its clock gates hang near
-  the root. Setup repair stalled at -555 ps on the core reset's fan-out to the clock gates' enables,
-  and the reset input's 1.25 ns bound counts from that late mean arrival. The fix needs the top's
-  reset distribution and its clock gates moved onto the balanced tree.
-* Slews over the limit after routing in both partitions, and 4 router spacing violations on M4 between
-  stacked macros in the slice, whose fix changes the slice floorplan (`runs/partitions_route.rst`).
+* The top's hold at FF on the AHB-Lite inputs. Their input delay counts from `hclk`'s mean arrival,
+  which the gated copy registers pull about 50 ps ahead of the register file's own registers, and the
+  paths' cells are already at the slowest threshold. The fix is to balance the `hclk` branches in the
+  tree.
+* The clock slew at the error output registers, which are fixed at the north end of the east strip
+  and were clustered with registers 90 um to the south. They need a leaf buffer of their own.
+* Flat timing's setup miss between the engine and the slices, and the top's drop with sign-off's
+  solver.
 * The bench misses listed in `signoff/pending`: the link run's rate check at 3 of 30 seeds and the
   workload's write rate at 2 of 30 seeds (review L-07).
-* Flat timing, the scan shift simulation of the top's chains and the top's IR drop need the routed
-  top. The second revision has not been started.
+* The second revision has not been started.
 
 ## Tools
 
@@ -88,6 +102,12 @@ The project needs the machine's sign-off command `signoff`, which is the project
 SIGNOFF PASS is signed off. It also uses OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`, asap7
 platform), Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, Python 3 and Debian's `rumur`
 for the protocol models.
+
+Sign-off's static drop check at the top puts each partition's power at one node, which the project
+takes as a fault of the tool for this design. Until it is fixed, `scripts/top_ir.tcl` (`make top-ir`)
+stands in for that one item, and the item stays open in `signoff/pending`. The project's other own
+checks cover what the command does not judge: flat timing, the scan shift simulation, the four-state
+reset simulation and the floorplan and layout checks of `scripts/check_floorplan.py`.
 
 ## Use
 
@@ -102,6 +122,7 @@ for the protocol models.
 | `make four-state` | the four-state reset simulation of the RTL in Icarus |
 | `make scan-shift-LEVEL` | the scan shift simulation through every chain of a level's final netlist |
 | `make flat-timing` | flat timing across the hierarchy from the levels' final netlists and parasitics |
+| `make top-ir` | the top's static drop with each partition's current at its supply vias (`scripts/top_ir.tcl`) |
 | `make check-floorplan-LEVEL`, `check-final-LEVEL` | `scripts/check_floorplan.py` on a placed or a routed level |
 | `make model` | the Murphi protocol models (outside CI) |
 
