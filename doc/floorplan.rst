@@ -313,9 +313,14 @@ Global routing leaves M2 half its tracks and the layers above three quarters, fo
 setup and hold are repaired against the global routes. In the partitions, ``repair_design`` after the
 tree and at global route works to 75% of the slew limit and 80% of the capacitance limit
 (``REPAIR_SLEW_MARGIN`` 25, ``REPAIR_CAP_MARGIN`` 20), because the long nets of the ``scan_en`` tree
-gain slew once they are routed and no buffer can be added afterwards. The top repairs to the limits. After detailed routing, a last repair on the
-routed layout makes threshold swaps only, which keep every cell's footprint and pins. It is judged in
-func with ``scan_en`` held low, as sign-off judges it. The swaps are found on the routed database and
+gain slew once they are routed and no buffer can be added afterwards. The top does the same. After
+detailed routing, a last repair on the routed layout makes threshold swaps only, which keep every
+cell's footprint and pins. It is judged in func with ``scan_en`` held low, as sign-off judges it.
+Setup is repaired first. At the top (``ECO_HOLD_MARGIN`` 10 ps), a path under the hold margin at FF
+then has one cell moved to the next slower threshold in each round, where setup through that cell
+keeps 100 ps, and a driver above 95% of the slew limit moves to the next faster one, where hold keeps
+its margin. Note that the repair reads the constraints before the parasitics, so its mean ``hclk``
+arrival is about 10 ps later than sign-off's. The swaps are found on the routed database and
 written into its DEF, which is then read back whole (``eco.tcl``, ``scripts/apply_swaps.py``,
 ``eco_def.tcl``, ``eco_apply.tcl``), because the router drops the wires of every net on a cell whose
 master changes within a session. A repair that added buffers on the routed layout left the detailed
