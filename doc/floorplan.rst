@@ -316,10 +316,9 @@ tree and at global route works to 75% of the slew limit and 80% of the capacitan
 gain slew once they are routed and no buffer can be added afterwards. The top does the same. After
 detailed routing, a last repair on the routed layout makes threshold swaps only, which keep every
 cell's footprint and pins. It is judged in func with ``scan_en`` held low, as sign-off judges it.
-Setup is repaired first. At the top (``ECO_HOLD_MARGIN`` 10 ps), a path under the hold margin at FF
-then has one cell moved to the next slower threshold in each round, where setup through that cell
+At the top (``ECO_HOLD_MARGIN`` 10 ps), a path under the hold margin at FF first has one cell moved to the next slower threshold in each round, where setup through that cell
 keeps 100 ps, and a driver above 95% of the slew limit moves to the next faster one, where hold keeps
-its margin. Note that the repair reads the constraints before the parasitics, so its mean ``hclk``
+its margin. Setup is repaired after that. Note that the repair reads the constraints before the parasitics, so its mean ``hclk``
 arrival is about 10 ps later than sign-off's. The swaps are found on the routed database and
 written into its DEF, which is then read back whole (``eco.tcl``, ``scripts/apply_swaps.py``,
 ``eco_def.tcl``, ``eco_apply.tcl``), because the router drops the wires of every net on a cell whose

@@ -122,3 +122,4 @@ fence_tracker-20261224-1543,fence_tracker,groute,0.000,0.000,0.010,0,1566.5,87.1
 fence_tracker-20261224-1543,fence_tracker,droute,-0.016,-0.045,-0.002,n/a,1566.5,87.1,14846,8,0
 fence_tracker-20261224-1543,fence_tracker,eco,0.010,0.000,-0.002,n/a,1566.5,87.1,14846,8,0
 fence_tracker-20261224-1723,fence_tracker,eco,0.010,0.000,0.001,n/a,1566.5,87.1,14846,8,0
+fence_tracker-20261224-1856,fence_tracker,synth,n/a,n/a,n/a,n/a,985.4,n/a,7195,4,n/a

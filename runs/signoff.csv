@@ -22,6 +22,26 @@ epoch_engine,setup_slack_ns,0.014158
 epoch_engine,synth_cells,38919
 epoch_engine,timed_endpoints,22822
 epoch_engine,wire_length_um,272452
+fence_tracker,bench_bank_snoop_go_rate_pct,100
+fence_tracker,bench_bank_snoop_write_rate_pct,100
+fence_tracker,bench_cycles,12339
+fence_tracker,bench_desc_rate_pct,99.92
+fence_tracker,bench_fence8_desc_rate_pct,100
+fence_tracker,bench_flag_issue_cycles,141
+fence_tracker,bench_go_rate_pct,99.43
+fence_tracker,bench_sequential_write_rate_pct,100
+fence_tracker,bench_snoop_latency_cycles,5
+fence_tracker,bench_write_latency_cycles,4
+fence_tracker,bench_write_rate_pct,99.42
+fence_tracker,cell_area_um2,1412.99
+fence_tracker,core_area_um2,76457.3
+fence_tracker,die_area_um2,86385.9
+fence_tracker,hold_slack_ns,-0.002947
+fence_tracker,period_ns,1.25
+fence_tracker,power_mw,3.4919
+fence_tracker,setup_slack_ns,0.010361
+fence_tracker,synth_cells,7190
+fence_tracker,wire_length_um,124325
 line_slice,bench_bank_snoop_go_rate_pct,100
 line_slice,bench_bank_snoop_write_rate_pct,100
 line_slice,bench_cycles,12339
