@@ -82,3 +82,19 @@ both final netlists and the project's final-layout checks passed (3,586 and 5,42
 
 The first-pass figures are those of the partitions' first full sign-off. The slice's hold slack at FF (2.8 ps) is less than the 4 to 6 ps by which flat timing can read a
 partition's hold worse than the partition alone, so the flat run decides whether it stands.
+
+Whole runs with the new testbench
+---------------------------------
+
+After the testbench gained the checks of ``runs/mutants_second_pass.rst`` and the obsolete pending
+rows were removed, both partitions were judged again in full (4 jobs each, same databases):
+
+.. code-block:: text
+
+   SIGNOFF PASS epoch_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF FAIL line_slice (not signed off): 27 passed; failed: record
+           fail power_mw: 39.456, recorded as 37.985 (within 0.76)
+
+The slice's power at the workload rose by 3.9% because idle snoop cycles now carry random address
+and id values, which the slice's snoop inputs see. The figure was recorded again with
+``signoff run --only power --record``, and the slice needs one more whole run to show the pass.

@@ -25,12 +25,12 @@ both modes, on the databases of runs `line_slice-20261224-1016`, `epoch_engine-2
 
 | Level | Verdict | Failing items |
 |---|---|---|
-| `line_slice` | `SIGNOFF FAIL` | none of the design's own; only pending rows that no longer fail, since removed (`runs/partitions_final.rst`), and the control mutants (65%), since raised to 75% by new tests |
-| `epoch_engine` | `SIGNOFF FAIL` | none of the design's own; only pending rows that no longer fail, since removed |
+| `line_slice` | `SIGNOFF FAIL` | only `record`: power at the workload rose from 37.99 to 39.46 mW with the new testbench's activity on the idle snoop bus, and was recorded again |
+| `epoch_engine` | `SIGNOFF PASS` | none |
 | `fence_tracker` | `SIGNOFF FAIL` | hold at FF (-2.9 ps on 5 AHB-Lite inputs), clock-pin slew (101 ps at the error registers), static drop (4.85%, a fault of the tool's solver, see below), levels, record |
 
-The partitions need a new whole run with the present testbench and pending list before the top's
-`levels` item can pass. The failures stand in `signoff/pending` with their figures and causes.
+The slice needs one more whole run on its new record before the top's `levels` item can pass, and
+the top's own run came before its first record. The failures stand in `signoff/pending` with their figures and causes.
 Sign-off's drop check puts each partition's whole power at one node at the partition's centre, so its
 figure at the top is listed as a fault of the tool, and `make top-ir` stands in for it with the
 current entering at the partitions' supply vias (`runs/top_power_grid.rst`). Flat timing across the
