@@ -127,3 +127,7 @@ now have a false path in the flat script's shift mode, with its reason.
 
 Not done: a leaf buffer for the error registers and the balancing of the ``hclk`` branches, which
 both need the tree rebuilt, and the partitions' boundary slews.
+
+The top's first rows in ``runs/signoff.csv`` were written by ``signoff run --record`` with size,
+placement, routing, power, slack and bench only, and its power again once the slice's new power was
+recorded (197.9 mW with four slices at 39.46 mW).

@@ -38,7 +38,7 @@ fence_tracker,core_area_um2,76457.3
 fence_tracker,die_area_um2,86385.9
 fence_tracker,hold_slack_ns,-0.002947
 fence_tracker,period_ns,1.25
-fence_tracker,power_mw,3.4919
+fence_tracker,power_mw,197.909
 fence_tracker,setup_slack_ns,0.010361
 fence_tracker,synth_cells,7190
 fence_tracker,wire_length_um,124325
@@ -60,7 +60,7 @@ line_slice,excepted_endpoints,0
 line_slice,exceptions,2
 line_slice,hold_slack_ns,0.007226
 line_slice,period_ns,1.25
-line_slice,power_mw,37.9846
+line_slice,power_mw,39.4559
 line_slice,setup_slack_ns,0.015952
 line_slice,synth_cells,27912
 line_slice,timed_endpoints,15262
