@@ -164,8 +164,15 @@ CTS_VARIABLES := CTS_ROOT_BUFFER CTS_BUFFERS CTS_MACRO_BUFFER CTS_CLUSTER_SIZE C
   REPAIR_SLEW_MARGIN REPAIR_CAP_MARGIN \
   MAX_ROUTING_LAYER SLOW_LIB_FILES FAST_LIB_FILES FLOW_DONT_USE
 
+# the top builds its own trunk and taps
+CTS_SCRIPTS := $(SCRIPTS)/load.tcl $(SCRIPTS)/cts.tcl $(SCRIPTS)/stage_figures.tcl
+ifdef CLOCK_TRUNK_REACH
+CTS_SCRIPTS += $(SCRIPTS)/top_clock.tcl
+CTS_VARIABLES += CLOCK_TRUNK_REACH CLOCK_LEAF_REACH
+endif
+
 $(BUILD_DIR)/cts.hash: $(BUILD_DIR)/placed.odb FORCE
-	$(call stamp,$< $(SDC_FILE) $(SCRIPTS)/load.tcl $(SCRIPTS)/cts.tcl $(SCRIPTS)/top_clock.tcl $(SCRIPTS)/stage_figures.tcl,$(CTS_VARIABLES))
+	$(call stamp,$< $(SDC_FILE) $(CTS_SCRIPTS),$(CTS_VARIABLES))
 
 $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts.hash
 	$(call openroad,cts)
@@ -224,7 +231,7 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb
 # abstract views
 # one session a corner, because with both loaded the fast view gets the slow clock-to-output
 $(BUILD_DIR)/abstract.hash: $(BUILD_DIR)/final.odb FORCE
-	$(call stamp,$< $(SDC_FILE) $(SCRIPTS)/load.tcl $(SCRIPTS)/abstract.tcl,SLOW_LIB_FILES FAST_LIB_FILES TYPICAL_LIB_FILES)
+	$(call stamp,$< $(SDC_FILE) $(SCRIPTS)/load.tcl $(SCRIPTS)/abstract.tcl,SLOW_LIB_FILES FAST_LIB_FILES TYPICAL_LIB_FILES VIEW_MAX_TRANSITION)
 
 $(BUILD_DIR)/abstract/$(LEVEL).lef: $(BUILD_DIR)/abstract.hash
 	cd $(BUILD_DIR) && for corner in slow typical fast; do \
@@ -285,7 +292,7 @@ endif
 SIGNOFF_JOBS ?= 4
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: model model-test function-% early-% ci ci-function ci-early ci-synth-top four-state scan-shift-% flat-timing top-ir
+.PHONY: model model-test function-% early-% ci ci-function ci-early ci-synth-top four-state scan-shift-% flat-timing
 
 model:
 	model/run_models.sh build/model
@@ -321,15 +328,6 @@ four-state:
 flat-timing:
 	scripts/flat_timing.sh --out build/flat_timing --results build/signoff
 
-# static drop of the top's grid, with each partition's current entering at its M6/M7 vias, where
-# sign-off's solver puts it at one node in the partition's centre
-top-ir:
-	TOP_IR_ODB=build/fence_tracker/final.odb TOP_IR_BUMPS=signoff/fence_tracker.bumps.toml \
-	  TOP_IR_TOP_REPORT=build/signoff/fence_tracker/report.json TOP_IR_SDC=flow/sdc/fence_tracker.sdc \
-	  TOP_IR_SPEF=build/fence_tracker/final.spef TOP_IR_OUT=build/top_ir \
-	  TOP_IR_PARTITIONS="line_slice=build/signoff/line_slice/report.json epoch_engine=build/signoff/epoch_engine/report.json" \
-	  openroad -exit -no_init -threads 4 scripts/top_ir.tcl
-
 # scan shift through every chain of a level's final netlist, as sign-off wrote it
 scan-shift-%:
 	scripts/scan_shift_sim.py $* build/signoff/$*/layout/final.v --out build/scan_shift/$*
@@ -349,7 +347,7 @@ signoff:
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) > build/signoff/$$level.log 2>&1; \
 	  echo "$$level: $$(tail -n 1 build/signoff/$$level.log)" | tee -a $(SIGNOFF_RECORD); \
 	done
-	@for check in $(addprefix check-final-,$(LEVELS)) $(addprefix scan-shift-,$(LEVELS)) four-state flat-timing top-ir; do \
+	@for check in $(addprefix check-final-,$(LEVELS)) $(addprefix scan-shift-,$(LEVELS)) four-state flat-timing; do \
 	  if $(MAKE) --no-print-directory $$check > build/signoff/$$check.log 2>&1; then result=PASS; else result=FAIL; fi; \
 	  echo "$$check: $$result" | tee -a $(SIGNOFF_RECORD); \
 	done

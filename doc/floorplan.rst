@@ -296,15 +296,42 @@ At the top, a tree built over the whole die put its branch buffers over the part
 to 110 um away, and balanced the partitions' insertion delay against the clock gates' branches
 coarsely: the top's registers arrived 355 to 882 ps after the clock pin. The top's own registers
 lie in strips around the partitions, so its clock is distributed by ``top_clock.tcl``. A root buffer
-at the clock pin drives five taps in the south strip, one for each of the south, west and east
-strips, one for the west column and one for the partitions' clock pins, the east strip's through a
-repeater halfway along the south strip. The tree builder then works below each tap and each clock
-gate. A partition's arrival is counted as the arrival at its clock pin plus the middle of its view's
-``min_clock_tree_path`` and ``max_clock_tree_path`` arcs (195 ps and 266 ps at SS for a slice, 187 ps
-and 233 ps for the engine). Each early branch is padded with ``BUFx12`` buffers ahead of its tap
-until its plain registers arrive within 10 ps of the latest branch. The tree builder does not
-balance a clock gate's branch against the plain registers beside it, so a gate whose registers
-arrive late is moved up its tree one level at a time, and padded back where a level overshoots.
+at the clock pin drives four taps in the south strip, one for each of the south, west and east
+strips and one for the west column, the east strip's through a repeater halfway along the south
+strip. The tree builder then works below each tap and each clock gate.
+
+Each partition's clock pin has a tap of its own, a ``BUFx24`` just outside the partition's edge at the
+pin, fed by a trunk in the south strip and, where a tap lies more than 100 um from the nearest trunk
+buffer, by repeaters up the channel between the engine and the slices. The views' insertion delays
+are taken with a sharp edge at the pin. When one shared branch drove the engine's pin over a long
+wire, its edge there was 275 ps at SS, and flat timing found the engine's registers 110 ps after the
+slices' registers, where the views put them 49 ps apart.
+
+A partition's arrival is counted as the arrival at its clock pin plus the middle of its view's
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs (200 ps and 254 ps at SS for a slice, 186 ps
+and 232 ps for the engine). Each early branch is padded with ``BUFx12`` buffers ahead of its tap
+until its arrival is within 10 ps of the latest branch. The tree builder does not balance a clock
+gate's branch against the plain registers beside it, so a gate whose registers arrive late is moved
+up its tree one level at a time, and one whose registers arrive early is padded. The fabric clock
+``hclk`` has no tap, and its two gates are balanced against its plain registers in the same way,
+since its port budgets count from the mean arrival of all of its registers. Unbalanced, the read
+gate's registers arrived 110 ps before the plain registers at FF, which pulled the mean early and
+failed hold on five AHB-Lite inputs by 2.9 ps.
+
+The tree builder can also hang a register on a leaf far from it. Registers more than 45 um from their
+leaf buffer get a ``BUFx12`` leaf of their own beside them, driven from the net above the old leaf, or
+through a repeater halfway where that net's driver is more than 90 um away. The error registers at the
+north end of the east strip were 85 um from their leaf, with a 101 ps clock edge at TT.
+
+Partition pins
+--------------
+
+A partition's timing view has scalar setup and hold arcs, taken at the edge of the constraints'
+driving cell. A slow edge at an input pin lengthens the paths inside: on a slice, a 180 ps edge at
+``wr_addr[22]`` cost 44 ps of setup slack against an ideal one, and a 60 ps edge 20 ps. Each view
+therefore gives every input pin a ``max_transition`` of 60 ps (``VIEW_MAX_TRANSITION``), so that the
+top repairs its nets into the pins and sign-off judges them. The
+top's setup is repaired with a 15 ps margin (``ROUTE_SETUP_MARGIN``) to cover the rest.
 
 Routing and repair
 ------------------
@@ -318,8 +345,8 @@ detailed routing, a last repair on the routed layout makes threshold swaps only,
 cell's footprint and pins. It is judged in func with ``scan_en`` held low, as sign-off judges it.
 At the top (``ECO_HOLD_MARGIN`` 10 ps), a path under the hold margin at FF first has one cell moved to the next slower threshold in each round, where setup through that cell
 keeps 100 ps, and a driver above 95% of the slew limit moves to the next faster one, where hold keeps
-its margin. Setup is repaired after that. Note that the repair reads the constraints before the parasitics, so its mean ``hclk``
-arrival is about 10 ps later than sign-off's. The swaps are found on the routed database and
+its margin. Setup is repaired after that. The parasitics are read before the constraints, as in sign-off,
+since the port budgets take the mean clock arrival when the constraints are read. The swaps are found on the routed database and
 written into its DEF, which is then read back whole (``eco.tcl``, ``scripts/apply_swaps.py``,
 ``eco_def.tcl``, ``eco_apply.tcl``), because the router drops the wires of every net on a cell whose
 master changes within a session. A repair that added buffers on the routed layout left the detailed
@@ -335,12 +362,6 @@ straps' height, so that the north and south slices have bumps of both nets over 
 the grid at five points along that strap under each 16 um pad, which ``flow/scripts/bumps.tcl`` finds
 in the top's power grid and writes as the sign-off configuration's supply sources. The straps end at
 the north reserve, so every bump also lies inside the second revision's outline.
-
-Sign-off's drop check gives each partition's whole power to one node at the partition's centre,
-whereas the current enters the top's grid at every via between an M7 strap and the partition's M6
-pins. ``make top-ir`` (``scripts/top_ir.tcl``) solves the top's grid with the partition's power
-spread evenly over those vias, and the top's cells at sign-off's total for them, shared out by a flat
-activity of 0.1. It fails above the top's 2.0% share.
 
 Flow
 ----

@@ -64,3 +64,18 @@ sign-off's total for them, spread by a flat activity of 0.1 rather than the work
 fail on a bumps file with a single VDD point (237%), with a limit below the result, with an empty VSS
 source list, with a partition's power left out, with an unreadable report, and on a copy of the
 database without the engine's M6/M7 vias.
+
+Sign-off 1.6d
+-------------
+
+Sign-off 1.6d's drop check, run alone on the same routed top (``fence_tracker-20261224-1723``),
+passes the grid with the current where the layout draws it:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 342 s
+   drop/VDD  1.4051 % (at most 2), 9.84 mV at u_epoch (32.562, 121.341)
+   drop/VSS  1.06 % (at most 2), 7.42 mV at u_epoch (32.58, 120.957)
+
+The pending row for the top's drop was removed, and ``scripts/top_ir.tcl`` and ``make top-ir``,
+which stood in for the check while the row was open, were withdrawn.

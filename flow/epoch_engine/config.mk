@@ -63,3 +63,8 @@ export ROUTE_ADJUST = 0.25
 
 # repair on the routed layout
 export ECO_SETUP_MARGIN = 10
+
+# timing views
+# a slew limit on every input pin of the views (ps), because their setup and hold arcs are scalars
+# taken at the driving cell's edge; a 60 ps edge cost a slice's input paths 20 ps
+export VIEW_MAX_TRANSITION = 60

@@ -63,8 +63,13 @@ export CTS_CLUSTER_DIAMETER = 40
 # each strip has a tree of its own below a tap, and the early branches are padded ahead of their
 # taps in steps of about one tree buffer's delay at SS (ps)
 export CLOCK_PAD_STEP = 20
+# partition taps more than this from the trunk are fed through repeaters, and a register more than
+# this from its leaf buffer gets a leaf of its own (um)
+export CLOCK_TRUNK_REACH = 100
+export CLOCK_LEAF_REACH = 45
 export HOLD_SLACK_MARGIN = 10
-export ROUTE_SETUP_MARGIN = 0
+# the partitions' views read their input paths up to about 20 ps short at the pins' slew limit
+export ROUTE_SETUP_MARGIN = 15
 # slew and load repaired to 75% and 80% of the limits ahead of routing, since 13 pins broke the
 # slew limit once routed at full margin
 export REPAIR_SLEW_MARGIN = 25

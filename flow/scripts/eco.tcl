@@ -1,5 +1,10 @@
 set load_database $::env(BUILD_DIR)/routed.odb
 source [file join [file dirname [info script]] load.tcl]
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(BUILD_DIR)/routed.spef
+}
+# the port budgets take the mean clock arrival when the constraints are read, so the parasitics come
+# first, as in sign-off
 set ::clock_tree_built 1
 # judged in the functional mode as sign-off sees it, with scan_en held low; the scan enable's own
 # tree is timed only at the shift period there
@@ -7,9 +12,6 @@ set ::SIGNOFF_MODE func
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 set reports $::env(BUILD_DIR)/reports
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(BUILD_DIR)/routed.spef
-}
 
 # repair on the routed layout
 # only threshold swaps are made, which keep every cell's footprint and pins, so the wires stay as

@@ -29,6 +29,9 @@ write_spef $::env(BUILD_DIR)/final.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(BUILD_DIR)/final.spef
 }
+# the port budgets are taken again from the extracted clock arrivals, as in sign-off
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded \
   -fields {fanout cap slew} -digits 1 > $reports/eco_setup.rpt
 report_checks -path_delay min -corner fast -group_path_count 10 -format full_clock_expanded -digits 1 > $reports/eco_hold.rpt

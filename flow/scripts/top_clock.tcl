@@ -1,9 +1,11 @@
 # top clock distribution
 # the top's flops lie in strips around the partitions, and a tree built over the whole die put its
-# buffers over the partitions, far from any legal site. The south, west and east strips, the west
-# column and the partitions' clock pins each get a tap on a short trunk in the south strip, and the
-# tree builder works below each tap. Early branches are then padded ahead of their taps, a
-# partition counting the arrival at its clock pin plus the middle of its view's insertion delays.
+# buffers over the partitions, far from any legal site. The south, west and east strips and the west
+# column each get a tap on a short trunk in the south strip, and the tree builder works below each
+# tap. Each partition's clock pin gets a tap of its own right beside the pin, because the views'
+# insertion delays hold only for a sharp edge at the pin. Early branches are then padded ahead of
+# their taps, a partition counting the arrival at its clock pin plus the middle of its view's
+# insertion delays.
 
 proc clock_buffer {name master input x y} {
   set block [ord::get_db_block]
@@ -71,11 +73,11 @@ set repeater_net [clock_buffer clock_repeater_east $::env(CTS_ROOT_BUFFER) $root
 
 # taps
 set column_x [expr {([ord::dbu_to_microns [[$block getCoreArea] xMin]] + [ord::dbu_to_microns [$engine xMin]]) / 2}]
-set tap_inputs [dict create south $root_net column $root_net west $root_net east $repeater_net partitions $root_net]
+set tap_inputs [dict create south $root_net column $root_net west $root_net east $repeater_net]
 set tap_places [dict create south [list $middle_x $south_y] column [list $column_x $south_y] west [list $channel_x $south_y] \
-  east [list $east_x $south_y] partitions [list $channel_x [expr {$south_y + 2 * 0.27}]]]
+  east [list $east_x $south_y]]
 set tap_nets {}
-dict for {strip pins} [dict merge $strip_pins [dict create partitions $partition_pins]] {
+dict for {strip pins} $strip_pins {
   lassign [dict get $tap_places $strip] x y
   set net [clock_buffer clock_tap_$strip $::env(CTS_ROOT_BUFFER) [dict get $tap_inputs $strip] $x $y]
   foreach iterm $pins {
@@ -84,12 +86,97 @@ dict for {strip pins} [dict merge $strip_pins [dict create partitions $partition
   dict set tap_nets $strip $net
   puts "clock tap $strip: [llength $pins] sinks"
 }
+
+# partition taps
+# a trunk in the south strip feeds the partitions' taps, through repeaters where a tap lies more
+# than CLOCK_TRUNK_REACH from the nearest trunk buffer. Each tap stands just outside its
+# partition's edge at the clock pin.
+set trunk_net [clock_buffer clock_trunk_partitions $::env(CTS_ROOT_BUFFER) $root_net $channel_x [expr {$south_y + 2 * 0.27}]]
+set trunk_points [list [list $channel_x [expr {$south_y + 2 * 0.27}] $trunk_net]]
+set reach $::env(CLOCK_TRUNK_REACH)
+set partition_taps {}
+set partition_of_tap {}
+foreach iterm $partition_pins {
+  set inst [$iterm getInst]
+  set outline [$inst getBBox]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set edges [list \
+    [list [expr {$pin_x - [$outline xMin]}] [expr {[$outline xMin] - [ord::microns_to_dbu 3.0]}] $pin_y] \
+    [list [expr {[$outline xMax] - $pin_x}] [expr {[$outline xMax] + [ord::microns_to_dbu 1.0]}] $pin_y] \
+    [list [expr {$pin_y - [$outline yMin]}] $pin_x [expr {[$outline yMin] - [ord::microns_to_dbu 1.5]}]] \
+    [list [expr {[$outline yMax] - $pin_y}] $pin_x [expr {[$outline yMax] + [ord::microns_to_dbu 0.5]}]]]
+  lassign [lindex [lsort -real -index 0 $edges] 0] gap tap_x tap_y
+  lappend partition_taps [list $iterm [ord::dbu_to_microns $tap_x] [ord::dbu_to_microns $tap_y]]
+}
+proc distance {from x y} {
+  expr {abs([lindex $from 0] - $x) + abs([lindex $from 1] - $y)}
+}
+set partition_taps [lmap entry [lsort -real -index 0 [lmap entry $partition_taps {
+  list [distance [lindex $trunk_points 0] {*}[lrange $entry 1 2]] {*}$entry
+}]] {lrange $entry 1 end}]
+foreach entry $partition_taps {
+  lassign $entry iterm x y
+  set name [[$iterm getInst] getName]
+  set source [lindex $trunk_points 0]
+  foreach point $trunk_points {
+    if {[distance $point $x $y] < [distance $source $x $y]} {
+      set source $point
+    }
+  }
+  # repeaters go up the channel first, then across
+  set count 0
+  while {[distance $source $x $y] > $reach} {
+    lassign $source source_x source_y source_net
+    set step_y [expr {min($reach, abs($y - $source_y))}]
+    set step_x [expr {min($reach - $step_y, abs($x - $source_x))}]
+    set next_x [expr {$source_x + ($x > $source_x ? $step_x : -$step_x)}]
+    set next_y [expr {$source_y + ($y > $source_y ? $step_y : -$step_y)}]
+    set net [clock_buffer clock_trunk_${name}_$count $::env(CTS_ROOT_BUFFER) $source_net $next_x $next_y]
+    set source [list $next_x $next_y $net]
+    lappend trunk_points $source
+    incr count
+  }
+  set net [clock_buffer clock_tap_$name $::env(CTS_ROOT_BUFFER) [lindex $source 2] $x $y]
+  $iterm connect $net
+  dict set tap_nets $name $net
+  dict set partition_of_tap $name $iterm
+  puts [format "clock tap %s at %.1f %.1f, %d trunk repeaters" $name $x $y $count]
+}
 global_connect
 detailed_placement -max_displacement {500 200}
 
-# trees below the taps
+# registers far from their leaf
+# the tree builder can hang a register on a leaf buffer far away (the error registers at the north
+# end of the east strip were 85 um from theirs, with a 101 ps edge at TT). Such registers get a
+# leaf of their own beside them, driven from the net above the old leaf, or through a repeater
+# halfway where that net's driver is out of reach too.
+proc far_registers {limit} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match SDF* $master] && ![string match DFF* $master]} {
+      continue
+    }
+    set clock [$inst findITerm CLK]
+    set net [$clock getNet]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set leaf [[$net getFirstOutput] getInst]
+    if {![string match BUF* [[$leaf getMaster] getName]]} {
+      continue
+    }
+    lassign [$clock getAvgXY] found_pin x y
+    lassign [[$leaf findITerm Y] getAvgXY] found_leaf leaf_x leaf_y
+    if {abs($x - $leaf_x) + abs($y - $leaf_y) > [ord::microns_to_dbu $limit]} {
+      lappend found [list $inst $leaf $x $y]
+    }
+  }
+  return $found
+}
+
 # the tree builder is given the tap nets, the clock gates' outputs under them and the fabric clock
-set tree_nets [lmap net [dict values $tap_nets] {$net getName}]
+set tree_nets [lmap strip [dict keys $strip_pins] {[dict get $tap_nets $strip] getName}]
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
@@ -99,6 +186,50 @@ lappend tree_nets [[[$block findBTerm hclk] getNet] getName]
 clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -repair_clock_nets
+detailed_placement -max_displacement {500 200}
+
+set groups {}
+foreach entry [far_registers $::env(CLOCK_LEAF_REACH)] {
+  lassign $entry inst leaf x y
+  set placed 0
+  for {set index 0} {$index < [llength $groups]} {incr index} {
+    lassign [lindex $groups $index] group_leaf group_x group_y members
+    if {$group_leaf eq $leaf && abs($group_x - $x) + abs($group_y - $y) < [ord::microns_to_dbu 20]} {
+      lset groups $index 3 [concat $members [list $inst]]
+      set placed 1
+      break
+    }
+  }
+  if {!$placed} {
+    lappend groups [list $leaf $x $y [list $inst]]
+  }
+}
+set own_leaves 0
+foreach group $groups {
+  lassign $group leaf x y members
+  set parent [[$leaf findITerm A] getNet]
+  if {$parent eq "NULL" || [$parent getFirstOutput] eq "NULL"} {
+    continue
+  }
+  lassign [[[$parent getFirstOutput] getInst] getLocation] parent_x parent_y
+  set x [ord::dbu_to_microns $x]
+  set y [ord::dbu_to_microns $y]
+  set parent_x [ord::dbu_to_microns $parent_x]
+  set parent_y [ord::dbu_to_microns $parent_y]
+  if {abs($parent_x - $x) + abs($parent_y - $y) > 2 * $::env(CLOCK_LEAF_REACH)} {
+    set parent [clock_buffer clock_leaf_repeater_$own_leaves $::env(CTS_BUFFERS) $parent \
+      [expr {($parent_x + $x) / 2}] [expr {($parent_y + $y) / 2}]]
+  }
+  set net [clock_buffer clock_leaf_$own_leaves $::env(CTS_BUFFERS) $parent $x $y]
+  foreach inst $members {
+    set clock [$inst findITerm CLK]
+    $clock disconnect
+    $clock connect $net
+  }
+  puts "clock_leaf_$own_leaves: [llength $members] registers from [$leaf getName], among them [[lindex $members 0] getName]"
+  incr own_leaves
+}
+global_connect
 detailed_placement -max_displacement {500 200}
 
 # insertion delays of the partitions' views
@@ -115,13 +246,19 @@ foreach lib $::env(ADDITIONAL_LIBS) {
 }
 
 # registers under each tap
-# a gated register counts with its clock gate, and the rest are the tap's plain registers
+# a gated register counts with its clock gate, and the rest are the tap's plain registers. The
+# fabric clock has no tap, and its gates are balanced against its plain registers in the same way,
+# because its port budgets count from the mean arrival of all of its registers.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
+set fabric_net [[$block findBTerm hclk] getNet]
 proc tap_of {iterm} {
   set net [$iterm getNet]
   for {set level 0} {$level < 40 && $net ne "NULL"} {incr level} {
+    if {$net eq $::fabric_net} {
+      return fabric
+    }
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
       return ""
@@ -193,16 +330,12 @@ proc mean_arrival {insts} {
   return [expr {[llength $insts] ? $sum / [llength $insts] : 0.0}]
 }
 proc branch_arrival {strip} {
-  if {$strip ne "partitions"} {
+  if {![dict exists $::partition_of_tap $strip]} {
     return [mean_arrival [dict get $::plain_registers $strip]]
   }
-  set sum 0.0
-  foreach iterm $::partition_pins {
-    set inst [$iterm getInst]
-    set arrival [get_property [get_pins [$inst getName]/core_clk] arrival_max_rise]
-    set sum [expr {$sum + $arrival + [dict get $::insertion [[$inst getMaster] getName]]}]
-  }
-  return [expr {$sum / [llength $::partition_pins]}]
+  set inst [[dict get $::partition_of_tap $strip] getInst]
+  set arrival [get_property [get_pins [$inst getName]/core_clk] arrival_max_rise]
+  return [expr {$arrival + [dict get $::insertion [[$inst getMaster] getName]]}]
 }
 
 # padding
@@ -242,8 +375,12 @@ foreach gate $gates {
   set plain [branch_arrival $strip]
   for {set level 0} {$level < 12} {incr level} {
     set clock [$inst findITerm CLK]
-    set driver [[[$clock getNet] getFirstOutput] getInst]
-    if {[mean_arrival $registers] - $plain < $::env(CLOCK_PAD_STEP) / 2.0 || [string match clock_r* [$driver getName]]} {
+    set output [[$clock getNet] getFirstOutput]
+    if {$output eq "NULL" || [mean_arrival $registers] - $plain < $::env(CLOCK_PAD_STEP) / 2.0} {
+      break
+    }
+    set driver [$output getInst]
+    if {[string match clock_r* [$driver getName]] || [[$driver findITerm A] getNet] eq "NULL"} {
       break
     }
     set parent [[$driver findITerm A] getNet]
@@ -252,7 +389,7 @@ foreach gate $gates {
     estimate_parasitics -placement
     incr moves
   }
-  for {set count 0} {$count < 8} {incr count} {
+  for {set count 0} {$count < 16} {incr count} {
     if {[mean_arrival $registers] - $plain > -$::env(CLOCK_PAD_STEP) / 2.0} {
       break
     }
