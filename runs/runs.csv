@@ -123,3 +123,6 @@ fence_tracker-20261224-1543,fence_tracker,droute,-0.016,-0.045,-0.002,n/a,1566.5
 fence_tracker-20261224-1543,fence_tracker,eco,0.010,0.000,-0.002,n/a,1566.5,87.1,14846,8,0
 fence_tracker-20261224-1723,fence_tracker,eco,0.010,0.000,0.001,n/a,1566.5,87.1,14846,8,0
 fence_tracker-20261224-1856,fence_tracker,synth,n/a,n/a,n/a,n/a,985.4,n/a,7195,4,n/a
+epoch_engine-20261224-2045,epoch_engine,cts,0.023,0.000,0.009,n/a,5420.0,55.4,41933,4,n/a
+fence_tracker-20261224-2101,fence_tracker,synth,n/a,n/a,n/a,n/a,33335.7,n/a,7195,8,n/a
+fence_tracker-20261224-2101,fence_tracker,place,-0.009,-0.046,-0.001,n/a,1415.7,86.9,13336,8,n/a

@@ -25,16 +25,13 @@ both modes, on the databases of runs `line_slice-20261224-1016`, `epoch_engine-2
 
 | Level | Verdict | Failing items |
 |---|---|---|
-| `line_slice` | `SIGNOFF FAIL` | only `record`: power at the workload rose from 37.99 to 39.46 mW with the new testbench's activity on the idle snoop bus, and was recorded again |
+| `line_slice` | `SIGNOFF PASS` | none (28 passed, after its power at the workload was recorded again at 39.46 mW for the new testbench's activity on the idle snoop bus) |
 | `epoch_engine` | `SIGNOFF PASS` | none |
-| `fence_tracker` | `SIGNOFF FAIL` | hold at FF (-2.9 ps on 5 AHB-Lite inputs), clock-pin slew (101 ps at the error registers), static drop (4.85%, a fault of the tool's solver, see below), levels, record |
+| `fence_tracker` | `SIGNOFF FAIL` | hold at FF (-2.9 ps on 5 AHB-Lite inputs), clock-pin slew (101 ps at the error registers), levels, record |
 
-The slice needs one more whole run on its new record before the top's `levels` item can pass, and
-the top's own run came before its first record. The failures stand in `signoff/pending` with their figures and causes.
-Sign-off's drop check puts each partition's whole power at one node at the partition's centre, so its
-figure at the top is listed as a fault of the tool, and `make top-ir` stands in for it with the
-current entering at the partitions' supply vias (`runs/top_power_grid.rst`). Flat timing across the
-hierarchy misses setup at SS by 82 ps on 329 paths from the engine through the top's steering into
+The top's own run came before its first record. The failures stand in `signoff/pending` with their
+figures and causes. Sign-off 1.6d's drop check passes the same top at 1.41% on VDD and 1.06% on VSS
+(`runs/top_power_grid.rst`). Flat timing across the hierarchy misses setup at SS by 82 ps on 329 paths from the engine through the top's steering into
 the slices' inputs, which the top's timing on the partitions' views does not show.
 
 RTL freeze is declared at commit "Partitions register their reset at the port, since placement showed
@@ -71,7 +68,7 @@ typical-only Liberty views, so every figure on a macro path is an estimate.
 | Utilization | 52% slices, 54% engine | 53.4%, 55.4% routed | `make check-final-LEVEL` |
 | Channel between partitions | at most 12 um | 10.80 um (west), 2.14 to 2.18 um (between slices), routed | `make check-final-fence_tracker` |
 | SLVT share of cells | at most 35% | 14.8%, 11.0% and 7.0% routed | same |
-| Static IR drop | 1.0% each partition, 2.0% top | 0.431% slice, 0.523% engine; top 4.85% and 4.73% by sign-off's solver, 1.14% and 1.02% by `make top-ir` | `runs/partitions_final.rst`, `runs/top_power_grid.rst` |
+| Static IR drop | 1.0% each partition, 2.0% top | 0.431% slice, 0.523% engine; top 1.41% and 1.06% (sign-off 1.6d, run fence_tracker-20261224-1723) | `runs/partitions_final.rst`, `runs/top_power_grid.rst` |
 | Coverage, lines and branches | at least 90% | 100% of lines and branches at every level | `signoff run` |
 | Mutants caught (bars 26 of 30, 14 of 20) | every level | `line_slice` 29 and 15, `epoch_engine` 29 and 20, `fence_tracker` 28 and 18 | `runs/mutants_second_pass.rst` |
 | Scan chains | 12 | 12 stitched; every chain shifts on the final netlists (3,586, 5,425 and 1,692 bits checked) | `make scan-shift-LEVEL` |
@@ -103,11 +100,8 @@ SIGNOFF PASS is signed off. It also uses OpenROAD and OpenROAD-flow-scripts (`$F
 platform), Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, Python 3 and Debian's `rumur`
 for the protocol models.
 
-Sign-off's static drop check at the top puts each partition's power at one node, which the project
-takes as a fault of the tool for this design. Until it is fixed, `scripts/top_ir.tcl` (`make top-ir`)
-stands in for that one item, and the item stays open in `signoff/pending`. The project's other own
-checks cover what the command does not judge: flat timing, the scan shift simulation, the four-state
-reset simulation and the floorplan and layout checks of `scripts/check_floorplan.py`.
+The project's own checks cover what the command does not judge: flat timing, the scan shift
+simulation, the four-state reset simulation and the floorplan and layout checks of `scripts/check_floorplan.py`.
 
 ## Use
 
@@ -122,7 +116,6 @@ reset simulation and the floorplan and layout checks of `scripts/check_floorplan
 | `make four-state` | the four-state reset simulation of the RTL in Icarus |
 | `make scan-shift-LEVEL` | the scan shift simulation through every chain of a level's final netlist |
 | `make flat-timing` | flat timing across the hierarchy from the levels' final netlists and parasitics |
-| `make top-ir` | the top's static drop with each partition's current at its supply vias (`scripts/top_ir.tcl`) |
 | `make check-floorplan-LEVEL`, `check-final-LEVEL` | `scripts/check_floorplan.py` on a placed or a routed level |
 | `make model` | the Murphi protocol models (outside CI) |
 
