@@ -5,7 +5,8 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 NUM_CORES ?= 4
 PARTITIONS := line_slice epoch_engine
-LEVELS := $(PARTITIONS) fence_tracker
+TOPS := fence_tracker fence_tracker_rev2
+LEVELS := $(PARTITIONS) $(TOPS)
 
 export FLOW_HOME PLATFORM_DIR NUM_CORES
 
@@ -40,7 +41,7 @@ gds-%:
 abstract-%:
 	$(MAKE) --no-print-directory LEVEL=$* level-abstract
 bumps:
-	$(MAKE) --no-print-directory LEVEL=fence_tracker level-bumps
+	$(foreach top,$(TOPS),$(MAKE) --no-print-directory LEVEL=$(top) level-bumps;)
 check-floorplan-%:
 	$(MAKE) --no-print-directory LEVEL=$* level-check-floorplan
 check-final-%:
@@ -51,8 +52,12 @@ image-%:
 	$(MAKE) --no-print-directory LEVEL=$* level-image
 
 # the top is synthesized and floorplanned against its partitions' abstracts, so they are placed first
-$(addsuffix -fence_tracker,synth floorplan pdn global-place place cts groute final gds check-floorplan image): \
+$(foreach top,$(TOPS),$(addsuffix -$(top),synth floorplan pdn global-place place cts groute final gds check-floorplan image)): \
   $(addprefix abstract-,$(PARTITIONS)) $(addprefix gds-,$(PARTITIONS))
+
+# the second revision keeps the base revision's pins, taken from its layout
+pins-%:
+	$(MAKE) --no-print-directory LEVEL=$* level-pins
 
 # continuous integration
 # the main partition goes through global placement, and a line of its logs or reports that shows
@@ -125,8 +130,14 @@ $(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.hash
 FLOORPLAN_VARIABLES := CORE_UTILIZATION CORE_HEIGHT CORE_MARGIN MACRO_HALO MACRO_CHANNEL MACRO_EDGE_STRIP MACRO_STACK_GAP \
   SLICE_GAP WEST_COLUMN WEST_CHANNEL SOUTH_STRIP EAST_STRIP_MIN PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL CLOCK_PIN_Y ADDITIONAL_LEFS
 
+FLOORPLAN_INPUTS := $(SCRIPTS)/load.tcl $(SCRIPTS)/floorplan.tcl $(ADDITIONAL_LEFS)
+ifdef PIN_FILE
+FLOORPLAN_VARIABLES += NORTH_RESERVE
+FLOORPLAN_INPUTS += $(PIN_FILE)
+endif
+
 $(BUILD_DIR)/floorplan.hash: $(BUILD_DIR)/synth.v FORCE
-	$(call stamp,$< $(SCRIPTS)/load.tcl $(SCRIPTS)/floorplan.tcl $(ADDITIONAL_LEFS),$(FLOORPLAN_VARIABLES))
+	$(call stamp,$< $(FLOORPLAN_INPUTS),$(FLOORPLAN_VARIABLES))
 
 $(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/floorplan.hash
 	$(call openroad,floorplan)
@@ -137,6 +148,10 @@ $(BUILD_DIR)/pdn.hash: $(BUILD_DIR)/floorplan.odb FORCE
 
 $(BUILD_DIR)/pdn.odb: $(BUILD_DIR)/pdn.hash
 	$(call openroad,pdn)
+
+# pin order of a top, which the next revision keeps
+$(BUILD_DIR)/pins.csv: $(BUILD_DIR)/final.odb scripts/export_pins.tcl
+	PINS_ODB=$< PINS_OUT=$@ PINS_LEVEL=$(LEVEL) $(OPENROAD) scripts/export_pins.tcl
 
 # supply bumps of the top, as sign-off's feed points
 $(BUILD_DIR)/bumps.toml: $(BUILD_DIR)/pdn.odb $(SCRIPTS)/bumps.tcl
@@ -243,7 +258,7 @@ $(BUILD_DIR)/abstract/$(LEVEL).lef: $(BUILD_DIR)/abstract.hash
 CI_PATTERNS := (port|pin|instance|net|clock|cell|lib cell|library) '[^']*' not found|no valid objects|illegal macro|unconnected supply|\[ERROR
 
 .PHONY: level-synth level-floorplan level-pdn level-global-place level-place level-cts level-groute level-final \
-  level-gds level-abstract level-bumps level-check-final level-script \
+  level-gds level-abstract level-bumps level-pins level-check-final level-script \
   level-check-floorplan level-ci-check level-image
 
 level-synth: $(BUILD_DIR)/synth.v
@@ -258,6 +273,7 @@ level-final: $(BUILD_DIR)/final.odb
 level-gds: $(BUILD_DIR)/final.gds
 level-abstract: $(BUILD_DIR)/abstract/$(LEVEL).lef
 level-bumps: $(BUILD_DIR)/bumps.toml
+level-pins: $(BUILD_DIR)/pins.csv
 
 level-ci-check:
 	@if grep -HE "$(CI_PATTERNS)" $(BUILD_DIR)/logs/{floorplan,pdn,global_place}.log \
@@ -328,6 +344,15 @@ four-state:
 flat-timing:
 	scripts/flat_timing.sh --out build/flat_timing --results build/signoff
 
+# static drop of a top's grid, with each partition's current entering at its M6/M7 vias, where
+# sign-off's solver puts it at one node in the partition's centre
+top-ir-%:
+	TOP_IR_ODB=build/$*/final.odb TOP_IR_BUMPS=signoff/$*.bumps.toml \
+	  TOP_IR_TOP_REPORT=build/signoff/$*/report.json TOP_IR_SDC=flow/sdc/fence_tracker.sdc \
+	  TOP_IR_SPEF=build/$*/final.spef TOP_IR_OUT=build/top_ir/$* \
+	  TOP_IR_PARTITIONS="line_slice=build/signoff/line_slice/report.json epoch_engine=build/signoff/epoch_engine/report.json" \
+	  openroad -exit -no_init -threads 4 scripts/top_ir.tcl
+
 # scan shift through every chain of a level's final netlist, as sign-off wrote it
 scan-shift-%:
 	scripts/scan_shift_sim.py $* build/signoff/$*/layout/final.v --out build/scan_shift/$*
@@ -347,7 +372,7 @@ signoff:
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) > build/signoff/$$level.log 2>&1; \
 	  echo "$$level: $$(tail -n 1 build/signoff/$$level.log)" | tee -a $(SIGNOFF_RECORD); \
 	done
-	@for check in $(addprefix check-final-,$(LEVELS)) $(addprefix scan-shift-,$(LEVELS)) four-state flat-timing; do \
+	@for check in $(addprefix check-final-,$(LEVELS)) $(addprefix scan-shift-,$(LEVELS)) four-state flat-timing $(addprefix top-ir-,$(TOPS)); do \
 	  if $(MAKE) --no-print-directory $$check > build/signoff/$$check.log 2>&1; then result=PASS; else result=FAIL; fi; \
 	  echo "$$check: $$result" | tee -a $(SIGNOFF_RECORD); \
 	done

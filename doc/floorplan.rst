@@ -363,6 +363,30 @@ the grid at five points along that strap under each 16 um pad, which ``flow/scri
 in the top's power grid and writes as the sign-off configuration's supply sources. The straps end at
 the north reserve, so every bump also lies inside the second revision's outline.
 
+Sign-off's drop check gives each partition's whole power to one node at the partition's centre,
+whereas the current enters the top's grid at every via between an M7 strap and the partition's M6
+pins. ``make top-ir-TOP`` (``scripts/top_ir.tcl``) solves the top's grid with the partition's power
+spread evenly over those vias, and the top's cells at sign-off's total for them, shared out by a flat
+activity of 0.1. It fails above the top's 2.0% share.
+
+Second revision
+---------------
+
+The second revision, ``fence_tracker_rev2`` in ``flow/`` and ``signoff/``, cedes the north reserve to the
+link controller. It is the base revision's design and flow with two settings changed:
+``NORTH_RESERVE`` is 0, so the outline ends one core margin above the partitions (332.586 x
+233.550 um against 332.586 x 259.740 um, 26.19 um or 10.08% of the base height ceded), and
+``PIN_FILE`` names ``flow/fence_tracker/pins.csv``. That file holds every signal pin of the base
+revision's routed layout (``make pins-fence_tracker``, ``scripts/export_pins.tcl``), and the
+revision's floorplan places each pin exactly there, moving the two error outputs straight down to the
+new north edge. The partitions' GDS, abstracts and views are the same files as the base revision's.
+Every bump of the base revision already lies inside the new outline, so both revisions are judged with
+the same 35 VDD and 28 VSS bumps.
+
+``scripts/check_floorplan.py`` holds the revision to the pin file, pin by pin, and to an outline that
+ends within the core margin above the core. Sign-off's ``rebuilt`` check compares the committed pin
+file with one written again from the base layout.
+
 Flow
 ----
 

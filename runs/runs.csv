@@ -126,3 +126,12 @@ fence_tracker-20261224-1856,fence_tracker,synth,n/a,n/a,n/a,n/a,985.4,n/a,7195,4
 epoch_engine-20261224-2045,epoch_engine,cts,0.023,0.000,0.009,n/a,5420.0,55.4,41933,4,n/a
 fence_tracker-20261224-2101,fence_tracker,synth,n/a,n/a,n/a,n/a,33335.7,n/a,7195,8,n/a
 fence_tracker-20261224-2101,fence_tracker,place,-0.009,-0.046,-0.001,n/a,1415.7,86.9,13336,8,n/a
+fence_tracker-20261224-2101,fence_tracker,cts,0.013,0.000,0.010,n/a,1611.6,87.2,14764,8,n/a
+fence_tracker-20261224-2101,fence_tracker,groute,0.016,0.000,0.010,0,1632.5,87.2,14923,8,n/a
+fence_tracker-20261224-2101,fence_tracker,droute,0.012,0.000,0.004,n/a,1632.5,87.2,14923,8,0
+fence_tracker-20261224-2101,fence_tracker,eco,0.012,0.000,0.006,n/a,1632.5,87.2,14923,8,0
+fence_tracker-20261224-2206,fence_tracker,eco,0.012,0.000,0.006,n/a,1632.5,87.2,14923,8,0
+fence_tracker_rev2-20261224-2219,fence_tracker_rev2,synth,n/a,n/a,n/a,n/a,33335.7,n/a,7195,8,n/a
+fence_tracker_rev2-20261224-2219,fence_tracker,place,-0.009,-0.046,-0.001,n/a,1415.7,86.9,13336,8,n/a
+fence_tracker_rev2-20261224-2219,fence_tracker,cts,0.013,0.000,0.010,n/a,1611.6,87.2,14764,8,n/a
+fence_tracker_rev2-20261224-2219,fence_tracker,groute,0.016,0.000,0.010,0,1632.5,87.2,14923,8,n/a

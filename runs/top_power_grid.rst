@@ -68,14 +68,23 @@ database without the engine's M6/M7 vias.
 Sign-off 1.6d
 -------------
 
-Sign-off 1.6d's drop check, run alone on the same routed top (``fence_tracker-20261224-1723``),
-passes the grid with the current where the layout draws it:
+Sign-off 1.6d's drop check, run alone on the routed top (``signoff run --only ir``), passed at 1.41% on
+VDD and 1.06% on VSS, and the pending row and ``make top-ir`` were withdrawn on that figure. The run had
+no power check, so the partitions' power was left out. The full run on the rebuilt top
+(``fence_tracker-20261224-2101``) again puts each partition's power at its centre:
 
 .. code-block:: text
 
-   PASS  ir           2 of 2 items passed, 342 s
-   drop/VDD  1.4051 % (at most 2), 9.84 mV at u_epoch (32.562, 121.341)
-   drop/VSS  1.06 % (at most 2), 7.42 mV at u_epoch (32.58, 120.957)
+   FAIL  ir           0 of 2 items passed, 1109 s
+   fail drop/VDD: 5.0459 % (at most 2), 35.3 mV at u_slice2 (196.155, 95.397)
+   fail drop/VSS: 4.9154 % (at most 2), 34.4 mV at u_slice0 (196.155, 205.173)
 
-The pending row for the top's drop was removed, and ``scripts/top_ir.tcl`` and ``make top-ir``,
-which stood in for the check while the row was open, were withdrawn.
+The row is back in the pending list with the reason 'tool:', and ``make top-ir-fence_tracker`` stands
+in for the check again. On that layout it reads:
+
+.. code-block:: text
+
+   load       net   power_mW  drop_mV  drop_%  worst instance node (x, y um)
+   all        VDD   198.00     6.29   0.90  clkbuf_4_6__f_clock_tap_west_net_regs (69.6060, 61.8300)
+   all        VSS   198.00     7.38   1.05  top_ir_tap_u_slice0_VSS_151 (154.2800, 224.0730)
+   top_ir: PASS

@@ -2,8 +2,11 @@
 """Hold a placed level and its flow settings to the floorplan and scan targets."""
 
 import argparse
+import os
 import re
 import sys
+
+PROJECT_DIR = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
 
 # pin sides of each level, by port name pattern
 PIN_SIDES = {
@@ -49,10 +52,24 @@ SYNC_FIRST_STAGE = re.compile(r"u_\w*sync[./]meta")
 def read_config(path):
     settings = {}
     for line in open(path):
+        included = re.match(r"^\s*include\s+\$\(dir \$\(lastword \$\(MAKEFILE_LIST\)\)\)(\S+)\s*$", line)
+        if included:
+            settings.update(read_config(os.path.join(os.path.dirname(path), included.group(1))))
+            continue
         match = re.match(r"^\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
         if match:
-            settings[match.group(1)] = match.group(2)
+            settings[match.group(1)] = match.group(2).replace("$(PROJECT_DIR)", PROJECT_DIR)
     return settings
+
+
+def read_pin_file(path):
+    pins = {}
+    for line in open(path):
+        if line.startswith("#") or line.startswith("port,"):
+            continue
+        port, layer, x, y, width, height, edge = line.strip().split(",")
+        pins[port] = {"layer": layer, "x": float(x), "y": float(y), "height": float(height), "edge": edge}
+    return pins
 
 
 def read_lefs(paths):
@@ -267,8 +284,11 @@ def main():
                 intruders.append(other)
         check(not intruders, "no cell within the %.2f um keep-out of %s%s" % (halo, name, (" (%s ...)" % intruders[0]) if intruders else ""))
 
-    # north reserve of the top
-    if level == "fence_tracker":
+    # north reserve of the top, which the second revision has ceded
+    if level == "fence_tracker" and settings.get("NORTH_RESERVE") == "0":
+        margin = float(settings["CORE_MARGIN"])
+        check(die[3] - core[3] <= margin + 1e-3, "the outline ends %.2f um above the core (at most the margin, %.2f um)" % (die[3] - core[3], margin))
+    elif level == "fence_tracker":
         reserve = die[1] + 0.9 * (die[3] - die[1])
         inside = [n for n, c in components.items() if c["y"] is not None and c["y"] + 0.27 > reserve + 1e-3]
         check(not inside, "no cell in the north tenth")
@@ -296,6 +316,21 @@ def main():
             check(False, "pin %s is on the %s edge, planned %s" % (pin, actual, expected[0] if expected else "nowhere"))
     signal_pins = [p for p, s in pins.items() if s[0]["use"] not in ("POWER", "GROUND")]
     print("info  %d signal pins checked against their planned edges" % len(signal_pins))
+
+    # pins kept from an earlier revision, the north edge's along the new edge
+    if "PIN_FILE" in settings:
+        kept = read_pin_file(settings["PIN_FILE"])
+        check(sorted(kept) == sorted(signal_pins), "the pin file names every signal port (%d in the file, %d in the layout)" % (len(kept), len(signal_pins)))
+        moved = []
+        for port, planned in sorted(kept.items()):
+            shape = pins.get(port, [{}])[0]
+            if shape.get("x") is None:
+                moved.append(port)
+                continue
+            y = die[3] - planned["height"] / 2 if planned["edge"] == "north" else planned["y"]
+            if abs(shape["x"] - planned["x"]) > 1e-3 or abs(shape["y"] - y) > 1e-3 or shape["layer"] != planned["layer"]:
+                moved.append(port)
+        check(not moved, "every pin stands where the pin file puts it%s" % ((" (%s moved, %d in all)" % (moved[0], len(moved))) if moved else ""))
 
     # routing layers
     limits = LIMITS[level]

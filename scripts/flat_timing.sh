@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# usage: scripts/flat_timing.sh --out DIR [--results DIR] [--top NAME] [--modes LIST] [--corners LIST]
+# usage: scripts/flat_timing.sh --out DIR [--results DIR] [--top NAME] [--top-level NAME] [--modes LIST] [--corners LIST]
 #          [--spef-corner CORNER=NAME] [--no-parasitics] [--threads N]
 
 set -uo pipefail
@@ -11,6 +11,7 @@ PLATFORM_DIR=$FLOW_HOME/platforms/asap7
 out=""
 results=build/signoff
 top=fence_tracker
+top_level=""
 modes="func shift"
 corners="slow fast"
 no_parasitics=0
@@ -24,6 +25,7 @@ while (($#)); do
     --out) out=$2; shift 2 ;;
     --results) results=$2; shift 2 ;;
     --top) top=$2; shift 2 ;;
+    --top-level) top_level=$2; shift 2 ;;
     --modes) modes=$2; shift 2 ;;
     --corners) corners=$2; shift 2 ;;
     --spef-corner) spef_corner[${2%%=*}]=${2#*=}; shift 2 ;;
@@ -46,10 +48,12 @@ for corner in $corners; do
   fi
 done
 
+# --top-level names the top's results and settings where a revision keeps the top's module name
+top_level=${top_level:-$top}
 if [[ $top == fence_tracker ]]; then
-  levels="fence_tracker line_slice epoch_engine"
+  levels="$top_level line_slice epoch_engine"
 else
-  levels=$top
+  levels=$top_level
 fi
 
 # a variable as the flow sets it, from the level's settings and the platform's
@@ -65,7 +69,7 @@ EOF
 declare -A cell_libraries=([slow]=WC_NLDM_LIB_FILES [fast]=BC_NLDM_LIB_FILES)
 declare -A liberty=()
 for corner in $corners; do
-  liberty[$corner]=$(flow_value "$top" "${cell_libraries[$corner]}")
+  liberty[$corner]=$(flow_value "$top_level" "${cell_libraries[$corner]}")
   if [[ -z ${liberty[$corner]} ]]; then
     echo "flat_timing: no cell libraries for the $corner corner" >&2
     echo "FLAT FAIL"
@@ -117,7 +121,7 @@ for mode in $modes; do
           fi
           file=$folder/${found[0]}
         fi
-        spef+=" $level $file"
+        spef+=" $([[ $level == "$top_level" ]] && echo "$top" || echo "$level") $file"
       done
     fi
 

@@ -210,6 +210,41 @@ if {[catch {
         || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
       error "annotation report not understood"
     }
+    # a driver whose net reaches no load has no wire to annotate, such as a dummy clock load's
+    # output, an unused macro output or an unread port, and is counted apart
+    set unloaded 0
+    set listed 0
+    set names [regexp -all -inline -line {^ (\S+)$} [regsub {Found \d+ partially.*} $text ""]]
+    foreach {match name} $names {
+      incr listed
+      set pin [get_pins -quiet $name]
+      set loads {}
+      if {[llength $pin]} {
+        set net [get_nets -quiet -of_objects $pin]
+        if {[llength $net] && $net ne "NULL"} {
+          set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+          # a top-level net takes the name of the port that it drives
+          lappend loads {*}[get_ports -quiet -filter "direction == output" [get_full_name $net]]
+        }
+      } else {
+        if {![llength [get_ports -quiet $name]]} {
+          error "unannotated driver $name not found"
+        }
+        # a port's top-level net has the port's name
+        set net [get_nets -quiet $name]
+        if {[llength $net] && $net ne "NULL"} {
+          set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+        }
+      }
+      if {![llength $loads]} {
+        incr unloaded
+      }
+    }
+    if {$listed != $unannotated} {
+      error "annotation report lists $listed of $unannotated unannotated drivers"
+    }
+    set unannotated [expr {$unannotated - $unloaded}]
+    dict set figures unloaded_drivers $unloaded
     dict set figures unannotated_drivers $unannotated
     dict set figures partially_unannotated_drivers $partial
     if {$unannotated || $partial} {

@@ -92,6 +92,21 @@ if {[info exists ::env(ECO_HOLD_MARGIN)]} {
     }
   }
 
+  # a partition's view limits the slew at its input pins, which is judged at the pin, at the far end
+  # of the top's wire
+  set pin_limits {}
+  foreach lib $::env(ADDITIONAL_LIBS) {
+    set channel [open $lib]
+    set text [read $channel]
+    close $channel
+    if {![regexp {cell\s*\(\s*"?(\w+)"?\s*\)} $text match cell]} {
+      continue
+    }
+    foreach {match pin limit} [regexp -all -inline {pin\("([^"]+)"\)\s*\{\s*direction : input;\s*max_transition : ([\d.]+);} $text] {
+      dict set pin_limits $cell/$pin $limit
+    }
+  }
+
   set slew_limit [expr {320.0 * 0.95}]
   foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {
@@ -99,7 +114,14 @@ if {[info exists ::env(ECO_HOLD_MARGIN)]} {
         continue
       }
       set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-      if {[get_property $pin slew_max] > $slew_limit && [get_property $pin slack_min] > $hold_margin} {
+      set over [expr {[get_property $pin slew_max] > $slew_limit}]
+      foreach load [[$iterm getNet] getITerms] {
+        set key [[[$load getInst] getMaster] getName]/[[$load getMTerm] getName]
+        if {[dict exists $pin_limits $key] && [get_property [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]] slew_max] > 0.95 * [dict get $pin_limits $key]} {
+          set over 1
+        }
+      }
+      if {$over && [get_property $pin slack_min] > $hold_margin} {
         puts "slew [get_property $pin slew_max] ps at [get_full_name $pin]"
         swap_threshold $inst -1
       }

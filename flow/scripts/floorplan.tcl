@@ -75,8 +75,13 @@ if {$design ne "fence_tracker"} {
   set core_width [snap [expr {$stack_width + $east_width}] $site_width]
   # one row of headroom above the stack, because place_macro moves a macro onto its pin tracks
   set core_height [snap [expr {$south_height + $engine_height + $row_height}] $row_height]
-  # the north tenth of the outline lies outside the core, so it gets no rows, cells or straps
-  set reserve [snap [expr {($core_height + 2 * $margin) / 9.0}] $row_height]
+  # the north tenth of the outline lies outside the core, so it gets no rows, cells or straps; the
+  # second revision cedes it
+  if {[info exists ::env(NORTH_RESERVE)]} {
+    set reserve $::env(NORTH_RESERVE)
+  } else {
+    set reserve [snap [expr {($core_height + 2 * $margin) / 9.0}] $row_height]
+  }
 }
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin + $reserve}]
@@ -169,7 +174,7 @@ switch $design {
     set east_strip [expr {[ord::dbu_to_microns [[[$block findInst u_slice0] getBBox] xMax]] + $halo}]
     set corridor_left [snap [expr {$east_strip + 2.16}] $site_width]
     set corridor_right [expr {$corridor_left + 6.48}]
-    foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+    foreach layer [expr {$reserve > 0 ? {M1 M2 M3 M4 M5 M6 M7} : {}}] {
       set routing_layer [$tech findLayer $layer]
       odb::dbObstruction_create $block $routing_layer 0 [ord::microns_to_dbu $reserve_bottom] \
         [ord::microns_to_dbu $corridor_left] [ord::microns_to_dbu $die_height]
@@ -231,8 +236,27 @@ foreach {edge ports} [list left $west right $east bottom $south top $north] {
     set_io_pin_constraint -pin_names $names -region $edge:*
   }
 }
-place_pins -hor_layers $::env(PIN_LAYER_HORIZONTAL) -ver_layers $::env(PIN_LAYER_VERTICAL) \
-  -corner_avoidance [expr {2 * $margin}] -min_distance 0.144
+if {[info exists ::env(PIN_FILE)]} {
+  # pins of an earlier revision
+  # every pin stands where the file puts it, and the north edge's pins keep their x on the new edge
+  set channel [open $::env(PIN_FILE)]
+  set lines [lrange [split [string trim [read $channel]] \n] 2 end]
+  close $channel
+  foreach line $lines {
+    lassign [split $line ,] port layer x y width height edge
+    if {$edge eq "north"} {
+      set y [expr {$die_height - $height / 2}]
+    }
+    place_pin -pin_name $port -layer $layer -location [list $x $y] -pin_size [list $width $height] \
+      -force_to_die_boundary
+  }
+  if {[llength $lines] != [llength [lsearch -all -inline -not -regexp [lmap bterm [$block getBTerms] {$bterm getSigType}] {POWER|GROUND}]]} {
+    error "[llength $lines] pins in $::env(PIN_FILE) for a different number of signal ports"
+  }
+} else {
+  place_pins -hor_layers $::env(PIN_LAYER_HORIZONTAL) -ver_layers $::env(PIN_LAYER_VERTICAL) \
+    -corner_avoidance [expr {2 * $margin}] -min_distance 0.144
+}
 
 # report
 set core [$block getCoreArea]

@@ -6,6 +6,6 @@ set width [ord::dbu_to_microns [$die dx]]
 set height [ord::dbu_to_microns [$die dy]]
 gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
-save_image -area [list 0 0 $width $height] -resolution [expr {max($width, $height) / 1000.0}] \
+save_image -area [list 0 0 $width $height] -resolution [expr {min(0.24, max($width, $height) / 1000.0)}] \
   $::env(IMAGE_FILE)
 exit
