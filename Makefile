@@ -7,6 +7,8 @@ NUM_CORES ?= 4
 PARTITIONS := line_slice epoch_engine
 TOPS := fence_tracker fence_tracker_rev2
 LEVELS := $(PARTITIONS) $(TOPS)
+# the second revision has the base revision's RTL and testbench
+DESIGNS := $(PARTITIONS) fence_tracker
 
 export FLOW_HOME PLATFORM_DIR NUM_CORES
 
@@ -308,7 +310,7 @@ endif
 SIGNOFF_JOBS ?= 4
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: model model-test function-% early-% ci ci-function ci-early ci-synth-top four-state scan-shift-% flat-timing
+.PHONY: model model-test function-% early-% ci ci-function ci-early ci-synth-top four-state scan-shift-% flat-timing flat-timing-rev2
 
 model:
 	model/run_models.sh build/model
@@ -343,6 +345,8 @@ four-state:
 # flat timing across the hierarchy, from the levels' final netlists and parasitics as sign-off wrote them
 flat-timing:
 	scripts/flat_timing.sh --out build/flat_timing --results build/signoff
+flat-timing-rev2:
+	scripts/flat_timing.sh --out build/flat_timing_rev2 --results build/signoff --top-level fence_tracker_rev2
 
 # static drop of a top's grid, with each partition's current entering at its M6/M7 vias, where
 # sign-off's solver puts it at one node in the partition's centre
@@ -356,6 +360,9 @@ top-ir-%:
 # scan shift through every chain of a level's final netlist, as sign-off wrote it
 scan-shift-%:
 	scripts/scan_shift_sim.py $* build/signoff/$*/layout/final.v --out build/scan_shift/$*
+scan-shift-fence_tracker_rev2:
+	scripts/scan_shift_sim.py fence_tracker build/signoff/fence_tracker_rev2/layout/final.v \
+	  --out build/scan_shift/fence_tracker_rev2
 
 # sign-off
 # every level is rebuilt to its stream-out, the partitions first, and judged in full by the sign-off
@@ -372,16 +379,16 @@ signoff:
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) > build/signoff/$$level.log 2>&1; \
 	  echo "$$level: $$(tail -n 1 build/signoff/$$level.log)" | tee -a $(SIGNOFF_RECORD); \
 	done
-	@for check in $(addprefix check-final-,$(LEVELS)) $(addprefix scan-shift-,$(LEVELS)) four-state flat-timing $(addprefix top-ir-,$(TOPS)); do \
+	@for check in $(addprefix check-final-,$(LEVELS)) $(addprefix scan-shift-,$(LEVELS)) four-state flat-timing flat-timing-rev2 $(addprefix top-ir-,$(TOPS)); do \
 	  if $(MAKE) --no-print-directory $$check > build/signoff/$$check.log 2>&1; then result=PASS; else result=FAIL; fi; \
 	  echo "$$check: $$result" | tee -a $(SIGNOFF_RECORD); \
 	done
 	@if grep -qv -e ": SIGNOFF PASS" -e ": PASS" $(SIGNOFF_RECORD); then echo "make signoff: not signed off"; exit 1; fi
 	@echo "make signoff: every level passed"
 
-ci-function: model-test four-state $(addprefix function-,$(LEVELS))
+ci-function: model-test four-state $(addprefix function-,$(DESIGNS))
 
-ci-early: $(addprefix early-,$(LEVELS))
+ci-early: $(addprefix early-,$(DESIGNS))
 
 ci:
 	$(MAKE) --no-print-directory -j 3 ci-function ci-place ci-synth-top synth-epoch_engine
