@@ -241,7 +241,7 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH_FILE) \
 	  --output $(BUILD_DIR)/gds/klayout.lyt --lef-files $(BUILD_DIR)/gds/tech.lef $(SC_LEF) $(ADDITIONAL_LEFS) \
 	  --reference-dir $(BUILD_DIR) --map-files $(wildcard $(PLATFORM_DIR)/*map)
-	klayout -zz -rd design_name=$(LEVEL) -rd in_def=$(BUILD_DIR)/final.def -rd in_files="$(GDS_INPUTS)" \
+	klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(BUILD_DIR)/final.def -rd in_files="$(GDS_INPUTS)" \
 	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD_DIR)/gds/klayout.lyt -rd layer_map=$(GDS_LAYER_MAP) \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD_DIR)/logs/gds.log
 
