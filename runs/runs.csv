@@ -135,3 +135,5 @@ fence_tracker_rev2-20261224-2219,fence_tracker_rev2,synth,n/a,n/a,n/a,n/a,33335.
 fence_tracker_rev2-20261224-2219,fence_tracker,place,-0.009,-0.046,-0.001,n/a,1415.7,86.9,13336,8,n/a
 fence_tracker_rev2-20261224-2219,fence_tracker,cts,0.013,0.000,0.010,n/a,1611.6,87.2,14764,8,n/a
 fence_tracker_rev2-20261224-2219,fence_tracker,groute,0.016,0.000,0.010,0,1632.5,87.2,14923,8,n/a
+fence_tracker_rev2-20261224-2219,fence_tracker,droute,0.014,0.000,0.003,n/a,1632.5,87.2,14923,8,0
+fence_tracker_rev2-20261224-2219,fence_tracker,eco,0.014,0.000,0.003,n/a,1632.5,87.2,14923,8,0

@@ -33,15 +33,19 @@ fence_tracker,bench_sequential_write_rate_pct,100
 fence_tracker,bench_snoop_latency_cycles,5
 fence_tracker,bench_write_latency_cycles,4
 fence_tracker,bench_write_rate_pct,99.42
-fence_tracker,cell_area_um2,1412.99
+fence_tracker,cell_area_um2,1479
 fence_tracker,core_area_um2,76457.3
 fence_tracker,die_area_um2,86385.9
-fence_tracker,hold_slack_ns,-0.002947
+fence_tracker,excepted_endpoints,1116
+fence_tracker,exceptions,9
+fence_tracker,hold_slack_ns,0.005735
+fence_tracker,max_delays_ns,1.25
 fence_tracker,period_ns,1.25
-fence_tracker,power_mw,197.909
-fence_tracker,setup_slack_ns,0.010361
+fence_tracker,power_mw,198.441
+fence_tracker,setup_slack_ns,0.01375
 fence_tracker,synth_cells,7190
-fence_tracker,wire_length_um,124325
+fence_tracker,timed_endpoints,8100
+fence_tracker,wire_length_um,124004
 line_slice,bench_bank_snoop_go_rate_pct,100
 line_slice,bench_bank_snoop_write_rate_pct,100
 line_slice,bench_cycles,12339
