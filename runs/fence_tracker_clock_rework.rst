@@ -90,7 +90,7 @@ Results
      - +5.7 ps
    * - Clock-pin slew at TT, worst
      - 101.4 ps (3 pins over 60 ps)
-     - within 60 ps
+     - 39.5 ps
    * - Flat timing, func SS setup
      - -82.2 ps (329 endpoints)
      - -11.2 ps (17 endpoints)

@@ -46,6 +46,30 @@ fence_tracker,setup_slack_ns,0.01375
 fence_tracker,synth_cells,7190
 fence_tracker,timed_endpoints,8100
 fence_tracker,wire_length_um,124004
+fence_tracker_rev2,bench_bank_snoop_go_rate_pct,100
+fence_tracker_rev2,bench_bank_snoop_write_rate_pct,100
+fence_tracker_rev2,bench_cycles,12339
+fence_tracker_rev2,bench_desc_rate_pct,99.92
+fence_tracker_rev2,bench_fence8_desc_rate_pct,100
+fence_tracker_rev2,bench_flag_issue_cycles,141
+fence_tracker_rev2,bench_go_rate_pct,99.43
+fence_tracker_rev2,bench_sequential_write_rate_pct,100
+fence_tracker_rev2,bench_snoop_latency_cycles,5
+fence_tracker_rev2,bench_write_latency_cycles,4
+fence_tracker_rev2,bench_write_rate_pct,99.42
+fence_tracker_rev2,cell_area_um2,1479
+fence_tracker_rev2,core_area_um2,76457.3
+fence_tracker_rev2,die_area_um2,77675.5
+fence_tracker_rev2,excepted_endpoints,1116
+fence_tracker_rev2,exceptions,9
+fence_tracker_rev2,hold_slack_ns,0.003084
+fence_tracker_rev2,max_delays_ns,1.25
+fence_tracker_rev2,period_ns,1.25
+fence_tracker_rev2,power_mw,198.44
+fence_tracker_rev2,setup_slack_ns,0.014326
+fence_tracker_rev2,synth_cells,7190
+fence_tracker_rev2,timed_endpoints,8100
+fence_tracker_rev2,wire_length_um,123932
 line_slice,bench_bank_snoop_go_rate_pct,100
 line_slice,bench_bank_snoop_write_rate_pct,100
 line_slice,bench_cycles,12339
