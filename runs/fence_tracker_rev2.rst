@@ -47,7 +47,7 @@ it and the outline ending 1.08 um above the core:
    ok    the pin file names every signal port (337 in the file, 337 in the layout)
    ok    every pin stands where the pin file puts it
 
-The check was seen to fail on a copy of the pin file with one west pin moved 1,100 um north
+The check was seen to fail on a copy of the pin file with one west pin moved 1,000 um north
 (``desc_valid moved, 1 in all``). Its bumps are the base revision's 35 VDD and 28 VSS, all inside the
 new outline, and the scan shift simulation passes on its final netlist (1,692 bits).
 
