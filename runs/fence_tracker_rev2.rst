@@ -52,4 +52,10 @@ The check was seen to fail on a copy of the pin file with one west pin moved 1,0
 new outline, and the scan shift simulation passes on its final netlist (1,692 bits).
 
 The first full sign-off run passed 29 items and failed only the drop check, whose pending row was
-added after the run had started, and it wrote the revision's record.
+added after the run had started, and it wrote the revision's record. The second full run, on the same
+layout and with the row in place, ended:
+
+.. code-block:: text
+
+   OPEN  ir           0 of 2 items passed, 1010 s
+   SIGNOFF OPEN fence_tracker_rev2 (not signed off): 30 passed; open: ir; not applicable: frozen, antenna, faults

@@ -19,7 +19,7 @@ lanes, the east and south strips and the free north tenth, is in `runs/fence_tra
 
 ## Status
 
-The design is **not signed off**. Both revisions of the top and both partitions are routed to GDS and
+The design is **not signed off**: every level passes sign-off except the top's static drop, which the project holds to be a fault of the tool. Both revisions of the top and both partitions are routed to GDS and
 have had the full `signoff run` in both modes, on the databases of runs `line_slice-20261224-1016`,
 `epoch_engine-20261224-1004`, `fence_tracker-20261224-2101` and `fence_tracker_rev2-20261224-2219`:
 
@@ -28,7 +28,7 @@ have had the full `signoff run` in both modes, on the databases of runs `line_sl
 | `line_slice` | `SIGNOFF PASS` | none (28 passed) |
 | `epoch_engine` | `SIGNOFF PASS` | none (28 passed) |
 | `fence_tracker` | `SIGNOFF OPEN` | only `ir` (5.05% and 4.92%), a fault of the tool in the pending list; 29 passed, and the run wrote the record |
-| `fence_tracker_rev2` | `SIGNOFF FAIL` in its first full run | only `ir` (5.05% and 4.92%), whose pending row was added while the run was under way; 29 passed, and the run wrote the record. A second full run follows (`runs/fence_tracker_rev2.rst`) |
+| `fence_tracker_rev2` | `SIGNOFF OPEN` | only `ir` (5.05% and 4.92%), a fault of the tool in the pending list; 30 passed, `record` among them (`runs/fence_tracker_rev2.rst`) |
 
 Sign-off's static drop check puts each partition's whole power at one node at the partition's centre
 and reads 5.05% on VDD and 4.92% on VSS at the top, against 2.0%. The project takes this as a fault
