@@ -48,6 +48,9 @@ check-floorplan-%:
 	$(MAKE) --no-print-directory LEVEL=$* level-check-floorplan
 check-final-%:
 	$(MAKE) --no-print-directory LEVEL=$* level-check-final
+handoff: $(addprefix handoff-,$(LEVELS))
+handoff-%:
+	$(MAKE) --no-print-directory LEVEL=$* level-handoff
 script-%:
 	$(MAKE) --no-print-directory LEVEL=$* level-script
 image-%:
@@ -185,7 +188,7 @@ CTS_VARIABLES := CTS_ROOT_BUFFER CTS_BUFFERS CTS_MACRO_BUFFER CTS_CLUSTER_SIZE C
 CTS_SCRIPTS := $(SCRIPTS)/load.tcl $(SCRIPTS)/cts.tcl $(SCRIPTS)/stage_figures.tcl
 ifdef CLOCK_TRUNK_REACH
 CTS_SCRIPTS += $(SCRIPTS)/top_clock.tcl
-CTS_VARIABLES += CLOCK_TRUNK_REACH CLOCK_LEAF_REACH
+CTS_VARIABLES += CLOCK_TRUNK_REACH CLOCK_LEAF_REACH CLOCK_PAD_MASTERS CLOCK_SLICE_LAG VIEW_CHECK_DERATE
 endif
 
 $(BUILD_DIR)/cts.hash: $(BUILD_DIR)/placed.odb FORCE
@@ -250,9 +253,31 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb
 $(BUILD_DIR)/abstract.hash: $(BUILD_DIR)/final.odb FORCE
 	$(call stamp,$< $(SDC_FILE) $(SCRIPTS)/load.tcl $(SCRIPTS)/abstract.tcl,SLOW_LIB_FILES FAST_LIB_FILES TYPICAL_LIB_FILES VIEW_MAX_TRANSITION)
 
-$(BUILD_DIR)/abstract/$(LEVEL).lef: $(BUILD_DIR)/abstract.hash
+$(BUILD_DIR)/abstract/$(DESIGN_NAME).lef: $(BUILD_DIR)/abstract.hash
 	cd $(BUILD_DIR) && for corner in slow typical fast; do \
 	  ABSTRACT_CORNER=$$corner $(OPENROAD) $(SCRIPTS)/abstract.tcl 2>&1 | tee logs/abstract_$$corner.log; done
+
+# hand-off views
+# for each level: layout, abstract, timing views by corner, netlist, parasitics, constraints by
+# mode and the pin order, gathered in build/handoff/LEVEL
+HANDOFF := $(PROJECT_DIR)/build/handoff/$(LEVEL)
+$(BUILD_DIR)/handoff/%.sdc: $(BUILD_DIR)/final.odb $(SDC_FILE) $(SCRIPTS)/handoff_sdc.tcl
+	@mkdir -p $(@D)
+	cd $(BUILD_DIR) && HANDOFF_MODE=$* HANDOFF_SDC=$@ $(OPENROAD) $(SCRIPTS)/handoff_sdc.tcl 2>&1 | tee logs/handoff_$*.log
+
+level-handoff: $(BUILD_DIR)/final.gds $(BUILD_DIR)/abstract/$(DESIGN_NAME).lef $(BUILD_DIR)/pins.csv \
+  $(BUILD_DIR)/handoff/func.sdc $(BUILD_DIR)/handoff/shift.sdc
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	cp $(BUILD_DIR)/final.gds $(HANDOFF)/$(LEVEL).gds
+	cp $(BUILD_DIR)/abstract/$(DESIGN_NAME).lef $(HANDOFF)/$(LEVEL).lef
+	for corner in slow typical fast; do cp $(BUILD_DIR)/abstract/$(DESIGN_NAME)_$$corner.lib $(HANDOFF)/$(LEVEL)_$$corner.lib; done
+	cp $(BUILD_DIR)/final.v $(HANDOFF)/$(LEVEL).v
+	cp $(BUILD_DIR)/final.spef $(HANDOFF)/$(LEVEL).spef
+	for mode in func shift; do cp $(BUILD_DIR)/handoff/$$mode.sdc $(HANDOFF)/$(LEVEL)_$$mode.sdc; done
+	cp $(BUILD_DIR)/pins.csv $(HANDOFF)/$(LEVEL)_pins.csv
+	cd $(HANDOFF) && sha256sum * > SHA256SUMS
+	@echo "hand-off views of $(LEVEL) in $(HANDOFF)"
 
 # checks
 # an object that a constraint names and the timer can't find, a macro that global_place.tcl
@@ -261,7 +286,7 @@ CI_PATTERNS := (port|pin|instance|net|clock|cell|lib cell|library) '[^']*' not f
 
 .PHONY: level-synth level-floorplan level-pdn level-global-place level-place level-cts level-groute level-final \
   level-gds level-abstract level-bumps level-pins level-check-final level-script \
-  level-check-floorplan level-ci-check level-image
+  level-check-floorplan level-ci-check level-image level-handoff
 
 level-synth: $(BUILD_DIR)/synth.v
 	@grep -E "cells$$|Chip area" $(BUILD_DIR)/reports/synth_stat.txt | head -2
@@ -273,7 +298,7 @@ level-cts: $(BUILD_DIR)/cts.odb
 level-groute: $(BUILD_DIR)/groute.odb
 level-final: $(BUILD_DIR)/final.odb
 level-gds: $(BUILD_DIR)/final.gds
-level-abstract: $(BUILD_DIR)/abstract/$(LEVEL).lef
+level-abstract: $(BUILD_DIR)/abstract/$(DESIGN_NAME).lef
 level-bumps: $(BUILD_DIR)/bumps.toml
 level-pins: $(BUILD_DIR)/pins.csv
 

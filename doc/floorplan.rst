@@ -296,9 +296,10 @@ At the top, a tree built over the whole die put its branch buffers over the part
 to 110 um away, and balanced the partitions' insertion delay against the clock gates' branches
 coarsely: the top's registers arrived 355 to 882 ps after the clock pin. The top's own registers
 lie in strips around the partitions, so its clock is distributed by ``top_clock.tcl``. A root buffer
-at the clock pin drives four taps in the south strip, one for each of the south, west and east
-strips and one for the west column, the east strip's through a repeater halfway along the south
-strip. The tree builder then works below each tap and each clock gate.
+at the clock pin drives four taps, one for each of the south, west and east strips and one for the
+west column, the east strip's through a repeater halfway along the south strip. The south strip's
+tap stands in that strip, and the others at the middle height of their sinks, each fed through a
+repeater at the foot of its strip. The tree builder then works below each tap and each clock gate.
 
 Each partition's clock pin has a tap of its own, a ``BUFx24`` just outside the partition's edge at the
 pin, fed by a trunk in the south strip and, where a tap lies more than 100 um from the nearest trunk
@@ -310,13 +311,25 @@ slices' registers, where the views put them 49 ps apart.
 A partition's arrival is counted as the arrival at its clock pin plus the middle of its view's
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs (200 ps and 254 ps at SS for a slice, 186 ps
 and 232 ps for the engine). Each early branch is padded with ``BUFx12`` buffers ahead of its tap
-until its arrival is within 10 ps of the latest branch. The tree builder does not balance a clock
-gate's branch against the plain registers beside it, so a gate whose registers arrive late is moved
-up its tree one level at a time, and one whose registers arrive early is padded. The fabric clock
-``hclk`` has no tap, and its two gates are balanced against its plain registers in the same way,
-since its port budgets count from the mean arrival of all of its registers. Unbalanced, the read
-gate's registers arrived 110 ps before the plain registers at FF, which pulled the mean early and
-failed hold on five AHB-Lite inputs by 2.9 ps.
+until its arrival is within 10 ps of its aim, and the last two pads of each branch then take
+whichever of ``BUFx2``, ``BUFx4f``, ``BUFx12`` and ``BUFx24`` brings the branch nearest the aim. The
+aim is the latest branch, and 20 ps later for the slices (``CLOCK_SLICE_LAG``). The views' setup
+arcs carry no derate, so flat timing reads a slice's input paths about 30 ps longer than the top's
+timing on the views does (``wr_addr[15]``: 245 ps in the view, 275 ps flat), and the slices' write
+inputs, behind the address fold and the steering in the west channel, were the only paths that
+flat timing failed. The slices' outputs had 80 ps of setup and their inputs 45 ps of hold to spare.
+
+The tree builder does not balance a clock gate's branch against the plain registers beside it, so a
+gate whose registers arrive late is moved up its tree one level at a time, and one whose registers
+arrive early is padded. A gate goes no higher than its tap's net, and onto that net only from within
+45 um of the tap. With the west tap in the south strip, the steering's gates in the west channel
+loaded its net with 165 um of wire and made the whole west branch 38 ps late, and held below the tap
+they left their own registers 60 to 75 ps late. Clock buffers left without a load by the moves
+are removed, and the branches are padded and trimmed again once the cells are legal. The fabric
+clock ``hclk`` has no tap, and its two gates are balanced against its plain registers in the same
+way, since its port budgets count from the mean arrival of all of its registers. Unbalanced, the
+read gate's registers arrived 110 ps before the plain registers at FF, which pulled the mean early
+and failed hold on five AHB-Lite inputs by 2.9 ps.
 
 The tree builder can also hang a register on a leaf far from it. Registers more than 45 um from their
 leaf buffer get a ``BUFx12`` leaf of their own beside them, driven from the net above the old leaf, or

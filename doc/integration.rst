@@ -50,8 +50,34 @@ be held deasserted while the chains shift.
 Hand-off views
 --------------
 
-GDS, LEF abstracts, Liberty timing models, netlists, SPEF and SDC of each level are to be built by
-the project's ``Makefile`` from the routed databases. The flow now ends at placement, and only the
-placement-stage abstracts of the partitions exist. The partitions' timing views are written one corner per session, from an
-SDC without a driving cell on the clock, so that the fast view carries the fast clock-to-output.
-Figures that rest on the macros' typical-only Liberty views are estimates.
+``make handoff`` builds every level to its GDS and gathers its views in ``build/handoff/LEVEL``. The
+second revision's views are under ``fence_tracker_rev2``, and its module is still ``fence_tracker``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``LEVEL.gds``
+     - the layout, with the macros' and, at the top, the partitions' layouts merged
+   * - ``LEVEL.lef``
+     - the abstract: outline, pins, and every used layer blocked over the outline
+   * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - timing models at SS, TT and FF, each written in a session with only its own corner loaded
+       and with no driving cell on the clocks
+   * - ``LEVEL.v``
+     - the routed netlist
+   * - ``LEVEL.spef``
+     - the routed parasitics. The kit has one set of extraction rules, so one file serves every corner.
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - the constraints of each mode, with the port budgets written out as numbers
+   * - ``LEVEL_pins.csv``
+     - the pin order: each signal port's layer, centre, size and edge
+   * - ``SHA256SUMS``
+     - checksums of the files above
+
+A timing model's setup and hold arcs are scalars, taken at the sharp edge of the constraints' driving
+cell (``BUFx4``). Every input pin of a model therefore has a ``max_transition`` of 60 ps, which the
+integrating design must meet. The models also leave out the 5% derates on the paths inside, which
+flat timing shows to be worth up to 30 ps on a slice's inputs. Figures that rest on the macros'
+typical-only Liberty views are estimates. The run records are in ``runs/`` of the repository.

@@ -137,3 +137,23 @@ fence_tracker_rev2-20261224-2219,fence_tracker,cts,0.013,0.000,0.010,n/a,1611.6,
 fence_tracker_rev2-20261224-2219,fence_tracker,groute,0.016,0.000,0.010,0,1632.5,87.2,14923,8,n/a
 fence_tracker_rev2-20261224-2219,fence_tracker,droute,0.014,0.000,0.003,n/a,1632.5,87.2,14923,8,0
 fence_tracker_rev2-20261224-2219,fence_tracker,eco,0.014,0.000,0.003,n/a,1632.5,87.2,14923,8,0
+fence_tracker-20261225-0242,fence_tracker,cts,0.033,0.000,0.010,n/a,1609.0,87.2,14797,7,n/a
+fence_tracker_rev2-20261225-0243,fence_tracker,cts,0.033,0.000,0.010,n/a,1609.0,87.2,14797,7,n/a
+fence_tracker-20261225-0242,fence_tracker,groute,0.018,0.000,0.010,0,1626.2,87.2,14915,7,n/a
+fence_tracker_rev2-20261225-0243,fence_tracker,groute,0.018,0.000,0.010,0,1626.2,87.2,14915,7,n/a
+fence_tracker-20261225-0308,fence_tracker,cts,0.016,0.000,0.010,n/a,1649.5,87.2,15384,7,n/a
+fence_tracker_rev2-20261225-0308,fence_tracker,cts,0.016,0.000,0.010,n/a,1649.5,87.2,15384,7,n/a
+fence_tracker-20261225-0308,fence_tracker,groute,0.017,0.000,0.008,0,1690.4,87.3,15804,7,n/a
+fence_tracker_rev2-20261225-0322,fence_tracker,cts,0.016,0.000,0.010,n/a,1608.7,87.2,14797,7,n/a
+fence_tracker_rev2-20261225-0322,fence_tracker,groute,0.020,0.000,0.010,0,1632.3,87.2,14990,7,n/a
+fence_tracker-20261225-0334,fence_tracker,cts,0.016,0.000,0.010,n/a,1608.7,87.2,14797,7,n/a
+fence_tracker-20261225-0334,fence_tracker,groute,0.020,0.000,0.010,0,1632.3,87.2,14990,7,n/a
+fence_tracker_rev2-20261225-0322,fence_tracker,droute,-0.001,-0.002,-0.001,n/a,1632.3,87.2,14990,7,0
+fence_tracker_rev2-20261225-0322,fence_tracker,eco,0.011,0.000,-0.001,n/a,1632.3,87.2,14990,7,0
+fence_tracker-20261225-0334,fence_tracker,droute,-0.000,-0.000,-0.001,n/a,1632.3,87.2,14990,7,0
+fence_tracker-20261225-0334,fence_tracker,eco,0.011,0.000,0.005,n/a,1632.3,87.2,14990,7,0
+fence_tracker_rev2-20261225-0430,fence_tracker,eco,0.011,0.000,0.004,n/a,1632.3,87.2,14990,7,0
+line_slice-20261225-0433,line_slice,cts,0.002,0.000,0.010,n/a,3791.4,53.3,29994,4,n/a
+line_slice-20261225-0436,line_slice,groute,-0.018,-0.028,-0.001,0,3808.0,53.4,30213,4,n/a
+epoch_engine-20261225-0445,epoch_engine,cts,0.023,0.000,0.009,n/a,5420.0,55.4,41933,4,n/a
+epoch_engine-20261225-0448,epoch_engine,groute,0.008,0.000,0.010,0,5425.5,55.4,42005,4,n/a

@@ -63,6 +63,11 @@ export CTS_CLUSTER_DIAMETER = 40
 # each strip has a tree of its own below a tap, and the early branches are padded ahead of their
 # taps in steps of about one tree buffer's delay at SS (ps)
 export CLOCK_PAD_STEP = 20
+# the last two pads of a branch take whichever of these lands it nearest its aim
+export CLOCK_PAD_MASTERS = BUFx2_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx24_ASAP7_75t_L
+# the slices are clocked this much after the rest (ps). Their write inputs were the worst paths in
+# flat timing, and their outputs had 80 ps of setup and their inputs 45 ps of hold to spare.
+export CLOCK_SLICE_LAG = 20
 # partition taps more than this from the trunk are fed through repeaters, and a register more than
 # this from its leaf buffer gets a leaf of its own (um)
 export CLOCK_TRUNK_REACH = 100
@@ -70,6 +75,10 @@ export CLOCK_LEAF_REACH = 45
 export HOLD_SLACK_MARGIN = 10
 # the partitions' views read their input paths up to about 20 ps short at the pins' slew limit
 export ROUTE_SETUP_MARGIN = 15
+# the views' setup arcs leave out the derates inside the partitions: scaled by this factor in the
+# layout flow, the slice input with the worst path read 21.3 ps short on the views, against 20.6 ps
+# short in flat timing of the same layout
+export VIEW_CHECK_DERATE = 1.15
 # slew and load repaired to 75% and 80% of the limits ahead of routing, since 13 pins broke the
 # slew limit once routed at full margin
 export REPAIR_SLEW_MARGIN = 25
@@ -88,3 +97,8 @@ export ECO_SETUP_MARGIN = 10
 # the AHB-Lite inputs missed hold at FF by up to 6 ps at sign-off, and the flow reads them about
 # 4 ps better, so routed-layout hold is repaired to 10 ps
 export ECO_HOLD_MARGIN = 10
+
+# hand-off timing views
+# the setup and hold arcs of a view are scalars taken at the driving cell's edge, so its input
+# pins carry a slew limit (ps) that the integrating design must meet
+export VIEW_MAX_TRANSITION = 60

@@ -11,6 +11,18 @@ set ::clock_tree_built 1
 set ::SIGNOFF_MODE func
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
+
+# partition views
+# a view's setup arcs leave out the derates on the paths inside, and flat timing reads a slice's
+# inputs up to 35 ps worse than the top does on the views, so the top is repaired against setup
+# arcs scaled by VIEW_CHECK_DERATE
+if {[info exists ::env(VIEW_CHECK_DERATE)]} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set_timing_derate -cell_check -late $::env(VIEW_CHECK_DERATE) [get_lib_cells */[[$inst getMaster] getName]]
+    }
+  }
+}
 set reports $::env(BUILD_DIR)/reports
 
 # repair on the routed layout
@@ -71,7 +83,14 @@ if {[info exists ::env(ECO_HOLD_MARGIN)]} {
       foreach pin_name $outputs {
         set pin [get_pins $pin_name]
         set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        # where every cell after it is already the slowest threshold, a launching flop with setup
+        # to spare takes the next slower one: the count registers' hold buffers into the snapshot
+        # registers were all RVT, and 1.3 ps short
         if {[launch $inst]} {
+          if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]] && [get_property $pin slack_max] > $setup_guard
+              && ![regexp {_75t_R$} [[$inst getMaster] getName]]} {
+            dict set chosen [$inst getName] $inst
+          }
           break
         }
         if {[get_property $pin slack_max] > $setup_guard

@@ -3,6 +3,18 @@ source [file join [file dirname [info script]] load.tcl]
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
+
+# partition views
+# a view's setup arcs leave out the derates on the paths inside, and flat timing reads a slice's
+# inputs up to 35 ps worse than the top does on the views, so the top is repaired against setup
+# arcs scaled by VIEW_CHECK_DERATE
+if {[info exists ::env(VIEW_CHECK_DERATE)]} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set_timing_derate -cell_check -late $::env(VIEW_CHECK_DERATE) [get_lib_cells */[[$inst getMaster] getName]]
+    }
+  }
+}
 set reports $::env(BUILD_DIR)/reports
 
 # routing resources

@@ -76,10 +76,26 @@ set column_x [expr {([ord::dbu_to_microns [[$block getCoreArea] xMin]] + [ord::d
 set tap_inputs [dict create south $root_net column $root_net west $root_net east $repeater_net]
 set tap_places [dict create south [list $middle_x $south_y] column [list $column_x $south_y] west [list $channel_x $south_y] \
   east [list $east_x $south_y]]
+# the column's, west strip's and east strip's taps stand at the middle height of their sinks, fed
+# through a repeater in the south strip; a tap in the south strip put 165 um of wire between the
+# west tap and the steering's clock gates in the channel
 set tap_nets {}
 dict for {strip pins} $strip_pins {
   lassign [dict get $tap_places $strip] x y
-  set net [clock_buffer clock_tap_$strip $::env(CTS_ROOT_BUFFER) [dict get $tap_inputs $strip] $x $y]
+  set input [dict get $tap_inputs $strip]
+  if {$strip ne "south" && [llength $pins]} {
+    set sum 0.0
+    foreach iterm $pins {
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      set sum [expr {$sum + [ord::dbu_to_microns $pin_y]}]
+    }
+    set middle_y [expr {$sum / [llength $pins]}]
+    if {$middle_y - $y > $::env(CLOCK_TRUNK_REACH) / 4.0} {
+      set input [clock_buffer clock_repeater_${strip}_strip $::env(CTS_ROOT_BUFFER) $input $x $y]
+      set y $middle_y
+    }
+  }
+  set net [clock_buffer clock_tap_$strip $::env(CTS_ROOT_BUFFER) $input $x $y]
   foreach iterm $pins {
     $iterm connect $net
   }
@@ -340,35 +356,84 @@ proc branch_arrival {strip} {
 
 # padding
 # each early branch gets buffers ahead of its tap, one at a time, until it is within half a
-# buffer's delay of the latest
-estimate_parasitics -placement
-set arrivals [dict map {strip net} $tap_nets {branch_arrival $strip}]
-puts "branch arrivals before padding: $arrivals"
-set target [tcl::mathfunc::max {*}[dict values $arrivals]]
-set pads 0
-dict for {strip net} $tap_nets {
-  set tap [[$net getFirstOutput] getInst]
-  for {set count 0} {$count < 30} {incr count} {
-    if {$target - [branch_arrival $strip] < $::env(CLOCK_PAD_STEP) / 2.0} {
-      break
-    }
-    lassign [$tap getLocation] x y
-    set input [[$tap findITerm A] getNet]
-    [$tap findITerm A] disconnect
-    set pad_net [clock_buffer clock_pad_${strip}_$count $::env(CTS_BUFFERS) $input \
-      [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-    [$tap findITerm A] connect $pad_net
-    estimate_parasitics -placement
-    incr pads
+# buffer's delay of its aim. The aim is the latest branch, and CLOCK_SLICE_LAG later for the
+# slices: their write inputs take the address fold and the steering in the channel, and the
+# views' setup arcs carry no derate, so flat timing read those paths 30 ps worse than the views.
+proc lag {strip} {
+  if {[dict exists $::partition_of_tap $strip]
+      && [[[[dict get $::partition_of_tap $strip] getInst] getMaster] getName] eq "line_slice"} {
+    return $::env(CLOCK_SLICE_LAG)
   }
+  return 0.0
 }
-puts "clock pads: $pads"
-puts "branch arrivals after padding: [dict map {strip net} $tap_nets {branch_arrival $strip}]"
+proc pad_branches {} {
+  estimate_parasitics -placement
+  set arrivals [dict map {strip net} $::tap_nets {branch_arrival $strip}]
+  puts "branch arrivals: $arrivals"
+  set ::target [tcl::mathfunc::max {*}[lmap {strip arrival} $arrivals {expr {$arrival - [lag $strip]}}]]
+  set pads 0
+  dict for {strip net} $::tap_nets {
+    set tap [[$net getFirstOutput] getInst]
+    if {![dict exists $::pads_of $strip]} {
+      dict set ::pads_of $strip {}
+    }
+    for {set count 0} {$count < 30} {incr count} {
+      if {$::target + [lag $strip] - [branch_arrival $strip] < $::env(CLOCK_PAD_STEP) / 2.0} {
+        break
+      }
+      lassign [$tap getLocation] x y
+      set input [[$tap findITerm A] getNet]
+      [$tap findITerm A] disconnect
+      set index [llength [dict get $::pads_of $strip]]
+      set pad_net [clock_buffer clock_pad_${strip}_$index $::env(CTS_BUFFERS) $input \
+        [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      [$tap findITerm A] connect $pad_net
+      dict lappend ::pads_of $strip [$pad_net getFirstOutput]
+      estimate_parasitics -placement
+      incr pads
+    }
+  }
+  puts "clock pads: $pads"
+}
+set pads_of {}
+pad_branches
+
+# trimming
+# a pad's delay is one coarse step, so each branch's last pads take the master from
+# CLOCK_PAD_MASTERS that brings the branch nearest its aim
+proc trim_pads {} {
+  set swaps 0
+  dict for {strip pads} $::pads_of {
+    foreach iterm [lrange $pads end-1 end] {
+      set inst [$iterm getInst]
+      set best [[$inst getMaster] getName]
+      set error [expr {abs($::target + [lag $strip] - [branch_arrival $strip])}]
+      foreach master $::env(CLOCK_PAD_MASTERS) {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        estimate_parasitics -placement
+        set trial [expr {abs($::target + [lag $strip] - [branch_arrival $strip])}]
+        if {$trial < $error - 0.05} {
+          set best $master
+          set error $trial
+        }
+      }
+      if {[[$inst getMaster] getName] ne $best} {
+        $inst swapMaster [[ord::get_db] findMaster $best]
+        estimate_parasitics -placement
+      }
+      incr swaps
+    }
+  }
+  return $swaps
+}
+trim_pads
+puts "branch arrivals after padding, aim [format %.1f $target] ps and [format %.1f $::env(CLOCK_SLICE_LAG)] ps later for slices:\
+  [dict map {strip net} $tap_nets {format %.1f [branch_arrival $strip]}]"
 
 # clock gates
 # the tree builder doesn't balance a gate's branch against the plain registers of its tap, so a
-# gate whose registers arrive late is moved up its tree one level at a time, through the tap and
-# its pads if need be, and one that went too far is padded back
+# gate whose registers arrive late is moved up its tree one level at a time, up to the level below
+# the tap, and one that went too far is padded back
 set moves 0
 foreach gate $gates {
   lassign $gate inst strip registers
@@ -383,7 +448,18 @@ foreach gate $gates {
     if {[string match clock_r* [$driver getName]] || [[$driver findITerm A] getNet] eq "NULL"} {
       break
     }
+    # a gate goes no higher than its tap's net, and onto that net only from within CLOCK_LEAF_REACH
+    # of the tap, because three gates 165 um away made the whole west branch 38 ps late
     set parent [[$driver findITerm A] getNet]
+    set parent_driver [$parent getFirstOutput]
+    if {$parent_driver ne "NULL" && [regexp {^clock_(tap|pad|trunk|repeater)} [[$parent_driver getInst] getName]]} {
+      lassign [[$parent_driver getInst] getLocation] tap_x tap_y
+      lassign [$inst getLocation] gate_x gate_y
+      if {![string match clock_tap_* [[$parent_driver getInst] getName]]
+          || abs($tap_x - $gate_x) + abs($tap_y - $gate_y) > [ord::microns_to_dbu $::env(CLOCK_LEAF_REACH)]} {
+        break
+      }
+    }
     $clock disconnect
     $clock connect $parent
     estimate_parasitics -placement
@@ -408,6 +484,41 @@ puts "clock gate moves and pads: $moves"
 global_connect
 detailed_placement -max_displacement {500 200}
 estimate_parasitics -placement
+
+# dangling buffers
+# a gate moved up its tree can leave the buffers that fed it with no load
+set removed 0
+for {set pass 0} {$pass < 10} {incr pass} {
+  set dangling {}
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]] || ![regexp {^(clkbuf|clock)_} [$inst getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL" || ([llength [$output getITerms]] == 1 && ![llength [$output getBTerms]])} {
+      lappend dangling $inst
+    }
+  }
+  if {![llength $dangling]} {
+    break
+  }
+  foreach inst $dangling {
+    set output [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    if {$output ne "NULL"} {
+      odb::dbNet_destroy $output
+    }
+    incr removed
+  }
+}
+puts "clock buffers without load removed: $removed"
+
+# the branches are padded and trimmed again at their legal places
+pad_branches
+trim_pads
+detailed_placement -max_displacement {500 200}
+estimate_parasitics -placement
+puts "branch arrivals at legal places: [dict map {strip net} $tap_nets {format %.1f [branch_arrival $strip]}]"
 
 # spread of the registers' arrivals under each tap and gate
 dict for {strip registers} $plain_registers {

@@ -60,7 +60,11 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+# the clocks' driver is left out where the timing model is written, which would add it to every arc
+if {![info exists ::timing_model_view]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {core_clk hclk}]
+}
 set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl
