@@ -346,6 +346,11 @@ therefore gives every input pin a ``max_transition`` of 60 ps (``VIEW_MAX_TRANSI
 top repairs its nets into the pins and sign-off judges them. The
 top's setup is repaired with a 15 ps margin (``ROUTE_SETUP_MARGIN``) to cover the rest.
 
+The views' setup arcs also leave out the 5% derates on the paths inside a partition. On one routed
+top, the worst slice input read 14.1 ps of slack on the views and -20.6 ps in flat timing. The layout
+flow therefore scales the views' setup arcs by 1.15 (``VIEW_CHECK_DERATE``) wherever it repairs the
+top, which read -21.3 ps on that input. Sign-off and the hand-off views keep the plain arcs.
+
 Routing and repair
 ------------------
 

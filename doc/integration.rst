@@ -70,7 +70,8 @@ second revision's views are under ``fence_tracker_rev2``, and its module is stil
    * - ``LEVEL.spef``
      - the routed parasitics. The kit has one set of extraction rules, so one file serves every corner.
    * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
-     - the constraints of each mode, with the port budgets written out as numbers
+     - the constraints of each mode as the timer holds them. Each port budget counts from the
+       clock pin of the register whose arrival is nearest the mean (``-reference_pin``).
    * - ``LEVEL_pins.csv``
      - the pin order: each signal port's layer, centre, size and edge
    * - ``SHA256SUMS``

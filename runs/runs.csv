@@ -157,3 +157,11 @@ line_slice-20261225-0433,line_slice,cts,0.002,0.000,0.010,n/a,3791.4,53.3,29994,
 line_slice-20261225-0436,line_slice,groute,-0.018,-0.028,-0.001,0,3808.0,53.4,30213,4,n/a
 epoch_engine-20261225-0445,epoch_engine,cts,0.023,0.000,0.009,n/a,5420.0,55.4,41933,4,n/a
 epoch_engine-20261225-0448,epoch_engine,groute,0.008,0.000,0.010,0,5425.5,55.4,42005,4,n/a
+fence_tracker-20261225-0457,fence_tracker,cts,0.026,0.000,0.010,n/a,1610.5,87.2,14805,7,n/a
+fence_tracker_rev2-20261225-0458,fence_tracker,cts,0.026,0.000,0.010,n/a,1610.5,87.2,14805,7,n/a
+fence_tracker-20261225-0457,fence_tracker,groute,0.035,0.000,0.010,0,1629.4,87.2,14959,7,n/a
+fence_tracker_rev2-20261225-0458,fence_tracker,groute,0.035,0.000,0.010,0,1629.4,87.2,14959,7,n/a
+fence_tracker-20261225-0457,fence_tracker,droute,-0.010,-0.019,-0.009,n/a,1629.4,87.2,14959,7,0
+fence_tracker_rev2-20261225-0458,fence_tracker,droute,-0.007,-0.014,-0.009,n/a,1629.4,87.2,14959,7,0
+fence_tracker-20261225-0457,fence_tracker,eco,0.017,0.000,-0.001,n/a,1629.4,87.2,14959,7,0
+fence_tracker_rev2-20261225-0458,fence_tracker,eco,0.019,0.000,-0.002,n/a,1629.4,87.2,14959,7,0

@@ -33,19 +33,19 @@ fence_tracker,bench_sequential_write_rate_pct,100
 fence_tracker,bench_snoop_latency_cycles,5
 fence_tracker,bench_write_latency_cycles,4
 fence_tracker,bench_write_rate_pct,99.42
-fence_tracker,cell_area_um2,1479
+fence_tracker,cell_area_um2,1475.86
 fence_tracker,core_area_um2,76457.3
 fence_tracker,die_area_um2,86385.9
 fence_tracker,excepted_endpoints,1116
 fence_tracker,exceptions,9
-fence_tracker,hold_slack_ns,0.005735
+fence_tracker,hold_slack_ns,-0.009824
 fence_tracker,max_delays_ns,1.25
 fence_tracker,period_ns,1.25
-fence_tracker,power_mw,198.441
-fence_tracker,setup_slack_ns,0.01375
+fence_tracker,power_mw,198.309
+fence_tracker,setup_slack_ns,0.016716
 fence_tracker,synth_cells,7190
 fence_tracker,timed_endpoints,8100
-fence_tracker,wire_length_um,124004
+fence_tracker,wire_length_um,123789
 fence_tracker_rev2,bench_bank_snoop_go_rate_pct,100
 fence_tracker_rev2,bench_bank_snoop_write_rate_pct,100
 fence_tracker_rev2,bench_cycles,12339
@@ -57,19 +57,19 @@ fence_tracker_rev2,bench_sequential_write_rate_pct,100
 fence_tracker_rev2,bench_snoop_latency_cycles,5
 fence_tracker_rev2,bench_write_latency_cycles,4
 fence_tracker_rev2,bench_write_rate_pct,99.42
-fence_tracker_rev2,cell_area_um2,1479
+fence_tracker_rev2,cell_area_um2,1475.86
 fence_tracker_rev2,core_area_um2,76457.3
 fence_tracker_rev2,die_area_um2,77675.5
 fence_tracker_rev2,excepted_endpoints,1116
 fence_tracker_rev2,exceptions,9
-fence_tracker_rev2,hold_slack_ns,0.003084
+fence_tracker_rev2,hold_slack_ns,-0.013594
 fence_tracker_rev2,max_delays_ns,1.25
 fence_tracker_rev2,period_ns,1.25
-fence_tracker_rev2,power_mw,198.44
-fence_tracker_rev2,setup_slack_ns,0.014326
+fence_tracker_rev2,power_mw,198.307
+fence_tracker_rev2,setup_slack_ns,0.019158
 fence_tracker_rev2,synth_cells,7190
 fence_tracker_rev2,timed_endpoints,8100
-fence_tracker_rev2,wire_length_um,123932
+fence_tracker_rev2,wire_length_um,123736
 line_slice,bench_bank_snoop_go_rate_pct,100
 line_slice,bench_bank_snoop_write_rate_pct,100
 line_slice,bench_cycles,12339

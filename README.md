@@ -19,24 +19,28 @@ lanes, the east and south strips and the free north tenth, is in `runs/fence_tra
 
 ## Status
 
-The design is **not signed off**: every level passes sign-off except the top's static drop, which the project holds to be a fault of the tool. Both revisions of the top and both partitions are routed to GDS and
-have had the full `signoff run` in both modes, on the databases of runs `line_slice-20261224-1016`,
-`epoch_engine-20261224-1004`, `fence_tracker-20261224-2101` and `fence_tracker_rev2-20261224-2219`:
+The design is **not signed off**. Both partitions pass sign-off. Both revisions of the top were
+rebuilt from the clock tree in runs `fence_tracker-20261225-0457` and `fence_tracker_rev2-20261225-0458`
+to close flat timing, which now meets setup, and their full `signoff run` in both modes fails on hold
+and slew misses of a few picoseconds, besides the static drop that the project holds to be a fault of
+the tool:
 
 | Level | Verdict | Failing items |
 |---|---|---|
-| `line_slice` | `SIGNOFF PASS` | none (28 passed) |
-| `epoch_engine` | `SIGNOFF PASS` | none (28 passed) |
-| `fence_tracker` | `SIGNOFF OPEN` | only `ir` (5.05% and 4.92%), a fault of the tool in the pending list; 29 passed, and the run wrote the record |
-| `fence_tracker_rev2` | `SIGNOFF OPEN` | only `ir` (5.05% and 4.92%), a fault of the tool in the pending list; 30 passed, `record` among them (`runs/fence_tracker_rev2.rst`) |
+| `line_slice` | `SIGNOFF PASS` | none (28 passed, run `line_slice-20261224-1016`) |
+| `epoch_engine` | `SIGNOFF PASS` | none (28 passed, run `epoch_engine-20261224-1004`) |
+| `fence_tracker` | `SIGNOFF FAIL` | hold at SS -9.8 ps (`scan_in[0]` into the top chain's first register) and at FF -2.5 ps, slew 332.1 ps on three pins against 320 ps, `ir` 5.05% and 4.92% (a fault of the tool); the hold and slew rows were added to the pending list during the run |
+| `fence_tracker_rev2` | `SIGNOFF FAIL` | hold at SS -13.6 ps and at FF -3.8 ps on the same paths, slew 331.6 ps on three pins, `ir` as for the base revision |
 
 Sign-off's static drop check puts each partition's whole power at one node at the partition's centre
 and reads 5.05% on VDD and 4.92% on VSS at the top, against 2.0%. The project takes this as a fault
 of the tool for this design: the row stands in `signoff/pending` with the reason 'tool:', and
-`make top-ir-TOP` stands in for the check with the current at the partitions' supply vias (0.90% and
-1.05% on the base revision, `runs/top_power_grid.rst`). Flat timing across the hierarchy misses setup
-at SS by 11.2 ps on 17 paths from the engine into a slice's write queue, which the top's timing on the
-partitions' views does not show (`runs/fence_tracker_clock_rework.rst`).
+`make top-ir-TOP` stands in for the check with the current at the partitions' supply vias
+(`runs/top_power_grid.rst`). Flat timing across the hierarchy meets setup in both revisions
+(+11.1 ps at SS, +15.5 ps on paths between partitions) and shows the same two hold misses as sign-off
+(`runs/fence_tracker_flat_timing.rst`). The previous tops (runs `fence_tracker-20261224-2101` and
+`fence_tracker_rev2-20261224-2219`) were `SIGNOFF OPEN` with only the drop open, but missed setup by
+11.2 ps in flat timing.
 
 The second revision cedes the north tenth of the outline (26.19 um of 259.74 um) and keeps every pin
 of the base revision in place, the error outputs moved down to the new north edge. Its partitions
@@ -71,17 +75,17 @@ typical-only Liberty views, so every figure on a macro path is an estimate.
 | GO rate | at least 99% | 99.43% (seed 1) | bench `+test=workload` |
 | Plain write, west to east | at most 7 cycles | 4 | bench `+test=latency` |
 | Snoop miss, east to east | at most 6 cycles | 5 | bench `+test=latency` |
-| Setup, every mode and corner, routed | met | +0.013 and +0.011 ns in the partitions; the top +0.014 ns on the partitions' views; flat -0.011 ns at SS on 17 paths | `runs/partitions_final.rst`, `runs/fence_tracker_clock_rework.rst`, `make flat-timing` |
-| Hold, every mode and corner, routed | met | +0.003 and +0.006 ns in the partitions; the top +0.006 ns at FF; flat +0.003 ns | same |
-| Slew | Liberty's 320 ps, clock pins 60 ps at TT, partition inputs 60 ps | no pin over in any level; clock pins at most 39.5 ps at the top | same |
+| Setup, every mode and corner, routed | met | +0.013 and +0.011 ns in the partitions; the top +0.017 ns on the partitions' views (second revision +0.019); flat +0.011 ns at SS in both revisions | `runs/partitions_final.rst`, `runs/fence_tracker_flat_timing.rst`, `make flat-timing` |
+| Hold, every mode and corner, routed | met | +0.003 and +0.006 ns in the partitions; the top -0.0098 ns at SS and -0.0025 ns at FF (second revision -0.0136 and -0.0038); flat -0.0041 ns at SS and -0.0011 ns at FF | same |
+| Slew | Liberty's 320 ps, clock pins 60 ps at TT, partition inputs 60 ps | no pin over in the partitions; at the top three pins up to 332.1 ps at SS; clock pins at most 40.5 ps at the top (41.3 in the second revision) | same |
 | Utilization | 52% slices, 54% engine | 53.4%, 55.4% routed | `make check-final-LEVEL` |
 | Channel between partitions | at most 12 um | 10.80 um (west), 2.14 to 2.18 um (between slices), routed | `make check-final-fence_tracker` |
 | SLVT share of cells | at most 35% | 14.8%, 11.0% and 7.0% routed | same |
-| Static IR drop | 1.0% each partition, 2.0% top | 0.431% slice, 0.523% engine; top 5.05% and 4.92% by sign-off's solver, 0.90% and 1.05% by `make top-ir-fence_tracker` | `runs/partitions_final.rst`, `runs/top_power_grid.rst` |
+| Static IR drop | 1.0% each partition, 2.0% top | 0.431% slice, 0.523% engine; top 5.05% and 4.92% by sign-off's solver, 0.87% and 1.08% by `make top-ir-TOP` in both revisions | `runs/partitions_final.rst`, `runs/top_power_grid.rst` |
 | Coverage, lines and branches | at least 90% | 100% of lines and branches at every level | `signoff run` |
 | Mutants caught (bars 26 of 30, 14 of 20) | every level | `line_slice` 29 and 15, `epoch_engine` 29 and 20, `fence_tracker` 29 and 18 | `runs/mutants_second_pass.rst` |
-| Scan chains | 12 | 12 stitched; every chain shifts on the final netlists (3,586, 5,425 and 1,692 bits checked) | `make scan-shift-LEVEL` |
-| Cells, placed total | about 111,000 (estimate) | about 178,000 (4 x 30,213, 42,005, 14,923) | routed levels |
+| Scan chains | 12 | 12 stitched; every chain shifts on the final netlists (3,586, 5,425 and 1,692 bits checked, both revisions of the top) | `make scan-shift-LEVEL` |
+| Cells, placed total | about 111,000 (estimate) | about 179,000 (4 x 30,213, 42,005, 14,959) | routed levels |
 
 Cell counts are estimates in the specification. At the lowest accepted `SNOOP_QUEUE_DEPTH` (8) the
 placed total is still well above 111,000, mainly in the epoch engine (about 42,000 against 19,000)
@@ -92,12 +96,15 @@ cut or added to move it.
 
 * The top's static drop with sign-off's solver, a fault of the tool listed in `signoff/pending`, with
   `make top-ir-TOP` standing in.
-* Flat timing's setup miss of 11.2 ps between the engine and one slice. The engine's clock branch is
-  padded in steps of a 23 ps buffer on placement estimates, and the views' setup arcs carry no early
-  derate. Balancing the partition taps on global-route parasitics with a finer last step, or a larger
-  setup margin on the partitions' inputs at the top, would close it.
-* The copy gate's registers of `hclk` spread over 98 ps, and five clock buffers and a repeater of the
-  top drive nothing once their gates were moved up the tree.
+* Hold at the top: `scan_in[0]` into the top chain's first register in the west channel (-9.8 ps at
+  SS), clocked 57 ps after the mean arrival that the scan input's budget counts from, and four
+  `g_count[1]` registers into the snapshot registers at FF (-1.1 ps). Both read +14.1 ps and +11.6 ps
+  on global-route parasitics, so a larger hold margin ahead of routing (about 30 ps at the top), or
+  hold buffers added in the routed-layout repair, would close them. The routed-layout repair judges
+  hold at FF only.
+* Three slew misses at the top, up to 332.1 ps at SS against 320 ps, on nets repaired on placement
+  estimates.
+* The copy gate's registers of `hclk` spread over 98 ps.
 * The bench misses listed in `signoff/pending`: the link run's rate check at 3 of 30 seeds and the
   workload's write rate at 2 of 30 seeds (review L-07).
 
@@ -128,6 +135,7 @@ simulation, the four-state reset simulation and the floorplan and layout checks 
 | `make scan-shift-LEVEL` | the scan shift simulation through every chain of a level's final netlist |
 | `make flat-timing`, `flat-timing-rev2` | flat timing across the hierarchy from the levels' final netlists and parasitics, for each revision |
 | `make top-ir-TOP` | the top's static drop with each partition's current at its supply vias (`scripts/top_ir.tcl`), standing in for sign-off's check |
+| `make handoff`, `handoff-LEVEL` | the hand-off views of every level, or of one, in `build/handoff/LEVEL` (see the Integration notes) |
 | `make pins-fence_tracker` | the base revision's pin order, which the second revision keeps (`flow/fence_tracker/pins.csv`) |
 | `make check-floorplan-LEVEL`, `check-final-LEVEL` | `scripts/check_floorplan.py` on a placed or a routed level |
 | `make model` | the Murphi protocol models (outside CI) |
