@@ -134,3 +134,11 @@ parasitics the path had +14.1 ps at SS, and the snapshot path +11.6 ps at FF, so
 of both paths were already RVT. The rows stand in ``signoff/pending``. A hold margin of about 30 ps
 at the top ahead of routing, or hold buffers in the routed-layout repair, is the next step; neither
 was run.
+
+A fifth rebuild raised the top's hold margin ahead of routing from 10 ps to 30 ps and the slew margin
+from 25 to 35. It was stopped after the clock tree: hold repair inserted 2,791 buffers, reached the
+buffer cap (``RSZ-0060``) with -37 ps left at FF, and setup fell to +8 ps. The flow times the
+functional mode with ``scan_en`` free, so every short scan path between neighbouring flops asked
+for the full margin. A margin that applies to the port paths alone, or hold buffers added in the
+routed-layout repair for the few endpoints left, is still to be written. The layout of rebuild 4
+stands.

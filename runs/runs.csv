@@ -165,3 +165,7 @@ fence_tracker-20261225-0457,fence_tracker,droute,-0.010,-0.019,-0.009,n/a,1629.4
 fence_tracker_rev2-20261225-0458,fence_tracker,droute,-0.007,-0.014,-0.009,n/a,1629.4,87.2,14959,7,0
 fence_tracker-20261225-0457,fence_tracker,eco,0.017,0.000,-0.001,n/a,1629.4,87.2,14959,7,0
 fence_tracker_rev2-20261225-0458,fence_tracker,eco,0.019,0.000,-0.002,n/a,1629.4,87.2,14959,7,0
+fence_tracker-20261225-0722,fence_tracker,cts,0.008,0.000,-0.037,n/a,1758.7,87.4,16733,7,n/a
+fence_tracker_rev2-20261225-0723,fence_tracker,cts,0.008,0.000,-0.037,n/a,1758.7,87.4,16733,7,n/a
+fence_tracker-20261225-0722,fence_tracker,groute,0.020,0.000,0.030,0,1831.9,87.5,17582,7,n/a
+fence_tracker_rev2-20261225-0723,fence_tracker,groute,0.020,0.000,0.030,0,1831.9,87.5,17582,7,n/a
