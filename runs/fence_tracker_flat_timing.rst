@@ -136,8 +136,10 @@ at the top ahead of routing, or hold buffers in the routed-layout repair, is the
 was run.
 
 A fifth rebuild raised the top's hold margin ahead of routing from 10 ps to 30 ps and the slew margin
-from 25 to 35. It was stopped after the clock tree: hold repair inserted 2,791 buffers, reached the
-buffer cap (``RSZ-0060``) with -37 ps left at FF, and setup fell to +8 ps. The flow times the
+from 25 to 35. After the clock tree, hold repair had inserted 2,791 buffers and reached the buffer cap
+(``RSZ-0060``) with -37 ps left at FF, and setup had fallen to +8 ps. Global routing repaired the
+rest (+20 ps setup, +30 ps hold at FF) with 17,582 cells against 14,959, and the run was stopped in
+detailed routing. The flow times the
 functional mode with ``scan_en`` free, so every short scan path between neighbouring flops asked
 for the full margin. A margin that applies to the port paths alone, or hold buffers added in the
 routed-layout repair for the few endpoints left, is still to be written. The layout of rebuild 4

@@ -100,8 +100,8 @@ cut or added to move it.
   SS), clocked 57 ps after the mean arrival that the scan input's budget counts from, and four
   `g_count[1]` registers into the snapshot registers at FF (-1.1 ps). Both read +14.1 ps and +11.6 ps
   on global-route parasitics, so a larger hold margin ahead of routing (about 30 ps at the top), or
-  hold buffers added in the routed-layout repair, would close them. A uniform margin of 30 ps asked
-  for 2,791 hold buffers on the scan paths and was stopped (`runs/fence_tracker_flat_timing.rst`), so
+  hold buffers added in the routed-layout repair, would close them. A uniform margin of 30 ps took
+  2,623 more cells, mostly hold buffers on the scan paths, and was stopped in routing (`runs/fence_tracker_flat_timing.rst`), so
   the margin must apply to the port paths alone. The routed-layout repair judges hold at FF only.
 * Three slew misses at the top, up to 332.1 ps at SS against 320 ps, on nets repaired on placement
   estimates.
