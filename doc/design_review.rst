@@ -222,9 +222,12 @@ above.
        steering stops every slice, and the issued-write merge takes nothing for about 220 cycles.
        The workload run's write rate falls to 97.35% (seed 20) and 98.09% (seed 7) of 30 seeds.
      - high
-     - None yet. The rule that flags leave in the order in which they entered the slices
-       (L-04) is kept, and a fix must keep a waiting flag out of the head of its issue queue.
-     - ``+test=workload`` at seeds 7 and 20 (listed as open)
+     - Flags no longer leave east in one order over all slices. No two slices hold flags of one
+       domain, a released flag enters only when its domain has none in the slices, and the merge
+       takes a flag as soon as it reaches its slice's output (Top logic, Steering). The change had
+       the review below (rows F-1 to F-11).
+     - ``+test=workload`` at seeds 1, 7 and 20, and the 30-seed sweep
+       (``runs/bench_seed_sweep.rst``), message model
    * - L-08
      - The top's tree is balanced against the partitions' insertion delay (266 ps at SS in a slice),
        so its registers sit 590 to 950 ps down the tree, while its clock gates hang near the root.
@@ -250,6 +253,101 @@ above.
        that read those ports. Global placement puts them level with their pins and keeps every
        other cell out of the column, and the column has a clock tap of its own.
      - the top's global route (no overflow)
+
+Review of the flag change
+-------------------------
+
+The fix of L-07 changes the architecture, so it had a review of the same kind, from the requirements
+and the specification alone. The message model, extended to two slices and to the engine's skid entry
+in the same step, found F-1 and F-2 on its own as well. Rows F-1 to F-9 are that review's cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - F-1
+     - A flag that skips the queue lands in the engine's skid entry behind a stalled plain write, where
+       the top can't see it. A flag of another domain is released and enters the skipped flag's slice,
+       where it waits for a way. The skipped flag then reaches ``is_*`` and waits for its slice to be
+       free of flags, and every plain write waits for a GO round trip. Had the released flag been of
+       the same domain, it would have left east ahead of the older skipped flag.
+     - high
+     - A released flag does not enter a slice in the cycle after one in which ``is_*`` waited, since
+       only such a cycle can load the skid.
+     - message model (the variant without the rule fails), ``+test=flags``
+   * - F-2
+     - A plain write to line L waits in the skid behind a write that has no credit. A flag to L is
+       released at once, enters its slice in a cycle in which no plain write is steered, and leaves
+       east ahead of the older write.
+     - high
+     - As for F-1. The aged flag's yield to a write to its own line (L-01) still looks only at
+       ``is_*``, which the rule makes enough.
+     - message model, ``+test=flags``
+   * - F-3
+     - Read as one order per slice, the release order would let a domain's second flag enter an idle
+       slice ahead of its first. Read as one order over all slices, as built, a released flag whose
+       domain already has a flag in a slice holds back every later released flag. Once a slice's
+       release buffer is full the engine's release output waits, the flag queue fills and the
+       descriptor input stops.
+     - medium
+     - The specification now states one release order over all slices. No fix of the wait in this
+       revision: it lasts until the flag in the slice gets a way, at most one GO round trip for each
+       flag, and plain writes go on until 64 flags wait.
+     - ``+test=flags`` (measured wait)
+   * - F-4
+     - A domain's flags pass the slices one at a time, one every three cycles, and flags of random
+       domains and slices would run at about 0.6 writes a cycle if every descriptor were a flag.
+     - medium
+     - None. The rates are stated in the specification. The sustained rate is met with a flag in 64
+       descriptors (``+test=workload``, lowest write rate 99.31% over 30 seeds).
+     - ``+test=order`` (150 flags of one domain within three cycles each), ``+test=workload``
+   * - F-5
+     - Four flags of four domains age in consecutive cycles and take four steering slots, and a plain
+       write behind them takes 8 cycles against 7.
+     - medium
+     - None. The bound holds for writes that no aged flag delays (Latency bounds), as since R2-3.
+     - ``+test=latency`` (one cycle allowed for each flag issued meanwhile)
+   * - F-6
+     - A snoop is decided for the queue in the cycle in which the GO of its last way is cleared. The
+       specification cleared ways only from waiting masks, so the snoop could wait for ever.
+     - low
+     - The slice already clears the way from the mask being decided. The specification now says so.
+     - no directed test; the random runs reach the case only by chance (not measured)
+   * - F-7
+     - If ``flag_inside`` reached the engine a cycle after ``fr_done`` had taken the flag out of the
+       release count, a flag could skip the queue while a flag sat in a slice.
+     - low
+     - The top raises both in the cycle after the flag enters, so they overlap. The specification
+       now states it.
+     - message model (bypass conditions), ``+test=order``
+   * - F-8
+     - At the first edges after ``core_rst_n`` falls, ``desc_ready`` and ``go_ready`` still show their
+       old values, so a transfer is taken and dropped, while the interface said the ports were low
+       during the reset.
+     - low
+     - The interface now states that the ports fall at the first and second edges and that transfers
+       there are dropped. The link layer is in reset with the core then.
+     - ``+test=resets`` checks the ports from the third cycle of a reset only
+   * - F-9
+     - The first sizes of the floorplan came before the first synthesis and were too small for the
+       measured cell counts.
+     - low
+     - The outlines were derived again from the synthesized sizes (Floorplan), and they are now
+       the locked outline goals.
+     - sign-off ``goals`` (``die_area_um2``) at every level
+
+The review also worked these cases through and found them sound: a flag that skips the queue never
+passes an older flag of its domain that is queued, released, in a slice or on ``is_*``; two flags of one
+domain and one epoch released back to back; release against the 2-bit epoch wrap; a fence straight
+after a write of its domain; issue and ack forwarding on one slot; the unreported count; the aged
+flag's yield without deadlock; a flag waiting for a way depends only on GOs of issued writes; a flag
+behind an older write to its line already in the slice; per-line snoop order; the reset release
+edges; the port budgets across a channel; and the outline with its north strip.
 
 The reviews also checked and found sound the forwarding on issued-count copies A and B, the race
 between a fence and the last retire of its epoch, the per-line snoop order, the tag and fold widths,

@@ -534,6 +534,13 @@ slice's next entry slot ahead of new descriptors (Design review, R2-3), unless a
 flag's own line is waiting at the engine, which then goes first. A stream of plain writes to other
 lines therefore can't hold a released flag back for longer than that.
 
+At most one flag of a domain is in the slices at a time, and a slice holds one flag. A flag whose set is
+full waits in its slice for a GO that frees a way. Meanwhile later flags of its domain, and the released
+flags behind them, wait in the top, while plain writes of every slice and every other flag in the slices
+leave east at the full rate (Design review, L-07). Because of this rule a domain's flags leave east one
+every three cycles at best, and a descriptor stream whose flags of one domain come faster than that
+fills the flag queue, after which the descriptor input takes one descriptor for each flag that leaves.
+
 A snoop and a write to one line
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -580,6 +587,12 @@ A core reset ends, for the logic behind it, at the third rising edge of ``core_c
 ``core_rst_n`` rises, and an ``hclk`` reset at the second rising edge of ``hclk`` after ``hresetn``
 rises. The cycle that begins there is the first cycle after the reset. The minimum lengths and what a
 reset of one domain alone does are given in Specification, Resets.
+
+A core reset starts at the fall of ``core_rst_n``, but the ports follow it only at the rising
+``core_clk`` edges after that. ``desc_ready`` falls at the first edge and the east readies and credits
+at the second, because the top's units take the reset from registers of their own. A transfer taken
+at those first two edges is dropped. Since ``core_rst_n`` is asserted only together with the link
+layer's reset, the link layer offers nothing then. The table below holds from the third edge.
 
 .. list-table:: Core ports around a core reset
    :header-rows: 1

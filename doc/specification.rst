@@ -248,7 +248,9 @@ So that it can't overtake an earlier flag of its domain further on, it also take
 released flag has not yet entered its slice, while any slice holds a flag (``flag_inside``) and
 while a flag is in the ``is_*`` register or its skid entry. The engine counts a release when the
 queue pops it and uncounts it on ``fr_done``, a pulse from the top when a released flag enters its
-slice.
+slice. The top raises ``fr_done`` and ``flag_inside`` in the same cycle, the one after the flag
+enters, so the engine's release count and ``flag_inside`` overlap and no flag can skip the queue
+between them.
 
 Line slice
 ----------
@@ -385,7 +387,9 @@ path has a fixed latency whether or not the macro was read.
 
 A snoop with an empty wait mask is answered at once on ``sr_*`` with hit low, unless an earlier snoop
 to the same line is still in the snoop queue or in the queued-answer output register. In that case,
-and whenever the mask is not empty, the snoop enters the snoop queue.
+and whenever the mask is not empty, the snoop enters the snoop queue. A GO clear in the cycle of the answer or
+queue decision also clears its way from the mask of the snoop being decided, so a snoop whose last
+way retires in that cycle is answered at once with hit low.
 
 Snoop queue and answer ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -425,12 +429,35 @@ enter the slices in the order of their release. An aged flag still yields to a p
 line that waits on ``is_*``, because that write can be older than the flag and writes to one line
 must keep their order (Design review, L-01).
 
-A slice holds one flag at a time. A flag of either kind enters a slice only after the flag that
-entered it before has left east, and an aged flag that waits for this holds back no plain write. A
-flag on ``is_*`` that waits for this holds the writes behind it, which the engine's bypass conditions
-make rare. A slice can reorder writes to different sets through its set-conflict buffer, and flags leave east in
-the order in which they entered the slices, which then names each flag exactly and keeps the flags
-of a domain in order.
+A slice holds one flag at a time, and no two slices hold flags of one domain. The top keeps, for
+each slice, a bit that says it holds a flag and that flag's domain. The bit is set when a flag enters
+the slice and cleared when the issued-write merge takes the slice's flag. A released flag enters its
+slice only when
+
+* that slice holds no flag and no slice holds a flag of its domain,
+* no flag waits on ``is_*``, and
+* ``is_*`` did not wait in the previous cycle.
+
+The last rule is needed because the engine's skid entry behind ``is_*`` is not visible to the top.
+The engine loads it only in a cycle in which ``is_*`` waits, and it can hold a flag that skipped the
+queue or a plain write to the released flag's line, both older than the released flag. The flag on
+``is_*`` or in the skid is older than every released flag of its domain, because the engine lets a
+flag skip the queue only while no flag of its domain is held, released or in a slice. An aged flag
+that can't enter for these reasons holds back no plain write. A flag on ``is_*`` still waits for its
+slice to be free of flags, and it holds the writes behind it while it waits. No released flag can
+enter a slice while it is on ``is_*`` or in the skid, so that wait does not arise in practice.
+
+A flag in a slice therefore never waits for a flag in another slice, and the issued-write merge takes
+every flag as soon as it reaches its slice's output (Design review, L-07). A flag that waits in its
+slice's set-conflict buffer for a way holds back only later flags of its domain and the released
+flags behind them, which wait in the release buffers. Plain writes of every slice and the merge go on.
+Flags of one domain leave east in intake order, because at most one of them is in the slices at a
+time and they enter in release order. Flags of different domains leave in any order.
+
+A domain's flags pass through the slices one at a time. The next one enters in the cycle after the
+merge takes the one before, so with no other traffic a domain's flags leave east one every three
+cycles at best. A stream in which one domain's flags come faster than that fills the flag queue, and
+the descriptor input then takes one descriptor for each flag that leaves.
 
 GO and snoop steering
 ~~~~~~~~~~~~~~~~~~~~~
@@ -445,11 +472,13 @@ with a credit is always taken, and the snoop input register needs no skid.
 Merges
 ~~~~~~
 
-The issued writes of the four slices are merged round robin into the east output register, one a
-cycle, while the top holds an issued-write credit. Snoop answers are merged into the east response
-register with every immediate answer ahead of every queued one, round robin within each class. The
-response register has a skid entry because ``sr_ready`` must go straight into a register. Retires are merged round robin
-into one register toward the engine, one a cycle.
+The issued writes of the four slices are merged into the east output register, one a cycle, while
+the top holds an issued-write credit. A write that reached the merge earlier leaves first, and writes
+that arrive together leave in slice order. A flag takes part in the merge like a plain write. Snoop
+answers are merged into the east response register with every immediate answer ahead of every queued
+one, round robin within each class. The response register has a skid entry because ``sr_ready`` must
+go straight into a register. Retires are merged round robin into one register toward the engine, one
+a cycle.
 
 Credits
 ~~~~~~~
@@ -543,8 +572,8 @@ cycles between the designed count and the bound are kept for a repeater stage, s
      - top (merge)
 
 The write takes 4 cycles against 7, as the top-level testbench measures it (``+test=latency``), and this holds while the write's set has a free way, no
-set-conflict buffer is draining into the allocation stage, an issued-write credit is held and no aged
-flag takes the steering slot. The latency counts from the descriptor's acceptance and leaves out any
+set-conflict buffer is draining into the allocation stage, an issued-write credit is held, no aged
+flag takes the steering slot and no flag ahead of the write waits for room in the flag queue. The latency counts from the descriptor's acceptance and leaves out any
 time spent with ``desc_ready`` low.
 
 .. list-table:: Snoop miss, east input register to east output register (bound 6)

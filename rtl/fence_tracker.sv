@@ -119,11 +119,11 @@ module fence_tracker
   logic [3:0]                        slice_err_go;
   logic [3:0][10:0]                  slice_occupancy;
 
-  // flag order
-  logic [3:0] flag_allowed;
-  logic       flag_issued;
-  logic [3:0] flag_holding;
-  logic       flag_inside;
+  // flags in the slices
+  logic [3:0]                flag_issued;
+  logic [3:0]                flag_holding;
+  logic [3:0][DOMAIN_W-1:0]  flag_domain;
+  logic                      flag_inside;
 
   // events and errors
   logic       go_accepted;
@@ -401,17 +401,19 @@ module fence_tracker
     .wr_epoch     (slice_wr_epoch),
     .wr_flag      (slice_wr_flag),
     .wr_credit    (slice_wr_credit),
-    .flag_holding (flag_holding)
+    .flag_holding (flag_holding),
+    .flag_domain  (flag_domain)
   );
 
   ftr_flag_order u_flag_order (
-    .core_clk    (core_clk),
-    .rst_n       (flag_rst_n),
-    .entered     (slice_wr_flag),
-    .issued      (flag_issued),
-    .allowed     (flag_allowed),
-    .holding     (flag_holding),
-    .holding_any (flag_inside)
+    .core_clk       (core_clk),
+    .rst_n          (flag_rst_n),
+    .entered        (slice_wr_flag),
+    .entered_domain (slice_wr_domain),
+    .issued         (flag_issued),
+    .holding        (flag_holding),
+    .held_domain    (flag_domain),
+    .holding_any    (flag_inside)
   );
 
   ftr_retire_merge u_retire_merge (
@@ -435,7 +437,6 @@ module fence_tracker
     .slice_iw_addr         (slice_iw_addr),
     .slice_iw_tag          (slice_iw_tag),
     .slice_iw_flag         (slice_iw_flag),
-    .flag_allowed          (flag_allowed),
     .flag_issued           (flag_issued),
     .iw_valid              (iw_valid),
     .iw_addr               (iw_addr),

@@ -9,8 +9,7 @@ module ftr_iw_merge
   input  logic [3:0][ADDR_W-1:0]       slice_iw_addr,
   input  logic [3:0][SLICE_TAG_W-1:0]  slice_iw_tag,
   input  logic [3:0]                   slice_iw_flag,
-  input  logic [3:0]                   flag_allowed,
-  output logic                         flag_issued,
+  output logic [3:0]                   flag_issued,
 
   output logic                         iw_valid,
   output logic [ADDR_W-1:0]            iw_addr,
@@ -44,8 +43,7 @@ module ftr_iw_merge
 
   assign credit_held = credit_count != '0;
 
-  // flags leave east in the order in which they entered the slices
-  assign request = slice_iw_valid & (~slice_iw_flag | flag_allowed);
+  assign request = slice_iw_valid;
 
   // oldest first: a write that reached the merge earlier leaves first, so
   // that a queue at the east port delays each write by the older ones only
@@ -94,7 +92,7 @@ module ftr_iw_merge
   end
 
   assign issue = |slice_iw_ready;
-  assign flag_issued = issue && slice_iw_flag[winner];
+  assign flag_issued = slice_iw_ready & slice_iw_flag;
 
   // a credit that would pass the maximum is dropped
   assign error_credit_overflow = credit_in && !issue && credit_count == CREDIT_W'(IW_CREDIT_MAX);

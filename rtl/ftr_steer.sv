@@ -28,7 +28,8 @@ module ftr_steer
   output logic [3:0]                   wr_flag,
   input  logic [3:0]                   wr_credit,
 
-  input  logic [3:0]                   flag_holding
+  input  logic [3:0]                   flag_holding,
+  input  logic [3:0][DOMAIN_W-1:0]     flag_domain
 );
 
   localparam int ENTRY_W = ADDR_W + DOMAIN_W + EPOCH_W;
@@ -56,6 +57,9 @@ module ftr_steer
   logic                     next_yields;
   logic                     next_urgent;
   logic                     next_credit;
+  logic                     next_free;
+  logic                     skid_possible;
+  logic [3:0]               head_blocked;
   logic                     aged_go;
   logic                     aged_holds;
   logic                     plain_go;
@@ -72,12 +76,38 @@ module ftr_steer
   assign next_valid = order_valid[0];
   assign next_aged = head_aged[next_slice];
 
+  // a released flag waits while a slice holds a flag of its domain, and while a flag
+  // waits on is_*, which is older than every released flag of its domain
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      head_blocked[s] = 1'b0;
+      for (int t = 0; t < 4; t++) begin
+        if (flag_holding[t] && flag_domain[t] == head_entry[s][EPOCH_W +: DOMAIN_W]) begin
+          head_blocked[s] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // the engine loads its skid entry only while is_* waits, and the skid can hold a flag that the
+  // top does not see, or an older write to the flag's line, so a stall also keeps released flags out
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      skid_possible <= 1'b0;
+    end else begin
+      skid_possible <= is_valid && !is_ready;
+    end
+  end
+
+  assign next_free = !flag_holding[next_slice] && !head_blocked[next_slice] && !(is_valid && is_flag) &&
+                     !skid_possible;
+
   // an aged flag still yields to a plain write to its own line waiting at the
   // engine, because that write may be older and per-line order must hold
   assign next_yields = is_valid && is_addr == head_entry[next_slice][ENTRY_W-1 -: ADDR_W];
-  // an aged flag whose slice still holds a flag can't go, so it holds back nothing
-  assign next_urgent = next_aged && !next_yields && !flag_holding[next_slice];
-  assign next_credit = credit_ok[next_slice] && !flag_holding[next_slice];
+  // an aged flag that can't enter holds back nothing
+  assign next_urgent = next_aged && !next_yields && next_free;
+  assign next_credit = credit_ok[next_slice] && next_free;
 
   // an aged flag that can go holds back the plain write of every slice, so
   // that at most one write enters the slices a cycle

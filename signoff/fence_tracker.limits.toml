@@ -85,3 +85,7 @@ max = 7
 [[goal]]
 figure = "bench_snoop_latency_cycles"
 max = 6
+
+[[goal]]
+figure = "die_area_um2"
+max = 86390

@@ -11,6 +11,8 @@ module fence_tracker_tb;
   localparam int WRITE_BOUND = 7;
   localparam int SNOOP_BOUND = 6;
   localparam int SNOOP_CYCLES = 5;
+  localparam int DOMAIN_FLAG_CYCLES = 3;
+  localparam int FLAG_QUEUE_DEPTH = 64;
   localparam int CORE_RESET_MIN = 8;
   localparam int HRESET_MIN = 4;
   localparam int ZERO_CYCLES = 128;
@@ -605,7 +607,7 @@ module fence_tracker_tb;
         busy++;
     w_setfull[x] = (busy > 4) || (set_blocked[place_of(line)] != 0);
     w_idle[x] = iw_idle_t;
-    w_elig[x] = !w_setfull[x] && (kind == 0) && !fence_waits() && slice_conflicts[slice_of(line)] == 0;
+    w_elig[x] = !w_setfull[x] && (kind == 0) && !fence_waits() && !flag_queue_full() && slice_conflicts[slice_of(line)] == 0;
     set_busy[place_of(line)]++;
     if (w_setfull[x]) begin
       set_blocked[place_of(line)]++;
@@ -1028,6 +1030,12 @@ module fence_tracker_tb;
   endfunction
 
   // closed and unreported epochs of a domain
+  // a flag ahead of a write can wait at the epoch stage for room in the flag queue, and the write's
+  // latency bound does not hold while the queue can be full
+  function automatic bit flag_queue_full();
+    return cnt_flag_accept - cnt_flag_issue >= FLAG_QUEUE_DEPTH;
+  endfunction
+
   function automatic bit fence_waits();
     for (int d = 0; d < 128; d++)
       if (dom_tail[d] - dom_report[d] > 3)
@@ -2246,6 +2254,7 @@ module fence_tracker_tb;
     logic [45:0] line;
     logic [45:0] plain_line;
     int pending;
+    int flags_left;
     int resp;
     sr_ready_pct = 100;
     latency_check = 1'b1;
@@ -2315,9 +2324,13 @@ module fence_tracker_tb;
       push_write(0, 8, random_line());
     end
     wait_west_empty();
-    wait_core(200);
+    // one flag of a domain is in the slices at a time, so the flags still to go are given the
+    // stated pass time each
+    flags_left = 150 - (cnt_flag_issue - pending);
+    wait_core(DOMAIN_FLAG_CYCLES * flags_left + 20);
     if (cnt_flag_issue - pending != 150)
-      fail($sformatf("%0d of 150 free flags issued while domain 3 waits", cnt_flag_issue - pending));
+      fail($sformatf("%0d of 150 free flags issued while domain 3 waits (%0d left when the input emptied)",
+                     cnt_flag_issue - pending, flags_left));
     release_line(line);
     drain(3000);
 
