@@ -278,7 +278,7 @@ in the same step, found F-1 and F-2 on its own as well. Rows F-1 to F-9 are that
        the same domain, it would have left east ahead of the older skipped flag.
      - high
      - A released flag does not enter a slice in the cycle after one in which ``is_*`` waited, since
-       only such a cycle can load the skid.
+       only such a cycle can load the skid, nor while a flag is on ``is_*``.
      - message model (the variant without the rule fails), ``+test=flags``
    * - F-2
      - A plain write to line L waits in the skid behind a write that has no credit. A flag to L is
@@ -300,12 +300,12 @@ in the same step, found F-1 and F-2 on its own as well. Rows F-1 to F-9 are that
        flag, and plain writes go on until 64 flags wait.
      - ``+test=flags`` (measured wait)
    * - F-4
-     - A domain's flags pass the slices one at a time, one every three cycles, and flags of random
+     - A domain's flags pass the slices one at a time, one every four cycles, and flags of random
        domains and slices would run at about 0.6 writes a cycle if every descriptor were a flag.
      - medium
      - None. The rates are stated in the specification. The sustained rate is met with a flag in 64
-       descriptors (``+test=workload``, lowest write rate 99.31% over 30 seeds).
-     - ``+test=order`` (150 flags of one domain within three cycles each), ``+test=workload``
+       descriptors (``+test=workload``, lowest write rate 99.33% over 30 seeds).
+     - ``+test=order`` (150 flags of one domain within four cycles each), ``+test=workload``
    * - F-5
      - Four flags of four domains age in consecutive cycles and take four steering slots, and a plain
        write behind them takes 8 cycles against 7.

@@ -538,7 +538,7 @@ At most one flag of a domain is in the slices at a time, and a slice holds one f
 full waits in its slice for a GO that frees a way. Meanwhile later flags of its domain, and the released
 flags behind them, wait in the top, while plain writes of every slice and every other flag in the slices
 leave east at the full rate (Design review, L-07). Because of this rule a domain's flags leave east one
-every three cycles at best, and a descriptor stream whose flags of one domain come faster than that
+every four cycles at best, and a descriptor stream whose flags of one domain come faster than that
 fills the flag queue, after which the descriptor input takes one descriptor for each flag that leaves.
 
 A snoop and a write to one line

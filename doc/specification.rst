@@ -454,10 +454,11 @@ flags behind them, which wait in the release buffers. Plain writes of every slic
 Flags of one domain leave east in intake order, because at most one of them is in the slices at a
 time and they enter in release order. Flags of different domains leave in any order.
 
-A domain's flags pass through the slices one at a time. The next one enters in the cycle after the
-merge takes the one before, so with no other traffic a domain's flags leave east one every three
-cycles at best. A stream in which one domain's flags come faster than that fills the flag queue, and
-the descriptor input then takes one descriptor for each flag that leaves.
+A domain's flags pass through the slices one at a time. The domain check is made one cycle ahead,
+from registers, so the next flag of a domain enters in the second cycle after the merge takes the
+one before, and with no other traffic a domain's flags leave east one every four cycles at best. A
+stream in which one domain's flags come faster than that fills the flag queue, and the descriptor
+input then takes one descriptor for each flag that leaves.
 
 GO and snoop steering
 ~~~~~~~~~~~~~~~~~~~~~

@@ -58,8 +58,10 @@ module ftr_steer
   logic                     next_urgent;
   logic                     next_credit;
   logic                     next_free;
-  logic                     skid_possible;
+  logic                     stalled;
   logic [3:0]               head_blocked;
+  logic [3:0]               head_loads;
+  logic [3:0][ENTRY_W-1:0]  tail_entry;
   logic                     aged_go;
   logic                     aged_holds;
   logic                     plain_go;
@@ -76,31 +78,57 @@ module ftr_steer
   assign next_valid = order_valid[0];
   assign next_aged = head_aged[next_slice];
 
-  // a released flag waits while a slice holds a flag of its domain, and while a flag
-  // waits on is_*, which is older than every released flag of its domain
+  // domain check, registered: each buffer head as it will be after this edge, against the flags
+  // that the slices will hold after it. A flag that leaves east at this edge is still counted, which
+  // only delays the next flag of its domain by a cycle
+  logic [3:0][DOMAIN_W-1:0] head_domain_next;
+  logic [DOMAIN_W-1:0]      entering_domain;
+  logic                     entering;
+
+  assign entering = flag_go || (plain_go && is_flag);
+  assign entering_domain = flag_go ? head_entry[next_slice][EPOCH_W +: DOMAIN_W] : is_domain;
+
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      head_blocked[s] = 1'b0;
-      for (int t = 0; t < 4; t++) begin
-        if (flag_holding[t] && flag_domain[t] == head_entry[s][EPOCH_W +: DOMAIN_W]) begin
-          head_blocked[s] = 1'b1;
+      if (head_loads[s] && tail_valid[s]) begin
+        head_domain_next[s] = tail_entry[s][EPOCH_W +: DOMAIN_W];
+      end else if (head_loads[s]) begin
+        head_domain_next[s] = fr_domain;
+      end else begin
+        head_domain_next[s] = head_entry[s][EPOCH_W +: DOMAIN_W];
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      head_blocked <= '0;
+    end else begin
+      for (int s = 0; s < 4; s++) begin
+        head_blocked[s] <= entering && entering_domain == head_domain_next[s];
+        for (int t = 0; t < 4; t++) begin
+          if (flag_holding[t] && flag_domain[t] == head_domain_next[s]) begin
+            head_blocked[s] <= 1'b1;
+          end
         end
       end
     end
   end
 
-  // the engine loads its skid entry only while is_* waits, and the skid can hold a flag that the
-  // top does not see, or an older write to the flag's line, so a stall also keeps released flags out
+  // the engine's skid entry behind is_* can hold a flag that skipped the queue, or a write to a
+  // released flag's line, both older than the released flag, and the top does not see it. The skid
+  // fills only while is_* waits, so released flags stay out in the cycle after is_* waits, and
+  // while a flag is on is_*
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      skid_possible <= 1'b0;
+      stalled <= 1'b0;
     end else begin
-      skid_possible <= is_valid && !is_ready;
+      stalled <= is_valid && !is_ready;
     end
   end
 
-  assign next_free = !flag_holding[next_slice] && !head_blocked[next_slice] && !(is_valid && is_flag) &&
-                     !skid_possible;
+  assign next_free = !flag_holding[next_slice] && !head_blocked[next_slice] && !stalled &&
+                     !(is_valid && is_flag);
 
   // an aged flag still yields to a plain write to its own line waiting at the
   // engine, because that write may be older and per-line order must hold
@@ -211,6 +239,7 @@ module ftr_steer
     assign pop[s] = flag_grant[s];
 
     assign head_load = (pop[s] && tail_valid[s]) || (push[s] && (!head_valid[s] || pop[s]));
+    assign head_loads[s] = head_load;
     assign tail_load = push[s] && head_valid[s] && (tail_valid[s] || !pop[s]);
 
     // ages saturate at the limit
@@ -254,6 +283,7 @@ module ftr_steer
     end
 
     assign head_entry[s] = head_data;
+    assign tail_entry[s] = tail_data;
 
     always_ff @(posedge core_clk) begin
       if (!rst_n) begin

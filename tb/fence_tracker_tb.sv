@@ -11,7 +11,7 @@ module fence_tracker_tb;
   localparam int WRITE_BOUND = 7;
   localparam int SNOOP_BOUND = 6;
   localparam int SNOOP_CYCLES = 5;
-  localparam int DOMAIN_FLAG_CYCLES = 3;
+  localparam int DOMAIN_FLAG_CYCLES = 4;
   localparam int FLAG_QUEUE_DEPTH = 64;
   localparam int CORE_RESET_MIN = 8;
   localparam int HRESET_MIN = 4;
@@ -2400,6 +2400,318 @@ module fence_tracker_tb;
     drain(4000);
   endtask
 
+  // line in a chosen slice, away from one place
+  function automatic logic [45:0] line_in_slice(int slice, int avoid_place);
+    logic [45:0] a;
+    a = line_at(slice, rnd(255), rnd36());
+    while (place_of(a) == avoid_place)
+      a = line_at(slice, rnd(255), rnd36());
+    return a;
+  endfunction
+
+  function automatic logic [45:0] line_away_from(int avoid_place);
+    logic [45:0] a;
+    a = random_line();
+    while (place_of(a) == avoid_place)
+      a = random_line();
+    return a;
+  endfunction
+
+  // latest write of a line, plain or flag
+  function automatic int write_of_line(logic [45:0] line, bit f);
+    if (line_hist.exists(line))
+      for (int k = line_hist[line].size() - 1; k >= 0; k--)
+        if (w_flag[line_hist[line][k] % NW] == f)
+          return line_hist[line][k];
+    return -1;
+  endfunction
+
+  function automatic int issue_time(int w);
+    if (w < 0)
+      return -1;
+    return w_ti[w % NW];
+  endfunction
+
+  // thirteen writes to one line fill its set, the slice's set-conflict buffer and its input
+  // buffer, so the last one waits on is_* for a credit until the line's GOs are let go
+  task automatic stall_slice(logic [45:0] line, int domain);
+    hold_line[line] = 1'b1;
+    for (int i = 0; i < 13; i++)
+      push_write(0, domain, line);
+  endtask
+
+  // four held writes fill a set, and a flag to that set then waits in its slice for a way
+  task automatic flag_on_full_set(logic [45:0] line, int domain, logic [45:0] flag_line, int flag_domain);
+    hold_line[line] = 1'b1;
+    for (int i = 0; i < 4; i++)
+      push_write(0, domain, line);
+    push_write(1, flag_domain, flag_line);
+    wait_west_empty();
+    wait_core(30);
+    if (issued_writes_of_line(line) != 4 || issue_time(write_of_line(flag_line, 1)) >= 0)
+      fail($sformatf("set of %h not full with the flag waiting: %0d writes issued, flag issued %b",
+                     line, issued_writes_of_line(line), issue_time(write_of_line(flag_line, 1)) >= 0));
+  endtask
+
+  // plain writes at the full rate, with a flag every so often
+  function automatic void push_stream(int count, int avoid_place, int flag_every, int flag_domain_a, int flag_domain_b,
+                                      int flag_slice_mask, ref logic [45:0] flag_lines [$]);
+    for (int i = 0; i < count; i++) begin
+      if (flag_every > 0 && i % flag_every == flag_every - 1) begin
+        logic [45:0] l;
+        int s;
+        s = rnd(4);
+        while (!flag_slice_mask[s])
+          s = rnd(4);
+        l = line_in_slice(s, avoid_place);
+        flag_lines.push_back(l);
+        push_write(1, (i / flag_every) % 2 == 0 ? flag_domain_a : flag_domain_b, l);
+      end else begin
+        push_write(0, rnd(90), line_away_from(avoid_place));
+      end
+    end
+  endfunction
+
+  task automatic run_flags();
+    int window;
+    int c0;
+    int w0;
+    int i0;
+    int slice_taken [4];
+    int slice_left [4];
+    real wr;
+    real ir;
+    sr_ready_pct = 100;
+    fc_ready_pct = 100;
+    latency_check = 1'b0;
+    snoop_on = 1'b0;
+    rtt_min = 24;
+    rtt_max = 24;
+
+    // released flag behind an older plain write to its line in the engine's skid
+    for (int round = 0; round < 4; round++) begin
+      logic [45:0] stalled;
+      logic [45:0] held;
+      logic [45:0] line;
+      logic [45:0] other_flag;
+      int s_stall;
+      int s_line;
+      int s_other;
+      int p;
+      int f;
+      s_stall = round;
+      s_line = (round + 1) % 4;
+      s_other = (round + 2) % 4;
+
+      // a flag of another domain waits in a third slice, so that the flag to the line takes the queue
+      held = line_in_slice(s_other, -1);
+      other_flag = line_at(s_other, set_of(held), rnd36());
+      flag_on_full_set(held, 34, other_flag, 33);
+
+      stalled = line_in_slice(s_stall, -1);
+      line = line_in_slice(s_line, -1);
+      stall_slice(stalled, 30);
+      push_write(0, 31, line);
+      push_write(1, 32, line);
+      wait_west_empty();
+      wait_core(FLAG_AGE_LIMIT + 30);
+      p = write_of_line(line, 0);
+      f = write_of_line(line, 1);
+      if (p < 0 || f < 0 || issue_time(p) >= 0 || issued_writes_of_line(stalled) != 4) begin
+        fail($sformatf("flags skid round %0d not reached: plain %0d flag %0d, plain issued at %0d, %0d writes of the stalled line issued",
+                       round, p, f, issue_time(p), issued_writes_of_line(stalled)));
+      end else begin
+        $display("flags skid round %0d: slice %0d stalled at cycle %0d, plain write to %h taken at %0d and flag at %0d, flag issued %s",
+                 round, s_stall, w_ta[(p - 1) % NW], line, w_ta[p % NW], w_ta[f % NW],
+                 issue_time(f) >= 0 ? $sformatf("at %0d", issue_time(f)) : "not yet");
+      end
+      release_line(stalled);
+      wait_issued(line, 2, 2000);
+      if (p >= 0 && f >= 0) begin
+        $display("flags skid round %0d: plain write to %h issued at %0d, flag at %0d", round, line, issue_time(p), issue_time(f));
+        if (issue_time(f) < 0 || issue_time(p) < 0 || issue_time(f) <= issue_time(p))
+          fail($sformatf("flag to %h issued at %0d, not after the older plain write to its line (issued at %0d)",
+                         line, issue_time(f), issue_time(p)));
+      end
+      release_line(held);
+      drain(3000);
+    end
+
+    // released flag behind an older flag of its domain that skipped the queue into the skid
+    for (int round = 0; round < 4; round++) begin
+      logic [45:0] stalled;
+      logic [45:0] first;
+      logic [45:0] second;
+      int s_stall;
+      int d;
+      int f1;
+      int f2;
+      s_stall = (round + 3) % 4;
+      d = 40 + round;
+      stalled = line_in_slice(s_stall, -1);
+      first = line_in_slice(round % 2 == 0 ? round : (round + 1) % 4, -1);
+      second = line_in_slice((round + 1) % 4, -1);
+      stall_slice(stalled, 30);
+      push_write(1, d, first);
+      push_write(1, d, second);
+      wait_west_empty();
+      wait_core(FLAG_AGE_LIMIT + 30);
+      f1 = write_of_line(first, 1);
+      f2 = write_of_line(second, 1);
+      if (f1 < 0 || f2 < 0 || issue_time(f1) >= 0 || issued_writes_of_line(stalled) != 4) begin
+        fail($sformatf("flags bypass round %0d not reached: flags %0d %0d, first issued at %0d, %0d writes of the stalled line issued",
+                       round, f1, f2, issue_time(f1), issued_writes_of_line(stalled)));
+      end else begin
+        $display("flags bypass round %0d: slice %0d stalled, domain %0d flags to slices %0d and %0d taken at %0d and %0d, second issued %s",
+                 round, s_stall, d, slice_of(first), slice_of(second), w_ta[f1 % NW], w_ta[f2 % NW],
+                 issue_time(f2) >= 0 ? $sformatf("at %0d", issue_time(f2)) : "not yet");
+      end
+      release_line(stalled);
+      wait_issued(second, 1, 2000);
+      wait_issued(first, 1, 2000);
+      if (f1 >= 0 && f2 >= 0) begin
+        $display("flags bypass round %0d: first flag issued at %0d, second at %0d", round, issue_time(f1), issue_time(f2));
+        if (issue_time(f1) < 0 || issue_time(f2) <= issue_time(f1))
+          fail($sformatf("domain %0d flags left east out of intake order: first at %0d, second at %0d", d, issue_time(f1), issue_time(f2)));
+      end
+      drain(3000);
+    end
+
+    // one domain's flag waits for a way while other flags and plain writes stream
+    // each of the other flags is released and, once aged, takes a steering slot from the plain
+    // writes, so the input may lose one cycle for each of them; a flag in 128 keeps 99%
+    rtt_min = 64;
+    rtt_max = 64;
+    begin
+      logic [45:0] held;
+      logic [45:0] waiting;
+      logic [45:0] others [$];
+      int place;
+      int f0;
+      int flags_then;
+      int pending;
+      int lost;
+      held = line_in_slice(0, -1);
+      place = place_of(held);
+      waiting = line_at(0, set_of(held), rnd36());
+      flag_on_full_set(held, 90, waiting, 91);
+      window = 2000;
+      for (int phase = 0; phase < 3; phase++) begin
+        int every;
+        every = phase == 0 ? 128 : (phase == 1 ? 48 : 32);
+        push_stream(window + 300, place, every, 94, 95, 4'b1110, others);
+        wait_core(300);
+        c0 = cyc;
+        w0 = cnt_write;
+        i0 = cnt_iw;
+        f0 = cnt_flag_issue;
+        flag_wait_max = 0;
+        for (int s = 0; s < 4; s++) begin
+          slice_taken[s] = slice_accept[s];
+          slice_left[s] = slice_issue[s];
+        end
+        wait_core(window);
+        wr = 100.0 * real'(cnt_write - w0) / real'(window);
+        ir = 100.0 * real'(cnt_iw - i0) / real'(window);
+        flags_then = cnt_flag_issue - f0;
+        pending = cnt_flag_accept - cnt_flag_issue - 1;
+        lost = window - (cnt_write - w0);
+        $display("flags way wait, a flag in %0d: flag of domain 91 to %h %s, %0d writes taken and %0d issued in %0d cycles, %0d flags of domains 94 and 95 issued (longest %0d cycles), %0d held at the end",
+                 every, waiting, issue_time(write_of_line(waiting, 1)) >= 0 ? "issued" : "still waiting",
+                 cnt_write - w0, cnt_iw - i0, window, flags_then, flag_wait_max, pending);
+        for (int s = 0; s < 4; s++)
+          $display("flags way wait, a flag in %0d: slice %0d took %0d writes and issued %0d", every, s,
+                   slice_accept[s] - slice_taken[s], slice_issue[s] - slice_left[s]);
+        $display("FIGURE flag_way_wait_%0d_write_rate_pct %0.2f", every, wr);
+        $display("FIGURE flag_way_wait_%0d_issue_rate_pct %0.2f", every, ir);
+        $display("FIGURE flag_way_wait_%0d_other_flags %0d", every, flags_then);
+        $display("FIGURE flag_way_wait_%0d_other_flag_cycles %0d", every, flag_wait_max);
+        if (issue_time(write_of_line(waiting, 1)) >= 0)
+          fail("flags way wait not reached: the flag to the full set issued while its set was held");
+        if (phase == 0 && (wr < 99.0 || ir < 99.0))
+          fail($sformatf("a flag waiting for a way, a flag in %0d: write rate %0.2f%%, issue rate %0.2f%%, goal 99%%", every, wr, ir));
+        if (lost > flags_then + 8)
+          fail($sformatf("a flag waiting for a way, a flag in %0d: input lost %0d cycles with %0d other flags issued", every, lost, flags_then));
+        if ((cnt_write - w0) - (cnt_iw - i0) > 16)
+          fail($sformatf("a flag waiting for a way: merge issued %0d of %0d writes taken", cnt_iw - i0, cnt_write - w0));
+        for (int s = 0; s < 4; s++)
+          if ((slice_accept[s] - slice_taken[s]) - (slice_issue[s] - slice_left[s]) > 16)
+            fail($sformatf("a flag waiting for a way: slice %0d took %0d writes and issued %0d", s,
+                           slice_accept[s] - slice_taken[s], slice_issue[s] - slice_left[s]));
+        if (flags_then < (window / every) * 8 / 10 || pending > 4)
+          fail($sformatf("a flag waiting for a way, a flag in %0d: %0d flags of other domains issued, %0d held at the end",
+                         every, flags_then, pending));
+        if (flag_wait_max > FLAG_AGE_LIMIT + 24)
+          fail($sformatf("a flag waiting for a way: a flag of another domain waited %0d cycles, bound %0d",
+                         flag_wait_max, FLAG_AGE_LIMIT + 24));
+      end
+      release_line(held);
+      wait_issued(waiting, 1, 400);
+      drain(4000);
+    end
+
+    // a released flag whose domain has a flag waiting for a way holds back a later released flag
+    begin
+      logic [45:0] held;
+      logic [45:0] first;
+      logic [45:0] second;
+      logic [45:0] behind;
+      logic [45:0] none [$];
+      int place;
+      int fa1;
+      int fa2;
+      int fb;
+      int freed;
+      held = line_in_slice(0, -1);
+      place = place_of(held);
+      first = line_at(0, set_of(held), rnd36());
+      flag_on_full_set(held, 90, first, 92);
+      second = line_in_slice(1, place);
+      behind = line_in_slice(2, place);
+      push_write(1, 92, second);
+      push_write(1, 93, behind);
+      window = 1200;
+      push_stream(window + 400, place, 0, 0, 0, 4'b1111, none);
+      wait_core(200);
+      fa1 = write_of_line(first, 1);
+      fa2 = write_of_line(second, 1);
+      fb = write_of_line(behind, 1);
+      if (fa1 < 0 || fa2 < 0 || fb < 0)
+        fail("flags release order not reached: a flag was not taken");
+      c0 = cyc;
+      w0 = cnt_write;
+      i0 = cnt_iw;
+      wait_core(window);
+      wr = 100.0 * real'(cnt_write - w0) / real'(window);
+      ir = 100.0 * real'(cnt_iw - i0) / real'(window);
+      $display("flags release order: domain 92 flags to slices 0 and 1 and domain 93 flag to slice 2, issued at %0d %0d %0d by cycle %0d",
+               issue_time(fa1), issue_time(fa2), issue_time(fb), cyc);
+      $display("FIGURE flag_blocked_write_rate_pct %0.2f", wr);
+      $display("FIGURE flag_blocked_issue_rate_pct %0.2f", ir);
+      if (wr < 99.0 || ir < 99.0)
+        fail($sformatf("released flags held in release order: write rate %0.2f%%, issue rate %0.2f%%, goal 99%%", wr, ir));
+      if (issue_time(fa1) >= 0)
+        fail("flags release order not reached: the flag to the full set issued while its set was held");
+
+      // the domain 93 flag must go once the way frees, however long it waited before
+      freed = cyc;
+      release_line(held);
+      for (int n = 0; n < 400 && (issue_time(fb) < 0 || issue_time(fa2) < 0); n++)
+        @(posedge core_clk);
+      if (issue_time(fb) < 0 || issue_time(fa2) < 0) begin
+        fail($sformatf("released flags still held 400 cycles after the way freed: domain 92 second flag %0d, domain 93 flag %0d",
+                       issue_time(fa2), issue_time(fb)));
+      end else begin
+        $display("FIGURE flag_release_order_wait_cycles %0d", issue_time(fb) - w_ta[fb % NW]);
+        $display("flags release order: domain 93 flag taken at %0d, way freed at %0d, issued at %0d (%0d cycles after the way)",
+                 w_ta[fb % NW], freed, issue_time(fb), issue_time(fb) - freed);
+      end
+      if (issue_time(fa2) >= 0 && issue_time(fa2) <= issue_time(fa1))
+        fail($sformatf("domain 92 flags left east out of intake order: first at %0d, second at %0d", issue_time(fa1), issue_time(fa2)));
+      drain(4000);
+    end
+  endtask
+
   task automatic run_ahb();
     int resp;
     int tg;
@@ -3662,6 +3974,7 @@ module fence_tracker_tb;
       "latency": run_latency();
       "link": run_link();
       "order": run_order();
+      "flags": run_flags();
       "ahb": run_ahb();
       "errors": run_errors();
       "resets": run_resets();
