@@ -93,7 +93,7 @@ export FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 export BUILD_DIR
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLOW_MACRO_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(FAST_MACRO_LIBS)
-export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SLOW_MACRO_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(if $(TYPICAL_MACRO_LIBS),$(TYPICAL_MACRO_LIBS),$(SLOW_MACRO_LIBS))
 
 OPENROAD := openroad -exit -no_init -threads $(NUM_CORES)
 
@@ -188,7 +188,7 @@ CTS_VARIABLES := CTS_ROOT_BUFFER CTS_BUFFERS CTS_MACRO_BUFFER CTS_CLUSTER_SIZE C
 CTS_SCRIPTS := $(SCRIPTS)/load.tcl $(SCRIPTS)/cts.tcl $(SCRIPTS)/stage_figures.tcl
 ifdef CLOCK_TRUNK_REACH
 CTS_SCRIPTS += $(SCRIPTS)/top_clock.tcl
-CTS_VARIABLES += CLOCK_TRUNK_REACH CLOCK_LEAF_REACH CLOCK_PAD_MASTERS CLOCK_SLICE_LAG VIEW_CHECK_DERATE
+CTS_VARIABLES += CLOCK_TRUNK_REACH CLOCK_LEAF_REACH CLOCK_PAD_MASTERS CLOCK_SLICE_LAG VIEW_CHECK_DERATE PORT_HOLD_MARGIN
 endif
 
 $(BUILD_DIR)/cts.hash: $(BUILD_DIR)/placed.odb FORCE
@@ -209,11 +209,21 @@ $(BUILD_DIR)/groute.odb: $(BUILD_DIR)/groute.hash
 	tail -n +2 $(BUILD_DIR)/reports/groute.csv | sed 's/^/$(RUN),/' >> runs/runs.csv
 
 # detailed route and fill
+# at the top, hold misses left at any corner in either mode get delay cells and slew misses larger
+# drivers, routed incrementally in the router's own database
+DROUTE_SCRIPTS := $(SCRIPTS)/load.tcl $(SCRIPTS)/droute.tcl $(SCRIPTS)/stage_figures.tcl
+DROUTE_VARIABLES := $(ROUTE_VARIABLES) FILL_CELLS
+ifdef ECO_HOLD_BUFFER
+DROUTE_SCRIPTS += $(SCRIPTS)/eco_hold.tcl
+DROUTE_VARIABLES += ECO_HOLD_BUFFER ECO_HOLD_MARGIN TYPICAL_LIB_FILES
+endif
+
 $(BUILD_DIR)/droute.hash: $(BUILD_DIR)/groute.odb FORCE
-	$(call stamp,$< $(SDC_FILE) $(SCRIPTS)/load.tcl $(SCRIPTS)/droute.tcl $(SCRIPTS)/stage_figures.tcl,$(ROUTE_VARIABLES) FILL_CELLS)
+	$(call stamp,$< $(SDC_FILE) $(DROUTE_SCRIPTS),$(DROUTE_VARIABLES))
 
 $(BUILD_DIR)/routed.odb: $(BUILD_DIR)/droute.hash
 	$(call openroad,droute)
+	$(if $(ECO_HOLD_BUFFER),$(call openroad,eco_hold))
 	tail -n +2 $(BUILD_DIR)/reports/droute.csv | sed 's/^/$(RUN),/' >> runs/runs.csv
 
 # repair on the routed layout
@@ -335,7 +345,7 @@ endif
 SIGNOFF_JOBS ?= 4
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: model model-test function-% early-% ci ci-function ci-early ci-synth-top four-state scan-shift-% flat-timing flat-timing-rev2
+.PHONY: model model-test function-% early-% ci ci-function ci-early ci-line_slice ci-early-epoch_engine ci-early-fence_tracker ci-synth-top four-state scan-shift-% flat-timing flat-timing-rev2
 
 model:
 	model/run_models.sh build/model
@@ -343,8 +353,10 @@ model:
 model-test:
 	python3 model/test_ftr_model.py
 
+# the top's mutants take most of the time, so the top gets more jobs than the partitions
+FUNCTION_JOBS_fence_tracker ?= 8
 function-%:
-	signoff run signoff/$*.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/function_$*
+	signoff run signoff/$*.toml --only $(FUNCTION_CHECKS) -j $(or $(FUNCTION_JOBS_$*),$(SIGNOFF_JOBS)) --out build/signoff/function_$*
 
 # continuous integration
 # the main partition is placed; the engine is judged on its netlist, and the top on a netlist
@@ -362,6 +374,13 @@ early-epoch_engine: synth-epoch_engine
 	signoff run signoff/epoch_engine.toml --early build/epoch_engine/synth.v -j $(SIGNOFF_JOBS)
 early-fence_tracker: ci-synth-top
 	signoff run signoff/fence_tracker.toml --early build/fence_tracker_ci/synth.v -j $(SIGNOFF_JOBS)
+
+# read-back of each level's hand-off views in a fresh session, from build/handoff and the kit only
+handoff-check: $(addprefix handoff-check-,$(LEVELS))
+	@:
+handoff-check-%:
+	@mkdir -p build/handoff_check
+	HANDOFF_LEVEL=$* openroad -exit -no_init -threads 2 scripts/handoff_readback.tcl 2>&1 | tee build/handoff_check/$*.log
 
 # four-state simulation of the RTL, in which no control output may be unknown after reset
 four-state:
@@ -396,25 +415,46 @@ scan-shift-fence_tracker_rev2:
 SIGNOFF_RECORD := build/signoff/summary.txt
 
 .PHONY: signoff
+# the partitions first, side by side, then their views, then both revisions of the top side by side;
+# every level's sign-off and the project's own checks then run four at a time
+OWN_CHECKS := $(addprefix check-final-,$(LEVELS)) $(addprefix scan-shift-,$(LEVELS)) four-state flat-timing \
+  flat-timing-rev2 $(addprefix top-ir-,$(TOPS))
+
 signoff:
-	$(MAKE) --no-print-directory $(addprefix gds-,$(LEVELS)) $(addprefix abstract-,$(PARTITIONS))
+	$(MAKE) --no-print-directory -j 2 gds-line_slice gds-epoch_engine
+	$(MAKE) --no-print-directory -j 2 abstract-line_slice abstract-epoch_engine
+	$(MAKE) --no-print-directory -j 2 gds-fence_tracker gds-fence_tracker_rev2
+	$(MAKE) --no-print-directory bumps
 	@mkdir -p build/signoff
+	-$(MAKE) --no-print-directory -k -j 4 $(addprefix signoff-run-,$(LEVELS)) $(addprefix signoff-check-,$(OWN_CHECKS))
 	@: > $(SIGNOFF_RECORD)
-	@for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) > build/signoff/$$level.log 2>&1; \
-	  echo "$$level: $$(tail -n 1 build/signoff/$$level.log)" | tee -a $(SIGNOFF_RECORD); \
-	done
-	@for check in $(addprefix check-final-,$(LEVELS)) $(addprefix scan-shift-,$(LEVELS)) four-state flat-timing flat-timing-rev2 $(addprefix top-ir-,$(TOPS)); do \
-	  if $(MAKE) --no-print-directory $$check > build/signoff/$$check.log 2>&1; then result=PASS; else result=FAIL; fi; \
-	  echo "$$check: $$result" | tee -a $(SIGNOFF_RECORD); \
-	done
+	@for level in $(LEVELS); do echo "$$level: $$(tail -n 1 build/signoff/$$level.log)" | tee -a $(SIGNOFF_RECORD); done
+	@for check in $(OWN_CHECKS); do echo "$$check: $$(cat build/signoff/$$check.result)" | tee -a $(SIGNOFF_RECORD); done
 	@if grep -qv -e ": SIGNOFF PASS" -e ": PASS" $(SIGNOFF_RECORD); then echo "make signoff: not signed off"; exit 1; fi
 	@echo "make signoff: every level passed"
+
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run, after a change that moves the figures
+signoff-run-%:
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff/$*.log 2>&1
+
+# an own check that can't run fails, so its result is FAIL unless it ends well
+signoff-check-%:
+	@echo FAIL > build/signoff/$*.result
+	$(MAKE) --no-print-directory $* > build/signoff/$*.log 2>&1
+	@echo PASS > build/signoff/$*.result
 
 ci-function: model-test four-state $(addprefix function-,$(DESIGNS))
 
 ci-early: $(addprefix early-,$(DESIGNS))
 
 ci:
-	$(MAKE) --no-print-directory -j 3 ci-function ci-place ci-synth-top synth-epoch_engine
-	$(MAKE) --no-print-directory ci-early check-floorplan-line_slice
+	$(MAKE) --no-print-directory -j 8 ci-function ci-line_slice ci-early-epoch_engine ci-early-fence_tracker
+
+# each level's layout checks run in a chain of their own, beside the function checks
+ci-line_slice: ci-place
+	$(MAKE) --no-print-directory early-line_slice
+	$(MAKE) --no-print-directory check-floorplan-line_slice
+ci-early-epoch_engine:
+	$(MAKE) --no-print-directory early-epoch_engine
+ci-early-fence_tracker:
+	$(MAKE) --no-print-directory early-fence_tracker

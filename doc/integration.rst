@@ -1,57 +1,277 @@
 Integration notes
 =================
 
-These notes are for the chip team that places ``fence_tracker`` between the RDMA transmit engine
-(west) and the coherent link layer (east). The ports, link rules and registers are specified in the
-Interface chapter, and the outline, pins and grid in the Floorplan chapter.
+``fence_tracker`` is placed between the RDMA transmit engine on its west edge and the coherent link
+layer on its east edge. It is delivered as a hard macro in two revisions. The base revision
+``fence_tracker`` keeps the north tenth of its outline free of cells, straps and signal routes, and the
+second revision ``fence_tracker_rev2`` cedes that tenth to the link controller. Both revisions contain
+the same module ``fence_tracker``, the same partitions at the same positions and the same pins. The
+ports, link rules and registers are specified in Interface, and the floorplan and power grid are
+derived in Floorplan.
+
+Outline and pins
+----------------
+
+.. list-table:: Outlines
+   :header-rows: 1
+
+   * - Revision
+     - Outline (um)
+     - North edge
+   * - ``fence_tracker``
+     - 332.586 x 259.740
+     - The north 26.19 um is a reserve. It holds no cell, no strap and no signal route, and M1 to M7
+       are obstructed over it, except for a corridor 6.48 um wide above the east strip that carries
+       the two error outputs.
+   * - ``fence_tracker_rev2``
+     - 332.586 x 233.550
+     - The outline ends one core margin (1.08 um) above the partitions. The error outputs stand on
+       the new north edge.
+
+The pin order of the base revision is given by ``flow/fence_tracker/pins.csv``, which lists every
+signal port with its layer, centre, size and edge, measured from the die's south-west corner. The
+second revision places every pin at exactly the same coordinates, and moves only the two error
+outputs straight down to its own north edge. Pins on the west and east edges are on M4 (0.084 x
+0.024 um), and pins on the south and north edges on M5 (0.024 x 0.084 um). Pins stand at least
+0.144 um apart and 2.16 um from the corners. The bits of a bus are interleaved with those of other
+buses on the same edge, so the exact order is that of the pin file.
+
+.. list-table:: Pins of both revisions (span along the edge, um)
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Ports
+     - Span
+   * - West
+     - M4
+     - ``desc_valid``, ``desc_ready``, ``desc_data[63:0]``, ``fc_valid``, ``fc_ready``,
+       ``fc_domain[6:0]``, ``fc_epoch[1:0]``
+     - y = 117.660 to 129.756
+   * - East
+     - M4
+     - ``iw_valid``, ``iw_addr[45:0]``, ``iw_tag[11:0]``, ``iw_flag``, ``iw_credit``, ``go_valid``,
+       ``go_ready``, ``go_tag[11:0]``, ``snp_valid``, ``snp_addr[45:0]``, ``snp_id[7:0]``,
+       ``snp_credit``, ``sr_valid``, ``sr_ready``, ``sr_id[7:0]``, ``sr_hit``
+     - y = 119.676 to 139.980
+   * - South
+     - M5
+     - ``core_clk`` (x = 30.972), ``core_rst_n`` (x = 161.580), ``hclk`` (x = 167.052), ``hresetn``,
+       ``scan_en``, ``test_mode``, ``scan_in[11:0]``, ``scan_out[11:0]``, AHB-Lite (``hsel``,
+       ``haddr[11:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``, ``hready``, ``hwdata[31:0]``,
+       ``hrdata[31:0]``, ``hreadyout``, ``hresp``)
+     - x = 2.172 to 170.940
+   * - North
+     - M5
+     - ``err_link`` (x = 325.164), ``err_descriptor`` (x = 325.308)
+     - y = 259.698 in the base revision, 233.508 in the second
+
+The abstract gives VDD and VSS as pins on the M9 straps, which are fed from the bumps below.
+
+Power
+-----
+
+.. list-table:: Supply layers
+   :header-rows: 1
+
+   * - Layer
+     - Straps
+     - Role
+   * - M1, M2
+     - rails along the rows
+     - cells of the top
+   * - M5, M6
+     - 0.12 um and 0.288 um wide, 5.4 um pitch
+     - the top's own rows
+   * - M7
+     - 0.544 um wide, 10.8 um pitch, north to south over the whole core
+     - joins the partitions' M6 supply pins to M8
+   * - M8
+     - 2.0 um wide, 10.8 um pitch, west to east
+     - carries no signals
+   * - M9
+     - 2.0 um wide, 12.5 um pitch, north to south
+     - carries no signals, and takes the supply from the bumps
+
+VDD and VSS bumps each stand on a 50 um grid, and each bump column is centred on an M9 strap of its
+own net. The bumps are the same in both revisions, because the M9 straps end at the north reserve and
+every bump lies inside the second revision's outline. The positions below are those of the supply
+sources in ``signoff/fence_tracker.bumps.toml``, which is identical for the second revision and
+feeds the grid at five points 3.2 um apart along the strap under each 16 um pad.
+
+.. list-table:: Bumps (pad centres, um)
+   :header-rows: 1
+
+   * - Net
+     - Bumps
+     - Columns (x)
+     - Rows (y)
+   * - VDD
+     - 35
+     - 9.68 to 309.68, 7 at a 50 um pitch
+     - 16.775 to 216.775, 5 at a 50 um pitch
+   * - VSS
+     - 28
+     - 31.08 to 331.08, 7 at a 50 um pitch
+     - 41.775 to 191.775, 4 at a 50 um pitch
+
+The static drop is shared as 1.0% of the supply inside each partition and 2.0% in the top's grid,
+from the bumps to the partitions' pins. On the routed top of run ``fence_tracker-20261224-2101``, the
+top's drop check took 198 mW for the top's cells and the partitions together, which is 0.28 A on
+each rail at the 0.70 V against which the drop is given, or on average 8.1 mA a VDD bump and 10.1 mA
+a VSS bump. The top's
+drop check (``make top-ir-fence_tracker``) read 0.90% on VDD and 1.05% on VSS on that layout. These
+power figures rest on the macros' typical-only Liberty views and a flat activity of 0.1 for the top's
+cells, so they are estimates.
+
+Clocks and port budgets
+-----------------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Mode
+     - Period
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``core_clk``
+     - ``func``
+     - 1.25 ns (800 MHz)
+     - 35 ps
+     - 8 ps
+   * - ``hclk``
+     - ``func``
+     - 2.5 ns (400 MHz)
+     - 75 ps
+     - 8 ps
+   * - both
+     - ``shift``
+     - 10 ns (100 MHz)
+     - as in ``func``
+     - 8 ps
+
+The two clocks are asynchronous. Paths between them are bounded by a maximum delay of 1.25 ns
+without clock latency and have no hold check. Setup is met at SS (0.63 V, 100 C), and hold at SS and
+at FF. ``core_clk`` is balanced inside the block across the partitions and the top's own registers.
+
+Port budgets count from the mean clock arrival at the block's registers. Each port is driven by
+``BUFx4_ASAP7_75t_R`` and loaded with 10 fF. The outside delay is what the chip may spend outside
+the pin, and the rest of the period less the setup uncertainty is left to the block.
+
+.. list-table:: Top port budgets in ``func``
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside delay
+     - Left inside
+   * - West inputs (``desc_valid``, ``desc_data``, ``fc_ready``)
+     - ``core_clk``
+     - 500 ps
+     - 715 ps
+   * - West outputs (``desc_ready``, ``fc_valid``, ``fc_domain``, ``fc_epoch``)
+     - ``core_clk``
+     - 560 ps
+     - 655 ps
+   * - East inputs (``go_*``, ``snp_*``, ``iw_credit``, ``sr_ready``)
+     - ``core_clk``
+     - 680 ps
+     - 535 ps
+   * - East outputs (``iw_*``, ``go_ready``, ``snp_credit``, ``sr_*``)
+     - ``core_clk``
+     - 625 ps
+     - 590 ps
+   * - AHB-Lite inputs and outputs
+     - ``hclk``
+     - 1,250 ps
+     - 1,175 ps
+   * - Resets, ``scan_en``, ``test_mode``, error outputs
+     - ``core_clk``
+     - 625 ps
+     - 590 ps
+
+In ``shift`` every port has an outside delay of 4.0 ns of the 10 ns period. Minimum input and output
+delays are zero, and the block repairs its own hold against them. ``core_rst_n`` and ``hresetn`` are
+asynchronous inputs that reach only the reset synchronizers.
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released through a synchronizer in their
+own domain. A core reset ends at the third rising edge of ``core_clk`` after ``core_rst_n`` rises,
+and an ``hclk`` reset at the second rising edge of ``hclk`` after ``hresetn`` rises.
+
+.. list-table:: Minimum reset lengths
+   :header-rows: 1
+
+   * - Reset
+     - Minimum
+   * - ``core_rst_n``
+     - 8 ``core_clk`` cycles and 4 ``hclk`` cycles (10 ns)
+   * - ``hresetn``
+     - 4 ``hclk`` cycles (10 ns)
+
+A core reset alone clears all tracking state, credits, sticky error bits and event counters, and the
+128-word zeroing of the count macros follows it. The register file keeps running. Until the
+synchronized core reset is released in ``hclk``, an access to a core-dependent register ends with an
+ERROR response, and no access hangs. ``ERR_MASK`` keeps its value, and the register file's copies
+of counters, occupancies and query state are cleared. ``desc_ready`` falls at the first
+``core_clk`` edge of the reset and the east readies and credits at the second, and a transfer taken
+at those two edges is dropped. ``desc_ready`` stays low for at least 128 cycles after the reset.
+
+An ``hclk`` reset alone clears the register file, ``ERR_MASK`` included, and abandons any handshake it
+had started. Tracking goes on, and the status bits and event counters, which are kept in
+``core_clk``, keep their values. A reset of ``hclk`` alone does not touch the core ports. While
+``hresetn`` is asserted, the AHB-Lite master must drive ``htrans`` IDLE, and it must not start a
+transfer before the first cycle after the ``hclk`` reset. A master released by the same ``hresetn``
+through a two-flop synchronizer meets this.
 
 Link layer
 ----------
 
-The link layer must follow these rules, which the block relies on and does not check beyond the
-errors it reports.
+The link layer must keep these rules. The block relies on them and does not check them beyond the
+errors that it reports.
 
-* The block grants snoop credits at most one every second cycle, and never has more than
-  ``SNOOP_QUEUE_DEPTH`` (8) snoops in flight, counted from ``snp_credit`` to the response. A snoop
-  sent without a credit is dropped and raises ``err_link``. Saved credits may be spent back to back.
-* GOs and issued-write credits must be returned without waiting for snoop responses. A snoop can wait
-  on a pending write, and that write is retired only by its GO.
-* ``core_rst_n`` is asserted only together with the link layer's own reset. No GO or snoop for a
-  write issued before the reset may arrive after it, and both sides start again with no credits. A
-  GO for an old tag would otherwise retire a new write that took the same tag.
-* ``go_valid`` may be held with ``go_ready`` low. Every other east input is taken in the cycle in
+* ``core_rst_n`` is asserted only together with the link layer's own reset. No GO or snoop for a write
+  issued before the reset may arrive after it, and both sides start again with no credits. A GO for
+  an old tag would otherwise retire a new write that took the same tag.
+* GOs and issued-write credits must be returned without waiting for snoop responses, because a
+  snoop can wait on a pending write, and that write is retired only by its GO.
+* The host gives exactly one GO for each issued write. A GO for a tag that is not pending is dropped
+  and raises ``err_link``.
+* The block grants snoop credits at most one every second cycle and never has more than
+  ``SNOOP_QUEUE_DEPTH`` (8) snoops in flight, counted from ``snp_credit`` to the response. A snoop sent
+  without a credit is dropped and raises ``err_link``. Saved credits may be spent back to back.
+* ``go_valid`` may be held while ``go_ready`` is low. Every other east input is taken in the cycle in
   which it is valid.
 
 Transmit engine
 ---------------
 
-* A later plain write to a line may be issued ahead of a flag write to that line that is still held
-  behind older epochs. The transmit engine must wait for the completion of the flag's epoch before it
-  writes the flag's line again.
-* Descriptors are refused (``desc_ready`` low) for 129 cycles after the core reset while the epoch
-  counters are cleared, while a fence waits for a free epoch slot of its domain, and while the flag
-  queue is full.
-* ``fc_ready`` held low stops only the descriptor input, through fences that wait, and never the
-  east links.
+* A later plain write to a line can leave east ahead of a flag write to that line that is still held
+  behind older epochs. The transmit engine must not write the flag's line again until the completion
+  of the flag's epoch has been reported, which needs a fence after the flag.
+* ``desc_ready`` is low during a core reset and the zeroing after it, while a fence waits for a free
+  epoch slot of its domain, and while the flag queue is full.
+* ``fc_ready`` held low stops only the descriptor input, through fences that wait, and never the east
+  links.
 
-Clocks, resets and test
------------------------
+Test
+----
 
-``core_clk`` (800 MHz) and ``hclk`` (400 MHz) are asynchronous. Both resets are asserted
-asynchronously and released through a synchronizer in their own domain. The minimum lengths are
-given in the Specification chapter, section Resets. The AHB-Lite master must keep ``htrans`` at IDLE
-until the first ``hclk`` cycle after ``hresetn`` has been released through its synchronizer (two
-edges).
-
-Scan uses 12 chains with ``scan_en`` and ``test_mode`` high in the ``shift`` mode, both clocks at
-100 MHz. ``test_mode`` bypasses the reset synchronizers, and ``core_rst_n`` and ``hresetn`` must
-be held deasserted while the chains shift.
+Scan has 12 chains, listed in Specification, Design for test. In the ``shift`` mode ``scan_en`` and
+``test_mode`` are high and both clocks run at 100 MHz. ``test_mode`` bypasses the reset
+synchronizers, and ``core_rst_n`` and ``hresetn`` must be held deasserted while the chains shift.
 
 Hand-off views
 --------------
 
-``make handoff`` builds every level to its GDS and gathers its views in ``build/handoff/LEVEL``. The
-second revision's views are under ``fence_tracker_rev2``, and its module is still ``fence_tracker``.
+``make handoff`` gathers the views of every level in ``build/handoff/LEVEL``, and ``make
+handoff-LEVEL`` those of one level. The views are built from the routed layout and are not committed.
+The chip integrates one of the two top revisions. The partitions' views are delivered because the
+tops are linked against them. The second revision's views are under ``fence_tracker_rev2``, and their module
+is ``fence_tracker``.
 
 .. list-table::
    :header-rows: 1
@@ -59,26 +279,66 @@ second revision's views are under ``fence_tracker_rev2``, and its module is stil
    * - File
      - Content
    * - ``LEVEL.gds``
-     - the layout, with the macros' and, at the top, the partitions' layouts merged
+     - the layout, with the partitions' layouts merged at the top. The macros' cells are empty,
+       because the kit's SRAM and register-file models have no layout.
    * - ``LEVEL.lef``
-     - the abstract: outline, pins, and every used layer blocked over the outline
+     - the abstract: outline, pins and supply pins, and every used layer blocked over the outline
    * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
-     - timing models at SS, TT and FF, each written in a session with only its own corner loaded
-       and with no driving cell on the clocks
+     - timing models at SS, TT and FF, each written in a session with only its own corner loaded,
+       with no driving cell on the clocks. Estimates, see below.
    * - ``LEVEL.v``
      - the routed netlist
    * - ``LEVEL.spef``
      - the routed parasitics. The kit has one set of extraction rules, so one file serves every corner.
    * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
-     - the constraints of each mode as the timer holds them. Each port budget counts from the
-       clock pin of the register whose arrival is nearest the mean (``-reference_pin``).
+     - the constraints of each mode as the timer holds them. Each port budget counts from the clock
+       pin of the register whose arrival is nearest the mean (``-reference_pin``).
    * - ``LEVEL_pins.csv``
      - the pin order: each signal port's layer, centre, size and edge
    * - ``SHA256SUMS``
      - checksums of the files above
 
-A timing model's setup and hold arcs are scalars, taken at the sharp edge of the constraints' driving
-cell (``BUFx4``). Every input pin of a model therefore has a ``max_transition`` of 60 ps, which the
-integrating design must meet. The models also leave out the 5% derates on the paths inside, which
-flat timing shows to be worth up to 30 ps on a slice's inputs. Figures that rest on the macros'
-typical-only Liberty views are estimates. The run records are in ``runs/`` of the repository.
+The kit's SRAM and register-file macros have one typical Liberty view, which serves every corner.
+Every path through a macro in the slow and fast timing models, and every power and current figure,
+therefore rests on typical timing and is an estimate. A model's setup and hold arcs are scalars,
+taken at the edge of the constraints' driving cell, so every input pin of a model carries a
+``max_transition`` of 60 ps, which the integrating design must meet. The models also leave out the
+5% derates on the paths inside the block.
+
+Readback
+--------
+
+Each level's views are read back by ``scripts/handoff_readback.tcl`` in a fresh OpenROAD session, from
+``build/handoff/LEVEL`` and the kit's files only (``make handoff-check-LEVEL``). A top is linked against
+the partitions' hand-off abstracts and slow views, and a partition against the kit's cells and its
+macros. The check prints one line for each item and ends with PASS or FAIL, and it exits with a
+nonzero status on FAIL. An item that can't be run fails.
+
+.. list-table:: Readback items
+   :header-rows: 1
+
+   * - Item
+     - Passes when
+   * - file set, ``sha256 FILE``
+     - every view is present and listed in ``SHA256SUMS``, and each file's checksum matches
+   * - partition views
+     - at a top, the partitions' abstracts and slow views match their own ``SHA256SUMS`` and read
+       without a message
+   * - link
+     - the netlist links with no warning or error, and every instance other than a decap or filler
+       has a timing model
+   * - ``sdc func``, ``sdc shift``
+     - each mode's constraints read without any warning or error and define a clock
+   * - ports and supplies
+     - the abstract's pins, each corner's Liberty pins and the pin file name exactly the netlist's
+       ports, with the same directions, and the supplies are VDD and VSS in the abstract and in
+       every Liberty view
+   * - pin order on the abstract
+     - every pin of the pin file lies on its port's shape in the abstract, on the same layer
+
+The results and the checksums of the views that were read are in the run record Hand-off readback.
+
+Sign-off status
+---------------
+
+See the README's status table.

@@ -118,3 +118,10 @@ from = ["core_rst_n"]
 to = ["u_core_reset.held", "u_core_reset.meta", "u_hclk_core_reset.held", "u_hclk_core_reset.meta"]
 modes = ["func"]
 reason = "core_rst_n is asserted asynchronously and released through a two-flop synchronizer in core_clk, and through another into hclk for the register file's view of the core reset"
+
+# the revision's own outline: the base outline without its north tenth, 332.586 x 233.550 um. Its pins
+# stand where flow/fence_tracker/pins.csv puts them, the error outputs on the new north edge, which
+# scripts/check_floorplan.py holds the routed layout to (make check-final-fence_tracker_rev2)
+[[goal]]
+figure = "die_area_um2"
+max = 77676

@@ -2,6 +2,8 @@ PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 
 export DESIGN_NAME = epoch_engine
 export PLATFORM = asap7
+# a run repeats exactly only at the same thread count, so each level has its own
+override NUM_CORES := 4
 
 # synthesis
 export VERILOG_FILES = $(shell tclsh $(PROJECT_DIR)/flow/scripts/rtl_files.tcl $(PROJECT_DIR)/rtl epoch_engine)

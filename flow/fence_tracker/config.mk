@@ -3,6 +3,8 @@ PARTITION_VIEWS := $(PROJECT_DIR)/build
 
 export DESIGN_NAME = fence_tracker
 export PLATFORM = asap7
+# a run repeats exactly only at the same thread count, so each level has its own
+override NUM_CORES := 7
 
 # synthesis
 # the partitions are black boxes, known by the abstracts of their placed layouts
@@ -33,6 +35,8 @@ endif
 export SLOW_MACRO_LIBS = $(ADDITIONAL_LIBS)
 export FAST_MACRO_LIBS = $(PARTITION_VIEWS)/line_slice/abstract/line_slice_fast.lib \
   $(PARTITION_VIEWS)/epoch_engine/abstract/epoch_engine_fast.lib
+export TYPICAL_MACRO_LIBS = $(PARTITION_VIEWS)/line_slice/abstract/line_slice_typical.lib \
+  $(PARTITION_VIEWS)/epoch_engine/abstract/epoch_engine_typical.lib
 
 # floorplan
 # the top's own cells are sized at half of the area left to them; the north reserve is added on top
@@ -73,6 +77,9 @@ export CLOCK_SLICE_LAG = 20
 export CLOCK_TRUNK_REACH = 100
 export CLOCK_LEAF_REACH = 45
 export HOLD_SLACK_MARGIN = 10
+# the input ports' hold paths get this much more (ps): scan_in[0] missed hold by 9.8 ps at SS once
+# routed, into a register clocked 57 ps after the mean arrival that its budget counts from
+export PORT_HOLD_MARGIN = 30
 # the partitions' views read their input paths up to about 20 ps short at the pins' slew limit
 export ROUTE_SETUP_MARGIN = 15
 # the views' setup arcs leave out the derates inside the partitions: scaled by this factor in the
@@ -97,6 +104,8 @@ export ECO_SETUP_MARGIN = 10
 # the AHB-Lite inputs missed hold at FF by up to 6 ps at sign-off, and the flow reads them about
 # 4 ps better, so routed-layout hold is repaired to 10 ps
 export ECO_HOLD_MARGIN = 10
+# endpoints that still miss hold at any corner in either mode get this cell ahead of them
+export ECO_HOLD_BUFFER = BUFx2_ASAP7_75t_R
 
 # hand-off timing views
 # the setup and hold arcs of a view are scalars taken at the driving cell's edge, so its input

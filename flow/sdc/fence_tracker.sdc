@@ -71,11 +71,20 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set fabric_outside [at_mean_arrival hclk]
 
+# the layout flow repairs the input ports' hold paths to PORT_HOLD_MARGIN (ps) more than sign-off
+# asks. Their budgets count from the mean clock arrival, while the registers that take them sit up
+# to 60 ps later in the tree, and routing moved those arrivals by up to 20 ps from the estimates
+# that the repair saw. A margin on every path instead buffered each scan path.
+set input_hold 0
+if {[info exists flow_run] && [info exists ::env(PORT_HOLD_MARGIN)]} {
+  set input_hold [expr {-$::env(PORT_HOLD_MARGIN)}]
+}
+
 if {$mode eq "func"} {
   # descriptors and fence completions, west
   set inputs [get_ports {desc_valid desc_data[*] fc_ready}]
   set_input_delay {*}$core_outside -max 500 $inputs
-  set_input_delay {*}$core_outside -min 0 $inputs
+  set_input_delay {*}$core_outside -min $input_hold $inputs
   set outputs [get_ports {desc_ready fc_valid fc_domain[*] fc_epoch[*]}]
   set_output_delay {*}$core_outside -max 560 $outputs
   set_output_delay {*}$core_outside -min 0 $outputs
@@ -83,7 +92,7 @@ if {$mode eq "func"} {
   # issued writes, acknowledgments and snoops, east
   set inputs [get_ports {iw_credit go_valid go_tag[*] snp_valid snp_addr[*] snp_id[*] sr_ready}]
   set_input_delay {*}$core_outside -max 680 $inputs
-  set_input_delay {*}$core_outside -min 0 $inputs
+  set_input_delay {*}$core_outside -min $input_hold $inputs
   set outputs [get_ports {iw_valid iw_addr[*] iw_tag[*] iw_flag go_ready snp_credit sr_valid sr_id[*] sr_hit}]
   set_output_delay {*}$core_outside -max 625 $outputs
   set_output_delay {*}$core_outside -min 0 $outputs
@@ -91,7 +100,7 @@ if {$mode eq "func"} {
   # ahb-lite, south
   set inputs [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hready hwdata[*]}]
   set_input_delay {*}$fabric_outside -max 1250 $inputs
-  set_input_delay {*}$fabric_outside -min 0 $inputs
+  set_input_delay {*}$fabric_outside -min $input_hold $inputs
   set outputs [get_ports {hrdata[*] hreadyout hresp}]
   set_output_delay {*}$fabric_outside -max 1250 $outputs
   set_output_delay {*}$fabric_outside -min 0 $outputs
@@ -104,10 +113,10 @@ if {$mode eq "func"} {
   # resets and scan, south
   set inputs [get_ports {core_rst_n scan_en test_mode scan_in[0] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11]}]
   set_input_delay {*}$core_outside -max 625 $inputs
-  set_input_delay {*}$core_outside -min 0 $inputs
+  set_input_delay {*}$core_outside -min $input_hold $inputs
   set inputs [get_ports {hresetn scan_in[1]}]
   set_input_delay {*}$fabric_outside -max 625 $inputs
-  set_input_delay {*}$fabric_outside -min 0 $inputs
+  set_input_delay {*}$fabric_outside -min $input_hold $inputs
   set_output_delay {*}$core_outside -max 625 [get_ports {scan_out[0] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11]}]
   set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[0] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11]}]
   set_output_delay {*}$fabric_outside -max 625 [get_ports {scan_out[1]}]

@@ -1,0 +1,192 @@
+set load_corners {slow typical fast}
+set load_database $::env(BUILD_DIR)/routed.odb
+source [file join [file dirname [info script]] load.tcl]
+set reports $::env(BUILD_DIR)/reports
+set ::clock_tree_built 1
+set hold_margin $::env(ECO_HOLD_MARGIN)
+set delay_cell $::env(ECO_HOLD_BUFFER)
+foreach corner $load_corners {
+  read_spef -corner $corner $::env(BUILD_DIR)/routed.spef
+}
+
+# both modes as sign-off reads them, func first, since shift holds the resets by case analysis
+proc read_mode {mode} {
+  set ::SIGNOFF_MODE $mode
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+}
+
+# hold misses
+# every endpoint under the margin at any corner and mode, with its worst hold slack and the
+# setup slack of its path at the slow corner in the same mode
+proc hold_misses {} {
+  global hold_margin load_corners
+  set misses {}
+  foreach mode {func shift} {
+    read_mode $mode
+    foreach corner $load_corners {
+      foreach end [find_timing_paths -path_delay min -corner $corner -slack_max $hold_margin \
+          -group_path_count 1000 -endpoint_path_count 1] {
+        set pin [get_full_name [$end pin]]
+        set slack [get_property $end slack]
+        if {![dict exists $misses $pin] || $slack < [dict get $misses $pin hold]} {
+          dict set misses $pin hold $slack
+          dict set misses $pin where "$mode $corner"
+        }
+      }
+    }
+  }
+  foreach mode {func shift} {
+    read_mode $mode
+    foreach pin [dict keys $misses] {
+      set setup [get_property [get_pins $pin] slack_max]
+      if {![dict exists $misses $pin setup] || $setup < [dict get $misses $pin setup]} {
+        dict set misses $pin setup $setup
+      }
+    }
+  }
+  return $misses
+}
+
+remove_fillers
+global_route -start_incremental
+set dbu [$tech getDbUnitsPerMicron]
+set touched {}
+set added {}
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+
+# delay cells ahead of each endpoint that still misses, where setup keeps 100 ps through them. One
+# cell is taken for each 15 ps short of the margin, at most three, in one round, because new nets
+# have no extracted parasitics until they are routed. The threshold swaps before this stage have
+# used up the cheaper repair.
+set setup_guard 100
+set hold_cells 0
+set misses [hold_misses]
+dict for {pin figures} $misses {
+  set short [expr {$hold_margin - [dict get $figures hold]}]
+  set count [expr {min(3, int(ceil($short / 15.0)))}]
+  puts [format "hold %.1f ps (%s), setup %.1f ps at %s: %d cells" [dict get $figures hold] \
+    [dict get $figures where] [dict get $figures setup] $pin $count]
+  if {[dict get $figures setup] < $setup_guard} {
+    continue
+  }
+  set load [sta::sta_to_db_pin [get_pins $pin]]
+  lassign [[$load getInst] getLocation] x y
+  for {set k 0} {$k < $count} {incr k} {
+    set net [$load getNet]
+    set name eco_hold_[incr hold_cells]
+    insert_buffer -buffer_cell $delay_cell -net [$net getName] -load_pins [list $pin] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name $name -net_name ${name}_net
+  }
+}
+# insert_buffer may number the names that it is given, so the new cells are the ones not there before
+set added {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    lappend added $inst
+  }
+}
+puts "hold: [dict size $misses] endpoints under $hold_margin ps, [llength $added] delay cells"
+
+# slew misses
+# a buffer or inverter that drives a pin past 95% of the limit at the slow corner takes the next
+# larger size of its threshold
+read_mode func
+set sizes {
+  BUF {BUFx2 BUFx3 BUFx4f BUFx6f BUFx8 BUFx12f BUFx16f BUFx24}
+  INV {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
+}
+set slew_limit [expr {320.0 * 0.95}]
+set resized {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^((BUF|INV)x\w+)_ASAP7_75t_(SL|L|R)$} $master -> size kind threshold]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set worst 0.0
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        set slew [get_property [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]] slew_max]
+        set worst [expr {max($worst, $slew)}]
+      }
+    }
+    set ladder [dict get $sizes $kind]
+    set index [lsearch $ladder $size]
+    if {$worst > $slew_limit && $index >= 0 && $index + 1 < [llength $ladder]} {
+      set larger [lindex $ladder [expr {$index + 1}]]_ASAP7_75t_$threshold
+      puts [format "slew %.1f ps behind %s, %s to %s" $worst [$inst getName] $master $larger]
+      replace_cell [$inst getName] $larger
+      lappend resized $inst
+    }
+  }
+}
+
+# placement of the new and resized cells only
+if {[llength $added] + [llength $resized] > 0} {
+  set moved [concat $resized $added]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  foreach inst $moved {
+    $inst setPlacementStatus PLACED
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  foreach inst $moved {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+        dict set touched [[$iterm getNet] getName] 1
+      }
+    }
+  }
+}
+
+# incremental route of every net whose pins changed or moved; the new cells' nets are found from
+# their pins, because insert_buffer numbers the net names that it is given
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+puts "eco: [llength $added] delay cells, [llength $resized] drivers resized, [dict size $touched] nets rerouted"
+if {[dict size $touched] > 0} {
+  set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
+  detailed_route -output_drc $reports/eco_hold_drc.rpt -drc_report_iter_step 5 -verbose 1
+  # the stage's own count of violations is read later from the first route's report, so a
+  # violation here stops the stage
+  if {[file exists $reports/eco_hold_drc.rpt]} {
+    set channel [open $reports/eco_hold_drc.rpt]
+    set violations [regexp -all -line {^\s*violation type:} [read $channel]]
+    close $channel
+    if {$violations > 0} {
+      error "eco_hold: $violations routing violations after the incremental route"
+    }
+  }
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# the routed layout again, as the detailed route stage leaves it for the repair that follows
+write_db $::env(BUILD_DIR)/routed.odb
+write_def $::env(BUILD_DIR)/routed.def
+write_verilog $::env(BUILD_DIR)/routed.v
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(BUILD_DIR)/routed.spef
