@@ -3,9 +3,9 @@ Protocol models
 
 The ordering protocol of the fence tracker is checked with two Murphi models
 before its RTL is signed off. ``model/ftr_messages.m`` describes the protocol
-as messages between the transmit engine, the epoch engine, the top steering, one
-line slice and the host on the coherent link. ``model/ftr_pipeline.m``
-describes the line slice and the epoch engine cycle by cycle, with the tables
+as messages between the transmit engine, the epoch engine, the top steering,
+two line slices and the host on the coherent link. ``model/ftr_pipeline.m``
+describes one line slice and the epoch engine cycle by cycle, with the tables
 that their pipelines read in one cycle and write in a later one. Both are
 checked with ``rumur`` (Debian package ``rumur``). ``make model`` runs
 ``model/run_models.sh``, which generates the verifier of each run, compiles it
@@ -25,35 +25,89 @@ write into a full slice input, a snoop into a full queue.
 The model contains:
 
 * the transmit engine, which offers plain writes, flags and fences for any
-  line and domain, and takes fence completions whenever one is offered;
+  slice, line and domain, and takes fence completions whenever one is offered;
 * the epoch engine, with its open and head epochs, the count of unreported
-  completions, the outstanding count of every epoch, the ``is_*`` output
-  register, the flag queue kept in intake order with release of the first
-  flag of any domain whose epoch is the head, and the fence limit of three
-  closed and unreported epochs;
-* the top steering, with the slice write credits, the flag release buffer and
-  the flag age priority (a released flag may age only while its slice has no
-  credit, and an aged flag goes ahead of the plain write);
-* the slice, with its input buffer, set-conflict buffer, two ways of one set,
+  completions, the outstanding count of every epoch, the ``is_*`` register and
+  the skid entry behind it, the flag queue kept in intake order with release
+  of the first flag of any domain whose epoch is the head, the intake bypass
+  of free flags onto ``is_*``, and the fence limit of three closed and
+  unreported epochs;
+* the top steering, with a write credit for each slice, the released flags in
+  release order, the flag age priority and its yield to a write to its own
+  line on ``is_*`` (L-01), the flag-held bit and domain of each slice, the
+  entry rules for released flags, and the record that ``is_*`` waited;
+* each slice, with its input buffer, set-conflict buffer, the ways of one set,
   allocation of the first free way, the issue register, the GO queue (which is
   the GO credit), the snoop queue, the queued-answer register and the
   immediate-answer buffer, and the response merge that takes immediate answers
   first;
+* the issued-write merge, which takes one write at a time from the slices'
+  issue registers and clears the flag-held bit of a slice when it takes that
+  slice's flag;
 * the host, which takes an issued write when it holds an issued-write credit,
   returns credits and GOs in any order, and sends snoops while fewer than the
   snoop limit are in the block.
 
-The size is the smallest at which requests collide: two ways and one set, so
-that a third write to the set meets a full set, two lines, two domains, four
-epoch slots, two flag queue entries, one entry of set-conflict buffer, release
-buffer, slice input and GO queue, one issued-write credit and a snoop limit of
-two. Epochs are numbered from the oldest epoch of their domain whose completion
-has not left, and every epoch of the domain is renumbered when that completion
-leaves. This removes the rotation of the 2-bit epoch numbers from the state.
-A slot reused before its completion has left then shows up as an epoch number
+The full size is the smallest at which requests collide: two slices, one line
+in each, two domains, two ways of one set (so that a third write to the set
+meets a full set), four epoch slots, two flag queue entries, two released
+flags, a two-entry ``is_*``, one write credit a slice, one entry of
+set-conflict buffer, slice input and GO queue, one issued-write credit and a
+snoop limit of two. Lines are identified by slice and line, so two slices
+never share a line. ``WRITE_LIMIT`` bounds the writes that are taken and not
+yet retired, and at the full size it bounds nothing.
+
+Epochs are numbered from the oldest epoch of their domain whose completion has
+not left, and every epoch of the domain is renumbered when that completion
+leaves. This removes the rotation of the 2-bit epoch numbers from the state. A
+slot reused before its completion has left then shows up as an epoch number
 past three, which the checker reports as a range error.
 
-The model is checked for these properties:
+Flag steering
+~~~~~~~~~~~~~
+
+The steering follows the specification (Top logic, Steering). A released flag
+enters its slice only in a step in which no plain write can be steered, unless
+it is aged. It enters only when its slice holds no flag, no slice holds a flag
+of its domain, no flag is in the ``is_*`` register, and ``is_*`` has not
+waited. An aged flag meets the same conditions before it takes priority over
+the plain write, and yields to a write to its own line in ``is_*``.
+
+The top sees the ``is_*`` register and never the skid entry. The design's
+register ``skid_possible`` holds ``is_valid && !is_ready`` of the previous
+cycle. The model keeps it as a bit, ``is_waited``, which is set by a step in
+which ``is_*`` holds a write that cannot be steered, and by every step that
+loads the skid entry, and is cleared when ``is_*`` moves. The engine loads the
+skid only in a cycle in which ``is_*`` waits, and ``is_*`` then waits in every
+cycle until it moves, so ``skid_possible`` is set in the design whenever the
+skid holds a write. The bit is therefore set in every model state that
+corresponds to a design state with a full skid. A model step that loads the
+skid while ``is_*`` could have been steered has no design counterpart, and the
+bit only keeps released flags out of it.
+
+Each flag rule has a constant that switches it off, which the variant runs
+use.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Constant
+     - Rule
+   * - ``AGED_FLAG_YIELDS``
+     - An aged flag yields to a write to its own line in ``is_*`` (L-01).
+   * - ``ONE_FLAG_PER_SLICE``
+     - A released flag, or a flag in ``is_*``, waits while its slice holds a
+       flag.
+   * - ``ONE_SLICE_PER_DOMAIN``
+     - A released flag waits while any slice holds a flag of its domain.
+   * - ``RELEASE_WAITS_FOR_IS_FLAG``
+     - A released flag waits while a flag is in the ``is_*`` register.
+   * - ``RELEASE_WAITS_AFTER_IS_WAIT``
+     - A released flag waits while ``is_waited`` is set.
+
+Properties
+~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -65,18 +119,27 @@ The model is checked for these properties:
      - Every tag is free, allocated and waiting in the issue register, or
        issued and held by exactly one of the host and the GO queue. A way is
        allocated only when no GO for its tag is outstanding.
+   * - Credits
+     - The write credits of a slice and its input buffer add up to the credit
+       count.
    * - Fence completion
      - A completion is reported for the oldest epoch of its domain, and only
        when every write of that epoch has had its GO sent by the host.
        Completions of older epochs have left before it.
    * - Flag release
-     - A flag is released only when every write of the older epochs of its
-       domain has had its GO sent.
+     - A flag is released, and leaves east, only when every write of the older
+       epochs of its domain has had its GO sent.
+   * - Flag order
+     - Flags of one domain leave east in intake order.
    * - Line order
      - A write leaves east only when every older plain write to its line has
-       left, and the slice issues the writes of one line in the order in which
+       left, and a slice issues the writes of one line in the order in which
        they entered it. A write may leave ahead of an older flag to its line
        that has not yet entered the slice.
+   * - Flags in the slices
+     - A slice holds at most one flag, no two slices hold flags of one domain,
+       and the flag-held bit of a slice is set exactly when the slice holds a
+       flag. Each is checked only while its rule is on.
    * - Snoop order
      - Answers for one line leave in snoop arrival order.
    * - Snoop hit
@@ -86,12 +149,18 @@ The model is checked for these properties:
      - Unless the tracker is empty, some step other than a new descriptor or
        snoop can be taken, with the host returning credits and GOs and taking
        completions and responses.
+   * - Drain
+     - From every reachable state the empty tracker can be reached (a rumur
+       ``liveness`` property).
 
 The checker must also reach the following states, each of which is declared as
 a cover and fails the run when it is missing: a held flag passed by a younger
 write to its line, a flag of one domain released past a waiting flag of
-another, a snoop queued behind an earlier snoop to its line with its own wait
-mask empty, and three closed and unreported epochs in one domain.
+another, a free flag taken onto ``is_*``, a flag that left east past a flag
+that entered another slice before it, a snoop queued behind an earlier snoop
+to its line with its own wait mask empty, and three closed and unreported
+epochs in one domain. A cover is not required in a run whose settings exclude
+it.
 
 Pipeline model
 --------------
@@ -127,7 +196,7 @@ from the flip-flops.
 Counters are 2 bits wide and wrap. The 16-bit counters of the design hold more
 than the number of writes that can be outstanding, and the model keeps the same
 relation with an assumption that no epoch has more than three writes
-outstanding (two in the engine run).
+outstanding. The engine run allows two and counts modulo three.
 
 The pipeline model checks ownership of ways and tags, that a GO retires the
 domain and epoch of its own write, that the snoop compare selects the word of
@@ -144,14 +213,24 @@ Runs
 ----
 
 Neither model finishes in 300 s at its full size, so ``run_models.sh`` checks
-each in parts, by overriding constants of the model. The table gives the
-parts, the states explored and the time on two threads. A run that fails
-stops at its first error, after a number of states that depends on the order
-of the threads.
+each in parts, by overriding constants of the model. A run whose verifier
+takes longer than 300 s is cut down until it fits, and the table says what it
+leaves out. The five runs named ``no_*`` switch one flag rule off and pass only
+when the verifier fails with the expected message. The table gives the states
+explored and the time of each run, including generation and compilation, on
+two threads, from one pass of ``run_models.sh`` over the whole list on a
+machine shared with other jobs (load average 15 to 18 on 15 cores). A run that
+fails stops at its first error, after a number of states that depends on the
+order of the threads.
+
+``pipeline_engine`` counted modulo four in that pass and was stopped at the
+limit (317 s), as it was again when run alone (312 s). It now counts modulo
+three, which keeps the wrap with at most two writes outstanding, and its row
+gives that setting run alone.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 46 12 8 12
+   :widths: 20 50 12 8 10
 
    * - Run
      - Settings
@@ -159,68 +238,159 @@ of the threads.
      - Time (s)
      - Result
    * - messages_ordering
-     - one domain, one line, flags and fences, no snoops
-     - 14,821,512
-     - 156
+     - one slice, one domain, one line, flags and fences, no snoops, no
+       skid entry, one released flag, at most five writes in the block
+     - 4,025,456
+     - 271
      - pass
    * - messages_domains
-     - two domains, one line, flags in both, fences in one, no plain writes,
-       no snoops
-     - 1,350,300
-     - 20
+     - one slice, two domains, one line, flags in both, fences in one, no
+       plain writes, no snoops, no skid entry, one released flag
+     - 611,620
+     - 82
      - pass
    * - messages_snoops
-     - one domain, two lines, plain writes and snoops, no flags or fences
-     - 142,048
-     - 6
+     - one slice, one domain, two lines, plain writes and snoops, no
+       flags or fences, no skid entry
+     - 236,746
+     - 59
+     - pass
+   * - messages_slices
+     - two slices, two domains, one line a slice, one way, plain writes
+       in one domain, flags in both, no fences, no snoops, one flag queue
+       entry, one released flag, at most five writes in the block
+     - 1,872,674
+     - 225
+     - pass
+   * - messages_fences
+     - as ``messages_slices`` with fences in one domain and at most three
+       writes in the block
+     - 1,237,784
+     - 163
      - pass
    * - pipeline_slice
      - one domain, two lines, plain writes and snoops, no fences
      - 1,288,848
-     - 92
+     - 143
      - pass
    * - pipeline_engine
      - one domain, one line, three epoch slots with a fence limit of two,
-       writes and fences, no snoops, write buffer and GO queue of one entry,
-       at most two writes outstanding an epoch
-     - 6,401,664
-     - 226
+       writes and fences, no snoops, write buffer and GO queue of one
+       entry, at most two writes outstanding an epoch, counts modulo three
+     - 2,700,702
+     - 159
      - pass
+   * - no_yield
+     - ``messages_ordering`` with ``AGED_FLAG_YIELDS`` false, must fail
+       on line order
+     - 12,500
+     - 58
+     - fails as expected (line order)
+   * - no_wait_rule
+     - ``messages_slices`` with ``RELEASE_WAITS_AFTER_IS_WAIT`` false,
+       must fail on flag or line order
+     - 1,356
+     - 49
+     - fails as expected (flag order)
+   * - no_domain_rule
+     - ``messages_slices`` with ``ONE_SLICE_PER_DOMAIN`` false, must fail
+       on flag order
+     - 6,738
+     - 52
+     - fails as expected (flag order)
+   * - no_is_flag_rule
+     - ``messages_slices`` with ``RELEASE_WAITS_FOR_IS_FLAG`` false, must
+       fail on flag order or two slices holding flags of one domain
+     - 2,972
+     - 47
+     - fails as expected (two slices hold flags of one domain)
+   * - no_one_flag_rule
+     - ``messages_slices`` with ``ONE_FLAG_PER_SLICE`` false, must fail
+       on flag order or two slices holding flags of one domain
+     - 33,917
+     - 54
+     - fails as expected (two slices hold flags of one domain)
 
+All message runs other than ``messages_slices`` and ``messages_fences`` have
+one slice and no skid entry, so they check the flag rules only within a slice.
 The split leaves out these combinations, which no run checks: snoops together
 with flags or fences, two lines together with two domains, fences in two
-domains at once, and, in the pipeline model, snoop traffic together with the
-epoch engine's fences, more than one domain in the engine, and the fourth
-epoch slot in the engine's cycle-level run (the message model keeps all four).
-Forwarding
-between updates of different domains is therefore checked only as forwarding
-between different epochs of one domain. The models contain one slice, so the
-steering of writes and snoops over four slices (DR-04, DR-05) is not covered,
-nor are the error paths, resets, the register file, the latency bounds and the
-throughput.
+domains at once, two slices with snoops, with two ways, with two flags in the
+flag queue or two released flags, or with more than five writes in the block
+(three with fences), and, in the pipeline model, snoop traffic together with
+the epoch engine's fences, more than one domain in the engine, the fourth
+epoch slot and counts that wrap at four in the engine's cycle-level run (the
+message model keeps all four slots).
+Forwarding between updates of different domains is therefore checked only as
+forwarding between different epochs of one domain. The models contain at most
+two slices, so the steering of writes and snoops over four slices (DR-04,
+DR-05) is covered only as far as two slices show it. Error paths, resets, the
+register file, the age counter, the latency bounds and the throughput are not
+modelled.
 
 Findings
 --------
 
+Released flag passes a write in the skid entry
+  This is a fault of the steering as it was specified before the
+  ``is_*`` wait rule, found by the message model with two slices. The top saw
+  only the ``is_*`` register, and the engine's skid entry behind it can hold a
+  write that is older than a released flag. Two traces show it.
+
+  In the first, flag F1 (slice 1, domain 0) is free and taken onto ``is_*``,
+  plain write P1 (slice 1) is loaded into the skid, and F1 is steered into
+  slice 1, which moves P1 onto ``is_*``. P1 then waits because F1 holds slice
+  1's credit. Plain write P2 (slice 0, line A) is loaded into the skid. Flag F2
+  (slice 0, line A, domain 1) finds a slice holding a flag, so it takes the
+  queue, and it is released at once because its epoch is the head. No plain
+  write can be steered and the top sees no flag on ``is_*``, so F2 enters
+  slice 0 and leaves east ahead of P2, an older plain write to its line.
+
+  In the second, plain writes P1 and P2 to slice 1 are taken, P1 is steered
+  and takes slice 1's credit, and P2 waits on ``is_*``. Flag F1 (slice 1,
+  domain 0) is free and is loaded into the skid. Flag F2 (slice 0, domain 0)
+  finds a flag behind ``is_*``, so it takes the queue and is released at once.
+  No slice holds a flag of domain 0, so F2 enters slice 0 and leaves east
+  ahead of F1, an older flag of its domain.
+
+  The fix, now in the steering (``skid_possible`` in the top), is that a
+  released flag also waits while ``is_*`` waited in the previous cycle, and an
+  aged flag meets the same condition. The engine loads its skid only in such a
+  cycle. Both traces lie within the ``messages_slices`` settings, which pass
+  with the rule. The ``no_wait_rule`` run, the same settings without the rule,
+  fails with the second trace. With the flag order check also removed, a
+  scratch copy fails with the first (line order).
+
 Aged flag passes an older plain write to its line
-  This is a fault of the protocol as specified, found by ``messages_ordering``.
-  Plain write P1 to line A enters the slice and takes its last write credit.
-  Plain write P2 to line A waits in ``is_*`` for a credit. Flag F to line A is
-  taken in after P2 and released at once, because its epoch is the head. F
-  ages in the release buffer while the slice has no credit. When P1 is
-  allocated and the credit returns, the aged F goes ahead of P2, so F is issued
-  east before P2. The host then writes P2's data over the flag, and a consumer
-  that polls the flag can wait for ever. The age limit of 32 cycles is reached
-  in practice when the slice input is held by a full set for a GO round trip.
-  The fix, now in the steering, is that an aged flag yields to a plain write
-  in ``is_*`` to its own line, which then takes the credit first. The model
-  has this rule on by default (``AGED_FLAG_YIELDS``), and the
-  ``messages_ordering`` run then passes (14,821,512 states, 145 s). With
-  ``AGED_FLAG_YIELDS=false`` the same run fails as described. The directed bench test holds the GOs of the set of line A
-  so that writes to A fill its ways, the set-conflict buffer and the slice
-  input, then sends a plain write to A and a flag to A in one domain with no
-  fence, waits more than 32 cycles, returns one GO, and checks that the plain
-  write leaves east before the flag.
+  This is a fault of the protocol as first specified, found by the message
+  model with one slice. Plain write P1 to line A enters the slice and takes its
+  last write credit. Plain write P2 to line A waits in ``is_*`` for a credit.
+  Flag F to line A is taken in after P2 and released at once, because its
+  epoch is the head. F ages in the release buffer while the slice has no
+  credit. When P1 is allocated and the credit returns, the aged F goes ahead
+  of P2, so F is issued east before P2. The host then writes P2's data over
+  the flag, and a consumer that polls the flag can wait for ever. The age
+  limit of 32 cycles is reached in practice when the slice input is held by a
+  full set for a GO round trip. The fix, now in the steering, is that an aged
+  flag yields to a write in ``is_*`` to its own line, which then takes the
+  credit first (L-01). ``messages_ordering`` passes with the rule, and
+  ``no_yield``, the same settings without it, fails on line order. The directed bench test holds the GOs of
+  the set of line A so that writes to A fill its ways, the set-conflict buffer
+  and the slice input, then sends a plain write to A and a flag to A in one
+  domain with no fence, waits more than 32 cycles, returns one GO, and checks
+  that the plain write leaves east before the flag.
+
+Flag rules of the slices
+  ``no_domain_rule`` fails with a younger flag of a domain leaving east ahead
+  of an older one that waits in the other slice's input. ``no_is_flag_rule``
+  fails when a released flag enters slice 0 while an older flag of its domain
+  is in ``is_*``, which is then steered into slice 1, so two slices hold flags
+  of one domain. ``no_one_flag_rule`` was expected to fail on flag order and
+  fails earlier, on the same invariant as ``no_is_flag_rule``. A second flag
+  (domain 1) enters a slice that holds a flag of domain 0, the slice's
+  flag-held bit then names domain 1 only, and a younger flag of domain 0
+  enters the other slice. The one-flag rule is thus what keeps the domain rule
+  exact, because the top keeps one domain for each slice.
 
 Held flags are passed by younger writes to their line
   The model reaches a state in which a flag still held in the flag queue or
@@ -233,15 +403,15 @@ Held flags are passed by younger writes to their line
 
 GO read without the write-buffer bypass (DR-01)
   A copy of the pipeline model with ``GO_READ_BYPASS`` false fails in the
-  ``pipeline_slice`` settings with ``GO read the word of another write``
-  (see Script check): a write is allocated while snoops keep the
-  bank busy, its GO returns after the shortest round trip and the GO read
-  wins the alternation, reading the word of the previous occupant. With the
-  bypass the run passes, and the cover shows that a GO read of a way whose
-  entry is still in the write buffer does occur. The directed bench test sends
-  a snoop every second cycle to one bank, writes to a free way of that bank,
-  returns the GO at the shortest round trip, and checks the retired domain
-  and epoch through the fence completion of that epoch.
+  ``pipeline_slice`` settings with ``GO read the word of another write``: a
+  write is allocated while snoops keep the bank busy, its GO returns after the
+  shortest round trip and the GO read wins the alternation, reading the word
+  of the previous occupant. With the bypass the run passes, and the cover
+  shows that a GO read of a way whose entry is still in the write buffer does
+  occur. The directed bench test sends a snoop every second cycle to one bank,
+  writes to a free way of that bank, returns the GO at the shortest round
+  trip, and checks the retired domain and epoch through the fence completion
+  of that epoch.
 
 Ack forwarding from the issue pipeline (DR-03)
   A copy with ``ACK_FORWARDS_ISSUE`` false, in the ``pipeline_engine``
@@ -263,26 +433,9 @@ deadlock in either run. An earlier version of the ``pipeline_slice`` run never
 reached a state with two buffered words for one way. The current runs do not
 check this.
 
-Script check
-------------
-
-``run_models.sh`` was run on a copy of the models in ``build/model/broken``
-with ``GO_READ_BYPASS`` set false in the pipeline model, limited to
-``pipeline_slice`` (``MODEL_DIR`` and ``ONLY`` select the copy and the run). It
-reported the failure and exited with status 1::
-
-  run                                states  seconds  result
-  pipeline_slice                     898167       58  FAIL: Assertion failed: ... GO read the word of another write
-
-The trace writes two entries, keeps the bank busy with snoops every second
-cycle, returns the GO of the second write at the shortest round trip, and
-reads the previous word of its way.
-
-Variants are run by adding them through ``EXTRA_RUNS``, for example
-``EXTRA_RUNS="messages_ordering_no_yield ftr_messages DOMAINS=1 LINES=1
-SNOOP_TRAFFIC=false FENCE_DOMAINS=1 PLAIN_DOMAINS=1 AGED_FLAG_YIELDS=false"``,
-which fails with the aged flag overtaking an older plain write. The
-``pipeline_engine`` run takes about 230 s of its 300 s limit.
+Variants outside the run list are run by adding them through ``EXTRA_RUNS``
+(``name model settings``, separated by semicolons), and ``MODEL_DIR`` and
+``ONLY`` select a copy of the models and the runs to make.
 
 Decisions
 ---------
@@ -308,7 +461,22 @@ These decisions were made to write the models. The specification states them.
 * When the issue pipeline clears a balanced bit in the cycle in which the ack
   pipeline writes the same bit, the clear wins.
 * The write-buffer bypass takes the youngest buffered word of the way.
-* A flag ages only while its slice has no write credit. Ageing while plain
-  writes take the credit instead leads to the same states.
 * The macros start with an arbitrary word, taken as line 0, domain 0 and
   epoch 0.
+* The issued-write merge takes a flag whenever its slice's issue register
+  holds it, with no regard to flags in other slices (L-07).
+
+The message model also makes these abstractions:
+
+* The release buffers of the slices are kept as one list of
+  ``RELEASE_SLOTS`` flags in release order, because the design lets released
+  flags enter only in that order. The design has two entries for each slice.
+* The age counter is left out. The flag at the head of the release order can
+  become aged in any step, which includes every step in which the 32-cycle
+  limit can be reached.
+* ``is_waited`` stands for ``skid_possible`` as described under Flag steering.
+  The model clears it in the step in which ``is_*`` moves, where the design
+  clears it a cycle later. That cycle keeps released flags out in the design
+  and adds no order to the model.
+* ``MERGE_IN_ENTRY_ORDER`` makes the merge take flags in the order in which
+  they entered the slices. It is off in every run.

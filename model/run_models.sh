@@ -4,18 +4,29 @@ set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${1:-$root/build/model}
-threads=2
+threads=${THREADS:-2}
 limit=300
 mkdir -p "$build"
 
-# each run is a model and the constants it overrides; the full-size models
-# take longer than the limit, so they are checked in these parts
+# each run is a model and the constants it overrides. The full-size models
+# take longer than the limit, so they are checked in these parts. A run
+# followed by "~ text" has one rule switched off and passes only when it
+# fails with a message that matches the text.
+ordering="SLICES=1 DOMAINS=1 LINES=1 SNOOP_TRAFFIC=false FENCE_DOMAINS=1 PLAIN_DOMAINS=1 IS_DEPTH=1 RELEASE_SLOTS=1 WRITE_LIMIT=5"
+slices="SLICES=2 DOMAINS=2 LINES=1 WAYS=1 SNOOP_TRAFFIC=false FENCE_DOMAINS=0 PLAIN_DOMAINS=1 FLAG_SLOTS=1 RELEASE_SLOTS=1 WRITE_LIMIT=5"
 runs=(
-  "messages_ordering   ftr_messages DOMAINS=1 LINES=1 SNOOP_TRAFFIC=false FENCE_DOMAINS=1 PLAIN_DOMAINS=1"
-  "messages_domains    ftr_messages DOMAINS=2 LINES=1 SNOOP_TRAFFIC=false FENCE_DOMAINS=1 PLAIN_DOMAINS=0"
-  "messages_snoops     ftr_messages DOMAINS=1 LINES=2 ORDER_TRAFFIC=false"
+  "messages_ordering   ftr_messages $ordering"
+  "messages_domains    ftr_messages SLICES=1 DOMAINS=2 LINES=1 SNOOP_TRAFFIC=false FENCE_DOMAINS=1 PLAIN_DOMAINS=0 IS_DEPTH=1 RELEASE_SLOTS=1"
+  "messages_snoops     ftr_messages SLICES=1 DOMAINS=1 LINES=2 ORDER_TRAFFIC=false IS_DEPTH=1"
+  "messages_slices     ftr_messages $slices"
+  "messages_fences     ftr_messages SLICES=2 DOMAINS=2 LINES=1 WAYS=1 SNOOP_TRAFFIC=false FENCE_DOMAINS=1 PLAIN_DOMAINS=1 FLAG_SLOTS=1 RELEASE_SLOTS=1 WRITE_LIMIT=3"
   "pipeline_slice      ftr_pipeline DOMAINS=1 FENCE_TRAFFIC=false"
-  "pipeline_engine     ftr_pipeline DOMAINS=1 LINES=1 EPOCHS=3 SNOOP_TRAFFIC=false WRITE_BUFFER_DEPTH=1 GO_QUEUE_DEPTH=1 OUTSTANDING_LIMIT=2"
+  "pipeline_engine     ftr_pipeline DOMAINS=1 LINES=1 EPOCHS=3 SNOOP_TRAFFIC=false WRITE_BUFFER_DEPTH=1 GO_QUEUE_DEPTH=1 OUTSTANDING_LIMIT=2 COUNT_MOD=3"
+  "no_yield            ftr_messages $ordering AGED_FLAG_YIELDS=false ~ line order: write issued ahead"
+  "no_wait_rule        ftr_messages $slices RELEASE_WAITS_AFTER_IS_WAIT=false ~ (flag|line) order: "
+  "no_domain_rule      ftr_messages $slices ONE_SLICE_PER_DOMAIN=false ~ flag order: "
+  "no_is_flag_rule     ftr_messages $slices RELEASE_WAITS_FOR_IS_FLAG=false ~ no two slices hold flags of one domain|flag order: "
+  "no_one_flag_rule    ftr_messages $slices ONE_FLAG_PER_SLICE=false ~ no two slices hold flags of one domain|flag order: "
 )
 if [ -n "${EXTRA_RUNS:-}" ]; then
   IFS=';' read -r -a extra <<< "$EXTRA_RUNS"
@@ -23,8 +34,13 @@ if [ -n "${EXTRA_RUNS:-}" ]; then
 fi
 
 status=0
-printf '%-28s %12s %8s  %s\n' run states seconds result
+printf '%-22s %12s %8s  %s\n' run states seconds result
 for entry in "${runs[@]}"; do
+  expected=
+  if [[ $entry == *" ~ "* ]]; then
+    expected=${entry#* ~ }
+    entry=${entry%% ~ *}
+  fi
   read -r name model settings <<< "$entry"
   case $name in ${ONLY:-*}) ;; *) continue ;; esac
   source=${MODEL_DIR:-$root/model}/$model.m
@@ -32,11 +48,14 @@ for entry in "${runs[@]}"; do
   for setting in $settings; do
     expressions+=(-e "s/^\(  ${setting%%=*}: \).*;/\1${setting#*=};/")
   done
-  sed "${expressions[@]}" "$source" > "$build/$name.m"
 
+  rm -f "$build/$name.log"
   result=pass
+  failure=
   start=$(date +%s)
-  if ! rumur --threads "$threads" --output "$build/$name.c" "$build/$name.m" > "$build/$name.rumur.log" 2>&1; then
+  if [ ! -r "$source" ] || ! sed "${expressions[@]}" "$source" > "$build/$name.m"; then
+    result="no model $source"
+  elif ! rumur --threads "$threads" --output "$build/$name.c" "$build/$name.m" > "$build/$name.rumur.log" 2>&1; then
     result="rumur error"
   elif ! cc -O2 -mcx16 -o "$build/$name" "$build/$name.c" -lpthread > "$build/$name.cc.log" 2>&1; then
     result="compile error"
@@ -46,16 +65,32 @@ for entry in "${runs[@]}"; do
     if [ "$code" -eq 124 ]; then
       result="over ${limit} s"
     elif [ "$code" -ne 0 ] || ! grep -q "No error found" "$build/$name.log"; then
-      result="FAIL: $(grep -m1 -A2 'error trace for' "$build/$name.log" | tail -1 | sed 's/^[[:space:]]*//')"
+      failure=$(grep -m1 -A2 'error trace for' "$build/$name.log" | tail -1 | sed 's/^[[:space:]]*//')
       if grep -q "not hit" "$build/$name.log"; then
-        result="FAIL: $(grep -m1 'not hit' "$build/$name.log" | sed 's/^[[:space:]]*//')"
+        failure=$(grep -m1 'not hit' "$build/$name.log" | sed 's/^[[:space:]]*//')
       fi
+      result="FAIL: $failure"
     fi
   fi
+
+  # a run with a rule switched off must fail, and for the expected reason
+  if [ -n "$expected" ]; then
+    if [ -n "$failure" ] && grep -qE "$expected" <<< "$failure"; then
+      result="pass (fails as expected: $failure)"
+    elif [ "$result" = pass ]; then
+      result="FAIL: passed, expected a failure matching '$expected'"
+    elif [ -n "$failure" ]; then
+      result="FAIL: expected '$expected', got: $failure"
+    fi
+  fi
+
   seconds=$(( $(date +%s) - start ))
   states=$(grep -o '^[[:space:]]*[0-9]* states,' "$build/$name.log" 2>/dev/null | tail -1 | grep -o '[0-9]*')
-  printf '%-28s %12s %8s  %s\n' "$name" "${states:--}" "$seconds" "$result"
-  [ "$result" = pass ] || status=1
+  if [ "$result" = pass ] && [ "${states:-0}" -eq 0 ]; then
+    result="FAIL: no states explored"
+  fi
+  printf '%-22s %12s %8s  %s\n' "$name" "${states:--}" "$seconds" "$result"
+  [ "${result%% *}" = pass ] || status=1
 done
 
 exit $status
