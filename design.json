@@ -71,9 +71,12 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
+      "+test=workload +seed=7",
+      "+test=workload +seed=20",
       "+test=latency",
       "+test=link",
       "+test=order",
+      "+test=flags",
       "+test=ahb +hclk_ns=2.5 +hclk_phase_ns=0.9",
       "+test=errors",
       "+test=resets +seed=3 +verilator+rand+reset+2 +verilator+seed+11",

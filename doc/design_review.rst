@@ -226,8 +226,8 @@ above.
        domain, a released flag enters only when its domain has none in the slices, and the merge
        takes a flag as soon as it reaches its slice's output (Top logic, Steering). The change had
        the review below (rows F-1 to F-11).
-     - ``+test=workload`` at seeds 1, 7 and 20, and the 30-seed sweep
-       (``runs/bench_seed_sweep.rst``), message model
+     - ``+test=workload`` at seeds 1, 7 and 20, the 30-seed sweep (``runs/bench_seed_sweep.rst``),
+       ``+test=flags`` case (c), message model
    * - L-08
      - The top's tree is balanced against the partitions' insertion delay (266 ps at SS in a slice),
        so its registers sit 590 to 950 ps down the tree, while its clock gates hang near the root.
@@ -259,7 +259,8 @@ Review of the flag change
 
 The fix of L-07 changes the architecture, so it had a review of the same kind, from the requirements
 and the specification alone. The message model, extended to two slices and to the engine's skid entry
-in the same step, found F-1 and F-2 on its own as well. Rows F-1 to F-9 are that review's cases.
+in the same step, found F-1 and F-2 on its own as well. Rows F-1 to F-9 are that review's cases, and
+F-10 was found by the bench's case for L-07.
 
 .. list-table::
    :header-rows: 1
@@ -279,7 +280,7 @@ in the same step, found F-1 and F-2 on its own as well. Rows F-1 to F-9 are that
      - high
      - A released flag does not enter a slice in the cycle after one in which ``is_*`` waited, since
        only such a cycle can load the skid, nor while a flag is on ``is_*``.
-     - message model (the variant without the rule fails), ``+test=flags``
+     - message model (the variant without the rule fails), ``+test=flags`` case (b)
    * - F-2
      - A plain write to line L waits in the skid behind a write that has no credit. A flag to L is
        released at once, enters its slice in a cycle in which no plain write is steered, and leaves
@@ -287,7 +288,7 @@ in the same step, found F-1 and F-2 on its own as well. Rows F-1 to F-9 are that
      - high
      - As for F-1. The aged flag's yield to a write to its own line (L-01) still looks only at
        ``is_*``, which the rule makes enough.
-     - message model, ``+test=flags``
+     - message model, ``+test=flags`` case (a)
    * - F-3
      - Read as one order per slice, the release order would let a domain's second flag enter an idle
        slice ahead of its first. Read as one order over all slices, as built, a released flag whose
@@ -298,7 +299,8 @@ in the same step, found F-1 and F-2 on its own as well. Rows F-1 to F-9 are that
      - The specification now states one release order over all slices. No fix of the wait in this
        revision: it lasts until the flag in the slice gets a way, at most one GO round trip for each
        flag, and plain writes go on until 64 flags wait.
-     - ``+test=flags`` (measured wait)
+     - ``+test=flags`` case (d) (``FIGURE flag_release_order_wait_cycles``, 1,413 to 1,415 cycles at seeds 1
+       to 10)
    * - F-4
      - A domain's flags pass the slices one at a time, one every four cycles, and flags of random
        domains and slices would run at about 0.6 writes a cycle if every descriptor were a flag.
@@ -340,6 +342,16 @@ in the same step, found F-1 and F-2 on its own as well. Rows F-1 to F-9 are that
      - The outlines were derived again from the synthesized sizes (Floorplan), and they are now
        the locked outline goals.
      - sign-off ``goals`` (``die_area_um2``) at every level
+   * - F-10
+     - Found by the bench's L-07 case. While one domain's flag waits in a slice for a way, no flag can
+       skip the queue, since the engine's bypass needs every slice free of flags. Each flag of another
+       domain then takes an intake slot and later a steering slot, and the descriptor rate falls to
+       97.95% with one flag in 48 descriptors (99.25% with one in 128) for as long as the wait lasts.
+     - medium
+     - None in this revision. The bypass could allow flags in slices of other domains, but the rule
+       lives in the epoch engine, and the partitions keep their signed-off layouts. The rate is stated
+       in the interface.
+     - ``+test=flags`` case (c)
 
 The review also worked these cases through and found them sound: a flag that skips the queue never
 passes an older flag of its domain that is queued, released, in a slice or on ``is_*``; two flags of one

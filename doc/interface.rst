@@ -536,8 +536,11 @@ lines therefore can't hold a released flag back for longer than that.
 
 At most one flag of a domain is in the slices at a time, and a slice holds one flag. A flag whose set is
 full waits in its slice for a GO that frees a way. Meanwhile later flags of its domain, and the released
-flags behind them, wait in the top, while plain writes of every slice and every other flag in the slices
-leave east at the full rate (Design review, L-07). Because of this rule a domain's flags leave east one
+flags behind them, wait in the top. Plain writes of every slice and the flags already in other slices
+go on (Design review, L-07). A flag of another domain taken meanwhile can't skip the queue, because a
+flag is in a slice, so it takes a second steering slot later and costs the descriptor input about one
+cycle. With one flag in 48 descriptors the descriptor rate was 97.95% while a flag waited for a way, and
+99.25% with one in 128 (``+test=flags``). Because of this rule a domain's flags leave east one
 every four cycles at best, and a descriptor stream whose flags of one domain come faster than that
 fills the flag queue, after which the descriptor input takes one descriptor for each flag that leaves.
 
