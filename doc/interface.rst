@@ -507,6 +507,12 @@ Two writes to one line are both taken and get tags of their own. Plain writes to
 in intake order, and a flag never leaves ahead of an earlier plain write to its line. Their GOs may
 come back in any order, and each retires its own write. A later write to a line whose set is full waits
 in the slice's set-conflict buffer behind the earlier ones without holding writes to other sets.
+The conflict buffer holds four writes. A ninth write to one set within a round trip, with four writes
+pending in the set and four in the buffer, waits at its slice's input, and because descriptors are
+taken in order the descriptor input stops at the next write for that slice until a GO of that set
+returns. Spread addresses put about 0.5 writes into one set in a round trip of 512 cycles, so a stream
+meets this only when it writes one set or one line that often, as the link run's full-set phase does
+(``runs/bench_link_full_set.rst``).
 
 Flags of one domain leave in intake order. Flags of different domains to one line leave in any order.
 
