@@ -75,16 +75,13 @@
       "+test=workload +seed=20",
       "+test=latency",
       "+test=link",
-      "+test=order",
-      "+test=flags",
+      "+test=order_flags",
       "+test=ahb +hclk_ns=2.5 +hclk_phase_ns=0.9",
       "+test=errors",
-      "+test=resets +seed=3 +verilator+rand+reset+2 +verilator+seed+11",
-      "+test=handshake_resets",
+      "+test=resets_handshakes +seed=3 +verilator+rand+reset+2 +verilator+seed+11",
       "+test=random +seed=1",
       "+test=random +seed=2 +hclk_ns=2.5 +hclk_phase_ns=0.2",
-      "+test=random +seed=3",
-      "+test=slices"
+      "+test=random_slices +seed=3"
     ]
   },
   "spec": "doc/specification.rst",

@@ -3980,6 +3980,19 @@ module fence_tracker_tb;
       "handshake_resets": run_handshake_resets();
       "random": run_random();
       "slices": run_slices();
+      // two tests one after the other, which keeps the run list at 12
+      "order_flags": begin
+        run_order();
+        run_flags();
+      end
+      "resets_handshakes": begin
+        run_resets();
+        run_handshake_resets();
+      end
+      "random_slices": begin
+        run_random();
+        run_slices();
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
