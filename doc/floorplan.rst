@@ -358,18 +358,31 @@ Global routing leaves M2 half its tracks and the layers above three quarters, fo
 setup and hold are repaired against the global routes. In the partitions, ``repair_design`` after the
 tree and at global route works to 75% of the slew limit and 80% of the capacitance limit
 (``REPAIR_SLEW_MARGIN`` 25, ``REPAIR_CAP_MARGIN`` 20), because the long nets of the ``scan_en`` tree
-gain slew once they are routed and no buffer can be added afterwards. The top does the same. After
-detailed routing, a last repair on the routed layout makes threshold swaps only, which keep every
-cell's footprint and pins. It is judged in func with ``scan_en`` held low, as sign-off judges it.
-At the top (``ECO_HOLD_MARGIN`` 10 ps), a path under the hold margin at FF first has one cell moved to the next slower threshold in each round, where setup through that cell
-keeps 100 ps, and a driver above 95% of the slew limit moves to the next faster one, where hold keeps
-its margin. Setup is repaired after that. The parasitics are read before the constraints, as in sign-off,
-since the port budgets take the mean clock arrival when the constraints are read. The swaps are found on the routed database and
-written into its DEF, which is then read back whole (``eco.tcl``, ``scripts/apply_swaps.py``,
-``eco_def.tcl``, ``eco_apply.tcl``), because the router drops the wires of every net on a cell whose
-master changes within a session. A repair that added buffers on the routed layout left the detailed
-router stuck on M1 shorts around the new cells and was given up, so slews that routing made worse are
-left as routed.
+gain slew once they are routed. The top does the same. At the top the input ports' hold paths are
+repaired to 30 ps more than the rest (``PORT_HOLD_MARGIN``, a flow-only minimum input delay of
+-30 ps). Their budgets count from the mean clock arrival, while the registers that take them sit up
+to 60 ps later in the tree, and routing moved those arrivals by up to 20 ps from the estimates that
+the repair saw. A margin of 30 ps on every path had buffered each scan path instead
+(``runs/fence_tracker_flat_timing.rst``).
+
+At the top, the detailed route stage then judges hold at SS, TT and FF in both modes on the routed
+parasitics (``eco_hold.tcl``). Each endpoint still under 10 ps (``ECO_HOLD_MARGIN``) gets a
+``BUFx2_ASAP7_75t_R`` delay cell for each 15 ps it is short, at most three, where setup through it
+keeps 100 ps, and each buffer or inverter that drives a pin above 95% of the slew limit at SS takes
+the next larger size. The new and resized cells alone are legalized, and the nets on their pins are
+routed again incrementally in the router's own database. A repair that added buffers to a database
+read back from its DEF had left the router with more than 200,000 violations after half a pass, so
+this step runs before the DEF is written.
+
+A last repair on the routed layout makes threshold swaps only, which keep every cell's footprint and
+pins. It is judged in func with ``scan_en`` held low, as sign-off judges it. At the top, a path under
+the hold margin at FF first has one cell moved to the next slower threshold in each round, where setup
+through that cell keeps 100 ps, and a driver above 95% of the slew limit moves to the next faster one,
+where hold keeps its margin. Setup is repaired after that. The parasitics are read before the
+constraints, as in sign-off, since the port budgets take the mean clock arrival when the constraints
+are read. The swaps are found on the routed database and written into its DEF, which is then read back
+whole (``eco.tcl``, ``scripts/apply_swaps.py``, ``eco_def.tcl``, ``eco_apply.tcl``), because the router
+drops the wires of every net on a cell whose master changes within a session.
 
 Supply bumps
 ------------

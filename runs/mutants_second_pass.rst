@@ -73,3 +73,12 @@ push to a full GO queue.
 
 The first four would be caught by a bench that drives a slice at its own ports, which the project
 does not have.
+
+After the flag change
+---------------------
+
+``make function-fence_tracker`` on the RTL and bench of the flag change (review L-07), with the bench's
+run list at 12 runs, caught 29 of 30 mutants (96.7%, at least 85%) and 19 of 20 control mutants (95%,
+at least 70%). The two survivors are ``fence_tracker`` 4 (the flag queue's pop inverted in the logic
+of ``list_epoch``) and 90 (``u_slice3.u_queue.g_slot[4].shift`` stuck at 1, in the logic of
+``slot_hit``). Neither has been analysed, and no test was added for them.

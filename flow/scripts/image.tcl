@@ -6,6 +6,14 @@ set width [ord::dbu_to_microns [$die dx]]
 set height [ord::dbu_to_microns [$die dy]]
 gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
+# signal routing on the layers that IMAGE_LAYERS names, without the supply nets
+if {[info exists ::env(IMAGE_LAYERS)]} {
+  foreach layer $::env(IMAGE_LAYERS) {
+    gui::set_display_controls "Layers/$layer" visible true
+  }
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
+}
 save_image -area [list 0 0 $width $height] -resolution [expr {min(0.24, max($width, $height) / 1000.0)}] \
   $::env(IMAGE_FILE)
 exit
