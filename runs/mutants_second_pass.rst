@@ -81,4 +81,6 @@ After the flag change
 run list at 12 runs, caught 29 of 30 mutants (96.7%, at least 85%) and 19 of 20 control mutants (95%,
 at least 70%). The two survivors are ``fence_tracker`` 4 (the flag queue's pop inverted in the logic
 of ``list_epoch``) and 90 (``u_slice3.u_queue.g_slot[4].shift`` stuck at 1, in the logic of
-``slot_hit``). Neither has been analysed, and no test was added for them.
+``slot_hit``). Survivor 90 needs a fifth snoop queued in slice 3, and the latency run queued more than
+one snoop in slice 0 only, so it now fills each slice's queue in turn, one slice a round. Whether that
+catches it shows at the next mutants run. Survivor 4 has not been analysed.

@@ -2124,10 +2124,11 @@ module fence_tracker_tb;
           push_write(1, 100 + d, random_line());
       end
 
-      // queued snoops in every slice, one held line each
+      // queued snoops in every slice, one held line each, and a full queue in a slice that
+      // changes with the round, so that every slice's deep queue slots are used
       for (int s = 0; s < 4; s++) begin
         held[s] = line_at(s, rnd(255), rnd36());
-        hold_snoops(held[s], 20 + s, s == 0 ? 12 : 1);
+        hold_snoops(held[s], 20 + s, s == round % 4 ? 12 : 1);
       end
       wait_core(200);
 
