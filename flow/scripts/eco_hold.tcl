@@ -167,7 +167,37 @@ global_route -end_incremental
 puts "eco: [llength $added] delay cells, [llength $resized] drivers resized, [dict size $touched] nets rerouted"
 if {[dict size $touched] > 0} {
   set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
-  detailed_route -output_drc $reports/eco_hold_drc.rpt -drc_report_iter_step 5 -verbose 1
+  # the router can stop on a pin of an untouched neighbour that lost its access point (DRT-1231).
+  # Then the nets of every cell within 2 um of a new or resized cell are routed again as well
+  if {[catch {detailed_route -output_drc $reports/eco_hold_drc.rpt -drc_report_iter_step 5 -verbose 1} message]} {
+    if {![string match *DRT-1231* $message]} {
+      error $message
+    }
+    set reach [expr {2 * $dbu}]
+    set boxes [lmap inst $moved {[$inst getBBox]}]
+    global_route -start_incremental
+    set neighbours 0
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      foreach near $boxes {
+        if {[$box xMax] + $reach >= [$near xMin] && [$box xMin] - $reach <= [$near xMax]
+            && [$box yMax] + $reach >= [$near yMin] && [$box yMin] - $reach <= [$near yMax]} {
+          incr neighbours
+          foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+              odb::dbWire_destroy [$net getWire]
+              dict set touched [$net getName] 1
+            }
+          }
+          break
+        }
+      }
+    }
+    global_route -end_incremental
+    puts "eco: router stopped on a pin without access, $neighbours cells near the changes, [dict size $touched] nets rerouted"
+    detailed_route -output_drc $reports/eco_hold_drc.rpt -drc_report_iter_step 5 -verbose 1
+  }
   # the stage's own count of violations is read later from the first route's report, so a
   # violation here stops the stage
   if {[file exists $reports/eco_hold_drc.rpt]} {
