@@ -106,6 +106,8 @@ export ECO_SETUP_MARGIN = 10
 export ECO_HOLD_MARGIN = 10
 # endpoints that still miss hold at any corner in either mode get this cell ahead of them
 export ECO_HOLD_BUFFER = BUFx2_ASAP7_75t_R
+# a partition input pin past its slew limit once routed gets this buffer beside it
+export ECO_PIN_BUFFER = BUFx4f_ASAP7_75t_SL
 
 # hand-off timing views
 # the setup and hold arcs of a view are scalars taken at the driving cell's edge, so its input

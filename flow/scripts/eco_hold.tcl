@@ -129,6 +129,48 @@ foreach inst [$block getInsts] {
   }
 }
 
+# a partition's view limits the slew at its input pins. A pin past 95% of its limit at the slow corner
+# gets a buffer of its own beside it, which takes the long wire's slow edge at its input
+set pin_limits {}
+foreach lib $::env(ADDITIONAL_LIBS) {
+  set channel [open $lib]
+  set text [read $channel]
+  close $channel
+  if {![regexp {cell\s*\(\s*"?(\w+)"?\s*\)} $text match cell]} {
+    continue
+  }
+  foreach {match pin limit} [regexp -all -inline {pin\("([^"]+)"\)\s*\{\s*direction : input;\s*max_transition : ([\d.]+);} $text] {
+    dict set pin_limits $cell/$pin $limit
+  }
+}
+set repeaters 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set key [[$inst getMaster] getName]/[[$iterm getMTerm] getName]
+    if {![dict exists $pin_limits $key] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set pin_name [$inst getName]/[[$iterm getMTerm] getName]
+    set slew [get_property [get_pins $pin_name] slew_max]
+    if {$slew > 0.95 * [dict get $pin_limits $key]} {
+      lassign [$iterm getAvgXY] found x y
+      puts [format "slew %.1f ps at %s against %s ps, a buffer beside it" $slew $pin_name [dict get $pin_limits $key]]
+      dict set touched [[$iterm getNet] getName] 1
+      insert_buffer -buffer_cell $::env(ECO_PIN_BUFFER) -net [[$iterm getNet] getName] -load_pins [list $pin_name] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name eco_pin_[incr repeaters] -net_name eco_pin_${repeaters}_net
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]] && [lsearch $added $inst] < 0} {
+    lappend added $inst
+  }
+}
+
 # placement of the new and resized cells only
 if {[llength $added] + [llength $resized] > 0} {
   set moved [concat $resized $added]
