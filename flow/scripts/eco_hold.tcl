@@ -182,6 +182,9 @@ if {[llength $added] + [llength $resized] > 0} {
   foreach inst $moved {
     $inst setPlacementStatus PLACED
   }
+  # a site free on each side of a new cell, since a delay cell abutting a flop once took the access
+  # points of the flop's D pin (DRT-1231)
+  set_placement_padding -instances [get_cells [lmap inst $moved {$inst getName}]] -left 1 -right 1
   detailed_placement
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
@@ -216,7 +219,7 @@ if {[dict size $touched] > 0} {
       error $message
     }
     set reach [expr {2 * $dbu}]
-    set boxes [lmap inst $moved {[$inst getBBox]}]
+    set boxes [lmap inst $moved {$inst getBBox}]
     global_route -start_incremental
     set neighbours 0
     foreach inst [$block getInsts] {
