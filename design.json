@@ -81,7 +81,7 @@
       "+test=resets_handshakes +seed=3 +verilator+rand+reset+2 +verilator+seed+11",
       "+test=random +seed=1",
       "+test=random +seed=2 +hclk_ns=2.5 +hclk_phase_ns=0.2",
-      "+test=random_slices +seed=3"
+      "+test=slices_random +seed=3"
     ]
   },
   "spec": "doc/specification.rst",

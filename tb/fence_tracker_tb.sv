@@ -3990,9 +3990,10 @@ module fence_tracker_tb;
         run_resets();
         run_handshake_resets();
       end
-      "random_slices": begin
-        run_random();
+      // the slices' run checks round robin from a fresh start, so it goes first
+      "slices_random": begin
         run_slices();
+        run_random();
       end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
