@@ -9,42 +9,43 @@ completion. The block takes one line write and retires one GO per cycle at 800 M
 
 The design is a hierarchy: the top `fence_tracker`, four hardened `line_slice` partitions (eight
 128x64 single-port macros each) and one hardened `epoch_engine` (three 128x64 and one 64x64
-register-file macros). The specification, interface, floorplan and review table are in `doc/`.
+register-file macros). The specification, interface, floorplan, review table and integration notes
+are in `doc/`.
 
-![line_slice routed](runs/line_slice_final.png)
+![fence_tracker routed](runs/fence_tracker_final.png)
 
-A routed slice (run `line_slice-20261224-0413`): the eight macros stand in two columns of two at each
-end, and the logic between them. The placed top, with the engine on the west edge, the four slice
-lanes, the east and south strips and the free north tenth, is in `runs/fence_tracker_placed.png`.
+A routed top of the base revision (run `fence_tracker-20261224-2101`, before the flag change), with
+the engine on the west edge, the four slice lanes, the east and south strips and the free north
+tenth. A picture of the current layout with its M7 routing was not made: the make target that draws it
+started to rebuild the detailed route, because a stage's stamp was out of date, and was stopped.
 
 ## Status
 
-The design is **not signed off**. Both partitions pass sign-off. Both revisions of the top were
-rebuilt from the clock tree in runs `fence_tracker-20261225-0457` and `fence_tracker_rev2-20261225-0458`
-to close flat timing, which now meets setup, and their full `signoff run` in both modes fails on hold
-and slew misses of a few picoseconds, besides the static drop that the project holds to be a fault of
-the tool:
+The design is **not signed off**. Both partitions pass sign-off and kept their layouts. The flag
+change of review L-07 touched only the top's RTL, so both revisions of the top were rebuilt from
+synthesis (`runs/fence_tracker_flag_change.rst`):
 
-| Level | Verdict | Failing items |
+| Level | Verdict | Failing or open items |
 |---|---|---|
 | `line_slice` | `SIGNOFF PASS` | none (28 passed, run `line_slice-20261224-1016`) |
 | `epoch_engine` | `SIGNOFF PASS` | none (28 passed, run `epoch_engine-20261224-1004`) |
-| `fence_tracker` | `SIGNOFF FAIL` | hold at SS -9.8 ps (`scan_in[0]` into the top chain's first register) and at FF -2.5 ps, slew 332.1 ps on three pins against 320 ps, `ir` 5.05% and 4.92% (a fault of the tool); the hold and slew rows were added to the pending list during the run |
-| `fence_tracker_rev2` | `SIGNOFF FAIL` | hold at SS -13.6 ps and at FF -3.8 ps on the same paths, slew 331.6 ps on three pins, `ir` as for the base revision |
+| `fence_tracker` | full `signoff run` of layout `fence_tracker-20261225-1200` not finished when this was written | hold and slew now pass in every mode and corner (the pending rows for them had nothing left to hold); `gatesim` failed 2 of 24 items, the gate-level runs of the paired random and slices run ("domain 3 granted twice in the first round" from its second seed), since changed so that the slices run first and not yet run at gate level; `ir` 5.05% and 4.92%, open as a fault of the tool; drc, antenna, mutants and the later checks were still running |
+| `fence_tracker_rev2` | not judged | the routed repair of hold and slew stopped on a pin without access point (DRT-1231) twice, and routing the nets near the changes again left 141 violations, so the revision has no final layout from the current RTL |
+
+The earlier tops (runs `fence_tracker-20261225-0457` and `fence_tracker_rev2-20261225-0458`, before
+the flag change) were `SIGNOFF FAIL` on hold (-9.8 and -13.6 ps at SS) and slew (332.1 ps against
+320 ps). A `make signoff` from a clean checkout, which the closure asks for, has not been run.
 
 Sign-off's static drop check puts each partition's whole power at one node at the partition's centre
-and reads 5.05% on VDD and 4.92% on VSS at the top, against 2.0%. The project takes this as a fault
-of the tool for this design: the row stands in `signoff/pending` with the reason 'tool:', and
-`make top-ir-TOP` stands in for the check with the current at the partitions' supply vias
-(`runs/top_power_grid.rst`). Flat timing across the hierarchy meets setup in both revisions
-(+11.1 ps at SS, +15.5 ps on paths between partitions) and shows the same two hold misses as sign-off
-(`runs/fence_tracker_flat_timing.rst`). The previous tops (runs `fence_tracker-20261224-2101` and
-`fence_tracker_rev2-20261224-2219`) were `SIGNOFF OPEN` with only the drop open, but missed setup by
-11.2 ps in flat timing.
+and reads 5.05% on VDD and 4.92% on VSS at the top, against 2.0%, again in the run above. The project
+takes this as a fault of the tool for this design: the row stands in `signoff/pending` with the
+reason 'tool:', and `make top-ir-TOP` stands in for the check with the current at the partitions'
+supply vias (`runs/top_power_grid.rst`).
 
 The second revision cedes the north tenth of the outline (26.19 um of 259.74 um) and keeps every pin
-of the base revision in place, the error outputs moved down to the new north edge. Its partitions
-are the same GDS files (`doc/floorplan.rst`, section Second revision).
+of the base revision in place, the error outputs moved down to the new north edge. Its partitions are
+the same GDS files, and its RTL is the base revision's, so both latency bounds are unchanged
+(`doc/floorplan.rst`, section Second revision).
 
 RTL freeze is declared at commit "Partitions register their reset at the port, since placement showed
 rst_n fan-out paths 134 ps short in the engine" (`1f98410`). Changes after freeze, each with its
@@ -54,38 +55,42 @@ reason:
 |---|---|---|
 | `f55d69c` | each unit of the top takes the core reset from a register copy of its own | the top's first tree missed setup by 0.56 ns on the core reset's fan-out to the clock gates (review L-08, `runs/fence_tracker_cts.rst`) |
 | `ef5000f` | the slice's snoop-queue arrays packed | sign-off's `rtl` check found 219 registers named differently from the RTL, because synthesis took the unpacked arrays as memories |
+| `cd1c8e5`, `21f50a5` | flags no longer leave east in one order over all slices: no two slices hold flags of one domain, the merge takes flags freely, released flags stay out of the slices after a cycle in which `is_*` waited, and the domain check is registered | review L-07: a flag waiting for a way stopped every slice, and the workload's write rate was 97.35% and 98.09% at seeds 20 and 7 of 30; now 99.33% or more at seeds 1 to 30 (`runs/bench_seed_sweep.rst`) |
 
-Known RTL work after freeze: the flag that blocks the issued-write merge (review L-07).
+The change touched only the top's RTL, so the partitions keep their signed-off layouts and both
+revisions were rebuilt from synthesis. It had a review of its own (`doc/design_review.rst`, rows F-1
+to F-10), and the message model was extended to two slices and the engine's skid entry
+(`doc/protocol_models.rst`).
 
 Outlines at the stated utilization (cells and macros over the core, from the routed DEF):
 
-| Level | Outline (um) | Utilization |
-|---|---|---|
-| `line_slice` | 250.398 x 52.920 | 52% planned, 53.4% routed |
-| `epoch_engine` | 56.484 x 218.160 | 54% planned, 55.4% routed |
-| `fence_tracker` | 332.586 x 259.740, with a north reserve of 26.19 | 87.2% (own cells and partitions) |
-| `fence_tracker_rev2` | 332.586 x 233.550 | 87.2% (own cells and partitions) |
+| Level | Outline (um) | Utilization | Outline goal (um2) |
+|---|---|---|---|
+| `line_slice` | 250.398 x 52.920 | 52% planned, 53.4% routed | 13,251 of at most 13,260 |
+| `epoch_engine` | 56.484 x 218.160 | 54% planned, 55.4% routed | 12,322 of at most 12,330 |
+| `fence_tracker` | 332.586 x 259.740, with a north reserve of 26.19 | 87.4% (own cells and partitions) | 86,386 of at most 86,390 |
+| `fence_tracker_rev2` | 332.586 x 233.550 | 87.4% at global route (own cells and partitions) | 77,676 of at most 77,676 (its own goal) |
 
 Figures name the run that made them (rows of `runs/runs.csv`, records in `runs/`). The macros have
 typical-only Liberty views, so every figure on a macro path is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Write rate, spread addresses | at least 99% | 99.42% (seed 1); 97.35% and 98.09% at seeds 20 and 7 of 30 | bench `+test=workload`, `runs/bench_seed_sweep.rst` |
-| GO rate | at least 99% | 99.43% (seed 1) | bench `+test=workload` |
-| Plain write, west to east | at most 7 cycles | 4 | bench `+test=latency` |
-| Snoop miss, east to east | at most 6 cycles | 5 | bench `+test=latency` |
-| Setup, every mode and corner, routed | met | +0.013 and +0.011 ns in the partitions; the top +0.017 ns on the partitions' views (second revision +0.019); flat +0.011 ns at SS in both revisions | `runs/partitions_final.rst`, `runs/fence_tracker_flat_timing.rst`, `make flat-timing` |
-| Hold, every mode and corner, routed | met | +0.003 and +0.006 ns in the partitions; the top -0.0098 ns at SS and -0.0025 ns at FF (second revision -0.0136 and -0.0038); flat -0.0041 ns at SS and -0.0011 ns at FF | same |
-| Slew | Liberty's 320 ps, clock pins 60 ps at TT, partition inputs 60 ps | no pin over in the partitions; at the top three pins up to 332.1 ps at SS; clock pins at most 40.5 ps at the top (41.3 in the second revision) | same |
+| Write rate, spread addresses | at least 99% | 99.33% to 99.65% over seeds 1 to 30 (99.42% at seed 1) | bench `+test=workload`, `runs/bench_seed_sweep.rst` |
+| GO rate | at least 99% | 99.34% or more over seeds 1 to 30 | bench `+test=workload` |
+| Plain write, west to east | at most 7 cycles | 4 at every seed | bench `+test=latency` |
+| Snoop miss, east to east | at most 6 cycles | 5 at every seed | bench `+test=latency` |
+| Setup, every mode and corner, routed | met | partitions +0.013 and +0.011 ns; base top met in sign-off (layout `fence_tracker-20261225-1200`, flow's figure +0.018 ns on the views) | `runs/partitions_final.rst`, `runs/fence_tracker_flag_change.rst` |
+| Hold, every mode and corner, routed | met | partitions +0.003 and +0.006 ns; base top met in sign-off (was -9.8 ps at SS) | same |
+| Slew | Liberty's 320 ps, clock pins 60 ps at TT, partition inputs 60 ps | met in the partitions and in the base top's sign-off (was 332.1 ps) | same |
 | Utilization | 52% slices, 54% engine | 53.4%, 55.4% routed | `make check-final-LEVEL` |
 | Channel between partitions | at most 12 um | 10.80 um (west), 2.14 to 2.18 um (between slices), routed | `make check-final-fence_tracker` |
-| SLVT share of cells | at most 35% | 14.8%, 11.0% and 7.0% routed | same |
-| Static IR drop | 1.0% each partition, 2.0% top | 0.431% slice, 0.523% engine; top 5.05% and 4.92% by sign-off's solver, 0.87% and 1.08% by `make top-ir-TOP` in both revisions | `runs/partitions_final.rst`, `runs/top_power_grid.rst` |
+| SLVT share of cells | at most 35% | 14.8%, 11.0% in the partitions, 5.5% at the top | same, `runs/runs.csv` |
+| Static IR drop | 1.0% each partition, 2.0% top | 0.431% slice, 0.523% engine; top 5.05% and 4.92% by sign-off's solver (a fault of the tool), 0.87% and 1.08% by `make top-ir-TOP` on the earlier layout | `runs/partitions_final.rst`, `runs/top_power_grid.rst` |
 | Coverage, lines and branches | at least 90% | 100% of lines and branches at every level | `signoff run` |
-| Mutants caught (bars 26 of 30, 14 of 20) | every level | `line_slice` 29 and 15, `epoch_engine` 29 and 20, `fence_tracker` 29 and 18 | `runs/mutants_second_pass.rst` |
-| Scan chains | 12 | 12 stitched; every chain shifts on the final netlists (3,586, 5,425 and 1,692 bits checked, both revisions of the top) | `make scan-shift-LEVEL` |
-| Cells, placed total | about 111,000 (estimate) | about 179,000 (4 x 30,213, 42,005, 14,959) | routed levels |
+| Mutants caught (bars 85% of all, 70% of control) | every level | `line_slice` 29 and 15 of 30 and 20, `epoch_engine` 29 and 20, `fence_tracker` 29 and 19 after the flag change | `runs/mutants_second_pass.rst` |
+| Scan chains | 12 | 12 stitched; every chain shifted on the earlier final netlists | `make scan-shift-LEVEL` |
+| Cells, placed total | about 111,000 (estimate) | about 179,000 (4 x 30,213, 42,005, 16,455) | routed levels |
 
 Cell counts are estimates in the specification. At the lowest accepted `SNOOP_QUEUE_DEPTH` (8) the
 placed total is still well above 111,000, mainly in the epoch engine (about 42,000 against 19,000)
@@ -94,20 +99,21 @@ cut or added to move it.
 
 ## Open items
 
+* The base top's full sign-off of layout `fence_tracker-20261225-1200`, which was still running, and
+  its gate-level run of the paired slices and random run.
+* The second revision's routed repair (DRT-1231 on `u_steer.g_release[3].head_data[11]$_DFF_P_/D`),
+  then its layout, sign-off, flat timing and hand-off.
+* A `make signoff` from a clean checkout at one commit, and release 1.0, which rests on it. Release 1.0
+  is not declared.
 * The top's static drop with sign-off's solver, a fault of the tool listed in `signoff/pending`, with
   `make top-ir-TOP` standing in.
-* Hold at the top: `scan_in[0]` into the top chain's first register in the west channel (-9.8 ps at
-  SS), clocked 57 ps after the mean arrival that the scan input's budget counts from, and four
-  `g_count[1]` registers into the snapshot registers at FF (-1.1 ps). Both read +14.1 ps and +11.6 ps
-  on global-route parasitics, so a larger hold margin ahead of routing (about 30 ps at the top), or
-  hold buffers added in the routed-layout repair, would close them. A uniform margin of 30 ps took
-  2,623 more cells, mostly hold buffers on the scan paths, and was stopped in routing (`runs/fence_tracker_flat_timing.rst`), so
-  the margin must apply to the port paths alone. The routed-layout repair judges hold at FF only.
-* Three slew misses at the top, up to 332.1 ps at SS against 320 ps, on nets repaired on placement
-  estimates.
+* The link run's rate check at seeds 5, 8 and 9 of 30: nine writes held in one set within a round trip
+  stop the in-order input (`runs/bench_link_full_set.rst`).
+* Review rows F-3 and F-10: a released flag whose domain already has a flag in a slice holds back the
+  later released flags, and while a flag waits for a way every other flag loses the bypass (97.95% of
+  the descriptor rate with one flag in 48 descriptors). Both rest in the epoch engine's rules.
+* Mutant survivor 4 of the top's draw (the flag queue's pop in `list_epoch`) has not been analysed.
 * The copy gate's registers of `hclk` spread over 98 ps.
-* The bench misses listed in `signoff/pending`: the link run's rate check at 3 of 30 seeds and the
-  workload's write rate at 2 of 30 seeds (review L-07).
 
 ## Tools
 
@@ -126,9 +132,9 @@ simulation, the four-state reset simulation and the floorplan and layout checks 
 
 | Command | Result |
 |---|---|
-| `.ci/run` | the continuous-integration test, which runs `make ci` (30 minutes in a clean checkout with an empty HOME, on a machine busy with other runs) |
+| `.ci/run` | the continuous-integration test, which runs `make ci` in a clean checkout with an empty HOME |
 | `make ci` | model test, four-state simulation, lock, design, bench and mutants of every level, `line_slice` through placement with its log and floorplan checks, and `signoff run --early` on each level |
-| `make signoff` | every level rebuilt to its GDS, partitions first, the full `signoff run` of each, then the project's own checks; `build/signoff/summary.txt` holds the outcome |
+| `make signoff` | every level rebuilt to its GDS, the partitions side by side and then both revisions of the top, the full `signoff run` of each and the project's own checks four at a time; `build/signoff/summary.txt` holds the outcome (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make place`, `make gds-LEVEL` | every level through placement, or one level to its GDS |
 | `make synth-LEVEL`, `floorplan-`, `pdn-`, `global-place-`, `place-`, `cts-`, `groute-`, `final-`, `gds-`, `abstract-LEVEL` | one level through that stage |
 | `make function-LEVEL` | `signoff run` of lock, design, bench and mutants for one level |
@@ -137,6 +143,7 @@ simulation, the four-state reset simulation and the floorplan and layout checks 
 | `make flat-timing`, `flat-timing-rev2` | flat timing across the hierarchy from the levels' final netlists and parasitics, for each revision |
 | `make top-ir-TOP` | the top's static drop with each partition's current at its supply vias (`scripts/top_ir.tcl`), standing in for sign-off's check |
 | `make handoff`, `handoff-LEVEL` | the hand-off views of every level, or of one, in `build/handoff/LEVEL` (see the Integration notes) |
+| `make handoff-check`, `handoff-check-LEVEL` | the hand-off views read back in a fresh session (`scripts/handoff_readback.tcl`) |
 | `make pins-fence_tracker` | the base revision's pin order, which the second revision keeps (`flow/fence_tracker/pins.csv`) |
 | `make check-floorplan-LEVEL`, `check-final-LEVEL` | `scripts/check_floorplan.py` on a placed or a routed level |
 | `make model` | the Murphi protocol models (outside CI) |
