@@ -169,3 +169,20 @@ fence_tracker-20261225-0722,fence_tracker,cts,0.008,0.000,-0.037,n/a,1758.7,87.4
 fence_tracker_rev2-20261225-0723,fence_tracker,cts,0.008,0.000,-0.037,n/a,1758.7,87.4,16733,7,n/a
 fence_tracker-20261225-0722,fence_tracker,groute,0.020,0.000,0.030,0,1831.9,87.5,17582,7,n/a
 fence_tracker_rev2-20261225-0723,fence_tracker,groute,0.020,0.000,0.030,0,1831.9,87.5,17582,7,n/a
+fence_tracker_rev2-20261225-0908,fence_tracker_rev2,synth,n/a,n/a,n/a,n/a,33338.7,n/a,7149,7,n/a
+fence_tracker-20261225-0908,fence_tracker,synth,n/a,n/a,n/a,n/a,33338.7,n/a,7149,7,n/a
+fence_tracker-20261225-0908,fence_tracker,place,-0.001,-0.001,-0.030,n/a,1417.5,86.9,13331,7,n/a
+fence_tracker_rev2-20261225-0908,fence_tracker,place,-0.001,-0.001,-0.030,n/a,1417.5,86.9,13331,7,n/a
+fence_tracker_rev2-20261225-0948,fence_tracker_rev2,synth,n/a,n/a,n/a,n/a,33360.4,n/a,7353,7,n/a
+fence_tracker-20261225-0948,fence_tracker,synth,n/a,n/a,n/a,n/a,33360.4,n/a,7353,7,n/a
+fence_tracker-20261225-0952,fence_tracker,synth,n/a,n/a,n/a,n/a,1010.1,n/a,7353,7,n/a
+fence_tracker_rev2-20261225-0948,fence_tracker,place,0.020,0.000,-0.030,n/a,1459.2,87.0,13636,7,n/a
+fence_tracker-20261225-0948,fence_tracker,place,0.020,0.000,-0.030,n/a,1459.2,87.0,13636,7,n/a
+fence_tracker-20261225-0948,fence_tracker,cts,-0.001,-0.002,0.010,n/a,1729.1,87.3,16194,7,n/a
+fence_tracker_rev2-20261225-0948,fence_tracker,cts,-0.001,-0.002,0.010,n/a,1729.1,87.3,16194,7,n/a
+fence_tracker_rev2-20261225-0948,fence_tracker,groute,0.012,0.000,0.010,0,1752.3,87.4,16424,7,n/a
+fence_tracker-20261225-0948,fence_tracker,groute,0.012,0.000,0.010,0,1752.3,87.4,16424,7,n/a
+fence_tracker-20261225-0948,fence_tracker,droute,0.017,0.000,-0.014,n/a,1752.3,87.4,16424,7,0
+fence_tracker-20261225-1150,fence_tracker,eco,0.020,0.000,0.010,n/a,1754.1,87.4,16449,7,0
+fence_tracker-20261225-1200,fence_tracker,droute,0.017,0.000,-0.014,n/a,1752.3,87.4,16424,7,0
+fence_tracker-20261225-1200,fence_tracker,eco,0.018,0.000,0.010,n/a,1754.8,87.4,16455,7,0
