@@ -212,9 +212,17 @@ global_route -end_incremental
 puts "eco: [llength $added] delay cells, [llength $resized] drivers resized, [dict size $touched] nets rerouted"
 if {[dict size $touched] > 0} {
   set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
-  # the router can stop on a pin of an untouched neighbour that lost its access point (DRT-1231).
-  # Then the nets of every cell within 2 um of a new or resized cell are routed again as well
-  if {[catch {detailed_route -output_drc $reports/eco_hold_drc.rpt -drc_report_iter_step 5 -verbose 1} message]} {
+  # the router can stop on a pin of an untouched net that it rips up in a later pass, because the
+  # incremental route looks for access points only on the nets that it was given (DRT-1231). Then
+  # access points are found for every pin and the route is run again, and if it stops once more, the
+  # nets of every cell within 2 um of a new or resized cell are routed again as well
+  set routed [expr {![catch {detailed_route -output_drc $reports/eco_hold_drc.rpt -drc_report_iter_step 5 -verbose 1} message]}]
+  if {!$routed && [string match *DRT-1231* $message]} {
+    puts "eco: router stopped on a pin without access, access points found for every pin"
+    pin_access
+    set routed [expr {![catch {detailed_route -output_drc $reports/eco_hold_drc.rpt -drc_report_iter_step 5 -verbose 1} message]}]
+  }
+  if {!$routed} {
     if {![string match *DRT-1231* $message]} {
       error $message
     }
