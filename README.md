@@ -80,8 +80,8 @@ typical-only Liberty views, so every figure on a macro path is an estimate.
 | GO rate | at least 99% | 99.34% or more over seeds 1 to 30 | bench `+test=workload` |
 | Plain write, west to east | at most 7 cycles | 4 at every seed | bench `+test=latency` |
 | Snoop miss, east to east | at most 6 cycles | 5 at every seed | bench `+test=latency` |
-| Setup, every mode and corner, routed | met | partitions +0.013 and +0.011 ns; base top met in sign-off (layout `fence_tracker-20261225-1200`, flow's figure +0.018 ns on the views) | `runs/partitions_final.rst`, `runs/fence_tracker_flag_change.rst` |
-| Hold, every mode and corner, routed | met | partitions +0.003 and +0.006 ns; base top met in sign-off (was -9.8 ps at SS) | same |
+| Setup, every mode and corner, routed | met | partitions +0.013 and +0.011 ns; base top met in sign-off on the views (layout `fence_tracker-20261225-1200`), but flat timing -0.0178 ns at SS on 40 paths into `u_slice0` | `runs/partitions_final.rst`, `runs/fence_tracker_flag_change.rst` |
+| Hold, every mode and corner, routed | met | partitions +0.003 and +0.006 ns; base top met in sign-off (was -9.8 ps at SS), flat +0.0275 ns at SS and +0.0061 ns at FF | same, `make flat-timing` |
 | Slew | Liberty's 320 ps, clock pins 60 ps at TT, partition inputs 60 ps | met in the partitions and in the base top's sign-off (was 332.1 ps) | same |
 | Utilization | 52% slices, 54% engine | 53.4%, 55.4% routed | `make check-final-LEVEL` |
 | Channel between partitions | at most 12 um | 10.80 um (west), 2.14 to 2.18 um (between slices), routed | `make check-final-fence_tracker` |
@@ -89,7 +89,7 @@ typical-only Liberty views, so every figure on a macro path is an estimate.
 | Static IR drop | 1.0% each partition, 2.0% top | 0.431% slice, 0.523% engine; top 5.05% and 4.92% by sign-off's solver (a fault of the tool), 0.87% and 1.08% by `make top-ir-TOP` on the earlier layout | `runs/partitions_final.rst`, `runs/top_power_grid.rst` |
 | Coverage, lines and branches | at least 90% | 100% of lines and branches at every level | `signoff run` |
 | Mutants caught (bars 85% of all, 70% of control) | every level | `line_slice` 29 and 15 of 30 and 20, `epoch_engine` 29 and 20, `fence_tracker` 29 and 19 after the flag change | `runs/mutants_second_pass.rst` |
-| Scan chains | 12 | 12 stitched; every chain shifted on the earlier final netlists | `make scan-shift-LEVEL` |
+| Scan chains | 12 | 12 stitched; every chain shifts on the final netlists (3,586 and 5,425 bits in the partitions, 1,699 in the base top of layout `fence_tracker-20261225-1200`) | `make scan-shift-LEVEL` |
 | Cells, placed total | about 111,000 (estimate) | about 179,000 (4 x 30,213, 42,005, 16,455) | routed levels |
 
 Cell counts are estimates in the specification. At the lowest accepted `SNOOP_QUEUE_DEPTH` (8) the
@@ -103,6 +103,11 @@ cut or added to move it.
   its gate-level run of the paired slices and random run.
 * The second revision's routed repair (DRT-1231 on `u_steer.g_release[3].head_data[11]$_DFF_P_/D`),
   then its layout, sign-off, flat timing and hand-off.
+* Flat timing of the base top misses setup at SS by 17.8 ps on 40 paths from the engine's `is_*`
+  registers through the steering into `u_slice0`'s write inputs. The net into `u_slice0/wr_valid` is
+  driven by a placement buffer 170 um from the pin, in the west channel's south end, and the buffer
+  added beside the pin on the routed layout costs about 20 ps more. Sign-off on the partitions' views
+  reads these paths as met. Hold meets in flat timing in both modes at SS and FF (+27.5 ps and +6.1 ps).
 * A `make signoff` from a clean checkout at one commit, and release 1.0, which rests on it. Release 1.0
   is not declared.
 * The top's static drop with sign-off's solver, a fault of the tool listed in `signoff/pending`, with
