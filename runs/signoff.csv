@@ -27,25 +27,40 @@ fence_tracker,bench_bank_snoop_write_rate_pct,100
 fence_tracker,bench_cycles,12339
 fence_tracker,bench_desc_rate_pct,99.92
 fence_tracker,bench_fence8_desc_rate_pct,100
-fence_tracker,bench_flag_issue_cycles,141
+fence_tracker,bench_flag_blocked_issue_rate_pct,100
+fence_tracker,bench_flag_blocked_write_rate_pct,100
+fence_tracker,bench_flag_issue_cycles,112
+fence_tracker,bench_flag_release_order_wait_cycles,1413
+fence_tracker,bench_flag_way_wait_128_issue_rate_pct,99.25
+fence_tracker,bench_flag_way_wait_128_other_flag_cycles,43
+fence_tracker,bench_flag_way_wait_128_other_flags,16
+fence_tracker,bench_flag_way_wait_128_write_rate_pct,99.25
+fence_tracker,bench_flag_way_wait_32_issue_rate_pct,100
+fence_tracker,bench_flag_way_wait_32_other_flag_cycles,37
+fence_tracker,bench_flag_way_wait_32_other_flags,62
+fence_tracker,bench_flag_way_wait_32_write_rate_pct,100
+fence_tracker,bench_flag_way_wait_48_issue_rate_pct,97.95
+fence_tracker,bench_flag_way_wait_48_other_flag_cycles,43
+fence_tracker,bench_flag_way_wait_48_other_flags,41
+fence_tracker,bench_flag_way_wait_48_write_rate_pct,97.95
 fence_tracker,bench_go_rate_pct,99.43
 fence_tracker,bench_sequential_write_rate_pct,100
 fence_tracker,bench_snoop_latency_cycles,5
 fence_tracker,bench_write_latency_cycles,4
 fence_tracker,bench_write_rate_pct,99.42
-fence_tracker,cell_area_um2,1475.86
+fence_tracker,cell_area_um2,1601.25
 fence_tracker,core_area_um2,76457.3
 fence_tracker,die_area_um2,86385.9
-fence_tracker,excepted_endpoints,1116
+fence_tracker,excepted_endpoints,1120
 fence_tracker,exceptions,9
-fence_tracker,hold_slack_ns,-0.009824
+fence_tracker,hold_slack_ns,0.010004
 fence_tracker,max_delays_ns,1.25
 fence_tracker,period_ns,1.25
-fence_tracker,power_mw,198.309
-fence_tracker,setup_slack_ns,0.016716
-fence_tracker,synth_cells,7190
-fence_tracker,timed_endpoints,8100
-fence_tracker,wire_length_um,123789
+fence_tracker,power_mw,198.399
+fence_tracker,setup_slack_ns,0.018028
+fence_tracker,synth_cells,7348
+fence_tracker,timed_endpoints,8130
+fence_tracker,wire_length_um,128836
 fence_tracker_rev2,bench_bank_snoop_go_rate_pct,100
 fence_tracker_rev2,bench_bank_snoop_write_rate_pct,100
 fence_tracker_rev2,bench_cycles,12339

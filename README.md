@@ -29,7 +29,7 @@ synthesis (`runs/fence_tracker_flag_change.rst`):
 |---|---|---|
 | `line_slice` | `SIGNOFF PASS` | none (28 passed, run `line_slice-20261224-1016`) |
 | `epoch_engine` | `SIGNOFF PASS` | none (28 passed, run `epoch_engine-20261224-1004`) |
-| `fence_tracker` | full `signoff run` of layout `fence_tracker-20261225-1200` not finished when this was written | hold and slew now pass in every mode and corner (the pending rows for them had nothing left to hold); `gatesim` failed 2 of 24 items, the gate-level runs of the paired random and slices run ("domain 3 granted twice in the first round" from its second seed), since changed so that the slices run first and not yet run at gate level; `ir` 5.05% and 4.92%, open as a fault of the tool; drc, antenna, mutants and the later checks were still running |
+| `fence_tracker` | `SIGNOFF FAIL` (25 passed, layout `fence_tracker-20261225-1200`) | `slack` and `electrical` failed only on their pending rows for hold and slew, which had nothing left to hold and have been removed; `levels`, because the partitions' sign-off reports predate the top's RTL change (their layouts are unchanged, and their runs were started again); `gatesim` 2 of 24, the gate-level runs of the paired random and slices run ("domain 3 granted twice in the first round" from its second seed), since changed so that the slices run first and not yet run at gate level; `ir` 5.05% and 4.92%, open as a fault of the tool. `drc`, `lvs`, `mutants` (29 of 30, 19 of 20), `bench`, `equiv`, `crossings`, `clocks` and the rest passed |
 | `fence_tracker_rev2` | not judged | the routed repair of hold and slew stopped on a pin without access point (DRT-1231) twice, and routing the nets near the changes again left 141 violations, so the revision has no final layout from the current RTL |
 
 The earlier tops (runs `fence_tracker-20261225-0457` and `fence_tracker_rev2-20261225-0458`, before
@@ -99,9 +99,11 @@ cut or added to move it.
 
 ## Open items
 
-* The base top's full sign-off of layout `fence_tracker-20261225-1200`, which was still running, and
-  its gate-level run of the paired slices and random run.
-* The second revision's routed repair (DRT-1231 on `u_steer.g_release[3].head_data[11]$_DFF_P_/D`),
+* A new full sign-off of the base top, with the partitions' reports renewed and the reordered paired
+  run at gate level.
+* The second revision's routed repair, which stopped in three tries (plain, with a free site beside new
+  cells and the nets near the changes routed again, and with access points found for every pin) on
+  DRT-1231 at `u_steer.g_release[3].head_data[11]$_DFF_P_/D`, a pin that the repair did not touch;
   then its layout, sign-off, flat timing and hand-off.
 * Flat timing of the base top misses setup at SS by 17.8 ps on 40 paths from the engine's `is_*`
   registers through the steering into `u_slice0`'s write inputs. The net into `u_slice0/wr_valid` is
