@@ -62,3 +62,49 @@ their limit now get a ``BUFx4f`` beside them. On the second revision the router 
 DRT-1231 (``u_steer.g_release[3].head_data[11]$_DFF_P_/D`` had no access point, next to a new delay
 cell), so new cells keep a free site on each side, and a stop on DRT-1231 routes the nets of the
 cells near the changes again.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before (``fence_tracker-20261225-0457``)
+     - After (``fence_tracker-20261225-1200``)
+   * - Cells of the top
+     - 14,959
+     - 16,455
+   * - Sign-off hold, worst
+     - -9.8 ps at SS, -2.5 ps at FF
+     - met in every mode and corner
+   * - Sign-off slew, worst
+     - 332.1 ps against 320 ps
+     - met, partition pins too
+   * - Flat timing, setup at SS
+     - +11.1 ps
+     - -17.8 ps on 40 paths into ``u_slice0``
+   * - Flat timing, hold
+     - -4.1 ps at SS, -1.1 ps at FF
+     - +27.5 ps at SS, +6.1 ps at FF
+   * - Sign-off verdict
+     - ``SIGNOFF FAIL`` (hold, slew; ``ir`` open)
+     - ``SIGNOFF FAIL``, 25 passed (``levels``, ``gatesim``; ``ir`` open; ``slack`` and ``electrical``
+       only on their emptied pending rows)
+
+The flat setup miss runs from ``u_epoch/is_addr[42]`` through the steering's write select and the
+``BUFx24`` placement buffer in the south of the west channel, 170 um from ``u_slice0/wr_valid``, and
+through the buffer that the routed repair put beside the pin:
+
+.. code-block:: text
+
+   u_steer ... _07415_/Y (AO32x1)     1011.4
+   place2242/Y (BUFx24)               1053.7
+   eco_pin_65871/Y (BUFx4f)           1133.7   80.0 ps behind the long wire
+   u_slice0/... entry[1][51]/D        1660.1   required 1642.4   slack -17.8
+
+Sign-off on the partitions' views reads these paths as met. The second revision's routed repair
+stopped three times on DRT-1231 at ``u_steer.g_release[3].head_data[11]$_DFF_P_/D``, a pin that the
+repair did not touch: as first written, with a free site beside each new cell and the nets of the
+cells near the changes routed again (141 violations left), and with access points found for every
+pin. It has no final layout from the current RTL.

@@ -21,7 +21,8 @@ started to rebuild the detailed route, because a stage's stamp was out of date, 
 
 ## Status
 
-The design is **not signed off**. Both partitions pass sign-off and kept their layouts. The flag
+The design is **not signed off**. Both partitions passed sign-off on the layouts that they keep, and their
+reports now predate the top's RTL change, which the top's `levels` check counts against them. The flag
 change of review L-07 touched only the top's RTL, so both revisions of the top were rebuilt from
 synthesis (`runs/fence_tracker_flag_change.rst`):
 
@@ -30,7 +31,7 @@ synthesis (`runs/fence_tracker_flag_change.rst`):
 | `line_slice` | `SIGNOFF PASS` | none (28 passed, run `line_slice-20261224-1016`) |
 | `epoch_engine` | `SIGNOFF PASS` | none (28 passed, run `epoch_engine-20261224-1004`) |
 | `fence_tracker` | `SIGNOFF FAIL` (25 passed, layout `fence_tracker-20261225-1200`) | `slack` and `electrical` failed only on their pending rows for hold and slew, which had nothing left to hold and have been removed; `levels`, because the partitions' sign-off reports predate the top's RTL change (their layouts are unchanged, and their runs were started again); `gatesim` 2 of 24, the gate-level runs of the paired random and slices run ("domain 3 granted twice in the first round" from its second seed), since changed so that the slices run first and not yet run at gate level; `ir` 5.05% and 4.92%, open as a fault of the tool. `drc`, `lvs`, `mutants` (29 of 30, 19 of 20), `bench`, `equiv`, `crossings`, `clocks` and the rest passed |
-| `fence_tracker_rev2` | not judged | the routed repair of hold and slew stopped on a pin without access point (DRT-1231) twice, and routing the nets near the changes again left 141 violations, so the revision has no final layout from the current RTL |
+| `fence_tracker_rev2` | not judged | the routed repair of hold and slew stopped on a pin without access point (DRT-1231) in three tries, so the revision has no final layout from the current RTL |
 
 The earlier tops (runs `fence_tracker-20261225-0457` and `fence_tracker_rev2-20261225-0458`, before
 the flag change) were `SIGNOFF FAIL` on hold (-9.8 and -13.6 ps at SS) and slew (332.1 ps against
