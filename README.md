@@ -21,16 +21,18 @@ started to rebuild the detailed route, because a stage's stamp was out of date, 
 
 ## Status
 
-The design is **not signed off**. Both partitions passed sign-off on the layouts that they keep, and their
-reports now predate the top's RTL change, which the top's `levels` check counts against them. The flag
+The design is **not signed off**. Both partitions pass sign-off again on the layouts that they keep,
+with the top's new RTL and bench (their first runs after the change failed only the record of the
+bench's `flag_issue_cycles`, 112 against 141 recorded from an earlier bench, and were repeated with
+`--record`). The flag
 change of review L-07 touched only the top's RTL, so both revisions of the top were rebuilt from
 synthesis (`runs/fence_tracker_flag_change.rst`):
 
 | Level | Verdict | Failing or open items |
 |---|---|---|
-| `line_slice` | `SIGNOFF PASS` | none (28 passed, run `line_slice-20261224-1016`) |
-| `epoch_engine` | `SIGNOFF PASS` | none (28 passed, run `epoch_engine-20261224-1004`) |
-| `fence_tracker` | `SIGNOFF FAIL` (25 passed, layout `fence_tracker-20261225-1200`) | `slack` and `electrical` failed only on their pending rows for hold and slew, which had nothing left to hold and have been removed; `levels`, because the partitions' sign-off reports predate the top's RTL change (their layouts are unchanged, and their runs were started again); `gatesim` 2 of 24, the gate-level runs of the paired random and slices run ("domain 3 granted twice in the first round" from its second seed), since changed so that the slices run first and not yet run at gate level; `ir` 5.05% and 4.92%, open as a fault of the tool. `drc`, `lvs`, `mutants` (29 of 30, 19 of 20), `bench`, `equiv`, `crossings`, `clocks` and the rest passed |
+| `line_slice` | `SIGNOFF PASS` | none (28 passed, full sign-off of 2026-12-25 15:35 with the current RTL and bench, layout unchanged since run `line_slice-20261224-1016`) |
+| `epoch_engine` | `SIGNOFF PASS` | none (28 passed, full sign-off of 2026-12-25 15:35 with the current RTL and bench, layout unchanged since run `epoch_engine-20261224-1004`) |
+| `fence_tracker` | `SIGNOFF FAIL` (25 passed, layout `fence_tracker-20261225-1200`) | `slack` and `electrical` failed only on their pending rows for hold and slew, which had nothing left to hold and have been removed; `levels`, because the partitions' sign-off reports then predated the top's RTL change (renewed since, both `SIGNOFF PASS`); `gatesim` 2 of 24, the gate-level runs of the paired random and slices run ("domain 3 granted twice in the first round" from its second seed), since changed so that the slices run first and not yet run at gate level; `ir` 5.05% and 4.92%, open as a fault of the tool. `drc`, `lvs`, `mutants` (29 of 30, 19 of 20), `bench`, `equiv`, `crossings`, `clocks` and the rest passed |
 | `fence_tracker_rev2` | not judged | the routed repair of hold and slew stopped on a pin without access point (DRT-1231) in three tries, so the revision has no final layout from the current RTL |
 
 The earlier tops (runs `fence_tracker-20261225-0457` and `fence_tracker_rev2-20261225-0458`, before
@@ -100,8 +102,8 @@ cut or added to move it.
 
 ## Open items
 
-* A new full sign-off of the base top, with the partitions' reports renewed and the reordered paired
-  run at gate level.
+* A new full sign-off of the base top, now that the partitions' reports are renewed, with the reordered
+  paired run at gate level.
 * The second revision's routed repair, which stopped in three tries (plain, with a free site beside new
   cells and the nets near the changes routed again, and with access points found for every pin) on
   DRT-1231 at `u_steer.g_release[3].head_data[11]$_DFF_P_/D`, a pin that the repair did not touch;
