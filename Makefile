@@ -97,11 +97,12 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(if $(TYPICAL_MACRO_LIBS),$(TYP
 
 OPENROAD := openroad -exit -no_init -threads $(NUM_CORES)
 
-# a stage reruns when the hash of its input files and settings changes, not their dates
+# a stage reruns when the hash of its input files and settings changes, not their dates. The new
+# hash has a file of the shell's own, since both tops' makes check the partitions' stamps at once
 define stamp
 	@mkdir -p $(@D)
-	@{ cat $(1) | sha256sum; printf '%s\n' $(foreach v,$(2),'$(v)=$($(v))'); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(@F:.hash=) changed"; fi
+	@new=$@.$$$$.new; { cat $(1) | sha256sum; printf '%s\n' $(foreach v,$(2),'$(v)=$($(v))'); } > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "inputs of $(@F:.hash=) changed"; fi
 endef
 
 define openroad
@@ -165,6 +166,9 @@ $(BUILD_DIR)/bumps.toml: $(BUILD_DIR)/pdn.odb $(SCRIPTS)/bumps.tcl
 # placement
 # the timing views of macros and partitions are inputs too, so a partition's new view replaces the top's placement
 PLACE_VARIABLES := PLACE_DENSITY MAX_ROUTING_LAYER SETUP_SLACK_MARGIN SCAN_DOMAINS SLOW_LIB_FILES FAST_LIB_FILES FLOW_DONT_USE
+ifdef VIEW_CHECK_DERATE
+PLACE_VARIABLES += VIEW_CHECK_DERATE
+endif
 
 $(BUILD_DIR)/global_place.hash: $(BUILD_DIR)/pdn.odb FORCE
 	$(call stamp,$< $(SDC_FILE) $(SCRIPTS)/load.tcl $(SCRIPTS)/scan_swap.tcl $(SCRIPTS)/global_place.tcl $(ADDITIONAL_LIBS) $(FAST_MACRO_LIBS),$(PLACE_VARIABLES))
@@ -215,7 +219,7 @@ DROUTE_SCRIPTS := $(SCRIPTS)/load.tcl $(SCRIPTS)/droute.tcl $(SCRIPTS)/stage_fig
 DROUTE_VARIABLES := $(ROUTE_VARIABLES) FILL_CELLS
 ifdef ECO_HOLD_BUFFER
 DROUTE_SCRIPTS += $(SCRIPTS)/eco_hold.tcl
-DROUTE_VARIABLES += ECO_HOLD_BUFFER ECO_PIN_BUFFER ECO_HOLD_MARGIN TYPICAL_LIB_FILES ADDITIONAL_LIBS
+DROUTE_VARIABLES += ECO_HOLD_BUFFER ECO_PIN_BUFFER ECO_HOLD_MARGIN TYPICAL_LIB_FILES ADDITIONAL_LIBS ECO_PIN_REACH
 endif
 
 $(BUILD_DIR)/droute.hash: $(BUILD_DIR)/groute.odb FORCE

@@ -348,8 +348,11 @@ top's setup is repaired with a 15 ps margin (``ROUTE_SETUP_MARGIN``) to cover th
 
 The views' setup arcs also leave out the 5% derates on the paths inside a partition. On one routed
 top, the worst slice input read 14.1 ps of slack on the views and -20.6 ps in flat timing. The layout
-flow therefore scales the views' setup arcs by 1.15 (``VIEW_CHECK_DERATE``) wherever it repairs the
-top, which read -21.3 ps on that input. Sign-off and the hand-off views keep the plain arcs.
+flow therefore scales the views' setup arcs by 1.15 (``VIEW_CHECK_DERATE``) from global placement
+on, in the flow's part of the constraints, which read -21.3 ps on that input. Sign-off and the
+hand-off views keep the plain arcs. The scaling first applied only from the clock tree on, and the
+timing-driven placement, which saw the plain arcs, put the steering for ``u_slice0`` 170 um south of
+its pins (run ``fence_tracker-20261225-1200``, ``runs/fence_tracker_flat_timing.rst``).
 
 Routing and repair
 ------------------
@@ -369,10 +372,16 @@ At the top, the detailed route stage then judges hold at SS, TT and FF in both m
 parasitics (``eco_hold.tcl``). Each endpoint still under 10 ps (``ECO_HOLD_MARGIN``) gets a
 ``BUFx2_ASAP7_75t_R`` delay cell for each 15 ps it is short, at most three, where setup through it
 keeps 100 ps, and each buffer or inverter that drives a pin above 95% of the slew limit at SS takes
-the next larger size. The new and resized cells alone are legalized, and the nets on their pins are
-routed again incrementally in the router's own database. A repair that added buffers to a database
-read back from its DEF had left the router with more than 200,000 violations after half a pass, so
-this step runs before the DEF is written.
+the next larger size. A partition input pin above 95% of its view's limit gets a ``BUFx4f`` of its
+own, beside the pin, or halfway along the net where the driver stands more than 60 um away
+(``ECO_PIN_REACH``), since a buffer beside the pin takes the long wire's slow edge at its input. The
+new and resized cells alone are legalized, and the nets on their pins are routed again
+incrementally in the router's own database. A repair that added buffers to a database read back from
+its DEF had left the router with more than 200,000 violations after half a pass, so this step runs
+before the DEF is written. Where the incremental route stops on a pin without access point
+(DRT-1231) or leaves violations, every wire is taken up and the layout is routed again along its
+guides. The second revision's repair had stopped so in three tries with narrower measures
+(``runs/fence_tracker_flag_change.rst``).
 
 A last repair on the routed layout makes threshold swaps only, which keep every cell's footprint and
 pins. It is judged in func with ``scan_en`` held low, as sign-off judges it. At the top, a path under

@@ -186,3 +186,9 @@ fence_tracker-20261225-0948,fence_tracker,droute,0.017,0.000,-0.014,n/a,1752.3,8
 fence_tracker-20261225-1150,fence_tracker,eco,0.020,0.000,0.010,n/a,1754.1,87.4,16449,7,0
 fence_tracker-20261225-1200,fence_tracker,droute,0.017,0.000,-0.014,n/a,1752.3,87.4,16424,7,0
 fence_tracker-20261225-1200,fence_tracker,eco,0.018,0.000,0.010,n/a,1754.8,87.4,16455,7,0
+fence_tracker-20261225-1618,fence_tracker,place,0.003,0.000,-0.030,n/a,1452.5,87.0,13609,7,n/a
+fence_tracker_rev2-20261225-1619,fence_tracker,place,0.003,0.000,-0.030,n/a,1452.5,87.0,13609,7,n/a
+fence_tracker-20261225-1618,fence_tracker,cts,0.013,0.000,0.010,n/a,1724.9,87.3,16176,7,n/a
+fence_tracker_rev2-20261225-1619,fence_tracker,cts,0.013,0.000,0.010,n/a,1724.9,87.3,16176,7,n/a
+fence_tracker-20261225-1618,fence_tracker,groute,0.007,0.000,0.010,0,1762.6,87.4,16587,7,n/a
+fence_tracker_rev2-20261225-1619,fence_tracker,groute,0.007,0.000,0.010,0,1762.6,87.4,16587,7,n/a

@@ -108,6 +108,8 @@ export ECO_HOLD_MARGIN = 10
 export ECO_HOLD_BUFFER = BUFx2_ASAP7_75t_R
 # a partition input pin past its slew limit once routed gets this buffer beside it
 export ECO_PIN_BUFFER = BUFx4f_ASAP7_75t_SL
+# and halfway along the net where its driver is further than this (um)
+export ECO_PIN_REACH = 60
 
 # hand-off timing views
 # the setup and hold arcs of a view are scalars taken at the driving cell's edge, so its input

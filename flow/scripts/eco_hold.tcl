@@ -10,10 +10,17 @@ foreach corner $load_corners {
 }
 
 # both modes as sign-off reads them, func first, since shift holds the resets by case analysis
+# the partitions' setup arcs are scaled as in the stages before, since a view leaves out the derates
+# on the paths inside
 proc read_mode {mode} {
   set ::SIGNOFF_MODE $mode
   read_sdc $::env(SDC_FILE)
   set_propagated_clock [all_clocks]
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set_timing_derate -cell_check -late $::env(VIEW_CHECK_DERATE) [get_lib_cells */[[$inst getMaster] getName]]
+    }
+  }
 }
 
 # hold misses
@@ -130,7 +137,8 @@ foreach inst [$block getInsts] {
 }
 
 # a partition's view limits the slew at its input pins. A pin past 95% of its limit at the slow corner
-# gets a buffer of its own beside it, which takes the long wire's slow edge at its input
+# gets a buffer of its own. Beside the pin, the buffer takes a long wire's slow edge at its input and
+# once took 80 ps, wire included, at the end of a 170 um net, so a driver further than ECO_PIN_REACH gets the buffer halfway
 set pin_limits {}
 foreach lib $::env(ADDITIONAL_LIBS) {
   set channel [open $lib]
@@ -157,7 +165,18 @@ foreach inst [$block getInsts] {
     set slew [get_property [get_pins $pin_name] slew_max]
     if {$slew > 0.95 * [dict get $pin_limits $key]} {
       lassign [$iterm getAvgXY] found x y
-      puts [format "slew %.1f ps at %s against %s ps, a buffer beside it" $slew $pin_name [dict get $pin_limits $key]]
+      set place "beside it"
+      foreach driver [[$iterm getNet] getITerms] {
+        if {[$driver isOutputSignal]} {
+          lassign [$driver getAvgXY] found driver_x driver_y
+          if {abs($driver_x - $x) + abs($driver_y - $y) > $::env(ECO_PIN_REACH) * $dbu} {
+            set x [expr {($x + $driver_x) / 2}]
+            set y [expr {($y + $driver_y) / 2}]
+            set place "halfway from [[$driver getInst] getName]"
+          }
+        }
+      }
+      puts [format "slew %.1f ps at %s against %s ps, a buffer %s" $slew $pin_name [dict get $pin_limits $key] $place]
       dict set touched [[$iterm getNet] getName] 1
       insert_buffer -buffer_cell $::env(ECO_PIN_BUFFER) -net [[$iterm getNet] getName] -load_pins [list $pin_name] \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
@@ -213,42 +232,29 @@ puts "eco: [llength $added] delay cells, [llength $resized] drivers resized, [di
 if {[dict size $touched] > 0} {
   set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
   # the router can stop on a pin of an untouched net that it rips up in a later pass, because the
-  # incremental route looks for access points only on the nets that it was given (DRT-1231). Then
-  # access points are found for every pin and the route is run again, and if it stops once more, the
-  # nets of every cell within 2 um of a new or resized cell are routed again as well
+  # incremental route looks for access points only on the nets that it was given (DRT-1231), or it
+  # can leave violations around the new cells. Then every wire is taken up and the whole layout is
+  # routed again along the guides
   set routed [expr {![catch {detailed_route -output_drc $reports/eco_hold_drc.rpt -drc_report_iter_step 5 -verbose 1} message]}]
-  if {!$routed && [string match *DRT-1231* $message]} {
-    puts "eco: router stopped on a pin without access, access points found for every pin"
-    pin_access
-    set routed [expr {![catch {detailed_route -output_drc $reports/eco_hold_drc.rpt -drc_report_iter_step 5 -verbose 1} message]}]
+  if {!$routed && ![string match *DRT-1231* $message]} {
+    error $message
   }
-  if {!$routed} {
-    if {![string match *DRT-1231* $message]} {
-      error $message
-    }
-    set reach [expr {2 * $dbu}]
-    set boxes [lmap inst $moved {$inst getBBox}]
-    global_route -start_incremental
-    set neighbours 0
-    foreach inst [$block getInsts] {
-      set box [$inst getBBox]
-      foreach near $boxes {
-        if {[$box xMax] + $reach >= [$near xMin] && [$box xMin] - $reach <= [$near xMax]
-            && [$box yMax] + $reach >= [$near yMin] && [$box yMin] - $reach <= [$near yMax]} {
-          incr neighbours
-          foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-              odb::dbWire_destroy [$net getWire]
-              dict set touched [$net getName] 1
-            }
-          }
-          break
-        }
+  set violations 0
+  if {$routed && [file exists $reports/eco_hold_drc.rpt]} {
+    set channel [open $reports/eco_hold_drc.rpt]
+    set violations [regexp -all -line {^\s*violation type:} [read $channel]]
+    close $channel
+  }
+  if {!$routed || $violations > 0} {
+    puts "eco: incremental route ended with [expr {$routed ? "$violations violations" : "DRT-1231"}], every net routed again"
+    set rerouted 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
       }
     }
-    global_route -end_incremental
-    puts "eco: router stopped on a pin without access, $neighbours cells near the changes, [dict size $touched] nets rerouted"
+    puts "eco: $rerouted wires taken up"
     detailed_route -output_drc $reports/eco_hold_drc.rpt -drc_report_iter_step 5 -verbose 1
   }
   # the stage's own count of violations is read later from the first route's report, so a

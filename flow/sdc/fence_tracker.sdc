@@ -59,6 +59,19 @@ if {[info exists flow_run]} {
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
+# partition views in the layout flow
+# a view's setup arcs leave out the derates on the paths inside, so the flow scales them by
+# VIEW_CHECK_DERATE from global placement on. Placed against the plain arcs, the steering for the far
+# slice stood 170 um from its pins, and flat timing missed setup by 17.8 ps there.
+if {[info exists flow_run] && ![info exists ::timing_model_view] && [info exists ::env(VIEW_CHECK_DERATE)]} {
+  foreach view {line_slice epoch_engine} {
+    set cells [get_lib_cells -quiet */$view]
+    if {[llength $cells]} {
+      set_timing_derate -cell_check -late $::env(VIEW_CHECK_DERATE) $cells
+    }
+  }
+}
+
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 # the clocks' driver is left out where the timing model is written, which would add it to every arc
