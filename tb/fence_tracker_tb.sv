@@ -2473,6 +2473,57 @@ module fence_tracker_tb;
     end
   endfunction
 
+  // a flag taken at each cycle from the GO that drains a domain's older epoch until after the
+  // queued flag of that epoch is released, first with that flag last in its domain's list and
+  // then with a flag of a later epoch still queued behind it
+  task automatic flag_at_release(int domain, int offsets);
+    int rtt_was [2];
+    int issued_was;
+    int taken;
+    rtt_was = '{rtt_min, rtt_max};
+    issued_was = cnt_flag_issue;
+    taken = 0;
+    rtt_min = 24;
+    rtt_max = 24;
+    for (int k = 0; k < 2 * offsets; k++) begin
+      logic [45:0] first;
+      logic [45:0] second;
+      bit behind;
+      behind = k >= offsets;
+      first = random_line();
+      hold_line[first] = 1'b1;
+      push_write(0, domain, first);
+      push_fence(domain);
+      push_write(1, domain, random_line());
+      if (behind) begin
+        second = random_line();
+        hold_line[second] = 1'b1;
+        push_write(0, domain, second);
+        push_fence(domain);
+        push_write(1, domain, random_line());
+      end
+      wait_west_empty();
+      wait_issued(first, 1, 200);
+      if (behind)
+        wait_issued(second, 1, 200);
+      wait_core(40);
+      release_line(first);
+      wait_core(k % offsets);
+      push_write(1, domain, random_line());
+      if (behind) begin
+        wait_west_empty();
+        wait_core(40);
+        release_line(second);
+      end
+      drain(2000);
+      taken += behind ? 3 : 2;
+    end
+    if (cnt_flag_issue - issued_was != taken)
+      fail($sformatf("flags at release of domain %0d: %0d of %0d flags issued", domain, cnt_flag_issue - issued_was, taken));
+    rtt_min = rtt_was[0];
+    rtt_max = rtt_was[1];
+  endtask
+
   task automatic run_flags();
     int window;
     int c0;
@@ -2710,6 +2761,13 @@ module fence_tracker_tb;
         fail($sformatf("domain 92 flags left east out of intake order: first at %0d, second at %0d", issue_time(fa1), issue_time(fa2)));
       drain(4000);
     end
+
+    // a flag pushed as its domain's queued flag is released
+    c0 = cyc;
+    i0 = cnt_flag_issue;
+    flag_at_release(7, 24);
+    flag_at_release(121, 24);
+    $display("flags at release: domains 7 and 121, %0d flags issued in %0d cycles", cnt_flag_issue - i0, cyc - c0);
   endtask
 
   task automatic run_ahb();
