@@ -15,59 +15,49 @@ which are counted and not judged.
 Results
 -------
 
+``make handoff`` wrote the views of all four levels, the tops from layouts
+``fence_tracker-20261225-1618`` and ``fence_tracker_rev2-20261225-1619``, and ``make handoff-check``
+read each back in a session of its own:
+
 .. list-table:: Readback of ``build/handoff``
    :header-rows: 1
 
    * - Level
      - Result
-     - Failing items
+     - Instances linked
    * - ``line_slice``
      - PASS, 25 items
-     - none
+     - 70,124
    * - ``epoch_engine``
-     - FAIL
-     - no hand-off folder, so nothing could be read
+     - PASS, 25 items
+     - 91,769
    * - ``fence_tracker``
-     - FAIL
-     - ``partition epoch_engine`` (no hand-off), hence ``partition views`` and ``link`` (``u_epoch``
-       has no master), and the mode and port items could not run
+     - PASS, 28 items
+     - 47,270
    * - ``fence_tracker_rev2``
-     - FAIL
-     - as for the base revision
+     - PASS, 28 items
+     - 47,269
 
 .. code-block:: text
 
-   PASS  link                           line_slice, 70124 instances (42254 without timing, decaps and fillers)
-   PASS  sdc func                       1 clocks, read without a message
-   PASS  ports lib slow                 235 of 235 ports
-   PASS  pin order on lef               235 pins on their abstract shapes
-   handoff_readback line_slice: PASS
+   PASS  partition line_slice           line_slice.lef, line_slice_slow.lib from build/handoff/line_slice
+   PASS  partition epoch_engine         epoch_engine.lef, epoch_engine_slow.lib from build/handoff/epoch_engine
+   PASS  link                           fence_tracker, 47269 instances (35919 without timing, decaps and fillers)
+   PASS  sdc func                       2 clocks, read without a message
+   PASS  ports lib slow                 337 of 337 ports
+   PASS  pin order on lef               337 pins on their abstract shapes
+   handoff_readback fence_tracker_rev2: PASS
 
-   FAIL  partition epoch_engine         no SHA256SUMS in build/handoff/epoch_engine
-   FAIL  link                           [WARNING STA-0198] ... module epoch_engine not found. Creating black box for u_epoch.; [ERROR ORD-2013] instance u_epoch LEF master epoch_engine not found.
-   handoff_readback fence_tracker: FAIL
+Both revisions link against the same partition views. Their files in the partitions' hand-off are
+byte for byte the files in ``build/line_slice`` and ``build/epoch_engine`` that both tops read when
+they were built and streamed out:
 
-``make -n handoff-epoch_engine`` listed every stage from synthesis to the abstracts, since each stage
-has a hash stamp that is a target of its own, and the export of the pin file, so the engine's hand-off
-was not built. Its stamps, recomputed into the scratch folder from the printed commands, were all
-unchanged, and each stage's database is newer than its stamp. A real run would therefore have
-written only the pin file and the two constraint files and copied the views, but that was not tried.
-
-To exercise the check on the engine and on the tops, the engine's views were gathered in the scratch
-folder with the hand-off's own commands (``flow/scripts/handoff_sdc.tcl`` for each mode and
-``scripts/export_pins.tcl``, on ``build/epoch_engine/final.odb``), and copied from
-``build/epoch_engine`` otherwise. On these views the engine passed all 25 items. With them and the
-``line_slice`` hand-off as the partitions' views (``HANDOFF_PARTITIONS``), both tops passed all 28
-items: 337 ports in the netlist, abstract, three Liberty views and pin file, and 45,650 instances
-linked. The tops' hand-off views come from an earlier layout and are being rebuilt, so these passes
-say only that the check and the views agree in form.
-
-.. list-table:: Views read (SHA-256, first 16 digits)
+.. list-table:: Partition views (SHA-256, first 16 digits)
    :header-rows: 1
 
    * - File
-     - ``line_slice`` (hand-off)
-     - ``epoch_engine`` (scratch copy)
+     - ``line_slice``
+     - ``epoch_engine``
    * - GDS
      - ``2bca135faed57232``
      - ``d99f0d43ddfc1771``
@@ -82,14 +72,40 @@ say only that the check and the views agree in form.
      - ``f13c4731da2971c6``, ``fcf8025ae4ec6654``
    * - func, shift constraints
      - ``b1c9848ace47558d``, ``74c98d4b4e2f15ed``
-     - ``ed843b45a54a70d7``, ``2be9c2e2c81d01c8``
+     - ``65a8fe2eaa586467``, ``6889430d5ebef401``
    * - pin file
      - ``dccb897d13d6b472``
      - ``534f8a9d86bfd363``
 
-The ``line_slice`` hand-off's GDS, LEF and Liberty files are byte for byte the files in
-``build/line_slice`` that both tops read. The tops' hand-off GDS files (``f8288b794e4fff21`` and
-``1c7ec0cc2e198a9f``) are the tops' ``final.gds`` files.
+.. list-table:: Top views (SHA-256, first 16 digits)
+   :header-rows: 1
+
+   * - File
+     - ``fence_tracker``
+     - ``fence_tracker_rev2``
+   * - GDS, LEF
+     - ``59bb581f845a5c38``, ``f6b6f370804ff001``
+     - ``797508f28ebcf60c``, ``a4ed87d61e0c1cad``
+   * - slow, typical, fast Liberty
+     - ``e0f94db19fe1d3ab``, ``8fd189d95a0e36ee``, ``765817f58c19c66d``
+     - ``78ccf5dc8bed8419``, ``4942ad83a3ff566f``, ``c05b592f2e33dfd7``
+   * - netlist, SPEF
+     - ``34b57641db42865d``, ``04b055ecbd213b58``
+     - ``44d4541bcca72d94``, ``55045322c75193eb``
+   * - func, shift constraints
+     - ``e21ab9c274f41b88``, ``cab0b807960cae83``
+     - ``e21ab9c274f41b88``, ``79172a2bed389fe6``
+   * - pin file
+     - ``aaf20b3124fe8225``
+     - ``3c39e9be13255545``
+
+The engine's constraint files differ from those of the scratch copy that an earlier readback used
+(``ed843b45a54a70d7``, ``2be9c2e2c81d01c8``), which were written by the same script from the same
+layout. The difference was not examined. The two tops' func constraints are identical, because both
+revisions have the same tree and port budgets.
+
+The slow, typical and fast views of every level, and so every figure read from them, rest on the
+macros' typical-only Liberty views and are estimates.
 
 Bad inputs
 ----------
@@ -130,7 +146,8 @@ Partition views of the two tops
 Both tops take the partitions' views from the same paths, ``build/line_slice/abstract``,
 ``build/epoch_engine/abstract`` and each partition's ``final.gds``, because the second revision's
 settings include the base revision's. Whether the two layouts were built from the same contents was
-checked from what each layout holds.
+checked from what each layout holds, on the tops' layouts of 25 December 06:01. On the current
+layouts only the checksums above were compared.
 
 .. list-table::
    :header-rows: 1
