@@ -48,19 +48,19 @@ fence_tracker,bench_sequential_write_rate_pct,100
 fence_tracker,bench_snoop_latency_cycles,5
 fence_tracker,bench_write_latency_cycles,4
 fence_tracker,bench_write_rate_pct,99.42
-fence_tracker,cell_area_um2,1601.25
+fence_tracker,cell_area_um2,1611.29
 fence_tracker,core_area_um2,76457.3
 fence_tracker,die_area_um2,86385.9
 fence_tracker,excepted_endpoints,1120
 fence_tracker,exceptions,9
-fence_tracker,hold_slack_ns,0.010004
+fence_tracker,hold_slack_ns,0.010078
 fence_tracker,max_delays_ns,1.25
 fence_tracker,period_ns,1.25
-fence_tracker,power_mw,198.399
-fence_tracker,setup_slack_ns,0.018028
+fence_tracker,power_mw,198.534
+fence_tracker,setup_slack_ns,0.012873
 fence_tracker,synth_cells,7348
 fence_tracker,timed_endpoints,8130
-fence_tracker,wire_length_um,128836
+fence_tracker,wire_length_um,129061
 fence_tracker_rev2,bench_bank_snoop_go_rate_pct,100
 fence_tracker_rev2,bench_bank_snoop_write_rate_pct,100
 fence_tracker_rev2,bench_cycles,12339

@@ -193,9 +193,12 @@ foreach inst [$block getInsts] {
 # placement of the new and resized cells only
 if {[llength $added] + [llength $resized] > 0} {
   set moved [concat $resized $added]
+  # only the cells locked here are released afterwards, since the partitions are LOCKED already
+  set held {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
+      lappend held $inst
     }
   }
   foreach inst $moved {
@@ -205,10 +208,8 @@ if {[llength $added] + [llength $resized] > 0} {
   # points of the flop's D pin (DRT-1231)
   set_placement_padding -instances [get_cells [lmap inst $moved {$inst getName}]] -left 1 -right 1
   detailed_placement
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-      $inst setPlacementStatus PLACED
-    }
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
   }
   foreach inst $moved {
     foreach iterm [$inst getITerms] {
