@@ -116,13 +116,13 @@ feeds the grid at five points 3.2 um apart along the strap under each 16 um pad.
      - 41.775 to 191.775, 4 at a 50 um pitch
 
 The static drop is shared as 1.0% of the supply inside each partition and 2.0% in the top's grid,
-from the bumps to the partitions' pins. On the routed top of run ``fence_tracker-20261224-2101``, the
-top's drop check took 198 mW for the top's cells and the partitions together, which is 0.28 A on
-each rail at the 0.70 V against which the drop is given, or on average 8.1 mA a VDD bump and 10.1 mA
-a VSS bump. The top's
-drop check (``make top-ir-fence_tracker``) read 0.90% on VDD and 1.05% on VSS on that layout. These
-power figures rest on the macros' typical-only Liberty views and a flat activity of 0.1 for the top's
-cells, so they are estimates.
+from the bumps to the partitions' pins. On the routed top of run ``fence_tracker-20261225-1618``,
+sign-off's power check took 198.5 mW for the top's cells and the partitions together, which is 0.28 A
+on each rail at the 0.70 V against which the drop is given, or on average 8.1 mA a VDD bump and
+10.1 mA a VSS bump. The top's drop check (``make top-ir-fence_tracker``) read 1.03% on VDD and 1.09%
+on VSS on that layout. These figures rest on the macros' typical-only Liberty views, and the drop
+check spreads the top's own power over its cells by a flat activity scaled to sign-off's total, so
+they are estimates.
 
 Clocks and port budgets
 -----------------------

@@ -2524,6 +2524,47 @@ module fence_tracker_tb;
     rtt_max = rtt_was[1];
   endtask
 
+  // a domain's flag waits for a way in one slice while its next flag is released toward another
+  task automatic held_flag_behind(int slice, int domain);
+    logic [45:0] held;
+    logic [45:0] first;
+    logic [45:0] second;
+    int f1;
+    int f2;
+    held = line_in_slice(slice, -1);
+    first = line_at(slice, set_of(held), rnd36());
+    flag_on_full_set(held, 90, first, domain);
+    second = line_in_slice((slice + 1) % 4, -1);
+    push_write(1, domain, second);
+    wait_west_empty();
+    wait_core(40);
+    f1 = write_of_line(first, 1);
+    f2 = write_of_line(second, 1);
+    if (f1 < 0 || f2 < 0 || issue_time(f1) >= 0)
+      fail($sformatf("held flag of domain %0d in slice %0d not reached: flags %0d %0d, first issued at %0d",
+                     domain, slice, f1, f2, issue_time(f1)));
+    else if (issue_time(f2) >= 0)
+      fail($sformatf("domain %0d flag issued at %0d while the domain's earlier flag waited in slice %0d",
+                     domain, issue_time(f2), slice));
+    release_line(held);
+    wait_issued(first, 1, 400);
+    wait_issued(second, 1, 400);
+    $display("held flag of domain %0d: slice %0d issued at %0d, then slice %0d at %0d",
+             domain, slice, issue_time(f1), (slice + 1) % 4, issue_time(f2));
+    drain(2000);
+  endtask
+
+  // domain 0 shows a held domain bit stuck at one, and domain 127 one stuck at zero
+  task automatic held_flag_domain_bits();
+    int c0;
+    c0 = cyc;
+    for (int s = 0; s < 4; s++) begin
+      held_flag_behind(s, 0);
+      held_flag_behind(s, 127);
+    end
+    $display("held flags: domains 0 and 127 in each slice, %0d cycles", cyc - c0);
+  endtask
+
   task automatic run_flags();
     int window;
     int c0;
@@ -2761,6 +2802,9 @@ module fence_tracker_tb;
         fail($sformatf("domain 92 flags left east out of intake order: first at %0d, second at %0d", issue_time(fa1), issue_time(fa2)));
       drain(4000);
     end
+
+    // a domain's earlier flag held in each slice in turn
+    held_flag_domain_bits();
 
     // a flag pushed as its domain's queued flag is released
     c0 = cyc;
