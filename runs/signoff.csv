@@ -66,25 +66,40 @@ fence_tracker_rev2,bench_bank_snoop_write_rate_pct,100
 fence_tracker_rev2,bench_cycles,12339
 fence_tracker_rev2,bench_desc_rate_pct,99.92
 fence_tracker_rev2,bench_fence8_desc_rate_pct,100
-fence_tracker_rev2,bench_flag_issue_cycles,141
+fence_tracker_rev2,bench_flag_blocked_issue_rate_pct,100
+fence_tracker_rev2,bench_flag_blocked_write_rate_pct,100
+fence_tracker_rev2,bench_flag_issue_cycles,112
+fence_tracker_rev2,bench_flag_release_order_wait_cycles,1413
+fence_tracker_rev2,bench_flag_way_wait_128_issue_rate_pct,99.25
+fence_tracker_rev2,bench_flag_way_wait_128_other_flag_cycles,43
+fence_tracker_rev2,bench_flag_way_wait_128_other_flags,16
+fence_tracker_rev2,bench_flag_way_wait_128_write_rate_pct,99.25
+fence_tracker_rev2,bench_flag_way_wait_32_issue_rate_pct,100
+fence_tracker_rev2,bench_flag_way_wait_32_other_flag_cycles,37
+fence_tracker_rev2,bench_flag_way_wait_32_other_flags,62
+fence_tracker_rev2,bench_flag_way_wait_32_write_rate_pct,100
+fence_tracker_rev2,bench_flag_way_wait_48_issue_rate_pct,97.95
+fence_tracker_rev2,bench_flag_way_wait_48_other_flag_cycles,43
+fence_tracker_rev2,bench_flag_way_wait_48_other_flags,41
+fence_tracker_rev2,bench_flag_way_wait_48_write_rate_pct,97.95
 fence_tracker_rev2,bench_go_rate_pct,99.43
 fence_tracker_rev2,bench_sequential_write_rate_pct,100
 fence_tracker_rev2,bench_snoop_latency_cycles,5
 fence_tracker_rev2,bench_write_latency_cycles,4
 fence_tracker_rev2,bench_write_rate_pct,99.42
-fence_tracker_rev2,cell_area_um2,1475.86
+fence_tracker_rev2,cell_area_um2,1611.18
 fence_tracker_rev2,core_area_um2,76457.3
 fence_tracker_rev2,die_area_um2,77675.5
-fence_tracker_rev2,excepted_endpoints,1116
+fence_tracker_rev2,excepted_endpoints,1120
 fence_tracker_rev2,exceptions,9
-fence_tracker_rev2,hold_slack_ns,-0.013594
+fence_tracker_rev2,hold_slack_ns,0.01008
 fence_tracker_rev2,max_delays_ns,1.25
 fence_tracker_rev2,period_ns,1.25
-fence_tracker_rev2,power_mw,198.307
-fence_tracker_rev2,setup_slack_ns,0.019158
-fence_tracker_rev2,synth_cells,7190
-fence_tracker_rev2,timed_endpoints,8100
-fence_tracker_rev2,wire_length_um,123736
+fence_tracker_rev2,power_mw,198.534
+fence_tracker_rev2,setup_slack_ns,0.014931
+fence_tracker_rev2,synth_cells,7348
+fence_tracker_rev2,timed_endpoints,8130
+fence_tracker_rev2,wire_length_um,128983
 line_slice,bench_bank_snoop_go_rate_pct,100
 line_slice,bench_bank_snoop_write_rate_pct,100
 line_slice,bench_cycles,12339

@@ -14,33 +14,42 @@ are in `doc/`.
 
 ![fence_tracker routed](runs/fence_tracker_final.png)
 
-A routed top of the base revision (run `fence_tracker-20261224-2101`, before the flag change), with
-the engine on the west edge, the four slice lanes, the east and south strips and the free north
-tenth. A picture of the current layout with its M7 routing was not made: the make target that draws it
-started to rebuild the detailed route, because a stage's stamp was out of date, and was stopped.
+The routed base revision (run `fence_tracker-20261225-1618`) with the top's M7 routing: the engine on
+the west edge, the four slice lanes, the steering in the west channel, the east strip, the south strip
+and the free north tenth. The partitions are drawn as their outlines.
 
 ## Status
 
-The design is **not signed off**. Both partitions pass sign-off again on the layouts that they keep,
-with the top's new RTL and bench (their first runs after the change failed only the record of the
-bench's `flag_issue_cycles`, 112 against 141 recorded from an earlier bench, and were repeated with
-`--record`). The flag
-change of review L-07 touched only the top's RTL, so both revisions of the top were rebuilt from
-synthesis (`runs/fence_tracker_flag_change.rst`):
+The design is **not signed off**, because no `make signoff` from a clean checkout has been run at one
+commit, and the top's static drop check stays open as a fault of the tool. Every level passes
+everything else in its latest full sign-off run:
 
 | Level | Verdict | Failing or open items |
 |---|---|---|
-| `line_slice` | `SIGNOFF PASS` | none (28 passed, full sign-off of 2026-12-25 15:35 with the current RTL and bench, layout unchanged since run `line_slice-20261224-1016`) |
-| `epoch_engine` | `SIGNOFF PASS` | none (28 passed, full sign-off of 2026-12-25 15:35 with the current RTL and bench, layout unchanged since run `epoch_engine-20261224-1004`) |
-| `fence_tracker` | `SIGNOFF FAIL` (25 passed, layout `fence_tracker-20261225-1200`) | `slack` and `electrical` failed only on their pending rows for hold and slew, which had nothing left to hold and have been removed; `levels`, because the partitions' sign-off reports then predated the top's RTL change (renewed since, both `SIGNOFF PASS`); `gatesim` 2 of 24, the gate-level runs of the paired random and slices run ("domain 3 granted twice in the first round" from its second seed), since changed so that the slices run first and not yet run at gate level; `ir` 5.05% and 4.92%, open as a fault of the tool. `drc`, `lvs`, `mutants` (29 of 30, 19 of 20), `bench`, `equiv`, `crossings`, `clocks` and the rest passed |
-| `fence_tracker_rev2` | not judged | the routed repair of hold and slew stopped on a pin without access point (DRT-1231) in three tries, so the revision has no final layout from the current RTL |
+| `line_slice` | `SIGNOFF PASS` | none (28 passed, full sign-off of 2026-12-25 15:35, layout of run `line_slice-20261224-1016`) |
+| `epoch_engine` | `SIGNOFF PASS` | none (28 passed, full sign-off of 2026-12-25 15:35, layout of run `epoch_engine-20261224-1004`) |
+| `fence_tracker` | `SIGNOFF OPEN` | only `ir`, open as a fault of the tool (5.05% and 4.92%). 29 passed on layout `fence_tracker-20261225-1618`: setup +12.9 ps at SS, hold +10.1 ps at FF, `gatesim` 24 of 24, `mutants` 28 of 30 and 19 of 20, `drc`, `lvs`, `equiv`, `crossings` and the rest |
+| `fence_tracker_rev2` | `SIGNOFF OPEN` | only `ir`, as for the base revision. 29 passed on layout `fence_tracker_rev2-20261225-1619`: setup +14.9 ps at SS, hold +10.1 ps at FF, `gatesim` 24 of 24, `mutants` 28 of 30 and 19 of 20, outline 77,675 um2 |
 
-The earlier tops (runs `fence_tracker-20261225-0457` and `fence_tracker_rev2-20261225-0458`, before
-the flag change) were `SIGNOFF FAIL` on hold (-9.8 and -13.6 ps at SS) and slew (332.1 ps against
-320 ps). A `make signoff` from a clean checkout, which the closure asks for, has not been run.
+The project's own checks on the same layouts:
+
+| Check | Result |
+|---|---|
+| Flat timing (`make flat-timing`, `flat-timing-rev2`) | PASS in func and shift at SS and FF on both revisions: func SS setup +9.8 ps and +11.1 ps, hold +27.5 ps at SS and +6.1 ps at FF |
+| Scan shift through every chain (`make scan-shift-LEVEL`) | PASS on both tops (2 chains each) and in the partitions (3,586 and 5,425 bits) |
+| Floorplan and layout (`make check-final-LEVEL`) | FAIL on layouts `-1618` and `-1619`: the partitions were left PLACED, not fixed, by the routed repair, which released every LOCKED cell after its placement step. Fixed in the flow since, and both tops are rebuilt from detailed routing; every other item passed (outline, pins, channels of 10.80 um and less) |
+| Top static drop standing in for sign-off's (`make top-ir-TOP`) | PASS on the base top, 1.03% on VDD and 1.09% on VSS against 2.0% (layout `-1618`) |
+| Hand-off read back in a fresh session (`make handoff-check`) | PASS at all four levels (`runs/handoff_readback.rst`) |
+| Four-state reset simulation (`make four-state`) | PASS |
+
+Both revisions of the top were rebuilt from global placement in this round
+(`runs/fence_tracker_steering_placement.rst`): the flow now scales the partitions' setup arcs from
+global placement on, which moved the steering for `u_slice0` next to its pins and closed flat timing
+(func SS setup was -17.8 ps on the layout before). The earlier round of the flag change and its
+sign-off figures are in `runs/fence_tracker_flag_change.rst`.
 
 Sign-off's static drop check puts each partition's whole power at one node at the partition's centre
-and reads 5.05% on VDD and 4.92% on VSS at the top, against 2.0%, again in the run above. The project
+and reads 5.05% on VDD and 4.92% on VSS at the top, against 2.0%, again in the runs above. The project
 takes this as a fault of the tool for this design: the row stands in `signoff/pending` with the
 reason 'tool:', and `make top-ir-TOP` stands in for the check with the current at the partitions'
 supply vias (`runs/top_power_grid.rst`).
@@ -83,17 +92,17 @@ typical-only Liberty views, so every figure on a macro path is an estimate.
 | GO rate | at least 99% | 99.34% or more over seeds 1 to 30 | bench `+test=workload` |
 | Plain write, west to east | at most 7 cycles | 4 at every seed | bench `+test=latency` |
 | Snoop miss, east to east | at most 6 cycles | 5 at every seed | bench `+test=latency` |
-| Setup, every mode and corner, routed | met | partitions +0.013 and +0.011 ns; base top met in sign-off on the views (layout `fence_tracker-20261225-1200`), but flat timing -0.0178 ns at SS on 40 paths into `u_slice0` | `runs/partitions_final.rst`, `runs/fence_tracker_flag_change.rst` |
-| Hold, every mode and corner, routed | met | partitions +0.003 and +0.006 ns; base top met in sign-off (was -9.8 ps at SS), flat +0.0275 ns at SS and +0.0061 ns at FF | same, `make flat-timing` |
-| Slew | Liberty's 320 ps, clock pins 60 ps at TT, partition inputs 60 ps | met in the partitions and in the base top's sign-off (was 332.1 ps) | same |
+| Setup, every mode and corner, routed | met | partitions +0.013 and +0.011 ns; base top +0.0129 ns in sign-off (layout `fence_tracker-20261225-1618`); flat +0.0098 ns (base) and +0.0111 ns (second revision) at SS | `runs/partitions_final.rst`, `runs/fence_tracker_steering_placement.rst` |
+| Hold, every mode and corner, routed | met | partitions +0.003 and +0.006 ns; base top +0.0101 ns at FF in sign-off; flat +0.0275 ns at SS and +0.0061 ns at FF on both revisions | same, `make flat-timing` |
+| Slew | Liberty's 320 ps, clock pins 60 ps at TT, partition inputs 60 ps | met in the partitions and in the base top's sign-off | same |
 | Utilization | 52% slices, 54% engine | 53.4%, 55.4% routed | `make check-final-LEVEL` |
 | Channel between partitions | at most 12 um | 10.80 um (west), 2.14 to 2.18 um (between slices), routed | `make check-final-fence_tracker` |
-| SLVT share of cells | at most 35% | 14.8%, 11.0% in the partitions, 5.5% at the top | same, `runs/runs.csv` |
-| Static IR drop | 1.0% each partition, 2.0% top | 0.431% slice, 0.523% engine; top 5.05% and 4.92% by sign-off's solver (a fault of the tool), 0.87% and 1.08% by `make top-ir-TOP` on the earlier layout | `runs/partitions_final.rst`, `runs/top_power_grid.rst` |
+| SLVT share of cells | at most 35% | 14.8%, 11.0% in the partitions, 7.5% of the base top's 11,346 cells | same, `runs/runs.csv` |
+| Static IR drop | 1.0% each partition, 2.0% top | 0.431% slice, 0.523% engine; top 5.05% and 4.92% by sign-off's solver (a fault of the tool), 1.03% and 1.09% by `make top-ir-TOP` (layout `-1618`) | `runs/partitions_final.rst`, `runs/top_power_grid.rst` |
 | Coverage, lines and branches | at least 90% | 100% of lines and branches at every level | `signoff run` |
-| Mutants caught (bars 85% of all, 70% of control) | every level | `line_slice` 29 and 15 of 30 and 20, `epoch_engine` 29 and 20, `fence_tracker` 29 and 19 after the flag change | `runs/mutants_second_pass.rst` |
-| Scan chains | 12 | 12 stitched; every chain shifts on the final netlists (3,586 and 5,425 bits in the partitions, 1,699 in the base top of layout `fence_tracker-20261225-1200`) | `make scan-shift-LEVEL` |
-| Cells, placed total | about 111,000 (estimate) | about 179,000 (4 x 30,213, 42,005, 16,455) | routed levels |
+| Mutants caught (bars 85% of all, 70% of control) | every level | `line_slice` 29 and 15 of 30 and 20, `epoch_engine` 29 and 20, `fence_tracker` 28 and 19 (layout `-1618`) | `runs/mutants_second_pass.rst`, `runs/mutants_third_pass.rst` |
+| Scan chains | 12 | 12 stitched; every chain shifts on the final netlists (3,586 and 5,425 bits in the partitions, 1,699 in the base top of layout `fence_tracker-20261225-1618`) | `make scan-shift-LEVEL` |
+| Cells, placed total | about 111,000 (estimate) | about 179,000 (4 x 30,213, 42,005, 16,611) | routed levels |
 
 Cell counts are estimates in the specification. At the lowest accepted `SNOOP_QUEUE_DEPTH` (8) the
 placed total is still well above 111,000, mainly in the epoch engine (about 42,000 against 19,000)
@@ -102,19 +111,12 @@ cut or added to move it.
 
 ## Open items
 
-* A new full sign-off of the base top, now that the partitions' reports are renewed, with the reordered
-  paired run at gate level.
-* The second revision's routed repair, which stopped in three tries (plain, with a free site beside new
-  cells and the nets near the changes routed again, and with access points found for every pin) on
-  DRT-1231 at `u_steer.g_release[3].head_data[11]$_DFF_P_/D`, a pin that the repair did not touch;
-  then its layout, sign-off, flat timing and hand-off.
-* Flat timing of the base top misses setup at SS by 17.8 ps on 40 paths from the engine's `is_*`
-  registers through the steering into `u_slice0`'s write inputs. The net into `u_slice0/wr_valid` is
-  driven by a placement buffer 170 um from the pin, in the west channel's south end, and the buffer
-  added beside the pin on the routed layout costs about 20 ps more. Sign-off on the partitions' views
-  reads these paths as met. Hold meets in flat timing in both modes at SS and FF (+27.5 ps and +6.1 ps).
 * A `make signoff` from a clean checkout at one commit, and release 1.0, which rests on it. Release 1.0
-  is not declared.
+  is not declared. A clean checkout rebuilt the partitions up to global routing, then its detailed
+  routes were stopped by the kernel for lack of memory beside the tops' runs and were restarted.
+* Both tops' layouts of this round left the partitions PLACED rather than fixed, so
+  `make check-final-TOP` failed on that one item. The routed repair is fixed, and both tops are being
+  rebuilt from detailed routing. Their sign-off figures above come from the layouts before the fix.
 * The top's static drop with sign-off's solver, a fault of the tool listed in `signoff/pending`, with
   `make top-ir-TOP` standing in.
 * The link run's rate check at seeds 5, 8 and 9 of 30: nine writes held in one set within a round trip
@@ -122,7 +124,10 @@ cut or added to move it.
 * Review rows F-3 and F-10: a released flag whose domain already has a flag in a slice holds back the
   later released flags, and while a flag waits for a way every other flag loses the bypass (97.95% of
   the descriptor rate with one flag in 48 descriptors). Both rest in the epoch engine's rules.
-* Mutant survivor 4 of the top's draw (the flag queue's pop in `list_epoch`) has not been analysed.
+* Mutant survivors of the top's draw: 0 (a term of the slice snoop queue's answer select) and 23 (a
+  bit of the top's held flag domain) were caught by the paired random and slices run until its halves
+  were swapped, and 90 (a shift enable of the slice snoop queue) survives the fuller latency run.
+  Survivor 4 is now caught by the flags run (`runs/mutants_third_pass.rst`).
 * The copy gate's registers of `hclk` spread over 98 ps.
 
 ## Tools
