@@ -87,6 +87,29 @@ stands where the base revision's does.
 Flat timing (``make flat-timing``, ``make flat-timing-rev2``) passes in both modes at SS and FF on
 both revisions, from the final netlists and parasitics that sign-off wrote.
 
+Sign-off and the floorplan check
+--------------------------------
+
+Both layouts gave ``SIGNOFF OPEN`` with 29 items passed and only the drop check open, as a fault of
+the tool (base: setup +12.9 ps at SS, hold +10.1 ps at FF; second revision: +14.9 ps and +10.1 ps).
+``make check-final-fence_tracker`` then failed on one item:
+
+.. code-block:: text
+
+   FAIL  u_epoch is fixed
+   FAIL  u_slice0 is fixed
+   fence_tracker: 5 failures
+
+The floorplan leaves the partitions LOCKED. The routed repair locked every PLACED cell around its
+legalization and then released every LOCKED one, the partitions and taps among them. It now releases
+only the cells that it locked. Both revisions were rebuilt from detailed routing with that change
+(runs ``fence_tracker-20261225-1931`` and ``fence_tracker_rev2-20261225-1932``). Their flow figures
+repeat the runs above exactly, their final netlists are byte for byte the same, and their final DEFs
+differ only in the placement status of fixed instances. ``make check-final-TOP`` passes on both (0
+failures, 42 items on the second revision). The second revision's detailed-route log was overwritten
+by a second start of that stage, which ``make check-final-fence_tracker_rev2`` triggered while the
+rebuild was under way and which was stopped before it wrote anything else.
+
 Not checked
 -----------
 

@@ -196,3 +196,7 @@ fence_tracker_rev2-20261225-1619,fence_tracker,droute,-0.031,-0.288,0.006,n/a,17
 fence_tracker_rev2-20261225-1619,fence_tracker,eco,0.015,0.000,0.010,n/a,1764.7,87.4,16610,7,0
 fence_tracker-20261225-1618,fence_tracker,droute,-0.030,-0.287,0.006,n/a,1762.6,87.4,16587,7,0
 fence_tracker-20261225-1618,fence_tracker,eco,0.013,0.000,0.010,n/a,1764.8,87.4,16611,7,0
+fence_tracker_rev2-20261225-1932,fence_tracker,droute,-0.031,-0.288,0.006,n/a,1762.6,87.4,16587,7,0
+fence_tracker_rev2-20261225-1932,fence_tracker,eco,0.015,0.000,0.010,n/a,1764.7,87.4,16610,7,0
+fence_tracker-20261225-1931,fence_tracker,droute,-0.030,-0.287,0.006,n/a,1762.6,87.4,16587,7,0
+fence_tracker-20261225-1931,fence_tracker,eco,0.013,0.000,0.010,n/a,1764.8,87.4,16611,7,0

@@ -37,7 +37,7 @@ The project's own checks on the same layouts:
 |---|---|
 | Flat timing (`make flat-timing`, `flat-timing-rev2`) | PASS in func and shift at SS and FF on both revisions: func SS setup +9.8 ps and +11.1 ps, hold +27.5 ps at SS and +6.1 ps at FF |
 | Scan shift through every chain (`make scan-shift-LEVEL`) | PASS on both tops (2 chains each) and in the partitions (3,586 and 5,425 bits) |
-| Floorplan and layout (`make check-final-LEVEL`) | FAIL on layouts `-1618` and `-1619`: the partitions were left PLACED, not fixed, by the routed repair, which released every LOCKED cell after its placement step. Fixed in the flow since, and both tops are rebuilt from detailed routing; every other item passed (outline, pins, channels of 10.80 um and less) |
+| Floorplan and layout (`make check-final-LEVEL`) | PASS on both tops as rebuilt from detailed routing (layouts `fence_tracker-20261225-1931` and `fence_tracker_rev2-20261225-1932`: 0 failures, outline, pins on their edges and in the pin file, channels of 10.80 um and less, partitions fixed, scan chains). It had failed on the layouts before, which the routed repair had left with the partitions PLACED instead of fixed |
 | Top static drop standing in for sign-off's (`make top-ir-TOP`) | PASS on the base top, 1.03% on VDD and 1.09% on VSS against 2.0% (layout `-1618`) |
 | Hand-off read back in a fresh session (`make handoff-check`) | PASS at all four levels (`runs/handoff_readback.rst`) |
 | Four-state reset simulation (`make four-state`) | PASS |
@@ -114,9 +114,11 @@ cut or added to move it.
 * A `make signoff` from a clean checkout at one commit, and release 1.0, which rests on it. Release 1.0
   is not declared. A clean checkout rebuilt the partitions up to global routing, then its detailed
   routes were stopped by the kernel for lack of memory beside the tops' runs and were restarted.
-* Both tops' layouts of this round left the partitions PLACED rather than fixed, so
-  `make check-final-TOP` failed on that one item. The routed repair is fixed, and both tops are being
-  rebuilt from detailed routing. Their sign-off figures above come from the layouts before the fix.
+* The sign-off verdicts of the tops above were run on layouts `-1618` and `-1619`. The routed repair
+  then had to keep the partitions fixed, and both tops were rebuilt from detailed routing (`-1931`,
+  `-1932`). The rebuilt layouts have the same netlists, and their DEFs differ only in the placement
+  status of fixed instances (`runs/fence_tracker_steering_placement.rst`). Full sign-off runs of the
+  rebuilt layouts had not ended when this was written.
 * The top's static drop with sign-off's solver, a fault of the tool listed in `signoff/pending`, with
   `make top-ir-TOP` standing in.
 * The link run's rate check at seeds 5, 8 and 9 of 30: nine writes held in one set within a round trip
