@@ -16,7 +16,7 @@ Results
 -------
 
 ``make handoff`` wrote the views of all four levels, the tops from layouts
-``fence_tracker-20261225-1618`` and ``fence_tracker_rev2-20261225-1619``, and ``make handoff-check``
+``fence_tracker-20261225-1931`` and ``fence_tracker_rev2-20261225-1932``, and ``make handoff-check``
 read each back in a session of its own:
 
 .. list-table:: Readback of ``build/handoff``
@@ -84,20 +84,25 @@ they were built and streamed out:
      - ``fence_tracker``
      - ``fence_tracker_rev2``
    * - GDS, LEF
-     - ``59bb581f845a5c38``, ``f6b6f370804ff001``
-     - ``797508f28ebcf60c``, ``a4ed87d61e0c1cad``
+     - ``b21ef7481b5066d6``, ``f6b6f370804ff001``
+     - ``211a2587e086d8eb``, ``a4ed87d61e0c1cad``
    * - slow, typical, fast Liberty
      - ``e0f94db19fe1d3ab``, ``8fd189d95a0e36ee``, ``765817f58c19c66d``
      - ``78ccf5dc8bed8419``, ``4942ad83a3ff566f``, ``c05b592f2e33dfd7``
    * - netlist, SPEF
-     - ``34b57641db42865d``, ``04b055ecbd213b58``
-     - ``44d4541bcca72d94``, ``55045322c75193eb``
+     - ``34b57641db42865d``, ``056ea888c08a944d``
+     - ``44d4541bcca72d94``, ``db3fb55f46fc0940``
    * - func, shift constraints
      - ``e21ab9c274f41b88``, ``cab0b807960cae83``
      - ``e21ab9c274f41b88``, ``79172a2bed389fe6``
    * - pin file
      - ``aaf20b3124fe8225``
      - ``3c39e9be13255545``
+
+The tops' views were first written from layouts ``-1618`` and ``-1619``, and again from the rebuilt
+layouts. Their abstracts, Liberty views, netlists, constraints and pin files came out the same. The
+GDS and SPEF files differ. Both carry the time at which they were written, and their contents were
+not compared further.
 
 The engine's constraint files differ from those of the scratch copy that an earlier readback used
 (``ed843b45a54a70d7``, ``2be9c2e2c81d01c8``), which were written by the same script from the same
