@@ -3497,6 +3497,72 @@ module fence_tracker_tb;
     wait_snoops_answered(400);
   endtask
 
+  // four snoops held in the first four slots, and the one in the given slot freed first with the
+  // output blocked. Its set is the complement of the other three, so a set bit taken from another
+  // slot or lost from its own breaks the line check of the next snoop to its line
+  task automatic snoop_queue_take_slot(int sl, int slot, logic [7:0] set);
+    logic [45:0] lines [4];
+    for (int i = 0; i < 4; i++)
+      lines[i] = line_at(sl, i == slot ? int'(set) : int'(~set), rnd36());
+    sr_ready_pct = 100;
+    for (int i = 0; i < 4; i++)
+      hold_snoops(lines[i], 76 + i, 1);
+    wait_core(40);
+
+    // the top's response register and skid entry taken by misses of another slice
+    sr_ready_pct = 0;
+    for (int i = 0; i < 2; i++)
+      snoop_q.push_back(line_at((sl + 1) % 4, rnd(255), rnd36()));
+    wait_core(30);
+
+    // the answer waits in the slice, so the new snoop to its free line must queue behind it
+    release_line(lines[slot]);
+    wait_line_retired(lines[slot], 400);
+    wait_core(10);
+    snoop_q.push_back(lines[slot]);
+    wait_core(30);
+    if (snoops_open != 7)
+      fail($sformatf("%0d snoops in the block behind the answer of slot %0d, expected 7", snoops_open, slot));
+    sr_ready_pct = 100;
+    for (int i = 0; i < 4; i++)
+      release_line(lines[i]);
+    wait_snoops_answered(400);
+  endtask
+
+  // one snoop waits on a line and five on a line of the other bank. A snoop to the first line sent
+  // just after its GO goes in with hit low above the five and leaves at once, and the GO of the five
+  // at one of the offsets meets the cycle in which it leaves. All five must be answered as hits
+  task automatic snoop_queue_slot_hits(int sl, int snoop_offset, int go_offset);
+    logic [45:0] line;
+    logic [45:0] held;
+    int n;
+    line = line_at(sl, rnd(127), rnd36());
+    held = line_at(sl, 128 + rnd(127), rnd36());
+    sr_ready_pct = 100;
+    hold_snoops(line, 88, 1);
+    hold_snoops(held, 89, 5);
+    n = 0;
+    while ((go_held.size() < 2 || snoops_open < 6) && n < 400) begin
+      @(posedge core_clk);
+      n++;
+    end
+    wait_core(10);
+    if (go_held.size() != 2 || snoops_open != 6)
+      fail($sformatf("%0d GOs held and %0d snoops in the block, expected 2 and 6", go_held.size(), snoops_open));
+
+    // both GOs and the new snoop at their offsets
+    for (int t = 0; t < 12; t++) begin
+      if (t == 0)
+        release_line(line);
+      if (t == snoop_offset)
+        snoop_q.push_back(line);
+      if (t == go_offset)
+        release_line(held);
+      @(posedge core_clk);
+    end
+    wait_snoops_answered(400);
+  endtask
+
   // the flag queue filled with one flag a domain, then with lists of several, in every group
   task automatic flag_queue_rounds();
     for (int round = 0; round < 4; round++) begin
@@ -3995,6 +4061,26 @@ module fence_tracker_tb;
     arbitration_rounds();
     fence_limit_rounds();
     snapshot_check(1'b1, "snapshot after flag queue rounds");
+
+    // snoop queue slots last, with the random stream wound back afterwards so that the random
+    // test that may follow sees the same traffic
+    begin
+      longint unsigned traffic_prng;
+      traffic_prng = prng;
+      rtt_min = 24;
+      rtt_max = 24;
+      for (int sl = 0; sl < 4; sl++) begin
+        logic [7:0] set;
+        set = 8'(1 + rnd(254));
+        for (int slot = 0; slot < 4; slot++)
+          snoop_queue_take_slot(sl, slot, set);
+        for (int snoop_offset = 1; snoop_offset < 3; snoop_offset++)
+          for (int go_offset = 0; go_offset < 7; go_offset++)
+            snoop_queue_slot_hits(sl, snoop_offset, go_offset);
+      end
+      drain(2000);
+      prng = traffic_prng;
+    end
   endtask
 
   task automatic run_random();
