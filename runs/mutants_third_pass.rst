@@ -35,10 +35,24 @@ failed, and with it both went free. The draw itself did not move.
        next slice, for domains 0 and 127, in ``order_flags``. Sign-off's mutated netlist bench rebuilt
        with this testbench fails ``order_flags`` only (``flag ... of domain 0 left out of intake
        order``), and passes every run with no mutant on
-   * - 0, 90
-     - see below
-     - see below
+   * - 0, the answer select of slot 3 of ``u_slice2``'s snoop queue, set bit 6
+     - the set kept with a queued answer is wrong, so a new snoop to that line, free by then, is
+       answered at once and leaves ahead of the queued answer for the same line
+     - four snoops held in the first four slots of each slice, the chosen slot's set the complement of
+       the others, its answer held in the slice and a new snoop sent to its line, in the slices test.
+       Sign-off's mutated netlist bench with this testbench fails ``slices_random`` (``snoop id 17 ...
+       answered before the earlier snoop id 10 to that line``)
+   * - 90, slot 4's shift enable in ``u_slice3``'s snoop queue stuck at 1
+     - slot 4 takes slot 5's hit bit in cycles in which it neither loads nor shifts, which shows only
+       where slot 5 holds a hit-low answer for a cycle, so one of the queued snoops can be answered as
+       a miss while its write is pending
+     - one snoop waiting on a line and five on a line of the other bank, a new snoop to the first line
+       just after its GO, and the five's GO at 14 offsets, in every slice, in the slices test. Sign-off's
+       mutated netlist bench with this testbench fails ``slices_random`` (``snoop id 166 ... answered as
+       a miss while a write issued at 111631 waited for its GO``)
 
-The answers were checked on sign-off's own mutated netlist bench, or on a copy of the RTL with the
-one change, rebuilt in a scratch folder with the bench's compile options. The mutant check itself has
-not been run again with these tests.
+The answers were checked on sign-off's own mutated netlist bench rebuilt with the new testbench in a
+scratch folder, which passes every run from ones and from zeros with no mutant on, and on copies of
+the RTL with the one change. Mutants 1, 24, 101 and 111, which the slices run caught before, still
+fail it at the same cycles. The slices run grew from 119,190 to 125,200 cycles and the flags run from
+24,015 to 37,993, and the twelve runs took 11 to 13 s together.

@@ -126,10 +126,10 @@ cut or added to move it.
 * Review rows F-3 and F-10: a released flag whose domain already has a flag in a slice holds back the
   later released flags, and while a flag waits for a way every other flag loses the bypass (97.95% of
   the descriptor rate with one flag in 48 descriptors). Both rest in the epoch engine's rules.
-* Mutant survivors of the top's draw: 0 (a term of the slice snoop queue's answer select) and 23 (a
-  bit of the top's held flag domain) were caught by the paired random and slices run until its halves
-  were swapped, and 90 (a shift enable of the slice snoop queue) survives the fuller latency run.
-  Survivor 4 is now caught by the flags run (`runs/mutants_third_pass.rst`).
+* Mutant survivors of the top's draw in the runs above: 0 (a term of the slice snoop queue's answer
+  select), 23 (a bit of the top's held flag domain) and 90 (a shift enable of the slice snoop queue).
+  The bench has since gained a case for each, and sign-off's own mutated netlist bench fails on each
+  with it (`runs/mutants_third_pass.rst`). Survivor 4 is caught in the runs above.
 * The copy gate's registers of `hclk` spread over 98 ps.
 
 ## Tools
