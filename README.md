@@ -112,8 +112,9 @@ cut or added to move it.
 ## Open items
 
 * A `make signoff` from a clean checkout at one commit, and release 1.0, which rests on it. Release 1.0
-  is not declared. A clean checkout rebuilt the partitions up to global routing, then its detailed
-  routes were stopped by the kernel for lack of memory beside the tops' runs and were restarted.
+  is not declared. A clean checkout rebuilt `line_slice` to its GDS with the same DEF and netlist as
+  the signed-off build, byte for byte, while its detailed routes were stopped three times by the
+  kernel for lack of memory beside the tops' runs (`runs/clean_checkout_partitions.rst`).
 * The sign-off verdicts of the tops above were run on layouts `-1618` and `-1619`. The routed repair
   then had to keep the partitions fixed, and both tops were rebuilt from detailed routing (`-1931`,
   `-1932`). The rebuilt layouts have the same netlists, and their DEFs differ only in the placement
