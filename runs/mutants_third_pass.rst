@@ -56,3 +56,13 @@ scratch folder, which passes every run from ones and from zeros with no mutant o
 the RTL with the one change. Mutants 1, 24, 101 and 111, which the slices run caught before, still
 fail it at the same cycles. The slices run grew from 119,190 to 125,200 cycles and the flags run from
 24,015 to 37,993, and the twelve runs took 11 to 13 s together.
+
+Sign-off's check with the current bench (``signoff run signoff/fence_tracker.toml --only
+lock,design,bench,mutants``, 4 jobs) then caught every mutant of the draw:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 119 s
+   PASS  mutants      2 of 2 items passed, 926 s
+   100 % (at least 85), 30 of 30 caught (1 others proved equivalent)
+   100 % (at least 70), 20 of 20 caught (2 others proved equivalent)

@@ -100,7 +100,7 @@ typical-only Liberty views, so every figure on a macro path is an estimate.
 | SLVT share of cells | at most 35% | 14.8%, 11.0% in the partitions, 7.5% of the base top's 11,346 cells | same, `runs/runs.csv` |
 | Static IR drop | 1.0% each partition, 2.0% top | 0.431% slice, 0.523% engine; top 5.05% and 4.92% by sign-off's solver (a fault of the tool), 1.03% and 1.09% by `make top-ir-TOP` (layout `-1618`) | `runs/partitions_final.rst`, `runs/top_power_grid.rst` |
 | Coverage, lines and branches | at least 90% | 100% of lines and branches at every level | `signoff run` |
-| Mutants caught (bars 85% of all, 70% of control) | every level | `line_slice` 29 and 15 of 30 and 20, `epoch_engine` 29 and 20, `fence_tracker` 28 and 19 (layout `-1618`) | `runs/mutants_second_pass.rst`, `runs/mutants_third_pass.rst` |
+| Mutants caught (bars 85% of all, 70% of control) | every level | `line_slice` 29 and 15 of 30 and 20, `epoch_engine` 29 and 20, `fence_tracker` 30 and 20 with the current bench (`signoff run --only lock,design,bench,mutants`), 28 and 19 in the full runs above | `runs/mutants_second_pass.rst`, `runs/mutants_third_pass.rst` |
 | Scan chains | 12 | 12 stitched; every chain shifts on the final netlists (3,586 and 5,425 bits in the partitions, 1,699 in the base top of layout `fence_tracker-20261225-1618`) | `make scan-shift-LEVEL` |
 | Cells, placed total | about 111,000 (estimate) | about 179,000 (4 x 30,213, 42,005, 16,611) | routed levels |
 
@@ -127,10 +127,9 @@ cut or added to move it.
 * Review rows F-3 and F-10: a released flag whose domain already has a flag in a slice holds back the
   later released flags, and while a flag waits for a way every other flag loses the bypass (97.95% of
   the descriptor rate with one flag in 48 descriptors). Both rest in the epoch engine's rules.
-* Mutant survivors of the top's draw in the runs above: 0 (a term of the slice snoop queue's answer
-  select), 23 (a bit of the top's held flag domain) and 90 (a shift enable of the slice snoop queue).
-  The bench has since gained a case for each, and sign-off's own mutated netlist bench fails on each
-  with it (`runs/mutants_third_pass.rst`). Survivor 4 is caught in the runs above.
+* The full sign-off runs above left mutant survivors 0, 23 and 90 in the top's draw. The bench has
+  since gained a case for each, and sign-off's mutant check with the current bench catches 30 of 30
+  and 20 of 20 (`runs/mutants_third_pass.rst`). No full sign-off run of the tops has used this bench.
 * The copy gate's registers of `hclk` spread over 98 ps.
 
 ## Tools
