@@ -106,7 +106,13 @@ only the cells that it locked. Both revisions were rebuilt from detailed routing
 (runs ``fence_tracker-20261225-1931`` and ``fence_tracker_rev2-20261225-1932``). Their flow figures
 repeat the runs above exactly, their final netlists are byte for byte the same, and their final DEFs
 differ only in the placement status of fixed instances. ``make check-final-TOP`` passes on both (0
-failures, 42 items on the second revision). The second revision's detailed-route log was overwritten
+failures, 42 items on the second revision), and their full sign-off runs repeat the verdicts and
+figures above:
+
+.. code-block:: text
+
+   SIGNOFF OPEN fence_tracker (not signed off): 29 passed; open: ir; not applicable: frozen, antenna, faults, record
+   SIGNOFF OPEN fence_tracker_rev2 (not signed off): 29 passed; open: ir; not applicable: frozen, antenna, faults, record The second revision's detailed-route log was overwritten
 by a second start of that stage, which ``make check-final-fence_tracker_rev2`` triggered while the
 rebuild was under way and which was stopped before it wrote anything else.
 

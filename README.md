@@ -28,8 +28,8 @@ everything else in its latest full sign-off run:
 |---|---|---|
 | `line_slice` | `SIGNOFF PASS` | none (28 passed, full sign-off of 2026-12-25 15:35, layout of run `line_slice-20261224-1016`) |
 | `epoch_engine` | `SIGNOFF PASS` | none (28 passed, full sign-off of 2026-12-25 15:35, layout of run `epoch_engine-20261224-1004`) |
-| `fence_tracker` | `SIGNOFF OPEN` | only `ir`, open as a fault of the tool (5.05% and 4.92%). 29 passed on layout `fence_tracker-20261225-1618`: setup +12.9 ps at SS, hold +10.1 ps at FF, `gatesim` 24 of 24, `mutants` 28 of 30 and 19 of 20, `drc`, `lvs`, `equiv`, `crossings` and the rest |
-| `fence_tracker_rev2` | `SIGNOFF OPEN` | only `ir`, as for the base revision. 29 passed on layout `fence_tracker_rev2-20261225-1619`: setup +14.9 ps at SS, hold +10.1 ps at FF, `gatesim` 24 of 24, `mutants` 28 of 30 and 19 of 20, outline 77,675 um2 |
+| `fence_tracker` | `SIGNOFF OPEN` | only `ir`, open as a fault of the tool (5.05% and 4.92%). 29 passed on layout `fence_tracker-20261225-1931`: setup +12.9 ps at SS, hold +10.1 ps at FF, `gatesim` 24 of 24, `mutants` 29 of 30 and 19 of 20, `drc`, `lvs`, `equiv`, `crossings` and the rest |
+| `fence_tracker_rev2` | `SIGNOFF OPEN` | only `ir`, as for the base revision. 29 passed on layout `fence_tracker_rev2-20261225-1932`: setup +14.9 ps at SS, hold +10.1 ps at FF, `gatesim` 24 of 24, `mutants` 29 of 30 and 19 of 20, outline 77,675 um2 |
 
 The project's own checks on the same layouts:
 
@@ -92,7 +92,7 @@ typical-only Liberty views, so every figure on a macro path is an estimate.
 | GO rate | at least 99% | 99.34% or more over seeds 1 to 30 | bench `+test=workload` |
 | Plain write, west to east | at most 7 cycles | 4 at every seed | bench `+test=latency` |
 | Snoop miss, east to east | at most 6 cycles | 5 at every seed | bench `+test=latency` |
-| Setup, every mode and corner, routed | met | partitions +0.013 and +0.011 ns; base top +0.0129 ns in sign-off (layout `fence_tracker-20261225-1618`); flat +0.0098 ns (base) and +0.0111 ns (second revision) at SS | `runs/partitions_final.rst`, `runs/fence_tracker_steering_placement.rst` |
+| Setup, every mode and corner, routed | met | partitions +0.013 and +0.011 ns; base top +0.0129 ns in sign-off (layouts `-1618` and `-1931`); flat +0.0098 ns (base) and +0.0111 ns (second revision) at SS | `runs/partitions_final.rst`, `runs/fence_tracker_steering_placement.rst` |
 | Hold, every mode and corner, routed | met | partitions +0.003 and +0.006 ns; base top +0.0101 ns at FF in sign-off; flat +0.0275 ns at SS and +0.0061 ns at FF on both revisions | same, `make flat-timing` |
 | Slew | Liberty's 320 ps, clock pins 60 ps at TT, partition inputs 60 ps | met in the partitions and in the base top's sign-off | same |
 | Utilization | 52% slices, 54% engine | 53.4%, 55.4% routed | `make check-final-LEVEL` |
@@ -100,7 +100,7 @@ typical-only Liberty views, so every figure on a macro path is an estimate.
 | SLVT share of cells | at most 35% | 14.8%, 11.0% in the partitions, 7.5% of the base top's 11,346 cells | same, `runs/runs.csv` |
 | Static IR drop | 1.0% each partition, 2.0% top | 0.431% slice, 0.523% engine; top 5.05% and 4.92% by sign-off's solver (a fault of the tool), 1.03% and 1.09% by `make top-ir-TOP` (layout `-1618`) | `runs/partitions_final.rst`, `runs/top_power_grid.rst` |
 | Coverage, lines and branches | at least 90% | 100% of lines and branches at every level | `signoff run` |
-| Mutants caught (bars 85% of all, 70% of control) | every level | `line_slice` 29 and 15 of 30 and 20, `epoch_engine` 29 and 20, `fence_tracker` 30 and 20 with the current bench (`signoff run --only lock,design,bench,mutants`), 28 and 19 in the full runs above | `runs/mutants_second_pass.rst`, `runs/mutants_third_pass.rst` |
+| Mutants caught (bars 85% of all, 70% of control) | every level | `line_slice` 29 and 15 of 30 and 20, `epoch_engine` 29 and 20, `fence_tracker` 30 and 20 with the current bench (`signoff run --only lock,design,bench,mutants`), 29 and 19 in the full runs above | `runs/mutants_second_pass.rst`, `runs/mutants_third_pass.rst` |
 | Scan chains | 12 | 12 stitched; every chain shifts on the final netlists (3,586 and 5,425 bits in the partitions, 1,699 in the base top of layout `fence_tracker-20261225-1618`) | `make scan-shift-LEVEL` |
 | Cells, placed total | about 111,000 (estimate) | about 179,000 (4 x 30,213, 42,005, 16,611) | routed levels |
 
@@ -115,11 +115,11 @@ cut or added to move it.
   is not declared. A clean checkout rebuilt `line_slice` to its GDS with the same DEF and netlist as
   the signed-off build, byte for byte, while its detailed routes were stopped three times by the
   kernel for lack of memory beside the tops' runs (`runs/clean_checkout_partitions.rst`).
-* The sign-off verdicts of the tops above were run on layouts `-1618` and `-1619`. The routed repair
-  then had to keep the partitions fixed, and both tops were rebuilt from detailed routing (`-1931`,
-  `-1932`). The rebuilt layouts have the same netlists, and their DEFs differ only in the placement
-  status of fixed instances (`runs/fence_tracker_steering_placement.rst`). Full sign-off runs of the
-  rebuilt layouts had not ended when this was written.
+* Both tops were signed off twice in this round with the same figures: on layouts `-1618` and `-1619`,
+  and again after the routed repair was made to keep the partitions fixed and both were rebuilt from
+  detailed routing (`-1931`, `-1932`, same netlists, DEFs that differ only in placement status,
+  `runs/fence_tracker_steering_placement.rst`). Flat timing, scan shift and the drop stand-in were run
+  on the first pair.
 * The top's static drop with sign-off's solver, a fault of the tool listed in `signoff/pending`, with
   `make top-ir-TOP` standing in.
 * The link run's rate check at seeds 5, 8 and 9 of 30: nine writes held in one set within a round trip
@@ -127,9 +127,10 @@ cut or added to move it.
 * Review rows F-3 and F-10: a released flag whose domain already has a flag in a slice holds back the
   later released flags, and while a flag waits for a way every other flag loses the bypass (97.95% of
   the descriptor rate with one flag in 48 descriptors). Both rest in the epoch engine's rules.
-* The full sign-off runs above left mutant survivors 0, 23 and 90 in the top's draw. The bench has
-  since gained a case for each, and sign-off's mutant check with the current bench catches 30 of 30
-  and 20 of 20 (`runs/mutants_third_pass.rst`). No full sign-off run of the tops has used this bench.
+* The full sign-off runs above left mutant survivors 0 and 90 in the top's draw (and 23 in the runs on
+  `-1618` and `-1619`). The bench has since gained a case for each, and sign-off's mutant check with
+  the current bench catches 30 of 30 and 20 of 20 (`runs/mutants_third_pass.rst`). No full sign-off
+  run of the tops has used this bench.
 * The copy gate's registers of `hclk` spread over 98 ps.
 
 ## Tools
