@@ -112,7 +112,10 @@ figures above:
 .. code-block:: text
 
    SIGNOFF OPEN fence_tracker (not signed off): 29 passed; open: ir; not applicable: frozen, antenna, faults, record
-   SIGNOFF OPEN fence_tracker_rev2 (not signed off): 29 passed; open: ir; not applicable: frozen, antenna, faults, record The second revision's detailed-route log was overwritten
+   SIGNOFF OPEN fence_tracker_rev2 (not signed off): 29 passed; open: ir; not applicable: frozen, antenna, faults, record
+
+Flat timing, the scan shift simulation and the drop stand-in on the rebuilt layouts repeat the figures
+above exactly (func SS setup +9.8 and +11.1 ps, drop 1.03% and 1.09%). The second revision's detailed-route log was overwritten
 by a second start of that stage, which ``make check-final-fence_tracker_rev2`` triggered while the
 rebuild was under way and which was stopped before it wrote anything else.
 

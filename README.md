@@ -118,8 +118,8 @@ cut or added to move it.
 * Both tops were signed off twice in this round with the same figures: on layouts `-1618` and `-1619`,
   and again after the routed repair was made to keep the partitions fixed and both were rebuilt from
   detailed routing (`-1931`, `-1932`, same netlists, DEFs that differ only in placement status,
-  `runs/fence_tracker_steering_placement.rst`). Flat timing, scan shift and the drop stand-in were run
-  on the first pair.
+  `runs/fence_tracker_steering_placement.rst`). Flat timing, scan shift and the drop stand-in gave
+  the same results on both pairs.
 * The top's static drop with sign-off's solver, a fault of the tool listed in `signoff/pending`, with
   `make top-ir-TOP` standing in.
 * The link run's rate check at seeds 5, 8 and 9 of 30: nine writes held in one set within a round trip
