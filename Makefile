@@ -441,6 +441,13 @@ signoff:
 signoff-run-%:
 	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff/$*.log 2>&1
 
+# the release bars on one level, beside its sign-off: nothing may be open, so a pending row fails here
+.PHONY: release
+release: $(addprefix release-run-,$(LEVELS))
+release-run-%:
+	@mkdir -p build/signoff
+	signoff run signoff/$*.toml --release -j $(SIGNOFF_JOBS) --out build/signoff/release_$* > build/signoff/release_$*.log 2>&1
+
 # an own check that can't run fails, so its result is FAIL unless it ends well
 signoff-check-%:
 	@echo FAIL > build/signoff/$*.result
