@@ -25,20 +25,36 @@ main runs. A full clean run needs the machine to itself, or the partitions one a
 Results
 -------
 
-``line_slice`` reached its GDS. Its files match the signed-off build's:
+Both partitions reached their GDS (``epoch_engine`` at the third start of its detailed route), and
+each then ran ``signoff run signoff/LEVEL.toml -j 4`` in the clean checkout. Their files match the
+signed-off build's:
 
 .. list-table::
    :header-rows: 1
 
    * - File
-     - Clean checkout against the signed-off build
-   * - ``placed.def``, ``routed.def``, ``final.def``, ``final.v``
+     - Clean checkout against the signed-off build, both partitions
+   * - ``placed.def``, ``routed.def``, ``final.def``, ``final.v``, abstract LEF
      - identical, byte for byte
    * - ``synth.v``
-     - differs only in the source paths that Yosys writes into ``src`` attributes
-   * - ``final.spef``, ``final.gds``
-     - differ, and carry the time at which they were written; not compared further
+     - differs only in the source paths that Yosys writes into ``src`` attributes (``line_slice``)
+   * - ``final.spef``
+     - identical but for its ``*DATE`` line
+   * - ``final.gds``
+     - identical but for the dates in its library and structure headers: the same digest of every
+       record once those dates are zeroed (4,814,694 records for ``line_slice``, 6,365,700 for
+       ``epoch_engine``)
 
-The flow's figures repeat the signed-off run's (global route -0.018 ns and 30,213 cells, routed
-repair +0.013 ns). ``epoch_engine`` had not finished its detailed route when this was written, and no
-sign-off ran in the clean checkout.
+The flow's figures repeat the signed-off run's (``line_slice``: global route -0.018 ns and 30,213
+cells, routed repair +0.013 ns). Sign-off in the clean checkout:
+
+.. code-block:: text
+
+   SIGNOFF PASS line_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS epoch_engine: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+``epoch_engine``'s figures in that run: setup slack +11.1 ps, hold slack +6.1 ps, write, GO and
+descriptor rates 99.42%, 99.43% and 99.92%, 38,919 cells after synthesis. This was not one
+``make signoff``: its detailed routes were started again after being stopped, and it covered only the
+partitions. The date comparison of the GDS was made with a short record reader that zeroes the
+BGNLIB and BGNSTR dates before hashing; it is not part of the project.
