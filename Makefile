@@ -419,10 +419,12 @@ scan-shift-fence_tracker_rev2:
 SIGNOFF_RECORD := build/signoff/summary.txt
 
 .PHONY: signoff
-# the partitions first, side by side, then their views, then both revisions of the top side by side;
-# every level's sign-off and the project's own checks then run four at a time
+# the partitions first, side by side, then their views, then both revisions of the top side by side.
+# A top's sign-off peaks at about 15 GB, so the partitions' sign-off and the own checks run four at a
+# time before the tops' two, and the drop check of the tops reads the power of all four reports.
+TOP_IR_CHECKS := $(addprefix top-ir-,$(TOPS))
 OWN_CHECKS := $(addprefix check-final-,$(LEVELS)) $(addprefix scan-shift-,$(LEVELS)) four-state flat-timing \
-  flat-timing-rev2 $(addprefix top-ir-,$(TOPS))
+  flat-timing-rev2 $(TOP_IR_CHECKS)
 
 signoff:
 	$(MAKE) --no-print-directory -j 2 gds-line_slice gds-epoch_engine
@@ -430,7 +432,10 @@ signoff:
 	$(MAKE) --no-print-directory -j 2 gds-fence_tracker gds-fence_tracker_rev2
 	$(MAKE) --no-print-directory bumps
 	@mkdir -p build/signoff
-	-$(MAKE) --no-print-directory -k -j 4 $(addprefix signoff-run-,$(LEVELS)) $(addprefix signoff-check-,$(OWN_CHECKS))
+	-$(MAKE) --no-print-directory -k -j 4 $(addprefix signoff-run-,$(PARTITIONS)) \
+	  $(addprefix signoff-check-,$(filter-out $(TOP_IR_CHECKS),$(OWN_CHECKS)))
+	-$(MAKE) --no-print-directory -k -j 2 $(addprefix signoff-run-,$(TOPS))
+	-$(MAKE) --no-print-directory -k -j 2 $(addprefix signoff-check-,$(TOP_IR_CHECKS))
 	@: > $(SIGNOFF_RECORD)
 	@for level in $(LEVELS); do echo "$$level: $$(tail -n 1 build/signoff/$$level.log)" | tee -a $(SIGNOFF_RECORD); done
 	@for check in $(OWN_CHECKS); do echo "$$check: $$(cat build/signoff/$$check.result)" | tee -a $(SIGNOFF_RECORD); done
