@@ -20,33 +20,46 @@ and the free north tenth. The partitions are drawn as their outlines.
 
 ## Status
 
-The design is **not signed off**, because no `make signoff` from a clean checkout has been run at one
-commit, and the top's static drop check stays open as a fault of the tool. Every level passes
-everything else in its latest full sign-off run:
+Release 1.0 is commit `bfd8a17`. Its `make signoff` ran from a clean checkout with nothing else on
+the machine, and `signoff run --release` ran on each level of the same build
+(`runs/make_signoff_release.rst`). The design is **not signed off** in full: both partitions give
+SIGNOFF PASS, also under the release bars, and both tops give SIGNOFF OPEN with only the static drop
+check open, which the project takes as a fault of the tool.
 
-| Level | Verdict | Failing or open items |
+| Level | `make signoff` at `bfd8a17` | `signoff run --release` |
 |---|---|---|
-| `line_slice` | `SIGNOFF PASS` | none (28 passed, full sign-off of 2026-12-25 15:35, layout of run `line_slice-20261224-1016`) |
-| `epoch_engine` | `SIGNOFF PASS` | none (28 passed, full sign-off of 2026-12-25 15:35, layout of run `epoch_engine-20261224-1004`) |
-| `fence_tracker` | `SIGNOFF OPEN` | only `ir`, open as a fault of the tool (5.05% and 4.92%). 29 passed on layout `fence_tracker-20261225-1931`: setup +12.9 ps at SS, hold +10.1 ps at FF, `gatesim` 24 of 24, `mutants` 29 of 30 and 19 of 20, `drc`, `lvs`, `equiv`, `crossings` and the rest |
-| `fence_tracker_rev2` | `SIGNOFF OPEN` | only `ir`, as for the base revision. 29 passed on layout `fence_tracker_rev2-20261225-1932`: setup +14.9 ps at SS, hold +10.1 ps at FF, `gatesim` 24 of 24, `mutants` 29 of 30 and 19 of 20, outline 77,675 um2 |
+| `line_slice` | `SIGNOFF PASS`, 27 passed (layout `line_slice-20261225-2252`) | `SIGNOFF PASS`, 28 passed |
+| `epoch_engine` | `SIGNOFF PASS`, 27 passed (layout `epoch_engine-20261225-2252`) | `SIGNOFF PASS`, 28 passed |
+| `fence_tracker` | `SIGNOFF OPEN`, 28 passed, only `ir` open (5.05% and 4.92%, a fault of the tool); setup +12.9 ps at SS, hold +10.1 ps at FF, `gatesim` 24 of 24, `mutants` 30 of 30 and 20 of 20 (layout `fence_tracker-20261226-0034`) | `SIGNOFF FAIL`, 30 passed, failed only `ir`, the open item above |
+| `fence_tracker_rev2` | `SIGNOFF OPEN`, 29 passed, only `ir` open (5.05% and 4.92%); setup +14.9 ps at SS, hold +10.1 ps at FF, `gatesim` 24 of 24, `mutants` 30 of 30 and 20 of 20, outline 77,675 um2 (layout `fence_tracker_rev2-20261226-0034`; run again in the same checkout after the kernel stopped it) | running when this was written |
 
-The project's own checks on the same layouts:
+The layouts of this run equal the ones signed off before in the main checkout, file for file (DEF,
+netlists, abstracts, Liberty; GDS and SPEF but for their dates), so the figures in `runs/` that name
+the earlier runs hold for them too.
+
+The project's own checks in the same run:
 
 | Check | Result |
 |---|---|
 | Flat timing (`make flat-timing`, `flat-timing-rev2`) | PASS in func and shift at SS and FF on both revisions: func SS setup +9.8 ps and +11.1 ps, hold +27.5 ps at SS and +6.1 ps at FF |
-| Scan shift through every chain (`make scan-shift-LEVEL`) | PASS on both tops (2 chains each) and in the partitions (3,586 and 5,425 bits) |
-| Floorplan and layout (`make check-final-LEVEL`) | PASS on both tops as rebuilt from detailed routing (layouts `fence_tracker-20261225-1931` and `fence_tracker_rev2-20261225-1932`: 0 failures, outline, pins on their edges and in the pin file, channels of 10.80 um and less, partitions fixed, scan chains). It had failed on the layouts before, which the routed repair had left with the partitions PLACED instead of fixed |
-| Top static drop standing in for sign-off's (`make top-ir-TOP`) | PASS on the base top, 1.03% on VDD and 1.09% on VSS against 2.0% (layout `-1618`) |
-| Hand-off read back in a fresh session (`make handoff-check`) | PASS at all four levels (`runs/handoff_readback.rst`) |
+| Scan shift through every chain (`make scan-shift-LEVEL`) | PASS at every level (3,586 and 5,425 bits in the partitions, 1,699 in each top) |
+| Floorplan and layout (`make check-final-LEVEL`) | PASS at every level, 0 failures (outline, pins on their edges and in the pin file, channels of 10.80 um and less, partitions fixed, scan chains) |
+| Top static drop standing in for sign-off's (`make top-ir-TOP`) | PASS on both tops, 1.03% on VDD and 1.09% on VSS against 2.0% (run after the tops' sign-off, below) |
+| Hand-off read back in a fresh session (`make handoff-check`) | PASS at all four levels |
 | Four-state reset simulation (`make four-state`) | PASS |
 
-Both revisions of the top were rebuilt from global placement in this round
-(`runs/fence_tracker_steering_placement.rst`): the flow now scales the partitions' setup arcs from
-global placement on, which moved the steering for `u_slice0` next to its pins and closed flat timing
-(func SS setup was -17.8 ps on the layout before). The earlier round of the flag change and its
-sign-off figures are in `runs/fence_tracker_flag_change.rst`.
+`make signoff` itself ended "not signed off", for the open tops and for three faults of the run, each
+mended or run again in the same checkout: the second revision's sign-off was stopped by the kernel
+for memory, beside two release runs started with it, and was run again; the drop stand-in ran
+before the tops' reports existed and failed, and passed once run after them; and the checkout's folder
+had no locked limits beside it, so the lock check was N/A in three levels' runs and was run on its
+own (PASS). `make signoff` now orders its steps to avoid the first two (commit `12b8231`), which has
+not been run from a clean checkout.
+
+The tops' flow scales the partitions' setup arcs from global placement on
+(`runs/fence_tracker_steering_placement.rst`), which moved the steering for `u_slice0` next to its
+pins and closed flat timing (func SS setup was -17.8 ps on the layout before). The earlier round of
+the flag change and its sign-off figures are in `runs/fence_tracker_flag_change.rst`.
 
 Sign-off's static drop check puts each partition's whole power at one node at the partition's centre
 and reads 5.05% on VDD and 4.92% on VSS at the top, against 2.0%, again in the runs above. The project
@@ -92,16 +105,16 @@ typical-only Liberty views, so every figure on a macro path is an estimate.
 | GO rate | at least 99% | 99.34% or more over seeds 1 to 30 | bench `+test=workload` |
 | Plain write, west to east | at most 7 cycles | 4 at every seed | bench `+test=latency` |
 | Snoop miss, east to east | at most 6 cycles | 5 at every seed | bench `+test=latency` |
-| Setup, every mode and corner, routed | met | partitions +0.013 and +0.011 ns; base top +0.0129 ns in sign-off (layouts `-1618` and `-1931`); flat +0.0098 ns (base) and +0.0111 ns (second revision) at SS | `runs/partitions_final.rst`, `runs/fence_tracker_steering_placement.rst` |
-| Hold, every mode and corner, routed | met | partitions +0.003 and +0.006 ns; base top +0.0101 ns at FF in sign-off; flat +0.0275 ns at SS and +0.0061 ns at FF on both revisions | same, `make flat-timing` |
+| Setup, every mode and corner, routed | met | partitions +0.013 and +0.011 ns; base top +0.0129 ns in sign-off; flat +0.0098 ns (base) and +0.0111 ns (second revision) at SS | release run (`runs/make_signoff_release.rst`) |
+| Hold, every mode and corner, routed | met | partitions +0.003 and +0.006 ns; base top +0.0101 ns at FF in sign-off; flat +0.0275 ns at SS and +0.0061 ns at FF on both revisions | release run |
 | Slew | Liberty's 320 ps, clock pins 60 ps at TT, partition inputs 60 ps | met in the partitions and in the base top's sign-off | same |
 | Utilization | 52% slices, 54% engine | 53.4%, 55.4% routed | `make check-final-LEVEL` |
 | Channel between partitions | at most 12 um | 10.80 um (west), 2.14 to 2.18 um (between slices), routed | `make check-final-fence_tracker` |
 | SLVT share of cells | at most 35% | 14.8%, 11.0% in the partitions, 7.5% of the base top's 11,346 cells | same, `runs/runs.csv` |
-| Static IR drop | 1.0% each partition, 2.0% top | 0.431% slice, 0.523% engine; top 5.05% and 4.92% by sign-off's solver (a fault of the tool), 1.03% and 1.09% by `make top-ir-TOP` (layout `-1618`) | `runs/partitions_final.rst`, `runs/top_power_grid.rst` |
+| Static IR drop | 1.0% each partition, 2.0% top | 0.431% slice, 0.523% engine; top 5.05% and 4.92% by sign-off's solver (a fault of the tool), 1.03% and 1.09% by `make top-ir-TOP` | release run, `runs/top_power_grid.rst` |
 | Coverage, lines and branches | at least 90% | 100% of lines and branches at every level | `signoff run` |
-| Mutants caught (bars 85% of all, 70% of control) | every level | `line_slice` 29 and 15 of 30 and 20, `epoch_engine` 29 and 20, `fence_tracker` 30 and 20 with the current bench (`signoff run --only lock,design,bench,mutants`), 29 and 19 in the full runs above | `runs/mutants_second_pass.rst`, `runs/mutants_third_pass.rst` |
-| Scan chains | 12 | 12 stitched; every chain shifts on the final netlists (3,586 and 5,425 bits in the partitions, 1,699 in the base top of layout `fence_tracker-20261225-1618`) | `make scan-shift-LEVEL` |
+| Mutants caught (bars 85% of all, 70% of control) | every level | `line_slice` 29 and 15 of 30 and 20, `epoch_engine` 29 and 20, `fence_tracker` 30 and 20 | release run, `runs/mutants_second_pass.rst`, `runs/mutants_third_pass.rst` |
+| Scan chains | 12 | 12 stitched; every chain shifts on the final netlists (3,586 and 5,425 bits in the partitions, 1,699 in each top) | release run, `make scan-shift-LEVEL` |
 | Cells, placed total | about 111,000 (estimate) | about 179,000 (4 x 30,213, 42,005, 16,611) | routed levels |
 
 Cell counts are estimates in the specification. At the lowest accepted `SNOOP_QUEUE_DEPTH` (8) the
@@ -111,26 +124,22 @@ cut or added to move it.
 
 ## Open items
 
-* A `make signoff` from a clean checkout at one commit, and release 1.0, which rests on it. Release 1.0
-  is not declared. A clean checkout rebuilt `line_slice` to its GDS with the same DEF and netlist as
-  the signed-off build, byte for byte, while its detailed routes were stopped three times by the
-  kernel for lack of memory beside the tops' runs (`runs/clean_checkout_partitions.rst`).
-* Both tops were signed off twice in this round with the same figures: on layouts `-1618` and `-1619`,
-  and again after the routed repair was made to keep the partitions fixed and both were rebuilt from
-  detailed routing (`-1931`, `-1932`, same netlists, DEFs that differ only in placement status,
-  `runs/fence_tracker_steering_placement.rst`). Flat timing, scan shift and the drop stand-in gave
-  the same results on both pairs.
-* The top's static drop with sign-off's solver, a fault of the tool listed in `signoff/pending`, with
-  `make top-ir-TOP` standing in.
+These stay open in release 1.0.
+
+* The top's static drop with sign-off's solver, a fault of the tool listed in `signoff/pending`
+  (5.05% on VDD and 4.92% on VSS against 2.0%), with `make top-ir-TOP` standing in (1.03% and 1.09%).
+  It fails each top's release run.
+* `make signoff` in its current order (commit `12b8231`) has not run from a clean checkout. The run of
+  release 1.0 needed the second revision's sign-off and the drop stand-in run again, and the lock
+  check run on its own.
 * The link run's rate check at seeds 5, 8 and 9 of 30: nine writes held in one set within a round trip
   stop the in-order input (`runs/bench_link_full_set.rst`).
 * Review rows F-3 and F-10: a released flag whose domain already has a flag in a slice holds back the
   later released flags, and while a flag waits for a way every other flag loses the bypass (97.95% of
   the descriptor rate with one flag in 48 descriptors). Both rest in the epoch engine's rules.
-* The full sign-off runs above left mutant survivors 0 and 90 in the top's draw (and 23 in the runs on
-  `-1618` and `-1619`). The bench has since gained a case for each, and sign-off's mutant check with
-  the current bench catches 30 of 30 and 20 of 20 (`runs/mutants_third_pass.rst`). No full sign-off
-  run of the tops has used this bench.
+* Mutant survivors in the partitions' draws: `line_slice` 9, 91, 95, 101, 105 and 110 and
+  `epoch_engine` 6, which no test at the block's ports is known to reach (`runs/mutants_second_pass.rst`).
+  The partitions have no bench of their own.
 * The copy gate's registers of `hclk` spread over 98 ps.
 
 ## Tools
@@ -152,7 +161,8 @@ simulation, the four-state reset simulation and the floorplan and layout checks 
 |---|---|
 | `.ci/run` | the continuous-integration test, which runs `make ci` in a clean checkout with an empty HOME |
 | `make ci` | model test, four-state simulation, lock, design, bench and mutants of every level, `line_slice` through placement with its log and floorplan checks, and `signoff run --early` on each level |
-| `make signoff` | every level rebuilt to its GDS, the partitions side by side and then both revisions of the top, the full `signoff run` of each and the project's own checks four at a time; `build/signoff/summary.txt` holds the outcome (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make signoff` | every level rebuilt to its GDS, the partitions side by side and then both revisions of the top; the partitions' full `signoff run` and the project's own checks four at a time, then the tops' two runs, then the tops' drop stand-in; `build/signoff/summary.txt` holds the outcome (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make release`, `release-run-LEVEL` | `signoff run --release` on every level, or on one, into `build/signoff/release_LEVEL` |
 | `make place`, `make gds-LEVEL` | every level through placement, or one level to its GDS |
 | `make synth-LEVEL`, `floorplan-`, `pdn-`, `global-place-`, `place-`, `cts-`, `groute-`, `final-`, `gds-`, `abstract-LEVEL` | one level through that stage |
 | `make function-LEVEL` | `signoff run` of lock, design, bench and mutants for one level |
