@@ -83,7 +83,7 @@ Sign-off
      - stopped by the kernel for memory (below); run again: ``SIGNOFF OPEN``, 29 passed, open
        ``ir`` (5.05%, 4.92%); setup +14.9 ps at SS, hold +10.1 ps at FF; ``gatesim`` 24 of 24; mutants
        30 of 30 and 20 of 20
-     - running when this was written
+     - ``SIGNOFF FAIL``, 30 passed, failed only ``ir``
 
 With ``--record`` every level rewrote its rows of ``runs/signoff.csv`` with the same values, so the
 file is unchanged. The partitions' surviving mutants are the ones listed in the second mutant pass

@@ -31,7 +31,7 @@ check open, which the project takes as a fault of the tool.
 | `line_slice` | `SIGNOFF PASS`, 27 passed (layout `line_slice-20261225-2252`) | `SIGNOFF PASS`, 28 passed |
 | `epoch_engine` | `SIGNOFF PASS`, 27 passed (layout `epoch_engine-20261225-2252`) | `SIGNOFF PASS`, 28 passed |
 | `fence_tracker` | `SIGNOFF OPEN`, 28 passed, only `ir` open (5.05% and 4.92%, a fault of the tool); setup +12.9 ps at SS, hold +10.1 ps at FF, `gatesim` 24 of 24, `mutants` 30 of 30 and 20 of 20 (layout `fence_tracker-20261226-0034`) | `SIGNOFF FAIL`, 30 passed, failed only `ir`, the open item above |
-| `fence_tracker_rev2` | `SIGNOFF OPEN`, 29 passed, only `ir` open (5.05% and 4.92%); setup +14.9 ps at SS, hold +10.1 ps at FF, `gatesim` 24 of 24, `mutants` 30 of 30 and 20 of 20, outline 77,675 um2 (layout `fence_tracker_rev2-20261226-0034`; run again in the same checkout after the kernel stopped it) | running when this was written |
+| `fence_tracker_rev2` | `SIGNOFF OPEN`, 29 passed, only `ir` open (5.05% and 4.92%); setup +14.9 ps at SS, hold +10.1 ps at FF, `gatesim` 24 of 24, `mutants` 30 of 30 and 20 of 20, outline 77,675 um2 (layout `fence_tracker_rev2-20261226-0034`; run again in the same checkout after the kernel stopped it) | `SIGNOFF FAIL`, 30 passed, failed only `ir`, as for the base revision |
 
 The layouts of this run equal the ones signed off before in the main checkout, file for file (DEF,
 netlists, abstracts, Liberty; GDS and SPEF but for their dates), so the figures in `runs/` that name
