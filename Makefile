@@ -419,23 +419,23 @@ scan-shift-fence_tracker_rev2:
 SIGNOFF_RECORD := build/signoff/summary.txt
 
 .PHONY: signoff
-# the partitions first, side by side, then their views, then both revisions of the top side by side.
-# A top's sign-off peaks at about 15 GB, so the partitions' sign-off and the own checks run four at a
-# time before the tops' two, and the drop check of the tops reads the power of all four reports.
-TOP_IR_CHECKS := $(addprefix top-ir-,$(TOPS))
-OWN_CHECKS := $(addprefix check-final-,$(LEVELS)) $(addprefix scan-shift-,$(LEVELS)) four-state flat-timing \
-  flat-timing-rev2 $(TOP_IR_CHECKS)
+# the partitions first, side by side, then their views. The partitions' sign-off runs beside the two
+# builds of the top. A top's sign-off peaks at about 15 GB, so the tops' two runs go with only the
+# light own checks beside them. Scan shift, flat timing and the drop check read what sign-off wrote
+# (netlists, parasitics, power), so they come last.
+AFTER_SIGNOFF := $(addprefix scan-shift-,$(LEVELS)) flat-timing flat-timing-rev2 $(addprefix top-ir-,$(TOPS))
+OWN_CHECKS := $(addprefix check-final-,$(LEVELS)) four-state $(AFTER_SIGNOFF)
 
 signoff:
 	$(MAKE) --no-print-directory -j 2 gds-line_slice gds-epoch_engine
 	$(MAKE) --no-print-directory -j 2 abstract-line_slice abstract-epoch_engine
-	$(MAKE) --no-print-directory -j 2 gds-fence_tracker gds-fence_tracker_rev2
-	$(MAKE) --no-print-directory bumps
 	@mkdir -p build/signoff
-	-$(MAKE) --no-print-directory -k -j 4 $(addprefix signoff-run-,$(PARTITIONS)) \
-	  $(addprefix signoff-check-,$(filter-out $(TOP_IR_CHECKS),$(OWN_CHECKS)))
-	-$(MAKE) --no-print-directory -k -j 2 $(addprefix signoff-run-,$(TOPS))
-	-$(MAKE) --no-print-directory -k -j 2 $(addprefix signoff-check-,$(TOP_IR_CHECKS))
+	-$(MAKE) --no-print-directory -k -j 4 gds-fence_tracker gds-fence_tracker_rev2 \
+	  $(addprefix signoff-run-,$(PARTITIONS))
+	$(MAKE) --no-print-directory bumps
+	-$(MAKE) --no-print-directory -k -j 4 $(addprefix signoff-run-,$(TOPS)) \
+	  $(addprefix signoff-check-,$(filter-out $(AFTER_SIGNOFF),$(OWN_CHECKS)))
+	-$(MAKE) --no-print-directory -k -j 4 $(addprefix signoff-check-,$(AFTER_SIGNOFF))
 	@: > $(SIGNOFF_RECORD)
 	@for level in $(LEVELS); do echo "$$level: $$(tail -n 1 build/signoff/$$level.log)" | tee -a $(SIGNOFF_RECORD); done
 	@for check in $(OWN_CHECKS); do echo "$$check: $$(cat build/signoff/$$check.result)" | tee -a $(SIGNOFF_RECORD); done

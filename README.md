@@ -161,7 +161,7 @@ simulation, the four-state reset simulation and the floorplan and layout checks 
 |---|---|
 | `.ci/run` | the continuous-integration test, which runs `make ci` in a clean checkout with an empty HOME |
 | `make ci` | model test, four-state simulation, lock, design, bench and mutants of every level, `line_slice` through placement with its log and floorplan checks, and `signoff run --early` on each level |
-| `make signoff` | every level rebuilt to its GDS, the partitions side by side and then both revisions of the top; the partitions' full `signoff run` and the project's own checks four at a time, then the tops' two runs, then the tops' drop stand-in; `build/signoff/summary.txt` holds the outcome (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make signoff` | every level rebuilt to its GDS, the partitions side by side and then both revisions of the top, with the partitions' full `signoff run` beside the tops' builds; then the tops' two runs with the floorplan checks and the four-state simulation, then the checks that read sign-off's netlists, parasitics and power (scan shift, flat timing, the drop stand-in); `build/signoff/summary.txt` holds the outcome (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make release`, `release-run-LEVEL` | `signoff run --release` on every level, or on one, into `build/signoff/release_LEVEL` |
 | `make place`, `make gds-LEVEL` | every level through placement, or one level to its GDS |
 | `make synth-LEVEL`, `floorplan-`, `pdn-`, `global-place-`, `place-`, `cts-`, `groute-`, `final-`, `gds-`, `abstract-LEVEL` | one level through that stage |
