@@ -25,6 +25,13 @@ what = "unread_input"
 names = ["sn_addr[0]", "sn_addr[1]"]
 reason = "address bits 1:0 enter only the fold's slice bits, which the top has already used to steer the snoop; the slice compares the stored tag (bits 45:10) and reads its set from fold bits 9:2"
 
+# the slice's own testbench, for states that the top never drives at the slice's ports: more than
+# six immediate answers held, and core resets shorter than the input buffer takes to drain
+[[extra_bench]]
+top = "line_slice_tb"
+files = ["tb/unit/line_slice_tb.sv"]
+plusargs = ["+test=paths", "+test=random", "+test=answers", "+test=resets"]
+
 # scan
 # the flops are swapped to scan flops and stitched after synthesis; the scan ports stand in the RTL,
 # with scan_out tied low there

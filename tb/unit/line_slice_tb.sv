@@ -85,6 +85,10 @@ module line_slice_tb;
   int cycle = 0;
   int errors = 0;
 
+  // the slice registers rst_n at its port, so its logic leaves reset one edge after the port does
+  // and the bench drives and judges the ports only from then on
+  logic slice_live = 1'b0;
+
   task automatic fail(input string text);
     errors++;
     $display("BENCH FAIL cycle %0d: %s", cycle, text);
@@ -152,6 +156,7 @@ module line_slice_tb;
   typedef struct {
     logic [45:0] addr;
     int          not_before;
+    int          id;
   } snoop_request_t;
 
   request_t       write_queue[$];
@@ -176,12 +181,25 @@ module line_slice_tb;
   logic [7:0] flood_set;
   int  flood_tag;
 
+  // answer FIFO model, for tests in which every snoop is a miss
+  typedef struct {
+    int cycle;
+    int id;
+  } answer_due_t;
+
+  bit          track_answers;
+  bit          sr_open[int];
+  answer_due_t answers_due[$];
+  int          answers_held[$];
+  int          level_push[SNOOP_QUEUE_DEPTH + 1][2];
+  int          level_pop[SNOOP_QUEUE_DEPTH + 1];
+
   // drivers, on the falling edge
   always @(negedge clk) begin
     wr_valid <= 1'b0;
     go_valid <= 1'b0;
     sn_valid <= 1'b0;
-    if (rst_n) begin
+    if (rst_n && slice_live) begin
       if (write_queue.size() > 0 && write_credits > 0) begin
         request_t request;
         write_t   record;
@@ -225,37 +243,52 @@ module line_slice_tb;
           ((snoop_queue.size() > 0 && cycle >= snoop_queue[0].not_before) || flood)) begin
         snoop_request_t request;
         snoop_t         record;
+        int id;
         if (snoop_queue.size() > 0 && cycle >= snoop_queue[0].not_before) begin
           request = snoop_queue.pop_front();
         end else begin
           request.addr = line(flood_set, 36'(flood_tag));
+          request.id = -1;
           flood_tag++;
         end
+        if (request.id < 0) begin
+          id = next_id;
+          next_id = (next_id + 1) % 256;
+        end else begin
+          id = request.id;
+        end
+        if (snoop_of_id.exists(id)) fail($sformatf("bench error: snoop id %0d sent twice", id));
         sn_valid <= 1'b1;
         sn_addr <= request.addr;
-        sn_id <= 8'(next_id);
+        sn_id <= 8'(id);
         record.addr = request.addr;
         record.send_cycle = cycle;
         record.answer_cycle = -1;
         record.queued = 1'b0;
         record.hit = 1'b0;
         snoops.push_back(record);
-        snoop_of_id[next_id] = snoops.size() - 1;
+        snoop_of_id[id] = snoops.size() - 1;
         line_snoops[request.addr].push_back(snoops.size() - 1);
-        next_id = (next_id + 1) % 256;
         snoops_in_flight++;
         last_snoop_cycle = cycle;
+        if (track_answers) begin
+          answer_due_t due;
+          due.cycle = cycle + 3;
+          due.id = id;
+          answers_due.push_back(due);
+        end
       end
     end
     iw_ready <= $urandom_range(99) < ready_percent_iw;
     rt_ready <= !hold_rt && $urandom_range(99) < ready_percent_rt;
-    sr_ready <= $urandom_range(99) < ready_percent_sr;
+    sr_ready <= sr_open.exists(cycle) || $urandom_range(99) < ready_percent_sr;
     sq_ready <= $urandom_range(99) < ready_percent_sq;
   end
 
   // monitors, on the rising edge
   always @(posedge clk) begin
-    if (rst_n) begin
+    slice_live <= rst_n;
+    if (rst_n && slice_live) begin
       if (wr_credit) begin
         write_credits++;
         if (write_credits > WR_CREDITS) fail("write credit past the buffer depth");
@@ -308,6 +341,24 @@ module line_slice_tb;
         err_seen_cycles.push_back(cycle);
       end
 
+      // a miss enters the answer FIFO three edges after the snoop
+      if (track_answers) begin
+        bit push;
+        bit pop;
+        int level;
+        level = answers_held.size();
+        if (sr_valid !== (level > 0)) fail($sformatf("sr_valid %b with %0d answers held", sr_valid, level));
+        else if (sr_valid && int'(sr_id) != answers_held[0]) fail($sformatf("sr_id %0d, expected %0d", sr_id, answers_held[0]));
+        push = answers_due.size() > 0 && answers_due[0].cycle == cycle;
+        pop = sr_valid && sr_ready;
+        if (push) level_push[level][pop]++;
+        if (pop) begin
+          level_pop[level]++;
+          void'(answers_held.pop_front());
+        end
+        if (push) answers_held.push_back(answers_due.pop_front().id);
+      end
+
       if (sr_valid && sr_ready) answer(int'(sr_id), 1'b0, 1'b0);
       if (sq_valid && sq_ready) answer(int'(sq_id), 1'b1, sq_hit);
     end
@@ -335,6 +386,8 @@ module line_slice_tb;
 
   // snoop rules that hold under any backpressure, judged once a test has drained
   task automatic check_snoops();
+    int last_immediate;
+    last_immediate = -1;
     foreach (snoops[s]) begin
       snoop_t snoop;
       bit     must_wait;
@@ -378,12 +431,18 @@ module line_slice_tb;
       end
       if (earlier_queued && !snoop.queued)
         fail($sformatf("snoop to %h sent in cycle %0d overtook a queued snoop to its line", snoop.addr, snoop.send_cycle));
+
+      // immediate answers keep the order of their snoops, since the path has a fixed latency and a FIFO
+      if (!snoop.queued) begin
+        if (snoop.answer_cycle <= last_immediate)
+          fail($sformatf("immediate answer to the snoop of cycle %0d overtook an earlier one", snoop.send_cycle));
+        last_immediate = snoop.answer_cycle;
+      end
     end
   endtask
 
   // test control
-  task automatic reset_dut();
-    rst_n = 1'b0;
+  task automatic clear_bench();
     write_queue.delete();
     go_queue.delete();
     snoop_queue.delete();
@@ -418,6 +477,19 @@ module line_slice_tb;
     flood = 1'b0;
     flood_set = '0;
     flood_tag = 'h10000;
+    track_answers = 1'b0;
+    sr_open.delete();
+    answers_due.delete();
+    answers_held.delete();
+    for (int level = 0; level <= SNOOP_QUEUE_DEPTH; level++) begin
+      level_push[level] = '{0, 0};
+      level_pop[level] = 0;
+    end
+  endtask
+
+  task automatic reset_dut();
+    rst_n = 1'b0;
+    clear_bench();
     repeat (4) @(posedge clk);
     @(negedge clk);
     rst_n = 1'b1;
@@ -443,10 +515,11 @@ module line_slice_tb;
     go_queue.push_back(request);
   endtask
 
-  task automatic push_snoop(input logic [45:0] addr, input int not_before);
+  task automatic push_snoop(input logic [45:0] addr, input int not_before, input int id = -1);
     snoop_request_t request;
     request.addr = addr;
     request.not_before = not_before;
+    request.id = id;
     snoop_queue.push_back(request);
   endtask
 
@@ -995,9 +1068,8 @@ module line_slice_tb;
     if (occupancy != 0) fail("occupancy after the slice emptied");
   endtask
 
-  // mixed traffic with random backpressure on every output
-  task automatic test_random(input int seed_offset, input int ready_percent);
-    reset_dut();
+  // random writes and snoops over a few sets, GOs a little after each issue
+  task automatic random_traffic(input int seed_offset, input int ready_percent, input int count);
     ready_percent_iw = ready_percent;
     ready_percent_rt = ready_percent;
     ready_percent_sr = ready_percent;
@@ -1005,7 +1077,7 @@ module line_slice_tb;
     auto_go = 1'b1;
     auto_go_delay = 2;
     auto_go_jitter = 40;
-    for (int k = 0; k < 600; k++) begin
+    for (int k = 0; k < count; k++) begin
       logic [7:0]  set;
       logic [35:0] tag;
       set = 8'($urandom_range(5) * 37 + seed_offset);
@@ -1013,11 +1085,159 @@ module line_slice_tb;
       if ($urandom_range(2) == 0) push_write(line(set, tag), $urandom_range(127), $urandom_range(3), 1'($urandom_range(1)));
       if ($urandom_range(1) == 0) push_snoop(line(set, tag), cycle + k);
     end
+  endtask
+
+  // mixed traffic with random backpressure on every output
+  task automatic test_random(input int seed_offset, input int ready_percent);
+    reset_dut();
+    random_traffic(seed_offset, ready_percent, 600);
     drain($sformatf("random_%0d", ready_percent));
   endtask
 
+  // one miss to an empty set, sent as soon as the in-flight limit allows. With open set, the answer
+  // FIFO pops in the cycle in which the miss's answer enters it.
+  task automatic send_miss(input int id, input bit open);
+    int sent;
+    int waited;
+    sent = snoops.size();
+    push_snoop(line(8'h3c, 36'(id + 1)), 0, id);
+    waited = 0;
+    while (snoops.size() == sent && waited < 100) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (snoops.size() == sent) fail("bench error: miss not sent");
+    else if (open) sr_open[snoops[sent].send_cycle + 3] = 1'b1;
+  endtask
+
+  // immediate answers held back by sr_ready: the answer FIFO fills to its depth, and new answers
+  // enter it at six and seven entries with and without a pop. The ids of each round are xored with
+  // a base, and the bases come in complementary pairs, so every entry carries both values of each bit.
+  task automatic test_answer_fifo();
+    logic [7:0] bases [4];
+    reset_dut();
+    bases = '{8'h00, 8'hff, 8'h5a, 8'ha5};
+    track_answers = 1'b1;
+    foreach (bases[r]) begin
+      // full, then drained back to back
+      ready_percent_sr = 0;
+      for (int k = 0; k < SNOOP_QUEUE_DEPTH; k++) send_miss(int'(bases[r] ^ 8'(k)), 1'b0);
+      idle(6);
+      if (answers_held.size() != SNOOP_QUEUE_DEPTH || sr_valid !== 1'b1)
+        fail($sformatf("round %0d: %0d answers held, expected %0d", r, answers_held.size(), SNOOP_QUEUE_DEPTH));
+      ready_percent_sr = 100;
+      idle(12);
+
+      // six held, then pushes at six and seven entries
+      ready_percent_sr = 0;
+      for (int k = 0; k < 6; k++) send_miss(int'(bases[r] ^ 8'(k + 16)), 1'b0);
+      send_miss(int'(bases[r] ^ 8'd22), 1'b1);
+      send_miss(int'(bases[r] ^ 8'd23), 1'b0);
+      send_miss(int'(bases[r] ^ 8'd24), 1'b1);
+      send_miss(int'(bases[r] ^ 8'd25), 1'b0);
+      idle(6);
+      if (answers_held.size() != SNOOP_QUEUE_DEPTH)
+        fail($sformatf("round %0d: %0d answers held after the pushes, expected %0d", r, answers_held.size(), SNOOP_QUEUE_DEPTH));
+      ready_percent_sr = 100;
+      idle(12);
+    end
+
+    // a stream of misses at the in-flight limit against random pops
+    ready_percent_sr = 35;
+    flood_set = 8'h3c;
+    flood = 1'b1;
+    idle(800);
+    flood = 1'b0;
+    ready_percent_sr = 100;
+    drain("answer_fifo");
+    $display("answer FIFO pushes at 6 and 7 entries without a pop %0d %0d, with a pop %0d %0d, pops at 8 entries %0d",
+             level_push[6][0], level_push[7][0], level_push[6][1], level_push[7][1], level_pop[8]);
+    if (level_push[6][0] == 0 || level_push[7][0] == 0 || level_push[6][1] == 0 || level_push[7][1] == 0 || level_pop[8] == 0)
+      fail("answer FIFO levels not reached");
+  endtask
+
+  // a core reset of the given length on the slice's port. The slice's logic enters reset one edge
+  // after the port, so outputs are judged from the second edge on, through the reset and for 40
+  // cycles after it with every ready high and nothing sent.
+  task automatic reset_quiet(input int length);
+    @(negedge clk);
+    rst_n = 1'b0;
+    for (int k = 1; k <= length + 40; k++) begin
+      @(negedge clk);
+      if (k == length) begin
+        rst_n = 1'b1;
+        clear_bench();
+      end
+      if (k >= 2 && (iw_valid !== 1'b0 || rt_valid !== 1'b0 || sr_valid !== 1'b0 || sq_valid !== 1'b0 || wr_credit !== 1'b0 ||
+                     go_credit !== 1'b0 || err_go !== 1'b0 || occupancy !== '0))
+        fail($sformatf("%0d cycles into a reset of %0d: iw %b rt %b sr %b sq %b wr_credit %b go_credit %b err_go %b occupancy %0d",
+                       k, length, iw_valid, rt_valid, sr_valid, sq_valid, wr_credit, go_credit, err_go, occupancy));
+    end
+  endtask
+
+  // a core reset while every queue of the slice holds something: retires, GOs, queued hits, immediate
+  // misses, conflict entries, issued writes and a full input buffer. Nothing from before it may leave,
+  // and the slice then starts empty.
+  task automatic test_reset_held(input int length);
+    logic [7:0] full_set;
+    reset_dut();
+    full_set = 8'h4d;
+
+    // four ways of one set, and seven entries for GOs
+    for (int w = 0; w < 4; w++) push_write(line(full_set, 36'(w + 1)), w, w, 1'b0);
+    for (int k = 0; k < 7; k++) push_write(line(8'(8'h10 + 3 * k), 36'(k + 1)), 20 + k, k % 4, 1'b0);
+    wait_until_issued(11);
+    idle(4);
+
+    // every output held
+    ready_percent_iw = 0;
+    ready_percent_rt = 0;
+    ready_percent_sr = 0;
+    ready_percent_sq = 0;
+    idle(2);
+    for (int k = 4; k < 11; k++) push_go(writes[k].tag, 0);
+    push_snoop(line(full_set, 36'h1), 0);
+    push_snoop(line(full_set, 36'h1), 0);
+    for (int k = 0; k < 6; k++) push_snoop(line(8'h6e, 36'(k + 1)), 0);
+    push_write(line(full_set, 36'h11), 30, 0, 1'b0);
+    push_write(line(full_set, 36'h12), 31, 1, 1'b1);
+    for (int k = 0; k < 6; k++) push_write(line(8'(8'h30 + k), 36'(k + 1)), 40 + k, k % 4, 1'b0);
+    idle(30);
+
+    // thirteen entries allocated, three of them retired into the held retire FIFO
+    if (write_credits != 0 || go_credits != 0 || snoops_in_flight != SNOOP_QUEUE_DEPTH || iw_valid !== 1'b1 ||
+        rt_valid !== 1'b1 || sr_valid !== 1'b1 || int'(occupancy) != 10)
+      fail($sformatf("reset of %0d: slice not full before it (credits %0d and %0d, %0d snoops, occupancy %0d)",
+                     length, write_credits, go_credits, snoops_in_flight, occupancy));
+
+    reset_quiet(length);
+
+    // the set that was full, and the line of a write that sat in the input buffer
+    push_write(line(full_set, 36'h21), 50, 2, 1'b0);
+    push_write(line(8'h32, 36'h3), 51, 3, 1'b1);
+    push_snoop(line(full_set, 36'h1), 0);
+    idle(10);
+    if (writes[0].tag != {full_set, 2'd0}) fail($sformatf("reset of %0d: first write after it took tag %h", length, writes[0].tag));
+    if (writes[1].iw_cycle - writes[1].wr_cycle != 2) fail($sformatf("reset of %0d: write latency after it", length));
+    if (snoops[0].queued || snoops[0].answer_cycle - snoops[0].send_cycle != 4)
+      fail($sformatf("reset of %0d: snoop to a line pending before it was not answered at once", length));
+    if (occupancy != 2) fail($sformatf("reset of %0d: occupancy %0d after two writes", length, occupancy));
+    foreach (writes[k]) push_go(writes[k].tag, 0);
+    drain($sformatf("reset_held_%0d", length));
+  endtask
+
+  // a core reset in the middle of random traffic
+  task automatic test_reset_random(input int length);
+    reset_dut();
+    random_traffic(2, 50, 300);
+    idle(100 + 17 * length);
+    reset_quiet(length);
+    random_traffic(4, 80, 200);
+    drain($sformatf("reset_random_%0d", length));
+  endtask
+
   initial begin
-    int stop;
+    string test;
     rst_n = 1'b0;
     wr_valid = 1'b0;
     go_valid = 1'b0;
@@ -1026,30 +1246,43 @@ module line_slice_tb;
     rt_ready = 1'b1;
     sr_ready = 1'b1;
     sq_ready = 1'b1;
-    test_write_free();
-    test_conflict();
-    test_conflict_pass();
-    test_conflict_full();
-    test_conflict_race();
-    test_go_from_buffer(8'h00);
-    test_go_from_buffer(8'h80);
-    test_go_not_pending();
-    test_snoop_miss();
-    test_snoop_hit();
-    test_snoop_order();
-    test_snoop_race();
-    test_bank_burst();
-    test_load();
-    test_buffer_full();
-    test_bank_share();
-    test_snoop_skip();
-    test_throughput();
-    test_retire_backpressure();
-    test_fill();
-    test_random(3, 100);
-    test_random(1, 60);
-    stop = cycle;
-    $display("FIGURE cycles %0d", stop);
+    if (!$value$plusargs("test=%s", test)) test = "all";
+    if (test == "paths" || test == "all") begin
+      test_write_free();
+      test_conflict();
+      test_conflict_pass();
+      test_conflict_full();
+      test_conflict_race();
+      test_go_from_buffer(8'h00);
+      test_go_from_buffer(8'h80);
+      test_go_not_pending();
+      test_snoop_miss();
+      test_snoop_hit();
+      test_snoop_order();
+      test_snoop_race();
+      test_bank_burst();
+      test_load();
+      test_buffer_full();
+      test_bank_share();
+      test_snoop_skip();
+      test_throughput();
+      test_retire_backpressure();
+      test_fill();
+    end
+    if (test == "random" || test == "all") begin
+      test_random(3, 100);
+      test_random(1, 60);
+    end
+    if (test == "answers" || test == "all") test_answer_fifo();
+    if (test == "resets" || test == "all") begin
+      // the specification's shortest core reset, and shorter ones that the slice's port may see
+      int lengths [4];
+      lengths = '{8, 1, 2, 3};
+      foreach (lengths[k]) test_reset_held(lengths[k]);
+      foreach (lengths[k]) test_reset_random(lengths[k]);
+    end
+    if (!(test inside {"all", "paths", "random", "answers", "resets"})) fail({"unknown test ", test});
+    $display("FIGURE cycles %0d", cycle);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL with %0d errors", errors);
     $finish;
