@@ -137,9 +137,11 @@ These stay open in release 1.0.
 * Review rows F-3 and F-10: a released flag whose domain already has a flag in a slice holds back the
   later released flags, and while a flag waits for a way every other flag loses the bypass (97.95% of
   the descriptor rate with one flag in 48 descriptors). Both rest in the epoch engine's rules.
-* Mutant survivors in the partitions' draws: `line_slice` 9, 91, 95, 101, 105 and 110 and
-  `epoch_engine` 6, which no test at the block's ports is known to reach (`runs/mutants_second_pass.rst`).
-  The partitions have no bench of their own.
+* Mutant survivors in the partitions' draws: `line_slice` 95, 105 and 110 and `epoch_engine` 6. With
+  the slice's own testbench as an extra bench (after release 1.0), the slice catches 30 of 30 and 17 of
+  20; 95 and 110 are equivalent at the slice's ports and 105 needs a GO credit that the contract never
+  gives (`runs/mutants_slice_bench.rst`). An extra bench does not count at a release, where the slice
+  stays at 29 of 30 and 15 of 20 (`runs/mutants_second_pass.rst`).
 * The copy gate's registers of `hclk` spread over 98 ps.
 
 ## Tools
