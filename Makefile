@@ -390,6 +390,30 @@ handoff-check-%:
 four-state:
 	scripts/four_state_sim.sh --out build/four_state
 
+# the register file's own testbench
+# its dut is not a sign-off top, so it is built and judged here. The clock gate is taken from the
+# gate-level models, because Verilator can't read the kit's latch primitive. Lines that start with
+# '- ' are Verilator's own, printed after $finish, and are left out when the last line is read.
+UNIT_REGS_DIR := build/unit_regs
+UNIT_REGS_BENCH ?= tb/unit/fence_tracker_regs_tb.sv
+UNIT_REGS_FILES := rtl/ftr_pkg.sv rtl/sync_2ff.sv rtl/reset_sync.sv rtl/clock_gate.sv rtl/ftr_handshake.sv \
+  rtl/ftr_errors.sv rtl/ftr_core_regs.sv rtl/ftr_ahb_regs.sv rtl/ftr_register_file.sv
+
+.PHONY: unit-regs
+unit-regs:
+	rm -rf $(UNIT_REGS_DIR)
+	mkdir -p $(UNIT_REGS_DIR)
+	awk '/^module ICGx1_ASAP7_75t_R /,/^endmodule/' scripts/scan_cells.v > $(UNIT_REGS_DIR)/icg.v
+	verilator --binary -j 2 --timescale 1ns/1ps -Wno-fatal --top-module fence_tracker_regs_tb \
+	  --Mdir $(UNIT_REGS_DIR)/obj -o bench $(UNIT_REGS_DIR)/icg.v $(UNIT_REGS_FILES) $(UNIT_REGS_BENCH) \
+	  > $(UNIT_REGS_DIR)/build.log 2>&1 || { tail -n 20 $(UNIT_REGS_DIR)/build.log; exit 1; }
+	$(UNIT_REGS_DIR)/obj/bench > $(UNIT_REGS_DIR)/run.log 2>&1 || { cat $(UNIT_REGS_DIR)/run.log; exit 1; }
+	@cat $(UNIT_REGS_DIR)/run.log
+	@if grep -q 'BENCH FAIL' $(UNIT_REGS_DIR)/run.log || \
+	    [ "$$(grep -v '^- ' $(UNIT_REGS_DIR)/run.log | tail -n 1)" != "BENCH PASS" ]; then \
+	  echo "unit-regs: FAIL"; exit 1; fi
+	@echo "unit-regs: PASS"
+
 # flat timing across the hierarchy, from the levels' final netlists and parasitics as sign-off wrote them
 flat-timing:
 	scripts/flat_timing.sh --out build/flat_timing --results build/signoff
@@ -459,7 +483,7 @@ signoff-check-%:
 	$(MAKE) --no-print-directory $* > build/signoff/$*.log 2>&1
 	@echo PASS > build/signoff/$*.result
 
-ci-function: model-test four-state $(addprefix function-,$(DESIGNS))
+ci-function: model-test four-state unit-regs $(addprefix function-,$(DESIGNS))
 
 ci-early: $(addprefix early-,$(DESIGNS))
 

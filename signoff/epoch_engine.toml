@@ -19,6 +19,13 @@ model = ["models/fakeregfile_64x64.v"]
 name = "fakeram7_128x64"
 model = ["models/fakeram7_128x64.v"]
 
+# the engine's own testbench, which drives retires, releases and resets at the engine's ports: resets
+# with a completion, a release and a write held there, shorter resets, and a reset during the zeroing
+[[extra_bench]]
+top = "epoch_engine_tb"
+files = ["tb/unit/epoch_engine_tb.sv"]
+plusargs = ["+test=paths", "+test=flags", "+test=fences", "+test=resets", "+test=random +seed=1", "+test=random +seed=2"]
+
 # scan
 # the flops are swapped to scan flops and stitched after synthesis; the scan ports stand in the RTL,
 # with scan_out tied low there

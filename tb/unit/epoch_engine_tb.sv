@@ -157,6 +157,12 @@ module epoch_engine_tb;
   bit prev_rst_n;
   bit desc_hold;
 
+  // the engine registers rst_n at its port: desc_ready and fc_valid fall at the first edge of a
+  // reset and the rest of its outputs at the second, and the engine takes inputs again from the
+  // second edge after rst_n rises
+  int reset_edges = 0;
+  bit quiet = 1'b0;
+
   function automatic int key(input int domain, input int epoch);
     return domain * 65536 + epoch;
   endfunction
@@ -275,14 +281,14 @@ module epoch_engine_tb;
 
     // the top's release buffers: a taken release reports its slice entry later, one a cycle
     fr_done = 1'b0;
-    if (rst_n && done_due.size() > 0 && done_due[0] <= cycle) begin
+    if (rst_n && prev_rst_n && done_due.size() > 0 && done_due[0] <= cycle) begin
       fr_done = 1'b1;
       in_top[done_domain[0]]--;
       void'(done_due.pop_front());
       void'(done_domain.pop_front());
     end
     rt_valid = 1'b0;
-    if (rst_n) begin
+    if (rst_n && prev_rst_n) begin
       for (int i = 0; i < retires.size(); i++) begin
         retire_t item;
         item = retires[i];
@@ -308,7 +314,13 @@ module epoch_engine_tb;
       if (fire) begin
         model_intake(desc_queue.pop_front());
         desc_cycle = cycle;
+        quiet = 1'b0;
       end
+
+      // a valid stays high until its transfer
+      if (prev_is_stall && !is_valid) fail("is_valid fell without a transfer");
+      if (prev_fr_stall && !fr_valid) fail("fr_valid fell without a transfer");
+      if (prev_fc_stall && !fc_valid) fail("fc_valid fell without a transfer");
 
       // issued writes
       if (is_valid && !prev_is_valid) begin
@@ -435,9 +447,19 @@ module epoch_engine_tb;
       end
     end else begin
       desc_hold = 1'b0;
-      if (!rst_n && !prev_rst_n && desc_ready) begin
-        fail("desc_ready high during reset");
-      end
+    end
+
+    // outputs in and after a reset
+    if (reset_edges >= 1 && (desc_ready || fc_valid)) begin
+      fail($sformatf("desc_ready %b, fc_valid %b after %0d edges of a reset", desc_ready, fc_valid, reset_edges));
+    end
+    if (reset_edges >= 2) begin
+      quiet = 1'b1;
+      if (query_state != '0) fail($sformatf("query_state %b after %0d edges of a reset", query_state, reset_edges));
+    end
+    if (quiet && (is_valid || fr_valid || fc_valid || err_desc_type || err_desc_bits)) begin
+      fail($sformatf("is_valid %b, fr_valid %b, fc_valid %b, errors %b%b after a reset, before any descriptor",
+                     is_valid, fr_valid, fc_valid, err_desc_type, err_desc_bits));
     end
 
     // zeroing time after reset
@@ -459,6 +481,10 @@ module epoch_engine_tb;
     prev_is = {is_flag, is_slice, is_addr, is_domain, is_epoch};
     prev_fr = {fr_slice, fr_addr, fr_domain, fr_epoch};
     prev_fc = {fc_domain, fc_epoch};
+  end
+
+  always @(posedge core_clk) begin
+    reset_edges <= rst_n ? 0 : reset_edges + 1;
   end
 
   // test steps, a quarter period after the rising edge
@@ -550,9 +576,6 @@ module epoch_engine_tb;
   task automatic apply_reset(input int cycles);
     rst_n = 1'b0;
     step(cycles);
-    if (desc_ready || is_valid || fr_valid || fc_valid || err_desc_type || err_desc_bits || query_state != '0) begin
-      fail("outputs not idle in reset");
-    end
     model_reset();
     rst_n = 1'b1;
   endtask
@@ -859,6 +882,57 @@ module epoch_engine_tb;
     rt_delay_max = 0;
   endtask
 
+  // resets with a completion, a release and a write held at the ports, at the minimum length and
+  // shorter, then one during the zeroing; afterwards every domain is idle at epoch 0 and traffic
+  // runs from there
+  task automatic test_resets();
+    int lengths[4] = '{8, 3, 2, 8};
+    foreach (lengths[r]) begin
+      is_ready_pct = 100;
+      fr_ready_pct = 0;
+      fc_ready_pct = 0;
+      send(0, 50 + r);
+      send(2, 50 + r);
+      send(0, 60 + r);
+      send(2, 60 + r);
+      send(1, 60 + r);
+      step(60);
+      is_ready_pct = 0;
+      send(0, 70 + r);
+      step(10);
+      if (!(fc_valid && fr_valid && is_valid && desc_ready)) begin
+        fail($sformatf("reset %0d: fc_valid %b, fr_valid %b, is_valid %b, desc_ready %b before it", r, fc_valid,
+                       fr_valid, is_valid, desc_ready));
+      end
+
+      apply_reset(lengths[r]);
+      is_ready_pct = 100;
+      fr_ready_pct = 100;
+      fc_ready_pct = 100;
+      if (r == 3) begin
+        step(40);
+        apply_reset(8);
+      end
+      wait_ready("resets");
+      step(1);
+      if (ready_cycles < 128) fail($sformatf("reset %0d: desc_ready rose %0d cycles after it", r, ready_cycles));
+      check_all_domains($sformatf("after reset %0d", r));
+
+      rt_delay_max = 4;
+      for (int round = 0; round < 3; round++) begin
+        for (int d = 40 + r; d < 80; d += 3) begin
+          send(0, d);
+          send(2, d);
+          send(1, d);
+          send(0, d);
+        end
+      end
+      wait_idle("after a reset", 3000);
+      check_all_domains($sformatf("traffic after reset %0d", r));
+      rt_delay_max = 0;
+    end
+  endtask
+
   task automatic test_random(input int chunks, input int domains);
     done_delay_max = int'($urandom_range(30));
     inside_pct = int'($urandom_range(20));
@@ -907,7 +981,7 @@ module epoch_engine_tb;
     string test;
     int seed;
     seed = 1;
-    if (!$value$plusargs("test=%s", test)) test = "directed";
+    if (!$value$plusargs("test=%s", test)) test = "paths";
     if ($value$plusargs("seed=%d", seed)) begin
     end
     void'($urandom(seed));
@@ -919,16 +993,20 @@ module epoch_engine_tb;
     rst_n = 1'b1;
     wait_ready("first reset");
 
-    if (test == "directed") begin
+    if (test == "paths") begin
       test_latency();
       test_race();
       test_reserved();
+    end else if (test == "flags") begin
       test_flag_streams();
       test_flag_bypass();
       test_flag_full();
+    end else if (test == "fences") begin
       test_fence_burst();
       test_reset_midway();
       test_flag_full();
+    end else if (test == "resets") begin
+      test_resets();
     end else if (test == "random") begin
       test_random(30, 8);
       test_random(20, 2);

@@ -7,7 +7,7 @@ module fence_tracker_regs_tb;
   localparam real CORE_PERIOD = 1.25;
   localparam real HCLK_PERIOD = 2.53;
   localparam int CORE_RESET_CYCLES = 8;
-  localparam int HCLK_RESET_CYCLES = 1;
+  localparam int HCLK_RESET_CYCLES = 4;
 
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_CTRL = 12'h004;
@@ -23,6 +23,8 @@ module fence_tracker_regs_tb;
   logic core_rst_pin_n = 1'b0;
   logic hresetn = 1'b0;
   logic rst_n;
+  logic regs_rst_n;
+  logic engine_rst_n;
   logic hclk_rst_n;
   logic hclk_core_rst_n;
 
@@ -66,6 +68,13 @@ module fence_tracker_regs_tb;
     .rst_out_n (rst_n)
   );
 
+  // the top's register file and the engine each take the synchronized core reset from a register of
+  // their own
+  always_ff @(posedge core_clk) begin
+    regs_rst_n <= rst_n;
+    engine_rst_n <= rst_n;
+  end
+
   reset_sync u_hclk_reset (
     .clk       (hclk),
     .rst_in_n  (hresetn),
@@ -82,7 +91,7 @@ module fence_tracker_regs_tb;
 
   ftr_register_file dut (
     .core_clk        (core_clk),
-    .core_rst_n      (rst_n),
+    .core_rst_n      (regs_rst_n),
     .hclk            (hclk),
     .hclk_rst_n      (hclk_rst_n),
     .hclk_core_rst_n (hclk_core_rst_n),
@@ -107,14 +116,19 @@ module fence_tracker_regs_tb;
   );
 
   // engine model: an answer that depends on the domain, four register stages
-  // after it, as in the engine
+  // after it and cleared in reset, as in the engine
   logic [2:0][9:0] query_pipeline;
 
   always_ff @(posedge core_clk) begin
-    query_pipeline[0] <= {query_domain[2:0] ^ 3'b101, query_domain};
-    query_pipeline[1] <= query_pipeline[0];
-    query_pipeline[2] <= query_pipeline[1];
-    query_state <= query_pipeline[2];
+    if (!engine_rst_n) begin
+      query_pipeline <= '0;
+      query_state <= '0;
+    end else begin
+      query_pipeline[0] <= {query_domain[2:0] ^ 3'b101, query_domain};
+      query_pipeline[1] <= query_pipeline[0];
+      query_pipeline[2] <= query_pipeline[1];
+      query_state <= query_pipeline[2];
+    end
   end
 
   function automatic logic [9:0] query_answer(input logic [DOMAIN_W-1:0] domain);
@@ -287,7 +301,7 @@ module fence_tracker_regs_tb;
       @(negedge core_clk);
       count_event = which;
       for (int c = 0; c < 6; c++) begin
-        if (which[c] && rst_n) begin
+        if (which[c] && regs_rst_n) begin
           expected_count[c]++;
         end
       end
@@ -357,7 +371,7 @@ module fence_tracker_regs_tb;
   // access starts without waiting
   task automatic wait_core_out_of_reset();
     @(negedge hclk);
-    while (!hclk_core_rst_n || !rst_n) @(negedge hclk);
+    while (!hclk_core_rst_n || !regs_rst_n) @(negedge hclk);
     start_now = 1;
     start_time = $realtime;
   endtask
@@ -490,7 +504,14 @@ module fence_tracker_regs_tb;
       end
     join
     wait_core_out_of_reset();
-    snapshot_and_check("first access after core reset");
+    for (int c = 0; c < 6; c++) begin
+      expect_register(ADDR_COUNT + 12'(4 * c), 32'h0);
+    end
+    for (int s = 0; s < 4; s++) begin
+      expect_register(ADDR_OCCUPANCY + 12'(4 * s), 32'h0);
+    end
+    expect_register(ADDR_QSTATE, 32'h0);
+    snapshot_and_check("after core reset");
     expect_register(ADDR_ERR_MASK, 32'h03);
     write_register(ADDR_ERR_MASK, 32'h00);
 
