@@ -140,7 +140,8 @@ These stay open in release 1.0.
 * Mutant survivors in the partitions' draws: `line_slice` 95, 105 and 110 and `epoch_engine` 6. With
   the slice's own testbench as an extra bench (after release 1.0), the slice catches 30 of 30 and 17 of
   20; 95 and 110 are equivalent at the slice's ports and 105 needs a GO credit that the contract never
-  gives (`runs/mutants_slice_bench.rst`). An extra bench does not count at a release, where the slice
+  gives (`runs/mutants_slice_bench.rst`). The engine's own testbench, also an extra bench now, does
+  not reach 6, since a pop never reads the entry being written (`runs/unit_benches.rst`). An extra bench does not count at a release, where the slice
   stays at 29 of 30 and 15 of 20 (`runs/mutants_second_pass.rst`).
 * The copy gate's registers of `hclk` spread over 98 ps.
 
@@ -162,13 +163,14 @@ simulation, the four-state reset simulation and the floorplan and layout checks 
 | Command | Result |
 |---|---|
 | `.ci/run` | the continuous-integration test, which runs `make ci` in a clean checkout with an empty HOME |
-| `make ci` | model test, four-state simulation, lock, design, bench and mutants of every level, `line_slice` through placement with its log and floorplan checks, and `signoff run --early` on each level |
+| `make ci` | model test, four-state simulation, the register file's testbench, lock, design, bench and mutants of every level, `line_slice` through placement with its log and floorplan checks, and `signoff run --early` on each level |
 | `make signoff` | every level rebuilt to its GDS, the partitions side by side and then both revisions of the top, with the partitions' full `signoff run` beside the tops' builds; then the tops' two runs with the floorplan checks and the four-state simulation, then the checks that read sign-off's netlists, parasitics and power (scan shift, flat timing, the drop stand-in); `build/signoff/summary.txt` holds the outcome (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make release`, `release-run-LEVEL` | `signoff run --release` on every level, or on one, into `build/signoff/release_LEVEL` |
 | `make place`, `make gds-LEVEL` | every level through placement, or one level to its GDS |
 | `make synth-LEVEL`, `floorplan-`, `pdn-`, `global-place-`, `place-`, `cts-`, `groute-`, `final-`, `gds-`, `abstract-LEVEL` | one level through that stage |
 | `make function-LEVEL` | `signoff run` of lock, design, bench and mutants for one level |
 | `make four-state` | the four-state reset simulation of the RTL in Icarus |
+| `make unit-regs` | the register file's own testbench in Verilator (the partitions' own testbenches run as extra benches of their sign-off) |
 | `make scan-shift-LEVEL` | the scan shift simulation through every chain of a level's final netlist |
 | `make flat-timing`, `flat-timing-rev2` | flat timing across the hierarchy from the levels' final netlists and parasitics, for each revision |
 | `make top-ir-TOP` | the top's static drop with each partition's current at its supply vias (`scripts/top_ir.tcl`), standing in for sign-off's check |
