@@ -444,7 +444,8 @@ SIGNOFF_RECORD := build/signoff/summary.txt
 
 .PHONY: signoff
 # the partitions first, side by side, then their views. The partitions' sign-off runs beside the two
-# builds of the top. A top's sign-off peaks at about 15 GB, so the tops' two runs go with only the
+# builds of the top. The second revision's sign-off compares its pin file with the base revision's
+# layout, so that is written out first. A top's sign-off peaks at about 15 GB, so the tops' two runs go with only the
 # light own checks beside them. Scan shift, flat timing and the drop check read what sign-off wrote
 # (netlists, parasitics, power), so they come last.
 AFTER_SIGNOFF := $(addprefix scan-shift-,$(LEVELS)) flat-timing flat-timing-rev2 $(addprefix top-ir-,$(TOPS))
@@ -457,6 +458,7 @@ signoff:
 	-$(MAKE) --no-print-directory -k -j 4 gds-fence_tracker gds-fence_tracker_rev2 \
 	  $(addprefix signoff-run-,$(PARTITIONS))
 	$(MAKE) --no-print-directory bumps
+	$(MAKE) --no-print-directory pins-fence_tracker
 	-$(MAKE) --no-print-directory -k -j 4 $(addprefix signoff-run-,$(TOPS)) \
 	  $(addprefix signoff-check-,$(filter-out $(AFTER_SIGNOFF),$(OWN_CHECKS)))
 	-$(MAKE) --no-print-directory -k -j 4 $(addprefix signoff-check-,$(AFTER_SIGNOFF))
