@@ -74,12 +74,14 @@ Sign-off
    * - ``fence_tracker``
      - ``SIGNOFF OPEN``, 29 passed, only ``ir`` open (5.05% on VDD, 4.92% on VSS); setup +12.9 ps at
        SS, hold +10.1 ps at FF; ``gatesim`` 24 of 24; mutants 30 of 30 and 20 of 20
-     - started at 09:52, after ``make signoff`` (Release runs of the tops, below)
+     - ``SIGNOFF FAIL``, 30 passed, failed only ``ir``, the open item (a release run fails every
+       open item)
    * - ``fence_tracker_rev2``
      - ``SIGNOFF FAIL``, 28 passed, ``rebuilt`` failed (below), only ``ir`` open (5.05%, 4.92%);
        setup +14.9 ps at SS, hold +10.1 ps at FF; ``gatesim`` 24 of 24; mutants 30 of 30 and 20 of 20;
        outline 77,675 um2. ``signoff run --only rebuilt`` after the pin file was written: PASS, 2 of 2
-     - started at 09:52, after ``make signoff``
+     - ``SIGNOFF FAIL``, 30 passed, failed only ``ir``; ``rebuilt`` passed, the pin file having
+       been written
 
 The locked limits stood beside the checkout, so every run compared them (lock, 2 of 2 items), and each
 partition and the base revision passed one item more than at ``bfd8a17``. The figures are otherwise those of that run. The
@@ -114,8 +116,16 @@ static drop check, tried again in full, read the same 5.05% on VDD at ``u_slice2
 Release runs of the tops
 ------------------------
 
-The tops' release runs started at 09:52 in the same checkout, once ``make signoff`` had ended, and
-``make handoff`` and ``make handoff-check`` follow them.
+The tops' release runs ran from 09:52 to 11:22 in the same checkout, once ``make signoff`` had ended.
+Each failed only ``ir``, with the same 5.05% and 4.92%, and passed every other check, the second
+revision's ``rebuilt`` among them.
+
+Hand-off
+--------
+
+``make handoff`` and ``make handoff-check`` ran in the same checkout from 09:55 to 10:01, beside the
+tops' release runs, and again after them. Both ended without error, and the readback printed PASS at
+all four levels. The partitions' views are one set for both revisions.
 
 What failed or went unchecked
 -----------------------------

@@ -31,8 +31,8 @@ layouts and figures (`runs/make_signoff_release.rst`).
 |---|---|---|
 | `line_slice` | `SIGNOFF PASS`, 28 passed (layout `line_slice-20261226-0504`) | `SIGNOFF PASS`, 29 passed |
 | `epoch_engine` | `SIGNOFF PASS`, 28 passed (layout `epoch_engine-20261226-0504`) | `SIGNOFF PASS`, 29 passed |
-| `fence_tracker` | `SIGNOFF OPEN`, 29 passed, only `ir` open (5.05% and 4.92%, a fault of the tool); setup +12.9 ps at SS, hold +10.1 ps at FF, `gatesim` 24 of 24, `mutants` 30 of 30 and 20 of 20 (layout `fence_tracker-20261226-0639`) | running after `make signoff` |
-| `fence_tracker_rev2` | `SIGNOFF FAIL`, 28 passed, `rebuilt` failed because `make signoff` did not write the base revision's pin file (PASS once written, commit `a3b71b2` adds the step), only `ir` open (5.05% and 4.92%); setup +14.9 ps at SS, hold +10.1 ps at FF, `gatesim` 24 of 24, `mutants` 30 of 30 and 20 of 20, outline 77,675 um2 (layout `fence_tracker_rev2-20261226-0639`) | running after `make signoff` |
+| `fence_tracker` | `SIGNOFF OPEN`, 29 passed, only `ir` open (5.05% and 4.92%, a fault of the tool); setup +12.9 ps at SS, hold +10.1 ps at FF, `gatesim` 24 of 24, `mutants` 30 of 30 and 20 of 20 (layout `fence_tracker-20261226-0639`) | `SIGNOFF FAIL`, 30 passed, failed only `ir`, the open item above |
+| `fence_tracker_rev2` | `SIGNOFF FAIL`, 28 passed, `rebuilt` failed because `make signoff` did not write the base revision's pin file (PASS once written, commit `a3b71b2` adds the step), only `ir` open (5.05% and 4.92%); setup +14.9 ps at SS, hold +10.1 ps at FF, `gatesim` 24 of 24, `mutants` 30 of 30 and 20 of 20, outline 77,675 um2 (layout `fence_tracker_rev2-20261226-0639`) | `SIGNOFF FAIL`, 30 passed, failed only `ir`, as for the base revision (`rebuilt` passed) |
 
 The layouts of this run equal those of the run at `bfd8a17` and of the main checkout, file for file
 (DEF, netlists, abstracts, Liberty; GDS and SPEF but for their dates), so the figures in `runs/` that
@@ -46,7 +46,7 @@ The project's own checks in the same run:
 | Scan shift through every chain (`make scan-shift-LEVEL`) | PASS at every level (3,586 and 5,425 bits in the partitions, 1,699 in each top) |
 | Floorplan and layout (`make check-final-LEVEL`) | PASS at every level, 0 failures (outline, pins on their edges and in the pin file, channels of 10.80 um and less, partitions fixed, scan chains) |
 | Top static drop standing in for sign-off's (`make top-ir-TOP`) | PASS on both tops, 1.03% on VDD and 1.09% on VSS against 2.0% |
-| Hand-off read back in a fresh session (`make handoff-check`) | PASS at all four levels in the run at `bfd8a17`; running after the release runs |
+| Hand-off read back in a fresh session (`make handoff-check`) | PASS at all four levels |
 | Four-state reset simulation (`make four-state`) | PASS |
 
 `make signoff` ended "not signed off", for the open tops and for the second revision's `rebuilt`
