@@ -27,7 +27,7 @@ The slice height is fixed by its macros. Two macros of 21.6 um stacked two rows 
 is exactly as tall as the slice stack beside it, four slice dies and three gaps of 2.16 um, which is
 a die of 218.16 um and a core of 216.00 um. Its width follows from its area.
 
-.. list-table:: Outlines at placement
+.. list-table:: Outlines at placement (runs ``line_slice-20261226-1141``, ``epoch_engine-20261226-1141`` and ``fence_tracker-20261226-1340``, floorplan and placement logs)
    :header-rows: 1
 
    * - Level
@@ -39,32 +39,33 @@ a die of 218.16 um and a core of 216.00 um. Its width follows from its area.
      - Utilization at floorplan
      - Utilization placed
    * - ``line_slice``
-     - 28,295
-     - 3,543
-     - 3,700.1
+     - 27,875
+     - 3,544
+     - 3,628.0
      - 2,889.2
-     - 251.802 x 52.920
+     - 249.102 x 52.920
      - 52.0%
-     - 52.2%
+     - 52.6%
    * - ``epoch_engine``
-     - 39,536
-     - 5,382
-     - 5,299.0
+     - 38,923
+     - 5,383
+     - 5,255.0
      - 1,076.8
-     - 56.862 x 218.160
+     - 56.484 x 218.160
      - 54.0%
-     - 54.4%
+     - 54.2%
    * - ``fence_tracker``
-     - 7,312
-     - 1,667
-     - 1,122.4
-     - 65,706.5 (partitions)
-     - 332.424 x 259.740
-     - 87.4%
-     - 87.6%
+     - 7,353
+     - 1,657
+     - 1,130.9
+     - 65,052.5 (partitions)
+     - 332.586 x 259.740
+     - 86.6%
+     - 87.0%
 
-The top's width is the west column, the engine, the west channel (10.8 um planned and 10.776 um as
-placed, against a limit of 12 um), the slice and the east strip. The west column is 3.24 um wide,
+The top's width is the west column, the engine, the west channel (10.8 um planned, 10.80 um between
+the engine and each slice in ``make check-final-fence_tracker`` on run ``fence_tracker-20261226-1340``,
+against a limit of 12 um), the slice and the east strip. The west column is 3.24 um wide,
 which leaves 2.16 um of rows beside the engine's halo. It holds the cells that read the west ports:
 their port buffers and the registers that sample the west handshakes and the descriptor's upper
 bits for the event counters, with their reset gates and reset copy. These cells must stand west of

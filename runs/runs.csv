@@ -248,3 +248,27 @@ fence_tracker_rev2-20261226-0639,fence_tracker,droute,-0.031,-0.288,0.006,n/a,17
 fence_tracker_rev2-20261226-0639,fence_tracker,eco,0.015,0.000,0.010,n/a,1764.7,87.4,16610,7,0
 fence_tracker-20261226-0639,fence_tracker,droute,-0.030,-0.287,0.006,n/a,1762.6,87.4,16587,7,0
 fence_tracker-20261226-0639,fence_tracker,eco,0.013,0.000,0.010,n/a,1764.8,87.4,16611,7,0
+line_slice-20261226-1141,line_slice,synth,n/a,n/a,n/a,n/a,6121.5,n/a,27875,4,n/a
+epoch_engine-20261226-1141,epoch_engine,synth,n/a,n/a,n/a,n/a,5917.4,n/a,38923,4,n/a
+line_slice-20261226-1141,line_slice,place,0.004,0.000,0.000,n/a,3705.7,52.6,29324,4,n/a
+line_slice-20261226-1141,line_slice,cts,0.002,0.000,0.010,n/a,3791.4,53.3,29994,4,n/a
+epoch_engine-20261226-1141,epoch_engine,place,0.035,0.000,-0.012,n/a,5285.8,54.2,40852,4,n/a
+epoch_engine-20261226-1141,epoch_engine,cts,0.023,0.000,0.009,n/a,5420.0,55.4,41933,4,n/a
+line_slice-20261226-1141,line_slice,groute,-0.018,-0.028,-0.001,0,3808.0,53.4,30213,4,n/a
+epoch_engine-20261226-1141,epoch_engine,groute,0.008,0.000,0.010,0,5425.5,55.4,42005,4,n/a
+line_slice-20261226-1141,line_slice,droute,-0.014,-0.274,0.003,n/a,3808.0,53.4,30213,4,0
+line_slice-20261226-1141,line_slice,eco,0.013,0.000,0.003,n/a,3808.0,53.4,30213,4,0
+epoch_engine-20261226-1141,epoch_engine,droute,-0.002,-0.007,0.005,n/a,5425.5,55.4,42005,4,0
+epoch_engine-20261226-1141,epoch_engine,eco,0.011,0.000,0.006,n/a,5425.5,55.4,42005,4,0
+fence_tracker-20261226-1340,fence_tracker,synth,n/a,n/a,n/a,n/a,33360.4,n/a,7353,7,n/a
+fence_tracker_rev2-20261226-1340,fence_tracker_rev2,synth,n/a,n/a,n/a,n/a,33360.4,n/a,7353,7,n/a
+fence_tracker-20261226-1340,fence_tracker,place,0.003,0.000,-0.030,n/a,1452.5,87.0,13609,7,n/a
+fence_tracker_rev2-20261226-1340,fence_tracker,place,0.003,0.000,-0.030,n/a,1452.5,87.0,13609,7,n/a
+fence_tracker-20261226-1340,fence_tracker,cts,0.013,0.000,0.010,n/a,1724.9,87.3,16176,7,n/a
+fence_tracker_rev2-20261226-1340,fence_tracker,cts,0.013,0.000,0.010,n/a,1724.9,87.3,16176,7,n/a
+fence_tracker-20261226-1340,fence_tracker,groute,0.007,0.000,0.010,0,1762.6,87.4,16587,7,n/a
+fence_tracker_rev2-20261226-1340,fence_tracker,groute,0.007,0.000,0.010,0,1762.6,87.4,16587,7,n/a
+fence_tracker_rev2-20261226-1340,fence_tracker,droute,-0.031,-0.288,0.006,n/a,1762.6,87.4,16587,7,0
+fence_tracker_rev2-20261226-1340,fence_tracker,eco,0.015,0.000,0.010,n/a,1764.7,87.4,16610,7,0
+fence_tracker-20261226-1340,fence_tracker,droute,-0.030,-0.287,0.006,n/a,1762.6,87.4,16587,7,0
+fence_tracker-20261226-1340,fence_tracker,eco,0.013,0.000,0.010,n/a,1764.8,87.4,16611,7,0

@@ -20,37 +20,38 @@ and the free north tenth. The partitions are drawn as their outlines.
 
 ## Status
 
-Release 1.0 is commit `0a68e61`. Its `make signoff` ran from a clean checkout, beside the locked
-limits and with nothing else on the machine, and `signoff run --release` ran on each level of the same
-build (`runs/make_signoff_clean.rst`). The design is **not signed off** in full: both partitions give
-SIGNOFF PASS, also under the release bars, and both tops leave the static drop check open, which the
-project takes as a fault of the tool. An earlier run of the same design at `bfd8a17` gave the same
-layouts and figures (`runs/make_signoff_release.rst`).
+Release 1.0 is commit `451f678`. Its `make signoff` ran from a clean checkout, beside the locked
+limits and with nothing else on the machine, and `signoff run --release` ran on each partition of the
+same build, beside the tops' builds (`runs/make_signoff_pin_step.rst`). The tops' release runs of this
+build had not ended when this was written; those of the run at `0a68e61`, on identical layouts, failed
+only `ir`. The design is **not signed off** in full: both partitions give SIGNOFF PASS, also under the
+release bars, and both tops give SIGNOFF OPEN with only the static drop check open, which the project
+takes as a fault of the tool. The runs at `0a68e61` (`runs/make_signoff_clean.rst`) and `bfd8a17`
+(`runs/make_signoff_release.rst`) gave the same layouts and figures.
 
-| Level | `make signoff` at `0a68e61` | `signoff run --release` |
+| Level | `make signoff` at `451f678` | `signoff run --release` |
 |---|---|---|
-| `line_slice` | `SIGNOFF PASS`, 28 passed (layout `line_slice-20261226-0504`) | `SIGNOFF PASS`, 29 passed |
-| `epoch_engine` | `SIGNOFF PASS`, 28 passed (layout `epoch_engine-20261226-0504`) | `SIGNOFF PASS`, 29 passed |
-| `fence_tracker` | `SIGNOFF OPEN`, 29 passed, only `ir` open (5.05% and 4.92%, a fault of the tool); setup +12.9 ps at SS, hold +10.1 ps at FF, `gatesim` 24 of 24, `mutants` 30 of 30 and 20 of 20 (layout `fence_tracker-20261226-0639`) | `SIGNOFF FAIL`, 30 passed, failed only `ir`, the open item above |
-| `fence_tracker_rev2` | `SIGNOFF FAIL`, 28 passed, `rebuilt` failed because `make signoff` did not write the base revision's pin file (PASS once written, commit `a3b71b2` adds the step), only `ir` open (5.05% and 4.92%); setup +14.9 ps at SS, hold +10.1 ps at FF, `gatesim` 24 of 24, `mutants` 30 of 30 and 20 of 20, outline 77,675 um2 (layout `fence_tracker_rev2-20261226-0639`) | `SIGNOFF FAIL`, 30 passed, failed only `ir`, as for the base revision (`rebuilt` passed) |
+| `line_slice` | `SIGNOFF PASS`, 28 passed; setup +13.0 ps, hold +2.8 ps; mutants 30 of 30 and 17 of 20 with its own testbench as an extra bench (layout `line_slice-20261226-1141`) | `SIGNOFF PASS`, 29 passed; mutants 29 of 30 and 15 of 20, by the design's bench alone as a release counts them |
+| `epoch_engine` | `SIGNOFF PASS`, 28 passed; setup +11.1 ps, hold +6.1 ps; mutants 29 of 30 and 20 of 20 (layout `epoch_engine-20261226-1141`) | `SIGNOFF PASS`, 29 passed |
+| `fence_tracker` | `SIGNOFF OPEN`, 29 passed, only `ir` open (5.05% on VDD and 4.92% on VSS, a fault of the tool); setup +12.9 ps at SS, hold +10.1 ps at FF, `gatesim` 24 of 24, `mutants` 30 of 30 and 20 of 20 (layout `fence_tracker-20261226-1340`) | at `0a68e61`: `SIGNOFF FAIL`, 30 passed, failed only `ir`, the open item above |
+| `fence_tracker_rev2` | `SIGNOFF OPEN`, 29 passed, only `ir` open (5.05% and 4.92%); `rebuilt` passed; setup +14.9 ps at SS, hold +10.1 ps at FF, `gatesim` 24 of 24, `mutants` 30 of 30 and 20 of 20, outline 77,675 um2 (layout `fence_tracker_rev2-20261226-1340`) | at `0a68e61`: `SIGNOFF FAIL`, 30 passed, failed only `ir` |
 
-The layouts of this run equal those of the run at `bfd8a17` and of the main checkout, file for file
-(DEF, netlists, abstracts, Liberty; GDS and SPEF but for their dates), so the figures in `runs/` that
-name the earlier runs hold for them too.
+The layouts of this run equal those of the runs at `0a68e61` and `bfd8a17` and of the main checkout,
+file for file (DEF and netlists of every level, the partitions' abstracts and Liberty; GDS but for its
+dates), so the figures in `runs/` that name the earlier runs hold for them too.
 
 The project's own checks in the same run:
 
 | Check | Result |
 |---|---|
-| Flat timing (`make flat-timing`, `flat-timing-rev2`) | PASS in func and shift at SS and FF on both revisions: func SS setup +9.8 ps and +11.1 ps, hold +27.5 ps at SS and +6.1 ps at FF |
+| Flat timing (`make flat-timing`, `flat-timing-rev2`) | PASS in func and shift at SS and FF on both revisions: func setup +9.8 ps and +11.1 ps at SS, hold +27.5 ps at SS and +6.1 ps at FF, no violation at any of the 1,169 boundary pins |
 | Scan shift through every chain (`make scan-shift-LEVEL`) | PASS at every level (3,586 and 5,425 bits in the partitions, 1,699 in each top) |
 | Floorplan and layout (`make check-final-LEVEL`) | PASS at every level, 0 failures (outline, pins on their edges and in the pin file, channels of 10.80 um and less, partitions fixed, scan chains) |
 | Top static drop standing in for sign-off's (`make top-ir-TOP`) | PASS on both tops, 1.03% on VDD and 1.09% on VSS against 2.0% |
-| Hand-off read back in a fresh session (`make handoff-check`) | PASS at all four levels |
+| Hand-off read back in a fresh session (`make handoff-check`) | PASS at all four levels, in the run at `0a68e61` (`runs/make_signoff_clean.rst`) |
 | Four-state reset simulation (`make four-state`) | PASS |
 
-`make signoff` ended "not signed off", for the open tops and for the second revision's `rebuilt`
-check. Every own check passed in the run itself.
+`make signoff` ended "not signed off", for the tops' open `ir` rows alone. Every own check passed in the run itself.
 
 The tops' flow scales the partitions' setup arcs from global placement on
 (`runs/fence_tracker_steering_placement.rst`), which moved the steering for `u_slice0` next to its
@@ -87,10 +88,10 @@ Outlines at the stated utilization (cells and macros over the core, from the rou
 
 | Level | Outline (um) | Utilization | Outline goal (um2) |
 |---|---|---|---|
-| `line_slice` | 250.398 x 52.920 | 52% planned, 53.4% routed | 13,251 of at most 13,260 |
+| `line_slice` | 249.102 x 52.920 | 52% planned, 53.4% routed | 13,182 of at most 13,260 |
 | `epoch_engine` | 56.484 x 218.160 | 54% planned, 55.4% routed | 12,322 of at most 12,330 |
 | `fence_tracker` | 332.586 x 259.740, with a north reserve of 26.19 | 87.4% (own cells and partitions) | 86,386 of at most 86,390 |
-| `fence_tracker_rev2` | 332.586 x 233.550 | 87.4% at global route (own cells and partitions) | 77,676 of at most 77,676 (its own goal) |
+| `fence_tracker_rev2` | 332.586 x 233.550 | 87.4% at global route (own cells and partitions) | 77,675 of at most 77,676 (its own goal) |
 
 Figures name the run that made them (rows of `runs/runs.csv`, records in `runs/`). The macros have
 typical-only Liberty views, so every figure on a macro path is an estimate.
@@ -101,7 +102,7 @@ typical-only Liberty views, so every figure on a macro path is an estimate.
 | GO rate | at least 99% | 99.34% or more over seeds 1 to 30 | bench `+test=workload` |
 | Plain write, west to east | at most 7 cycles | 4 at every seed | bench `+test=latency` |
 | Snoop miss, east to east | at most 6 cycles | 5 at every seed | bench `+test=latency` |
-| Setup, every mode and corner, routed | met | partitions +0.013 and +0.011 ns; base top +0.0129 ns in sign-off; flat +0.0098 ns (base) and +0.0111 ns (second revision) at SS | release run (`runs/make_signoff_clean.rst`) |
+| Setup, every mode and corner, routed | met | partitions +0.013 and +0.011 ns; base top +0.0129 ns in sign-off; flat +0.0098 ns (base) and +0.0111 ns (second revision) at SS | release run (`runs/make_signoff_pin_step.rst`) |
 | Hold, every mode and corner, routed | met | partitions +0.003 and +0.006 ns; base top +0.0101 ns at FF in sign-off; flat +0.0275 ns at SS and +0.0061 ns at FF on both revisions | release run |
 | Slew | Liberty's 320 ps, clock pins 60 ps at TT, partition inputs 60 ps | met in the partitions and in the base top's sign-off | same |
 | Utilization | 52% slices, 54% engine | 53.4%, 55.4% routed | `make check-final-LEVEL` |
@@ -109,7 +110,7 @@ typical-only Liberty views, so every figure on a macro path is an estimate.
 | SLVT share of cells | at most 35% | 14.8%, 11.0% in the partitions, 7.5% of the base top's 11,346 cells | same, `runs/runs.csv` |
 | Static IR drop | 1.0% each partition, 2.0% top | 0.431% slice, 0.523% engine; top 5.05% and 4.92% by sign-off's solver (a fault of the tool), 1.03% and 1.09% by `make top-ir-TOP` | release run, `runs/top_power_grid.rst` |
 | Coverage, lines and branches | at least 90% | 100% of lines and branches at every level | `signoff run` |
-| Mutants caught (bars 85% of all, 70% of control) | every level | `line_slice` 29 and 15 of 30 and 20, `epoch_engine` 29 and 20, `fence_tracker` 30 and 20 | release run, `runs/mutants_second_pass.rst`, `runs/mutants_third_pass.rst` |
+| Mutants caught (bars 85% of all, 70% of control) | every level | `line_slice` 30 and 17 of 30 and 20 with its own testbench as an extra bench, 29 and 15 by the design's bench alone (what a release counts), `epoch_engine` 29 and 20, `fence_tracker` 30 and 20 | release run, `runs/mutants_slice_bench.rst`, `runs/mutants_second_pass.rst`, `runs/mutants_third_pass.rst` |
 | Scan chains | 12 | 12 stitched; every chain shifts on the final netlists (3,586 and 5,425 bits in the partitions, 1,699 in each top) | release run, `make scan-shift-LEVEL` |
 | Cells, placed total | about 111,000 (estimate) | about 179,000 (4 x 30,213, 42,005, 16,611) | routed levels |
 
@@ -125,18 +126,15 @@ These stay open in release 1.0.
 * The top's static drop with sign-off's solver, a fault of the tool listed in `signoff/pending`
   (5.05% on VDD and 4.92% on VSS against 2.0%), with `make top-ir-TOP` standing in (1.03% and 1.09%).
   It fails each top's release run.
-* `make signoff` with the pin step (commit `a3b71b2`) has not run from a clean checkout. In the run of
-  release 1.0 the second revision's `rebuilt` check failed for want of that file, and its full
-  sign-off was not repeated; its release run stands for it.
 * The link run's rate check at seeds 5, 8 and 9 of 30: nine writes held in one set within a round trip
   stop the in-order input (`runs/bench_link_full_set.rst`).
 * Review rows F-3 and F-10: a released flag whose domain already has a flag in a slice holds back the
   later released flags, and while a flag waits for a way every other flag loses the bypass (97.95% of
   the descriptor rate with one flag in 48 descriptors). Both rest in the epoch engine's rules.
 * Mutant survivors in the partitions' draws: `line_slice` 95, 105 and 110 and `epoch_engine` 6. With
-  the slice's own testbench as an extra bench (after release 1.0), the slice catches 30 of 30 and 17 of
+  the slice's own testbench as an extra bench, the slice catches 30 of 30 and 17 of
   20; 95 and 110 are equivalent at the slice's ports and 105 needs a GO credit that the contract never
-  gives (`runs/mutants_slice_bench.rst`). The engine's own testbench, also an extra bench now, does
+  gives (`runs/mutants_slice_bench.rst`, and again in the run of release 1.0). The engine's own testbench, also an extra bench now, does
   not reach 6, since a pop never reads the entry being written (`runs/unit_benches.rst`). An extra bench does not count at a release, where the slice
   stays at 29 of 30 and 15 of 20 (`runs/mutants_second_pass.rst`).
 * The copy gate's registers of `hclk` spread over 98 ps.
