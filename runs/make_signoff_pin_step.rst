@@ -39,7 +39,7 @@ Every level was built from synthesis, with 4 threads for the partitions and 7 fo
      - 13:41 to 15:32
      - setup +0.015 ns, hold +0.010 ns, 16,610 cells
 
-The detailed routes took 66 minutes in the slice, 90 in the engine and 49 and 51 in the tops, against 53 to 59
+The detailed routes took 66 minutes in the slice, 90 in the engine and 49 and 48 in the tops, against 53 to 59
 and 42 in the run at ``0a68e61``, with the same thread counts. ``placed.def``, ``routed.def``,
 ``final.def`` and ``final.v`` of every level, and the partitions' ``final.odb``, abstracts and
 Liberty views, are identical byte for byte to those of the main build, which equal those of the runs
