@@ -70,12 +70,13 @@ Sign-off
    * - ``fence_tracker``
      - ``SIGNOFF OPEN``, 29 passed, only ``ir`` open (5.05% on VDD, 4.92% on VSS); setup +12.9 ps at
        SS, hold +10.1 ps at FF; ``gatesim`` 24 of 24; mutants 30 of 30 and 20 of 20
-     - not ended when this record was written (below)
+     - ``SIGNOFF FAIL``, 30 passed, failed only ``ir``, the open item (a release run fails every
+       open item)
    * - ``fence_tracker_rev2``
      - ``SIGNOFF OPEN``, 29 passed, only ``ir`` open (5.05%, 4.92%); ``rebuilt`` 2 of 2 (the pin file
        written by ``make signoff`` equals the committed one); setup +14.9 ps at SS, hold +10.1 ps at
        FF; ``gatesim`` 24 of 24; mutants 30 of 30 and 20 of 20; outline 77,675 um2
-     - not ended when this record was written (below)
+     - ``SIGNOFF FAIL``, 30 passed, failed only ``ir``; ``rebuilt`` passed
 
 The partitions' release runs ran from 14:21 to 14:58. The static drop check at the tops read the same
 5.05% on VDD at ``u_slice2`` and 4.92% on VSS at ``u_slice0`` as before:
@@ -113,10 +114,9 @@ What failed or went unchecked
 Static drop. Both tops keep the open ``ir`` row, a fault of the tool (``signoff/pending``), with
 ``make top-ir-TOP`` standing in. It fails each top's release run.
 
-Tops' release runs. The second revision's release run started at 17:08, once its own sign-off had
-ended, and the base revision's once ``make signoff`` had ended. Neither had ended when this record was
-written. The release runs of the run at ``0a68e61``, on layouts identical to these, failed only ``ir``
-and passed 30 items each.
+Tops' release runs. The second revision's release run ran from 17:08 to 18:29, started once its own
+sign-off had ended, and the base revision's from 17:27 to 18:46, once ``make signoff`` had ended. Each
+failed only ``ir``, with the same 5.05% and 4.92%, and passed every other item (30).
 
-Hand-off. ``make handoff`` and ``make handoff-check`` run in this checkout after the tops' release runs
-and had not run when this record was written. In the run at ``0a68e61`` both passed at all four levels.
+Hand-off. ``make handoff`` and ``make handoff-check`` ran in the same checkout after the tops' release
+runs, until 18:52. Both ended without error, and the readback printed PASS at all four levels.

@@ -22,9 +22,8 @@ and the free north tenth. The partitions are drawn as their outlines.
 
 Release 1.0 is commit `451f678`. Its `make signoff` ran from a clean checkout, beside the locked
 limits and with nothing else on the machine, and `signoff run --release` ran on each partition of the
-same build, beside the tops' builds (`runs/make_signoff_pin_step.rst`). The tops' release runs of this
-build had not ended when this was written; those of the run at `0a68e61`, on identical layouts, failed
-only `ir`. The design is **not signed off** in full: both partitions give SIGNOFF PASS, also under the
+same build, beside the tops' builds (`runs/make_signoff_pin_step.rst`). The tops' release runs followed
+in the same checkout, and `make handoff` and `make handoff-check` after them. The design is **not signed off** in full: both partitions give SIGNOFF PASS, also under the
 release bars, and both tops give SIGNOFF OPEN with only the static drop check open, which the project
 takes as a fault of the tool. The runs at `0a68e61` (`runs/make_signoff_clean.rst`) and `bfd8a17`
 (`runs/make_signoff_release.rst`) gave the same layouts and figures.
@@ -33,8 +32,8 @@ takes as a fault of the tool. The runs at `0a68e61` (`runs/make_signoff_clean.rs
 |---|---|---|
 | `line_slice` | `SIGNOFF PASS`, 28 passed; setup +13.0 ps, hold +2.8 ps; mutants 30 of 30 and 17 of 20 with its own testbench as an extra bench (layout `line_slice-20261226-1141`) | `SIGNOFF PASS`, 29 passed; mutants 29 of 30 and 15 of 20, by the design's bench alone as a release counts them |
 | `epoch_engine` | `SIGNOFF PASS`, 28 passed; setup +11.1 ps, hold +6.1 ps; mutants 29 of 30 and 20 of 20 (layout `epoch_engine-20261226-1141`) | `SIGNOFF PASS`, 29 passed |
-| `fence_tracker` | `SIGNOFF OPEN`, 29 passed, only `ir` open (5.05% on VDD and 4.92% on VSS, a fault of the tool); setup +12.9 ps at SS, hold +10.1 ps at FF, `gatesim` 24 of 24, `mutants` 30 of 30 and 20 of 20 (layout `fence_tracker-20261226-1340`) | at `0a68e61`: `SIGNOFF FAIL`, 30 passed, failed only `ir`, the open item above |
-| `fence_tracker_rev2` | `SIGNOFF OPEN`, 29 passed, only `ir` open (5.05% and 4.92%); `rebuilt` passed; setup +14.9 ps at SS, hold +10.1 ps at FF, `gatesim` 24 of 24, `mutants` 30 of 30 and 20 of 20, outline 77,675 um2 (layout `fence_tracker_rev2-20261226-1340`) | at `0a68e61`: `SIGNOFF FAIL`, 30 passed, failed only `ir` |
+| `fence_tracker` | `SIGNOFF OPEN`, 29 passed, only `ir` open (5.05% on VDD and 4.92% on VSS, a fault of the tool); setup +12.9 ps at SS, hold +10.1 ps at FF, `gatesim` 24 of 24, `mutants` 30 of 30 and 20 of 20 (layout `fence_tracker-20261226-1340`) | `SIGNOFF FAIL`, 30 passed, failed only `ir`, the open item above (a release run fails every open item) |
+| `fence_tracker_rev2` | `SIGNOFF OPEN`, 29 passed, only `ir` open (5.05% and 4.92%); `rebuilt` passed; setup +14.9 ps at SS, hold +10.1 ps at FF, `gatesim` 24 of 24, `mutants` 30 of 30 and 20 of 20, outline 77,675 um2 (layout `fence_tracker_rev2-20261226-1340`) | `SIGNOFF FAIL`, 30 passed, failed only `ir`, as for the base revision (`rebuilt` passed) |
 
 The layouts of this run equal those of the runs at `0a68e61` and `bfd8a17` and of the main checkout,
 file for file (DEF and netlists of every level, the partitions' abstracts and Liberty; GDS but for its
@@ -48,7 +47,7 @@ The project's own checks in the same run:
 | Scan shift through every chain (`make scan-shift-LEVEL`) | PASS at every level (3,586 and 5,425 bits in the partitions, 1,699 in each top) |
 | Floorplan and layout (`make check-final-LEVEL`) | PASS at every level, 0 failures (outline, pins on their edges and in the pin file, channels of 10.80 um and less, partitions fixed, scan chains) |
 | Top static drop standing in for sign-off's (`make top-ir-TOP`) | PASS on both tops, 1.03% on VDD and 1.09% on VSS against 2.0% |
-| Hand-off read back in a fresh session (`make handoff-check`) | PASS at all four levels, in the run at `0a68e61` (`runs/make_signoff_clean.rst`) |
+| Hand-off read back in a fresh session (`make handoff-check`) | PASS at all four levels, after the tops' release runs in the same checkout |
 | Four-state reset simulation (`make four-state`) | PASS |
 
 `make signoff` ended "not signed off", for the tops' open `ir` rows alone. Every own check passed in the run itself.
