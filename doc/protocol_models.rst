@@ -6,8 +6,9 @@ before its RTL is signed off. ``model/ftr_messages.m`` describes the protocol
 as messages between the transmit engine, the epoch engine, the top steering,
 two line slices and the host on the coherent link. ``model/ftr_pipeline.m``
 describes one line slice and the epoch engine cycle by cycle, with the tables
-that their pipelines read in one cycle and write in a later one. Both are
-checked with ``rumur`` (Debian package ``rumur``). ``make model`` runs
+that their pipelines read in one cycle and write in a later one, the flag path
+from intake to the issued-write merge, and the top steering between them. Both
+are checked with ``rumur`` (Debian package ``rumur``). ``make model`` runs
 ``model/run_models.sh``, which generates the verifier of each run, compiles it
 with ``cc -O2 -mcx16``, runs it with two threads and a limit of 300 s, and
 exits nonzero when a run fails, errors or reaches the limit. The runs are not
@@ -166,48 +167,180 @@ Pipeline model
 --------------
 
 The pipeline model has a single rule, one clock cycle, whose parameters are
-that cycle's inputs: a descriptor (none, a plain write or a fence), a GO for any
-tag that the host holds, a snoop, and ``fc_ready``. Every register takes its
-next value from the current ones, and the tables follow the macro behavior:
-a single-port macro does one read or one write a cycle, and a 1R1W macro read
-in the cycle of a write to the same word returns the old word.
+that cycle's inputs: a descriptor (none, a plain write, a flag or a fence)
+with its slice, line and domain, a GO for any tag that the host holds, a
+snoop, ``fc_ready``, whether the next released flag reaches the age limit, and
+whether slice 1 moves. Every register takes its next value from the current
+ones, and the tables follow the macro behavior: a single-port macro does one
+read or one write a cycle, and a 1R1W macro read in the cycle of a write to the
+same word returns the old word.
 
-The slice part contains the west input register, the slice input (two
-entries), the pending vector, the two way macros of one set, the write buffer,
-the issue register, the GO queue, the GO read with the write-buffer bypass
-(DR-01), the GO completion stage that clears the pending bit, wakes snoops and
-retires, and the snoop pipeline: input register, set read (skipped when no way
-of the set is pending), compare, snoop queue, queued-answer register,
-immediate-answer buffer and east output register. The bank port gives the
-snoop lookup first choice. The entry write and the GO read share it when they
-need different macros and alternate when they need the same one. Snoops arrive
-at most every second cycle. ``sr_ready`` is held high.
+Slice 0 is the slice under test. It contains the slice input, the pending
+vector, the two way macros of one set, the write buffer, the issue register,
+the GO queue, the GO read with the write-buffer bypass (DR-01), the GO
+completion stage that clears the pending bit, wakes snoops and retires, and the
+snoop pipeline: input register, set read (skipped when no way of the set is
+pending), compare, snoop queue, queued-answer register, immediate-answer buffer
+and east output register. The bank port gives the snoop lookup first choice.
+The entry write and the GO read share it when they need different macros and
+alternate when they need the same one. Snoops arrive at most every second
+cycle, and ``sr_ready`` and ``iw_ready`` are held high. The entry word carries
+the flag bit, and a flag passes the slice like a plain write. The set-conflict
+buffer is left out. With one set, every write would follow the one ahead of it
+into that buffer, which then acts as a deeper slice input.
 
-The epoch engine part contains the epoch stage, which reads copy A of the open
-epoch or closes it for a fence, and the issue write stage, which adds one,
-writes copies A and B and clears the balanced bit. It forwards the update
-written in the previous cycle to the same slot. The ack pipeline reads acked
-and copy B in its first stage and writes acked and the balanced bit in its
-second. It forwards its own previous update and takes copy B from the issue
-write stage when that stage writes the same slot in the cycle of the read.
-Head advance, the unreported counts and round-robin completion reporting run
-from the flip-flops.
+Slice 1 stands in for the other slices. It has one entry, which is its write
+credit. The environment issues its write east in any later cycle and returns
+the GO and the retire in any cycle after that in which slice 0 sends no retire.
+A flag can thus wait in slice 1 for as long as a flag waiting for a way or a GO
+would.
+
+The epoch engine part contains the west input register and the epoch stage.
+A fence closes the open epoch of its domain while the domain has a free slot.
+A plain write, or a flag that is free, is taken while the skid entry behind
+``is_*`` is empty and is loaded into ``is_*`` or, when ``is_*`` waits, into the
+skid. Any other flag is taken into the push stage of the flag queue while the
+queue and its push stage have room. A flag is free exactly when all of the
+following hold, as ``in_bypass`` in the engine:
+
+* ``head`` equals ``tail`` in its domain,
+* no flag of its domain is in the queue or the push stage,
+* the release count is zero,
+* no slice holds a flag (``flag_inside``), and
+* no flag is on ``is_*`` or in the skid entry.
+
+Every taken write and flag goes through the issue pipeline, which adds one to
+the open epoch's count, writes copies A and B and clears the balanced bit. It
+forwards the update written in the previous cycle to the same slot. The ack
+pipeline reads acked and copy B in its first stage and writes acked and the
+balanced bit in its second. It forwards its own previous update and takes copy
+B from the issue write stage when that stage writes the same slot in the cycle
+of the read. Head advance, the unreported counts and round-robin completion
+reporting run from the flip-flops.
+
+The flag queue keeps each domain's flags in intake order. A domain requests a
+release while its first flag's epoch equals ``head`` and no grant for it is
+pending. The pick register loads when it is empty, round robin over the
+requests (one group of domains), the grant register loads from it, and a pop
+moves the flag into the read stage and from there to ``fr_*`` or its skid
+entry. The release count goes up with a pop and down with ``fr_done``.
+
+The steering of the top is modelled as built:
+
+* the write credits of slice 0, returned two cycles after the slice input
+  frees an entry;
+* a release buffer for each slice, filled from ``fr_*`` while it has room, and
+  the release order over all buffered flags;
+* ``is_ready``, the aged flag's priority and its yield to a write to its own
+  line on ``is_*`` (L-01), and the entry of a released flag only in a cycle in
+  which no plain write is steered;
+* the flag bit and domain of each slice, set in the cycle after a flag enters
+  and cleared in the cycle after the merge takes it, with ``flag_inside`` as
+  their OR;
+* the registered domain check of each buffer head, which also sees the flag
+  entering in the same cycle;
+* ``skid_possible`` (``is_*`` waited in the previous cycle) and ``fr_done``.
+
+The age counter is left out. The next flag in release order can reach the
+limit at any edge after the one at which it was buffered, which covers every
+age limit of one cycle or more.
 
 Counters are 2 bits wide and wrap. The 16-bit counters of the design hold more
 than the number of writes that can be outstanding, and the model keeps the same
-relation with an assumption that no epoch has more than three writes
-outstanding. The engine run allows two and counts modulo three.
+relation with an assumption that no epoch has more than ``OUTSTANDING_LIMIT``
+writes outstanding. The engine run allows two and counts modulo three.
+``REDUCE_STATE``, which every run but ``pipeline_engine`` sets, shifts every
+count of a slot by its acked count at the end of each cycle, together with the
+copies of those counts in the pipeline registers, and resets the word of a free
+way to the power-up word when the GO read has its bypass and no snoop is sent.
+The counts are compared only for equality, and a free way's word is then never
+read, so the runs see the same behavior with fewer states.
 
-The pipeline model checks ownership of ways and tags, that a GO retires the
-domain and epoch of its own write, that the snoop compare selects the word of
-the current owner of each pending way, snoop order and hit as in the message
-model, that copies A and B agree, that the balanced bit of every closed epoch
-is exact, that head never advances past an epoch with a write outstanding, that
-completions are reported in order and only for drained epochs, and deadlock in
-the same sense as the message model. Covers require a GO read whose entry is
-still in the write buffer, back-to-back updates of one slot in the issue and in
-the ack pipeline, an ack read in the cycle in which the issue pipeline writes
-copy B of its slot, and three closed epochs in one domain.
+Each flag rule has a constant that switches it off, for the variant runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Constant
+     - Rule
+   * - ``BYPASS_SEES_PUSH_STAGE``
+     - A flag is not free while a flag of its domain is in the push stage of
+       the flag queue.
+   * - ``BYPASS_WAITS_FOR_RELEASED``
+     - A flag is not free while the release count is not zero.
+   * - ``BYPASS_WAITS_FOR_SLICES``
+     - A flag is not free while a slice holds a flag.
+   * - ``BYPASS_WAITS_FOR_IS_FLAG``
+     - A flag is not free while a flag is on ``is_*`` or in the skid entry.
+   * - ``AGED_FLAG_YIELDS``
+     - An aged flag yields to a write to its own line on ``is_*`` (L-01).
+   * - ``ONE_FLAG_PER_SLICE``
+     - A released flag waits while its slice holds a flag, and a flag on
+       ``is_*`` is not steered while its slice holds a flag.
+   * - ``ONE_SLICE_PER_DOMAIN``
+     - A released flag waits while its buffer head is blocked by the domain
+       check.
+   * - ``DOMAIN_CHECK_SEES_ENTRY``
+     - The domain check counts the flag that enters a slice in the same
+       cycle.
+   * - ``RELEASE_WAITS_FOR_IS_FLAG``
+     - A released flag waits while a flag is on ``is_*``.
+   * - ``RELEASE_WAITS_AFTER_IS_WAIT``
+     - A released flag waits in the cycle after one in which ``is_*`` waited.
+
+``FLAG_BYPASS`` switches the intake bypass off as a whole, and
+``GO_READ_BYPASS`` and ``ACK_FORWARDS_ISSUE`` switch off the two forwarding
+paths of DR-01 and DR-03.
+
+The pipeline model checks the following, in addition to ownership of ways and
+tags, the GO retiring the domain and epoch of its own write, the snoop compare
+selecting the word of the current owner of each pending way, snoop order and
+hit as in the message model, and deadlock in the same sense as the message
+model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Property
+     - Rule
+   * - Counts
+     - Copies A and B agree, the balanced bit of every closed epoch is exact,
+       and head never advances past an epoch with a write outstanding.
+   * - Fence completion
+     - Completions are reported in order and only for epochs whose writes
+       have all had their GOs sent.
+   * - Flag release
+     - A flag is popped from the queue only when its epoch is ``head`` and
+       every write of the older epochs of its domain has had its GO sent, and
+       it leaves east only under the same condition.
+   * - Flag order
+     - Flags of one domain leave east in intake order.
+   * - Line order
+     - A flag leaves east only when every older plain write to its line has
+       left. Plain writes to one line leave in intake order in the model by
+       construction.
+   * - Credits
+     - The write credits of slice 0, its slice input and the credit on its
+       way back add up to the credit count, and no write enters a full slice
+       input or a full skid entry.
+   * - Release count
+     - The release count equals the flags in the read stage, ``fr_*`` and its
+       skid, the release buffers, and the one whose ``fr_done`` is pending.
+   * - Flags in the slices
+     - A slice holds at most one flag, no two slices hold flags of one domain,
+       and the flag bit of a slice is set exactly when the slice holds a flag
+       and names that flag's domain. Each is checked only while its rule is
+       on.
+
+Covers require a GO read whose entry is still in the write buffer,
+back-to-back updates of one slot in the issue and in the ack pipeline, an ack
+read in the cycle in which the issue pipeline writes copy B of its slot, three
+closed epochs in one domain, a free flag on ``is_*`` and one in the skid entry,
+a released flag entering its slice, an aged flag next in release order while
+``is_*`` holds a write, and a write in the slice input behind a flag. A cover
+is not required in a run whose settings exclude it.
 
 Runs
 ----
@@ -215,18 +348,21 @@ Runs
 Neither model finishes in 300 s at its full size, so ``run_models.sh`` checks
 each in parts, by overriding constants of the model. A run whose verifier
 takes longer than 300 s is cut down until it fits, and the table says what it
-leaves out. The five runs named ``no_*`` switch one flag rule off and pass only
-when the verifier fails with the expected message. The table gives the states
+leaves out. The runs named ``no_*`` switch one rule off and pass only when
+the verifier fails with the expected message. The table gives the states
 explored and the time of each run, including generation and compilation, on
-two threads, from one pass of ``run_models.sh`` over the whole list on a
-machine shared with other jobs (load average 15 to 18 on 15 cores). A run that
+two threads, on a machine shared with other jobs. The message rows are from
+an earlier pass of ``run_models.sh`` over the message runs (load average 15 to
+18 on 15 cores). The pipeline rows are from a pass over the pipeline runs and their
+variants, two runs at a time (load average 14 to 21 on 15 cores). A run that
 fails stops at its first error, after a number of states that depends on the
 order of the threads.
 
-``pipeline_engine`` counted modulo four in that pass and was stopped at the
-limit (317 s), as it was again when run alone (312 s). It now counts modulo
-three, which keeps the wrap with at most two writes outstanding, and its row
-gives that setting run alone.
+The ``is_*`` register, its skid entry and the credit loop made the first two
+pipeline runs larger. ``pipeline_slice`` went over the limit without
+``REDUCE_STATE``. ``pipeline_engine`` went over it with no bound on the writes
+in the block (325 s), and took 276 s (2,736,261 states) with four, which leaves
+too little margin under that load, so it runs with three.
 
 .. list-table::
    :header-rows: 1
@@ -269,16 +405,34 @@ gives that setting run alone.
      - 163
      - pass
    * - pipeline_slice
-     - one domain, two lines, plain writes and snoops, no fences
-     - 1,288,848
-     - 143
+     - slice 0 only, one domain, two lines, plain writes and snoops, no
+       fences or flags, ``REDUCE_STATE``
+     - 334,596
+     - 96
      - pass
    * - pipeline_engine
-     - one domain, one line, three epoch slots with a fence limit of two,
-       writes and fences, no snoops, write buffer and GO queue of one
-       entry, at most two writes outstanding an epoch, counts modulo three
-     - 2,700,702
-     - 159
+     - slice 0 only, one domain, one line, three epoch slots with a fence
+       limit of two, writes and fences, no snoops or flags, slice input,
+       write buffer and GO queue of one entry, at most two writes
+       outstanding an epoch and three in the block, counts modulo three
+     - 1,604,286
+     - 154
+     - pass
+   * - pipeline_flags
+     - slice 0 only, one domain, one line, one way, two epoch slots,
+       plain writes, flags and fences, no snoops, slice input of two
+       entries, flag queue, release buffer, write buffer and GO queue of one
+       entry, at most four writes in the block, counts modulo five,
+       ``REDUCE_STATE``
+     - 142,296
+     - 31
+     - pass
+   * - pipeline_steering
+     - slices 0 and 1, two domains, one line a slice, one way, one epoch
+       slot, plain writes in one domain, flags in both, no fences or snoops,
+       sizes and counts as ``pipeline_flags``
+     - 972,534
+     - 177
      - pass
    * - no_yield
      - ``messages_ordering`` with ``AGED_FLAG_YIELDS`` false, must fail
@@ -310,6 +464,69 @@ gives that setting run alone.
      - 33,917
      - 54
      - fails as expected (two slices hold flags of one domain)
+   * - no_push_stage
+     - ``pipeline_flags`` with ``BYPASS_SEES_PUSH_STAGE`` false, must
+       fail on flag order
+     - 6,457
+     - 27
+     - fails as expected (flag order)
+   * - no_released_wait
+     - ``pipeline_flags`` with ``BYPASS_WAITS_FOR_RELEASED`` false, must
+       fail on flag order
+     - 28,713
+     - 25
+     - fails as expected (flag order)
+   * - no_inside_wait
+     - ``pipeline_steering`` with ``BYPASS_WAITS_FOR_SLICES`` false, must
+       fail on flag order or two slices holding flags of one
+       domain
+     - 786
+     - 23
+     - fails as expected (two slices hold flags of one domain)
+   * - no_is_flag_bypass
+     - ``pipeline_steering`` with ``BYPASS_WAITS_FOR_IS_FLAG`` false,
+       must fail on flag order or two slices holding flags of one
+       domain
+     - 749
+     - 24
+     - fails as expected (two slices hold flags of one domain)
+   * - no_pipeline_yield
+     - ``pipeline_steering`` with ``AGED_FLAG_YIELDS`` false, must fail
+       on line order
+     - 706,941
+     - 132
+     - fails as expected (line order)
+   * - no_pipeline_wait
+     - ``pipeline_steering`` with ``RELEASE_WAITS_AFTER_IS_WAIT`` false,
+       must fail on flag or line order
+     - 636,236
+     - 109
+     - fails as expected (flag order)
+   * - no_pipeline_is_flag
+     - ``pipeline_steering`` with ``RELEASE_WAITS_FOR_IS_FLAG`` false,
+       must fail on flag order or two slices holding flags of one
+       domain
+     - 632,510
+     - 109
+     - fails as expected (flag order)
+   * - no_pipeline_one
+     - ``pipeline_steering`` with ``ONE_FLAG_PER_SLICE`` false, must fail
+       on flag order or two slices holding flags of one domain
+     - 401,095
+     - 69
+     - fails as expected (two slices hold flags of one domain)
+   * - no_pipeline_domain
+     - ``pipeline_steering`` with ``ONE_SLICE_PER_DOMAIN`` false, must
+       fail on flag order
+     - 291,854
+     - 55
+     - fails as expected (flag order)
+   * - no_entry_check
+     - ``pipeline_steering`` with ``DOMAIN_CHECK_SEES_ENTRY`` false, must
+       fail on two slices holding flags of one domain
+     - 381,349
+     - 68
+     - fails as expected (two slices hold flags of one domain)
 
 All message runs other than ``messages_slices`` and ``messages_fences`` have
 one slice and no skid entry, so they check the flag rules only within a slice.
@@ -317,10 +534,18 @@ The split leaves out these combinations, which no run checks: snoops together
 with flags or fences, two lines together with two domains, fences in two
 domains at once, two slices with snoops, with two ways, with two flags in the
 flag queue or two released flags, or with more than five writes in the block
-(three with fences), and, in the pipeline model, snoop traffic together with
-the epoch engine's fences, more than one domain in the engine, the fourth
-epoch slot and counts that wrap at four in the engine's cycle-level run (the
-message model keeps all four slots).
+(three with fences).
+
+In the pipeline model no run checks snoops together with fences or flags, more
+than one domain in the engine run, the fourth epoch slot and counts that wrap
+at four in the engine run (the message model keeps all four slots), fences
+together with two slices, two ways or two lines together with flags, a flag
+queue or release buffer of two entries, or more than four writes in the block
+(three in the engine run). Slice 1 holds one write, so a second flag in one
+slice is checked only in slice 0. The top's release buffers have two entries
+and the flag queue's pick works in groups of 16 domains, which these runs do
+not reach. The descriptor skid entry of the west port, the set-conflict buffer
+and a stalled issued-write merge are left out of the pipeline model.
 Forwarding between updates of different domains is therefore checked only as
 forwarding between different epochs of one domain. The models contain at most
 two slices, so the steering of writes and snoops over four slices (DR-04,
@@ -426,6 +651,22 @@ Ack forwarding from the issue pipeline (DR-03)
   and epoch retires in the same cycle as the write's count update, then a
   fence, and checks that the fence completes only after the write's GO.
 
+Flag path at cycle level
+  The pipeline runs with the built flag path pass, so within their sizes the
+  model finds no fault of the intake bypass, the release pipeline or the
+  steering. Every variant fails. Two of them depend on timing that only the
+  pipeline model has. In ``no_push_stage`` an empty epoch is closed, flag F1
+  is taken before ``head`` catches up and goes into the push stage, and in the
+  next cycle ``head`` equals ``tail``, so flag F2 of the same domain finds no
+  list entry, skips the queue and leaves east ahead of F1. In
+  ``no_entry_check`` a flag from ``is_*`` enters slice 1 in the cycle in
+  which a released flag of its domain is buffered for slice 0. The domain
+  check registered at that edge sees only the flag bits of the slices, and the
+  bit of slice 1 is set at the same edge, so the released flag enters slice 0
+  in the next cycle. ``no_inside_wait`` and
+  ``no_is_flag_bypass`` fail only with two slices, because one slice keeps the
+  order of the writes that enter it.
+
 Within one slice, the snoop limit counted from credit to response keeps the
 snoop queue and the immediate-answer buffer from overflowing (DR-05), and a
 flag of one domain is released past a waiting flag of another (DR-06), with no
@@ -461,8 +702,8 @@ These decisions were made to write the models. The specification states them.
 * When the issue pipeline clears a balanced bit in the cycle in which the ack
   pipeline writes the same bit, the clear wins.
 * The write-buffer bypass takes the youngest buffered word of the way.
-* The macros start with an arbitrary word, taken as line 0, domain 0 and
-  epoch 0.
+* The macros start with an arbitrary word, taken as a plain write to line 0,
+  domain 0 and epoch 0.
 * The issued-write merge takes a flag whenever its slice's issue register
   holds it, with no regard to flags in other slices (L-07).
 

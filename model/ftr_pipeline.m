@@ -1,6 +1,7 @@
 const
   DOMAINS: 2;
   EPOCHS: 4;
+  SLICES: 2;
   WAYS: 2;
   LINES: 2;
   COUNT_MOD: 4;
@@ -9,25 +10,62 @@ const
   WRITE_BUFFER_DEPTH: 2;
   GO_QUEUE_DEPTH: 2;
   SNOOP_LIMIT: 2;
-  -- bypasses under test, and the traffic a run may switch off
+  FLAG_SLOTS: 2;
+  RELEASE_DEPTH: 2;
+  FLAG_IDS: 2;
+  WRITE_LIMIT: 8;
+  -- bypasses under test
   GO_READ_BYPASS: true;
   ACK_FORWARDS_ISSUE: true;
+  FLAG_BYPASS: true;
+  -- renumber each slot's counts from its acked count and forget the words
+  -- of free ways, which changes nothing that the checks can see
+  REDUCE_STATE: false;
+  -- flag rules of the engine and the steering, each switched off by one variant
+  BYPASS_SEES_PUSH_STAGE: true;
+  BYPASS_WAITS_FOR_RELEASED: true;
+  BYPASS_WAITS_FOR_SLICES: true;
+  BYPASS_WAITS_FOR_IS_FLAG: true;
+  AGED_FLAG_YIELDS: true;
+  ONE_FLAG_PER_SLICE: true;
+  ONE_SLICE_PER_DOMAIN: true;
+  DOMAIN_CHECK_SEES_ENTRY: true;
+  RELEASE_WAITS_FOR_IS_FLAG: true;
+  RELEASE_WAITS_AFTER_IS_WAIT: true;
+  -- traffic a run may switch off
   SNOOP_TRAFFIC: true;
   FENCE_TRAFFIC: true;
   FENCE_DOMAINS: 2;
+  FLAG_TRAFFIC: true;
+  FLAG_DOMAINS: 2;
+  PLAIN_DOMAINS: 2;
 
 type
   domain_t: 0..DOMAINS-1;
   epoch_t: 0..EPOCHS-1;
+  slice_t: 0..SLICES-1;
   way_t: 0..WAYS-1;
   line_t: 0..LINES-1;
   count_t: 0..COUNT_MOD-1;
   outstanding_t: 0..COUNT_MOD;
+  seq_t: 0..FLAG_IDS-1;
+  backlog_t: 0..WRITE_LIMIT;
+  kind_t: enum { PLAIN, FENCE, FLAG };
 
   word_t: record
     line: line_t;
     domain: domain_t;
     epoch: epoch_t;
+    flag: boolean;
+  end;
+
+  -- seq numbers the flags of a domain in intake order and is reference
+  -- state, not built
+  write_t: record
+    valid: boolean;
+    slice: slice_t;
+    word: word_t;
+    seq: seq_t;
   end;
 
   buffered_t: record
@@ -42,6 +80,11 @@ type
     value: count_t;
   end;
 
+  pick_t: record
+    valid: boolean;
+    domain: domain_t;
+  end;
+
   snoop_t: record
     valid: boolean;
     line: line_t;
@@ -51,11 +94,19 @@ type
     rank: 0..SNOOP_LIMIT;
   end;
 
+  flag_ref_t: record
+    live: boolean;
+    slice: slice_t;
+    line: line_t;
+    older: backlog_t;
+  end;
+
 var
   -- west input register
   west: record
     valid: boolean;
-    fence: boolean;
+    kind: kind_t;
+    slice: slice_t;
     line: line_t;
     domain: domain_t;
   end;
@@ -75,13 +126,31 @@ var
     epoch: epoch_t;
   end;
 
+  -- is_* register and its skid entry
+  is_out: write_t;
+  is_skid: write_t;
+
   -- issue pipeline, write stage
   issue: record
     valid: boolean;
-    word: word_t;
+    domain: domain_t;
+    epoch: epoch_t;
     read_a: count_t;
   end;
   issue_last: update_t;
+
+  -- flag queue: push stage, lists kept in intake order, release pick,
+  -- grant, read stage and the fr_* output with its skid
+  push_stage: write_t;
+  flag_queue: array [0..FLAG_SLOTS-1] of write_t;
+  flag_count: 0..FLAG_SLOTS;
+  pick: pick_t;
+  pick_last: domain_t;
+  grant: pick_t;
+  flag_read: write_t;
+  fr_out: write_t;
+  fr_skid: write_t;
+  released: 0..SLICES*RELEASE_DEPTH+4;
 
   -- ack pipeline
   retire: record
@@ -98,8 +167,31 @@ var
   end;
   ack_last: update_t;
 
-  -- slice tables
-  slice_in: array [0..SLICE_IN_DEPTH-1] of word_t;
+  -- top steering: write credits of slice 0, release buffers in release
+  -- order, the age of the next flag, the flag bits of the slices
+  credit_count: 0..SLICE_IN_DEPTH;
+  credit_return: boolean;
+  release: array [slice_t] of array [0..RELEASE_DEPTH-1] of write_t;
+  release_count: array [slice_t] of 0..RELEASE_DEPTH;
+  release_order: array [0..SLICES*RELEASE_DEPTH-1] of slice_t;
+  order_count: 0..SLICES*RELEASE_DEPTH;
+  release_aged: boolean;
+  head_blocked: array [slice_t] of boolean;
+  stalled: boolean;
+  fr_done: boolean;
+  holding: array [slice_t] of boolean;
+  held_domain: array [slice_t] of domain_t;
+
+  -- slice 1 stands in for the other slices: one entry that the
+  -- environment issues east and retires when it likes
+  other: record
+    valid: boolean;
+    issued: boolean;
+    write: write_t;
+  end;
+
+  -- slice 0 tables
+  slice_in: array [0..SLICE_IN_DEPTH-1] of write_t;
   slice_in_count: 0..SLICE_IN_DEPTH;
   pending: array [way_t] of boolean;
   macro: array [way_t] of word_t;
@@ -141,12 +233,23 @@ var
 
   -- east side and reference state, not built
   host_pending: array [way_t] of boolean;
-  owner: array [way_t] of word_t;
+  owner: array [way_t] of write_t;
   unobserved: array [domain_t] of array [epoch_t] of outstanding_t;
   unacked: array [domain_t] of array [epoch_t] of outstanding_t;
   oldest: array [domain_t] of epoch_t;
+  plain_out: array [slice_t] of array [line_t] of backlog_t;
+  flag_ref: array [domain_t] of array [seq_t] of flag_ref_t;
+  flag_next: array [domain_t] of seq_t;
+  flag_expect: array [domain_t] of seq_t;
+  flag_out: array [domain_t] of 0..FLAG_IDS;
 
 -- functions
+
+procedure clear_write(var w: write_t);
+begin
+  undefine w;
+  w.valid := false;
+end;
 
 procedure clear_snoop(var s: snoop_t);
 begin
@@ -204,12 +307,217 @@ begin
   return forall w: way_t do !s.mask[w] endforall;
 end;
 
-function writes_in_flight(): 0..2;
-var n: 0..2;
+-- writes in the west register or taken and not yet acked, for the traffic
+-- limit of a run
+function writes_in_block(): 0..DOMAINS*EPOCHS*COUNT_MOD+1;
+var n: 0..DOMAINS*EPOCHS*COUNT_MOD+1;
 begin
   n := 0;
-  if issue.valid then n := n + 1; endif;
+  for d: domain_t do for e: epoch_t do n := n + unacked[d][e]; endfor; endfor;
+  if west.valid & west.kind != FENCE then n := n + 1; endif;
   return n;
+end;
+
+function flags_out(d: domain_t): 0..FLAG_IDS+1;
+begin
+  return flag_out[d] + (west.valid & west.kind = FLAG & west.domain = d ? 1 : 0);
+end;
+
+function is_flag(w: write_t): boolean;
+begin
+  return w.valid & w.word.flag;
+end;
+
+function queue_holds(d: domain_t): boolean;
+begin
+  return exists i: 0..FLAG_SLOTS-1 do i < flag_count & flag_queue[i].word.domain = d endexists;
+end;
+
+function first_queued(d: domain_t): 0..FLAG_SLOTS;
+begin
+  for i := 0 to FLAG_SLOTS-1 do
+    if i < flag_count & flag_queue[i].word.domain = d then return i; endif;
+  endfor;
+  return FLAG_SLOTS;
+end;
+
+function flag_inside(): boolean;
+begin
+  return exists s: slice_t do holding[s] endexists;
+end;
+
+function queue_full(): boolean;
+begin
+  return flag_count + (push_stage.valid ? 1 : 0) = FLAG_SLOTS;
+end;
+
+-- intake bypass: a free flag goes out on is_* with the plain writes
+function flag_bypass(d: domain_t): boolean;
+begin
+  return FLAG_BYPASS & head[d] = tail[d] & !queue_holds(d) &
+    !(BYPASS_SEES_PUSH_STAGE & push_stage.valid & push_stage.word.domain = d) &
+    (!BYPASS_WAITS_FOR_RELEASED | released = 0) &
+    (!BYPASS_WAITS_FOR_SLICES | !flag_inside()) &
+    (!BYPASS_WAITS_FOR_IS_FLAG | (!is_flag(is_out) & !is_flag(is_skid)));
+end;
+
+function west_accept(): boolean;
+var d: domain_t;
+begin
+  if !west.valid then return false; endif;
+  d := west.domain;
+  if west.kind = FENCE then
+    return closed_epochs(d) + unreported[d] < EPOCHS-1;
+  elsif west.kind = PLAIN | flag_bypass(d) then
+    return !is_skid.valid;
+  else
+    return !queue_full();
+  endif;
+end;
+
+-- steering, from the top's registers and is_*
+
+function credit_ok(s: slice_t): boolean;
+begin
+  if s = 0 then return credit_count > 0; endif;
+  return !other.valid;
+end;
+
+function next_slice(): slice_t;
+begin
+  return release_order[0];
+end;
+
+function next_free(): boolean;
+var s: slice_t;
+begin
+  s := next_slice();
+  return (!ONE_FLAG_PER_SLICE | !holding[s]) &
+    (!ONE_SLICE_PER_DOMAIN | !head_blocked[s]) &
+    (!RELEASE_WAITS_AFTER_IS_WAIT | !stalled) &
+    (!RELEASE_WAITS_FOR_IS_FLAG | !is_flag(is_out));
+end;
+
+function next_urgent(): boolean;
+var s: slice_t;
+begin
+  if order_count = 0 then return false; endif;
+  s := next_slice();
+  return release_aged & next_free() &
+    !(AGED_FLAG_YIELDS & is_out.valid & is_out.slice = s & is_out.word.line = release[s][0].word.line);
+end;
+
+function next_credit(): boolean;
+begin
+  return order_count > 0 & credit_ok(next_slice()) & next_free();
+end;
+
+function is_ready(): boolean;
+var s: slice_t;
+begin
+  s := is_out.slice;
+  return credit_ok(s) & !(next_urgent() & next_credit()) & !(next_urgent() & next_slice() = s) &
+    !(is_out.word.flag & ONE_FLAG_PER_SLICE & holding[s]);
+end;
+
+function plain_go(): boolean;
+begin
+  return is_out.valid & is_ready();
+end;
+
+function flag_go(): boolean;
+begin
+  return next_credit() & (next_urgent() | !plain_go());
+end;
+
+-- the release pick of the engine's flag queue
+function flag_request(d: domain_t): boolean;
+var i: 0..FLAG_SLOTS;
+begin
+  i := first_queued(d);
+  return i < FLAG_SLOTS & flag_queue[i].word.epoch = head[d] & !(grant.valid & grant.domain = d);
+end;
+
+function flag_pop(): boolean;
+begin
+  return grant.valid & (!flag_read.valid | !fr_skid.valid);
+end;
+
+-- reference checks of a write that leaves east: a flag must be the oldest
+-- flag of its domain still out, with no older plain write to its line left
+-- and every older epoch of its domain observed
+procedure epochs_before(d: domain_t; e: epoch_t; message_release: boolean);
+var before: boolean; x: epoch_t;
+begin
+  before := true;
+  for k := 0 to EPOCHS-1 do
+    x := (oldest[d] + k) % EPOCHS;
+    if x = e then before := false; endif;
+    if before then
+      if message_release then
+        assert unobserved[d][x] = 0 "flag released before an older epoch of its domain drained";
+      else
+        assert unobserved[d][x] = 0 "flag left before an older epoch of its domain drained";
+      endif;
+    endif;
+  endfor;
+end;
+
+procedure leave_east(w: write_t);
+var d: domain_t; s: slice_t; l: line_t;
+begin
+  s := w.slice;
+  l := w.word.line;
+  d := w.word.domain;
+  if w.word.flag then
+    assert flag_ref[d][w.seq].live "flag left east twice";
+    assert w.seq = flag_expect[d] "flag order: flag left ahead of an older flag of its domain";
+    assert flag_ref[d][w.seq].older = 0 "line order: flag left ahead of an older plain write to its line";
+    epochs_before(d, w.word.epoch, false);
+    undefine flag_ref[d][w.seq];
+    flag_ref[d][w.seq].live := false;
+    flag_out[d] := flag_out[d] - 1;
+    flag_expect[d] := (flag_expect[d] + 1) % FLAG_IDS;
+    if flag_out[d] = 0 then
+      flag_next[d] := 0;
+      flag_expect[d] := 0;
+    endif;
+  else
+    -- plain writes to one line leave in intake order, so a flag with an
+    -- older write still counted is passed by none younger than it
+    plain_out[s][l] := plain_out[s][l] - 1;
+    for dd: domain_t do for q: seq_t do
+      if flag_ref[dd][q].live & flag_ref[dd][q].slice = s & flag_ref[dd][q].line = l & flag_ref[dd][q].older > 0 then
+        flag_ref[dd][q].older := flag_ref[dd][q].older - 1;
+      endif;
+    endfor; endfor;
+  endif;
+end;
+
+-- flags in a slice: slice 0 from its input to the merge, slice 1 until it issues
+function slice_flags(s: slice_t): 0..SLICE_IN_DEPTH+1;
+var n: 0..SLICE_IN_DEPTH+1;
+begin
+  n := 0;
+  if s = 0 then
+    for i := 0 to SLICE_IN_DEPTH-1 do
+      if i < slice_in_count & slice_in[i].word.flag then n := n + 1; endif;
+    endfor;
+    if iw_out.valid & owner[iw_out.way].word.flag then n := n + 1; endif;
+  elsif other.valid & !other.issued & other.write.word.flag then
+    n := 1;
+  endif;
+  return n;
+end;
+
+function slice_holds_domain(s: slice_t; d: domain_t): boolean;
+begin
+  if s = 0 then
+    return (exists i: 0..SLICE_IN_DEPTH-1 do
+              i < slice_in_count & slice_in[i].word.flag & slice_in[i].word.domain = d endexists) |
+           (iw_out.valid & owner[iw_out.way].word.flag & owner[iw_out.way].word.domain = d);
+  endif;
+  return other.valid & !other.issued & other.write.word.flag & other.write.word.domain = d;
 end;
 
 startstate
@@ -221,6 +529,9 @@ begin
     head[d] := 0;
     unreported[d] := 0;
     oldest[d] := 0;
+    flag_next[d] := 0;
+    flag_expect[d] := 0;
+    flag_out[d] := 0;
     for e: epoch_t do
       balanced[d][e] := true;
       copy_a[d][e] := 0;
@@ -229,14 +540,34 @@ begin
       unobserved[d][e] := 0;
       unacked[d][e] := 0;
     endfor;
+    for q: seq_t do
+      undefine flag_ref[d][q];
+      flag_ref[d][q].live := false;
+    endfor;
   endfor;
   report_next := 0;
   undefine completion;
   completion.valid := false;
+  clear_write(is_out);
+  clear_write(is_skid);
   undefine issue;
   issue.valid := false;
   undefine issue_last;
   issue_last.valid := false;
+
+  clear_write(push_stage);
+  for i := 0 to FLAG_SLOTS-1 do clear_write(flag_queue[i]); endfor;
+  flag_count := 0;
+  undefine pick;
+  pick.valid := false;
+  pick_last := DOMAINS-1;
+  undefine grant;
+  grant.valid := false;
+  clear_write(flag_read);
+  clear_write(fr_out);
+  clear_write(fr_skid);
+  released := 0;
+
   undefine retire;
   retire.valid := false;
   undefine ack;
@@ -244,18 +575,38 @@ begin
   undefine ack_last;
   ack_last.valid := false;
 
-  undefine slice_in;
+  credit_count := SLICE_IN_DEPTH;
+  credit_return := false;
+  for s: slice_t do
+    for i := 0 to RELEASE_DEPTH-1 do clear_write(release[s][i]); endfor;
+    release_count[s] := 0;
+    head_blocked[s] := false;
+    holding[s] := false;
+    undefine held_domain[s];
+    for l: line_t do plain_out[s][l] := 0; endfor;
+  endfor;
+  undefine release_order;
+  order_count := 0;
+  release_aged := false;
+  stalled := false;
+  fr_done := false;
+  undefine other;
+  other.valid := false;
+
+  for i := 0 to SLICE_IN_DEPTH-1 do clear_write(slice_in[i]); endfor;
   slice_in_count := 0;
   for w: way_t do
     pending[w] := false;
     host_pending[w] := false;
-    undefine owner[w];
+    clear_write(owner[w]);
   endfor;
-  -- the macros power up with arbitrary words, taken here as line 0, domain 0, epoch 0
+  -- the macros power up with arbitrary words, taken here as a plain write
+  -- to line 0 in domain 0 and epoch 0
   for w: way_t do
     macro[w].line := 0;
     macro[w].domain := 0;
     macro[w].epoch := 0;
+    macro[w].flag := false;
   endfor;
   undefine write_buffer;
   write_buffer_count := 0;
@@ -283,16 +634,22 @@ begin
 end;
 
 -- one clock cycle; the ruleset picks this cycle's inputs: the descriptor
--- (0 none, 1 plain, 2 fence), the GO (way + 1, or 0), the snoop (line + 1,
--- or 0) and fc_ready
-ruleset kind: 0..2; line: line_t; domain: domain_t; go: 0..WAYS; snoop: 0..LINES; fc_ready: boolean do
+-- (0 none, 1 plain, 2 fence, 3 flag) with its slice, line and domain, the
+-- GO (way + 1, or 0), the snoop (line + 1, or 0), fc_ready, whether the
+-- next released flag reaches the age limit, and whether slice 1 moves
+ruleset kind: 0..3; slice: slice_t; line: line_t; domain: domain_t; go: 0..WAYS; snoop: 0..LINES;
+        fc_ready: boolean; age: boolean; step: boolean do
 rule "cycle"
+  (kind = 1 -> domain < PLAIN_DOMAINS & writes_in_block() < WRITE_LIMIT) &
   (kind = 2 -> FENCE_TRAFFIC & domain < FENCE_DOMAINS) &
-  (snoop != 0 -> SNOOP_TRAFFIC) &
-  (kind != 1 -> line = 0) &
+  (kind = 3 -> FLAG_TRAFFIC & domain < FLAG_DOMAINS & writes_in_block() < WRITE_LIMIT & flags_out(domain) < FLAG_IDS) &
+  (kind = 0 | kind = 2 -> slice = 0 & line = 0) &
   (kind = 0 -> domain = 0) &
   (go != 0 -> host_pending[go-1]) &
-  (snoop != 0 -> !snoop_last_cycle & snoops_in_block() < SNOOP_LIMIT)
+  (snoop != 0 -> SNOOP_TRAFFIC & !snoop_last_cycle & snoops_in_block() < SNOOP_LIMIT) &
+  (fc_ready -> completion.valid) &
+  (age -> order_count > 0) &
+  (step -> other.valid)
 ==>
 var
   next_west_valid: boolean;
@@ -318,13 +675,33 @@ var
   cleared: array [way_t] of boolean;
   s: snoop_t;
   match: boolean;
-  word: word_t;
   earlier: boolean;
   woken: boolean;
   next_issue_valid: boolean;
-  next_word: word_t;
+  next_issue_domain: domain_t;
+  next_issue_epoch: epoch_t;
   next_read_a: count_t;
-  moved: boolean;
+  taken: write_t;
+  bypass: boolean;
+  accepted: boolean;
+  steer_plain: boolean;
+  steer_flag: boolean;
+  go_slice: slice_t;
+  steered: write_t;
+  entered: array [slice_t] of boolean;
+  issued: array [slice_t] of boolean;
+  pop: boolean;
+  read_advance: boolean;
+  fr_take: boolean;
+  popped: write_t;
+  found: 0..FLAG_SLOTS;
+  chosen: boolean;
+  choice: domain_t;
+  next_pick: pick_t;
+  delivered: write_t;
+  is_waiting: boolean;
+  next_domain: domain_t;
+  popped_input: boolean;
 begin
   ---- epoch engine, from this cycle's registers
 
@@ -333,8 +710,8 @@ begin
   undefine issue_write;
   issue_write.valid := false;
   if issue.valid then
-    d := issue.word.domain;
-    e := issue.word.epoch;
+    d := issue.domain;
+    e := issue.epoch;
     if issue_last.valid & issue_last.domain = d & issue_last.epoch = e then
       value := issue_last.value;
     else
@@ -398,29 +775,158 @@ begin
     endif;
   endif;
 
-  -- epoch stage: a fence closes the open epoch, a write launches its read of
-  -- copy A; writes wait while the slice input has no room for them
+  -- steering decisions, from the top's registers and is_*
+  steer_plain := plain_go();
+  steer_flag := flag_go();
+  undefine go_slice;
+  clear_write(steered);
+  for t: slice_t do entered[t] := false; issued[t] := false; endfor;
+  if steer_flag then
+    go_slice := next_slice();
+    steered := release[go_slice][0];
+    entered[go_slice] := true;
+  elsif steer_plain then
+    go_slice := is_out.slice;
+    steered := is_out;
+    entered[go_slice] := is_out.word.flag;
+  endif;
+  if steer_flag & steer_plain then error "two writes steered in one cycle"; endif;
+  is_waiting := is_out.valid & !steer_plain;
+
+  -- the merge takes slice 0's flag as soon as it reaches the issue register
+  issued[0] := iw_out.valid & owner[iw_out.way].word.flag;
+  if SLICES > 1 then
+    issued[SLICES-1] := step & !other.issued & other.write.word.flag;
+  endif;
+
+  -- epoch stage: a fence closes the open epoch, a plain write or a free flag
+  -- goes to is_* or its skid, and a flag that is not free takes the queue
   next_issue_valid := false;
-  undefine next_word;
+  undefine next_issue_domain;
+  undefine next_issue_epoch;
   undefine next_read_a;
-  next_west_valid := west.valid;
-  if west.valid then
+  clear_write(taken);
+  bypass := false;
+  accepted := west_accept();
+  next_west_valid := west.valid & !accepted;
+  if accepted then
     d := west.domain;
-    if west.fence then
-      if closed_epochs(d) + unreported[d] < EPOCHS-1 then
-        tail[d] := (tail[d] + 1) % EPOCHS;
-        next_west_valid := false;
+    if west.kind = FENCE then
+      tail[d] := (tail[d] + 1) % EPOCHS;
+    else
+      bypass := west.kind = FLAG & flag_bypass(d);
+      taken.valid := true;
+      taken.slice := west.slice;
+      taken.word.line := west.line;
+      taken.word.domain := d;
+      taken.word.epoch := tail[d];
+      taken.word.flag := west.kind = FLAG;
+      if west.kind = FLAG then
+        taken.seq := flag_next[d];
+        flag_ref[d][flag_next[d]].live := true;
+        flag_ref[d][flag_next[d]].slice := west.slice;
+        flag_ref[d][flag_next[d]].line := west.line;
+        flag_ref[d][flag_next[d]].older := plain_out[west.slice][west.line];
+        flag_next[d] := (flag_next[d] + 1) % FLAG_IDS;
+        flag_out[d] := flag_out[d] + 1;
+      else
+        plain_out[west.slice][west.line] := plain_out[west.slice][west.line] + 1;
       endif;
-    elsif slice_in_count + writes_in_flight() < SLICE_IN_DEPTH then
       next_issue_valid := true;
-      next_word.line := west.line;
-      next_word.domain := d;
-      next_word.epoch := tail[d];
+      next_issue_domain := d;
+      next_issue_epoch := tail[d];
       next_read_a := copy_a[d][tail[d]];
       unobserved[d][tail[d]] := unobserved[d][tail[d]] + 1;
       unacked[d][tail[d]] := unacked[d][tail[d]] + 1;
-      next_west_valid := false;
     endif;
+  endif;
+
+  -- is_* and skid; is_* moves when it is empty or steered
+  if !is_out.valid | steer_plain then
+    if is_skid.valid then
+      is_out := is_skid;
+      clear_write(is_skid);
+    elsif taken.valid & (west.kind = PLAIN | bypass) then
+      is_out := taken;
+    else
+      clear_write(is_out);
+    endif;
+  elsif taken.valid & (west.kind = PLAIN | bypass) then
+    if is_skid.valid then error "write into a full skid entry"; endif;
+    is_skid := taken;
+  endif;
+
+  -- flag release: pick, grant, pop and read, fr_* output with its skid
+  pop := flag_pop();
+  read_advance := flag_read.valid & !fr_skid.valid;
+  fr_take := fr_out.valid & release_count[fr_out.slice] < RELEASE_DEPTH;
+  delivered := fr_out;
+  clear_write(popped);
+  if pop then
+    found := first_queued(grant.domain);
+    if found = FLAG_SLOTS then error "grant for a domain with no queued flag"; endif;
+    popped := flag_queue[found];
+    assert popped.word.epoch = head[popped.word.domain] "flag released ahead of its epoch";
+    epochs_before(popped.word.domain, popped.word.epoch, true);
+    for j := 0 to FLAG_SLOTS-1 do
+      if j >= found & j + 1 < FLAG_SLOTS then flag_queue[j] := flag_queue[j+1]; endif;
+    endfor;
+    clear_write(flag_queue[FLAG_SLOTS-1]);
+    flag_count := flag_count - 1;
+  endif;
+
+  -- round robin over the domains whose first flag is free
+  chosen := false;
+  undefine choice;
+  for i := 1 to DOMAINS do
+    if !chosen & flag_request((pick_last + i) % DOMAINS) then
+      chosen := true;
+      choice := (pick_last + i) % DOMAINS;
+    endif;
+  endfor;
+  next_pick := pick;
+  if !pick.valid then
+    if chosen then
+      next_pick.valid := true;
+      next_pick.domain := choice;
+      pick_last := choice;
+    endif;
+  elsif !grant.valid | pop then
+    undefine next_pick;
+    next_pick.valid := false;
+  endif;
+  if !grant.valid | pop then
+    grant := pick;
+  endif;
+  pick := next_pick;
+
+  if !fr_out.valid | fr_take then
+    if fr_skid.valid then
+      fr_out := fr_skid;
+    elsif read_advance then
+      fr_out := flag_read;
+    else
+      clear_write(fr_out);
+    endif;
+    clear_write(fr_skid);
+  elsif read_advance then
+    fr_skid := flag_read;
+  endif;
+  if pop then
+    flag_read := popped;
+  elsif read_advance then
+    clear_write(flag_read);
+  endif;
+
+  -- the push stage joins its domain's list
+  if push_stage.valid then
+    flag_queue[flag_count] := push_stage;
+    flag_count := flag_count + 1;
+  endif;
+  if taken.valid & west.kind = FLAG & !bypass then
+    push_stage := taken;
+  else
+    clear_write(push_stage);
   endif;
 
   -- ack read stage: acked and copy B are read now, so copy B being written
@@ -462,7 +968,17 @@ begin
     unreported[report_domain] := unreported[report_domain] - 1;
   endif;
 
-  ---- slice
+  if next_issue_valid then
+    issue.valid := true;
+    issue.domain := next_issue_domain;
+    issue.epoch := next_issue_epoch;
+    issue.read_a := next_read_a;
+  else
+    undefine issue;
+    issue.valid := false;
+  endif;
+
+  ---- slice 0
 
   -- GO completion: clear pending, wake snoops, retire
   for w: way_t do cleared[w] := false; endfor;
@@ -471,7 +987,7 @@ begin
   if go_done.valid then
     way := go_done.way;
     assert pending[way] "GO completion for a way that is not pending";
-    assert go_done.word = owner[way] "GO read the word of another write";
+    assert go_done.word = owner[way].word "GO read the word of another write";
     cleared[way] := true;
     retire.valid := true;
     retire.domain := go_done.word.domain;
@@ -531,7 +1047,7 @@ begin
         endif;
       endif;
       s.mask[w] := match;
-      assert match = (pending[w] & !cleared[w] & owner[w].line = s.line) "snoop compare picked the wrong word";
+      assert match = (pending[w] & !cleared[w] & owner[w].word.line = s.line) "snoop compare picked the wrong word";
     endfor;
     s.waited := !mask_empty(s);
     s.hit := s.waited;
@@ -647,19 +1163,22 @@ begin
   for w: way_t do
     if cleared[w] then
       pending[w] := false;
-      undefine owner[w];
+      clear_write(owner[w]);
     endif;
   endfor;
 
-  -- issued write leaves east; the host holds its tag until it sends the GO
+  -- issued write leaves east through the merge; the host holds its tag
+  -- until it sends the GO
   if iw_out.valid then
     assert !host_pending[iw_out.way] "issued write for a tag the host holds";
+    leave_east(owner[iw_out.way]);
     host_pending[iw_out.way] := true;
     undefine iw_out;
     iw_out.valid := false;
   endif;
 
   -- allocation: first free way, entry into the write buffer, tag east
+  popped_input := false;
   if slice_in_count > 0 & write_buffer_count < WRITE_BUFFER_DEPTH then
     free_found := false;
     for w: way_t do
@@ -675,51 +1194,163 @@ begin
       pending[way] := true;
       owner[way] := slice_in[0];
       write_buffer[write_buffer_count].way := way;
-      write_buffer[write_buffer_count].word := slice_in[0];
+      write_buffer[write_buffer_count].word := slice_in[0].word;
       write_buffer_count := write_buffer_count + 1;
       iw_out.valid := true;
       iw_out.way := way;
       for i := 0 to SLICE_IN_DEPTH-1 do
-        if i + 1 < slice_in_count then slice_in[i] := slice_in[i+1]; else undefine slice_in[i]; endif;
+        if i + 1 < slice_in_count then slice_in[i] := slice_in[i+1]; else clear_write(slice_in[i]); endif;
       endfor;
       slice_in_count := slice_in_count - 1;
+      popped_input := true;
     endif;
   endif;
 
-  -- write stage output into the slice input
-  if issue_write.valid then
+  -- steered write into the slice input
+  if steered.valid & go_slice = 0 then
     if slice_in_count = SLICE_IN_DEPTH then error "write into a full slice input"; endif;
-    slice_in[slice_in_count] := issue.word;
+    slice_in[slice_in_count] := steered;
     slice_in_count := slice_in_count + 1;
-  endif;
-
-  -- pipeline registers
-  if next_issue_valid then
-    issue.valid := true;
-    issue.word := next_word;
-    issue.read_a := next_read_a;
-  else
-    undefine issue;
-    issue.valid := false;
   endif;
 
   -- GO input from the host, refused while the GO queue stays full
   if go != 0 & go_queue_count < GO_QUEUE_DEPTH then
     way := go - 1;
-    d := owner[way].domain;
-    e := owner[way].epoch;
+    d := owner[way].word.domain;
+    e := owner[way].word.epoch;
     unobserved[d][e] := unobserved[d][e] - 1;
     host_pending[way] := false;
     go_queue[go_queue_count] := way;
     go_queue_count := go_queue_count + 1;
   endif;
 
+  ---- slice 1: issue east, then GO and retire when slice 0 retires nothing
+
+  if step & !other.issued then
+    leave_east(other.write);
+    other.issued := true;
+  elsif step & !retire.valid then
+    d := other.write.word.domain;
+    e := other.write.word.epoch;
+    unobserved[d][e] := unobserved[d][e] - 1;
+    retire.valid := true;
+    retire.domain := d;
+    retire.epoch := e;
+    undefine other;
+    other.valid := false;
+  endif;
+  if steered.valid & go_slice != 0 then
+    if other.valid then error "write into a full slice input"; endif;
+    other.valid := true;
+    other.issued := false;
+    other.write := steered;
+  endif;
+
+  ---- top registers
+
+  -- release buffers and release order
+  if steer_flag then
+    for i := 0 to RELEASE_DEPTH-1 do
+      if i + 1 < RELEASE_DEPTH then release[go_slice][i] := release[go_slice][i+1]; endif;
+    endfor;
+    clear_write(release[go_slice][RELEASE_DEPTH-1]);
+    release_count[go_slice] := release_count[go_slice] - 1;
+    for i := 0 to SLICES*RELEASE_DEPTH-1 do
+      if i + 1 < order_count then release_order[i] := release_order[i+1]; else undefine release_order[i]; endif;
+    endfor;
+    order_count := order_count - 1;
+  endif;
+  -- the age counter is left out: a flag that was buffered before this edge
+  -- may reach the limit at any edge from now on
+  if order_count > 0 then
+    if steer_flag then
+      release_aged := age;
+    else
+      release_aged := release_aged | age;
+    endif;
+  else
+    release_aged := false;
+  endif;
+  if fr_take then
+    release[delivered.slice][release_count[delivered.slice]] := delivered;
+    release_count[delivered.slice] := release_count[delivered.slice] + 1;
+    release_order[order_count] := delivered.slice;
+    order_count := order_count + 1;
+  endif;
+
+  -- domain check one cycle ahead: the flag entering now and the flags that
+  -- the slices hold now, against each buffer head as it will be
+  for t: slice_t do
+    if release_count[t] > 0 then
+      next_domain := release[t][0].word.domain;
+      head_blocked[t] := DOMAIN_CHECK_SEES_ENTRY & steered.valid & steered.word.flag & steered.word.domain = next_domain;
+      for u: slice_t do
+        if holding[u] & held_domain[u] = next_domain then head_blocked[t] := true; endif;
+      endfor;
+    else
+      head_blocked[t] := false;
+    endif;
+  endfor;
+
+  stalled := is_waiting;
+  released := released + (pop ? 1 : 0) - (fr_done ? 1 : 0);
+  fr_done := steer_flag;
+  for t: slice_t do
+    if entered[t] then
+      holding[t] := true;
+      held_domain[t] := steered.word.domain;
+    elsif holding[t] & issued[t] then
+      holding[t] := false;
+      undefine held_domain[t];
+    endif;
+  endfor;
+  credit_count := credit_count - (steered.valid & go_slice = 0 ? 1 : 0) + (credit_return ? 1 : 0);
+  credit_return := popped_input;
+
+  -- the counts are compared only for equality, so a slot shifted by its
+  -- acked count behaves the same, and a free way's word is never read
+  -- while the GO read has its bypass and no snoop looks
+  if REDUCE_STATE then
+    for dd: domain_t do for ee: epoch_t do
+      value := acked[dd][ee];
+      if value != 0 then
+        acked[dd][ee] := 0;
+        copy_a[dd][ee] := (copy_a[dd][ee] + COUNT_MOD - value) % COUNT_MOD;
+        copy_b[dd][ee] := (copy_b[dd][ee] + COUNT_MOD - value) % COUNT_MOD;
+        if issue.valid & issue.domain = dd & issue.epoch = ee then
+          issue.read_a := (issue.read_a + COUNT_MOD - value) % COUNT_MOD;
+        endif;
+        if issue_last.valid & issue_last.domain = dd & issue_last.epoch = ee then
+          issue_last.value := (issue_last.value + COUNT_MOD - value) % COUNT_MOD;
+        endif;
+        if ack.valid & ack.domain = dd & ack.epoch = ee then
+          ack.read_acked := (ack.read_acked + COUNT_MOD - value) % COUNT_MOD;
+          ack.read_b := (ack.read_b + COUNT_MOD - value) % COUNT_MOD;
+        endif;
+        if ack_last.valid & ack_last.domain = dd & ack_last.epoch = ee then
+          ack_last.value := (ack_last.value + COUNT_MOD - value) % COUNT_MOD;
+        endif;
+      endif;
+    endfor; endfor;
+    if GO_READ_BYPASS & !SNOOP_TRAFFIC then
+      for w: way_t do
+        if !pending[w] & buffered_index(w) = WRITE_BUFFER_DEPTH then
+          macro[w].line := 0;
+          macro[w].domain := 0;
+          macro[w].epoch := 0;
+          macro[w].flag := false;
+        endif;
+      endfor;
+    endif;
+  endif;
+
   -- descriptor input, refused while the west register stays full
   if kind != 0 & !next_west_valid then
     west.valid := true;
-    west.fence := kind = 2;
+    west.kind := (kind = 1 ? PLAIN : (kind = 2 ? FENCE : FLAG));
     west.domain := domain;
-    if kind = 1 then west.line := line; else undefine west.line; endif;
+    west.slice := slice;
+    if kind = 2 then undefine west.line; else west.line := line; endif;
   elsif !next_west_valid then
     undefine west;
     west.valid := false;
@@ -740,7 +1371,7 @@ invariant "copies A and B agree"
 
 invariant "each pending way has one owner"
   forall w: way_t do
-    pending[w] = !isundefined(owner[w].line) &
+    pending[w] = owner[w].valid &
     (host_pending[w] -> pending[w])
   endforall;
 
@@ -752,28 +1383,69 @@ invariant "balanced bit of a closed epoch is exact"
     balanced[d][e] = (unacked[d][e] = 0)
   endforall endforall;
 
+invariant "write credits conserved"
+  credit_count + slice_in_count + (credit_return ? 1 : 0) = SLICE_IN_DEPTH;
+
+invariant "release count covers the flags between pop and their slice"
+  released = (flag_read.valid ? 1 : 0) + (fr_out.valid ? 1 : 0) + (fr_skid.valid ? 1 : 0) + order_count +
+             (fr_done ? 1 : 0);
+
+invariant "a slice holds at most one flag"
+  !ONE_FLAG_PER_SLICE |
+  forall t: slice_t do slice_flags(t) <= 1 endforall;
+
+invariant "no two slices hold flags of one domain"
+  !ONE_SLICE_PER_DOMAIN |
+  forall d: domain_t do forall t: slice_t do forall u: slice_t do
+    t != u -> !(slice_holds_domain(t, d) & slice_holds_domain(u, d))
+  endforall endforall endforall;
+
+invariant "flag bit of a slice names its flag"
+  !ONE_FLAG_PER_SLICE |
+  forall t: slice_t do
+    holding[t] = (slice_flags(t) > 0) &
+    (holding[t] -> slice_holds_domain(t, held_domain[t]))
+  endforall;
+
 cover "GO read of a way whose entry is still in the write buffer"
   !SNOOP_TRAFFIC | (go_queue_count > 0 & buffered_index(go_queue[0]) < WRITE_BUFFER_DEPTH);
 
 cover "issue update forwarded to the next update of its slot"
-  issue.valid & issue_last.valid & issue_last.domain = issue.word.domain & issue_last.epoch = issue.word.epoch;
+  issue.valid & issue_last.valid & issue_last.domain = issue.domain & issue_last.epoch = issue.epoch;
 
 cover "ack update forwarded to the next update of its slot"
-  ack.valid & ack_last.valid & ack_last.domain = ack.domain & ack_last.epoch = ack.epoch;
+  (SLICES = 1 & WAYS = 1) | ack.valid & ack_last.valid & ack_last.domain = ack.domain & ack_last.epoch = ack.epoch;
 
 cover "ack read while the issue pipeline writes copy B of its slot"
-  retire.valid & issue.valid & issue.word.domain = retire.domain & issue.word.epoch = retire.epoch;
+  retire.valid & issue.valid & issue.domain = retire.domain & issue.epoch = retire.epoch;
 
 cover "three closed epochs in one domain"
   !FENCE_TRAFFIC | exists d: domain_t do closed_epochs(d) + unreported[d] = EPOCHS-1 endexists;
 
--- deadlock: with the inputs idle apart from GOs and fc_ready, some register
--- changes in the next cycle until the tracker is empty
+cover "free flag taken onto is_*"
+  !FLAG_TRAFFIC | !FLAG_BYPASS | is_flag(is_out) | is_flag(is_skid);
+
+cover "released flag entered its slice"
+  !FLAG_TRAFFIC | fr_done;
+
+cover "aged flag next while is_* holds a write"
+  !FLAG_TRAFFIC | (order_count > 0 & release_aged & is_out.valid);
+
+cover "write behind a flag in the slice input"
+  !FLAG_TRAFFIC | SLICE_IN_DEPTH = 1 | (slice_in_count > 1 & slice_in[0].word.flag);
+
+cover "flag in the skid entry"
+  !FLAG_TRAFFIC | !FLAG_BYPASS | is_flag(is_skid);
+
+-- deadlock: with the inputs idle apart from GOs, fc_ready, ageing and
+-- slice 1, some register changes in the next cycle until the tracker is empty
 
 function quiescent(): boolean;
 begin
-  return !west.valid & !issue.valid & slice_in_count = 0 & write_buffer_count = 0 &
-    (forall w: way_t do !pending[w] endforall) & !retire.valid & !ack.valid &
+  return !west.valid & !is_out.valid & !is_skid.valid & !issue.valid & slice_in_count = 0 &
+    write_buffer_count = 0 & (forall w: way_t do !pending[w] endforall) & !retire.valid & !ack.valid &
+    !push_stage.valid & flag_count = 0 & !flag_read.valid & !fr_out.valid & order_count = 0 &
+    !pick.valid & !grant.valid & !other.valid & !fr_done &
     snoops_in_block() = 0 & !completion.valid &
     (forall d: domain_t do head[d] = tail[d] & unreported[d] = 0 endforall);
 end;
@@ -781,9 +1453,12 @@ end;
 function can_progress(): boolean;
 begin
   return
-    (west.valid & (west.fence -> closed_epochs(west.domain) + unreported[west.domain] < EPOCHS-1) &
-     (!west.fence -> slice_in_count + writes_in_flight() < SLICE_IN_DEPTH)) |
-    issue.valid | retire.valid | ack.valid | go_done.valid | iw_out.valid |
+    west_accept() | issue.valid | retire.valid | ack.valid | go_done.valid | iw_out.valid |
+    plain_go() | flag_go() | (order_count > 0 & !release_aged) | fr_done | credit_return |
+    push_stage.valid | pick.valid | grant.valid | flag_read.valid |
+    (fr_out.valid & release_count[fr_out.slice] < RELEASE_DEPTH) |
+    (exists d: domain_t do flag_request(d) endexists) |
+    other.valid |
     (slice_in_count > 0 & write_buffer_count < WRITE_BUFFER_DEPTH & exists w: way_t do !pending[w] endexists) |
     write_buffer_count > 0 | go_queue_count > 0 |
     (exists w: way_t do host_pending[w] endexists) |
