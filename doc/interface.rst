@@ -511,8 +511,14 @@ The conflict buffer holds four writes. A ninth write to one set within a round t
 pending in the set and four in the buffer, waits at its slice's input, and because descriptors are
 taken in order the descriptor input stops at the next write for that slice until a GO of that set
 returns. Spread addresses put about 0.5 writes into one set in a round trip of 512 cycles, so a stream
-meets this only when it writes one set or one line that often, as the link run's full-set phase does
-(``runs/bench_link_full_set.rst``).
+meets this only when it writes one set or one line that often, as the link run's full-set phase does.
+
+Such a stream gets no descriptor taken from the stop until the first GO of that set returns, which is
+at most one round trip after the set's first write. Over the same round trip it gets the descriptors
+taken before the stop. In the link run's full-set phase (round trip of 512 cycles, directed writes
+and random writes at one descriptor a cycle), the descriptor rate over cycles 200 to 500 of the phase
+was 89.67%, 47.00% and 15.33% at seeds 5, 8 and 9, against 99% or more at the other 27 seeds (Link
+run, full-set phase, run record).
 
 Flags of one domain leave in intake order. Flags of different domains to one line leave in any order.
 

@@ -69,8 +69,8 @@ runs of ``+test=latency`` added.
 
 The workload no longer stops behind a flag. The link run's misses are the full-set phase, in which one
 set already holds its four ways and three conflict entries and random writes fill the fourth entry
-(``runs/bench_link_full_set.rst``). Which seeds miss moves with the random traffic of that phase, which
-the flag change shifts, so seed 9 is new and 16 and 24 pass.
+(Link run, full-set phase). Which seeds miss moves with the random traffic of that phase, which
+the flag change shifts, so seeds 8 and 9 are new and 16 and 24 pass.
 
 Intermediate versions of the change failed and were not committed beyond the first:
 

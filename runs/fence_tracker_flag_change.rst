@@ -10,8 +10,9 @@ missed by up to 13.6 ps and 12 ps. All runs used 7 threads a revision.
 First synthesis of the flag change
 ----------------------------------
 
-The first version compared the head of the release order with the flags held in the slices in the
-cycle in which the flag entered. Placement read the path from the release order's head register
+The first version (runs ``fence_tracker-20261225-0908`` and ``fence_tracker_rev2-20261225-0908``,
+7,149 cells after synthesis) compared the head of the release order with the flags held in the slices
+in the cycle in which the flag entered. Placement read the path from the release order's head register
 through that compare into ``u_slice0/wr_valid`` 45.4 ps short at SS, on the views with their setup
 arcs scaled by 1.15:
 
@@ -25,7 +26,8 @@ arcs scaled by 1.15:
 
 The clock-tree stage started its repair at -150.4 ps on 133 endpoints and was stopped. The compare
 now feeds a register for each buffer head as it will be after the edge, and the placement of the
-next synthesis read +20 ps (``runs/bench_seed_sweep.rst`` has the versions that failed the bench).
+next synthesis (``fence_tracker-20261225-0952``, 7,353 cells) read +20 ps (Bench seed sweep, run
+record, has the versions that failed the bench).
 
 Hold margin on the input ports
 ------------------------------

@@ -66,7 +66,8 @@ threshold. The routed-layout hold repair now slows the launching flop instead, w
 more than 100 ps of setup.
 
 A refresh of the partitions' stage stamps after the script edits rebuilt the clock tree and global
-route of both partitions once (at 4 threads). Their figures repeat those of the signed-off runs
+route of both partitions once (at 4 threads, runs ``line_slice-20261225-0433`` and ``-0436``,
+``epoch_engine-20261225-0445`` and ``-0448``). Their figures repeat those of the signed-off runs
 exactly (``line_slice`` groute -0.018 ns and 30,213 cells, ``epoch_engine`` groute +0.008 ns and
 42,005 cells), and their routed and final databases were not rebuilt.
 
@@ -135,7 +136,7 @@ of both paths were already RVT. The rows stand in ``signoff/pending``. A hold ma
 at the top ahead of routing, or hold buffers in the routed-layout repair, is the next step; neither
 was run.
 
-A fifth rebuild raised the top's hold margin ahead of routing from 10 ps to 30 ps and the slew margin
+A fifth rebuild (``fence_tracker-20261225-0722`` and ``fence_tracker_rev2-20261225-0723``) raised the top's hold margin ahead of routing from 10 ps to 30 ps and the slew margin
 from 25 to 35. After the clock tree, hold repair had inserted 2,791 buffers and reached the buffer cap
 (``RSZ-0060``) with -37 ps left at FF, and setup had fallen to +8 ps. Global routing repaired the
 rest (+20 ps setup, +30 ps hold at FF) with 17,582 cells against 14,959, and the run was stopped in

@@ -4,7 +4,7 @@ Top routed
 The top was taken to GDS three times on the partitions' final views. The first routed pass
 (``fence_tracker-20261224-0829`` to the global route, ``-0845`` for the detailed route and repair)
 followed three changes to the floorplan and the clock, after the first tree had missed setup by
-0.562 ns and hold by 0.361 ns (``runs/fence_tracker_cts.rst``).
+0.562 ns and hold by 0.361 ns (Top clock tree, first pass).
 
 West column
 -----------
@@ -34,8 +34,8 @@ branches' mean arrivals came out between 479 and 491 ps at SS:
    branch arrivals after padding: south 481.6 column 487.4 west 479.0 east 491.0 ...
 
 Each unit of the top also takes its reset from a register copy of its own, so that no one flop drives
-every reset and clock-gate enable (RTL change after freeze, from the reset fan-out path of -208 ps in
-``runs/fence_tracker_cts.rst``).
+every reset and clock-gate enable (RTL change after freeze, from the reset fan-out path of -208 ps in the
+run record Top clock tree, first pass).
 
 First routed pass and its sign-off
 ----------------------------------
@@ -52,7 +52,7 @@ levels and record items. The second pass changed:
 * the reset ports held deasserted in shift by case analysis (a ``set_max_delay`` of the shift period
   there broke the specification's bound of 1.25 ns on every ``set_max_delay``),
 * M8 and M9 straps at 2.0 um and 10.8 and 12.5 um, and the bump rows centred on the straps
-  (``runs/top_power_grid.rst``).
+  (Top power grid and bumps).
 
 Second pass
 -----------
@@ -94,7 +94,7 @@ is 141.2 ps, and the paths' cells are now all at the slowest threshold. The cloc
 error registers was also in the first sign-off of this layout, before the repair: the tree put the
 two registers, fixed at the north end of the east strip, on a leaf 90 um to their south.
 
-The drop is the tool's (``runs/top_power_grid.rst``), and ``levels`` fails because the partitions'
+The drop is the tool's (Top power grid and bumps), and ``levels`` fails because the partitions'
 last runs failed on pending rows that no longer failed, since removed. The top had no row in
 ``runs/signoff.csv``.
 

@@ -1,5 +1,5 @@
-Clean sign-off run of release 1.0
-=================================
+Clean sign-off run at 0a68e61
+=============================
 
 Commit ``0a68e61`` was cloned into an empty folder, beside the locked limits, and
 ``make signoff SIGNOFF_FLAGS=--record`` ran there with nothing else on the machine, from 2026-12-26

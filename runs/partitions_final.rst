@@ -86,7 +86,7 @@ partition's hold worse than the partition alone, so the flat run decides whether
 Whole runs with the new testbench
 ---------------------------------
 
-After the testbench gained the checks of ``runs/mutants_second_pass.rst`` and the obsolete pending
+After the testbench gained the checks of the run record Mutants after the packed snoop queue and the obsolete pending
 rows were removed, both partitions were judged again in full (4 jobs each, same databases):
 
 .. code-block:: text

@@ -17,7 +17,7 @@ its M6 supply pins (230 vias a net on each slice, 200 on the engine). ``scripts/
 the same grid, resistances and bump points with the current spread evenly over those vias. Run with
 one tap at each centre in place of the vias, it gives sign-off's figures exactly (66.9 mV, 9.56% on
 VDD, and 61.6 mV, 8.80% on VSS), so only the way the current enters differs. The sign-off item stays
-open with the reason 'tool:' in the pending list, and ``make top-ir`` stands in for it.
+open with the reason 'tool:' in the pending list, and ``make top-ir-fence_tracker`` stands in for it.
 
 With the current at the vias, the first layout still dropped 3.40% on VDD (at a tap of ``u_slice0``
 near the north-east corner) and 2.38% on VSS. Two causes were found. The bump rows started half a
@@ -46,7 +46,7 @@ partitions' power only (188 mW):
 
 The top's cells alone dropped 0.67% on VDD and 0.85% on VSS on the first layout, at clock buffers in
 the south-west. On the rebuilt and routed top (``fence_tracker-20261224-1723``), with the top's cells
-and the partitions together (192 mW), ``make top-ir`` gives:
+and the partitions together (192 mW), ``make top-ir-fence_tracker`` gives:
 
 .. code-block:: text
 
@@ -69,7 +69,7 @@ Sign-off 1.6d
 -------------
 
 Sign-off 1.6d's drop check, run alone on the routed top (``signoff run --only ir``), passed at 1.41% on
-VDD and 1.06% on VSS, and the pending row and ``make top-ir`` were withdrawn on that figure. The run had
+VDD and 1.06% on VSS, and the pending row and ``make top-ir-fence_tracker`` were withdrawn on that figure. The run had
 no power check, so the partitions' power was left out. The full run on the rebuilt top
 (``fence_tracker-20261224-2101``) again puts each partition's power at its centre:
 

@@ -22,11 +22,11 @@ and the free north tenth. The partitions are drawn as their outlines.
 
 Release 1.0 is commit `451f678`. Its `make signoff` ran from a clean checkout, beside the locked
 limits and with nothing else on the machine, and `signoff run --release` ran on each partition of the
-same build, beside the tops' builds (`runs/make_signoff_pin_step.rst`). The tops' release runs followed
+same build, beside the tops' builds (Clean sign-off run with the pin step, run record). The tops' release runs followed
 in the same checkout, and `make handoff` and `make handoff-check` after them. The design is **not signed off** in full: both partitions give SIGNOFF PASS, also under the
 release bars, and both tops give SIGNOFF OPEN with only the static drop check open, which the project
-takes as a fault of the tool. The runs at `0a68e61` (`runs/make_signoff_clean.rst`) and `bfd8a17`
-(`runs/make_signoff_release.rst`) gave the same layouts and figures.
+takes as a fault of the tool. The runs at `0a68e61` (Clean sign-off run at 0a68e61) and `bfd8a17`
+(Release run from a clean checkout) gave the same layouts and figures.
 
 | Level | `make signoff` at `451f678` | `signoff run --release` |
 |---|---|---|
@@ -53,20 +53,20 @@ The project's own checks in the same run:
 `make signoff` ended "not signed off", for the tops' open `ir` rows alone. Every own check passed in the run itself.
 
 The tops' flow scales the partitions' setup arcs from global placement on
-(`runs/fence_tracker_steering_placement.rst`), which moved the steering for `u_slice0` next to its
+(Steering placement against the views, run record), which moved the steering for `u_slice0` next to its
 pins and closed flat timing (func SS setup was -17.8 ps on the layout before). The earlier round of
-the flag change and its sign-off figures are in `runs/fence_tracker_flag_change.rst`.
+the flag change and its sign-off figures are in the run record Tops after the flag change.
 
 Sign-off's static drop check puts each partition's whole power at one node at the partition's centre
 and reads 5.05% on VDD and 4.92% on VSS at the top, against 2.0%, again in the runs above. The project
 takes this as a fault of the tool for this design: the row stands in `signoff/pending` with the
 reason 'tool:', and `make top-ir-TOP` stands in for the check with the current at the partitions'
-supply vias (`runs/top_power_grid.rst`).
+supply vias (Top power grid and bumps, run record).
 
 The second revision cedes the north tenth of the outline (26.19 um of 259.74 um) and keeps every pin
 of the base revision in place, the error outputs moved down to the new north edge. Its partitions are
 the same GDS files, and its RTL is the base revision's, so both latency bounds are unchanged
-(`doc/floorplan.rst`, section Second revision).
+(Floorplan, Second revision).
 
 RTL freeze is declared at commit "Partitions register their reset at the port, since placement showed
 rst_n fan-out paths 134 ps short in the engine" (`1f98410`). Changes after freeze, each with its
@@ -74,14 +74,14 @@ reason:
 
 | Commit | Change | Reason |
 |---|---|---|
-| `f55d69c` | each unit of the top takes the core reset from a register copy of its own | the top's first tree missed setup by 0.56 ns on the core reset's fan-out to the clock gates (review L-08, `runs/fence_tracker_cts.rst`) |
+| `f55d69c` | each unit of the top takes the core reset from a register copy of its own | the top's first tree missed setup by 0.56 ns on the core reset's fan-out to the clock gates (review L-08, Top clock tree, first pass, run record) |
 | `ef5000f` | the slice's snoop-queue arrays packed | sign-off's `rtl` check found 219 registers named differently from the RTL, because synthesis took the unpacked arrays as memories |
-| `cd1c8e5`, `21f50a5` | flags no longer leave east in one order over all slices: no two slices hold flags of one domain, the merge takes flags freely, released flags stay out of the slices after a cycle in which `is_*` waited, and the domain check is registered | review L-07: a flag waiting for a way stopped every slice, and the workload's write rate was 97.35% and 98.09% at seeds 20 and 7 of 30; now 99.33% or more at seeds 1 to 30 (`runs/bench_seed_sweep.rst`) |
+| `cd1c8e5`, `21f50a5` | flags no longer leave east in one order over all slices: no two slices hold flags of one domain, the merge takes flags freely, released flags stay out of the slices after a cycle in which `is_*` waited, and the domain check is registered | review L-07: a flag waiting for a way stopped every slice, and the workload's write rate was 97.35% and 98.09% at seeds 20 and 7 of 30; now 99.33% or more at seeds 1 to 30 (Bench seed sweep, run record) |
 
 The change touched only the top's RTL, so the partitions keep their signed-off layouts and both
-revisions were rebuilt from synthesis. It had a review of its own (`doc/design_review.rst`, rows F-1
+revisions were rebuilt from synthesis. It had a review of its own (Design review, rows F-1
 to F-10), and the message model was extended to two slices and the engine's skid entry
-(`doc/protocol_models.rst`).
+(Protocol models).
 
 Outlines at the stated utilization (cells and macros over the core, from the routed DEF):
 
@@ -92,26 +92,29 @@ Outlines at the stated utilization (cells and macros over the core, from the rou
 | `fence_tracker` | 332.586 x 259.740, with a north reserve of 26.19 | 87.4% (own cells and partitions) | 86,386 of at most 86,390 |
 | `fence_tracker_rev2` | 332.586 x 233.550 | 87.4% at global route (own cells and partitions) | 77,675 of at most 77,676 (its own goal) |
 
-Figures name the run that made them (rows of `runs/runs.csv`, records in `runs/`). The macros have
-typical-only Liberty views, so every figure on a macro path is an estimate.
+Figures name the run that made them (rows of `runs/runs.csv`, records in `runs/`). The SRAM and
+register-file macros have one typical Liberty view, which the flow and sign-off use at SS, TT and FF
+alike. The timing, slew and power figures below therefore rest on it in part and are marked as
+estimates, and so are the partitions' and tops' Liberty views and every figure of the integration
+notes that comes from them.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Write rate, spread addresses | at least 99% | 99.33% to 99.65% over seeds 1 to 30 (99.42% at seed 1) | bench `+test=workload`, `runs/bench_seed_sweep.rst` |
-| GO rate | at least 99% | 99.34% or more over seeds 1 to 30 | bench `+test=workload` |
-| Plain write, west to east | at most 7 cycles | 4 at every seed | bench `+test=latency` |
-| Snoop miss, east to east | at most 6 cycles | 5 at every seed | bench `+test=latency` |
-| Setup, every mode and corner, routed | met | partitions +0.013 and +0.011 ns; base top +0.0129 ns in sign-off; flat +0.0098 ns (base) and +0.0111 ns (second revision) at SS | release run (`runs/make_signoff_pin_step.rst`) |
-| Hold, every mode and corner, routed | met | partitions +0.003 and +0.006 ns; base top +0.0101 ns at FF in sign-off; flat +0.0275 ns at SS and +0.0061 ns at FF on both revisions | release run |
-| Slew | Liberty's 320 ps, clock pins 60 ps at TT, partition inputs 60 ps | met in the partitions and in the base top's sign-off | same |
-| Utilization | 52% slices, 54% engine | 53.4%, 55.4% routed | `make check-final-LEVEL` |
-| Channel between partitions | at most 12 um | 10.80 um (west), 2.14 to 2.18 um (between slices), routed | `make check-final-fence_tracker` |
-| SLVT share of cells | at most 35% | 14.8%, 11.0% in the partitions, 7.5% of the base top's 11,346 cells | same, `runs/runs.csv` |
-| Static IR drop | 1.0% each partition, 2.0% top | 0.431% slice, 0.523% engine; top 5.05% and 4.92% by sign-off's solver (a fault of the tool), 1.03% and 1.09% by `make top-ir-TOP` | release run, `runs/top_power_grid.rst` |
-| Coverage, lines and branches | at least 90% | 100% of lines and branches at every level | `signoff run` |
-| Mutants caught (bars 85% of all, 70% of control) | every level | `line_slice` 30 and 17 of 30 and 20 with its own testbench as an extra bench, 29 and 15 by the design's bench alone (what a release counts), `epoch_engine` 29 and 20, `fence_tracker` 30 and 20 | release run, `runs/mutants_slice_bench.rst`, `runs/mutants_second_pass.rst`, `runs/mutants_third_pass.rst` |
-| Scan chains | 12 | 12 stitched; every chain shifts on the final netlists (3,586 and 5,425 bits in the partitions, 1,699 in each top) | release run, `make scan-shift-LEVEL` |
-| Cells, placed total | about 111,000 (estimate) | about 179,000 (4 x 30,213, 42,005, 16,611) | routed levels |
+| Write rate, spread addresses | at least 99% | 99.33% to 99.65% over seeds 1 to 30 (99.42% at seed 1) | 30-seed sweep on the RTL of `21f50a5`, which `451f678` keeps (Bench seed sweep, run record); seed 1 again in `make signoff` at `451f678` |
+| GO rate | at least 99% | 99.34% or more over seeds 1 to 30 | the same sweep; 99.43% at seed 1 in `make signoff` at `451f678` |
+| Plain write, west to east | at most 7 cycles | 4 at every seed | `+test=latency` at seeds 1 to 30 in the same sweep |
+| Snoop miss, east to east | at most 6 cycles | 5 at every seed | the same |
+| Setup, every mode and corner, routed (estimate) | met | partitions +0.013 and +0.011 ns; base top +0.0129 ns in sign-off; flat +0.0098 ns (base) and +0.0111 ns (second revision) at SS | `make signoff` at `451f678` (Clean sign-off run with the pin step, run record), layouts `line_slice-20261226-1141`, `epoch_engine-20261226-1141`, `fence_tracker-20261226-1340` and `fence_tracker_rev2-20261226-1340` |
+| Hold, every mode and corner, routed (estimate) | met | partitions +0.003 and +0.006 ns; base top +0.0101 ns at FF in sign-off; flat +0.0275 ns at SS and +0.0061 ns at FF on both revisions | the same run and layouts |
+| Slew (estimate) | Liberty's 320 ps, clock pins 60 ps at TT, partition inputs 60 ps | met at every level in sign-off, at SS, TT and FF in func and shift (worst partition input 56.4 ps at SS) | the same run and layouts |
+| Utilization | 52% slices, 54% engine | 53.4%, 55.4% routed | `make check-final-LEVEL` in `make signoff` at `451f678`, layouts `line_slice-20261226-1141` and `epoch_engine-20261226-1141` |
+| Channel between partitions | at most 12 um | 10.80 um (west), 2.14 to 2.18 um (between slices), routed | `make check-final-fence_tracker` in `make signoff` at `451f678`, layout `fence_tracker-20261226-1340` |
+| SLVT share of cells | at most 35% | 14.8% and 11.0% in the partitions, 5.1% of the base top's 16,611 cells | `make check-final-LEVEL` in `make signoff` at `451f678`, the same layouts |
+| Static IR drop (estimate, from the typical power) | 1.0% each partition, 2.0% top | 0.431% slice, 0.523% engine; top 5.05% and 4.92% by sign-off's solver (a fault of the tool), 1.03% and 1.09% by `make top-ir-TOP` | `make signoff` at `451f678`, the same layouts (Top power grid and bumps, run record) |
+| Coverage, lines and branches | at least 90% | 100% of lines and branches at every level | sign-off's `coverage` in `make signoff` at `451f678` |
+| Mutants caught (bars 85% of all, 70% of control) | every level | `line_slice` 30 and 17 of 30 and 20 with its own testbench as an extra bench, 29 and 15 by the design's bench alone (what a release counts), `epoch_engine` 29 and 20, `fence_tracker` 30 and 20 | `make signoff` at `451f678` and its release runs (Mutants with the slice testbench, Mutants after the packed snoop queue and Mutants of the top after the flag change, run records) |
+| Scan chains | 12 | 12 stitched; every chain shifts on the final netlists (3,586 and 5,425 bits in the partitions, 1,699 in each top) | `make scan-shift-LEVEL` in `make signoff` at `451f678`, the same layouts |
+| Cells, placed total | about 111,000 (estimate) | about 179,000 (4 x 30,213, 42,005, 16,611) | the routed layouts of `make signoff` at `451f678` (their `eco` rows in `runs/runs.csv`) |
 
 Cell counts are estimates in the specification. At the lowest accepted `SNOOP_QUEUE_DEPTH` (8) the
 placed total is still well above 111,000, mainly in the epoch engine (about 42,000 against 19,000)
@@ -126,17 +129,25 @@ These stay open in release 1.0.
   (5.05% on VDD and 4.92% on VSS against 2.0%), with `make top-ir-TOP` standing in (1.03% and 1.09%).
   It fails each top's release run.
 * The link run's rate check at seeds 5, 8 and 9 of 30: nine writes held in one set within a round trip
-  stop the in-order input (`runs/bench_link_full_set.rst`).
+  stop the in-order input (Link run, full-set phase, run record).
 * Review rows F-3 and F-10: a released flag whose domain already has a flag in a slice holds back the
   later released flags, and while a flag waits for a way every other flag loses the bypass (97.95% of
   the descriptor rate with one flag in 48 descriptors). Both rest in the epoch engine's rules.
-* Mutant survivors in the partitions' draws: `line_slice` 95, 105 and 110 and `epoch_engine` 6. With
-  the slice's own testbench as an extra bench, the slice catches 30 of 30 and 17 of
-  20; 95 and 110 are equivalent at the slice's ports and 105 needs a GO credit that the contract never
-  gives (`runs/mutants_slice_bench.rst`, and again in the run of release 1.0). The engine's own testbench, also an extra bench now, does
-  not reach 6, since a pop never reads the entry being written (`runs/unit_benches.rst`). An extra bench does not count at a release, where the slice
-  stays at 29 of 30 and 15 of 20 (`runs/mutants_second_pass.rst`).
-* The copy gate's registers of `hclk` spread over 98 ps.
+* Mutant survivors in the partitions' draws. At a release, which counts the design's bench alone,
+  `line_slice` keeps six (29 of 30 and 15 of 20, release run of `451f678`). Mutants 9 and 91 change
+  the upper entries of a slice's immediate-answer buffer, which holds eight answers. At the top, the
+  eight snoop credits and the two answers that the response merge holds leave at most six answers in a
+  slice, so only the slice's own testbench catches them. Mutant 101 keeps a slice's input buffer out
+  of reset, which shows only after a reset shorter than the eight-cycle minimum, and the slice's
+  testbench catches it with resets of one to three cycles. 95 and 110 are equivalent at the slice's
+  ports, and 105 needs a fifth GO credit, which the contract never gives. With the slice's testbench
+  as an extra bench the slice catches 30 of 30 and 17 of 20 (Mutants with the slice testbench, run
+  record). `epoch_engine` keeps 6 (29 of 30), which the engine's own testbench does not reach either,
+  since a pop never reads the entry being written (Unit testbenches of the engine and the register file, run record).
+* The 236 registers behind the copy gate of `hclk` reach their clock over 297 to 382 ps at SS, a
+  spread of 84.7 ps (layout `fence_tracker-20261226-1340`), because the tree builder gives that gate
+  one tree over registers strewn along the south and east strips. No target rests on it, and every
+  `hclk` path meets setup and hold in sign-off and in flat timing.
 
 ## Tools
 
@@ -156,12 +167,12 @@ simulation, the four-state reset simulation and the floorplan and layout checks 
 | Command | Result |
 |---|---|
 | `.ci/run` | the continuous-integration test, which runs `make ci` in a clean checkout with an empty HOME |
-| `make ci` | model test, four-state simulation, the register file's testbench, lock, design, bench and mutants of every level, `line_slice` through placement with its log and floorplan checks, and `signoff run --early` on each level |
+| `make ci` | model test, four-state simulation, the register file's testbench, lock, design, bench, coverage and mutants of `line_slice`, `epoch_engine` and `fence_tracker`, `line_slice` through placement with its log and floorplan checks, and `signoff run --early` on those three levels (the second revision has the base revision's RTL and testbench) |
 | `make signoff` | every level rebuilt to its GDS, the partitions side by side and then both revisions of the top, with the partitions' full `signoff run` beside the tops' builds; then the tops' two runs with the floorplan checks and the four-state simulation, then the checks that read sign-off's netlists, parasitics and power (scan shift, flat timing, the drop stand-in); `build/signoff/summary.txt` holds the outcome (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make release`, `release-run-LEVEL` | `signoff run --release` on every level, or on one, into `build/signoff/release_LEVEL` |
 | `make place`, `make gds-LEVEL` | every level through placement, or one level to its GDS |
 | `make synth-LEVEL`, `floorplan-`, `pdn-`, `global-place-`, `place-`, `cts-`, `groute-`, `final-`, `gds-`, `abstract-LEVEL` | one level through that stage |
-| `make function-LEVEL` | `signoff run` of lock, design, bench and mutants for one level |
+| `make function-LEVEL` | `signoff run` of lock, design, bench, coverage and mutants for one level |
 | `make four-state` | the four-state reset simulation of the RTL in Icarus |
 | `make unit-regs` | the register file's own testbench in Verilator (the partitions' own testbenches run as extra benches of their sign-off) |
 | `make scan-shift-LEVEL` | the scan shift simulation through every chain of a level's final netlist |
@@ -169,7 +180,7 @@ simulation, the four-state reset simulation and the floorplan and layout checks 
 | `make top-ir-TOP` | the top's static drop with each partition's current at its supply vias (`scripts/top_ir.tcl`), standing in for sign-off's check |
 | `make handoff`, `handoff-LEVEL` | the hand-off views of every level, or of one, in `build/handoff/LEVEL` (see the Integration notes) |
 | `make handoff-check`, `handoff-check-LEVEL` | the hand-off views read back in a fresh session (`scripts/handoff_readback.tcl`) |
-| `make pins-fence_tracker` | the base revision's pin order, which the second revision keeps (`flow/fence_tracker/pins.csv`) |
+| `make pins-fence_tracker` | the base revision's pin order from its routed layout, in `build/fence_tracker/pins.csv`; the second revision places its pins from the committed copy `flow/fence_tracker/pins.csv`, and its sign-off's `rebuilt` check compares the two |
 | `make check-floorplan-LEVEL`, `check-final-LEVEL` | `scripts/check_floorplan.py` on a placed or a routed level |
 | `make model` | the Murphi protocol models (outside CI) |
 
