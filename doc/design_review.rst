@@ -225,8 +225,8 @@ above.
      - Flags no longer leave east in one order over all slices. No two slices hold flags of one
        domain, a released flag enters only when its domain has none in the slices, and the merge
        takes a flag as soon as it reaches its slice's output (Top logic, Steering). The change had
-       the review below (rows F-1 to F-11).
-     - ``+test=workload`` at seeds 1, 7 and 20, the 30-seed sweep (``runs/bench_seed_sweep.rst``),
+       the review below (rows F-1 to F-10).
+     - ``+test=workload`` at seeds 1, 7 and 20, the 30-seed sweep (Bench seed sweep, run record),
        ``+test=flags`` case (c), message model
    * - L-08
      - The top's tree is balanced against the partitions' insertion delay (266 ps at SS in a slice),
@@ -241,7 +241,7 @@ above.
        early branches are padded to the latest, and clock gates are moved up their trees until
        their registers arrive with the plain ones (Floorplan, Clock tree).
      - ``+test=resets`` (ports during and after reset), the top's layout flow
-       (``runs/fence_tracker_route.rst``)
+       (Top routed, run record)
    * - L-09
      - The top samples ``desc_valid``, ``desc_ready``, ``fc_valid``, ``fc_ready`` and the
        descriptor's upper bits for its event counters, and buffers every west port. The pins and the
@@ -319,7 +319,12 @@ F-10 was found by the bench's case for L-07.
        specification cleared ways only from waiting masks, so the snoop could wait for ever.
      - low
      - The slice already clears the way from the mask being decided. The specification now says so.
-     - no directed test; the random runs reach the case only by chance (not measured)
+     - ``+test=slices`` (GO sweep): in every slice, a snoop to a line with one to three pending ways,
+       taken from four cycles before the GO of the last way to four after, and a second snoop behind
+       it. Each is answered in order, within 16 cycles, and with hit high only if taken before that
+       GO. The sweep fails unless a snoop taken at the edge of that GO is answered as a miss, which
+       only a clear in the cycle of its decision allows. Each run of the sweep has 12 such snoops, and
+       the other runs of the top's and the slice's run lists have none.
    * - F-7
      - If ``flag_inside`` reached the engine a cycle after ``fr_done`` had taken the flag out of the
        release count, a flag could skip the queue while a flag sat in a slice.
@@ -334,7 +339,10 @@ F-10 was found by the bench's case for L-07.
      - low
      - The interface now states that the ports fall at the first and second edges and that transfers
        there are dropped. The link layer is in reset with the core then.
-     - ``+test=resets`` checks the ports from the third cycle of a reset only
+     - ``+test=resets`` offers a descriptor of each type and the GO of a pending write at the first
+       and second edges of a core reset. It checks that ``desc_ready`` is still high at the first
+       edge and ``go_ready`` at both, that the ports are low from the third edge, and that nothing of
+       these transfers is issued, retired, completed, counted or flagged as an error after the reset.
    * - F-9
      - The first sizes of the floorplan came before the first synthesis and were too small for the
        measured cell counts.

@@ -338,8 +338,9 @@ entry and sends a retire (``rt_*``) to the epoch engine.
      - Ack pipeline in the engine
      - As in the ack pipeline table
 
-While the retire merge takes the slice's retires, a GO waits at edge 2 only for an entry write to
-the same macro, and then for one cycle at most, because the two take turns.
+While the retire merge takes the slice's retires, a GO that reads the macro waits at edge 2 for a
+snoop set read of its bank and for an entry write to the same bank, with which it takes turns. A GO
+whose entry is still in the write buffer takes its word from there and does not wait.
 
 The write-buffer bypass is needed because a GO can return before its own entry write has reached the
 macro (Design review, DR-01). A write that leaves east at once while snoops hold its bank, and whose GO
@@ -350,8 +351,8 @@ Macro schedule
 ~~~~~~~~~~~~~~
 
 In each cycle the macros of a slice serve one snoop lookup (the four macros of one bank), one entry
-write and one GO read, wherever these do not touch the same macro. The snoop lookup never waits. An
-entry write and a GO read that meet on one macro take turns. A snoop whose set has no pending way
+write and one GO read, wherever these do not touch the same bank. The snoop lookup never waits. An
+entry write and a GO read that meet in one bank take turns. A snoop whose set has no pending way
 skips the macro read, and the top grants snoop credits at most one every second cycle. Over any run
 longer than the snoop credit count, snoop lookups therefore take at most half of the cycles of a bank,
 and entry writes and GO reads keep their rate (Design review, DR-02).

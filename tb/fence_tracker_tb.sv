@@ -21,6 +21,7 @@ module fence_tracker_tb;
   localparam int CLEAR_SETTLE = 48;
   localparam int GO_CLEAR_SLACK = 64;
   localparam int SNOOP_COMPARE_SLACK = 2;
+  localparam int SWEEP_ANSWER_BOUND = 16;
   // no write uses this set of any slice, so a GO to it is surely not pending
   localparam int RESERVED_SET = 255;
   localparam int NW = 32768;
@@ -314,6 +315,8 @@ module fence_tracker_tb;
   int s_pred [NS];
   int s_seq [NS];
   bit s_open [NS];
+  int s_answer_t [NS];
+  bit s_answer_hit [NS];
   int s_next = 0;
   int seq_of_id [256];
   int last_snoop_on_line [logic [45:0]];
@@ -373,6 +376,8 @@ module fence_tracker_tb;
   int answer_order [4][$];
   int id_of_line [logic [45:0]];
   int answers_seen = 0;
+  int clear_at_decision = 0;
+  int sweep_wait_max = 0;
   bit quiet_check = 1'b0;
   bit miss_exact = 1'b0;
   int fc_log [$];
@@ -403,6 +408,13 @@ module fence_tracker_tb;
   int desc_stalls = 0;
   int go_stalls = 0;
   int desc_wait_cycles = 0;
+
+  // transfers offered at the first two edges of a core reset
+  bit edge_offer = 1'b0;
+  logic [63:0] edge_desc [2];
+  logic [11:0] edge_go_tag;
+  int edge_desc_taken = 0;
+  int edge_go_taken = 0;
 
   // event counts since the last core reset
   int cnt_desc_ok = 0;
@@ -923,8 +935,22 @@ module fence_tracker_tb;
         fail($sformatf("miss snoop id %0d to %h answered after %0d cycles on an idle port, designed %0d", id, a, t - ts - 1, SNOOP_CYCLES));
     end
 
+    // the GO of a write issued before the snoop, taken at the snoop's own edge, can clear the way no
+    // earlier than the cycle in which the snoop is decided, so a miss here was decided in that cycle
+    if (!hit && s_pred[x] < 0 && line_hist.exists(a)) begin
+      bit met;
+      met = 1'b0;
+      for (int k = 0; k < line_hist[a].size(); k++)
+        if (w_ti[line_hist[a][k] % NW] >= 0 && w_ti[line_hist[a][k] % NW] < ts && w_tg[line_hist[a][k] % NW] == ts)
+          met = 1'b1;
+      if (met)
+        clear_at_decision++;
+    end
+
     if (hit)
       cnt_hit++;
+    s_answer_t[x] = t;
+    s_answer_hit[x] = hit;
     s_open[x] = 1'b0;
     seq_of_id[id] = -1;
     free_ids.push_back(id);
@@ -1128,6 +1154,8 @@ module fence_tracker_tb;
       fc_ready <= chance(50);
       go_wait_cycles = 0;
       desc_wait_cycles = 0;
+      if (edge_offer && rst_cycles <= 2)
+        reset_edge_step();
     end else if (core_reset_seen) begin
       rst_cycles = 0;
       in_reset = 0;
@@ -1136,6 +1164,24 @@ module fence_tracker_tb;
       core_step();
     end
   end
+
+  // desc_ready falls at the first edge of a core reset and go_ready at the second, so a descriptor
+  // is taken at the first edge and a GO at both, and all of them must be dropped
+  function automatic void reset_edge_step();
+    if (desc_ready !== (rst_cycles == 1))
+      fail($sformatf("desc_ready is %b at edge %0d of a core reset, expected %b", desc_ready, rst_cycles, rst_cycles == 1));
+    if (go_ready !== 1'b1)
+      fail($sformatf("go_ready is %b at edge %0d of a core reset, expected 1", go_ready, rst_cycles));
+    if (desc_valid && desc_ready) begin
+      edge_desc_taken++;
+      desc_data <= edge_desc[1];
+    end
+    if (go_valid && go_ready)
+      edge_go_taken++;
+    desc_valid <= (rst_cycles == 1);
+    go_valid <= (rst_cycles == 1);
+    go_tag <= edge_go_tag;
+  endfunction
 
   task automatic core_step();
     int t;
@@ -3146,6 +3192,48 @@ module fence_tracker_tb;
     snoop_on = was_on;
   endtask
 
+  // a descriptor of the given kind and the GO of a pending write offered at the first edge of a core
+  // reset, and again at the second. Nothing of them may be issued, retired, completed, counted or
+  // flagged as an error after the reset.
+  task automatic transfers_at_reset_edges(int kind);
+    logic [45:0] line;
+    line = random_line();
+    hold_snoops(line, 70, 0);
+    wait_core(8);
+    edge_go_tag = 12'(w_tag[line_hist[line][line_hist[line].size() - 1] % NW]);
+    edge_desc[0] = make_desc(kind, 71, random_line());
+    edge_desc[1] = make_desc(0, 72, random_line());
+    edge_desc_taken = 0;
+    edge_go_taken = 0;
+
+    @(posedge core_clk);
+    #(core_period * 0.3);
+    if (desc_ready !== 1'b1 || go_ready !== 1'b1 || desc_valid || go_valid)
+      fail($sformatf("ports not idle before the reset: desc_ready %b go_ready %b desc_valid %b go_valid %b",
+                     desc_ready, go_ready, desc_valid, go_valid));
+    desc_valid = 1'b1;
+    desc_data = edge_desc[0];
+    go_valid = 1'b1;
+    go_tag = edge_go_tag;
+    edge_offer = 1'b1;
+    core_rst_n = 1'b0;
+    repeat (CORE_RESET_MIN) @(posedge core_clk);
+    #(core_period * 0.3);
+    core_rst_n = 1'b1;
+    edge_offer = 1'b0;
+    hold_line.delete(line);
+    if (edge_desc_taken != 1 || edge_go_taken != 2)
+      fail($sformatf("%0d descriptors and %0d GOs taken at the first two edges of a core reset, expected 1 and 2",
+                     edge_desc_taken, edge_go_taken));
+
+    quiet_check = 1'b1;
+    wait_desc_ready();
+    wait_core(32);
+    quiet_check = 1'b0;
+    snapshot_check(1'b1, $sformatf("snapshot after transfers at the first edges of a core reset (type %0d)", kind));
+    check_err_stat("after transfers at the first edges of a core reset");
+  endtask
+
   // each reset alone in traffic, an access in the first cycle after, both together
   task automatic run_resets();
     int resp;
@@ -3199,6 +3287,11 @@ module fence_tracker_tb;
       settle_errors();
       expect_err_pins(0, 0, "after resets");
     end
+
+    // transfers at the first two edges of a core reset, one descriptor type at a time
+    junk_in_reset = 1'b0;
+    for (int kind = 0; kind < 3; kind++)
+      transfers_at_reset_edges(kind);
 
     // core reset during a long register access window, which must answer ERROR
     fork
@@ -3561,6 +3654,112 @@ module fence_tracker_tb;
       @(posedge core_clk);
     end
     wait_snoops_answered(400);
+  endtask
+
+  // a snoop to a line with one to three pending ways, taken offset cycles after the GO of its last way,
+  // and a second snoop a cycle later. A snoop taken at the edge of that GO is decided in the cycle in
+  // which the GO clears the way, but only if the GO reads the write buffer, because a GO that reads a
+  // macro waits for the snoop's own set read. Misses to another set of the bank read the macros in every
+  // cycle from the first allocation to the last GO, so the entries stay in the write buffer.
+  task automatic snoop_at_last_go(int sl, int ways, int offset);
+    logic [45:0] held;
+    logic [45:0] line;
+    int bank;
+    int first;
+    int snoop_step;
+    int last_go;
+    int seqs [$];
+    int n;
+    bank = rnd(2);
+    held = line_at(sl, 128 * bank + rnd(127), rnd36());
+    do
+      line = line_at(sl, 128 * bank + rnd(127), rnd36());
+    while (set_of(line) == set_of(held));
+    hold_snoops(held, 64, 0);
+    n = 0;
+    while (snp_credits < SNOOP_QUEUE_DEPTH && n < 200) begin
+      @(posedge core_clk);
+      n++;
+    end
+    if (snp_credits < SNOOP_QUEUE_DEPTH)
+      fail($sformatf("GO sweep: %0d snoop credits held, expected %0d", snp_credits, SNOOP_QUEUE_DEPTH));
+
+    // writes taken from edge first + 2, snoops at edge first + 2 + step, the last GO at first + ways + 7
+    @(posedge core_clk);
+    #(core_period * 0.2);
+    first = cyc;
+    for (int i = 0; i < ways; i++)
+      push_write(0, 64 + i, line);
+    snoop_step = ways + 5 + offset;
+    for (int step = 0; step < ways + 12; step++) begin
+      if (step == snoop_step || step == snoop_step + 1)
+        snoop_q.push_back(line);
+      else if (step >= 2 && step <= ways + 4)
+        snoop_q.push_back(line_at(sl, set_of(held), rnd36()));
+      @(posedge core_clk);
+      #(core_period * 0.2);
+    end
+    wait_snoops_answered(400);
+
+    // both snoops against the GO of the last write
+    last_go = -1;
+    foreach (line_hist[line][k])
+      if (w_ta[line_hist[line][k] % NW] > first && w_tg[line_hist[line][k] % NW] > last_go)
+        last_go = w_tg[line_hist[line][k] % NW];
+    for (int s = s_next - 16; s < s_next; s++)
+      if (s >= 0 && s_line[s % NS] == line && s_ts[s % NS] > first)
+        seqs.push_back(s);
+    if (seqs.size() != 2 || last_go < 0) begin
+      fail($sformatf("GO sweep: %0d snoops to %h, last GO at %0d", seqs.size(), line, last_go));
+    end else begin
+      for (int j = 0; j < 2; j++) begin
+        int x;
+        int wait_cycles;
+        x = seqs[j] % NS;
+        wait_cycles = s_answer_t[x] - (s_ts[x] > last_go ? s_ts[x] : last_go) - 1;
+        if (s_open[x])
+          fail($sformatf("GO sweep: snoop %0d to %h with %0d ways, taken %0d cycles after the last GO, never answered",
+                         j, line, ways, s_ts[x] - last_go));
+        else if (s_ts[x] - last_go != offset + j)
+          fail($sformatf("GO sweep: snoop %0d to %h taken %0d cycles after the last GO, planned %0d", j, line, s_ts[x] - last_go, offset + j));
+        else if (s_answer_hit[x] != (offset + j < 0))
+          fail($sformatf("GO sweep: snoop %0d to %h with %0d ways, taken %0d cycles after the last GO, answered with hit %b",
+                         j, line, ways, offset + j, s_answer_hit[x]));
+        else if (wait_cycles > SWEEP_ANSWER_BOUND)
+          fail($sformatf("GO sweep: snoop %0d to %h answered %0d cycles after the later of the snoop and the last GO, bound %0d",
+                         j, line, wait_cycles, SWEEP_ANSWER_BOUND));
+        if (!s_open[x] && wait_cycles > sweep_wait_max)
+          sweep_wait_max = wait_cycles;
+      end
+    end
+    release_line(held);
+    wait_line_retired(held, 400);
+    wait_line_retired(line, 400);
+  endtask
+
+  // every offset from four cycles before the last GO to four after, in every slice
+  task automatic go_sweep();
+    int rtt_was [2];
+    int reached;
+    rtt_was[0] = rtt_min;
+    rtt_was[1] = rtt_max;
+    rtt_min = 1;
+    rtt_max = 1;
+    sr_ready_pct = 100;
+    reached = clear_at_decision;
+    for (int sl = 0; sl < 4; sl++)
+      for (int ways = 1; ways <= 3; ways++) begin
+        int count_was;
+        count_was = clear_at_decision;
+        for (int offset = -4; offset <= 4; offset++)
+          snoop_at_last_go(sl, ways, offset);
+        if (clear_at_decision == count_was)
+          fail($sformatf("GO sweep: no snoop of slice %0d with %0d ways was decided in the cycle of its last GO clear", sl, ways));
+      end
+    $display("GO sweep: %0d snoops decided in the cycle of their last GO clear, longest wait for an answer %0d cycles",
+             clear_at_decision - reached, sweep_wait_max);
+    rtt_min = rtt_was[0];
+    rtt_max = rtt_was[1];
   endtask
 
   // the flag queue filled with one flag a domain, then with lists of several, in every group
@@ -4078,6 +4277,7 @@ module fence_tracker_tb;
           for (int go_offset = 0; go_offset < 7; go_offset++)
             snoop_queue_slot_hits(sl, snoop_offset, go_offset);
       end
+      go_sweep();
       drain(2000);
       prng = traffic_prng;
     end
@@ -4192,6 +4392,7 @@ module fence_tracker_tb;
       fail($sformatf("%0d snoops never answered", snoops_open));
     if (cnt_write != cnt_go_ok)
       fail($sformatf("%0d writes never issued or retired", cnt_write - cnt_go_ok));
+    $display("snoops decided in the cycle of their last GO clear: %0d", clear_at_decision);
     $display("FIGURE cycles %0d", cyc);
     if (fail_count == 0)
       $display("BENCH PASS");
