@@ -48,6 +48,8 @@ check-floorplan-%:
 	$(MAKE) --no-print-directory LEVEL=$* level-check-floorplan
 check-final-%:
 	$(MAKE) --no-print-directory LEVEL=$* level-check-final
+check-floorplan-faults:
+	$(MAKE) --no-print-directory LEVEL=fence_tracker level-check-floorplan-faults
 handoff: $(addprefix handoff-,$(LEVELS))
 handoff-%:
 	$(MAKE) --no-print-directory LEVEL=$* level-handoff
@@ -181,7 +183,7 @@ $(BUILD_DIR)/place.hash: $(BUILD_DIR)/global_place.odb FORCE
 
 $(BUILD_DIR)/placed.odb: $(BUILD_DIR)/place.hash
 	$(call openroad,place)
-	tail -n +2 $(BUILD_DIR)/reports/place.csv | sed 's/^/$(RUN),/; s/$$/,n\/a/' >> runs/runs.csv
+	tail -n +2 $(BUILD_DIR)/reports/place.csv | sed 's/^[^,]*/$(RUN),$(LEVEL)/; s/$$/,n\/a/' >> runs/runs.csv
 
 # clock tree
 CTS_VARIABLES := CTS_ROOT_BUFFER CTS_BUFFERS CTS_MACRO_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CLOCK_PAD_STEP ROUTE_SETUP_MARGIN HOLD_SLACK_MARGIN \
@@ -200,7 +202,7 @@ $(BUILD_DIR)/cts.hash: $(BUILD_DIR)/placed.odb FORCE
 
 $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts.hash
 	$(call openroad,cts)
-	tail -n +2 $(BUILD_DIR)/reports/cts.csv | sed 's/^/$(RUN),/' >> runs/runs.csv
+	tail -n +2 $(BUILD_DIR)/reports/cts.csv | sed 's/^[^,]*/$(RUN),$(LEVEL)/' >> runs/runs.csv
 
 # global route
 ROUTE_VARIABLES := ROUTE_ADJUST_M2 ROUTE_ADJUST $(CTS_VARIABLES)
@@ -210,7 +212,7 @@ $(BUILD_DIR)/groute.hash: $(BUILD_DIR)/cts.odb FORCE
 
 $(BUILD_DIR)/groute.odb: $(BUILD_DIR)/groute.hash
 	$(call openroad,groute)
-	tail -n +2 $(BUILD_DIR)/reports/groute.csv | sed 's/^/$(RUN),/' >> runs/runs.csv
+	tail -n +2 $(BUILD_DIR)/reports/groute.csv | sed 's/^[^,]*/$(RUN),$(LEVEL)/' >> runs/runs.csv
 
 # detailed route and fill
 # at the top, hold misses left at any corner in either mode get delay cells and slew misses larger
@@ -228,7 +230,7 @@ $(BUILD_DIR)/droute.hash: $(BUILD_DIR)/groute.odb FORCE
 $(BUILD_DIR)/routed.odb: $(BUILD_DIR)/droute.hash
 	$(call openroad,droute)
 	$(if $(ECO_HOLD_BUFFER),$(call openroad,eco_hold))
-	tail -n +2 $(BUILD_DIR)/reports/droute.csv | sed 's/^/$(RUN),/' >> runs/runs.csv
+	tail -n +2 $(BUILD_DIR)/reports/droute.csv | sed 's/^[^,]*/$(RUN),$(LEVEL)/' >> runs/runs.csv
 
 # repair on the routed layout
 ECO_VARIABLES := ECO_SETUP_MARGIN ECO_HOLD_MARGIN $(ROUTE_VARIABLES) FILL_CELLS
@@ -245,7 +247,7 @@ $(BUILD_DIR)/final.odb: $(BUILD_DIR)/eco.hash
 	python3 scripts/apply_swaps.py $(BUILD_DIR)/eco_swaps.txt $(BUILD_DIR)/routed.def $(BUILD_DIR)/eco.def
 	$(call openroad,eco_def)
 	$(call openroad,eco_apply)
-	tail -n +2 $(BUILD_DIR)/reports/eco.csv | sed 's/^/$(RUN),/' >> runs/runs.csv
+	tail -n +2 $(BUILD_DIR)/reports/eco.csv | sed 's/^[^,]*/$(RUN),$(LEVEL)/' >> runs/runs.csv
 
 # stream out
 # the flow's layer map and technology file, with the cells', macros' and partitions' layouts merged in
@@ -332,6 +334,12 @@ level-script:
 
 level-check-final: $(BUILD_DIR)/final.odb
 	python3 scripts/check_floorplan.py --config flow/$(LEVEL)/config.mk --def $(BUILD_DIR)/final.def \
+	  --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
+
+# each damaged copy of a top's routed layout must fail its own rule. The layouts are read as they
+# stand and are not prerequisites, so that the check never starts a build of them.
+level-check-floorplan-faults:
+	python3 scripts/check_floorplan_faults.py --source build --work build/check_floorplan_faults \
 	  --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
 
 # the picture is reduced to 16 colours to stay under 200 kB
@@ -449,7 +457,7 @@ SIGNOFF_RECORD := build/signoff/summary.txt
 # light own checks beside them. Scan shift, flat timing and the drop check read what sign-off wrote
 # (netlists, parasitics, power), so they come last.
 AFTER_SIGNOFF := $(addprefix scan-shift-,$(LEVELS)) flat-timing flat-timing-rev2 $(addprefix top-ir-,$(TOPS))
-OWN_CHECKS := $(addprefix check-final-,$(LEVELS)) four-state $(AFTER_SIGNOFF)
+OWN_CHECKS := $(addprefix check-final-,$(LEVELS)) check-floorplan-faults four-state $(AFTER_SIGNOFF)
 
 signoff:
 	$(MAKE) --no-print-directory -j 2 gds-line_slice gds-epoch_engine

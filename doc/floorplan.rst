@@ -201,7 +201,9 @@ straps. M7 straps (0.544 um wide, 10.8 um pitch) run north to south over the who
 partitions' M6 pins, which run west to east, to the M8 straps above (2.0 um wide, 10.8 um pitch). M9
 straps (2.0 um wide, 12.5 um pitch) carry the supply from the bumps. M8 and M9 carry no signals, so
 their straps are as wide as the layers allow and dense. With 1.6 um straps at 21.6 and 25.0 um the
-top's own drop check read 3.40% on VDD, and with the present grid 0.68% (``runs/top_power_grid.rst``).
+top's own drop check read 3.40% on VDD. With the present grid and the partitions' power only it
+read 0.68% (Top power grid and bumps, run record), and with the top's own cells as well 1.03% on VDD and 1.09%
+on VSS (``make top-ir-fence_tracker`` on layout ``fence_tracker-20261226-1340``).
 M7 keeps narrow straps because the top's signals cross the partitions on it. The vias from M6 to M7
 are cut at a 0.078 um pitch and those from M8 to M9 at 0.114 um, within the kit's cut spacing. The
 static drop is shared as 1.0% inside each partition and 2.0% at the top (Sainfoin-FTR plan, Floorplan).
@@ -353,7 +355,7 @@ flow therefore scales the views' setup arcs by 1.15 (``VIEW_CHECK_DERATE``) from
 on, in the flow's part of the constraints, which read -21.3 ps on that input. Sign-off and the
 hand-off views keep the plain arcs. The scaling first applied only from the clock tree on, and the
 timing-driven placement, which saw the plain arcs, put the steering for ``u_slice0`` 170 um south of
-its pins (run ``fence_tracker-20261225-1200``, ``runs/fence_tracker_flat_timing.rst``).
+its pins (run ``fence_tracker-20261225-1200``, Flat timing at the top, run record).
 
 Routing and repair
 ------------------
@@ -367,7 +369,7 @@ repaired to 30 ps more than the rest (``PORT_HOLD_MARGIN``, a flow-only minimum 
 -30 ps). Their budgets count from the mean clock arrival, while the registers that take them sit up
 to 60 ps later in the tree, and routing moved those arrivals by up to 20 ps from the estimates that
 the repair saw. A margin of 30 ps on every path had buffered each scan path instead
-(``runs/fence_tracker_flat_timing.rst``).
+(Flat timing at the top, run record).
 
 At the top, the detailed route stage then judges hold at SS, TT and FF in both modes on the routed
 parasitics (``eco_hold.tcl``). Each endpoint still under 10 ps (``ECO_HOLD_MARGIN``) gets a
@@ -382,7 +384,7 @@ its DEF had left the router with more than 200,000 violations after half a pass,
 before the DEF is written. Where the incremental route stops on a pin without access point
 (DRT-1231) or leaves violations, every wire is taken up and the layout is routed again along its
 guides. The second revision's repair had stopped so in three tries with narrower measures
-(``runs/fence_tracker_flag_change.rst``).
+(Tops after the flag change, run record).
 
 A last repair on the routed layout makes threshold swaps only, which keep every cell's footprint and
 pins. It is judged in func with ``scan_en`` held low, as sign-off judges it. At the top, a path under
@@ -424,9 +426,15 @@ new north edge. The partitions' GDS, abstracts and views are the same files as t
 Every bump of the base revision already lies inside the new outline, so both revisions are judged with
 the same 35 VDD and 28 VSS bumps.
 
-``scripts/check_floorplan.py`` holds the revision to the pin file, pin by pin, and to an outline that
-ends within the core margin above the core. Sign-off's ``rebuilt`` check compares the committed pin
-file with one written again from the base layout.
+``scripts/check_floorplan.py`` holds the routed revision to the pin file, pin by pin, with the error
+outputs on the new north edge, and to an outline that ends within the core margin above the core and
+at or below the base revision's 90% line (233.766 um). No cell, pin, signal wire or via, supply strap
+or via may reach above the new north edge, and the channels between partitions stay within 12 um. In
+the base revision the same script allows in the north tenth only the two error outputs, their nets
+in the corridor that the routing blockages leave, and nothing of the supply. Each of these rules was
+seen to fail on a damaged copy of the routed layout (``make check-floorplan-faults``, Floorplan check on
+the second revision's routed layout, run record). Sign-off's ``rebuilt`` check compares the committed pin file
+with one written again from the base layout.
 
 Flow
 ----
@@ -458,5 +466,5 @@ its routed partitions, so the partitions are built first.
    * - ``make image-LEVEL``
      - ``runs/LEVEL_placed.png``
 
-Partitions are routed with 7 threads and the top with 8 (``NUM_CORES``), and a run repeats exactly at
+Partitions are routed with 4 threads and the top with 7 (``NUM_CORES``), and a run repeats exactly at
 the same thread count.
