@@ -132,72 +132,72 @@ fence_tracker-20261224-2101,fence_tracker,droute,0.012,0.000,0.004,n/a,1632.5,87
 fence_tracker-20261224-2101,fence_tracker,eco,0.012,0.000,0.006,n/a,1632.5,87.2,14923,8,0
 fence_tracker-20261224-2206,fence_tracker,eco,0.012,0.000,0.006,n/a,1632.5,87.2,14923,8,0
 fence_tracker_rev2-20261224-2219,fence_tracker_rev2,synth,n/a,n/a,n/a,n/a,33335.7,n/a,7195,8,n/a
-fence_tracker_rev2-20261224-2219,fence_tracker,place,-0.009,-0.046,-0.001,n/a,1415.7,86.9,13336,8,n/a
-fence_tracker_rev2-20261224-2219,fence_tracker,cts,0.013,0.000,0.010,n/a,1611.6,87.2,14764,8,n/a
-fence_tracker_rev2-20261224-2219,fence_tracker,groute,0.016,0.000,0.010,0,1632.5,87.2,14923,8,n/a
-fence_tracker_rev2-20261224-2219,fence_tracker,droute,0.014,0.000,0.003,n/a,1632.5,87.2,14923,8,0
-fence_tracker_rev2-20261224-2219,fence_tracker,eco,0.014,0.000,0.003,n/a,1632.5,87.2,14923,8,0
+fence_tracker_rev2-20261224-2219,fence_tracker_rev2,place,-0.009,-0.046,-0.001,n/a,1415.7,86.9,13336,8,n/a
+fence_tracker_rev2-20261224-2219,fence_tracker_rev2,cts,0.013,0.000,0.010,n/a,1611.6,87.2,14764,8,n/a
+fence_tracker_rev2-20261224-2219,fence_tracker_rev2,groute,0.016,0.000,0.010,0,1632.5,87.2,14923,8,n/a
+fence_tracker_rev2-20261224-2219,fence_tracker_rev2,droute,0.014,0.000,0.003,n/a,1632.5,87.2,14923,8,0
+fence_tracker_rev2-20261224-2219,fence_tracker_rev2,eco,0.014,0.000,0.003,n/a,1632.5,87.2,14923,8,0
 fence_tracker-20261225-0242,fence_tracker,cts,0.033,0.000,0.010,n/a,1609.0,87.2,14797,7,n/a
-fence_tracker_rev2-20261225-0243,fence_tracker,cts,0.033,0.000,0.010,n/a,1609.0,87.2,14797,7,n/a
+fence_tracker_rev2-20261225-0243,fence_tracker_rev2,cts,0.033,0.000,0.010,n/a,1609.0,87.2,14797,7,n/a
 fence_tracker-20261225-0242,fence_tracker,groute,0.018,0.000,0.010,0,1626.2,87.2,14915,7,n/a
-fence_tracker_rev2-20261225-0243,fence_tracker,groute,0.018,0.000,0.010,0,1626.2,87.2,14915,7,n/a
+fence_tracker_rev2-20261225-0243,fence_tracker_rev2,groute,0.018,0.000,0.010,0,1626.2,87.2,14915,7,n/a
 fence_tracker-20261225-0308,fence_tracker,cts,0.016,0.000,0.010,n/a,1649.5,87.2,15384,7,n/a
-fence_tracker_rev2-20261225-0308,fence_tracker,cts,0.016,0.000,0.010,n/a,1649.5,87.2,15384,7,n/a
+fence_tracker_rev2-20261225-0308,fence_tracker_rev2,cts,0.016,0.000,0.010,n/a,1649.5,87.2,15384,7,n/a
 fence_tracker-20261225-0308,fence_tracker,groute,0.017,0.000,0.008,0,1690.4,87.3,15804,7,n/a
-fence_tracker_rev2-20261225-0322,fence_tracker,cts,0.016,0.000,0.010,n/a,1608.7,87.2,14797,7,n/a
-fence_tracker_rev2-20261225-0322,fence_tracker,groute,0.020,0.000,0.010,0,1632.3,87.2,14990,7,n/a
+fence_tracker_rev2-20261225-0322,fence_tracker_rev2,cts,0.016,0.000,0.010,n/a,1608.7,87.2,14797,7,n/a
+fence_tracker_rev2-20261225-0322,fence_tracker_rev2,groute,0.020,0.000,0.010,0,1632.3,87.2,14990,7,n/a
 fence_tracker-20261225-0334,fence_tracker,cts,0.016,0.000,0.010,n/a,1608.7,87.2,14797,7,n/a
 fence_tracker-20261225-0334,fence_tracker,groute,0.020,0.000,0.010,0,1632.3,87.2,14990,7,n/a
-fence_tracker_rev2-20261225-0322,fence_tracker,droute,-0.001,-0.002,-0.001,n/a,1632.3,87.2,14990,7,0
-fence_tracker_rev2-20261225-0322,fence_tracker,eco,0.011,0.000,-0.001,n/a,1632.3,87.2,14990,7,0
+fence_tracker_rev2-20261225-0322,fence_tracker_rev2,droute,-0.001,-0.002,-0.001,n/a,1632.3,87.2,14990,7,0
+fence_tracker_rev2-20261225-0322,fence_tracker_rev2,eco,0.011,0.000,-0.001,n/a,1632.3,87.2,14990,7,0
 fence_tracker-20261225-0334,fence_tracker,droute,-0.000,-0.000,-0.001,n/a,1632.3,87.2,14990,7,0
 fence_tracker-20261225-0334,fence_tracker,eco,0.011,0.000,0.005,n/a,1632.3,87.2,14990,7,0
-fence_tracker_rev2-20261225-0430,fence_tracker,eco,0.011,0.000,0.004,n/a,1632.3,87.2,14990,7,0
+fence_tracker_rev2-20261225-0430,fence_tracker_rev2,eco,0.011,0.000,0.004,n/a,1632.3,87.2,14990,7,0
 line_slice-20261225-0433,line_slice,cts,0.002,0.000,0.010,n/a,3791.4,53.3,29994,4,n/a
 line_slice-20261225-0436,line_slice,groute,-0.018,-0.028,-0.001,0,3808.0,53.4,30213,4,n/a
 epoch_engine-20261225-0445,epoch_engine,cts,0.023,0.000,0.009,n/a,5420.0,55.4,41933,4,n/a
 epoch_engine-20261225-0448,epoch_engine,groute,0.008,0.000,0.010,0,5425.5,55.4,42005,4,n/a
 fence_tracker-20261225-0457,fence_tracker,cts,0.026,0.000,0.010,n/a,1610.5,87.2,14805,7,n/a
-fence_tracker_rev2-20261225-0458,fence_tracker,cts,0.026,0.000,0.010,n/a,1610.5,87.2,14805,7,n/a
+fence_tracker_rev2-20261225-0458,fence_tracker_rev2,cts,0.026,0.000,0.010,n/a,1610.5,87.2,14805,7,n/a
 fence_tracker-20261225-0457,fence_tracker,groute,0.035,0.000,0.010,0,1629.4,87.2,14959,7,n/a
-fence_tracker_rev2-20261225-0458,fence_tracker,groute,0.035,0.000,0.010,0,1629.4,87.2,14959,7,n/a
+fence_tracker_rev2-20261225-0458,fence_tracker_rev2,groute,0.035,0.000,0.010,0,1629.4,87.2,14959,7,n/a
 fence_tracker-20261225-0457,fence_tracker,droute,-0.010,-0.019,-0.009,n/a,1629.4,87.2,14959,7,0
-fence_tracker_rev2-20261225-0458,fence_tracker,droute,-0.007,-0.014,-0.009,n/a,1629.4,87.2,14959,7,0
+fence_tracker_rev2-20261225-0458,fence_tracker_rev2,droute,-0.007,-0.014,-0.009,n/a,1629.4,87.2,14959,7,0
 fence_tracker-20261225-0457,fence_tracker,eco,0.017,0.000,-0.001,n/a,1629.4,87.2,14959,7,0
-fence_tracker_rev2-20261225-0458,fence_tracker,eco,0.019,0.000,-0.002,n/a,1629.4,87.2,14959,7,0
+fence_tracker_rev2-20261225-0458,fence_tracker_rev2,eco,0.019,0.000,-0.002,n/a,1629.4,87.2,14959,7,0
 fence_tracker-20261225-0722,fence_tracker,cts,0.008,0.000,-0.037,n/a,1758.7,87.4,16733,7,n/a
-fence_tracker_rev2-20261225-0723,fence_tracker,cts,0.008,0.000,-0.037,n/a,1758.7,87.4,16733,7,n/a
+fence_tracker_rev2-20261225-0723,fence_tracker_rev2,cts,0.008,0.000,-0.037,n/a,1758.7,87.4,16733,7,n/a
 fence_tracker-20261225-0722,fence_tracker,groute,0.020,0.000,0.030,0,1831.9,87.5,17582,7,n/a
-fence_tracker_rev2-20261225-0723,fence_tracker,groute,0.020,0.000,0.030,0,1831.9,87.5,17582,7,n/a
+fence_tracker_rev2-20261225-0723,fence_tracker_rev2,groute,0.020,0.000,0.030,0,1831.9,87.5,17582,7,n/a
 fence_tracker_rev2-20261225-0908,fence_tracker_rev2,synth,n/a,n/a,n/a,n/a,33338.7,n/a,7149,7,n/a
 fence_tracker-20261225-0908,fence_tracker,synth,n/a,n/a,n/a,n/a,33338.7,n/a,7149,7,n/a
 fence_tracker-20261225-0908,fence_tracker,place,-0.001,-0.001,-0.030,n/a,1417.5,86.9,13331,7,n/a
-fence_tracker_rev2-20261225-0908,fence_tracker,place,-0.001,-0.001,-0.030,n/a,1417.5,86.9,13331,7,n/a
+fence_tracker_rev2-20261225-0908,fence_tracker_rev2,place,-0.001,-0.001,-0.030,n/a,1417.5,86.9,13331,7,n/a
 fence_tracker_rev2-20261225-0948,fence_tracker_rev2,synth,n/a,n/a,n/a,n/a,33360.4,n/a,7353,7,n/a
 fence_tracker-20261225-0948,fence_tracker,synth,n/a,n/a,n/a,n/a,33360.4,n/a,7353,7,n/a
 fence_tracker-20261225-0952,fence_tracker,synth,n/a,n/a,n/a,n/a,1010.1,n/a,7353,7,n/a
-fence_tracker_rev2-20261225-0948,fence_tracker,place,0.020,0.000,-0.030,n/a,1459.2,87.0,13636,7,n/a
+fence_tracker_rev2-20261225-0948,fence_tracker_rev2,place,0.020,0.000,-0.030,n/a,1459.2,87.0,13636,7,n/a
 fence_tracker-20261225-0948,fence_tracker,place,0.020,0.000,-0.030,n/a,1459.2,87.0,13636,7,n/a
 fence_tracker-20261225-0948,fence_tracker,cts,-0.001,-0.002,0.010,n/a,1729.1,87.3,16194,7,n/a
-fence_tracker_rev2-20261225-0948,fence_tracker,cts,-0.001,-0.002,0.010,n/a,1729.1,87.3,16194,7,n/a
-fence_tracker_rev2-20261225-0948,fence_tracker,groute,0.012,0.000,0.010,0,1752.3,87.4,16424,7,n/a
+fence_tracker_rev2-20261225-0948,fence_tracker_rev2,cts,-0.001,-0.002,0.010,n/a,1729.1,87.3,16194,7,n/a
+fence_tracker_rev2-20261225-0948,fence_tracker_rev2,groute,0.012,0.000,0.010,0,1752.3,87.4,16424,7,n/a
 fence_tracker-20261225-0948,fence_tracker,groute,0.012,0.000,0.010,0,1752.3,87.4,16424,7,n/a
 fence_tracker-20261225-0948,fence_tracker,droute,0.017,0.000,-0.014,n/a,1752.3,87.4,16424,7,0
 fence_tracker-20261225-1150,fence_tracker,eco,0.020,0.000,0.010,n/a,1754.1,87.4,16449,7,0
 fence_tracker-20261225-1200,fence_tracker,droute,0.017,0.000,-0.014,n/a,1752.3,87.4,16424,7,0
 fence_tracker-20261225-1200,fence_tracker,eco,0.018,0.000,0.010,n/a,1754.8,87.4,16455,7,0
 fence_tracker-20261225-1618,fence_tracker,place,0.003,0.000,-0.030,n/a,1452.5,87.0,13609,7,n/a
-fence_tracker_rev2-20261225-1619,fence_tracker,place,0.003,0.000,-0.030,n/a,1452.5,87.0,13609,7,n/a
+fence_tracker_rev2-20261225-1619,fence_tracker_rev2,place,0.003,0.000,-0.030,n/a,1452.5,87.0,13609,7,n/a
 fence_tracker-20261225-1618,fence_tracker,cts,0.013,0.000,0.010,n/a,1724.9,87.3,16176,7,n/a
-fence_tracker_rev2-20261225-1619,fence_tracker,cts,0.013,0.000,0.010,n/a,1724.9,87.3,16176,7,n/a
+fence_tracker_rev2-20261225-1619,fence_tracker_rev2,cts,0.013,0.000,0.010,n/a,1724.9,87.3,16176,7,n/a
 fence_tracker-20261225-1618,fence_tracker,groute,0.007,0.000,0.010,0,1762.6,87.4,16587,7,n/a
-fence_tracker_rev2-20261225-1619,fence_tracker,groute,0.007,0.000,0.010,0,1762.6,87.4,16587,7,n/a
-fence_tracker_rev2-20261225-1619,fence_tracker,droute,-0.031,-0.288,0.006,n/a,1762.6,87.4,16587,7,0
-fence_tracker_rev2-20261225-1619,fence_tracker,eco,0.015,0.000,0.010,n/a,1764.7,87.4,16610,7,0
+fence_tracker_rev2-20261225-1619,fence_tracker_rev2,groute,0.007,0.000,0.010,0,1762.6,87.4,16587,7,n/a
+fence_tracker_rev2-20261225-1619,fence_tracker_rev2,droute,-0.031,-0.288,0.006,n/a,1762.6,87.4,16587,7,0
+fence_tracker_rev2-20261225-1619,fence_tracker_rev2,eco,0.015,0.000,0.010,n/a,1764.7,87.4,16610,7,0
 fence_tracker-20261225-1618,fence_tracker,droute,-0.030,-0.287,0.006,n/a,1762.6,87.4,16587,7,0
 fence_tracker-20261225-1618,fence_tracker,eco,0.013,0.000,0.010,n/a,1764.8,87.4,16611,7,0
-fence_tracker_rev2-20261225-1932,fence_tracker,droute,-0.031,-0.288,0.006,n/a,1762.6,87.4,16587,7,0
-fence_tracker_rev2-20261225-1932,fence_tracker,eco,0.015,0.000,0.010,n/a,1764.7,87.4,16610,7,0
+fence_tracker_rev2-20261225-1932,fence_tracker_rev2,droute,-0.031,-0.288,0.006,n/a,1762.6,87.4,16587,7,0
+fence_tracker_rev2-20261225-1932,fence_tracker_rev2,eco,0.015,0.000,0.010,n/a,1764.7,87.4,16610,7,0
 fence_tracker-20261225-1931,fence_tracker,droute,-0.030,-0.287,0.006,n/a,1762.6,87.4,16587,7,0
 fence_tracker-20261225-1931,fence_tracker,eco,0.013,0.000,0.010,n/a,1764.8,87.4,16611,7,0
 line_slice-20261225-2252,line_slice,synth,n/a,n/a,n/a,n/a,6121.5,n/a,27875,4,n/a
@@ -215,13 +215,13 @@ epoch_engine-20261225-2252,epoch_engine,eco,0.011,0.000,0.006,n/a,5425.5,55.4,42
 fence_tracker-20261226-0034,fence_tracker,synth,n/a,n/a,n/a,n/a,33360.4,n/a,7353,7,n/a
 fence_tracker_rev2-20261226-0034,fence_tracker_rev2,synth,n/a,n/a,n/a,n/a,33360.4,n/a,7353,7,n/a
 fence_tracker-20261226-0034,fence_tracker,place,0.003,0.000,-0.030,n/a,1452.5,87.0,13609,7,n/a
-fence_tracker_rev2-20261226-0034,fence_tracker,place,0.003,0.000,-0.030,n/a,1452.5,87.0,13609,7,n/a
+fence_tracker_rev2-20261226-0034,fence_tracker_rev2,place,0.003,0.000,-0.030,n/a,1452.5,87.0,13609,7,n/a
 fence_tracker-20261226-0034,fence_tracker,cts,0.013,0.000,0.010,n/a,1724.9,87.3,16176,7,n/a
-fence_tracker_rev2-20261226-0034,fence_tracker,cts,0.013,0.000,0.010,n/a,1724.9,87.3,16176,7,n/a
+fence_tracker_rev2-20261226-0034,fence_tracker_rev2,cts,0.013,0.000,0.010,n/a,1724.9,87.3,16176,7,n/a
 fence_tracker-20261226-0034,fence_tracker,groute,0.007,0.000,0.010,0,1762.6,87.4,16587,7,n/a
-fence_tracker_rev2-20261226-0034,fence_tracker,groute,0.007,0.000,0.010,0,1762.6,87.4,16587,7,n/a
-fence_tracker_rev2-20261226-0034,fence_tracker,droute,-0.031,-0.288,0.006,n/a,1762.6,87.4,16587,7,0
-fence_tracker_rev2-20261226-0034,fence_tracker,eco,0.015,0.000,0.010,n/a,1764.7,87.4,16610,7,0
+fence_tracker_rev2-20261226-0034,fence_tracker_rev2,groute,0.007,0.000,0.010,0,1762.6,87.4,16587,7,n/a
+fence_tracker_rev2-20261226-0034,fence_tracker_rev2,droute,-0.031,-0.288,0.006,n/a,1762.6,87.4,16587,7,0
+fence_tracker_rev2-20261226-0034,fence_tracker_rev2,eco,0.015,0.000,0.010,n/a,1764.7,87.4,16610,7,0
 fence_tracker-20261226-0034,fence_tracker,droute,-0.030,-0.287,0.006,n/a,1762.6,87.4,16587,7,0
 fence_tracker-20261226-0034,fence_tracker,eco,0.013,0.000,0.010,n/a,1764.8,87.4,16611,7,0
 line_slice-20261226-0504,line_slice,synth,n/a,n/a,n/a,n/a,6121.5,n/a,27875,4,n/a
@@ -238,14 +238,14 @@ epoch_engine-20261226-0504,epoch_engine,droute,-0.002,-0.007,0.005,n/a,5425.5,55
 epoch_engine-20261226-0504,epoch_engine,eco,0.011,0.000,0.006,n/a,5425.5,55.4,42005,4,0
 fence_tracker-20261226-0639,fence_tracker,synth,n/a,n/a,n/a,n/a,33360.4,n/a,7353,7,n/a
 fence_tracker_rev2-20261226-0639,fence_tracker_rev2,synth,n/a,n/a,n/a,n/a,33360.4,n/a,7353,7,n/a
-fence_tracker_rev2-20261226-0639,fence_tracker,place,0.003,0.000,-0.030,n/a,1452.5,87.0,13609,7,n/a
+fence_tracker_rev2-20261226-0639,fence_tracker_rev2,place,0.003,0.000,-0.030,n/a,1452.5,87.0,13609,7,n/a
 fence_tracker-20261226-0639,fence_tracker,place,0.003,0.000,-0.030,n/a,1452.5,87.0,13609,7,n/a
 fence_tracker-20261226-0639,fence_tracker,cts,0.013,0.000,0.010,n/a,1724.9,87.3,16176,7,n/a
-fence_tracker_rev2-20261226-0639,fence_tracker,cts,0.013,0.000,0.010,n/a,1724.9,87.3,16176,7,n/a
+fence_tracker_rev2-20261226-0639,fence_tracker_rev2,cts,0.013,0.000,0.010,n/a,1724.9,87.3,16176,7,n/a
 fence_tracker-20261226-0639,fence_tracker,groute,0.007,0.000,0.010,0,1762.6,87.4,16587,7,n/a
-fence_tracker_rev2-20261226-0639,fence_tracker,groute,0.007,0.000,0.010,0,1762.6,87.4,16587,7,n/a
-fence_tracker_rev2-20261226-0639,fence_tracker,droute,-0.031,-0.288,0.006,n/a,1762.6,87.4,16587,7,0
-fence_tracker_rev2-20261226-0639,fence_tracker,eco,0.015,0.000,0.010,n/a,1764.7,87.4,16610,7,0
+fence_tracker_rev2-20261226-0639,fence_tracker_rev2,groute,0.007,0.000,0.010,0,1762.6,87.4,16587,7,n/a
+fence_tracker_rev2-20261226-0639,fence_tracker_rev2,droute,-0.031,-0.288,0.006,n/a,1762.6,87.4,16587,7,0
+fence_tracker_rev2-20261226-0639,fence_tracker_rev2,eco,0.015,0.000,0.010,n/a,1764.7,87.4,16610,7,0
 fence_tracker-20261226-0639,fence_tracker,droute,-0.030,-0.287,0.006,n/a,1762.6,87.4,16587,7,0
 fence_tracker-20261226-0639,fence_tracker,eco,0.013,0.000,0.010,n/a,1764.8,87.4,16611,7,0
 line_slice-20261226-1141,line_slice,synth,n/a,n/a,n/a,n/a,6121.5,n/a,27875,4,n/a
@@ -263,12 +263,14 @@ epoch_engine-20261226-1141,epoch_engine,eco,0.011,0.000,0.006,n/a,5425.5,55.4,42
 fence_tracker-20261226-1340,fence_tracker,synth,n/a,n/a,n/a,n/a,33360.4,n/a,7353,7,n/a
 fence_tracker_rev2-20261226-1340,fence_tracker_rev2,synth,n/a,n/a,n/a,n/a,33360.4,n/a,7353,7,n/a
 fence_tracker-20261226-1340,fence_tracker,place,0.003,0.000,-0.030,n/a,1452.5,87.0,13609,7,n/a
-fence_tracker_rev2-20261226-1340,fence_tracker,place,0.003,0.000,-0.030,n/a,1452.5,87.0,13609,7,n/a
+fence_tracker_rev2-20261226-1340,fence_tracker_rev2,place,0.003,0.000,-0.030,n/a,1452.5,87.0,13609,7,n/a
 fence_tracker-20261226-1340,fence_tracker,cts,0.013,0.000,0.010,n/a,1724.9,87.3,16176,7,n/a
-fence_tracker_rev2-20261226-1340,fence_tracker,cts,0.013,0.000,0.010,n/a,1724.9,87.3,16176,7,n/a
+fence_tracker_rev2-20261226-1340,fence_tracker_rev2,cts,0.013,0.000,0.010,n/a,1724.9,87.3,16176,7,n/a
 fence_tracker-20261226-1340,fence_tracker,groute,0.007,0.000,0.010,0,1762.6,87.4,16587,7,n/a
-fence_tracker_rev2-20261226-1340,fence_tracker,groute,0.007,0.000,0.010,0,1762.6,87.4,16587,7,n/a
-fence_tracker_rev2-20261226-1340,fence_tracker,droute,-0.031,-0.288,0.006,n/a,1762.6,87.4,16587,7,0
-fence_tracker_rev2-20261226-1340,fence_tracker,eco,0.015,0.000,0.010,n/a,1764.7,87.4,16610,7,0
+fence_tracker_rev2-20261226-1340,fence_tracker_rev2,groute,0.007,0.000,0.010,0,1762.6,87.4,16587,7,n/a
+fence_tracker_rev2-20261226-1340,fence_tracker_rev2,droute,-0.031,-0.288,0.006,n/a,1762.6,87.4,16587,7,0
+fence_tracker_rev2-20261226-1340,fence_tracker_rev2,eco,0.015,0.000,0.010,n/a,1764.7,87.4,16610,7,0
 fence_tracker-20261226-1340,fence_tracker,droute,-0.030,-0.287,0.006,n/a,1762.6,87.4,16587,7,0
 fence_tracker-20261226-1340,fence_tracker,eco,0.013,0.000,0.010,n/a,1764.8,87.4,16611,7,0
+fence_tracker_rev2-20261226-1922,fence_tracker_rev2,droute,-0.031,-0.288,0.006,n/a,1762.6,87.4,16587,7,0
+fence_tracker-20261226-1922,fence_tracker,droute,-0.030,-0.287,0.006,n/a,1762.6,87.4,16587,7,0

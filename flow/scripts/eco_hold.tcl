@@ -9,11 +9,13 @@ foreach corner $load_corners {
   read_spef -corner $corner $::env(BUILD_DIR)/routed.spef
 }
 
-# both modes as sign-off reads them, func first, since shift holds the resets by case analysis
+# both modes as sign-off reads them. The case values of the other mode are taken off first, because
+# read_sdc adds to the constraints and the resets that shift holds would otherwise stay held in func.
 # the partitions' setup arcs are scaled as in the stages before, since a view leaves out the derates
 # on the paths inside
 proc read_mode {mode} {
   set ::SIGNOFF_MODE $mode
+  unset_case_analysis [get_ports {scan_en test_mode core_rst_n hresetn}]
   read_sdc $::env(SDC_FILE)
   set_propagated_clock [all_clocks]
   foreach inst [$::block getInsts] {
@@ -100,9 +102,30 @@ foreach inst [$block getInsts] {
 puts "hold: [dict size $misses] endpoints under $hold_margin ps, [llength $added] delay cells"
 
 # slew misses
-# a buffer or inverter that drives a pin past 95% of the limit at the slow corner takes the next
-# larger size of its threshold
-read_mode func
+# a buffer or inverter that drives a pin past 95% of the limit at any corner in either mode takes
+# the next larger size of its threshold
+set slews {}
+foreach mode {func shift} {
+  read_mode $mode
+  set worst_pin none
+  set worst_slew 0.0
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set name [$inst getName]/[[$iterm getMTerm] getName]
+        set slew [get_property [get_pins $name] slew_max]
+        if {![dict exists $slews $name] || $slew > [dict get $slews $name]} {
+          dict set slews $name $slew
+        }
+        if {$slew > $worst_slew} {
+          set worst_pin $name
+          set worst_slew $slew
+        }
+      }
+    }
+  }
+  puts [format "slew: worst %.1f ps in %s, at %s" $worst_slew $mode $worst_pin]
+}
 set sizes {
   BUF {BUFx2 BUFx3 BUFx4f BUFx6f BUFx8 BUFx12f BUFx16f BUFx24}
   INV {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
@@ -121,8 +144,7 @@ foreach inst [$block getInsts] {
     set worst 0.0
     foreach load [[$iterm getNet] getITerms] {
       if {[$load isInputSignal]} {
-        set slew [get_property [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]] slew_max]
-        set worst [expr {max($worst, $slew)}]
+        set worst [expr {max($worst, [dict get $slews [[$load getInst] getName]/[[$load getMTerm] getName]])}]
       }
     }
     set ladder [dict get $sizes $kind]
@@ -136,9 +158,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-# a partition's view limits the slew at its input pins. A pin past 95% of its limit at the slow corner
-# gets a buffer of its own. Beside the pin, the buffer takes a long wire's slow edge at its input and
-# once took 80 ps, wire included, at the end of a 170 um net, so a driver further than ECO_PIN_REACH gets the buffer halfway
+# a partition's view limits the slew at its input pins. A pin past 95% of its limit at any corner in
+# either mode gets a buffer of its own. Beside the pin, the buffer takes a long wire's slow edge at
+# its input and once took 80 ps, wire included, at the end of a 170 um net, so a driver further than ECO_PIN_REACH gets the buffer halfway
 set pin_limits {}
 foreach lib $::env(ADDITIONAL_LIBS) {
   set channel [open $lib]
@@ -162,7 +184,11 @@ foreach inst [$block getInsts] {
       continue
     }
     set pin_name [$inst getName]/[[$iterm getMTerm] getName]
-    set slew [get_property [get_pins $pin_name] slew_max]
+    # the views list the supply pins among the inputs
+    if {![dict exists $slews $pin_name]} {
+      continue
+    }
+    set slew [dict get $slews $pin_name]
     if {$slew > 0.95 * [dict get $pin_limits $key]} {
       lassign [$iterm getAvgXY] found x y
       set place "beside it"
