@@ -274,8 +274,9 @@ $(BUILD_DIR)/abstract/$(DESIGN_NAME).lef: $(BUILD_DIR)/abstract.hash
 	  ABSTRACT_CORNER=$$corner $(OPENROAD) $(SCRIPTS)/abstract.tcl 2>&1 | tee logs/abstract_$$corner.log; done
 
 # hand-off views
-# for each level: layout, abstract, timing views by corner, netlist, parasitics, constraints by
-# mode and the pin order, gathered in build/handoff/LEVEL
+# for each level: layout, abstract, timing views and parasitics by corner, netlist, constraints by
+# mode and the pin order, gathered in build/handoff/LEVEL. The kit has one set of extraction rules,
+# so the three corners' parasitics are copies of one extraction.
 HANDOFF := $(PROJECT_DIR)/build/handoff/$(LEVEL)
 $(BUILD_DIR)/handoff/%.sdc: $(BUILD_DIR)/final.odb $(SDC_FILE) $(SCRIPTS)/handoff_sdc.tcl
 	@mkdir -p $(@D)
@@ -287,11 +288,14 @@ level-handoff: $(BUILD_DIR)/final.gds $(BUILD_DIR)/abstract/$(DESIGN_NAME).lef $
 	mkdir -p $(HANDOFF)
 	cp $(BUILD_DIR)/final.gds $(HANDOFF)/$(LEVEL).gds
 	cp $(BUILD_DIR)/abstract/$(DESIGN_NAME).lef $(HANDOFF)/$(LEVEL).lef
-	for corner in slow typical fast; do cp $(BUILD_DIR)/abstract/$(DESIGN_NAME)_$$corner.lib $(HANDOFF)/$(LEVEL)_$$corner.lib; done
+	for corner in slow typical fast; do \
+	  scripts/handoff_liberty.sh $(BUILD_DIR)/abstract/$(DESIGN_NAME)_$$corner.lib $(HANDOFF)/$(LEVEL)_$$corner.lib; done
 	cp $(BUILD_DIR)/final.v $(HANDOFF)/$(LEVEL).v
-	cp $(BUILD_DIR)/final.spef $(HANDOFF)/$(LEVEL).spef
+	for corner in slow typical fast; do cp $(BUILD_DIR)/final.spef $(HANDOFF)/$(LEVEL)_$$corner.spef; done
 	for mode in func shift; do cp $(BUILD_DIR)/handoff/$$mode.sdc $(HANDOFF)/$(LEVEL)_$$mode.sdc; done
 	cp $(BUILD_DIR)/pins.csv $(HANDOFF)/$(LEVEL)_pins.csv
+	$(if $(PARTITION_GDS),scripts/handoff_partitions.sh write $(HANDOFF)/PARTITIONS.sha256 $(PARTITION_GDS) \
+	  $(filter-out $(PLATFORM_DIR)/%,$(ADDITIONAL_LEFS) $(SLOW_MACRO_LIBS) $(TYPICAL_MACRO_LIBS) $(FAST_MACRO_LIBS)))
 	cd $(HANDOFF) && sha256sum * > SHA256SUMS
 	@echo "hand-off views of $(LEVEL) in $(HANDOFF)"
 
@@ -388,11 +392,16 @@ early-fence_tracker: ci-synth-top
 	signoff run signoff/fence_tracker.toml --early build/fence_tracker_ci/synth.v -j $(SIGNOFF_JOBS)
 
 # read-back of each level's hand-off views in a fresh session, from build/handoff and the kit only
-handoff-check: $(addprefix handoff-check-,$(LEVELS))
+handoff-check: $(addprefix handoff-check-,$(LEVELS)) handoff-check-partitions
 	@:
 handoff-check-%:
 	@mkdir -p build/handoff_check
 	HANDOFF_LEVEL=$* openroad -exit -no_init -threads 2 scripts/handoff_readback.tcl 2>&1 | tee build/handoff_check/$*.log
+
+# both revisions must list the same partition views, and those must be the partitions' own hand-off
+handoff-check-partitions:
+	@mkdir -p build/handoff_check
+	scripts/handoff_partitions.sh compare build/handoff 2>&1 | tee build/handoff_check/partitions.log
 
 # four-state simulation of the RTL, in which no control output may be unknown after reset
 four-state:

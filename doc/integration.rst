@@ -116,8 +116,8 @@ feeds the grid at five points 3.2 um apart along the strap under each 16 um pad.
      - 41.775 to 191.775, 4 at a 50 um pitch
 
 The static drop is shared as 1.0% of the supply inside each partition and 2.0% in the top's grid,
-from the bumps to the partitions' pins. On the routed top of run ``fence_tracker-20261225-1618``,
-sign-off's power check took 198.5 mW for the top's cells and the partitions together, which is 0.28 A
+from the bumps to the partitions' pins. On the release layout ``fence_tracker-20261226-1340``,
+sign-off's power check took 198.53 mW for the top's cells and the partitions together, which is 0.28 A
 on each rail at the 0.70 V against which the drop is given, or on average 8.1 mA a VDD bump and
 10.1 mA a VSS bump. The top's drop check (``make top-ir-fence_tracker``) read 1.03% on VDD and 1.09%
 on VSS on that layout. These figures rest on the macros' typical-only Liberty views, and the drop
@@ -186,14 +186,33 @@ the pin, and the rest of the period less the setup uncertainty is left to the bl
      - ``hclk``
      - 1,250 ps
      - 1,175 ps
-   * - Resets, ``scan_en``, ``test_mode``, error outputs
+   * - Error outputs (``err_link``, ``err_descriptor``)
      - ``core_clk``
      - 625 ps
      - 590 ps
+   * - ``core_rst_n``, ``scan_en``, ``test_mode``, ``scan_in[0]`` and ``scan_in[11:2]``
+     - ``core_clk``
+     - 625 ps
+     - 590 ps
+   * - ``scan_out[0]`` and ``scan_out[11:2]``
+     - ``core_clk``
+     - 625 ps
+     - 590 ps
+   * - ``hresetn``, ``scan_in[1]``
+     - ``hclk``
+     - 625 ps
+     - 1,800 ps
+   * - ``scan_out[1]``
+     - ``hclk``
+     - 625 ps
+     - 1,800 ps
 
-In ``shift`` every port has an outside delay of 4.0 ns of the 10 ns period. Minimum input and output
-delays are zero, and the block repairs its own hold against them. ``core_rst_n`` and ``hresetn`` are
-asynchronous inputs that reach only the reset synchronizers.
+Scan chain 1 is the top's ``hclk`` chain, so its ports are timed against ``hclk``. In ``func``
+``scan_en`` and ``test_mode`` are held low by case analysis. In ``shift`` every port has an outside
+delay of 4.0 ns of the 10 ns period, counted from the same clock as in ``func``. Minimum input and
+output delays are zero, and the block repairs its own hold against them. ``core_rst_n`` and
+``hresetn`` are asynchronous inputs that reach only the reset synchronizers. Beyond their budgets
+above, each is bounded to 1.25 ns without clock latency and has no hold check.
 
 Resets
 ------
@@ -270,40 +289,77 @@ Hand-off views
 ``make handoff`` gathers the views of every level in ``build/handoff/LEVEL``, and ``make
 handoff-LEVEL`` those of one level. The views are built from the routed layout and are not committed.
 The chip integrates one of the two top revisions. The partitions' views are delivered because the
-tops are linked against them. The second revision's views are under ``fence_tracker_rev2``, and their module
-is ``fence_tracker``.
+tops are linked against them. The second revision's views are under ``fence_tracker_rev2``, and their
+module is ``fence_tracker``.
 
-.. list-table::
+.. list-table:: Views of each level
    :header-rows: 1
+   :widths: 26 14 38 22
 
    * - File
-     - Content
+     - Corner or mode
+     - Content, and what it rests on
+     - Estimate mark
    * - ``LEVEL.gds``
-     - the layout, with the partitions' layouts merged at the top. The macros' cells are empty,
+     - none
+     - The layout, with the partitions' layouts merged at the top. The macros' cells are empty,
        because the kit's SRAM and register-file models have no layout.
+     - none
    * - ``LEVEL.lef``
-     - the abstract: outline, pins and supply pins, and every used layer blocked over the outline
+     - none
+     - The abstract: outline, pins and supply pins, and every used layer blocked over the outline.
+     - none
    * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
-     - timing models at SS, TT and FF, each written in a session with only its own corner loaded,
-       with no driving cell on the clocks. Estimates, see below.
+     - SS (0.63 V, 100 C), TT (0.70 V, 25 C), FF (0.77 V, 0 C)
+     - Timing models of the routed layout and its parasitics, each written in a session with only its
+       own corner loaded and with no driving cell on the clocks. Every arc through a macro rests on
+       the macro's typical model.
+     - the library's ``comment`` begins with ``ESTIMATE:``
    * - ``LEVEL.v``
-     - the routed netlist
-   * - ``LEVEL.spef``
-     - the routed parasitics. The kit has one set of extraction rules, so one file serves every corner.
+     - none
+     - The routed netlist.
+     - none
+   * - ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``
+     - SS, TT, FF
+     - The routed parasitics. The kit has one set of extraction rules, for one corner, so the three
+       files are copies of one extraction and are equal.
+     - none
    * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
-     - the constraints of each mode as the timer holds them. Each port budget counts from the clock
+     - ``func``, ``shift``
+     - The constraints of each mode as the timer holds them. Each port budget counts from the clock
        pin of the register whose arrival is nearest the mean (``-reference_pin``).
+     - none
    * - ``LEVEL_pins.csv``
-     - the pin order: each signal port's layer, centre, size and edge
+     - none
+     - The pin order: each signal port's layer, centre, size and edge.
+     - none
+   * - ``PARTITIONS.sha256``
+     - tops only
+     - Checksums of the partition views that the top was built with and judged by: each partition's
+       GDS, abstract and three timing views, under their hand-off names.
+     - none
    * - ``SHA256SUMS``
-     - checksums of the files above
+     - none
+     - Checksums of every file above, the marked timing views included.
+     - none
 
-The kit's SRAM and register-file macros have one typical Liberty view, which serves every corner.
-Every path through a macro in the slow and fast timing models, and every power and current figure,
-therefore rests on typical timing and is an estimate. A model's setup and hold arcs are scalars,
-taken at the edge of the constraints' driving cell, so every input pin of a model carries a
-``max_transition`` of 60 ps, which the integrating design must meet. The models also leave out the
-5% derates on the paths inside the block.
+The kit's SRAM and register-file macros have one Liberty view, at TT, which the flow and sign-off
+use at every corner. The timing views of every level contain paths through macros, at the top
+through the partitions, so all three carry the mark. The SS and FF figures of those paths are
+estimates, and so are the power, current and drop figures above. The mark is added to the hand-off
+copy only. The layout, abstract, netlist, pin order and parasitics hold no timing, and the
+constraints hold the project's budgets, so none of them rests on the macro models. The partitions'
+constraints derate the macros by 10% early and late, because their models are typical only. That
+derate is a margin chosen by the project and is not taken from the models.
+
+A model's setup and hold arcs are scalars, taken at the edge of the constraints' driving cell, so
+every input pin of a model carries a ``max_transition`` of 60 ps, which the integrating design must
+meet. The models also leave out the 5% derates on the paths inside the block.
+
+A top's ``PARTITIONS.sha256`` is written from the files that the top's settings name for synthesis,
+placement, stream-out and sign-off. A timing view is hashed in its hand-off form, with the mark, so
+that every line can be matched with the partition's own ``SHA256SUMS``. Both revisions must list the
+same ten files.
 
 Readback
 --------
@@ -321,9 +377,15 @@ nonzero status on FAIL. An item that can't be run fails.
      - Passes when
    * - file set, ``sha256 FILE``
      - every view is present and listed in ``SHA256SUMS``, and each file's checksum matches
+   * - ``spef corners``
+     - the three parasitics files are equal
+   * - ``note lib CORNER``
+     - the library comment of each timing view begins with ``ESTIMATE:``
+   * - ``partition PARTITION``
+     - at a top, the partition's abstract and slow view match both the partition's ``SHA256SUMS``
+       and the top's ``PARTITIONS.sha256``
    * - partition views
-     - at a top, the partitions' abstracts and slow views match their own ``SHA256SUMS`` and read
-       without a message
+     - at a top, those views read without a message
    * - link
      - the netlist links with no warning or error, and every instance other than a decap or filler
        has a timing model
@@ -336,9 +398,100 @@ nonzero status on FAIL. An item that can't be run fails.
    * - pin order on the abstract
      - every pin of the pin file lies on its port's shape in the abstract, on the same layer
 
+``make handoff-check`` also runs ``make handoff-check-partitions``, which compares the two tops'
+``PARTITIONS.sha256`` line by line and checks every line against the partition's ``SHA256SUMS`` and
+against the file in the partition's hand-off folder. Any difference fails it.
+
 The results and the checksums of the views that were read are in the run record Hand-off readback.
 
-Sign-off status
----------------
+What is not signed off and why
+------------------------------
 
-See the README's status table.
+Release 1.0 was judged on the layouts ``line_slice-20261226-1141``, ``epoch_engine-20261226-1141``,
+``fence_tracker-20261226-1340`` and ``fence_tracker_rev2-20261226-1340``. Both partitions give SIGNOFF
+PASS, also in their release runs. Both tops give SIGNOFF OPEN, with every item passed but the static
+drop (``ir``), and each top's release run fails on that item alone, because a release run fails every
+open item. The block is therefore not signed off in full. The open items are also listed in the
+README, Open items.
+
+Static drop at the top
+~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's drop check puts the whole power of each partition at one node at the partition's centre,
+and on both tops it reads 5.05% on VDD (at ``u_slice2``) and 4.92% on VSS (at ``u_slice0``) against
+the top's 2.0%. In the layout a partition's current enters the top's grid through every via between
+the top's M7 straps and the partition's M6 supply pins. The project takes the reading as a fault of
+the tool, and the row stands open in sign-off's pending list with the reason ``tool:``. ``make
+top-ir-TOP`` solves the same grid, resistances and bumps with each partition's current at those vias
+and stands in for the check. It reads 1.03% on VDD and 1.09% on VSS on ``fence_tracker-20261226-1340``
+and on ``fence_tracker_rev2-20261226-1340`` (Top power grid and bumps).
+
+Link run at seeds 5, 8 and 9
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At ``+seed=5``, 8 and 9 of seeds 1 to 30 the link run fails its descriptor-rate check in the full-set
+phase. Seven directed writes fill one set's four ways and three of its four conflict entries, two
+random writes land in the same set before its first GO, and the in-order input stops at the ninth
+write held in the set. Spread addresses put 0.5 writes in a set in a 512-cycle round trip, and
+Interface states the rate that such a stream gets. The row stands in sign-off's pending list, and
+the run list uses seed 1 (Link run, full-set phase).
+
+Flag release and bypass
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Two findings of the review of the flag change are not fixed in this revision, because both rest in
+the epoch engine's rules and the partitions keep their signed-off layouts (Design review, Review of
+the flag change).
+
+* F-3: a released flag whose domain already has a flag in a slice holds back every later released
+  flag until the flag in the slice gets a way, which takes at most one GO round trip for each flag.
+  Plain writes go on until 64 flags wait.
+* F-10: while one domain's flag waits in a slice for a way, no flag can skip the queue. The
+  descriptor rate then falls to 97.95% with one flag in 48 descriptors, and to 99.25% with one in
+  128, for as long as the wait lasts.
+
+Mutant survivors in the partitions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A release counts only the mutants that the design's own testbench catches. ``line_slice`` then
+catches 29 of 30 and 15 of 20 control mutants, against bars of 85% and 70%, and mutants 9, 91, 95,
+101, 105 and 110 survive. ``epoch_engine`` catches 29 of 30 and 20 of 20, and mutant 6 survives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and mutant
+     - Reason
+   * - ``line_slice`` 9, 91 and 101
+     - 9 and 91 change the upper entries of a slice's immediate-answer buffer, which holds eight
+       answers. The top's eight snoop credits and the two answers that its response merge holds leave
+       at most six in a slice. 101 keeps a slice's input buffer out of reset, which shows only after a
+       reset shorter than the eight-cycle minimum. The slice's own testbench, an extra bench of its
+       sign-off, catches all three, but an extra bench does not count at a release (Mutants with the
+       slice testbench).
+   * - ``line_slice`` 95 and 110
+     - The retry bits of the conflict buffer that they change are equivalent at the slice's ports
+       (Mutants with the slice testbench, Survivors).
+   * - ``line_slice`` 105
+     - A push into the full GO queue would need a fifth GO credit, which the top never gives
+       (Mutants with the slice testbench, Survivors).
+   * - ``epoch_engine`` 6
+     - The flag store's write clock is inverted, which changes a port only if a pop reads the entry
+       being written, and a pop never does (Unit testbenches of the engine and the register file,
+       Survivor).
+
+Typical-only macro models
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The kit's SRAM and register-file macros are modelled at TT only. Sign-off's setup at SS and hold at
+SS and FF, the hand-off timing views and every power, current and drop figure take the macros' TT
+timing at every corner, so every figure on a macro path is an estimate. Models at SS and FF are
+needed to close this item.
+
+Clock spread of the copy gate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 236 registers behind the copy gate of ``hclk`` reach their clock over 297 to 382 ps at SS, a
+spread of 84.7 ps on ``fence_tracker-20261226-1340``, because the tree builder gives that gate one
+tree over registers along the south and east strips. No target rests on it, and every ``hclk`` path
+meets setup and hold in sign-off and in flat timing (Top clock tree and partition pins).

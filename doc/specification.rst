@@ -866,10 +866,14 @@ and loaded with 10 fF.
      - ``hclk``
      - 1,250 ps
      - 1,175 ps
-   * - Others (resets, ``scan_en``, ``test_mode``, error outputs)
+   * - Others (``core_rst_n``, ``scan_en``, ``test_mode``, error outputs, scan ports but chain 1's)
      - ``core_clk``
      - 625 ps
      - 590 ps
+   * - ``hresetn``, ``scan_in[1]``, ``scan_out[1]`` (chain 1 is the ``hclk`` chain)
+     - ``hclk``
+     - 625 ps
+     - 1,800 ps
 
 In ``shift`` every port has an outside delay of 4.0 ns of the 10 ns period.
 

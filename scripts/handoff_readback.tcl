@@ -99,9 +99,12 @@ set modes {func shift}
 puts "handoff_readback: $level from $dir"
 
 # checksums
-set expected [list $level.gds $level.lef $level.spef $level.v ${level}_pins.csv]
+set expected [list $level.gds $level.lef $level.v ${level}_pins.csv]
 foreach corner $corners {
-  lappend expected ${level}_$corner.lib
+  lappend expected ${level}_$corner.lib ${level}_$corner.spef
+}
+if {[llength $partitions]} {
+  lappend expected PARTITIONS.sha256
 }
 foreach mode $modes {
   lappend expected ${level}_$mode.sdc
@@ -151,7 +154,30 @@ if {![file isdirectory $dir]} {
   }
 }
 
-# the partitions' views must be the ones their own checksums name
+# the one extraction is copied to every corner
+set spef_hashes {}
+foreach corner $corners {
+  set path $dir/${level}_$corner.spef
+  lappend spef_hashes [expr {[file exists $path] ? [sha256 $path] : "missing"}]
+}
+item [expr {[llength [lsort -unique $spef_hashes]] == 1 && "missing" ni $spef_hashes}] "spef corners" \
+  [expr {"missing" in $spef_hashes ? "missing at a corner" : "[llength [lsort -unique $spef_hashes]] distinct of [llength $corners]"}]
+
+# every timing view carries the estimate note in its library comment
+foreach corner $corners {
+  set path $dir/${level}_$corner.lib
+  set note ""
+  if {[file exists $path]} {
+    set channel [open $path]
+    set head [read $channel 4096]
+    close $channel
+    regexp {\n\s*comment\s*:\s*"([^"]*)";} $head -> note
+  }
+  item [string match "ESTIMATE: *" $note] "note lib $corner" \
+    [expr {$note eq "" ? "no estimate note in the library comment" : "[string range $note 0 47] ..."}]
+}
+
+# the partitions' views must be the ones their own checksums name, and the ones that the top lists
 foreach partition $partitions {
   set views [list $partition.lef ${partition}_slow.lib]
   set sums_file $partition_root/$partition/SHA256SUMS
@@ -160,16 +186,21 @@ foreach partition $partitions {
     continue
   }
   set sums [read_sums $sums_file]
+  set listed {}
+  if {[file exists $dir/PARTITIONS.sha256]} {
+    set listed [read_sums $dir/PARTITIONS.sha256]
+  }
   set bad {}
   foreach name $views {
     if {![file exists $partition_root/$partition/$name] || ![dict exists $sums $name]
-        || [sha256 $partition_root/$partition/$name] ne [dict get $sums $name]} {
+        || [sha256 $partition_root/$partition/$name] ne [dict get $sums $name]
+        || ![dict exists $listed $name] || [dict get $listed $name] ne [dict get $sums $name]} {
       lappend bad $name
     }
   }
   set detail "[join $views {, }] from $partition_root/$partition"
   if {[llength $bad]} {
-    append detail "; absent or not as listed: [join $bad {, }]"
+    append detail "; absent or not as listed in SHA256SUMS and PARTITIONS.sha256: [join $bad {, }]"
   }
   item [expr {![llength $bad]}] "partition $partition" $detail
 }
