@@ -14,9 +14,10 @@ are in `doc/`.
 
 ![fence_tracker routed](runs/fence_tracker_final.png)
 
-The routed base revision (run `fence_tracker-20261225-1618`) with the top's M7 routing: the engine on
+The routed base revision of release 1.0 (layout `fence_tracker-20261226-1340`, drawn by
+`make image-fence_tracker IMAGE_STAGE=final IMAGE_LAYERS=M7`) with the top's M7 routing: the engine on
 the west edge, the four slice lanes, the steering in the west channel, the east strip, the south strip
-and the free north tenth. The partitions are drawn as their outlines.
+and the free north tenth under its routing blockage. The partitions are drawn as their outlines.
 
 ## Status
 
@@ -179,9 +180,10 @@ simulation, the four-state reset simulation and the floorplan and layout checks 
 | `make flat-timing`, `flat-timing-rev2` | flat timing across the hierarchy from the levels' final netlists and parasitics, for each revision |
 | `make top-ir-TOP` | the top's static drop with each partition's current at its supply vias (`scripts/top_ir.tcl`), standing in for sign-off's check |
 | `make handoff`, `handoff-LEVEL` | the hand-off views of every level, or of one, in `build/handoff/LEVEL` (see the Integration notes) |
-| `make handoff-check`, `handoff-check-LEVEL` | the hand-off views read back in a fresh session (`scripts/handoff_readback.tcl`) |
+| `make handoff-check`, `handoff-check-LEVEL` | the hand-off views read back in a fresh session (`scripts/handoff_readback.tcl`), and both revisions' lists of partition views compared with each other and with the partitions' hand-off (`make handoff-check-partitions`) |
 | `make pins-fence_tracker` | the base revision's pin order from its routed layout, in `build/fence_tracker/pins.csv`; the second revision places its pins from the committed copy `flow/fence_tracker/pins.csv`, and its sign-off's `rebuilt` check compares the two |
 | `make check-floorplan-LEVEL`, `check-final-LEVEL` | `scripts/check_floorplan.py` on a placed or a routed level |
+| `make check-floorplan-faults` | damaged copies of both tops' routed layouts, each of which must fail its own rule of `scripts/check_floorplan.py` |
 | `make model` | the Murphi protocol models (outside CI) |
 
 Builds go to `build/`, which may be a link to a cache folder. A stage reruns when the content of its
