@@ -372,11 +372,12 @@ the repair saw. A margin of 30 ps on every path had buffered each scan path inst
 (Flat timing at the top, run record).
 
 At the top, the detailed route stage then judges hold at SS, TT and FF in both modes on the routed
-parasitics (``eco_hold.tcl``). Each endpoint still under 10 ps (``ECO_HOLD_MARGIN``) gets a
+parasitics (``eco_hold.tcl``), reading each mode's constraints after the other mode's case values
+are taken off. Each endpoint still under 10 ps (``ECO_HOLD_MARGIN``) gets a
 ``BUFx2_ASAP7_75t_R`` delay cell for each 15 ps it is short, at most three, where setup through it
-keeps 100 ps, and each buffer or inverter that drives a pin above 95% of the slew limit at SS takes
-the next larger size. A partition input pin above 95% of its view's limit gets a ``BUFx4f`` of its
-own, beside the pin, or halfway along the net where the driver stands more than 60 um away
+keeps 100 ps, and each buffer or inverter that drives a pin above 95% of the slew limit at any
+corner in either mode takes the next larger size. A partition input pin above 95% of its view's limit
+at any corner in either mode gets a ``BUFx4f`` of its own, beside the pin, or halfway along the net where the driver stands more than 60 um away
 (``ECO_PIN_REACH``), since a buffer beside the pin takes the long wire's slow edge at its input. The
 new and resized cells alone are legalized, and the nets on their pins are routed again
 incrementally in the router's own database. A repair that added buffers to a database read back from
