@@ -53,6 +53,25 @@ The project's own checks in the same run:
 
 `make signoff` ended "not signed off", for the tops' open `ir` rows alone. Every own check passed in the run itself.
 
+The commits after `451f678` change no RTL and no layout. They add the testbench's directed cases for
+review rows F-6 and F-8 (Design review, Review of the flag change), the flag rules of the pipeline
+model (Protocol models), a routed repair at the top that judges slew at every corner in both modes,
+the floorplan check of the ceded strip with its damaged copies (Floorplan check on the second
+revision's routed layout, run record), and SPEF per corner, estimate notes and partition lists in the
+hand-off (Hand-off readback, run record). Both tops were rebuilt from detailed route with the new
+repair (runs `fence_tracker-20261226-1922` and `fence_tracker_rev2-20261226-1922`). The repair made the
+same changes, and the routed and final DEF equal those of layout `-20261226-1340`.
+
+`make signoff SIGNOFF_FLAGS=--record` then ran again in the working build at `73a7e22`, from 20:46 to
+22:48 UTC on 2026-12-26 (the later commits change only hand-off scripts and documents). It
+was not a clean checkout, and no release run was repeated. The verdicts and figures equal those of
+release 1.0: `line_slice` and `epoch_engine` SIGNOFF PASS, 28 passed, and both tops SIGNOFF OPEN, 29
+passed, with only `ir` open. The top's mutants read 30 of 30 and 20 of 20 with the new cases, and
+`runs/signoff.csv` came out unchanged. Every own check passed with the same figures, and so did the
+new `make check-floorplan-faults` (21 damaged copies, each failing its own rule). `make model` passed all 24 runs (the
+variant runs failing as they should), and `.ci/run` passed from a clean checkout of `73a7e22` with an
+empty HOME (CI from a clean checkout, run record).
+
 The tops' flow scales the partitions' setup arcs from global placement on
 (Steering placement against the views, run record), which moved the steering for `u_slice0` next to its
 pins and closed flat timing (func SS setup was -17.8 ps on the layout before). The earlier round of
