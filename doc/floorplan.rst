@@ -7,8 +7,8 @@ north to south as lanes, ``u_slice0`` at the north. Each slice reads its write r
 end and meets the link ports at its east end. An east strip of top logic holds the east port
 registers, the GO and snoop steering, the merges and the credit counters. A south strip holds the
 register file, the synchronizers and the clock, reset and scan entry. The north tenth of the outline
-is a reserve that holds no cell, no strap and no signal route, and no pin other than the two error
-outputs. The partitions are hardened once and placed by abstract, so the four slices have identical
+is a reserve that holds no cell and no strap, and no pin or signal route other than the two error
+outputs and their nets, which run in a corridor above the east strip. The partitions are hardened once and placed by abstract, so the four slices have identical
 layouts.
 
 .. image:: ../runs/line_slice_placed.png

@@ -3,7 +3,8 @@ Integration notes
 
 ``fence_tracker`` is placed between the RDMA transmit engine on its west edge and the coherent link
 layer on its east edge. It is delivered as a hard macro in two revisions. The base revision
-``fence_tracker`` keeps the north tenth of its outline free of cells, straps and signal routes, and the
+``fence_tracker`` keeps the north tenth of its outline free of cells, straps and signal routes but for
+the two error outputs and their nets in a corridor above the east strip, and the
 second revision ``fence_tracker_rev2`` cedes that tenth to the link controller. Both revisions contain
 the same module ``fence_tracker``, the same partitions at the same positions and the same pins. The
 ports, link rules and registers are specified in Interface, and the floorplan and power grid are
@@ -491,7 +492,8 @@ needed to close this item.
 Clock spread of the copy gate
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The 236 registers behind the copy gate of ``hclk`` reach their clock over 297 to 382 ps at SS, a
-spread of 84.7 ps on ``fence_tracker-20261226-1340``, because the tree builder gives that gate one
-tree over registers along the south and east strips. No target rests on it, and every ``hclk`` path
+The ``hclk`` registers reach their clock over 297.1 to 381.8 ps at SS, a spread of 84.7 ps on
+``fence_tracker-20261226-1340`` (flat timing in ``make signoff`` at ``451f678``). The earliest and
+the latest of them are both behind the copy gate, because the tree builder gives that gate one tree
+over registers along the south and east strips. No target rests on it, and every ``hclk`` path
 meets setup and hold in sign-off and in flat timing (Top clock tree and partition pins).

@@ -744,7 +744,7 @@ south strip, about 7,500 um2 in all, which leaves those areas mostly to routing.
 In the base revision the north strip holds only the two error outputs and their nets to their
 registers just south of the strip, in a corridor above the east strip. The top's power grid ends below
 the strip. The second revision moves the north edge down by a
-tenth of the base height (to about 229 um). West, east and south pins keep their positions, the error
+tenth of the base height (to 233.55 um). West, east and south pins keep their positions, the error
 outputs move along the new north edge, and the partitions are reused with identical GDS at the same
 positions. The strip then holds none of the block's cells, pins, routing or straps, and the channel
 limit, every target and both latency bounds still hold.

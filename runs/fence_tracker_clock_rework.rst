@@ -114,3 +114,8 @@ Flat timing also counts 1,209 drivers without parasitics, all of them outputs th
 unread AHB-Lite inputs, and five clock buffers and one repeater of the top that were left without
 loads once their gates were moved up the tree. The script fails on any of them, so its verdict stays
 FAIL even where slack is met.
+
+On the layout of release 1.0 (``fence_tracker-20261226-1340``) the spread is 84.7 ps. Flat timing in
+``make signoff`` at ``451f678`` reads ``hclk`` arrivals of 297.1 to 381.8 ps at SS, and a query of the
+clock pins behind the copy gate on that layout found ``count_copy[67]`` the earliest (297.1 ps) and
+``count_copy[59]`` the latest (381.8 ps), both behind the gate.

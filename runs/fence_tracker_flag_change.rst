@@ -26,7 +26,7 @@ arcs scaled by 1.15:
 
 The clock-tree stage started its repair at -150.4 ps on 133 endpoints and was stopped. The compare
 now feeds a register for each buffer head as it will be after the edge, and the placement of the
-next synthesis (``fence_tracker-20261225-0952``, 7,353 cells) read +20 ps (Bench seed sweep, run
+next synthesis (``fence_tracker-20261225-0948``, 7,353 cells) read +20 ps (Bench seed sweep, run
 record, has the versions that failed the bench).
 
 Hold margin on the input ports

@@ -63,12 +63,13 @@ repair (runs `fence_tracker-20261226-1922` and `fence_tracker_rev2-20261226-1922
 same changes, and the routed and final DEF equal those of layout `-20261226-1340`.
 
 `make signoff SIGNOFF_FLAGS=--record` then ran again in the working build at `73a7e22`, from 20:46 to
-22:48 UTC on 2026-12-26 (the later commits change only hand-off scripts and documents). It
+22:48 UTC on 2026-12-26 (the later commits change only the hand-off recipes and scripts, documents and the layout picture). It
 was not a clean checkout, and no release run was repeated. The verdicts and figures equal those of
 release 1.0: `line_slice` and `epoch_engine` SIGNOFF PASS, 28 passed, and both tops SIGNOFF OPEN, 29
 passed, with only `ir` open. The top's mutants read 30 of 30 and 20 of 20 with the new cases, and
 `runs/signoff.csv` came out unchanged. Every own check passed with the same figures, and so did the
-new `make check-floorplan-faults` (21 damaged copies, each failing its own rule). `make model` passed all 24 runs (the
+new `make check-floorplan-faults` (19 damaged copies, each failing its own rule, and 2 intact
+copies, which pass). `make model` passed all 24 runs (the
 variant runs failing as they should), and `.ci/run` passed from a clean checkout of `73a7e22` with an
 empty HOME (CI from a clean checkout, run record).
 
@@ -164,9 +165,10 @@ These stay open in release 1.0.
   as an extra bench the slice catches 30 of 30 and 17 of 20 (Mutants with the slice testbench, run
   record). `epoch_engine` keeps 6 (29 of 30), which the engine's own testbench does not reach either,
   since a pop never reads the entry being written (Unit testbenches of the engine and the register file, run record).
-* The 236 registers behind the copy gate of `hclk` reach their clock over 297 to 382 ps at SS, a
-  spread of 84.7 ps (layout `fence_tracker-20261226-1340`), because the tree builder gives that gate
-  one tree over registers strewn along the south and east strips. No target rests on it, and every
+* The `hclk` registers reach their clock over 297.1 to 381.8 ps at SS, a spread of 84.7 ps (flat
+  timing in `make signoff` at `451f678`, layout `fence_tracker-20261226-1340`). The earliest and the
+  latest of them are both behind the copy gate, because the tree builder gives that gate one tree over
+  registers strewn along the south and east strips. No target rests on it, and every
   `hclk` path meets setup and hold in sign-off and in flat timing.
 
 ## Tools
