@@ -64,7 +64,9 @@ same changes, and the routed and final DEF equal those of layout `-20261226-1340
 
 `make signoff SIGNOFF_FLAGS=--record` then ran again in the working build at `73a7e22`, from 20:46 to
 22:48 UTC on 2026-12-26 (the later commits change only the hand-off recipes and scripts, documents and the layout picture). It
-was not a clean checkout, and no release run was repeated. The verdicts and figures equal those of
+was not a clean checkout. The partitions' release runs followed in the same build (22:57 to 23:30
+UTC), SIGNOFF PASS with 29 passed each and the release's mutant figures (`line_slice` 29 of 30 and
+15 of 20, `epoch_engine` 29 of 30 and 20 of 20). The tops' release runs were not repeated. The verdicts and figures equal those of
 release 1.0: `line_slice` and `epoch_engine` SIGNOFF PASS, 28 passed, and both tops SIGNOFF OPEN, 29
 passed, with only `ir` open. The top's mutants read 30 of 30 and 20 of 20 with the new cases, and
 `runs/signoff.csv` came out unchanged. Every own check passed with the same figures, and so did the
