@@ -41,7 +41,9 @@ module ftr_snoop_path
   end
 
   // steering by the address fold
-  assign credit_held = link_credits != '0;
+  // a snoop is judged a cycle after it was on the pins, so the credit shown on snp_credit in the
+  // judging cycle was not yet granted to it
+  assign credit_held = link_credits > COUNT_W'(snp_credit);
   assign snoop_slice = addr_slice(snoop_addr);
   assign snoop_accepted = snoop_valid && credit_held;
   assign error_no_credit = snoop_valid && !credit_held;

@@ -365,6 +365,8 @@ module fence_tracker_tb;
   int snoop_bank = -1;
   bit snoop_nocredit = 1'b0;
   int snoop_nocredit_id = -1;
+  int early_snoop_t = -1;
+  bit early_snoop_paid = 1'b0;
   int snoop_busy_pct = 0;
 
   // slice stress
@@ -1215,8 +1217,17 @@ module fence_tracker_tb;
     if (snp_valid && since_reset > 3) begin
       if (snoop_nocredit) begin
         snoop_nocredit = 1'b0;
-        cnt_snoop_all++;
-        note_error(2, t);
+        early_snoop_t = t;
+        if (snp_credit || snp_credits > 0) begin
+          // a credit held, or shown in the snoop's own cycle, pays for it
+          early_snoop_paid = 1'b1;
+          snp_credits--;
+          snoops_open++;
+          on_snoop(snp_addr, int'(snp_id), t);
+        end else begin
+          cnt_snoop_all++;
+          note_error(2, t);
+        end
       end else begin
         on_snoop(snp_addr, int'(snp_id), t);
       end
@@ -3169,6 +3180,73 @@ module fence_tracker_tb;
     settle_errors();
     clear_errors(5'h1F);
     expect_err_pins(0, 0, "end of error run");
+
+    snoop_before_grant();
+    expect_err_pins(0, 0, "after the early snoops");
+  endtask
+
+  // A snoop sent one to six cycles after a response, with every credit held until then. One of them
+  // is on the pins in the cycle before snp_credit rises for the credit that the response freed, and
+  // is dropped as a snoop without a credit. The snoop sent next on that credit must be answered.
+  task automatic snoop_before_grant();
+    logic [45:0] lines [$];
+    logic [45:0] line;
+    int before_grant;
+    bit was_on;
+    was_on = snoop_on;
+    snoop_on = 1'b0;
+    sr_ready_pct = 100;
+    before_grant = 0;
+    for (int i = 0; i < SNOOP_QUEUE_DEPTH; i++) begin
+      line = line_at(i % 4, 60 + i, rnd36());
+      hold_snoops(line, 70 + i, 1);
+      lines.push_back(line);
+    end
+    wait_core(200);
+    if (snp_credits != 0 || snoops_open != SNOOP_QUEUE_DEPTH)
+      fail("snoop queue did not fill before the early snoops");
+    for (int d = 0; d < 6; d++) begin
+      int seen;
+      int id;
+      int n;
+      line = line_at(d % 4, 80 + d, rnd36());
+      hold_line[line] = 1'b1;
+      push_write(0, 90 + d, line);
+      wait_issued(line, issued_writes_of_line(line) + 1, 400);
+      seen = answers_seen;
+      release_line(lines.pop_front());
+      n = 0;
+      while (answers_seen == seen && n < 400) begin
+        wait_core(1);
+        n++;
+      end
+      wait_core(d);
+      id = free_ids.pop_front();
+      snoop_nocredit_id = id;
+      early_snoop_t = -1;
+      early_snoop_paid = 1'b0;
+      wait_core(4);
+      if (early_snoop_t < 0)
+        fail("early snoop never reached the pins");
+      if (!early_snoop_paid)
+        free_ids.push_back(id);
+      if (!early_snoop_paid && snp_credit_last == early_snoop_t + 1)
+        before_grant++;
+      snoop_q.push_back(line);
+      lines.push_back(line);
+      wait_core(40);
+    end
+    if (before_grant == 0)
+      fail("no early snoop was on the pins in the cycle before a credit grant");
+    $display("early snoops in the cycle before a credit grant: %0d", before_grant);
+    settle_errors();
+    check_err_stat("early snoops");
+    clear_errors(5'h04);
+    while (lines.size() > 0)
+      release_line(lines.pop_front());
+    wait_snoops_answered(2000);
+    drain(2000);
+    snoop_on = was_on;
   endtask
 
   // a snoop sent with no credit while every credit is held by queued snoops
@@ -4197,6 +4275,12 @@ module fence_tracker_tb;
       drain(2000);
     end
 
+    // a freed way of one set while an earlier conflict entry of another set still waits
+    rtt_min = 24;
+    rtt_max = 24;
+    for (int sl = 0; sl < 4; sl++)
+      conflict_other_set(sl, sl % 2 == 1);
+
     // one bank takes every write while snoops read it and GOs return to it
     for (int round = 0; round < 4; round++) begin
       snoop_bank = 2 * round + round % 2;
@@ -4281,6 +4365,48 @@ module fence_tracker_tb;
       drain(2000);
       prng = traffic_prng;
     end
+  endtask
+
+  // A fifth write of set A waits in the set-conflict buffer, then a fifth write of set B of the
+  // same slice behind it. A GO of set B frees a way while set A stays full, and B's write must take
+  // it without waiting for A's entry.
+  task automatic conflict_other_set(int sl, bit flag_first);
+    logic [45:0] full_a [4];
+    logic [45:0] full_b [4];
+    logic [45:0] fifth_a;
+    logic [45:0] fifth_b;
+    int set_a;
+    int set_b;
+    set_a = rnd(255);
+    set_b = (set_a + 1 + rnd(250)) % 255;
+    for (int i = 0; i < 4; i++) begin
+      full_a[i] = line_at(sl, set_a, rnd36());
+      full_b[i] = line_at(sl, set_b, rnd36());
+      hold_line[full_a[i]] = 1'b1;
+      hold_line[full_b[i]] = 1'b1;
+      push_write(0, 110 + sl, full_a[i]);
+      push_write(0, 110 + sl, full_b[i]);
+    end
+    fifth_a = line_at(sl, set_a, rnd36());
+    fifth_b = line_at(sl, set_b, rnd36());
+    hold_line[fifth_a] = 1'b1;
+    push_write(flag_first ? 1 : 0, 114 + sl, fifth_a);
+    push_write(0, 110 + sl, fifth_b);
+    wait_west_empty();
+    wait_issued(full_b[3], 1, 200);
+    wait_core(30);
+    if (issued_writes_of_line(fifth_b) != 0)
+      fail($sformatf("slice %0d: a write to the full set %0d issued before a way was freed", sl, set_b));
+    release_line(full_b[rnd(4)]);
+    wait_issued(fifth_b, 1, 40);
+    if (issued_writes_of_line(fifth_a) != 0)
+      fail($sformatf("slice %0d: a write to the full set %0d issued while its ways were held", sl, set_a));
+    for (int i = 0; i < 4; i++) begin
+      release_line(full_a[i]);
+      release_line(full_b[i]);
+    end
+    release_line(fifth_a);
+    drain(2000);
   endtask
 
   task automatic run_random();
