@@ -235,8 +235,8 @@ and an ``hclk`` reset at the second rising edge of ``hclk`` after ``hresetn`` ri
 A core reset alone clears all tracking state, credits, sticky error bits and event counters, and the
 128-word zeroing of the count macros follows it. The register file keeps running. Until the
 synchronized core reset is released in ``hclk``, an access to a core-dependent register ends with an
-ERROR response, and no access hangs. ``ERR_MASK`` keeps its value, and the register file's copies
-of counters, occupancies and query state are cleared. ``desc_ready`` falls at the first
+ERROR response, and no access hangs. ``ERR_MASK`` and ``QUERY`` keep their values, and the register
+file's copies of counters, occupancies and query state are cleared. ``desc_ready`` falls at the first
 ``core_clk`` edge of the reset and the east readies and credits at the second, and a transfer taken
 at those two edges is dropped. ``desc_ready`` stays low for at least 128 cycles after the reset.
 

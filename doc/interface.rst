@@ -318,6 +318,9 @@ GO acknowledgments
 A GO (``go_tag``) is taken when ``go_valid`` and ``go_ready`` are both high. It must carry the tag of
 an issued write that has not yet had its GO. One GO can be taken every cycle. ``go_ready`` does not
 depend on the tag, and a GO for a tag that is not pending is taken and dropped (Errors).
+A GO takes effect when its slice handles it, after the earlier GOs to that slice. This can be many
+cycles after its transfer while earlier GOs wait (Specification, GO path). Until then its write is
+pending for a snoop.
 
 Snoops
 ~~~~~~
@@ -470,8 +473,9 @@ Errors
      - ``err_link``
      - The GO, which is taken and retires nothing
    * - 1
-     - ``iw_credit`` high while the block already holds ``IW_CREDIT_MAX`` credits and ``iw_valid`` is
-       low in the next cycle
+     - ``iw_credit`` high while the block already holds ``IW_CREDIT_MAX`` credits. A write with
+       ``iw_valid`` high in the cycle of the credit or in one of the two cycles after it has already
+       spent its credit.
      - ``err_link``
      - That credit
    * - 2
@@ -492,6 +496,8 @@ nowhere. A second GO for one tag finds the tag not pending, unless a new write h
 between. A snoop credit can be spent from the cycle in which ``snp_credit`` is high for it. ``err_link`` is high while any of bits 2:0 is set and not masked, ``err_descriptor`` while
 bit 3 or 4 is set and not masked. Each output rises within eight core cycles of the transfer that
 caused its error and stays high until the bit is cleared or masked.
+For bit 0 the eight cycles count from the GO taking effect. For bits 3 and 4 they count from the
+later of the transfer and the next cycle with ``desc_ready`` high.
 
 A GO whose tag has been given to a later write retires that later write, because a tag names a
 location and the block can't tell the two apart. The host must give exactly one GO for each issued

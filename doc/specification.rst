@@ -186,10 +186,11 @@ old word when an address is read in the cycle in which it is written. A back-to-
 same domain therefore takes the count forwarded from the update ahead of it. An update two cycles apart reads
 the macro.
 
-A fence waits in the epoch stage while the domain's closed undrained epochs and its unreported
+A fence waits while the domain's closed undrained epochs and its unreported
 completions together number three (``tail - head + unreported == 3``). A slot is therefore reused
-only after the completion of the epoch that last used it has left west. A waiting fence holds the
-descriptor input. A full flag queue also holds the descriptor input.
+only after the completion of the epoch that last used it has left west. A waiting fence, or a flag
+that must take the flag queue while it is full, stays in the west input register, and one descriptor
+behind it is taken into the skid entry.
 
 Ack pipeline
 ~~~~~~~~~~~~
@@ -509,10 +510,11 @@ Credits
      - at most ``SNOOP_QUEUE_DEPTH``
      - ``snp_credit`` from the top
 
-The top grants a snoop credit in a cycle only if it did not grant one in the cycle before and the
-snoops it has admitted number less than ``SNOOP_QUEUE_DEPTH``. A snoop counts from its credit until its
-answer leaves (``sr_valid`` and ``sr_ready``). This bound keeps one slow line from filling a slice's
-queue and holding snoops to other slices in the top (Design review, DR-05).
+The top grants a snoop credit in every cycle in which it did not grant one in the cycle before and the
+snoops it has admitted number less than ``SNOOP_QUEUE_DEPTH``. A snoop counts from its credit until
+the third cycle after the one in which its answer leaves (``sr_valid`` and ``sr_ready``). This bound
+keeps one slow line from filling a slice's queue and holding snoops to other slices in the top
+(Design review, DR-05).
 
 Errors
 ~~~~~~
@@ -1031,8 +1033,8 @@ A core reset alone clears all tracker state: pending vectors, queues and buffers
 keeps running. From the assertion of ``core_rst_n`` until the synchronized core reset is released in
 ``hclk``, accesses to core-dependent registers end with an ERROR response. A handshake in progress is
 abandoned by its requester in ``hclk``, and an access waiting on it ends with ERROR. No access
-hangs. ``ERR_MASK`` keeps its value. The register file's copies of counters, occupancies and query
-state are cleared.
+hangs. ``ERR_MASK`` and ``QUERY`` keep their values. The register file's copies of counters,
+occupancies and query state are cleared.
 
 An ``hclk`` reset alone clears the register file, including ``ERR_MASK``, ``QUERY`` and the copies, and
 abandons any handshake it had started. The core side completes a request that it had already seen,
