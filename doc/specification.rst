@@ -295,7 +295,11 @@ A write whose set has no free way moves into the four-entry set-conflict buffer.
 that has an entry in the conflict buffer follow it there, which keeps writes to one line in order.
 Writes to other sets go on past it. A conflict entry tries again when a way of its set is freed or
 when the entry ahead of it in its set leaves, and a retry takes the allocation slot ahead of the input
-buffer. Only a full conflict buffer stops the slice's input.
+buffer. The entry that tries is the oldest one that may try among the first entries of their sets,
+so an entry of one set never waits for an older entry of another set, and entries of one set keep
+their order. The buffer chooses it a cycle ahead and holds it in a register of its own, so a retry
+starts one cycle after the way is freed, and after each retry or failed try the choice is made
+again in the following cycle. Only a full conflict buffer stops the slice's input.
 
 Write buffer
 ~~~~~~~~~~~~
