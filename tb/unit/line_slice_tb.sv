@@ -629,7 +629,7 @@ module line_slice_tb;
     drain("conflict");
   endtask
 
-  // an entry that follows its set into the buffer tries again once the entry ahead of it leaves
+  // conflict entries of a set whose ways free up leave past an older entry of a full set, in order
   task automatic test_conflict_pass();
     logic [7:0] s;
     logic [7:0] t;
@@ -640,18 +640,22 @@ module line_slice_tb;
     for (int k = 0; k < 4; k++) push_write(line(t, 36'(k + 1)), k + 4, 0, 1'b0);
     push_write(line(t, 36'h99), 8, 1, 1'b0);
     push_write(line(s, 36'h99), 9, 1, 1'b0);
-    idle(20);
-    push_go(writes[1].tag, 0);
-    push_go(writes[2].tag, 0);
-    idle(10);
     push_write(line(s, 36'h98), 10, 2, 1'b0);
-    idle(10);
-    if (writes[8].iw_cycle >= 0 || writes[9].iw_cycle >= 0 || writes[10].iw_cycle >= 0) fail("conflict entries left too early");
+    idle(20);
+    if (writes[8].iw_cycle >= 0 || writes[9].iw_cycle >= 0 || writes[10].iw_cycle >= 0) fail("conflict entries left without a free way");
+    push_go(writes[1].tag, 0);
+    idle(12);
+    if (writes[9].iw_cycle < 0) fail("conflict entry of a set with a freed way waited behind an entry of another set");
+    if (writes[10].iw_cycle >= 0) fail("second conflict entry of a set left with no free way");
+    if (writes[8].iw_cycle >= 0) fail("conflict entry of a full set left");
+    push_go(writes[2].tag, 0);
+    idle(12);
+    if (writes[10].iw_cycle < 0) fail("second conflict entry of a set did not take the next freed way");
+    else if (writes[10].iw_cycle < writes[9].iw_cycle) fail("conflict buffer changed the order of writes to one set");
+    if (writes[8].iw_cycle >= 0) fail("conflict entry of a full set left");
     push_go(writes[4].tag, 0);
     idle(12);
-    if (writes[9].iw_cycle < 0 || writes[10].iw_cycle < 0) fail("conflict entries of a set with free ways did not leave");
-    else if (writes[10].iw_cycle - writes[9].iw_cycle > 3)
-      fail($sformatf("second entry of the set left %0d cycles after the first", writes[10].iw_cycle - writes[9].iw_cycle));
+    if (writes[8].iw_cycle < 0) fail("conflict entry did not take the freed way of its set");
     foreach (writes[k]) if (k != 1 && k != 2 && k != 4) push_go(writes[k].tag, 0);
     drain("conflict_pass");
   endtask
