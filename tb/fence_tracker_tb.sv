@@ -4278,8 +4278,12 @@ module fence_tracker_tb;
     // a freed way of one set while an earlier conflict entry of another set still waits
     rtt_min = 24;
     rtt_max = 24;
-    for (int sl = 0; sl < 4; sl++)
+    for (int sl = 0; sl < 4; sl++) begin
       conflict_other_set(sl, sl % 2 == 1);
+      conflict_four_sets(sl);
+      snoops_every_way(sl);
+      snoop_queue_one_slice(sl);
+    end
 
     // one bank takes every write while snoops read it and GOs return to it
     for (int round = 0; round < 4; round++) begin
@@ -4406,6 +4410,99 @@ module fence_tracker_tb;
       release_line(full_b[i]);
     end
     release_line(fifth_a);
+    drain(2000);
+  endtask
+
+  // The conflict buffer full with the fifth writes of four full sets. Ways are freed from the
+  // youngest entry's set to the oldest's, and each entry must leave past the older ones.
+  task automatic conflict_four_sets(int sl);
+    logic [45:0] full [4][4];
+    logic [45:0] fifth [4];
+    int sets [4];
+    sets[0] = rnd(255);
+    for (int k = 1; k < 4; k++)
+      sets[k] = (sets[k-1] + 1 + rnd(60)) % 255;
+    for (int k = 0; k < 4; k++) begin
+      for (int i = 0; i < 4; i++) begin
+        full[k][i] = line_at(sl, sets[k], rnd36());
+        hold_line[full[k][i]] = 1'b1;
+        push_write(0, 120 + sl, full[k][i]);
+      end
+    end
+    for (int k = 0; k < 4; k++) begin
+      fifth[k] = line_at(sl, sets[k], rnd36());
+      push_write(0, 124 + sl, fifth[k]);
+    end
+    wait_west_empty();
+    wait_issued(full[3][3], 1, 300);
+    wait_core(30);
+    for (int k = 3; k >= 0; k--) begin
+      release_line(full[k][rnd(4)]);
+      wait_issued(fifth[k], 1, 40);
+      for (int j = 0; j < k; j++)
+        if (issued_writes_of_line(fifth[j]) != 0)
+          fail($sformatf("slice %0d: a write to the full set %0d issued while its ways were held", sl, sets[j]));
+    end
+    for (int k = 0; k < 4; k++)
+      for (int i = 0; i < 4; i++)
+        release_line(full[k][i]);
+    drain(2000);
+  endtask
+
+  // A snoop to each way of a full set of either bank, taken after the entries have reached the
+  // macros, must wait for its line's GO.
+  task automatic snoops_every_way(int sl);
+    logic [45:0] lines [4];
+    bit was_on;
+    was_on = snoop_on;
+    snoop_on = 1'b0;
+    for (int bank = 0; bank < 2; bank++) begin
+      int set;
+      set = 128 * bank + rnd(127);
+      for (int i = 0; i < 4; i++) begin
+        lines[i] = line_at(sl, set, rnd36());
+        hold_line[lines[i]] = 1'b1;
+        push_write(0, 100 + i, lines[i]);
+      end
+      wait_west_empty();
+      wait_issued(lines[3], 1, 200);
+      wait_core(30);
+      for (int i = 0; i < 4; i++)
+        snoop_q.push_back(lines[i]);
+      wait_core(60);
+      for (int i = 0; i < 4; i++) begin
+        release_line(lines[i]);
+        wait_core(12);
+      end
+      wait_snoops_answered(1000);
+    end
+    snoop_on = was_on;
+    drain(2000);
+  endtask
+
+  // Every snoop credit spent on held lines of one slice, which fills its snoop queue. The lines are
+  // let go in a random order, so that entries leave from every place of the queue.
+  task automatic snoop_queue_one_slice(int sl);
+    logic [45:0] lines [$];
+    bit was_on;
+    was_on = snoop_on;
+    snoop_on = 1'b0;
+    for (int i = 0; i < SNOOP_QUEUE_DEPTH; i++) begin
+      logic [45:0] line;
+      line = line_at(sl, 30 * i + rnd(30), rnd36());
+      hold_snoops(line, 40 + i, 1);
+      lines.push_back(line);
+    end
+    wait_core(100);
+    if (snoops_open != SNOOP_QUEUE_DEPTH)
+      fail($sformatf("slice %0d: %0d of %0d snoops queued", sl, snoops_open, SNOOP_QUEUE_DEPTH));
+    lines.shuffle();
+    while (lines.size() > 0) begin
+      release_line(lines.pop_front());
+      wait_core(6 + rnd(10));
+    end
+    wait_snoops_answered(1000);
+    snoop_on = was_on;
     drain(2000);
   endtask
 
