@@ -35,33 +35,56 @@ module ftr_steer
   localparam int ENTRY_W = ADDR_W + DOMAIN_W + EPOCH_W;
   localparam int AGE_W = $clog2(FLAG_AGE_LIMIT + 1);
   localparam int CREDIT_W = $clog2(WR_CREDITS + 1);
+  localparam int OLDER_W = 3;
 
   logic [3:0][CREDIT_W-1:0] credit_count;
   logic [3:0][CREDIT_W-1:0] credit_next;
   logic [3:0]               credit_ok;
 
   logic [3:0][ENTRY_W-1:0]  head_entry;
+  logic [3:0][ENTRY_W-1:0]  tail_entry;
   logic [3:0]               head_valid;
   logic [3:0]               tail_valid;
   logic [3:0][AGE_W-1:0]    head_age;
   logic [3:0][AGE_W-1:0]    tail_age;
   logic [3:0]               head_aged;
+  logic [3:0]               tail_aged;
+  logic [3:0][OLDER_W-1:0]  head_older;
+  logic [3:0][OLDER_W-1:0]  tail_older;
 
-  logic [7:0][1:0]          order_slice;
-  logic [7:0]               order_valid;
-  logic [7:0][1:0]          order_slice_next;
-  logic [7:0]               order_valid_next;
-  logic [1:0]               next_slice;
-  logic                     next_valid;
-  logic                     next_aged;
-  logic                     next_yields;
-  logic                     next_urgent;
-  logic                     next_credit;
-  logic                     next_free;
+  logic [7:0]               slot_valid;
+  logic [7:0][DOMAIN_W-1:0] slot_domain;
+  logic [7:0][OLDER_W-1:0]  slot_older;
+  logic [7:0]               slot_aged;
+  logic [7:0][OLDER_W-1:0]  slot_older_next;
+  logic [7:0][3:0]          slot_match;
+  logic [7:0]               slot_held;
+  logic [7:0]               eligible;
+  logic [3:0]               release_held;
+  logic [7:0]               release_match;
+  logic [OLDER_W-1:0]       release_older;
+  logic                     release_free;
+  logic [2:0]               release_slot;
+
+  logic                     pick_valid;
+  logic [1:0]               pick_slice;
+  logic                     pick_tail;
+  logic [3:0][ENTRY_W-1:0]  pick_entry;
+  logic                     pick_aged;
+  logic                     pick_free;
+  logic                     pick_yields;
+  logic                     pick_urgent;
+  logic                     pick_credit;
+  logic [7:0]               pick_mask;
+  logic                     stay_found;
+  logic [2:0]               stay_slot;
+  logic                     moved_found;
+  logic [2:0]               moved_slot;
+  logic                     pick_valid_next;
+  logic [2:0]               pick_slot_next;
+  logic [1:0]               left_slice;
+
   logic                     stalled;
-  logic [3:0]               head_blocked;
-  logic [3:0]               head_loads;
-  logic [3:0][ENTRY_W-1:0]  tail_entry;
   logic                     aged_go;
   logic                     aged_holds;
   logic                     plain_go;
@@ -69,129 +92,162 @@ module ftr_steer
   logic [3:0]               flag_grant;
 
   logic [3:0]               push;
-  logic [3:0]               pop;
+  logic [3:0]               pop_head;
+  logic [3:0]               pop_tail;
+  logic [3:0]               head_loads;
+  logic [3:0]               tail_loads;
   logic [ENTRY_W-1:0]       release_entry;
 
-  // flags enter the slices in release order, so the next one is always the
-  // head of its slice's buffer
-  assign next_slice = order_slice[0];
-  assign next_valid = order_valid[0];
-  assign next_aged = head_aged[next_slice];
-
-  // domain check, registered: each buffer head as it will be after this edge, against the flags
-  // that the slices will hold after it. A flag that leaves east at this edge is still counted, which
-  // only delays the next flag of its domain by a cycle
-  logic [3:0][DOMAIN_W-1:0] head_domain_next;
-  logic [DOMAIN_W-1:0]      entering_domain;
-  logic                     entering;
-
-  assign entering = flag_go || (plain_go && is_flag);
-  assign entering_domain = flag_go ? head_entry[next_slice][EPOCH_W +: DOMAIN_W] : is_domain;
-
-  always_comb begin
-    for (int s = 0; s < 4; s++) begin
-      if (head_loads[s] && tail_valid[s]) begin
-        head_domain_next[s] = tail_entry[s][EPOCH_W +: DOMAIN_W];
-      end else if (head_loads[s]) begin
-        head_domain_next[s] = fr_domain;
-      end else begin
-        head_domain_next[s] = head_entry[s][EPOCH_W +: DOMAIN_W];
+  // first slot of a mask, aged slots first, heads (slots 0 to 3) ahead of tails
+  function automatic logic [3:0] first_slot(input logic [7:0] mask, input logic [7:0] aged);
+    logic [7:0] choice;
+    first_slot = '0;
+    choice = |(mask & aged) ? mask & aged : mask;
+    for (int i = 7; i >= 0; i--) begin
+      if (choice[i]) begin
+        first_slot = {1'b1, 3'(i)};
       end
     end
+  endfunction
+
+  // slots 0 to 3 are the buffer heads of slices 0 to 3, slots 4 to 7 their tails
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      slot_valid[s] = head_valid[s];
+      slot_valid[s + 4] = tail_valid[s];
+      slot_domain[s] = head_entry[s][EPOCH_W +: DOMAIN_W];
+      slot_domain[s + 4] = tail_entry[s][EPOCH_W +: DOMAIN_W];
+      slot_older[s] = head_older[s];
+      slot_older[s + 4] = tail_older[s];
+      slot_aged[s] = head_aged[s];
+      slot_aged[s + 4] = tail_aged[s];
+    end
+  end
+
+  // flags that can be picked, from registers only
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      for (int t = 0; t < 4; t++) begin
+        slot_match[i][t] = slot_domain[i] == flag_domain[t];
+      end
+      slot_held[i] = |(slot_match[i] & flag_holding);
+      eligible[i] = slot_valid[i] && slot_older[i] == '0 && !slot_held[i] &&
+                    !flag_holding[i % 4] && credit_ok[i % 4];
+    end
+  end
+
+  // a pushed flag counts the buffered flags of its domain as older. Each count goes down in the
+  // cycle after one of them enters, when the flag bits of its slice show the domain
+  always_comb begin
+    release_older = '0;
+    for (int i = 0; i < 8; i++) begin
+      release_match[i] = slot_valid[i] && slot_domain[i] == fr_domain;
+      release_older = release_older + OLDER_W'(release_match[i]);
+      slot_older_next[i] = slot_older[i];
+      if (fr_done && slot_match[i][left_slice] && slot_older[i] != '0) begin
+        slot_older_next[i] = slot_older[i] - 1'b1;
+      end
+    end
+    for (int t = 0; t < 4; t++) begin
+      release_held[t] = flag_holding[t] && flag_domain[t] == fr_domain;
+    end
+  end
+
+  // a flag released in this cycle can be picked for the next one when nothing older is eligible
+  assign release_free = |push && release_older == '0 && !(|release_held) &&
+                        !flag_holding[fr_slice] && credit_ok[fr_slice];
+  assign release_slot = {head_valid[fr_slice], fr_slice};
+
+  // the next pick is formed twice, for a cycle in which the picked flag stays and for one in
+  // which it enters and its slice will hold a flag. The late flag decision only selects one
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      pick_mask[i] = !(pick_valid && 2'(i % 4) == pick_slice);
+    end
+    {stay_found, stay_slot} = first_slot(eligible, slot_aged);
+    {moved_found, moved_slot} = first_slot(eligible & pick_mask, slot_aged);
+    if (!stay_found) begin
+      stay_found = release_free;
+      stay_slot = release_slot;
+    end
+    if (!moved_found) begin
+      moved_found = release_free && fr_slice != pick_slice;
+      moved_slot = release_slot;
+    end
+    pick_valid_next = flag_go ? moved_found : stay_found;
+    pick_slot_next = flag_go ? moved_slot : stay_slot;
   end
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      head_blocked <= '0;
+      pick_valid <= 1'b0;
+      pick_slice <= '0;
+      pick_tail <= 1'b0;
     end else begin
-      for (int s = 0; s < 4; s++) begin
-        head_blocked[s] <= entering && entering_domain == head_domain_next[s];
-        for (int t = 0; t < 4; t++) begin
-          if (flag_holding[t] && flag_domain[t] == head_domain_next[s]) begin
-            head_blocked[s] <= 1'b1;
-          end
-        end
-      end
+      pick_valid <= pick_valid_next;
+      pick_slice <= pick_slot_next[1:0];
+      pick_tail <= pick_slot_next[2];
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (flag_go) begin
+      left_slice <= pick_slice;
     end
   end
 
   // the engine's skid entry behind is_* can hold a flag that skipped the queue, or a write to a
   // released flag's line, both older than the released flag, and the top does not see it. The skid
   // fills only while is_* waits, so released flags stay out in the cycle after is_* waits, and
-  // while a flag is on is_*
+  // while a flag is on is_*. They also stay out in the cycle after such a flag enters, when its
+  // slice does not yet show its domain
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       stalled <= 1'b0;
     end else begin
-      stalled <= is_valid && !is_ready;
+      stalled <= is_valid && (!is_ready || is_flag);
     end
   end
 
-  assign next_free = !flag_holding[next_slice] && !head_blocked[next_slice] && !stalled &&
-                     !(is_valid && is_flag);
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      pick_entry[s] = pick_tail ? tail_entry[s] : head_entry[s];
+    end
+  end
+
+  assign pick_aged = pick_tail ? tail_aged[pick_slice] : head_aged[pick_slice];
+  assign pick_free = pick_valid && !stalled && !(is_valid && is_flag);
+  assign pick_credit = credit_ok[pick_slice];
 
   // an aged flag still yields to a plain write to its own line waiting at the
   // engine, because that write may be older and per-line order must hold
-  assign next_yields = is_valid && is_addr == head_entry[next_slice][ENTRY_W-1 -: ADDR_W];
+  assign pick_yields = is_valid && is_addr == pick_entry[pick_slice][ENTRY_W-1 -: ADDR_W];
   // an aged flag that can't enter holds back nothing
-  assign next_urgent = next_aged && !next_yields && next_free;
-  assign next_credit = credit_ok[next_slice] && next_free;
+  assign pick_urgent = pick_aged && !pick_yields && pick_free;
 
   // an aged flag that can go holds back the plain write of every slice, so
   // that at most one write enters the slices a cycle
-  assign aged_go = next_valid && next_urgent && next_credit;
-  assign aged_holds = next_valid && next_urgent && next_slice == is_slice;
+  assign aged_go = pick_urgent && pick_credit;
+  assign aged_holds = pick_urgent && pick_slice == is_slice;
   assign is_ready = credit_ok[is_slice] && !aged_go && !aged_holds && (!is_flag || !flag_holding[is_slice]);
   assign plain_go = is_valid && is_ready;
-  assign flag_go = next_valid && next_credit && (next_urgent || !plain_go);
+  assign flag_go = pick_free && pick_credit && (pick_urgent || !plain_go);
 
   // writes toward the slices; the data select leaves out the flag decision,
   // so that the wide multiplexers hang only on engine and local registers.
   // a flag from the engine's plain path is steered like a plain write
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      flag_grant[s] = flag_go && next_slice == 2'(s);
+      flag_grant[s] = flag_go && pick_slice == 2'(s);
       wr_valid[s] = (plain_go && is_slice == 2'(s)) || flag_grant[s];
       wr_flag[s] = flag_grant[s] || (plain_go && is_slice == 2'(s) && is_flag);
-      if (!is_valid || is_slice != 2'(s) || (next_valid && next_urgent && next_slice == 2'(s))) begin
-        {wr_addr[s], wr_domain[s], wr_epoch[s]} = head_entry[s];
+      if (!is_valid || is_slice != 2'(s) || (pick_urgent && pick_slice == 2'(s))) begin
+        {wr_addr[s], wr_domain[s], wr_epoch[s]} = pick_entry[s];
       end else begin
         wr_addr[s] = is_addr;
         wr_domain[s] = is_domain;
         wr_epoch[s] = is_epoch;
       end
-    end
-  end
-
-  // release order, one slot for each buffered flag
-  always_comb begin
-    logic previous;
-    if (flag_go) begin
-      order_slice_next = {2'b00, order_slice[7:1]};
-      order_valid_next = {1'b0, order_valid[7:1]};
-    end else begin
-      order_slice_next = order_slice;
-      order_valid_next = order_valid;
-    end
-    previous = 1'b1;
-    for (int i = 0; i < 8; i++) begin
-      if (|push && previous && !order_valid_next[i]) begin
-        order_slice_next[i] = fr_slice;
-        order_valid_next[i] = 1'b1;
-        previous = 1'b0;
-      end else begin
-        previous = order_valid_next[i];
-      end
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
-      order_slice <= '0;
-      order_valid <= '0;
-    end else begin
-      order_slice <= order_slice_next;
-      order_valid <= order_valid_next;
     end
   end
 
@@ -227,44 +283,52 @@ module ftr_steer
   assign release_entry = {fr_addr, fr_domain, fr_epoch};
 
   for (genvar s = 0; s < 4; s++) begin : g_release
-    logic head_load;
-    logic tail_load;
     logic head_gated_clk;
     logic tail_gated_clk;
     logic [ENTRY_W-1:0] head_data;
     logic [ENTRY_W-1:0] tail_data;
     logic [AGE_W-1:0]   head_age_next;
+    logic [AGE_W-1:0]   tail_age_next;
 
+    // a push finds the tail empty, because fr_ready is low while it holds a flag
     assign push[s] = fr_valid && fr_ready && fr_slice == 2'(s);
-    assign pop[s] = flag_grant[s];
+    assign pop_head[s] = flag_grant[s] && !pick_tail;
+    assign pop_tail[s] = flag_grant[s] && pick_tail;
 
-    assign head_load = (pop[s] && tail_valid[s]) || (push[s] && (!head_valid[s] || pop[s]));
-    assign head_loads[s] = head_load;
-    assign tail_load = push[s] && head_valid[s] && (tail_valid[s] || !pop[s]);
+    assign head_loads[s] = (pop_head[s] && tail_valid[s]) || (push[s] && (!head_valid[s] || pop_head[s]));
+    assign tail_loads[s] = push[s] && head_valid[s] && !pop_head[s];
 
     // ages saturate at the limit
     always_comb begin
-      if (pop[s] && tail_valid[s]) begin
+      if (pop_head[s] && tail_valid[s]) begin
         head_age_next = tail_age[s] + AGE_W'(tail_age[s] != AGE_W'(FLAG_AGE_LIMIT));
-      end else if (head_load) begin
+      end else if (head_loads[s]) begin
         head_age_next = '0;
       end else if (head_valid[s] && !head_aged[s]) begin
         head_age_next = head_age[s] + 1'b1;
       end else begin
         head_age_next = head_age[s];
       end
+
+      if (tail_loads[s]) begin
+        tail_age_next = '0;
+      end else if (tail_valid[s] && !tail_aged[s]) begin
+        tail_age_next = tail_age[s] + 1'b1;
+      end else begin
+        tail_age_next = tail_age[s];
+      end
     end
 
     clock_gate u_head_gate (
       .clk         (core_clk),
-      .enable      (head_load),
+      .enable      (head_loads[s]),
       .test_enable (scan_en),
       .gated_clk   (head_gated_clk)
     );
 
     clock_gate u_tail_gate (
       .clk         (core_clk),
-      .enable      (tail_load),
+      .enable      (tail_loads[s]),
       .test_enable (scan_en),
       .gated_clk   (tail_gated_clk)
     );
@@ -292,10 +356,15 @@ module ftr_steer
         head_age[s] <= '0;
         head_aged[s] <= 1'b0;
         tail_age[s] <= '0;
+        tail_aged[s] <= 1'b0;
+        head_older[s] <= '0;
+        tail_older[s] <= '0;
       end else begin
-        if (pop[s]) begin
+        if (pop_head[s]) begin
           head_valid[s] <= tail_valid[s] || push[s];
-          tail_valid[s] <= tail_valid[s] && push[s];
+          tail_valid[s] <= 1'b0;
+        end else if (pop_tail[s]) begin
+          tail_valid[s] <= 1'b0;
         end else if (push[s]) begin
           head_valid[s] <= 1'b1;
           tail_valid[s] <= head_valid[s];
@@ -303,11 +372,21 @@ module ftr_steer
 
         head_age[s] <= head_age_next;
         head_aged[s] <= head_age_next == AGE_W'(FLAG_AGE_LIMIT);
+        tail_age[s] <= tail_age_next;
+        tail_aged[s] <= tail_age_next == AGE_W'(FLAG_AGE_LIMIT);
 
-        if (tail_load) begin
-          tail_age[s] <= '0;
-        end else if (tail_valid[s] && tail_age[s] != AGE_W'(FLAG_AGE_LIMIT)) begin
-          tail_age[s] <= tail_age[s] + 1'b1;
+        if (pop_head[s] && tail_valid[s]) begin
+          head_older[s] <= slot_older_next[s + 4];
+        end else if (head_loads[s]) begin
+          head_older[s] <= release_older;
+        end else begin
+          head_older[s] <= slot_older_next[s];
+        end
+
+        if (tail_loads[s]) begin
+          tail_older[s] <= release_older;
+        end else begin
+          tail_older[s] <= slot_older_next[s + 4];
         end
       end
     end

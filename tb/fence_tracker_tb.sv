@@ -2788,7 +2788,7 @@ module fence_tracker_tb;
       drain(4000);
     end
 
-    // a released flag whose domain has a flag waiting for a way holds back a later released flag
+    // a released flag whose domain has a flag waiting for a way, and a later released flag of another domain
     begin
       logic [45:0] held;
       logic [45:0] first;
@@ -2858,6 +2858,122 @@ module fence_tracker_tb;
     flag_at_release(7, 24);
     flag_at_release(121, 24);
     $display("flags at release: domains 7 and 121, %0d flags issued in %0d cycles", cnt_flag_issue - i0, cyc - c0);
+
+    // released flags of other domains pass a flag that can't enter
+    flags_past_waiting(0);
+    flags_past_waiting(3);
+  endtask
+
+  // a flag of domain 127 waits for a way in one slice. A flag of domain 1 is released behind it
+  // for that slice, and a second flag of domain 127 for the next slice. Plain writes to the other
+  // three slices then come at one a cycle, with a flag of a new domain in every 48 descriptors
+  // to one of those slices, and each of these flags must leave within the ageing bound
+  task automatic flags_past_waiting(int slice);
+    logic [45:0] held;
+    logic [45:0] waiting;
+    logic [45:0] behind;
+    logic [45:0] second;
+    logic [45:0] stream_flags [$];
+    int stream_writes [$];
+    int place;
+    int window;
+    int w0;
+    int f0;
+    int fw;
+    int fb;
+    int fs;
+    int issued;
+    int late;
+    int wait_max;
+    int taken;
+    int lost;
+    int flags_then;
+    real wr;
+    rtt_min = 64;
+    rtt_max = 64;
+    held = line_in_slice(slice, -1);
+    place = place_of(held);
+    waiting = line_at(slice, set_of(held), rnd36());
+    flag_on_full_set(held, 127, waiting, 127);
+    behind = line_in_slice(slice, place);
+    second = line_in_slice((slice + 1) % 4, place);
+    push_write(1, 1, behind);
+    push_write(1, 127, second);
+
+    window = 1500;
+    for (int i = 0; i < window + 300; i++) begin
+      int s;
+      s = (slice + 1 + rnd(3)) % 4;
+      if (i % 48 == 47) begin
+        logic [45:0] l;
+        l = line_in_slice(s, place);
+        stream_flags.push_back(l);
+        stream_writes.push_back(-1);
+        push_write(1, 2 + stream_flags.size() % 120, l);
+      end else begin
+        push_write(0, rnd(90), line_in_slice(s, place));
+      end
+    end
+    wait_core(150);
+    w0 = cnt_write;
+    f0 = cnt_flag_issue;
+    // a write's history is pruned a while after its GO, so each flag is looked up while it is young
+    for (int n = 0; n < window / 100; n++) begin
+      wait_core(100);
+      foreach (stream_flags[k])
+        if (stream_writes[k] < 0)
+          stream_writes[k] = write_of_line(stream_flags[k], 1);
+    end
+    taken = cnt_write - w0;
+    wr = 100.0 * real'(taken) / real'(window);
+    lost = window - taken;
+    flags_then = cnt_flag_issue - f0;
+    wait_west_empty();
+    wait_core(FLAG_AGE_LIMIT + 24);
+    foreach (stream_flags[k])
+      if (stream_writes[k] < 0)
+        stream_writes[k] = write_of_line(stream_flags[k], 1);
+
+    fw = write_of_line(waiting, 1);
+    fb = write_of_line(behind, 1);
+    fs = write_of_line(second, 1);
+    if (fw < 0 || fb < 0 || fs < 0 || issue_time(fw) >= 0 || issue_time(fb) >= 0 || issue_time(fs) >= 0)
+      fail($sformatf("flags past waiting, slice %0d, not reached: domain 127 flags issued at %0d and %0d, domain 1 flag at %0d",
+                     slice, issue_time(fw), issue_time(fs), issue_time(fb)));
+
+    // every flag of the stream is free when taken
+    issued = 0;
+    late = 0;
+    wait_max = 0;
+    foreach (stream_writes[k]) begin
+      int f;
+      f = stream_writes[k];
+      if (f >= 0 && issue_time(f) >= 0) begin
+        issued++;
+        if (issue_time(f) - w_ta[f % NW] > wait_max)
+          wait_max = issue_time(f) - w_ta[f % NW];
+        if (issue_time(f) - w_ta[f % NW] > FLAG_AGE_LIMIT + 24)
+          late++;
+      end
+    end
+    $display("flags past waiting, slice %0d: %0d of %0d flags of new domains issued, %0d of them in the window, longest %0d cycles, %0d writes taken in %0d cycles",
+             slice, issued, stream_flags.size(), flags_then, wait_max, taken, window);
+    $display("FIGURE flag_past_waiting_slice%0d_write_rate_pct %0.2f", slice, wr);
+    $display("FIGURE flag_past_waiting_slice%0d_flag_cycles %0d", slice, wait_max);
+    if (issued != stream_flags.size() || late != 0)
+      fail($sformatf("flags past waiting, slice %0d: %0d of %0d flags of new domains issued, %0d after more than %0d cycles",
+                     slice, issued, stream_flags.size(), late, FLAG_AGE_LIMIT + 24));
+    if (lost > flags_then + 8)
+      fail($sformatf("flags past waiting, slice %0d: input lost %0d of %0d cycles with %0d flags issued", slice, lost, window, flags_then));
+
+    // the way frees, and the held flags leave with domain 127 in intake order
+    release_line(held);
+    wait_issued(waiting, 1, 400);
+    wait_issued(second, 1, 400);
+    wait_issued(behind, 1, 400);
+    $display("flags past waiting, slice %0d: domain 127 flags issued at %0d and %0d, domain 1 flag at %0d",
+             slice, issue_time(fw), issue_time(fs), issue_time(fb));
+    drain(4000);
   endtask
 
   task automatic run_ahb();
