@@ -291,16 +291,20 @@ F-10 was found by the bench's case for L-07.
      - message model, ``+test=flags`` case (a)
    * - F-3
      - Read as one order per slice, the release order would let a domain's second flag enter an idle
-       slice ahead of its first. Read as one order over all slices, as built, a released flag whose
-       domain already has a flag in a slice holds back every later released flag. Once a slice's
-       release buffer is full the engine's release output waits, the flag queue fills and the
-       descriptor input stops.
+       slice ahead of its first. Read as one order over all slices, a released flag whose domain
+       already has a flag in a slice, or whose slice holds a flag, holds back every later released
+       flag. Once a slice's release buffer is full the engine's release output waits, the flag queue
+       fills and the descriptor input stops.
      - medium
-     - The specification now states one release order over all slices. No fix of the wait in this
-       revision: it lasts until the flag in the slice gets a way, at most one GO round trip for each
-       flag, and plain writes go on until 64 flags wait.
-     - ``+test=flags`` case (d) (``FIGURE flag_release_order_wait_cycles``, 1,413 to 1,415 cycles at seeds 1
-       to 10)
+     - Fixed. Only the flags of one domain keep their release order, through a count in each
+       buffered flag of the older released flags of its domain. Any other released flag can enter,
+       from either entry of its slice's buffer (Top logic, Steering). The release output still waits
+       while both buffered flags of a slice can't enter and a third is released for that slice.
+     - ``+test=flags``, ``flags_past_waiting`` (with a flag waiting for a way in slice 0 and then 3,
+       and a flag of another domain for that slice and a second flag of the waiting flag's domain for
+       the next slice held behind it, 37 of 37 flags of new domains leave within 43 cycles of
+       intake), case (d) (``FIGURE flag_release_order_wait_cycles``, 44 cycles at seed 1), message
+       model (``no_release_order`` fails), pipeline model (``no_pipeline_release`` fails)
    * - F-4
      - A domain's flags pass the slices one at a time, one every four cycles, and flags of random
        domains and slices would run at about 0.6 writes a cycle if every descriptor were a flag.

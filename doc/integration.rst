@@ -427,29 +427,29 @@ top-ir-TOP`` solves the same grid, resistances and bumps with each partition's c
 and stands in for the check. It reads 1.03% on VDD and 1.09% on VSS on ``fence_tracker-20261226-1340``
 and on ``fence_tracker_rev2-20261226-1340`` (Top power grid and bumps).
 
-Link run at seeds 5, 8 and 9
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Link run at seeds 4, 8, 19 and 27
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-At ``+seed=5``, 8 and 9 of seeds 1 to 30 the link run fails its descriptor-rate check in the full-set
-phase. Seven directed writes fill one set's four ways and three of its four conflict entries, two
-random writes land in the same set before its first GO, and the in-order input stops at the ninth
-write held in the set. Spread addresses put 0.5 writes in a set in a 512-cycle round trip, and
-Interface states the rate that such a stream gets. The row stands in sign-off's pending list, and
-the run list uses seed 1 (Link run, full-set phase).
+At ``+seed=4``, 8 and 19 of seeds 1 to 30 the link run fails its descriptor-rate check in the
+full-set phase. Seven directed writes fill one set's four ways and three of its four conflict
+entries, random writes land in the same set before its first GO, and the in-order input stops at the
+ninth write held in the set. At seed 27 a random write takes a way of that set before the directed
+writes, so only three of the line's four writes leave before the first GO. Spread addresses put 0.5
+writes in a set in a 512-cycle round trip, and Interface states the rate that such a stream gets.
+The row stands in sign-off's pending list, and the run list uses seed 1 (Link run, full-set phase).
 
 Flag release and bypass
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Two findings of the review of the flag change are not fixed in this revision, because both rest in
-the epoch engine's rules and the partitions keep their signed-off layouts (Design review, Review of
-the flag change).
+One finding of the review of the flag change is not fixed in this revision, because it rests in the
+epoch engine's rules and the partitions keep their signed-off layouts (Design review, Review of the
+flag change). While one domain's flag waits in a slice for a way, no flag can skip the queue (F-10).
+The descriptor rate then falls to 97.95% with one flag in 48 descriptors, and to 99.25% with one in
+128, for as long as the wait lasts.
 
-* F-3: a released flag whose domain already has a flag in a slice holds back every later released
-  flag until the flag in the slice gets a way, which takes at most one GO round trip for each flag.
-  Plain writes go on until 64 flags wait.
-* F-10: while one domain's flag waits in a slice for a way, no flag can skip the queue. The
-  descriptor rate then falls to 97.95% with one flag in 48 descriptors, and to 99.25% with one in
-  128, for as long as the wait lasts.
+The top buffers two released flags for each slice. A third flag released for a slice whose two
+buffered flags both wait holds the engine's release output, and every later release, until one of
+them enters.
 
 Mutant survivors in the partitions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -517,8 +517,8 @@ Such a stream gets no descriptor taken from the stop until the first GO of that 
 at most one round trip after the set's first write. Over the same round trip it gets the descriptors
 taken before the stop. In the link run's full-set phase (round trip of 512 cycles, directed writes
 and random writes at one descriptor a cycle), the descriptor rate over cycles 200 to 500 of the phase
-was 89.67%, 47.00% and 15.33% at seeds 5, 8 and 9, against 99% or more at the other 27 seeds (Link
-run, full-set phase, run record).
+was 40.33%, 43.00% and 36.67% at seeds 4, 8 and 19, against 99% or more at the other 27 seeds
+(``+test=link``).
 
 Flags of one domain leave in intake order. Flags of different domains to one line leave in any order.
 
@@ -544,17 +544,29 @@ A released flag waits in a small buffer for its slice and enters the slice in a 
 plain write enters any slice. A released flag that has waited ``FLAG_AGE_LIMIT`` (32) cycles takes its
 slice's next entry slot ahead of new descriptors (Design review, R2-3), unless a plain write to the
 flag's own line is waiting at the engine, which then goes first. A stream of plain writes to other
-lines therefore can't hold a released flag back for longer than that.
+lines therefore can't hold a released flag back for longer than that. Under a stream of plain writes
+at one a cycle, with write and issued-write credits held and a free way in the flag's set, a flag
+whose last older epoch drains with a GO has ``iw_valid`` high 49 cycles after the edge at which that
+GO is taken, counted like the write latency. The GO reaches the engine's release output in 13
+cycles, the flag is buffered in one, ages in 32 and passes its slice to the east output register in
+3. Each GO or retire queued ahead of that GO's retire, each cycle in which its slice's GO read waits
+for the bank, and each released flag or plain write to the flag's line that goes ahead of the flag
+adds one cycle. Under such a stream with the other GOs returning after 64 cycles, 40 flags took 49
+to 51 cycles (``+test=flags``).
 
 At most one flag of a domain is in the slices at a time, and a slice holds one flag. A flag whose set is
 full waits in its slice for a GO that frees a way. Meanwhile later flags of its domain, and the released
-flags behind them, wait in the top. Plain writes of every slice and the flags already in other slices
-go on (Design review, L-07). A flag of another domain taken meanwhile can't skip the queue, because a
-flag is in a slice, so it takes a second steering slot later and costs the descriptor input about one
-cycle. With one flag in 48 descriptors the descriptor rate was 97.95% while a flag waited for a way, and
-99.25% with one in 128 (``+test=flags``). Because of this rule a domain's flags leave east one
-every four cycles at best, and a descriptor stream whose flags of one domain come faster than that
-fills the flag queue, after which the descriptor input takes one descriptor for each flag that leaves.
+flags for its slice, wait in the top. Plain writes of every slice, the flags already in other slices and
+the released flags of other domains for other slices go on (Design review, L-07 and F-3). The top
+buffers two released flags for each slice, and a third flag released for a slice whose two buffered
+flags both wait holds every later release until one of them enters. A flag of another domain taken
+meanwhile can't skip the queue, because a flag is in a slice, so it takes a second steering slot later
+and costs the descriptor input about one cycle. With one flag in 48 descriptors the descriptor rate was
+97.95% while a flag waited for a way, and 99.25% with one in 128 (``+test=flags``). It was 98.00% with
+one flag in 48 while a flag waited for a way and two more flags waited in the top, one for the same
+slice and one of the same domain. Because of this rule a domain's flags leave east one every four
+cycles at best, and a descriptor stream whose flags of one domain come faster than that fills the flag
+queue, after which the descriptor input takes one descriptor for each flag that leaves.
 
 A snoop and a write to one line
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

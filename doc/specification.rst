@@ -423,41 +423,60 @@ write thus enters the slices in a cycle, and writes reach the issued-write merge
 keeps the plain-write latency fixed. New descriptors do not wait for released flags (Design review,
 DR-07), except for the aged flags below and the one-flag rule of a slice.
 
-A flag that has waited ``FLAG_AGE_LIMIT`` (32) cycles at the head of its release buffer is aged. An
-aged flag whose slice has a credit takes the next steering slot, and the plain write of that cycle
-waits, whatever its slice (Design review, R2-3). Ages saturate at the limit, and released flags
-enter the slices in the order of their release. An aged flag still yields to a plain write to its own
-line that waits on ``is_*``, because that write can be older than the flag and writes to one line
-must keep their order (Design review, L-01).
-
 A slice holds one flag at a time, and no two slices hold flags of one domain. The top keeps, for
 each slice, a bit that says it holds a flag and that flag's domain. The bit is set when a flag enters
 the slice and cleared when the issued-write merge takes the slice's flag. A released flag enters its
 slice only when
 
+* no older released flag of its domain waits in a release buffer,
 * that slice holds no flag and no slice holds a flag of its domain,
 * no flag waits on ``is_*``, and
-* ``is_*`` did not wait in the previous cycle.
+* ``is_*`` neither waited nor held a flag in the previous cycle.
 
 The last rule is needed because the engine's skid entry behind ``is_*`` is not visible to the top.
 The engine loads it only in a cycle in which ``is_*`` waits, and it can hold a flag that skipped the
 queue or a plain write to the released flag's line, both older than the released flag. The flag on
 ``is_*`` or in the skid is older than every released flag of its domain, because the engine lets a
-flag skip the queue only while no flag of its domain is held, released or in a slice. An aged flag
-that can't enter for these reasons holds back no plain write. A flag on ``is_*`` still waits for its
-slice to be free of flags, and it holds the writes behind it while it waits. No released flag can
-enter a slice while it is on ``is_*`` or in the skid, so that wait does not arise in practice.
+flag skip the queue only while no flag of its domain is held, released or in a slice. The released flag
+that enters is chosen a cycle ahead, before the flag bits show a flag that enters from ``is_*``, so
+released flags also stay out in the cycle after such a flag enters. An aged flag that can't enter for these reasons holds back no
+plain write. A flag on ``is_*`` still waits for its slice to be free of flags, and it holds the
+writes behind it while it waits. No released flag can enter a slice while it is on ``is_*`` or in
+the skid, so that wait does not arise in practice.
+
+The flag in either entry of a release buffer can enter its slice, and a released flag that can't
+enter holds back no flag of another domain. Each buffered flag keeps a count of the older released flags of its domain
+in the buffers. The count is taken when the flag is buffered and goes down by one in the cycle after
+each of them enters, when that slice's flag bit shows the domain. The flags of a domain therefore
+enter in release order, which is their intake order.
+
+One released flag is picked a cycle ahead, from registers, among those that meet the first two rules
+and whose slice has a credit. Aged flags come first, then buffer heads before tails and lower slice
+numbers first. A flag buffered in the cycle of the pick is picked only when no other flag qualifies.
+The pick is formed twice, once for a cycle in which the picked flag stays and once for a cycle in
+which it enters, which leaves out its slice, and the flag decision only selects one of the two.
+
+A flag that has waited ``FLAG_AGE_LIMIT`` (32) cycles in its release buffer is aged, and ages
+saturate at the limit. An aged flag that is picked and whose slice has a credit takes the steering
+slot, and the plain write of that cycle waits, whatever its slice (Design review, R2-3). An aged
+flag still yields to a plain write to its own line that waits on ``is_*``, because that write can be
+older than the flag and writes to one line must keep their order (Design review, L-01).
 
 A flag in a slice therefore never waits for a flag in another slice, and the issued-write merge takes
 every flag as soon as it reaches its slice's output (Design review, L-07). A flag that waits in its
-slice's set-conflict buffer for a way holds back only later flags of its domain and the released
-flags behind them, which wait in the release buffers. Plain writes of every slice and the merge go on.
-Flags of one domain leave east in intake order, because at most one of them is in the slices at a
-time and they enter in release order. Flags of different domains leave in any order.
+slice's set-conflict buffer for a way holds back only the later flags of its domain and the released
+flags for its slice, which wait in the release buffers. Plain writes of every slice, the merge and
+the released flags of other domains for other slices go on (Design review, F-3). Flags of one domain
+leave east in intake order, because at most one of them is in the slices at a time and they enter in
+release order. Flags of different domains leave in any order.
 
-A domain's flags pass through the slices one at a time. The domain check is made one cycle ahead,
-from registers, so the next flag of a domain enters in the second cycle after the merge takes the
-one before, and with no other traffic a domain's flags leave east one every four cycles at best. A
+Each release buffer holds two flags, and the engine's release output is a single register. When
+both flags for a slice can't enter and a third flag is released for that slice, the release output
+waits until one of them enters, and every later release waits behind it.
+
+A domain's flags pass through the slices one at a time. The pick is made one cycle ahead, from
+registers, so the next flag of a domain enters in the second cycle after the merge takes the one
+before, and with no other traffic a domain's flags leave east one every four cycles at best. A
 stream in which one domain's flags come faster than that fills the flag queue, and the descriptor
 input then takes one descriptor for each flag that leaves.
 

@@ -2862,6 +2862,9 @@ module fence_tracker_tb;
     // released flags of other domains pass a flag that can't enter
     flags_past_waiting(0);
     flags_past_waiting(3);
+
+    // time from the draining GO to a flag's iw_valid under a plain stream
+    flag_release_time(40);
   endtask
 
   // a flag of domain 127 waits for a way in one slice. A flag of domain 1 is released behind it
@@ -2973,6 +2976,65 @@ module fence_tracker_tb;
     wait_issued(behind, 1, 400);
     $display("flags past waiting, slice %0d: domain 127 flags issued at %0d and %0d, domain 1 flag at %0d",
              slice, issue_time(fw), issue_time(fs), issue_time(fb));
+    drain(4000);
+  endtask
+
+  // under plain writes at one a cycle a released flag enters only once aged, so from the GO that
+  // drains its older epoch to its iw_valid it takes 13 cycles to fr_*, one into its release buffer,
+  // 32 of ageing and 3 through its slice, counted like the write latency
+  task automatic flag_release_time(int rounds);
+    int shortest;
+    int longest;
+    rtt_min = 64;
+    rtt_max = 64;
+    p_fence = 0;
+    p_flag = 0;
+    dom_count = 90;
+    dom_base = 0;
+    addr_mode = 0;
+    west_gap_pct = 0;
+    west_on = 1'b1;
+    shortest = 1000;
+    longest = 0;
+    wait_core(200);
+    for (int k = 0; k < rounds; k++) begin
+      logic [45:0] held;
+      logic [45:0] line;
+      int d;
+      int w;
+      int f;
+      int cycles;
+      d = 100 + k % 20;
+      held = random_line();
+      line = random_line();
+      hold_line[held] = 1'b1;
+      push_write(0, d, held);
+      push_fence(d);
+      push_write(1, d, line);
+      wait_issued(held, 1, 200);
+      wait_core(60);
+      release_line(held);
+      wait_issued(line, 1, 400);
+      w = write_of_line(held, 0);
+      f = write_of_line(line, 1);
+      if (w < 0 || f < 0 || w_tg[w % NW] < 0 || issue_time(f) < 0) begin
+        fail($sformatf("flag release time, round %0d: GO or flag not seen", k));
+        continue;
+      end
+      cycles = issue_time(f) - w_tg[w % NW] - 1;
+      if (cycles < shortest)
+        shortest = cycles;
+      if (cycles > longest)
+        longest = cycles;
+      if (cycles < FLAG_AGE_LIMIT + 17)
+        fail($sformatf("flag of domain %0d left %0d cycles after the GO of its older epoch, under plain writes at one a cycle, fewer than the %0d of its stages",
+                       d, cycles, FLAG_AGE_LIMIT + 17));
+      if (cycles > FLAG_AGE_LIMIT + 23)
+        fail($sformatf("flag of domain %0d left %0d cycles after the GO of its older epoch, bound %0d", d, cycles, FLAG_AGE_LIMIT + 23));
+    end
+    $display("flag release time: %0d flags, %0d to %0d cycles from the GO of the older epoch to iw_valid", rounds, shortest, longest);
+    $display("FIGURE flag_release_cycles_min %0d", shortest);
+    $display("FIGURE flag_release_cycles_max %0d", longest);
     drain(4000);
   endtask
 
