@@ -296,10 +296,13 @@ F-10 was found by the bench's case for L-07.
        flag. Once a slice's release buffer is full the engine's release output waits, the flag queue
        fills and the descriptor input stops.
      - medium
-     - Fixed. Only the flags of one domain keep their release order, through a count in each
-       buffered flag of the older released flags of its domain. Any other released flag can enter,
-       from either entry of its slice's buffer (Top logic, Steering). The release output still waits
+     - Partly fixed. Only the flags of one domain keep their release order, through a count in
+       each buffered flag of the older released flags of its domain. Any other released flag can
+       enter, from either entry of its slice's buffer (Top logic, Steering), so a flag that can't
+       enter holds back only the flags behind it for its slice. The release output still waits
        while both buffered flags of a slice can't enter and a third is released for that slice.
+       With flags released to every slice while one flag waits for a way, that third flag comes
+       after a few releases, and the flag queue then fills as before.
      - ``+test=flags``, ``flags_past_waiting`` (with a flag waiting for a way in slice 0 and then 3,
        and a flag of another domain for that slice and a second flag of the waiting flag's domain for
        the next slice held behind it, 37 of 37 flags of new domains leave within 43 cycles of

@@ -34,9 +34,10 @@ The model contains:
   of free flags onto ``is_*``, and the fence limit of three closed and
   unreported epochs;
 * the top steering, with a write credit for each slice, the released flags in
-  release order, the flag age priority and its yield to a write to its own
-  line on ``is_*`` (L-01), the flag-held bit and domain of each slice, the
-  entry rules for released flags, and the record that ``is_*`` waited;
+  release order with an age each, the flag age priority and its yield to a
+  write to its own line on ``is_*`` (L-01), the flag-held bit and domain of
+  each slice, the entry rules for released flags, and the record that
+  ``is_*`` waited;
 * each slice, with its input buffer, set-conflict buffer, the ways of one set,
   allocation of the first free way, the issue register, the GO queue (which is
   the GO credit), the snoop queue, the queued-answer register and the
@@ -67,24 +68,33 @@ past three, which the checker reports as a range error.
 Flag steering
 ~~~~~~~~~~~~~
 
-The steering follows the specification (Top logic, Steering). A released flag
-enters its slice only in a step in which no plain write can be steered, unless
-it is aged. It enters only when its slice holds no flag, no slice holds a flag
-of its domain, no flag is in the ``is_*`` register, and ``is_*`` has not
-waited. An aged flag meets the same conditions before it takes priority over
+The steering follows the specification (Top logic, Steering). Any released
+flag can enter its slice when no older released flag of its domain is
+buffered, its slice holds no flag, no slice holds a flag of its domain, no
+flag is in the ``is_*`` register, and ``is_*`` has not waited. It enters only
+in a step in which the write on ``is_*`` can't be steered by itself, unless it
+is aged. An aged flag meets the same conditions before it takes priority over
 the plain write, and yields to a write to its own line in ``is_*``.
 
+The design enters only the flag that it picked, and only an aged pick holds
+the plain write. The model lets any aged flag hold it, and lets a flag stay
+unaged for any number of steps, so its steps include those of every pick of
+the design. A flag that is not aged can't enter while an aged flag holds the
+plain write, as in the design, where that aged flag is the pick.
+
 The top sees the ``is_*`` register and never the skid entry. The design's
-register ``skid_possible`` holds ``is_valid && !is_ready`` of the previous
-cycle. The model keeps it as a bit, ``is_waited``, which is set by a step in
-which ``is_*`` holds a write that cannot be steered, and by every step that
-loads the skid entry, and is cleared when ``is_*`` moves. The engine loads the
-skid only in a cycle in which ``is_*`` waits, and ``is_*`` then waits in every
-cycle until it moves, so ``skid_possible`` is set in the design whenever the
-skid holds a write. The bit is therefore set in every model state that
+register ``stalled`` holds ``is_valid && (!is_ready || is_flag)`` of the
+previous cycle. The model keeps its first part as a bit, ``is_waited``, which
+is set by a step in which ``is_*`` holds a write that cannot be steered, and
+by every step that loads the skid entry, and is cleared when ``is_*`` moves.
+The engine loads the skid only in a cycle in which ``is_*`` waits, and
+``is_*`` then waits in every cycle until it moves, so ``stalled`` is set in
+the design whenever the skid holds a write. The bit is therefore set in every model state that
 corresponds to a design state with a full skid. A model step that loads the
 skid while ``is_*`` could have been steered has no design counterpart, and the
-bit only keeps released flags out of it.
+bit only keeps released flags out of it. The second part covers the cycle
+in which the flag bits of the slices do not yet show a flag from ``is_*``,
+which the message model sets in the step of the entry, so it needs no bit.
 
 Each flag rule has a constant that switches it off, which the variant runs
 use.
@@ -97,6 +107,9 @@ use.
      - Rule
    * - ``AGED_FLAG_YIELDS``
      - An aged flag yields to a write to its own line in ``is_*`` (L-01).
+   * - ``RELEASE_DOMAIN_ORDER``
+     - A released flag waits while an older released flag of its domain is
+       buffered.
    * - ``ONE_FLAG_PER_SLICE``
      - A released flag, or a flag in ``is_*``, waits while its slice holds a
        flag.
@@ -157,7 +170,8 @@ Properties
 The checker must also reach the following states, each of which is declared as
 a cover and fails the run when it is missing: a held flag passed by a younger
 write to its line, a flag of one domain released past a waiting flag of
-another, a free flag taken onto ``is_*``, a flag that left east past a flag
+another, a released flag that can enter ahead of an older released flag of
+another domain that can't, a free flag taken onto ``is_*``, a flag that left east past a flag
 that entered another slice before it, a snoop queued behind an earlier snoop
 to its line with its own wait mask empty, and three closed and unreported
 epochs in one domain. A cover is not required in a run whose settings exclude
@@ -169,7 +183,7 @@ Pipeline model
 The pipeline model has a single rule, one clock cycle, whose parameters are
 that cycle's inputs: a descriptor (none, a plain write, a flag or a fence)
 with its slice, line and domain, a GO for any tag that the host holds, a
-snoop, ``fc_ready``, whether the next released flag reaches the age limit, and
+snoop, ``fc_ready``, which buffered flag reaches the age limit, if any, and
 whether slice 1 moves. Every register takes its next value from the current
 ones, and the tables follow the macro behavior: a single-port macro does one
 read or one write a cycle, and a 1R1W macro read in the cycle of a write to the
@@ -229,21 +243,25 @@ The steering of the top is modelled as built:
 
 * the write credits of slice 0, returned two cycles after the slice input
   frees an entry;
-* a release buffer for each slice, filled from ``fr_*`` while it has room, and
-  the release order over all buffered flags;
-* ``is_ready``, the aged flag's priority and its yield to a write to its own
-  line on ``is_*`` (L-01), and the entry of a released flag only in a cycle in
+* a release buffer for each slice, filled from ``fr_*`` while it has room,
+  with the age of each flag and its count of the older buffered flags of its
+  domain, which goes down in the cycle after ``fr_done`` when the slice that
+  the flag entered shows that domain;
+* the registered pick, formed for a cycle in which the picked flag stays and
+  for one in which it enters, from the buffered flags that meet the entry
+  rules and the flag being buffered;
+* ``is_ready``, the aged pick's priority and its yield to a write to its own
+  line on ``is_*`` (L-01), and the entry of the picked flag only in a cycle in
   which no plain write is steered;
 * the flag bit and domain of each slice, set in the cycle after a flag enters
   and cleared in the cycle after the merge takes it, with ``flag_inside`` as
   their OR;
-* the registered domain check of each buffer head, which also sees the flag
-  entering in the same cycle;
-* ``skid_possible`` (``is_*`` waited in the previous cycle) and ``fr_done``.
+* ``stalled`` (``is_*`` waited or held a flag in the previous cycle) and
+  ``fr_done``.
 
-The age counter is left out. The next flag in release order can reach the
-limit at any edge after the one at which it was buffered, which covers every
-age limit of one cycle or more.
+The age counter is left out. Any buffered flag can reach the limit at any edge
+after the one at which it was buffered, one flag at an edge, which covers every
+age limit of one cycle or more, since flags are buffered one a cycle.
 
 Counters are 2 bits wide and wrap. The 16-bit counters of the design hold more
 than the number of writes that can be outstanding, and the model keeps the same
@@ -276,18 +294,20 @@ Each flag rule has a constant that switches it off, for the variant runs.
    * - ``AGED_FLAG_YIELDS``
      - An aged flag yields to a write to its own line on ``is_*`` (L-01).
    * - ``ONE_FLAG_PER_SLICE``
-     - A released flag waits while its slice holds a flag, and a flag on
-       ``is_*`` is not steered while its slice holds a flag.
+     - A released flag is not picked while its slice holds a flag, and a flag
+       on ``is_*`` is not steered while its slice holds a flag.
    * - ``ONE_SLICE_PER_DOMAIN``
-     - A released flag waits while its buffer head is blocked by the domain
-       check.
-   * - ``DOMAIN_CHECK_SEES_ENTRY``
-     - The domain check counts the flag that enters a slice in the same
-       cycle.
+     - A released flag is not picked while a slice holds a flag of its domain.
+   * - ``RELEASE_DOMAIN_ORDER``
+     - A released flag is not picked while its count of older buffered flags
+       of its domain is not zero.
    * - ``RELEASE_WAITS_FOR_IS_FLAG``
      - A released flag waits while a flag is on ``is_*``.
    * - ``RELEASE_WAITS_AFTER_IS_WAIT``
      - A released flag waits in the cycle after one in which ``is_*`` waited.
+   * - ``RELEASE_WAITS_AFTER_IS_FLAG``
+     - A released flag waits in the cycle after one in which a flag was on
+       ``is_*``.
 
 ``FLAG_BYPASS`` switches the intake bypass off as a whole, and
 ``GO_READ_BYPASS`` and ``ACK_FORWARDS_ISSUE`` switch off the two forwarding
@@ -338,8 +358,9 @@ Covers require a GO read whose entry is still in the write buffer,
 back-to-back updates of one slot in the issue and in the ack pipeline, an ack
 read in the cycle in which the issue pipeline writes copy B of its slot, three
 closed epochs in one domain, a free flag on ``is_*`` and one in the skid entry,
-a released flag entering its slice, an aged flag next in release order while
-``is_*`` holds a write, and a write in the slice input behind a flag. A cover
+a released flag entering its slice, an aged flag picked while ``is_*`` holds a
+write, a flag picked while a buffered flag in another slice can't enter, and a
+write in the slice input behind a flag. A cover
 is not required in a run whose settings exclude it.
 
 Runs
@@ -351,12 +372,11 @@ takes longer than 300 s is cut down until it fits, and the table says what it
 leaves out. The runs named ``no_*`` switch one rule off and pass only when
 the verifier fails with the expected message. The table gives the states
 explored and the time of each run, including generation and compilation, on
-two threads, on a machine shared with other jobs. The message rows are from
-an earlier pass of ``run_models.sh`` over the message runs (load average 15 to
-18 on 15 cores). The pipeline rows are from a pass over the pipeline runs and their
-variants, two runs at a time (load average 14 to 21 on 15 cores). A run that
-fails stops at its first error, after a number of states that depends on the
-order of the threads.
+two threads, on a machine shared with other jobs. The rows are from one pass
+of ``run_models.sh`` in parts, the message runs beside the pipeline runs and
+then the variants, at most two runs at a time (load average 4 to 12 on 15
+cores). A run that fails stops at its first error, after a number of states
+that depends on the order of the threads.
 
 The ``is_*`` register, its skid entry and the credit loop made the first two
 pipeline runs larger. ``pipeline_slice`` went over the limit without
@@ -377,38 +397,45 @@ too little margin under that load, so it runs with three.
      - one slice, one domain, one line, flags and fences, no snoops, no
        skid entry, one released flag, at most five writes in the block
      - 4,025,456
-     - 271
+     - 181
      - pass
    * - messages_domains
      - one slice, two domains, one line, flags in both, fences in one, no
        plain writes, no snoops, no skid entry, one released flag
      - 611,620
-     - 82
+     - 39
      - pass
    * - messages_snoops
      - one slice, one domain, two lines, plain writes and snoops, no
        flags or fences, no skid entry
      - 236,746
-     - 59
+     - 26
      - pass
    * - messages_slices
      - two slices, two domains, one line a slice, one way, plain writes
        in one domain, flags in both, no fences, no snoops, one flag queue
        entry, one released flag, at most five writes in the block
      - 1,872,674
-     - 225
+     - 123
+     - pass
+   * - messages_release
+     - two slices, two domains, one line a slice, one way, plain writes
+       in one domain, flags in both, no fences, no snoops, two flag queue
+       entries, two released flags, at most four writes in the block
+     - 888,990
+     - 73
      - pass
    * - messages_fences
      - as ``messages_slices`` with fences in one domain and at most three
        writes in the block
      - 1,237,784
-     - 163
+     - 84
      - pass
    * - pipeline_slice
      - slice 0 only, one domain, two lines, plain writes and snoops, no
        fences or flags, ``REDUCE_STATE``
      - 334,596
-     - 96
+     - 89
      - pass
    * - pipeline_engine
      - slice 0 only, one domain, one line, three epoch slots with a fence
@@ -416,7 +443,7 @@ too little margin under that load, so it runs with three.
        write buffer and GO queue of one entry, at most two writes
        outstanding an epoch and three in the block, counts modulo three
      - 1,604,286
-     - 154
+     - 163
      - pass
    * - pipeline_flags
      - slice 0 only, one domain, one line, one way, two epoch slots,
@@ -424,117 +451,131 @@ too little margin under that load, so it runs with three.
        entries, flag queue, release buffer, write buffer and GO queue of one
        entry, at most four writes in the block, counts modulo five,
        ``REDUCE_STATE``
-     - 142,296
-     - 31
+     - 144,464
+     - 28
      - pass
    * - pipeline_steering
      - slices 0 and 1, two domains, one line a slice, one way, one epoch
        slot, plain writes in one domain, flags in both, no fences or snoops,
        sizes and counts as ``pipeline_flags``
-     - 972,534
-     - 177
+     - 1,086,175
+     - 186
      - pass
    * - no_yield
      - ``messages_ordering`` with ``AGED_FLAG_YIELDS`` false, must fail
        on line order
-     - 12,500
-     - 58
+     - 12,232
+     - 16
      - fails as expected (line order)
    * - no_wait_rule
      - ``messages_slices`` with ``RELEASE_WAITS_AFTER_IS_WAIT`` false,
        must fail on flag or line order
-     - 1,356
-     - 49
+     - 12,721
+     - 20
      - fails as expected (flag order)
    * - no_domain_rule
      - ``messages_slices`` with ``ONE_SLICE_PER_DOMAIN`` false, must fail
        on flag order
-     - 6,738
-     - 52
+     - 7,338
+     - 19
      - fails as expected (flag order)
    * - no_is_flag_rule
      - ``messages_slices`` with ``RELEASE_WAITS_FOR_IS_FLAG`` false, must
        fail on flag order or two slices holding flags of one domain
-     - 2,972
-     - 47
+     - 3,139
+     - 18
      - fails as expected (two slices hold flags of one domain)
    * - no_one_flag_rule
      - ``messages_slices`` with ``ONE_FLAG_PER_SLICE`` false, must fail
        on flag order or two slices holding flags of one domain
-     - 33,917
-     - 54
+     - 37,404
+     - 18
      - fails as expected (two slices hold flags of one domain)
+   * - no_release_order
+     - ``messages_release`` with ``RELEASE_DOMAIN_ORDER`` false, must
+       fail on flag order
+     - 8,707
+     - 17
+     - fails as expected (flag order)
    * - no_push_stage
      - ``pipeline_flags`` with ``BYPASS_SEES_PUSH_STAGE`` false, must
        fail on flag order
-     - 6,457
-     - 27
+     - 6,495
+     - 13
      - fails as expected (flag order)
    * - no_released_wait
      - ``pipeline_flags`` with ``BYPASS_WAITS_FOR_RELEASED`` false, must
        fail on flag order
-     - 28,713
-     - 25
+     - 42,709
+     - 15
      - fails as expected (flag order)
    * - no_inside_wait
      - ``pipeline_steering`` with ``BYPASS_WAITS_FOR_SLICES`` false, must
        fail on flag order or two slices holding flags of one
        domain
-     - 786
-     - 23
+     - 2,236
+     - 15
      - fails as expected (two slices hold flags of one domain)
    * - no_is_flag_bypass
      - ``pipeline_steering`` with ``BYPASS_WAITS_FOR_IS_FLAG`` false,
        must fail on flag order or two slices holding flags of one
        domain
-     - 749
-     - 24
+     - 2,719
+     - 13
      - fails as expected (two slices hold flags of one domain)
    * - no_pipeline_yield
      - ``pipeline_steering`` with ``AGED_FLAG_YIELDS`` false, must fail
        on line order
-     - 706,941
-     - 132
+     - 754,140
+     - 116
      - fails as expected (line order)
    * - no_pipeline_wait
      - ``pipeline_steering`` with ``RELEASE_WAITS_AFTER_IS_WAIT`` false,
        must fail on flag or line order
-     - 636,236
-     - 109
-     - fails as expected (flag order)
+     - 399,338
+     - 70
+     - fails as expected (line order)
    * - no_pipeline_is_flag
      - ``pipeline_steering`` with ``RELEASE_WAITS_FOR_IS_FLAG`` false,
        must fail on flag order or two slices holding flags of one
        domain
-     - 632,510
-     - 109
+     - 492,540
+     - 78
      - fails as expected (flag order)
    * - no_pipeline_one
      - ``pipeline_steering`` with ``ONE_FLAG_PER_SLICE`` false, must fail
        on flag order or two slices holding flags of one domain
-     - 401,095
-     - 69
+     - 371,444
+     - 70
      - fails as expected (two slices hold flags of one domain)
    * - no_pipeline_domain
      - ``pipeline_steering`` with ``ONE_SLICE_PER_DOMAIN`` false, must
        fail on flag order
-     - 291,854
-     - 55
+     - 458,249
+     - 83
      - fails as expected (flag order)
-   * - no_entry_check
-     - ``pipeline_steering`` with ``DOMAIN_CHECK_SEES_ENTRY`` false, must
-       fail on two slices holding flags of one domain
-     - 381,349
-     - 68
+   * - no_after_is_flag
+     - ``pipeline_steering`` with ``RELEASE_WAITS_AFTER_IS_FLAG`` false,
+       must fail on a slice holding two flags, two slices holding flags of
+       one domain or flag order
+     - 344,237
+     - 73
+     - fails as expected (a slice holds two flags)
+   * - no_pipeline_release
+     - ``pipeline_steering`` with ``RELEASE_DOMAIN_ORDER`` false, must
+       fail on flag order or two slices holding flags of one domain
+     - 662,779
+     - 134
      - fails as expected (two slices hold flags of one domain)
 
-All message runs other than ``messages_slices`` and ``messages_fences`` have
-one slice and no skid entry, so they check the flag rules only within a slice.
+All message runs other than ``messages_slices``, ``messages_release`` and
+``messages_fences`` have one slice and no skid entry, so they check the flag
+rules only within a slice. Only ``messages_release`` has two released flags.
 The split leaves out these combinations, which no run checks: snoops together
 with flags or fences, two lines together with two domains, fences in two
-domains at once, two slices with snoops, with two ways, with two flags in the
-flag queue or two released flags, or with more than five writes in the block
-(three with fences).
+domains at once, two slices with snoops, with two ways, two released flags
+together with fences or more than four writes in the block, or two slices
+with more than five writes in the block (three with fences).
 
 In the pipeline model no run checks snoops together with fences or flags, more
 than one domain in the engine run, the fourth epoch slot and counts that wrap
@@ -544,7 +585,8 @@ queue or release buffer of two entries, or more than four writes in the block
 (three in the engine run). Slice 1 holds one write, so a second flag in one
 slice is checked only in slice 0. The top's release buffers have two entries
 and the flag queue's pick works in groups of 16 domains, which these runs do
-not reach. The descriptor skid entry of the west port, the set-conflict buffer
+not reach, so the entry of a buffer's tail ahead of its head is checked only
+in the message model, where the release list has no order by slice. The descriptor skid entry of the west port, the set-conflict buffer
 and a stalled issued-write merge are left out of the pipeline model.
 Forwarding between updates of different domains is therefore checked only as
 forwarding between different epochs of one domain. The models contain at most
@@ -578,7 +620,7 @@ Released flag passes a write in the skid entry
   No slice holds a flag of domain 0, so F2 enters slice 0 and leaves east
   ahead of F1, an older flag of its domain.
 
-  The fix, now in the steering (``skid_possible`` in the top), is that a
+  The fix, now in the steering (``stalled`` in the top), is that a
   released flag also waits while ``is_*`` waited in the previous cycle, and an
   aged flag meets the same condition. The engine loads its skid only in such a
   cycle. Both traces lie within the ``messages_slices`` settings, which pass
@@ -659,11 +701,15 @@ Flag path at cycle level
   is taken before ``head`` catches up and goes into the push stage, and in the
   next cycle ``head`` equals ``tail``, so flag F2 of the same domain finds no
   list entry, skips the queue and leaves east ahead of F1. In
-  ``no_entry_check`` a flag from ``is_*`` enters slice 1 in the cycle in
-  which a released flag of its domain is buffered for slice 0. The domain
-  check registered at that edge sees only the flag bits of the slices, and the
-  bit of slice 1 is set at the same edge, so the released flag enters slice 0
-  in the next cycle. ``no_inside_wait`` and
+  ``no_after_is_flag`` a flag from ``is_*`` enters slice 0 in the cycle in
+  which a released flag of another domain is buffered for slice 0 and picked.
+  The pick sees only the flag bits of that cycle, and the bit of slice 0 is
+  set at the same edge, so the released flag enters slice 0 in the next cycle
+  and the slice holds two flags. In ``no_pipeline_release`` a flag enters one slice and a
+  younger flag of its domain, buffered for the other, is picked at the same
+  edge, before the flag bits show the domain, so two slices hold flags of one
+  domain. The count of older flags is what keeps the younger flag out in that
+  cycle. ``no_inside_wait`` and
   ``no_is_flag_bypass`` fail only with two slices, because one slice keeps the
   order of the writes that enter it.
 
@@ -710,12 +756,14 @@ These decisions were made to write the models. The specification states them.
 The message model also makes these abstractions:
 
 * The release buffers of the slices are kept as one list of
-  ``RELEASE_SLOTS`` flags in release order, because the design lets released
-  flags enter only in that order. The design has two entries for each slice.
-* The age counter is left out. The flag at the head of the release order can
-  become aged in any step, which includes every step in which the 32-cycle
-  limit can be reached.
-* ``is_waited`` stands for ``skid_possible`` as described under Flag steering.
+  ``RELEASE_SLOTS`` flags in release order, from which any flag can enter
+  that has no older flag of its domain ahead of it. The design has two
+  entries for each slice, and a slice whose entries are full holds the
+  release output, which the list does not show.
+* The age counter is left out. Any released flag can become aged in any
+  step, which includes every step in which the 32-cycle limit can be reached.
+* ``is_waited`` stands for the first part of ``stalled`` as described under
+  Flag steering.
   The model clears it in the step in which ``is_*`` moves, where the design
   clears it a cycle later. That cycle keeps released flags out in the design
   and adds no order to the model.

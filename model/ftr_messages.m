@@ -19,7 +19,7 @@ const
   ONE_SLICE_PER_DOMAIN: true;
   RELEASE_WAITS_FOR_IS_FLAG: true;
   RELEASE_WAITS_AFTER_IS_WAIT: true;
-  RELEASE_IN_ORDER: true;
+  RELEASE_DOMAIN_ORDER: true;
   MERGE_IN_ENTRY_ORDER: false;
   FLAG_BYPASS: true;
   BYPASS_WAITS_FOR_RELEASED: true;
@@ -114,10 +114,11 @@ var
   -- cleared when is_* moves
   is_waited: boolean;
 
-  -- top steering: released flags in release order, flag bits of the slices
+  -- top steering: released flags in release order, each with its age,
+  -- flag bits of the slices
   release: array [0..RELEASE_SLOTS-1] of write_t;
   release_count: 0..RELEASE_SLOTS;
-  release_aged: boolean;
+  release_aged: array [0..RELEASE_SLOTS-1] of boolean;
   wr_credit: array [slice_t] of 0..WR_CREDITS;
   flag_held: array [slice_t] of boolean;
   flag_domain: array [slice_t] of domain_t;
@@ -401,6 +402,12 @@ begin
   return issue_count > 0 & issue_out[0].flag;
 end;
 
+-- released flag i has an older released flag of its domain ahead of it
+function older_released(i: 0..RELEASE_SLOTS-1): boolean;
+begin
+  return exists j: 0..RELEASE_SLOTS-1 do j < i & release[j].domain = release[i].domain endexists;
+end;
+
 function flag_may_enter(w: write_t): boolean;
 begin
   return (!ONE_FLAG_PER_SLICE | !flag_held[w.slice]) &
@@ -409,37 +416,57 @@ begin
     (!RELEASE_WAITS_AFTER_IS_WAIT | !is_waited);
 end;
 
-function yield_to_plain(): boolean;
+-- any released flag may enter, but not ahead of an older one of its domain
+function release_may_enter(i: 0..RELEASE_SLOTS-1): boolean;
 begin
-  return AGED_FLAG_YIELDS & issue_count > 0 & release_count > 0 &
-    issue_out[0].slice = release[0].slice & issue_out[0].line = release[0].line;
+  return i < release_count & (!RELEASE_DOMAIN_ORDER | !older_released(i)) & flag_may_enter(release[i]);
 end;
 
-function flag_urgent(): boolean;
+function yield_to_plain(i: 0..RELEASE_SLOTS-1): boolean;
 begin
-  return release_count > 0 & release_aged & !yield_to_plain() &
-    (!AGED_FLAG_NEEDS_ROOM | flag_may_enter(release[0]));
+  return AGED_FLAG_YIELDS & issue_count > 0 & i < release_count &
+    issue_out[0].slice = release[i].slice & issue_out[0].line = release[i].line;
 end;
 
-function steer_plain_ok(): boolean;
+-- the design picks one released flag a cycle, and only an aged pick holds
+-- the plain write. Any aged flag here may hold it, and since a flag may
+-- also stay unaged, the steps include each pick of the design
+function flag_urgent(i: 0..RELEASE_SLOTS-1): boolean;
+begin
+  return i < release_count & release_aged[i] & !yield_to_plain(i) &
+    (!AGED_FLAG_NEEDS_ROOM | release_may_enter(i));
+end;
+
+-- the write on is_* can go, leaving the released flags aside
+function plain_can_go(): boolean;
 var s: slice_t;
 begin
   if issue_count = 0 then return false; endif;
   s := issue_out[0].slice;
   if wr_credit[s] = 0 then return false; endif;
   if issue_out[0].flag & ONE_FLAG_PER_SLICE & flag_held[s] then return false; endif;
-  if flag_urgent() then
-    if release[0].slice = s then return false; endif;
-    if wr_credit[release[0].slice] > 0 & flag_may_enter(release[0]) then return false; endif;
-  endif;
   return true;
 end;
 
+function steer_plain_ok(): boolean;
+begin
+  if !plain_can_go() then return false; endif;
+  for i := 0 to RELEASE_SLOTS-1 do
+    if flag_urgent(i) then
+      if release[i].slice = issue_out[0].slice then return false; endif;
+      if wr_credit[release[i].slice] > 0 & release_may_enter(i) then return false; endif;
+    endif;
+  endfor;
+  return true;
+end;
+
+-- the design's pick is the only flag that can enter in a cycle, so a flag
+-- that is not aged enters only when the write on is_* can't go by itself,
+-- never while another aged flag holds that write
 function steer_flag_ok(i: 0..RELEASE_SLOTS-1): boolean;
 begin
-  return i < release_count & (i = 0 | !RELEASE_IN_ORDER) &
-    wr_credit[release[i].slice] > 0 & flag_may_enter(release[i]) &
-    ((i = 0 & flag_urgent()) | !steer_plain_ok());
+  return release_may_enter(i) & wr_credit[release[i].slice] > 0 &
+    (flag_urgent(i) | !plain_can_go());
 end;
 
 procedure enter_slice(var w: write_t);
@@ -500,9 +527,11 @@ begin
   for i := 0 to IS_DEPTH-1 do clear_write(issue_out[i]); endfor;
   issue_count := 0;
   is_waited := false;
-  for i := 0 to RELEASE_SLOTS-1 do clear_write(release[i]); endfor;
+  for i := 0 to RELEASE_SLOTS-1 do
+    clear_write(release[i]);
+    release_aged[i] := false;
+  endfor;
   release_count := 0;
-  release_aged := false;
   for s: slice_t do
     wr_credit[s] := WR_CREDITS;
     flag_held[s] := false;
@@ -662,12 +691,14 @@ endruleset;
 
 -- steering
 
--- the age counter is left out, and the flag at the head of the release order
--- may count as aged from any step on
-rule "age flag" release_count > 0 & !release_aged ==>
-begin
-  release_aged := true;
-end;
+-- the age counter is left out, and a released flag may count as aged from
+-- any step on
+ruleset i: 0..RELEASE_SLOTS-1 do
+  rule "age flag" i < release_count & !release_aged[i] ==>
+  begin
+    release_aged[i] := true;
+  end;
+endruleset;
 
 -- is_* held for a cycle with nothing loaded behind it
 rule "is_* waits" issue_count > 0 & !is_waited & !steer_plain_ok() ==>
@@ -691,11 +722,14 @@ ruleset i: 0..RELEASE_SLOTS-1 do
   begin
     enter_slice(release[i]);
     for j := 0 to RELEASE_SLOTS-1 do
-      if j >= i & j + 1 < RELEASE_SLOTS then release[j] := release[j+1]; endif;
+      if j >= i & j + 1 < RELEASE_SLOTS then
+        release[j] := release[j+1];
+        release_aged[j] := release_aged[j+1];
+      endif;
     endfor;
     clear_write(release[RELEASE_SLOTS-1]);
+    release_aged[RELEASE_SLOTS-1] := false;
     release_count := release_count - 1;
-    if i = 0 then release_aged := false; endif;
   end;
 endruleset;
 
@@ -961,6 +995,10 @@ cover "flag of one domain released past a waiting flag of another"
   !ORDER_TRAFFIC | DOMAINS = 1 | FLAG_SLOTS = 1 |
   exists i: 0..FLAG_SLOTS-1 do i < flag_count & flag_queue[i].bypassed endexists;
 
+cover "released flag may enter ahead of an older released flag of another domain"
+  !ORDER_TRAFFIC | DOMAINS = 1 | RELEASE_SLOTS = 1 |
+  exists i: 0..RELEASE_SLOTS-1 do i > 0 & steer_flag_ok(i) & !steer_flag_ok(0) endexists;
+
 cover "free flag taken onto is_*"
   !ORDER_TRAFFIC | !FLAG_BYPASS | exists i: 0..IS_DEPTH-1 do i < issue_count & issue_out[i].flag endexists;
 
@@ -1000,7 +1038,7 @@ begin
        (closed[d] > 0 & outstanding[d][head(d)] = 0) | (unreported[d] > 0 & !completion.valid)
      endexists) |
     (exists i: 0..FLAG_SLOTS-1 do flag_ready(i) endexists) |
-    (release_count > 0 & !release_aged) |
+    (exists i: 0..RELEASE_SLOTS-1 do i < release_count & !release_aged[i] endexists) |
     steer_plain_ok() |
     (exists i: 0..RELEASE_SLOTS-1 do steer_flag_ok(i) endexists) |
     (exists s: slice_t do

@@ -29,9 +29,10 @@ const
   AGED_FLAG_YIELDS: true;
   ONE_FLAG_PER_SLICE: true;
   ONE_SLICE_PER_DOMAIN: true;
-  DOMAIN_CHECK_SEES_ENTRY: true;
+  RELEASE_DOMAIN_ORDER: true;
   RELEASE_WAITS_FOR_IS_FLAG: true;
   RELEASE_WAITS_AFTER_IS_WAIT: true;
+  RELEASE_WAITS_AFTER_IS_FLAG: true;
   -- traffic a run may switch off
   SNOOP_TRAFFIC: true;
   FENCE_TRAFFIC: true;
@@ -83,6 +84,16 @@ type
   pick_t: record
     valid: boolean;
     domain: domain_t;
+  end;
+
+  -- a buffered flag: head (slot 0) or tail of its slice's release buffer
+  slot_t: 0..RELEASE_DEPTH-1;
+  older_t: 0..SLICES*RELEASE_DEPTH;
+
+  steer_pick_t: record
+    valid: boolean;
+    slice: slice_t;
+    slot: slot_t;
   end;
 
   snoop_t: record
@@ -167,16 +178,17 @@ var
   end;
   ack_last: update_t;
 
-  -- top steering: write credits of slice 0, release buffers in release
-  -- order, the age of the next flag, the flag bits of the slices
+  -- top steering: write credits of slice 0, release buffers with the age
+  -- of each flag and the count of older buffered flags of its domain, the
+  -- registered pick, the flag bits of the slices
   credit_count: 0..SLICE_IN_DEPTH;
   credit_return: boolean;
-  release: array [slice_t] of array [0..RELEASE_DEPTH-1] of write_t;
+  release: array [slice_t] of array [slot_t] of write_t;
   release_count: array [slice_t] of 0..RELEASE_DEPTH;
-  release_order: array [0..SLICES*RELEASE_DEPTH-1] of slice_t;
-  order_count: 0..SLICES*RELEASE_DEPTH;
-  release_aged: boolean;
-  head_blocked: array [slice_t] of boolean;
+  release_aged: array [slice_t] of array [slot_t] of boolean;
+  release_older: array [slice_t] of array [slot_t] of older_t;
+  steer_pick: steer_pick_t;
+  left_slice: slice_t;
   stalled: boolean;
   fr_done: boolean;
   holding: array [slice_t] of boolean;
@@ -383,40 +395,58 @@ begin
   return !other.valid;
 end;
 
-function next_slice(): slice_t;
+function buffered_flags(): 0..SLICES*RELEASE_DEPTH;
+var n: 0..SLICES*RELEASE_DEPTH;
 begin
-  return release_order[0];
+  n := 0;
+  for t: slice_t do n := n + release_count[t]; endfor;
+  return n;
 end;
 
-function next_free(): boolean;
-var s: slice_t;
+function slice_holds_flag_of(d: domain_t): boolean;
 begin
-  s := next_slice();
-  return (!ONE_FLAG_PER_SLICE | !holding[s]) &
-    (!ONE_SLICE_PER_DOMAIN | !head_blocked[s]) &
-    (!RELEASE_WAITS_AFTER_IS_WAIT | !stalled) &
+  return exists u: slice_t do holding[u] & held_domain[u] = d endexists;
+end;
+
+-- a buffered flag that the pick may choose, from registers only
+function eligible(t: slice_t; i: slot_t): boolean;
+begin
+  return i < release_count[t] &
+    (!RELEASE_DOMAIN_ORDER | release_older[t][i] = 0) &
+    (!ONE_SLICE_PER_DOMAIN | !slice_holds_flag_of(release[t][i].word.domain)) &
+    (!ONE_FLAG_PER_SLICE | !holding[t]) &
+    credit_ok(t);
+end;
+
+function pick_entry(): write_t;
+begin
+  return release[steer_pick.slice][steer_pick.slot];
+end;
+
+function pick_free(): boolean;
+begin
+  return steer_pick.valid & !stalled &
     (!RELEASE_WAITS_FOR_IS_FLAG | !is_flag(is_out));
 end;
 
-function next_urgent(): boolean;
-var s: slice_t;
+function pick_urgent(): boolean;
 begin
-  if order_count = 0 then return false; endif;
-  s := next_slice();
-  return release_aged & next_free() &
-    !(AGED_FLAG_YIELDS & is_out.valid & is_out.slice = s & is_out.word.line = release[s][0].word.line);
+  if !steer_pick.valid then return false; endif;
+  return release_aged[steer_pick.slice][steer_pick.slot] & pick_free() &
+    !(AGED_FLAG_YIELDS & is_out.valid & is_out.slice = steer_pick.slice &
+      is_out.word.line = release[steer_pick.slice][steer_pick.slot].word.line);
 end;
 
-function next_credit(): boolean;
+function pick_credit(): boolean;
 begin
-  return order_count > 0 & credit_ok(next_slice()) & next_free();
+  return steer_pick.valid & credit_ok(steer_pick.slice);
 end;
 
 function is_ready(): boolean;
 var s: slice_t;
 begin
   s := is_out.slice;
-  return credit_ok(s) & !(next_urgent() & next_credit()) & !(next_urgent() & next_slice() = s) &
+  return credit_ok(s) & !(pick_urgent() & pick_credit()) & !(pick_urgent() & steer_pick.slice = s) &
     !(is_out.word.flag & ONE_FLAG_PER_SLICE & holding[s]);
 end;
 
@@ -427,7 +457,7 @@ end;
 
 function flag_go(): boolean;
 begin
-  return next_credit() & (next_urgent() | !plain_go());
+  return pick_free() & pick_credit() & (pick_urgent() | !plain_go());
 end;
 
 -- the release pick of the engine's flag queue
@@ -578,16 +608,19 @@ begin
   credit_count := SLICE_IN_DEPTH;
   credit_return := false;
   for s: slice_t do
-    for i := 0 to RELEASE_DEPTH-1 do clear_write(release[s][i]); endfor;
+    for i := 0 to RELEASE_DEPTH-1 do
+      clear_write(release[s][i]);
+      release_aged[s][i] := false;
+      release_older[s][i] := 0;
+    endfor;
     release_count[s] := 0;
-    head_blocked[s] := false;
     holding[s] := false;
     undefine held_domain[s];
     for l: line_t do plain_out[s][l] := 0; endfor;
   endfor;
-  undefine release_order;
-  order_count := 0;
-  release_aged := false;
+  undefine steer_pick;
+  steer_pick.valid := false;
+  undefine left_slice;
   stalled := false;
   fr_done := false;
   undefine other;
@@ -635,10 +668,11 @@ end;
 
 -- one clock cycle; the ruleset picks this cycle's inputs: the descriptor
 -- (0 none, 1 plain, 2 fence, 3 flag) with its slice, line and domain, the
--- GO (way + 1, or 0), the snoop (line + 1, or 0), fc_ready, whether the
--- next released flag reaches the age limit, and whether slice 1 moves
+-- GO (way + 1, or 0), the snoop (line + 1, or 0), fc_ready, the buffered
+-- flag that reaches the age limit (slice + SLICES * slot + 1, or 0), and
+-- whether slice 1 moves
 ruleset kind: 0..3; slice: slice_t; line: line_t; domain: domain_t; go: 0..WAYS; snoop: 0..LINES;
-        fc_ready: boolean; age: boolean; step: boolean do
+        fc_ready: boolean; age: 0..SLICES*RELEASE_DEPTH; step: boolean do
 rule "cycle"
   (kind = 1 -> domain < PLAIN_DOMAINS & writes_in_block() < WRITE_LIMIT) &
   (kind = 2 -> FENCE_TRAFFIC & domain < FENCE_DOMAINS) &
@@ -648,7 +682,8 @@ rule "cycle"
   (go != 0 -> host_pending[go-1]) &
   (snoop != 0 -> SNOOP_TRAFFIC & !snoop_last_cycle & snoops_in_block() < SNOOP_LIMIT) &
   (fc_ready -> completion.valid) &
-  (age -> order_count > 0) &
+  (age != 0 -> (age - 1) / SLICES < release_count[(age - 1) % SLICES] &
+                !release_aged[(age - 1) % SLICES][(age - 1) / SLICES]) &
   (step -> other.valid)
 ==>
 var
@@ -700,8 +735,13 @@ var
   next_pick: pick_t;
   delivered: write_t;
   is_waiting: boolean;
-  next_domain: domain_t;
+  is_flag_now: boolean;
+  next_steer: steer_pick_t;
   popped_input: boolean;
+  stay: steer_pick_t;
+  after: steer_pick_t;
+  fresh: older_t;
+  fresh_free: boolean;
 begin
   ---- epoch engine, from this cycle's registers
 
@@ -782,8 +822,8 @@ begin
   clear_write(steered);
   for t: slice_t do entered[t] := false; issued[t] := false; endfor;
   if steer_flag then
-    go_slice := next_slice();
-    steered := release[go_slice][0];
+    go_slice := steer_pick.slice;
+    steered := pick_entry();
     entered[go_slice] := true;
   elsif steer_plain then
     go_slice := is_out.slice;
@@ -792,6 +832,48 @@ begin
   endif;
   if steer_flag & steer_plain then error "two writes steered in one cycle"; endif;
   is_waiting := is_out.valid & !steer_plain;
+  is_flag_now := is_flag(is_out);
+
+  -- the next pick, from this cycle's registers and the flag being
+  -- buffered: aged flags first, heads before tails, slices in order, and
+  -- the buffered flag when no other is eligible. When the picked flag
+  -- enters, its slice is left out
+  fr_take := fr_out.valid & release_count[fr_out.slice] < RELEASE_DEPTH;
+  delivered := fr_out;
+  fresh := 0;
+  if fr_take then
+    for t: slice_t do
+      for i := 0 to RELEASE_DEPTH-1 do
+        if i < release_count[t] & release[t][i].word.domain = delivered.word.domain then fresh := fresh + 1; endif;
+      endfor;
+    endfor;
+  endif;
+  fresh_free := fr_take & (!RELEASE_DOMAIN_ORDER | fresh = 0) &
+    (!ONE_SLICE_PER_DOMAIN | !slice_holds_flag_of(delivered.word.domain)) &
+    (!ONE_FLAG_PER_SLICE | !holding[delivered.slice]) & credit_ok(delivered.slice);
+  for version := 0 to 1 do
+    undefine next_steer;
+    next_steer.valid := false;
+    for aged_pass := 0 to 1 do
+      for i := 0 to RELEASE_DEPTH-1 do
+        for t: slice_t do
+          if !next_steer.valid & eligible(t, i) & (aged_pass = 1 | release_aged[t][i]) &
+             !(version = 1 & steer_pick.valid & steer_pick.slice = t) then
+            next_steer.valid := true;
+            next_steer.slice := t;
+            next_steer.slot := i;
+          endif;
+        endfor;
+      endfor;
+    endfor;
+    if !next_steer.valid & fresh_free & !(version = 1 & steer_pick.valid & steer_pick.slice = delivered.slice) then
+      next_steer.valid := true;
+      next_steer.slice := delivered.slice;
+      next_steer.slot := release_count[delivered.slice];
+    endif;
+    if version = 0 then stay := next_steer; else after := next_steer; endif;
+  endfor;
+
 
   -- the merge takes slice 0's flag as soon as it reaches the issue register
   issued[0] := iw_out.valid & owner[iw_out.way].word.flag;
@@ -1248,51 +1330,49 @@ begin
 
   ---- top registers
 
-  -- release buffers and release order
+  -- ageing: the age counter is left out, and a flag buffered before this
+  -- edge may reach the limit at any edge from now on
+  if age != 0 then
+    release_aged[(age - 1) % SLICES][(age - 1) / SLICES] := true;
+  endif;
+
+  -- each count of older flags goes down in the cycle after a flag of its
+  -- domain entered, when that slice's flag bit shows the domain
+  if fr_done then
+    for t: slice_t do
+      for i := 0 to RELEASE_DEPTH-1 do
+        if i < release_count[t] & release_older[t][i] > 0 & release[t][i].word.domain = held_domain[left_slice] then
+          release_older[t][i] := release_older[t][i] - 1;
+        endif;
+      endfor;
+    endfor;
+  endif;
+
+  -- release buffers
   if steer_flag then
     for i := 0 to RELEASE_DEPTH-1 do
-      if i + 1 < RELEASE_DEPTH then release[go_slice][i] := release[go_slice][i+1]; endif;
+      if i >= steer_pick.slot & i + 1 < RELEASE_DEPTH then
+        release[go_slice][i] := release[go_slice][i+1];
+        release_aged[go_slice][i] := release_aged[go_slice][i+1];
+        release_older[go_slice][i] := release_older[go_slice][i+1];
+      endif;
     endfor;
     clear_write(release[go_slice][RELEASE_DEPTH-1]);
+    release_aged[go_slice][RELEASE_DEPTH-1] := false;
+    release_older[go_slice][RELEASE_DEPTH-1] := 0;
     release_count[go_slice] := release_count[go_slice] - 1;
-    for i := 0 to SLICES*RELEASE_DEPTH-1 do
-      if i + 1 < order_count then release_order[i] := release_order[i+1]; else undefine release_order[i]; endif;
-    endfor;
-    order_count := order_count - 1;
   endif;
-  -- the age counter is left out: a flag that was buffered before this edge
-  -- may reach the limit at any edge from now on
-  if order_count > 0 then
-    if steer_flag then
-      release_aged := age;
-    else
-      release_aged := release_aged | age;
-    endif;
-  else
-    release_aged := false;
-  endif;
+  -- read only with fr_done
+  if steer_flag then left_slice := go_slice; else undefine left_slice; endif;
   if fr_take then
     release[delivered.slice][release_count[delivered.slice]] := delivered;
+    release_aged[delivered.slice][release_count[delivered.slice]] := false;
+    release_older[delivered.slice][release_count[delivered.slice]] := fresh;
     release_count[delivered.slice] := release_count[delivered.slice] + 1;
-    release_order[order_count] := delivered.slice;
-    order_count := order_count + 1;
   endif;
+  if steer_flag then steer_pick := after; else steer_pick := stay; endif;
 
-  -- domain check one cycle ahead: the flag entering now and the flags that
-  -- the slices hold now, against each buffer head as it will be
-  for t: slice_t do
-    if release_count[t] > 0 then
-      next_domain := release[t][0].word.domain;
-      head_blocked[t] := DOMAIN_CHECK_SEES_ENTRY & steered.valid & steered.word.flag & steered.word.domain = next_domain;
-      for u: slice_t do
-        if holding[u] & held_domain[u] = next_domain then head_blocked[t] := true; endif;
-      endfor;
-    else
-      head_blocked[t] := false;
-    endif;
-  endfor;
-
-  stalled := is_waiting;
+  stalled := (RELEASE_WAITS_AFTER_IS_WAIT & is_waiting) | (RELEASE_WAITS_AFTER_IS_FLAG & is_flag_now);
   released := released + (pop ? 1 : 0) - (fr_done ? 1 : 0);
   fr_done := steer_flag;
   for t: slice_t do
@@ -1387,7 +1467,7 @@ invariant "write credits conserved"
   credit_count + slice_in_count + (credit_return ? 1 : 0) = SLICE_IN_DEPTH;
 
 invariant "release count covers the flags between pop and their slice"
-  released = (flag_read.valid ? 1 : 0) + (fr_out.valid ? 1 : 0) + (fr_skid.valid ? 1 : 0) + order_count +
+  released = (flag_read.valid ? 1 : 0) + (fr_out.valid ? 1 : 0) + (fr_skid.valid ? 1 : 0) + buffered_flags() +
              (fr_done ? 1 : 0);
 
 invariant "a slice holds at most one flag"
@@ -1428,8 +1508,12 @@ cover "free flag taken onto is_*"
 cover "released flag entered its slice"
   !FLAG_TRAFFIC | fr_done;
 
-cover "aged flag next while is_* holds a write"
-  !FLAG_TRAFFIC | (order_count > 0 & release_aged & is_out.valid);
+cover "aged flag picked while is_* holds a write"
+  !FLAG_TRAFFIC | (steer_pick.valid & release_aged[steer_pick.slice][steer_pick.slot] & is_out.valid);
+
+cover "flag picked past a buffered flag that can't enter"
+  !FLAG_TRAFFIC | SLICES = 1 |
+  (steer_pick.valid & exists t: slice_t do t != steer_pick.slice & release_count[t] > 0 & !eligible(t, 0) endexists);
 
 cover "write behind a flag in the slice input"
   !FLAG_TRAFFIC | SLICE_IN_DEPTH = 1 | (slice_in_count > 1 & slice_in[0].word.flag);
@@ -1444,7 +1528,7 @@ function quiescent(): boolean;
 begin
   return !west.valid & !is_out.valid & !is_skid.valid & !issue.valid & slice_in_count = 0 &
     write_buffer_count = 0 & (forall w: way_t do !pending[w] endforall) & !retire.valid & !ack.valid &
-    !push_stage.valid & flag_count = 0 & !flag_read.valid & !fr_out.valid & order_count = 0 &
+    !push_stage.valid & flag_count = 0 & !flag_read.valid & !fr_out.valid & buffered_flags() = 0 &
     !pick.valid & !grant.valid & !other.valid & !fr_done &
     snoops_in_block() = 0 & !completion.valid &
     (forall d: domain_t do head[d] = tail[d] & unreported[d] = 0 endforall);
@@ -1454,7 +1538,9 @@ function can_progress(): boolean;
 begin
   return
     west_accept() | issue.valid | retire.valid | ack.valid | go_done.valid | iw_out.valid |
-    plain_go() | flag_go() | (order_count > 0 & !release_aged) | fr_done | credit_return |
+    plain_go() | flag_go() | fr_done | credit_return |
+    (steer_pick.valid != (exists t: slice_t do exists i: slot_t do eligible(t, i) endexists endexists)) |
+    (exists t: slice_t do exists i: slot_t do i < release_count[t] & !release_aged[t][i] endexists endexists) |
     push_stage.valid | pick.valid | grant.valid | flag_read.valid |
     (fr_out.valid & release_count[fr_out.slice] < RELEASE_DEPTH) |
     (exists d: domain_t do flag_request(d) endexists) |
