@@ -25,6 +25,7 @@
     "rtl/regfile_128x64.sv",
     "rtl/regfile_64x64.sv",
     "rtl/reset_sync.sv",
+    "rtl/sampled_reset_sync.sv",
     "rtl/slice_conflict_buffer.sv",
     "rtl/slice_fifo.sv",
     "rtl/slice_go.sv",

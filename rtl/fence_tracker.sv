@@ -157,7 +157,8 @@ module fence_tracker
   );
 
   // the core reset as seen by the register file
-  reset_sync u_hclk_core_reset (
+  // its fall is sampled too, because the register file keeps running through a core reset
+  sampled_reset_sync u_hclk_core_reset (
     .clk       (hclk),
     .rst_in_n  (core_rst_n),
     .test_mode (test_mode),

@@ -19,6 +19,8 @@ module ftr_ahb_regs
 
   input  logic [4:0]              error_status,
   output logic [4:0]              error_mask,
+  output logic                    mask_start,
+  input  logic                    mask_busy,
 
   output logic                    clear_start,
   output logic [4:0]              clear_request,
@@ -83,6 +85,7 @@ module ftr_ahb_regs
   logic             copy_load;
   logic             copy_gated_clk;
   logic             read_gated_clk;
+  logic             mask_stale;
 
   // registers that need the core answer with ERROR while it is in reset
   function automatic logic core_register(input logic [11:0] offset, input logic is_write);
@@ -162,7 +165,11 @@ module ftr_ahb_regs
   assign refuse = core_register(address, write) && !core_rst_n;
 
   // an access waits while the handshake behind its register is busy
-  assign stall = (is_status && clear_busy) || (is_ctrl && write && snapshot_busy) || (is_query && write && query_busy);
+  // a mask write also waits for a crossing about to start, because the mask must hold still from the
+  // request until the core has taken it. No crossing starts during a core reset, and a write then goes
+  // ahead.
+  assign stall = (is_status && clear_busy) || (is_ctrl && write && snapshot_busy) || (is_query && write && query_busy)
+                 || (is_mask && write && (mask_busy || (mask_stale && core_rst_n)));
 
   always_comb begin
     read_value = '0;
@@ -227,6 +234,17 @@ module ftr_ahb_regs
       end
     end
   end
+
+  // mask crossing, again after every write and after a reset of either domain
+  always_ff @(posedge hclk) begin
+    if (!rst_n || !core_rst_n || (commit && is_mask)) begin
+      mask_stale <= 1'b1;
+    end else if (mask_start) begin
+      mask_stale <= 1'b0;
+    end
+  end
+
+  assign mask_start = mask_stale && !mask_busy;
 
   // copies of core data, taken when the handshake returns; a core reset
   // clears them because the counters restart from zero

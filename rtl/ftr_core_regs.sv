@@ -23,7 +23,12 @@ module ftr_core_regs
   input  logic                    clear_fire,
   output logic                    clear_finish,
   input  logic [4:0]              clear_request,
-  output logic [4:0]              clear_bits
+  output logic [4:0]              clear_bits,
+
+  input  logic                    mask_fire,
+  output logic                    mask_finish,
+  input  logic [4:0]              mask_request,
+  output logic [4:0]              error_mask
 );
 
   localparam int QUERY_WAIT = 8;
@@ -111,5 +116,16 @@ module ftr_core_regs
   end
 
   assign clear_finish = clear_fire;
+
+  // error mask, taken as one word
+  // it keeps its value through a core reset, as ERR_MASK does, and takes a request only outside the
+  // reset, because ERR_MASK can change while the core is in reset
+  always_ff @(posedge core_clk) begin
+    if (rst_n && mask_fire) begin
+      error_mask <= mask_request;
+    end
+  end
+
+  assign mask_finish = mask_fire;
 
 endmodule

@@ -52,10 +52,15 @@ module ftr_register_file
   logic [DOMAIN_W-1:0] query_request;
   logic [9:0]       query_result;
 
+  logic             mask_start;
+  logic             mask_busy;
+  logic             mask_fire;
+  logic             mask_finish;
+
   logic [4:0]       error_status;
   logic [4:0]       error_status_seen;
   logic [4:0]       error_mask;
-  logic [4:0]       error_mask_seen;
+  logic [4:0]       error_mask_core;
 
   ftr_ahb_regs u_ahb_regs (
     .hclk               (hclk),
@@ -74,6 +79,8 @@ module ftr_register_file
     .hresp              (hresp),
     .error_status       (error_status_seen),
     .error_mask         (error_mask),
+    .mask_start         (mask_start),
+    .mask_busy          (mask_busy),
     .clear_start        (clear_start),
     .clear_request      (clear_request),
     .clear_busy         (clear_busy),
@@ -129,6 +136,19 @@ module ftr_register_file
     .finish        (query_finish)
   );
 
+  ftr_handshake u_mask_handshake (
+    .request_clk   (hclk),
+    .request_rst_n (hclk_rst_n),
+    .abort         (!hclk_core_rst_n),
+    .start         (mask_start),
+    .busy          (mask_busy),
+    .returned      (),
+    .respond_clk   (core_clk),
+    .respond_rst_n (core_rst_n),
+    .fire          (mask_fire),
+    .finish        (mask_finish)
+  );
+
   // core side
   ftr_core_regs u_core_regs (
     .core_clk           (core_clk),
@@ -149,7 +169,11 @@ module ftr_register_file
     .clear_fire         (clear_fire),
     .clear_finish       (clear_finish),
     .clear_request      (clear_request),
-    .clear_bits         (clear_bits)
+    .clear_bits         (clear_bits),
+    .mask_fire          (mask_fire),
+    .mask_finish        (mask_finish),
+    .mask_request       (error_mask),
+    .error_mask         (error_mask_core)
   );
 
   ftr_errors u_errors (
@@ -157,27 +181,20 @@ module ftr_register_file
     .rst_n          (core_rst_n),
     .error_event    (error_event),
     .clear_bits     (clear_bits),
-    .error_mask     (error_mask_seen),
+    .error_mask     (error_mask_core),
     .error_status   (error_status),
     .err_link       (err_link),
     .err_descriptor (err_descriptor)
   );
 
-  // status and mask cross as levels, one synchronizer a bit, without reset
-  // so that the first read after an hclk reset sees the true status
+  // status crosses as levels, one synchronizer a bit, without reset so that
+  // the first read after an hclk reset sees the true status
   for (genvar b = 0; b < 5; b++) begin : g_level
     sync_2ff u_status_sync (
       .clk   (hclk),
       .rst_n (1'b1),
       .d     (error_status[b]),
       .q     (error_status_seen[b])
-    );
-
-    sync_2ff u_mask_sync (
-      .clk   (core_clk),
-      .rst_n (1'b1),
-      .d     (error_mask[b]),
-      .q     (error_mask_seen[b])
     );
   end
 

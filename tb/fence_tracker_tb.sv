@@ -1419,6 +1419,7 @@ module fence_tracker_tb;
   bit h_reset_seen = 1'b0;
   int h_since_reset = 0;
   int h_since_core_rise = 0;
+  int h_since_core_fall = 0;
   bit clear_pending [5];
 
   // expected answers
@@ -1448,7 +1449,7 @@ module fence_tracker_tb;
 
   // accesses that may wait for a crossing handshake
   function automatic bit may_wait(ahb_req_t r);
-    return (r.addr == A_ERR_STAT) || (r.write && (r.addr == A_CTRL || r.addr == A_QUERY));
+    return (r.addr == A_ERR_STAT) || (r.write && (r.addr == A_CTRL || r.addr == A_QUERY || r.addr == A_ERR_MASK));
   endfunction
 
   function automatic int response_class(ahb_req_t r);
@@ -1456,8 +1457,11 @@ module fence_tracker_tb;
       return R_ERR;
     if (!core_dependent(r.write, r.addr))
       return R_OK;
-    if (!core_rst_n)
+    // the register file takes the core reset's fall through two flops, and test_mode bypasses them
+    if (!core_rst_n && test_mode)
       return ($realtime > core_fall_t + 0.01) ? R_ERR : R_EITHER;
+    if (!core_rst_n)
+      return (h_since_core_fall >= 4) ? R_ERR : R_EITHER;
     if (test_mode)
       return R_OK;
     // the core reset is released in hclk within a few edges after core_rst_n rises
@@ -1494,10 +1498,13 @@ module fence_tracker_tb;
   endfunction
 
   always @(posedge hclk) begin
-    if (!core_rst_n)
+    if (!core_rst_n) begin
       h_since_core_rise = 0;
-    else
+      h_since_core_fall++;
+    end else begin
       h_since_core_rise++;
+      h_since_core_fall = 0;
+    end
     if (!hresetn) begin
       h_rst_cycles++;
       h_since_reset = 0;
@@ -3169,6 +3176,15 @@ module fence_tracker_tb;
     settle_errors();
     clear_errors(5'h1F);
     expect_err_pins(0, 0, "end of error run");
+
+    west_on = 1'b0;
+    snoop_on = 1'b0;
+    sr_ready_pct = 100;
+    fc_ready_pct = 100;
+    rtt_min = 32;
+    rtt_max = 32;
+    wait_core(200);
+    mask_rewrite_keeps_errors();
   endtask
 
   // a snoop sent with no credit while every credit is held by queued snoops
@@ -3398,6 +3414,139 @@ module fence_tracker_tb;
         check_err_stat("after reset in a handshake");
       end
     end
+
+    access_at_core_reset_fall();
+  endtask
+
+  // a core reset that falls in the address phase or the wait state of an access to a core-dependent
+  // register, at four points of the hclk period. The register file samples the fall with two flops, so
+  // the first edge after the fall still decides as usual and the access completes with OKAY.
+  task automatic access_at_core_reset_fall();
+    int resp;
+    int tg;
+    logic [31:0] data;
+    logic [31:0] count_copy;
+    logic [6:0] domain_before;
+    logic [6:0] domain_new;
+    string access;
+    string phase;
+    string what;
+    int answered_okay;
+    answered_okay = 0;
+    for (int place = 0; place < 2; place++) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        for (int step = 0; step < 4; step++) begin
+          real offset;
+
+          // counts and the queried domain known before the reset
+          for (int i = 0; i < 4; i++)
+            push_write(0, rnd(4), random_line());
+          drain(2000);
+          snapshot_check(1'b1, "snapshot before a core reset in an access");
+          ahb_read(A_COUNT, count_copy, resp);
+          if (resp != 0)
+            fail("CNT_DESC read before a core reset in an access answered ERROR");
+          ahb_read(A_QUERY, data, resp);
+          if (resp != 0)
+            fail("QUERY read before a core reset in an access answered ERROR");
+          domain_before = data[6:0];
+          domain_new = domain_before ^ 7'(1 + rnd(127));
+
+          // the master drives the address phase after the next edge, which the block samples one edge later
+          while (ahb_q.size() > 0 || ap_valid || dp_valid)
+            @(posedge hclk);
+          @(negedge hclk);
+          if (kind == 0)
+            tg = ahb_push(1'b1, A_QUERY, 32'(domain_new));
+          else
+            tg = ahb_push(1'b0, A_COUNT, 0);
+          @(posedge hclk);
+          offset = hclk_period * (real'(place) + (real'(step) + 0.5) / 4.0);
+          #(offset);
+          core_rst_n = 1'b0;
+          #(CORE_RESET_MIN * core_period);
+          @(posedge core_clk);
+          #(core_period * 0.3);
+          core_rst_n = 1'b1;
+          ahb_wait(tg);
+
+          access = (kind == 0) ? "QUERY write" : "CNT_DESC read";
+          phase = (place == 0) ? "address phase" : "wait state";
+          what = $sformatf("%s with core_rst_n falling %0.2f ns into its %s", access, offset - hclk_period * real'(place), phase);
+          if (ahb_resp[tg] != 0)
+            fail($sformatf("%s answered ERROR, decided at the first hclk edge after the fall", what));
+          else if (kind == 1 && ahb_rdata[tg] != count_copy)
+            fail($sformatf("%s read %0d, expected the snapshot's %0d", what, ahb_rdata[tg], count_copy));
+
+          // an OKAY write took effect and an ERROR did not
+          wait_desc_ready();
+          wait_h(8);
+          if (kind == 0)
+            read_expect(A_QUERY, 32'(ahb_resp[tg] == 0 ? domain_new : domain_before), 32'h7F, what);
+          query_check(rnd(4), $sformatf("query after %s", what));
+          answered_okay += (ahb_resp[tg] == 0);
+        end
+      end
+    end
+    $display("access at a core reset's fall: %0d of 16 answered OKAY", answered_okay);
+  endtask
+
+  // ERR_MASK moves from one set error to another of the same output, which stays high throughout
+  // because the core takes the mask as one word
+  task automatic mask_rewrite_keeps_errors();
+    int resp;
+    int drops [2];
+    int low_cycles;
+    logic [4:0] mask;
+    inject_bad_go();
+    inject_extra_credit();
+    iw_credit_mode = 0;
+    inject_bad_desc(5);
+    set_mask(5'b01001);
+    expect_err_pins(1, 1, "bits 1 and 4 unmasked");
+    low_cycles = 0;
+    for (int i = 0; i < 24; i++) begin
+      bit done;
+      logic [4:0] previous;
+      previous = mask_bits();
+      mask = (i % 2 == 0) ? 5'b10010 : 5'b01001;
+      drops = '{0, 0};
+      done = 1'b0;
+      wait_h(rnd(3));
+      #(hclk_period * real'(rnd(8)) / 8.0);
+      fork
+        begin
+          ahb_write(A_ERR_MASK, {27'b0, mask}, resp);
+          done = 1'b1;
+        end
+        begin
+          int after;
+          after = 0;
+          while (after < 40) begin
+            @(posedge core_clk);
+            if (done)
+              after++;
+            if (!err_link)
+              drops[0]++;
+            if (!err_descriptor)
+              drops[1]++;
+          end
+        end
+      join
+      if (resp != 0)
+        fail("ERR_MASK write answered ERROR");
+      low_cycles += drops[0] + drops[1];
+      if (drops[0] != 0 || drops[1] != 0)
+        fail($sformatf("ERR_MASK %b to %b with ERR_STAT %b: err_link low for %0d cycles, err_descriptor for %0d",
+                       previous, mask, err_bits(), drops[0], drops[1]));
+    end
+    $display("mask rewrites: 24, error outputs low in %0d cycles", low_cycles);
+    set_mask(5'b11011);
+    expect_err_pins(0, 0, "every set error masked");
+    set_mask(5'h00);
+    clear_errors(5'h1F);
+    expect_err_pins(0, 0, "errors of the mask rewrite cleared");
+    check_err_stat("errors of the mask rewrite cleared");
   endtask
 
   // every place of every slice filled to its four ways, some with a fifth write behind
