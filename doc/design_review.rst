@@ -84,7 +84,7 @@ in the run records.
      - medium
      - Sticky error bits in ``core_clk`` that cross as levels, a four-phase handshake for the clear,
        the core reset synchronized into ``hclk`` with ERROR answers while it is set, and minimum reset
-       lengths of 10 ns. The mask crosses as levels, because each bit acts alone.
+       lengths of 10 ns. The mask crosses as one word under a four-phase handshake of its own.
      - ``+test=resets`` (each reset alone and both together at the minimum length, with an access in
        the first cycle after), ``+test=handshake_resets`` (each reset in each cycle of a handshake),
        ``+test=errors``

@@ -212,7 +212,7 @@ Scan chain 1 is the top's ``hclk`` chain, so its ports are timed against ``hclk`
 ``scan_en`` and ``test_mode`` are held low by case analysis. In ``shift`` every port has an outside
 delay of 4.0 ns of the 10 ns period, counted from the same clock as in ``func``. Minimum input and
 output delays are zero, and the block repairs its own hold against them. ``core_rst_n`` and
-``hresetn`` are asynchronous inputs that reach only the reset synchronizers. Beyond their budgets
+``hresetn`` are asynchronous inputs that reach only synchronizer flip-flops. Beyond their budgets
 above, each is bounded to 1.25 ns without clock latency and has no hold check.
 
 Resets

@@ -446,12 +446,17 @@ answer to an address phase is therefore seen in the first cycle of its data phas
 - Every NONSEQ or SEQ transfer takes one wait state (``hreadyout`` low for one cycle) and then
   completes with OKAY. Read data comes from a register.
 - A transfer waits longer while the handshake behind its register is busy: any access to
-  ``ERR_STAT`` while a clear is crossing, a write to ``CTRL`` while a snapshot is in progress and a
-  write to ``QUERY`` while a query is in progress. A read of ``ERR_STAT`` after a clear therefore no
-  longer shows the cleared bits, unless their errors have occurred again.
+  ``ERR_STAT`` while a clear is crossing, a write to ``CTRL`` while a snapshot is in progress, a
+  write to ``QUERY`` while a query is in progress and a write to ``ERR_MASK`` while the mask is
+  crossing. A read of ``ERR_STAT`` after a clear therefore no longer shows the cleared bits, unless
+  their errors have occurred again.
 - A transfer with ``hsize`` other than a word (3'b010) ends with ERROR and has no effect.
 - While the core is in reset, a transfer to a core-dependent register ends with ERROR and has no
   effect (Reset). Every register except ``ID``, ``ERR_MASK`` and reads of ``CTRL`` is core-dependent.
+  The register file sees the core reset from the second rising ``hclk`` edge after ``core_rst_n``
+  falls until the second after it rises, either edge one later when the first edge samples
+  ``core_rst_n`` as it changes. A transfer ends with ERROR if its address phase or a wait state lies
+  in a cycle that begins in that time.
 - ERROR takes two cycles, the first with ``hreadyout`` low and ``hresp`` high, the second with both
   high.
 
@@ -496,6 +501,9 @@ caused its error and stays high until the bit is cleared or masked.
 A GO whose tag has been given to a later write retires that later write, because a tag names a
 location and the block can't tell the two apart. The host must give exactly one GO for each issued
 write.
+
+A write to ``ERR_MASK`` reaches the error outputs as one word. An output that has an unmasked error
+both before and after the write stays high throughout.
 
 Requests that meet
 ------------------
@@ -637,9 +645,9 @@ layer's reset, the link layer offers nothing then. The table below holds from th
      - low
      - low until a new error
    * - AHB-Lite, core-dependent registers
-     - ERROR
-     - ERROR until the core reset is released in ``hclk``, up to the second rising ``hclk`` edge after
-       ``core_rst_n`` rises, then as usual with counters at zero
+     - ERROR once the register file sees the reset (Register access)
+     - ERROR until the register file sees the reset released (Register access), then as usual with
+       counters at zero
 
 ``core_rst_n`` is asserted only together with the link layer's reset (Design review, R2-2). After it
 no GO or snoop for a write issued before the reset is delivered, and credits restart from zero on both

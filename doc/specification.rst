@@ -518,11 +518,13 @@ Errors
 ~~~~~~
 
 Errors are single-cycle events in ``core_clk`` that set sticky status bits, also in ``core_clk``.
-The status bits cross into ``hclk`` as levels, one synchronizer a bit. The error mask crosses from
-``hclk`` into ``core_clk`` the same way, because each mask bit acts alone. A clear (write one to
-``ERR_STAT``) crosses into ``core_clk`` under a four-phase handshake. ``err_link`` and ``err_descriptor``
-are registered in ``core_clk`` from the unmasked status bits. The conditions and what is dropped are
-listed in Interface, Errors.
+The status bits cross into ``hclk`` as levels, one synchronizer a bit. The error mask crosses into
+``core_clk`` as one word under a four-phase handshake, because the outputs OR the masked bits, and a
+mix of old and new mask bits could drop an output for a cycle while its error stays set. The mask
+crosses after every write of ``ERR_MASK`` and again after a reset of either domain, and the core keeps
+its copy through a core reset. A clear (write one to ``ERR_STAT``) crosses into ``core_clk`` under a
+four-phase handshake too. ``err_link`` and ``err_descriptor`` are registered in ``core_clk`` from the
+unmasked status bits. The conditions and what is dropped are listed in Interface, Errors.
 
 Register file
 ~~~~~~~~~~~~~
@@ -539,10 +541,14 @@ Crossings
 ~~~~~~~~~
 
 Every crossing between ``hclk`` and ``core_clk`` is either a two-flop synchronizer (``sync_2ff``) on a
-single bit, or data held stable under a four-phase handshake (snapshot, query, error clear). The
-synchronized core reset is seen in ``hclk`` through a reset synchronizer of its own, asserted at once
-and released on the second rising ``hclk`` edge. The requesting side of a handshake in ``hclk``
-abandons its request while that reset is asserted.
+single bit, or data held stable under a four-phase handshake (snapshot, query, error clear, error
+mask). The register file sees the core reset through a two-flop synchronizer of its own in ``hclk``
+without an asynchronous clear, so that its fall, like its rise, reaches every ``hclk`` register at the
+same edge. This reset is asserted from the second rising ``hclk`` edge after ``core_rst_n`` falls and
+released at the second after it rises. Either edge is one later when the first edge samples
+``core_rst_n`` as it changes. ``test_mode`` bypasses the synchronizer, as it does the reset
+synchronizers. The requesting side of a handshake in ``hclk`` abandons its request while that reset
+is asserted.
 
 Latency bounds
 --------------
@@ -824,8 +830,8 @@ Clocks and timing
 Setup is met at SS, 0.63 V, 100 C and hold at SS and at FF. ``hclk`` is asynchronous to ``core_clk``.
 Paths between the two clocks are bounded by a maximum delay of 1.25 ns without clock latency and have
 no hold check. This lets the data held under a handshake settle before the request is seen on the
-other side. ``core_rst_n`` and ``hresetn`` are asynchronous inputs that reach only the reset
-synchronizers.
+other side. ``core_rst_n`` and ``hresetn`` are asynchronous inputs that reach only synchronizer
+flip-flops.
 
 ``core_clk`` enters on the south edge and is balanced across the five partition clock pins and the
 top's own registers, allowing for each partition's insertion delay from its timing view. The mean
@@ -985,7 +991,9 @@ Resets
 synchronizer in their own domain. Logic behind them uses the synchronized reset synchronously. A
 core reset ends, for the logic behind it, at the third rising edge of ``core_clk`` after
 ``core_rst_n`` rises, and an ``hclk`` reset at the second rising edge of ``hclk`` after ``hresetn``
-rises. The cycle that begins there is the first cycle after the reset.
+rises. The cycle that begins there is the first cycle after the reset. The register file keeps
+running through a core reset and sees it through a synchronizer that samples its assertion too
+(Crossings).
 
 The synchronized core reset is registered once more before it reaches any logic, because it fans
 out to thousands of flip-flops and clock-gate enables and needs a whole cycle to do so. Each
@@ -1009,9 +1017,12 @@ Minimum lengths
    * - ``core_rst_n``
      - 8 ``core_clk`` cycles, 4 ``hclk`` cycles (10 ns)
      - Every core register clears within two core edges, acknowledges included. The register file
-       needs one ``hclk`` edge to see the reset and drop its requests, and three more (two
-       synchronizer stages and one of sampling uncertainty) to see every acknowledge low. The core
-       then leaves reset with every handshake idle on both sides.
+       sees the reset at the second or third ``hclk`` edge after ``core_rst_n`` falls and drops its
+       requests at the next, at most 7.5 ns after the fall. The core sees them low within three more
+       core edges, 11.25 ns after the fall, and takes no request before the third core edge after
+       ``core_rst_n`` rises, at least 2.5 ns after the rise. This needs 8.75 ns. The register file
+       sees every acknowledge low within 10 ns of the fall, before it leaves the reset. The core then
+       leaves reset with every handshake idle on both sides.
    * - ``hresetn``
      - 4 ``hclk`` cycles (10 ns)
      - One ``hclk`` edge clears every ``hclk`` register and drops every request. The core side sees
@@ -1028,8 +1039,8 @@ A reset of one domain alone
 
 A core reset alone clears all tracker state: pending vectors, queues and buffers, epochs, counts
 (through the 128-cycle zeroing), credits, sticky error bits and event counters. The register file
-keeps running. From the assertion of ``core_rst_n`` until the synchronized core reset is released in
-``hclk``, accesses to core-dependent registers end with an ERROR response. A handshake in progress is
+keeps running. While it sees the core reset (Crossings), accesses to core-dependent registers end
+with an ERROR response (Interface, Register access). A handshake in progress is
 abandoned by its requester in ``hclk``, and an access waiting on it ends with ERROR. No access
 hangs. ``ERR_MASK`` keeps its value. The register file's copies of counters, occupancies and query
 state are cleared.
