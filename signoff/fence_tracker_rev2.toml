@@ -71,8 +71,14 @@ reason = "htrans[1] alone tells NONSEQ and SEQ from IDLE and BUSY, and no writab
 # crossings between hclk and core_clk
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_register_file.u_ahb_regs.error_mask", "u_register_file.u_errors.error_status", "u_register_file.u_clear_handshake.request", "u_register_file.u_clear_handshake.acknowledge", "u_register_file.u_query_handshake.request", "u_register_file.u_query_handshake.acknowledge", "u_register_file.u_snapshot_handshake.request", "u_register_file.u_snapshot_handshake.acknowledge"]
-reason = "two-flop synchronizers: the error mask and the sticky error status cross as levels, and each four-phase handshake's request and acknowledge cross on their own"
+from = ["u_register_file.u_errors.error_status", "u_register_file.u_clear_handshake.request", "u_register_file.u_clear_handshake.acknowledge", "u_register_file.u_mask_handshake.request", "u_register_file.u_mask_handshake.acknowledge", "u_register_file.u_query_handshake.request", "u_register_file.u_query_handshake.acknowledge", "u_register_file.u_snapshot_handshake.request", "u_register_file.u_snapshot_handshake.acknowledge"]
+reason = "two-flop synchronizers: the sticky error status crosses as levels, and each four-phase handshake's request and acknowledge cross on their own"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_file.u_ahb_regs.error_mask"]
+to = ["u_register_file.u_core_regs.error_mask"]
+reason = "the error mask is held stable from the mask request until its acknowledge, and the core takes it as one word on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
@@ -115,9 +121,9 @@ reason = "hresetn is asserted asynchronously and released through its own two-fl
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-to = ["u_core_reset.held", "u_core_reset.meta", "u_hclk_core_reset.held", "u_hclk_core_reset.meta"]
+to = ["u_core_reset.held", "u_core_reset.meta", "u_hclk_core_reset.u_sync.q", "u_hclk_core_reset.u_sync.meta"]
 modes = ["func"]
-reason = "core_rst_n is asserted asynchronously and released through a two-flop synchronizer in core_clk, and through another into hclk for the register file's view of the core reset"
+reason = "core_rst_n is asserted asynchronously and released through a two-flop synchronizer in core_clk, and enters hclk through a two-flop synchronizer without a clear, which samples both its fall and its rise for the register file"
 
 # the revision's own outline: the base outline without its north tenth, 332.586 x 233.550 um. Its pins
 # stand where flow/fence_tracker/pins.csv puts them, the error outputs on the new north edge, which
