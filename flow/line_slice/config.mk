@@ -26,6 +26,9 @@ export FAST_MACRO_LIBS = $(ADDITIONAL_LIBS)
 # the core is two macros tall plus 28 rows, and as wide as the utilization needs
 export CORE_UTILIZATION = 52
 export CORE_HEIGHT = 50.76
+# the top's outline goal leaves no room for a wider slice, so the slice keeps the die of
+# 249.102 x 52.920 um that the top was planned with
+export CORE_WIDTH_MAX = 246.942
 export CORE_MARGIN = 1.08
 export MACRO_HALO = 1.08
 export MACRO_CHANNEL = 6.48

@@ -52,9 +52,15 @@ puts [format "cells %d, flops %d, cell area with scan %.1f um2, macro area %.1f 
 
 # outline
 if {$design ne "fence_tracker"} {
-  # a partition has the height of its plan, and the width that meets its utilization target
+  # a partition has the height of its plan, and the width that meets its utilization target. Where
+  # the top was planned around a partition's outline, that width is its limit, and the utilization
+  # rises instead
   set core_height $::env(CORE_HEIGHT)
   set core_width [snap [expr {($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0) / $core_height}] $site_width]
+  if {[info exists ::env(CORE_WIDTH_MAX)] && $core_width > $::env(CORE_WIDTH_MAX)} {
+    puts [format "core width %.3f um held at %.3f um" $core_width $::env(CORE_WIDTH_MAX)]
+    set core_width $::env(CORE_WIDTH_MAX)
+  }
   set reserve 0.0
 } else {
   # the top's own cells fill the west channel, the south strip and an east strip, whose width
