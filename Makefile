@@ -413,7 +413,7 @@ four-state:
 # '- ' are Verilator's own, printed after $finish, and are left out when the last line is read.
 UNIT_REGS_DIR := build/unit_regs
 UNIT_REGS_BENCH ?= tb/unit/fence_tracker_regs_tb.sv
-UNIT_REGS_FILES := rtl/ftr_pkg.sv rtl/sync_2ff.sv rtl/reset_sync.sv rtl/clock_gate.sv rtl/ftr_handshake.sv \
+UNIT_REGS_FILES := rtl/ftr_pkg.sv rtl/sync_2ff.sv rtl/reset_sync.sv rtl/sampled_reset_sync.sv rtl/clock_gate.sv rtl/ftr_handshake.sv \
   rtl/ftr_errors.sv rtl/ftr_core_regs.sv rtl/ftr_ahb_regs.sv rtl/ftr_register_file.sv
 
 .PHONY: unit-regs

@@ -82,7 +82,7 @@ module fence_tracker_regs_tb;
     .rst_out_n (hclk_rst_n)
   );
 
-  reset_sync u_hclk_core_reset (
+  sampled_reset_sync u_hclk_core_reset (
     .clk       (hclk),
     .rst_in_n  (core_rst_pin_n),
     .test_mode (1'b0),
