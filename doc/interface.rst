@@ -434,7 +434,9 @@ counters wrap at 2\ :sup:`32`. A write of 0 to ``CTRL[0]`` has no effect.
 A write to ``QUERY`` clears ``QSTATE[31]`` and asks the epoch engine for the state of that domain.
 When the answer has arrived, ``QSTATE[9:0]`` holds it and ``QSTATE[31]`` is set. The state is a sample
 of live state, taken a few core cycles after the request reaches the core. A query right after the
-core reset returns 0x8000_03C0 for every domain (``balanced`` = 0xF, zero elsewhere).
+core reset returns 0x8000_03C0 for every domain (``balanced`` = 0xF, zero elsewhere). A query whose
+``QUERY`` write was answered OKAY and that a core reset cut short is asked again once the reset is
+over, so ``QSTATE[31]`` always rises for it.
 
 A write of ones to ``ERR_STAT`` clears those status bits in the core. An error that occurs again sets
 its bit again.

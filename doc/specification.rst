@@ -547,7 +547,9 @@ The status bits cross into ``hclk`` as levels, one synchronizer a bit. The error
 ``core_clk`` as one word under a four-phase handshake, because the outputs OR the masked bits, and a
 mix of old and new mask bits could drop an output for a cycle while its error stays set. The mask
 crosses after every write of ``ERR_MASK`` and again after a reset of either domain, and the core keeps
-its copy through a core reset. A clear (write one to ``ERR_STAT``) crosses into ``core_clk`` under a
+its copy through a core reset. The core clears its copy while it sees an ``hclk`` reset, as ``ERR_MASK``
+is cleared, so the copy is known from power-up on and never masks an error that ``ERR_MASK`` does not.
+A clear (write one to ``ERR_STAT``) crosses into ``core_clk`` under a
 four-phase handshake too. ``err_link`` and ``err_descriptor`` are registered in ``core_clk`` from the
 unmasked status bits. The conditions and what is dropped are listed in Interface, Errors.
 
@@ -573,7 +575,9 @@ same edge. This reset is asserted from the second rising ``hclk`` edge after ``c
 released at the second after it rises. Either edge is one later when the first edge samples
 ``core_rst_n`` as it changes. ``test_mode`` bypasses the synchronizer, as it does the reset
 synchronizers. The requesting side of a handshake in ``hclk`` abandons its request while that reset
-is asserted.
+is asserted. The core sees the ``hclk`` reset through a synchronizer of the same kind in ``core_clk``,
+which only clears its copy of the error mask. The core side of the snapshot takes no new copy while the
+core is in reset, so the data under the handshake holds still until the register file sees the reset.
 
 Latency bounds
 --------------
@@ -1068,13 +1072,15 @@ keeps running. While it sees the core reset (Crossings), accesses to core-depend
 with an ERROR response (Interface, Register access). A handshake in progress is
 abandoned by its requester in ``hclk``, and an access waiting on it ends with ERROR. No access
 hangs. ``ERR_MASK`` and ``QUERY`` keep their values. The register file's copies of counters,
-occupancies and query state are cleared.
+occupancies and query state are cleared. A query that the reset abandoned, after its ``QUERY`` write
+was answered OKAY, is sent again once the register file sees the reset released, so ``QSTATE[31]``
+rises for it with the state after the reset.
 
 An ``hclk`` reset alone clears the register file, including ``ERR_MASK``, ``QUERY`` and the copies, and
 abandons any handshake it had started. The core side completes a request that it had already seen,
 and the answer is discarded. Tracking goes on. Status bits and event counters live in ``core_clk`` and
-keep their values. With the mask cleared, a pending masked error reaches its error output once the
-mask has crossed.
+keep their values. The core's copy of the mask is cleared with ``ERR_MASK``, so a pending masked error
+reaches its error output within two core cycles of the core seeing the ``hclk`` reset.
 
 No port accepts a transfer while the logic behind it is in reset. ``desc_ready`` stays low during the
 core reset and until the 128-word zeroing has finished, ``go_ready`` and ``snp_credit`` stay low during

@@ -54,6 +54,7 @@ module fence_tracker
   logic rst_n;
   logic hclk_rst_n;
   logic hclk_core_rst_n;
+  logic core_hclk_rst_n;
   logic steer_rst_n;
   logic flag_rst_n;
   logic retire_rst_n;
@@ -163,6 +164,14 @@ module fence_tracker
     .rst_in_n  (core_rst_n),
     .test_mode (test_mode),
     .rst_out_n (hclk_core_rst_n)
+  );
+
+  // the hclk reset as seen by the core, for its copy of ERR_MASK
+  sampled_reset_sync u_core_hclk_reset (
+    .clk       (core_clk),
+    .rst_in_n  (hresetn),
+    .test_mode (test_mode),
+    .rst_out_n (core_hclk_rst_n)
   );
 
   // core reset fan-out
@@ -536,6 +545,7 @@ module fence_tracker
     .hclk            (hclk),
     .hclk_rst_n      (hclk_rst_n),
     .hclk_core_rst_n (hclk_core_rst_n),
+    .core_hclk_rst_n (core_hclk_rst_n),
     .scan_en         (scan_en),
     .hsel            (hsel),
     .haddr           (haddr),

@@ -86,6 +86,7 @@ module ftr_ahb_regs
   logic             copy_gated_clk;
   logic             read_gated_clk;
   logic             mask_stale;
+  logic             query_wanted;
 
   // registers that need the core answer with ERROR while it is in reset
   function automatic logic core_register(input logic [11:0] offset, input logic is_write);
@@ -215,7 +216,19 @@ module ftr_ahb_regs
   // writes take effect in the cycle after the decision
   assign clear_start = commit && is_status && write_data[4:0] != '0;
   assign snapshot_start = commit && is_ctrl && write_data[0];
-  assign query_start = commit && is_query;
+  // a query abandoned by a core reset is sent again once the reset is over, so that every QUERY
+  // write answered OKAY gets its QSTATE
+  assign query_start = (commit && is_query) || (query_wanted && core_rst_n && !query_busy);
+
+  always_ff @(posedge hclk) begin
+    if (!rst_n) begin
+      query_wanted <= 1'b0;
+    end else if (commit && is_query) begin
+      query_wanted <= 1'b1;
+    end else if (query_returned) begin
+      query_wanted <= 1'b0;
+    end
+  end
 
   always_ff @(posedge hclk) begin
     if (!rst_n) begin

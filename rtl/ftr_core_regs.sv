@@ -3,6 +3,7 @@ module ftr_core_regs
 (
   input  logic                    core_clk,
   input  logic                    rst_n,
+  input  logic                    hclk_rst_n,
   input  logic                    scan_en,
 
   input  logic [5:0]              count_event,
@@ -62,9 +63,11 @@ module ftr_core_regs
   end
 
   // snapshot, loaded when the request arrives and held until the next one
+  // a request still seen during a core reset loads nothing, because the register file may take the
+  // copy until it sees the reset
   clock_gate u_snapshot_gate (
     .clk         (core_clk),
-    .enable      (snapshot_fire),
+    .enable      (snapshot_fire && rst_n),
     .test_enable (scan_en),
     .gated_clk   (snapshot_gated_clk)
   );
@@ -119,9 +122,12 @@ module ftr_core_regs
 
   // error mask, taken as one word
   // it keeps its value through a core reset, as ERR_MASK does, and takes a request only outside the
-  // reset, because ERR_MASK can change while the core is in reset
+  // reset, because ERR_MASK can change while the core is in reset. An hclk reset clears it with
+  // ERR_MASK, so that it is known from power-up on
   always_ff @(posedge core_clk) begin
-    if (rst_n && mask_fire) begin
+    if (!hclk_rst_n) begin
+      error_mask <= '0;
+    end else if (rst_n && mask_fire) begin
       error_mask <= mask_request;
     end
   end

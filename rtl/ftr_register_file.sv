@@ -6,6 +6,7 @@ module ftr_register_file
   input  logic                    hclk,
   input  logic                    hclk_rst_n,
   input  logic                    hclk_core_rst_n,
+  input  logic                    core_hclk_rst_n,
   input  logic                    scan_en,
 
   input  logic                    hsel,
@@ -153,6 +154,7 @@ module ftr_register_file
   ftr_core_regs u_core_regs (
     .core_clk           (core_clk),
     .rst_n              (core_rst_n),
+    .hclk_rst_n         (core_hclk_rst_n),
     .scan_en            (scan_en),
     .count_event        (count_event),
     .occupancy          (occupancy),

@@ -114,9 +114,9 @@ reason = "the counter snapshot is held stable while the acknowledge is high, and
 [[crossing]]
 scheme = "reset"
 from = ["hresetn"]
-to = ["u_hclk_reset.held", "u_hclk_reset.meta"]
+to = ["u_hclk_reset.held", "u_hclk_reset.meta", "u_core_hclk_reset.u_sync.q", "u_core_hclk_reset.u_sync.meta"]
 modes = ["func"]
-reason = "hresetn is asserted asynchronously and released through its own two-flop synchronizer in hclk"
+reason = "hresetn is asserted asynchronously and released through its own two-flop synchronizer in hclk, and enters core_clk through a two-flop synchronizer without a clear, which clears the core's copy of ERR_MASK while the hclk reset lasts"
 
 [[crossing]]
 scheme = "reset"

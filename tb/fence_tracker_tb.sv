@@ -1986,12 +1986,6 @@ module fence_tracker_tb;
   // domain query against the model, when quiet
   task automatic query_check(int d, string what);
     int resp;
-    logic [31:0] data;
-    logic [9:0] want;
-    logic [3:0] balanced;
-    int n;
-    int head;
-    int unreported;
     ahb_write(A_QUERY, 32'(d), resp);
     if (resp != 0) begin
       fail($sformatf("%s: QUERY write answered ERROR", what));
@@ -1999,6 +1993,18 @@ module fence_tracker_tb;
     end
     read_expect(A_QUERY, 32'(d), 32'h7F, what);
     wait_h(12);
+    qstate_check(d, what);
+  endtask
+
+  // QSTATE polled until its answer is valid, against the model
+  task automatic qstate_check(int d, string what);
+    int resp;
+    logic [31:0] data;
+    logic [9:0] want;
+    logic [3:0] balanced;
+    int n;
+    int head;
+    int unreported;
     n = 0;
     data = '0;
     while (!data[31]) begin
@@ -3377,6 +3383,38 @@ module fence_tracker_tb;
     rtt_max = 32;
     wait_core(200);
     mask_rewrite_keeps_errors();
+    error_in_hclk_reset();
+  endtask
+
+  // An hclk reset clears ERR_MASK, and an error taken while it lasts must reach its output within
+  // eight core cycles, although the mask can't cross until the reset is over.
+  task automatic error_in_hclk_reset();
+    bit seen;
+    set_mask(5'h01);
+    expect_err_pins(0, 0, "bit 0 masked before the hclk reset");
+    @(posedge hclk);
+    #(hclk_period * 0.3);
+    hresetn = 1'b0;
+    h_reset_effect(120);
+    wait_h(20);
+    inject_bad_go();
+    seen = 1'b0;
+    for (int n = 0; n < 12 && !seen; n++) begin
+      if (err_link === 1'b1)
+        seen = 1'b1;
+      else
+        wait_core(1);
+    end
+    if (!seen)
+      fail($sformatf("err_link %b 12 cycles after a GO error taken during an hclk reset, with ERR_MASK cleared by it", err_link));
+    wait_h(100);
+    #(hclk_period * 0.3);
+    hresetn = 1'b1;
+    mask_unsure = cyc + MASK_SETTLE;
+    wait_h(20);
+    settle_errors();
+    clear_errors(5'h01);
+    expect_err_pins(0, 0, "error cleared after the hclk reset");
   endtask
 
   // A snoop sent one to six cycles after a response, with every credit held until then. One of them
@@ -3739,6 +3777,9 @@ module fence_tracker_tb;
           wait_h(8);
           if (kind == 0)
             read_expect(A_QUERY, 32'(ahb_resp[tg] == 0 ? domain_new : domain_before), 32'h7F, what);
+          // a QUERY write answered OKAY gets its QSTATE, also when the reset abandoned its first request
+          if (kind == 0 && ahb_resp[tg] == 0)
+            qstate_check(int'(domain_new), $sformatf("QSTATE after %s", what));
           query_check(rnd(4), $sformatf("query after %s", what));
           answered_okay += (ahb_resp[tg] == 0);
         end

@@ -150,9 +150,9 @@ if {$mode eq "func"} {
 }
 
 # asynchronous reset inputs
-# each reset pin drives only synchronizer flops: the clears of its reset synchronizer and, for
-# core_rst_n, the first of two flops without a clear that sample it into hclk for the register file.
-# The path from the pin is bounded to one core period.
+# each reset pin drives only synchronizer flops: the clears of its reset synchronizer and the first of
+# two flops without a clear that sample it into the other clock for the register file. The path from
+# the pin is bounded to one core period.
 set_max_delay 1250 -ignore_clock_latency -from [get_ports {core_rst_n hresetn}]
 # and, being asynchronous, it has no hold check
 set_false_path -hold -from [get_ports {core_rst_n hresetn}]

@@ -27,6 +27,7 @@ module fence_tracker_regs_tb;
   logic engine_rst_n;
   logic hclk_rst_n;
   logic hclk_core_rst_n;
+  logic core_hclk_rst_n;
 
   logic        hsel = 1'b0;
   logic [11:0] haddr = '0;
@@ -89,12 +90,20 @@ module fence_tracker_regs_tb;
     .rst_out_n (hclk_core_rst_n)
   );
 
+  sampled_reset_sync u_core_hclk_reset (
+    .clk       (core_clk),
+    .rst_in_n  (hresetn),
+    .test_mode (1'b0),
+    .rst_out_n (core_hclk_rst_n)
+  );
+
   ftr_register_file dut (
     .core_clk        (core_clk),
     .core_rst_n      (regs_rst_n),
     .hclk            (hclk),
     .hclk_rst_n      (hclk_rst_n),
     .hclk_core_rst_n (hclk_core_rst_n),
+    .core_hclk_rst_n (core_hclk_rst_n),
     .scan_en         (1'b0),
     .hsel            (hsel),
     .haddr           (haddr),
