@@ -131,8 +131,10 @@ module ftr_steer
         slot_match[i][t] = slot_domain[i] == flag_domain[t];
       end
       slot_held[i] = |(slot_match[i] & flag_holding);
+      // an aged flag is picked without a credit and takes the slice's next one, because a credit
+      // that comes back for one cycle at a time would otherwise go to plain writes for ever
       eligible[i] = slot_valid[i] && slot_older[i] == '0 && !slot_held[i] &&
-                    !flag_holding[i % 4] && credit_ok[i % 4];
+                    !flag_holding[i % 4] && (credit_ok[i % 4] || slot_aged[i]);
     end
   end
 
