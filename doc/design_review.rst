@@ -376,6 +376,109 @@ flag's yield without deadlock; a flag waiting for a way depends only on GOs of i
 behind an older write to its line already in the slice; per-line snoop order; the reset release
 edges; the port budgets across a channel; and the outline with its north strip.
 
+Port and crossing faults
+------------------------
+
+Faults P-1 to P-5 were found at the ports after release 1.0 and fixed in the top and in
+``line_slice``. Each fix had a review of the kind described above, from the specification and the
+RTL, with scratch simulations outside the repository. Those reviews found P-6 to P-8 in the fixes, and
+P-9 in the design before them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - P-1
+     - Every snoop credit is held. A response frees one, and ``snp_credit`` rises for it three
+       cycles later. A snoop sent in the cycle before, with no credit, is judged a cycle after it was
+       on the pins, finds the credit being granted and is answered. The snoop then sent on that
+       credit is dropped as one without a credit and never answered.
+     - high
+     - The check leaves out the grant shown in the judging cycle (``link_credits > snp_credit``).
+     - ``+test=errors``, ``snoop_before_grant``
+   * - P-2
+     - Sets A and B of one slice are full, and a fifth write of each waits in the set-conflict
+       buffer, A's first. A GO frees a way of B. B's write stays behind A's entry until A gets a way,
+       and with a flag at the head later writes to other full sets fill the buffer and stop the
+       descriptor input.
+     - high
+     - The buffer offers the oldest entry that may try among the first entries of their sets,
+       chosen a cycle ahead (Write path).
+     - ``+test=slices``, ``conflict_other_set`` and ``conflict_four_sets``; the slice's own
+       testbench, ``test_conflict_pass``
+   * - P-3
+     - A flag waits in slice s for a way, and a flag of another domain is released for s. Every
+       later released flag waits behind it in one release order, the release buffers and the flag
+       queue fill, and the descriptor input falls to 56% to 59%.
+     - high
+     - Only a domain's flags keep their release order (F-3).
+     - ``+test=order_flags``, ``flags_past_waiting``
+   * - P-4
+     - ``core_rst_n`` falls during an access to a core-dependent register. The register file's view of
+       it was cleared asynchronously and fed the next state of ``phase``, ``hresp``, ``hreadyout``
+       and ``commit``, so a fall inside the capture window of some of them left a lost write
+       answered OKAY, a three-cycle ``hresp`` or an ERROR with the write taking effect.
+     - high
+     - The view is a two-flop synchronizer without a clear, so every ``hclk`` register takes the
+       fall at one edge (Crossings).
+     - ``+test=resets_handshakes``, ``access_at_core_reset_fall`` (16 falls in the address phase and
+       the wait state)
+   * - P-5
+     - ``ERR_MASK`` changes from 5'b00001 to 5'b00010 with status bits 0 and 1 set. The mask bits
+       crossed one by one, and a core cycle that sees 5'b00011 drops ``err_link`` for a cycle.
+     - medium
+     - The mask crosses as one word under a four-phase handshake (Errors).
+     - ``+test=errors``, ``mask_rewrite_keeps_errors``. It failed before the fix only with a
+       synchronizer model that resolves bits a cycle apart, kept outside the repository, since a
+       simulation without delays resolves every bit at one edge.
+   * - P-6
+     - Found in the fix of P-5. The core's copy of the mask had no reset and was loaded only by a
+       crossing, which can't start before both resets end. After power-up, or during an ``hclk``
+       reset, ``err_link`` was unknown, or held low by a stale mask, for the whole ``hclk`` reset.
+     - high
+     - The core sees the ``hclk`` reset through a synchronizer of its own and clears its copy while it
+       lasts, as ``ERR_MASK`` is cleared.
+     - ``+test=errors``, ``error_in_hclk_reset``
+   * - P-7
+     - Found in the fix of P-4. A ``QUERY`` write answered OKAY just before the register file sees a
+       core reset has its request abandoned by the reset, and ``QSTATE[31]`` never rises.
+     - medium
+     - The query stays wanted until its answer returns and is sent again after the reset.
+       The core's snapshot registers also take no copy during a core reset, since the register file
+       can still take the copy until it sees the reset.
+     - ``+test=resets_handshakes``, ``access_at_core_reset_fall`` polls ``QSTATE`` after each OKAY
+   * - P-8
+     - Found in the fix of P-3. The pick of the next released flag asked for its slice's credit in
+       the cycle of the pick and again at entry. A credit that came back for one cycle at a time went
+       to plain writes to other lines, and an aged flag never entered.
+     - medium
+     - An aged flag is picked without a credit and takes the slice's next one.
+     - a bench of ``ftr_steer`` alone, outside the repository (no run of the top-level bench makes
+       this credit pattern)
+   * - P-9
+     - Found by the same review, in the design before P-3. When the credit comes back in the cycle in
+       which a plain write to the aged flag's slice waits on ``is_*``, the F-1 rule keeps released
+       flags out in the next cycle and the write takes the credit. Repeated, this holds the aged flag
+       back without limit.
+     - low
+     - None in this revision. It needs the slice's credit to return in exactly those cycles, and
+       letting the flag in would break F-1, whose rule lives in the epoch engine's skid.
+     - none
+
+The reviews also worked these cases through and found them sound, in simulation where noted: a legal
+snoop in the very cycle of its grant and back-to-back snoops on banked credits (20 seeds of 200,000
+cycles); the conflict buffer's pick against a push, a clear and a failed try in the same cycle, a pop
+from every slot and a full buffer (50 seeds of 300,000 cycles, with the pending vector checked every
+cycle); the older-flag counts, the second pick, the F-1, F-2 and L-01 rules, one flag per slice and
+one slice per domain (480 runs of a bench of ``ftr_steer``); and the register file's answers around
+resets of either domain at random phase, with accesses in the first cycle after each reset (64 runs,
+about 120,000 core resets).
+
 The reviews also checked and found sound the forwarding on issued-count copies A and B, the race
 between a fence and the last retire of its epoch, the per-line snoop order, the tag and fold widths,
 the macro stages at the slow corner (compare about 0.57 ns and counter update about 0.62 ns of
