@@ -427,10 +427,10 @@ top-ir-TOP`` solves the same grid, resistances and bumps with each partition's c
 and stands in for the check. It reads 1.03% on VDD and 1.09% on VSS on ``fence_tracker-20261226-1340``
 and on ``fence_tracker_rev2-20261226-1340`` (Top power grid and bumps).
 
-Link run at seeds 4, 8, 19 and 27
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Link run at seeds 8, 19 and 27
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-At ``+seed=4``, 8 and 19 of seeds 1 to 30 the link run fails its descriptor-rate check in the
+At ``+seed=8`` and 19 of seeds 1 to 30 the link run fails its descriptor-rate check in the
 full-set phase. Seven directed writes fill one set's four ways and three of its four conflict
 entries, random writes land in the same set before its first GO, and the in-order input stops at the
 ninth write held in the set. At seed 27 a random write takes a way of that set before the directed

@@ -533,8 +533,8 @@ Such a stream gets no descriptor taken from the stop until the first GO of that 
 at most one round trip after the set's first write. Over the same round trip it gets the descriptors
 taken before the stop. In the link run's full-set phase (round trip of 512 cycles, directed writes
 and random writes at one descriptor a cycle), the descriptor rate over cycles 200 to 500 of the phase
-was 40.33%, 43.00% and 36.67% at seeds 4, 8 and 19, against 99% or more at the other 27 seeds
-(``+test=link``).
+was 43.00% and 36.67% at seeds 8 and 19 of 30, and 99% or more at the other 28 seeds
+(``+test=link``, Bench seed sweep).
 
 Flags of one domain leave in intake order. Flags of different domains to one line leave in any order.
 

@@ -93,3 +93,35 @@ Intermediate versions of the change failed and were not committed beyond the fir
   head or a flag that had just entered for a cycle, failed the workload at seed 23 (98.68%), since a
   released flag then missed the idle cycle that its own intake slot leaves. Holding released flags for
   two cycles after ``is_*`` waited, in place of the check of ``is_flag``, gave the same miss.
+
+After the port and crossing fixes
+---------------------------------
+
+The sweep was repeated on the RTL of commit ``72ca658``, the last RTL change of the port and
+crossing fixes (Design review, P-1 to P-8), with the sign-off command's Verilator build of the bench
+and ``+seed=1`` to ``30`` for each run, 240 runs in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Failing seeds
+     - Figures
+   * - ``+test=workload``
+     - none
+     - write rate 99.41% to 99.65%, lowest at seed 18 (GO rate 99.40% or more); seed 1 99.46%, seed 7
+       99.48%, seed 20 99.52%
+   * - ``+test=latency``
+     - none
+     - write latency 4 cycles and snoop latency 5 cycles at every seed
+   * - ``+test=order_flags``, ``+test=random``, ``+test=slices_random``, ``+test=errors``,
+       ``+test=resets_handshakes``
+     - none
+     -
+   * - ``+test=link``
+     - 8, 19, 27
+     - descriptor rate 43.00% and 36.67% while one set is full at seeds 8 and 19; at seed 27 only three
+       of the line's four writes leave before the first GO
+
+The link run's misses are the full-set phase of the earlier sweeps, at other seeds. At seed 27 a
+random write takes a way of the directed set before the directed writes arrive.
