@@ -73,7 +73,8 @@ module ftr_steer
   logic                     pick_aged;
   logic                     pick_free;
   logic                     pick_yields;
-  logic [3:0]               slice_yields;
+  logic [3:0]               head_yields;
+  logic [3:0]               tail_yields;
   logic                     pick_urgent;
   logic                     pick_credit;
   logic [7:0]               pick_mask;
@@ -224,15 +225,16 @@ module ftr_steer
 
   // an aged flag still yields to a plain write to its own line waiting at the
   // engine, because that write may be older and per-line order must hold
-  // each slice's line is compared on its own and the picked slice selects one bit, because the
-  // 46-bit select ahead of a single compare was the top's worst path into wr_valid
+  // every buffered line is compared on its own and the pick selects one bit, because a 46-bit
+  // select ahead of the compare was the top's worst path into wr_valid
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      slice_yields[s] = is_addr == pick_entry[s][ENTRY_W-1 -: ADDR_W];
+      head_yields[s] = is_addr == head_entry[s][ENTRY_W-1 -: ADDR_W];
+      tail_yields[s] = is_addr == tail_entry[s][ENTRY_W-1 -: ADDR_W];
     end
   end
 
-  assign pick_yields = is_valid && slice_yields[pick_slice];
+  assign pick_yields = is_valid && (pick_tail ? tail_yields[pick_slice] : head_yields[pick_slice]);
   // an aged flag that can't enter holds back nothing
   assign pick_urgent = pick_aged && !pick_yields && pick_free;
 
