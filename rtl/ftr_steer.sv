@@ -223,10 +223,9 @@ module ftr_steer
   assign pick_free = pick_valid && !stalled && !(is_valid && is_flag);
   assign pick_credit = credit_ok[pick_slice];
 
-  // an aged flag still yields to a plain write to its own line waiting at the
-  // engine, because that write may be older and per-line order must hold
-  // every buffered line is compared on its own and the pick selects one bit, because a 46-bit
-  // select ahead of the compare was the top's worst path into wr_valid
+  // An aged flag still yields to a plain write to its own line waiting at the engine, because that
+  // write may be older and per-line order must hold. Every buffered line is compared on its own and
+  // the pick selects one bit, because a 46-bit select ahead of the compare was too slow.
   always_comb begin
     for (int s = 0; s < 4; s++) begin
       head_yields[s] = is_addr == head_entry[s][ENTRY_W-1 -: ADDR_W];
@@ -235,29 +234,63 @@ module ftr_steer
   end
 
   assign pick_yields = is_valid && (pick_tail ? tail_yields[pick_slice] : head_yields[pick_slice]);
-  // an aged flag that can't enter holds back nothing
-  assign pick_urgent = pick_aged && !pick_yields && pick_free;
 
-  // an aged flag that can go holds back the plain write of every slice, so
-  // that at most one write enters the slices a cycle
-  assign aged_go = pick_urgent && pick_credit;
-  assign aged_holds = pick_urgent && pick_slice == is_slice;
-  assign is_ready = credit_ok[is_slice] && !aged_go && !aged_holds && (!is_flag || !flag_holding[is_slice]);
-  assign plain_go = is_valid && is_ready;
-  assign flag_go = pick_free && pick_credit && (pick_urgent || !plain_go);
+  // The steering is worked out for both outcomes of the line compare, which arrives last, and the
+  // compare only selects between them. Index 0 is a flag whose line is not on is_*, index 1 one
+  // that yields to it.
+  // an aged flag that can't enter holds back nothing, and an aged flag that can go holds back the
+  // plain write of every slice, so that at most one write enters the slices a cycle
+  logic       urgent_clear;
+  logic [1:0] urgent_either;
+  logic [1:0] aged_go_either;
+  logic [1:0] aged_holds_either;
+  logic [1:0] is_ready_either;
+  logic [1:0] plain_go_either;
+  logic [1:0] flag_go_either;
+  logic [1:0][3:0] wr_valid_either;
+  logic [1:0][3:0] wr_flag_either;
 
-  // writes toward the slices; the data select leaves out the flag decision,
-  // so that the wide multiplexers hang only on engine and local registers.
+  assign urgent_clear = pick_aged && pick_free;
+
+  always_comb begin
+    for (int y = 0; y < 2; y++) begin
+      urgent_either[y] = (y == 0) && urgent_clear;
+      aged_go_either[y] = urgent_either[y] && pick_credit;
+      aged_holds_either[y] = urgent_either[y] && pick_slice == is_slice;
+      is_ready_either[y] = credit_ok[is_slice] && !aged_go_either[y] && !aged_holds_either[y] &&
+                           (!is_flag || !flag_holding[is_slice]);
+      plain_go_either[y] = is_valid && is_ready_either[y];
+      flag_go_either[y] = pick_free && pick_credit && (urgent_either[y] || !plain_go_either[y]);
+      for (int s = 0; s < 4; s++) begin
+        wr_valid_either[y][s] = (plain_go_either[y] && is_slice == 2'(s)) || (flag_go_either[y] && pick_slice == 2'(s));
+        wr_flag_either[y][s] = (flag_go_either[y] && pick_slice == 2'(s)) || (plain_go_either[y] && is_slice == 2'(s) && is_flag);
+      end
+    end
+  end
+
+  assign pick_urgent = urgent_either[pick_yields];
+  assign aged_go = aged_go_either[pick_yields];
+  assign aged_holds = aged_holds_either[pick_yields];
+  assign is_ready = is_ready_either[pick_yields];
+  assign plain_go = plain_go_either[pick_yields];
+  assign flag_go = flag_go_either[pick_yields];
+
+  // writes toward the slices. The address select leaves out the line compare, because a flag that
+  // yields has the line of the write on is_*, and only the domain and epoch wait for it.
   // a flag from the engine's plain path is steered like a plain write
   always_comb begin
     for (int s = 0; s < 4; s++) begin
       flag_grant[s] = flag_go && pick_slice == 2'(s);
-      wr_valid[s] = (plain_go && is_slice == 2'(s)) || flag_grant[s];
-      wr_flag[s] = flag_grant[s] || (plain_go && is_slice == 2'(s) && is_flag);
-      if (!is_valid || is_slice != 2'(s) || (pick_urgent && pick_slice == 2'(s))) begin
-        {wr_addr[s], wr_domain[s], wr_epoch[s]} = pick_entry[s];
+      wr_valid[s] = wr_valid_either[pick_yields][s];
+      wr_flag[s] = wr_flag_either[pick_yields][s];
+      if (!is_valid || is_slice != 2'(s) || (urgent_clear && pick_slice == 2'(s))) begin
+        wr_addr[s] = pick_entry[s][ENTRY_W-1 -: ADDR_W];
       end else begin
         wr_addr[s] = is_addr;
+      end
+      if (!is_valid || is_slice != 2'(s) || (pick_urgent && pick_slice == 2'(s))) begin
+        {wr_domain[s], wr_epoch[s]} = pick_entry[s][DOMAIN_W + EPOCH_W - 1:0];
+      end else begin
         wr_domain[s] = is_domain;
         wr_epoch[s] = is_epoch;
       end
