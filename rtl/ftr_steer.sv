@@ -233,7 +233,9 @@ module ftr_steer
     end
   end
 
-  assign pick_yields = is_valid && (pick_tail ? tail_yields[pick_slice] : head_yields[pick_slice]);
+  // a line on is_* can only match a flag of its own slice
+  assign pick_yields = is_valid && is_slice == pick_slice &&
+                       (pick_tail ? tail_yields[pick_slice] : head_yields[pick_slice]);
 
   // The steering is worked out for both outcomes of the line compare, which arrives last, and the
   // compare only selects between them. Index 0 is a flag whose line is not on is_*, index 1 one
@@ -281,7 +283,10 @@ module ftr_steer
   always_comb begin
     for (int s = 0; s < 4; s++) begin
       flag_grant[s] = flag_go && pick_slice == 2'(s);
-      wr_valid[s] = wr_valid_either[pick_yields][s];
+      // A flag that yields does so to a write of its own slice, which then enters in its place on
+      // the same credit, so wr_valid is the same in both outcomes and leaves the compare out.
+      // wr_flag and the domain and epoch bits differ, and their slice inputs have the time for it.
+      wr_valid[s] = wr_valid_either[0][s];
       wr_flag[s] = wr_flag_either[pick_yields][s];
       if (!is_valid || is_slice != 2'(s) || (urgent_clear && pick_slice == 2'(s))) begin
         wr_addr[s] = pick_entry[s][ENTRY_W-1 -: ADDR_W];
