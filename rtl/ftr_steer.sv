@@ -233,9 +233,18 @@ module ftr_steer
     end
   end
 
-  // a line on is_* can only match a flag of its own slice
-  assign pick_yields = is_valid && is_slice == pick_slice &&
-                       (pick_tail ? tail_yields[pick_slice] : head_yields[pick_slice]);
+  // A line on is_* can only match a flag of its own slice, so each slice's outcome comes from its
+  // own two compares and its inputs are steered from logic near its pins.
+  logic [3:0] slice_yields;
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      slice_yields[s] = is_valid && is_slice == 2'(s) && pick_slice == 2'(s) &&
+                        (pick_tail ? tail_yields[s] : head_yields[s]);
+    end
+  end
+
+  assign pick_yields = |slice_yields;
 
   // The steering is worked out for both outcomes of the line compare, which arrives last, and the
   // compare only selects between them. Index 0 is a flag whose line is not on is_*, index 1 one
@@ -287,13 +296,13 @@ module ftr_steer
       // the same credit, so wr_valid is the same in both outcomes and leaves the compare out.
       // wr_flag and the domain and epoch bits differ, and their slice inputs have the time for it.
       wr_valid[s] = wr_valid_either[0][s];
-      wr_flag[s] = wr_flag_either[pick_yields][s];
+      wr_flag[s] = wr_flag_either[slice_yields[s]][s];
       if (!is_valid || is_slice != 2'(s) || (urgent_clear && pick_slice == 2'(s))) begin
         wr_addr[s] = pick_entry[s][ENTRY_W-1 -: ADDR_W];
       end else begin
         wr_addr[s] = is_addr;
       end
-      if (!is_valid || is_slice != 2'(s) || (pick_urgent && pick_slice == 2'(s))) begin
+      if (!is_valid || is_slice != 2'(s) || (urgent_clear && !slice_yields[s] && pick_slice == 2'(s))) begin
         {wr_domain[s], wr_epoch[s]} = pick_entry[s][DOMAIN_W + EPOCH_W - 1:0];
       end else begin
         wr_domain[s] = is_domain;
