@@ -456,14 +456,17 @@ each of them enters, when that slice's flag bit shows the domain. The flags of a
 enter in release order, which is their intake order.
 
 One released flag is picked a cycle ahead, from registers, among those that meet the first two rules
-and whose slice has a credit. Aged flags come first, then buffer heads before tails and lower slice
+and whose slice has a credit, or that are aged. Aged flags come first, then buffer heads before tails and lower slice
 numbers first. A flag buffered in the cycle of the pick is picked only when no other flag qualifies.
 The pick is formed twice, once for a cycle in which the picked flag stays and once for a cycle in
 which it enters, which leaves out its slice, and the flag decision only selects one of the two.
 
 A flag that has waited ``FLAG_AGE_LIMIT`` (32) cycles in its release buffer is aged, and ages
-saturate at the limit. An aged flag that is picked and whose slice has a credit takes the steering
-slot, and the plain write of that cycle waits, whatever its slice (Design review, R2-3). An aged
+saturate at the limit. An aged flag that is picked takes the next credit of its slice. In a cycle in
+which that slice has a credit it takes the steering slot, and the plain write of that cycle waits,
+whatever its slice (Design review, R2-3). While the slice has none, plain writes to that slice wait
+and the others go on, so a credit that comes back for one cycle at a time can't pass the flag by
+(Design review, P-8). An aged
 flag still yields to a plain write to its own line that waits on ``is_*``, because that write can be
 older than the flag and writes to one line must keep their order (Design review, L-01).
 
