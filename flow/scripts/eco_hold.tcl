@@ -263,6 +263,20 @@ if {[dict size $touched] > 0} {
   # can leave violations around the new cells. Then every wire is taken up and the whole layout is
   # routed again along the guides
   set routed [expr {![catch {detailed_route -output_drc $reports/eco_hold_drc.rpt -drc_report_iter_step 5 -verbose 1} message]}]
+  # a pin that has no access point belongs to a net that the incremental route was not given, so
+  # that net is taken up as well and the incremental route is tried again
+  for {set retry 0} {!$routed && $retry < 4 && [regexp {Pin (\S+) does not have access point} $message -> pin_name]} {incr retry} {
+    set iterm [$block findITerm $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      break
+    }
+    set net [$iterm getNet]
+    puts "eco: [$net getName] taken up for the pin without an access point, incremental route again"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    set routed [expr {![catch {detailed_route -output_drc $reports/eco_hold_drc.rpt -drc_report_iter_step 5 -verbose 1} message]}]
+  }
   if {!$routed && ![string match *DRT-1231* $message]} {
     error $message
   }
