@@ -21,13 +21,17 @@ A partition's core area is its synthesized cell area, with every flop counted at
 flop that replaces it, plus its macro area, divided by its utilization target (Sainfoin-FTR
 requirements, Targets: 52% in the slices, 54% in the epoch engine). Taps are not counted when the
 outline is sized and add about 0.2 points. Each core has a margin of 1.08 um (four rows) to its die.
+The slice's core is at most 246.942 um wide (``CORE_WIDTH_MAX``), the width that the top's outline
+was planned with, since the top's outline goal leaves no room for a wider slice. The set-conflict
+buffer's pick of the port and crossing fixes made the slice's cells need 250.236 um at 52%, so the
+slice keeps its width and its utilization at floorplan is 52.7%.
 
 The slice height is fixed by its macros. Two macros of 21.6 um stacked two rows (0.54 um) apart, with
 13 rows (3.51 um) above and below, give a core of 50.76 um and a die of 52.92 um. The width follows from the area. The engine
 is exactly as tall as the slice stack beside it, four slice dies and three gaps of 2.16 um, which is
 a die of 218.16 um and a core of 216.00 um. Its width follows from its area.
 
-.. list-table:: Outlines at placement (runs ``line_slice-20261226-1141``, ``epoch_engine-20261226-1141`` and ``fence_tracker-20261226-1340``, floorplan and placement logs)
+.. list-table:: Outlines at placement (runs ``line_slice-20261227-1211``, ``epoch_engine-20261227-1035`` and ``fence_tracker-20261227-1427``, floorplan and placement logs)
    :header-rows: 1
 
    * - Level
@@ -39,13 +43,13 @@ a die of 218.16 um and a core of 216.00 um. Its width follows from its area.
      - Utilization at floorplan
      - Utilization placed
    * - ``line_slice``
-     - 27,875
-     - 3,544
-     - 3,628.0
+     - 28,455
+     - 3,613
+     - 3,715.0
      - 2,889.2
      - 249.102 x 52.920
-     - 52.0%
-     - 52.6%
+     - 52.7%
+     - 53.5%
    * - ``epoch_engine``
      - 38,923
      - 5,383
@@ -55,13 +59,13 @@ a die of 218.16 um and a core of 216.00 um. Its width follows from its area.
      - 54.0%
      - 54.2%
    * - ``fence_tracker``
-     - 7,353
-     - 1,657
-     - 1,130.9
+     - 8,363
+     - 1,673
+     - 1,244.5
      - 65,052.5 (partitions)
      - 332.586 x 259.740
-     - 86.6%
-     - 87.0%
+     - 86.7%
+     - 87.1%
 
 The top's width is the west column, the engine, the west channel (10.8 um planned, 10.80 um between
 the engine and each slice in ``make check-final-fence_tracker`` on run ``fence_tracker-20261226-1340``,

@@ -274,3 +274,64 @@ fence_tracker-20261226-1340,fence_tracker,droute,-0.030,-0.287,0.006,n/a,1762.6,
 fence_tracker-20261226-1340,fence_tracker,eco,0.013,0.000,0.010,n/a,1764.8,87.4,16611,7,0
 fence_tracker_rev2-20261226-1922,fence_tracker_rev2,droute,-0.031,-0.288,0.006,n/a,1762.6,87.4,16587,7,0
 fence_tracker-20261226-1922,fence_tracker,droute,-0.030,-0.287,0.006,n/a,1762.6,87.4,16587,7,0
+epoch_engine-20261227-1035,epoch_engine,synth,n/a,n/a,n/a,n/a,5917.4,n/a,38923,4,n/a
+line_slice-20261227-1038,line_slice,synth,n/a,n/a,n/a,n/a,6203.5,n/a,28455,4,n/a
+epoch_engine-20261227-1035,epoch_engine,place,0.035,0.000,-0.012,n/a,5285.8,54.2,40852,4,n/a
+epoch_engine-20261227-1035,epoch_engine,cts,0.023,0.000,0.009,n/a,5420.0,55.4,41933,4,n/a
+line_slice-20261227-1038,line_slice,place,0.017,0.000,0.000,n/a,3810.1,52.7,30077,4,n/a
+line_slice-20261227-1038,line_slice,cts,0.002,0.000,0.010,n/a,3900.5,53.5,30819,4,n/a
+epoch_engine-20261227-1035,epoch_engine,groute,0.008,0.000,0.010,0,5425.5,55.4,42005,4,n/a
+line_slice-20261227-1038,line_slice,groute,0.002,0.000,0.009,0,3913.2,53.6,30981,4,n/a
+line_slice-20261227-1038,line_slice,droute,0.001,0.000,0.006,n/a,3913.2,53.6,30981,4,0
+line_slice-20261227-1038,line_slice,eco,0.013,0.000,0.006,n/a,3913.2,53.6,30981,4,0
+epoch_engine-20261227-1035,epoch_engine,droute,-0.002,-0.007,0.005,n/a,5425.5,55.4,42005,4,0
+epoch_engine-20261227-1035,epoch_engine,eco,0.011,0.000,0.006,n/a,5425.5,55.4,42005,4,0
+fence_tracker-20261227-1159,fence_tracker,synth,n/a,n/a,n/a,n/a,33893.5,n/a,8418,7,n/a
+fence_tracker-20261227-1159,fence_tracker,place,0.001,0.000,-0.030,n/a,1585.8,87.2,14759,7,n/a
+fence_tracker_rev2-20261227-1210,fence_tracker_rev2,synth,n/a,n/a,n/a,n/a,33900.8,n/a,8410,7,n/a
+fence_tracker-20261227-1210,fence_tracker,synth,n/a,n/a,n/a,n/a,33900.8,n/a,8410,7,n/a
+line_slice-20261227-1211,line_slice,place,0.007,0.000,0.000,n/a,3812.4,53.5,30077,4,n/a
+line_slice-20261227-1211,line_slice,cts,0.004,0.000,0.010,n/a,3905.9,54.2,30837,4,n/a
+line_slice-20261227-1211,line_slice,groute,0.002,0.000,0.000,0,3914.8,54.3,30944,4,n/a
+line_slice-20261227-1211,line_slice,droute,-0.002,-0.002,0.002,n/a,3914.8,54.3,30944,4,0
+line_slice-20261227-1211,line_slice,eco,0.010,0.000,0.002,n/a,3914.8,54.3,30944,4,0
+fence_tracker-20261227-1309,fence_tracker,synth,n/a,n/a,n/a,n/a,33902.3,n/a,8527,7,n/a
+fence_tracker_rev2-20261227-1309,fence_tracker_rev2,synth,n/a,n/a,n/a,n/a,33902.3,n/a,8527,7,n/a
+fence_tracker_rev2-20261227-1309,fence_tracker_rev2,place,-0.038,-0.072,-0.030,n/a,1601.9,87.2,14913,7,n/a
+fence_tracker-20261227-1309,fence_tracker,place,-0.038,-0.072,-0.030,n/a,1601.9,87.2,14913,7,n/a
+fence_tracker_rev2-20261227-1318,fence_tracker_rev2,synth,n/a,n/a,n/a,n/a,33885.4,n/a,8192,7,n/a
+fence_tracker-20261227-1318,fence_tracker,synth,n/a,n/a,n/a,n/a,33885.4,n/a,8192,7,n/a
+fence_tracker_rev2-20261227-1318,fence_tracker_rev2,place,-0.044,-0.319,-0.030,n/a,1596.0,87.2,14695,7,n/a
+fence_tracker-20261227-1318,fence_tracker,place,-0.044,-0.319,-0.030,n/a,1596.0,87.2,14695,7,n/a
+fence_tracker_rev2-20261227-1330,fence_tracker_rev2,synth,n/a,n/a,n/a,n/a,33927.3,n/a,8329,7,n/a
+fence_tracker-20261227-1330,fence_tracker,synth,n/a,n/a,n/a,n/a,33927.3,n/a,8329,7,n/a
+fence_tracker_rev2-20261227-1330,fence_tracker_rev2,place,0.000,0.000,-0.030,n/a,1612.4,87.2,14606,7,n/a
+fence_tracker-20261227-1330,fence_tracker,place,0.000,0.000,-0.030,n/a,1612.4,87.2,14606,7,n/a
+fence_tracker_rev2-20261227-1330,fence_tracker_rev2,cts,-0.049,-0.236,0.010,n/a,1881.4,87.5,16998,7,n/a
+fence_tracker-20261227-1330,fence_tracker,cts,-0.049,-0.236,0.010,n/a,1881.4,87.5,16998,7,n/a
+fence_tracker_rev2-20261227-1330,fence_tracker_rev2,groute,-0.036,-0.281,0.010,0,1912.7,87.6,17305,7,n/a
+fence_tracker-20261227-1330,fence_tracker,groute,-0.036,-0.281,0.010,0,1912.7,87.6,17305,7,n/a
+fence_tracker-20261227-1349,fence_tracker,synth,n/a,n/a,n/a,n/a,33923.9,n/a,8503,7,n/a
+fence_tracker_rev2-20261227-1349,fence_tracker_rev2,synth,n/a,n/a,n/a,n/a,33923.9,n/a,8503,7,n/a
+fence_tracker_rev2-20261227-1349,fence_tracker_rev2,place,-0.014,-0.014,-0.030,n/a,1605.1,87.2,14820,7,n/a
+fence_tracker-20261227-1349,fence_tracker,place,-0.014,-0.014,-0.030,n/a,1605.1,87.2,14820,7,n/a
+fence_tracker_rev2-20261227-1349,fence_tracker_rev2,cts,-0.051,-0.102,0.009,n/a,1874.0,87.5,17405,7,n/a
+fence_tracker-20261227-1349,fence_tracker,cts,-0.051,-0.102,0.009,n/a,1874.0,87.5,17405,7,n/a
+fence_tracker-20261227-1405,fence_tracker,synth,n/a,n/a,n/a,n/a,33927.0,n/a,8567,7,n/a
+fence_tracker_rev2-20261227-1405,fence_tracker_rev2,synth,n/a,n/a,n/a,n/a,33927.0,n/a,8567,7,n/a
+fence_tracker_rev2-20261227-1405,fence_tracker_rev2,place,0.021,0.000,-0.030,n/a,1595.2,87.2,14792,7,n/a
+fence_tracker-20261227-1405,fence_tracker,place,0.021,0.000,-0.030,n/a,1595.2,87.2,14792,7,n/a
+fence_tracker-20261227-1405,fence_tracker,cts,0.002,0.000,0.010,n/a,1866.7,87.5,17453,7,n/a
+fence_tracker_rev2-20261227-1405,fence_tracker_rev2,cts,0.002,0.000,0.010,n/a,1866.7,87.5,17453,7,n/a
+fence_tracker_rev2-20261227-1405,fence_tracker_rev2,groute,-0.036,-0.177,0.010,0,1948.4,87.6,18181,7,n/a
+fence_tracker-20261227-1405,fence_tracker,groute,-0.034,-0.113,0.009,0,1947.0,87.6,18179,7,n/a
+fence_tracker_rev2-20261227-1427,fence_tracker_rev2,synth,n/a,n/a,n/a,n/a,33899.8,n/a,8363,7,n/a
+fence_tracker-20261227-1427,fence_tracker,synth,n/a,n/a,n/a,n/a,33899.8,n/a,8363,7,n/a
+fence_tracker_rev2-20261227-1427,fence_tracker_rev2,place,0.048,0.000,-0.030,n/a,1563.1,87.1,14545,7,n/a
+fence_tracker-20261227-1427,fence_tracker,place,0.048,0.000,-0.030,n/a,1563.1,87.1,14545,7,n/a
+fence_tracker_rev2-20261227-1427,fence_tracker_rev2,cts,0.015,0.000,0.010,n/a,1873.3,87.5,17661,7,n/a
+fence_tracker-20261227-1427,fence_tracker,cts,0.015,0.000,0.010,n/a,1873.3,87.5,17661,7,n/a
+fence_tracker_rev2-20261227-1427,fence_tracker_rev2,groute,0.000,0.000,0.010,0,1900.0,87.6,17941,7,n/a
+fence_tracker-20261227-1427,fence_tracker,groute,0.000,0.000,0.010,0,1900.0,87.6,17941,7,n/a
+fence_tracker_rev2-20261227-1427,fence_tracker_rev2,droute,-0.032,-0.281,-0.011,n/a,1900.0,87.6,17941,7,0
+fence_tracker_rev2-20261227-1427,fence_tracker_rev2,eco,0.011,0.000,0.010,n/a,1904.4,87.6,17999,7,0

@@ -2,14 +2,14 @@ name,figure,value
 epoch_engine,bench_bank_snoop_go_rate_pct,100
 epoch_engine,bench_bank_snoop_write_rate_pct,100
 epoch_engine,bench_cycles,12339
-epoch_engine,bench_desc_rate_pct,99.92
+epoch_engine,bench_desc_rate_pct,99.96
 epoch_engine,bench_fence8_desc_rate_pct,100
-epoch_engine,bench_flag_issue_cycles,112
-epoch_engine,bench_go_rate_pct,99.43
+epoch_engine,bench_flag_issue_cycles,7
+epoch_engine,bench_go_rate_pct,99.49
 epoch_engine,bench_sequential_write_rate_pct,100
 epoch_engine,bench_snoop_latency_cycles,5
 epoch_engine,bench_write_latency_cycles,4
-epoch_engine,bench_write_rate_pct,99.42
+epoch_engine,bench_write_rate_pct,99.46
 epoch_engine,cell_area_um2,5333
 epoch_engine,core_area_um2,11734
 epoch_engine,die_area_um2,12322.5
@@ -17,7 +17,7 @@ epoch_engine,excepted_endpoints,0
 epoch_engine,exceptions,2
 epoch_engine,hold_slack_ns,0.006102
 epoch_engine,period_ns,1.25
-epoch_engine,power_mw,36.5935
+epoch_engine,power_mw,36.5875
 epoch_engine,setup_slack_ns,0.011062
 epoch_engine,synth_cells,38919
 epoch_engine,timed_endpoints,22822
@@ -103,23 +103,23 @@ fence_tracker_rev2,wire_length_um,128983
 line_slice,bench_bank_snoop_go_rate_pct,100
 line_slice,bench_bank_snoop_write_rate_pct,100
 line_slice,bench_cycles,12339
-line_slice,bench_desc_rate_pct,99.92
+line_slice,bench_desc_rate_pct,99.96
 line_slice,bench_fence8_desc_rate_pct,100
-line_slice,bench_flag_issue_cycles,112
-line_slice,bench_go_rate_pct,99.43
+line_slice,bench_flag_issue_cycles,7
+line_slice,bench_go_rate_pct,99.49
 line_slice,bench_sequential_write_rate_pct,100
 line_slice,bench_snoop_latency_cycles,5
 line_slice,bench_write_latency_cycles,4
-line_slice,bench_write_rate_pct,99.42
-line_slice,cell_area_um2,3739.41
+line_slice,bench_write_rate_pct,99.46
+line_slice,cell_area_um2,3846.25
 line_slice,core_area_um2,12534.8
 line_slice,die_area_um2,13182.5
 line_slice,excepted_endpoints,0
 line_slice,exceptions,2
-line_slice,hold_slack_ns,0.002797
+line_slice,hold_slack_ns,0.002439
 line_slice,period_ns,1.25
-line_slice,power_mw,39.4559
-line_slice,setup_slack_ns,0.012979
-line_slice,synth_cells,27867
-line_slice,timed_endpoints,15262
-line_slice,wire_length_um,226480
+line_slice,power_mw,39.5378
+line_slice,setup_slack_ns,0.010628
+line_slice,synth_cells,28447
+line_slice,timed_endpoints,15538
+line_slice,wire_length_um,233075

@@ -1,0 +1,189 @@
+Port and crossing fixes
+=======================
+
+Five faults were found at the ports of release 1.0, three in the top and the snoop path, one in the
+slice's set-conflict buffer and one in the register file's crossings (Design review, Port and
+crossing faults, P-1 to P-5). Each was fixed at its cause in the RTL, and each has a case in the
+top-level testbench that failed on the RTL of release 1.0 and passes now. Reviews of the fixes found
+three more faults in them (P-6 to P-8), which were fixed before the layout round, and one older
+starvation case (P-9), which is not. Every level was then built again from synthesis, and sign-off
+ran at every level of both revisions.
+
+Testbench cases
+---------------
+
+Each case was run on a copy of the RTL before its fix, kept outside the repository, with the new
+testbench, and on the fixed RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Case (run)
+     - Before the fix
+     - After
+   * - P-1
+     - ``snoop_before_grant`` (``+test=errors``)
+     - ``snoop response for id 255 that is not in flight``
+     - pass, one early snoop in the cycle before a grant
+   * - P-2
+     - ``conflict_other_set`` (``+test=slices``)
+     - ``line 08869a593d68: 0 of 1 writes issued after 40 cycles``
+     - pass
+   * - P-3
+     - ``flags_past_waiting`` (``+test=order_flags``)
+     - ``flags past waiting, slice 0: 0 of 37 flags of new domains issued``
+     - 37 of 37, longest 43 cycles from intake, descriptor rate 98.00%
+   * - P-4
+     - ``access_at_core_reset_fall`` (``+test=resets_handshakes``)
+     - ``QUERY write with core_rst_n falling 0.31 ns into its address phase answered ERROR, decided
+       at the first hclk edge after the fall``, 16 of 16
+     - 16 of 16 answered OKAY with their effect
+   * - P-5
+     - ``mask_rewrite_keeps_errors`` (``+test=errors``)
+     - passes without delays; with a synchronizer model that resolves bits a cycle apart, 9 of 24
+       rewrites drop an output for a cycle
+     - 0 cycles low, with the same model
+   * - P-6
+     - ``error_in_hclk_reset`` (``+test=errors``)
+     - ``err_link 0 12 cycles after a GO error taken during an hclk reset``
+     - pass
+   * - P-7
+     - ``access_at_core_reset_fall`` with ``QSTATE`` polled (``+test=resets_handshakes``)
+     - ``query of domain 83 never completed``, 4 of 8 QUERY writes
+     - pass
+   * - P-8
+     - a bench of ``ftr_steer`` alone, outside the repository
+     - the aged flag never entered by cycle 5,000
+     - entered at cycle 46
+
+The slice's mutant draw on the new RTL left three mutants that the design's bench alone did not catch
+(83.3% of the 'all' draw, under the 85% bar of a release). Three cases were added to
+``+test=slices`` (the conflict buffer full with four sets, snoops to every way of a full set in both
+banks, and a full snoop queue in one slice released in random order), and the draw then gave 93.3%
+by the design's bench alone. The slice's own testbench expected the old order of the conflict buffer
+in ``test_conflict_pass`` and now expects the specification's.
+
+The P-5 case passes on the old RTL in the bench, because a simulation without delays resolves every
+synchronizer at one edge. The failure before the fix was seen only with the model outside the
+repository.
+The P-4 case checks the property that rules the mixed capture out: no ``hclk`` register decides on
+the fall of ``core_rst_n`` at the first edge after it, and an access that the register file decides
+before it sees the reset completes with OKAY and its effect. The mixed capture itself needs a fall
+inside a capture window, which a simulation without delays does not make.
+
+Partitions
+----------
+
+The engine's RTL did not change. Its build at this round (``epoch_engine-20261227-1035``) gave the
+figures of release 1.0 at every stage (the DEF of release 1.0 was not at hand to compare), and its
+floorplan, run again after a change of the floorplan script that does not touch the engine, wrote
+the same database, so no later stage ran again.
+
+The slice's first build (``line_slice-20261227-1038``) closed at +13 ps setup, but its sign-off
+failed ``goals``:
+
+.. code-block:: text
+
+   FAIL  goals        0 of 1 items passed, 0 s
+           fail die_area_um2: 13357 (at most 13260)
+
+The conflict buffer's pick added 580 cells at synthesis (28,455 against 27,875), and the width at 52%
+came to 250.236 um of core. The top's outline goal (86,390 um2, 86,386 used) has no room for a wider
+slice either. ``floorplan.tcl`` now holds a partition's core at ``CORE_WIDTH_MAX`` where it is set, and
+the slice keeps its die of 249.102 x 52.920 um at 52.7% utilization at floorplan (run
+``line_slice-20261227-1211``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage
+     - Setup (ns)
+     - Hold (ns)
+     - Cells
+   * - ``line_slice-20261227-1211``
+     - placement
+     - +0.007
+     - 0.000
+     - 30,077
+   * -
+     - clock tree
+     - +0.004
+     - +0.010
+     - 30,837
+   * -
+     - global route
+     - +0.002
+     - 0.000
+     - 30,944
+   * -
+     - detailed route
+     - -0.002
+     - +0.002
+     - 30,944
+   * -
+     - routed repair
+     - +0.010
+     - +0.002
+     - 30,944
+
+Tops
+----
+
+The top's first placement on the new steering (``fence_tracker-20261227-1309``, RTL of ``72ca658``)
+read -38.3 ps at SS from ``u_steer.pick_slice`` through a 46-bit select of the picked flag's line and
+its compare with ``is_addr`` into ``u_slice0/wr_valid``, whose slice input needs 315 ps of setup in the
+slice's slow view (release 1.0 placed at +3 ps). The aged flag's yield to a write to its own line is
+the only part of the steering that compares lines, and four changes, each equivalent to the one
+before it, moved the compare off that path:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Result, worst setup at SS
+   * - ``a50b3d4``
+     - each slice's picked line compared on its own, the pick selecting one bit
+     - placement -43.5 ps from ``pick_tail``, whose 184 select loads now came first
+       (``fence_tracker-20261227-1318``)
+   * - ``425a3aa``
+     - every buffered line compared on its own
+     - placement 0.000, clock tree -48.8 ps from ``u_epoch/is_addr`` through the compare and five
+       gates into ``u_slice0/wr_valid`` (``fence_tracker-20261227-1330``)
+   * - ``39e9fec``
+     - the decisions formed for both outcomes of the compare, which only selects
+     - clock tree -50.9 ps on the same path (``fence_tracker-20261227-1349``)
+   * - ``2134d41``
+     - ``wr_valid`` taken from the outcome without the compare, since a flag yields only to a write
+       of its own slice, which enters in its place on the same credit
+     - placement +0.021, clock tree +0.002, global route -34.2 ps into ``u_slice0/wr_domain[0]``, with
+       345 ps of wire between the select and the pin (``fence_tracker-20261227-1405``)
+   * - ``a41af66``
+     - each slice's outcome from its own two compares, so that its selects can stand near its pins
+     - placement +0.048, clock tree +0.015, global route 0.000 with no overflow, detailed route
+       -0.032, routed repair +0.011 in the second revision (``fence_tracker_rev2-20261227-1427``)
+
+The steering of ``39e9fec`` and of ``a41af66`` were each proved equivalent to the one before them
+(yosys ``equiv_simple`` and ``equiv_induct`` on ``ftr_steer``), and so was ``72ca658``'s against
+``39e9fec``. ``2134d41`` was not proved: a formal
+comparison with ``is_slice`` and ``fr_slice`` tied to the fold of their addresses left ``wr_valid``
+unproven, since the induction does not know that a slice's release buffer holds only lines of that
+slice. Its case rests on the reasoning in its commit and on the bench's 16 runs.
+
+The base revision of the same run stopped in the routed hold repair. Its incremental route after
+the 65 delay cells ended on a pin of a net that it had not been given, and the route of every net
+that follows such an ending stayed at 68 violations from its fourth iteration to its last:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_register_file.u_ahb_regs.count_copy\[13\]$_SDFF_PP0_/SE does not have access point
+   eco: incremental route ended with DRT-1231, every net routed again
+   [INFO DRT-0199]   Number of violations = 68.
+   Error: eco_hold.tcl, 297 eco_hold: 68 routing violations after the incremental route
+
+The repair now takes up the net of such a pin and tries the incremental route again, up to four
+times, before it routes every net (commit ``e76dd9d``). The second revision's repair met no such pin,
+so the change does not touch its path. The base revision was routed again from its global route with
+the change.

@@ -21,75 +21,34 @@ and the free north tenth under its routing blockage. The partitions are drawn as
 
 ## Status
 
-Release 1.0 is commit `451f678`. Its `make signoff` ran from a clean checkout, beside the locked
-limits and with nothing else on the machine, and `signoff run --release` ran on each partition of the
-same build, beside the tops' builds (Clean sign-off run with the pin step, run record). The tops' release runs followed
-in the same checkout, and `make handoff` and `make handoff-check` after them. The design is **not signed off** in full: both partitions give SIGNOFF PASS, also under the
-release bars, and both tops give SIGNOFF OPEN with only the static drop check open, which the project
-takes as a fault of the tool. The runs at `0a68e61` (Clean sign-off run at 0a68e61) and `bfd8a17`
-(Release run from a clean checkout) gave the same layouts and figures.
+The port and crossing fixes are at commit `e76dd9d` for the RTL, constraints and flow scripts (the later commits change documents and records). It carries the fixes of the faults found at the ports after release 1.0
+(Design review, Port and crossing faults, P-1 to P-8), each with a testbench case that failed before
+its fix, and both revisions were built again from synthesis at every level. Sign-off ran in the
+working build, level by level with the targets of `make signoff` (Port and crossing fixes, run
+record); it was not a clean checkout. The design is **not signed off** in full: both partitions give
+SIGNOFF PASS, also under the release bars, and the tops' sign-off of this round had not ended at this commit.
 
-| Level | `make signoff` at `451f678` | `signoff run --release` |
+| Level | Sign-off | `signoff run --release` |
 |---|---|---|
-| `line_slice` | `SIGNOFF PASS`, 28 passed; setup +13.0 ps, hold +2.8 ps; mutants 30 of 30 and 17 of 20 with its own testbench as an extra bench (layout `line_slice-20261226-1141`) | `SIGNOFF PASS`, 29 passed; mutants 29 of 30 and 15 of 20, by the design's bench alone as a release counts them |
-| `epoch_engine` | `SIGNOFF PASS`, 28 passed; setup +11.1 ps, hold +6.1 ps; mutants 29 of 30 and 20 of 20 (layout `epoch_engine-20261226-1141`) | `SIGNOFF PASS`, 29 passed |
-| `fence_tracker` | `SIGNOFF OPEN`, 29 passed, only `ir` open (5.05% on VDD and 4.92% on VSS, a fault of the tool); setup +12.9 ps at SS, hold +10.1 ps at FF, `gatesim` 24 of 24, `mutants` 30 of 30 and 20 of 20 (layout `fence_tracker-20261226-1340`) | `SIGNOFF FAIL`, 30 passed, failed only `ir`, the open item above (a release run fails every open item) |
-| `fence_tracker_rev2` | `SIGNOFF OPEN`, 29 passed, only `ir` open (5.05% and 4.92%); `rebuilt` passed; setup +14.9 ps at SS, hold +10.1 ps at FF, `gatesim` 24 of 24, `mutants` 30 of 30 and 20 of 20, outline 77,675 um2 (layout `fence_tracker_rev2-20261226-1340`) | `SIGNOFF FAIL`, 30 passed, failed only `ir`, as for the base revision (`rebuilt` passed) |
+| `line_slice` | `SIGNOFF PASS`, 28 passed; setup +10.6 ps, hold +2.4 ps; mutants 29 of 30 and 19 of 20 with its own testbench as an extra bench (layout `line_slice-20261227-1211`) | `SIGNOFF PASS`, 29 passed; mutants 28 of 30 and 17 of 20, by the design's bench alone as a release counts them |
+| `epoch_engine` | `SIGNOFF PASS`, 28 passed; setup +11.1 ps, hold +6.1 ps; mutants 29 of 30 and 20 of 20 (layout `epoch_engine-20261227-1035`) | `SIGNOFF PASS`, 29 passed |
+| `fence_tracker` | not ended at this commit; the layout is being routed again after a fix of the routed hold repair (Port and crossing fixes, run record) | not run |
+| `fence_tracker_rev2` | not ended at this commit; layout `fence_tracker_rev2-20261227-1427`, setup +0.011 ns and hold +0.010 ns after the routed repair, 17,999 cells, no routing violation | not run |
 
-The layouts of this run equal those of the runs at `0a68e61` and `bfd8a17` and of the main checkout,
-file for file (DEF and netlists of every level, the partitions' abstracts and Liberty; GDS but for its
-dates), so the figures in `runs/` that name the earlier runs hold for them too.
+The engine's RTL did not change, and its build gave the figures of release 1.0 at every stage
+(setup, hold, cells and area in `runs/runs.csv`); the DEF of release 1.0 was not at hand to compare.
+The partitions' sign-off ran at `a50b3d4`. The later commits change the top's steering only in timing
+structure (Port and crossing fixes, run record), the tops' routed hold repair, the four-state
+script and documents.
 
-The project's own checks in the same run:
+The project's own checks:
 
 | Check | Result |
 |---|---|
-| Flat timing (`make flat-timing`, `flat-timing-rev2`) | PASS in func and shift at SS and FF on both revisions: func setup +9.8 ps and +11.1 ps at SS, hold +27.5 ps at SS and +6.1 ps at FF, no violation at any of the 1,169 boundary pins |
-| Scan shift through every chain (`make scan-shift-LEVEL`) | PASS at every level (3,586 and 5,425 bits in the partitions, 1,699 in each top) |
-| Floorplan and layout (`make check-final-LEVEL`) | PASS at every level, 0 failures (outline, pins on their edges and in the pin file, channels of 10.80 um and less, partitions fixed, scan chains) |
-| Top static drop standing in for sign-off's (`make top-ir-TOP`) | PASS on both tops, 1.03% on VDD and 1.09% on VSS against 2.0% |
-| Hand-off read back in a fresh session (`make handoff-check`) | PASS at all four levels, after the tops' release runs in the same checkout |
+| Floorplan and layout (`make check-final-LEVEL`) | PASS on both partitions, 0 failures (utilization 54.3% and 55.4%, SLVT 16.2% of 30,944 and 11.0% of 42,005 cells, scan chains) |
+| Scan shift through every chain (`make scan-shift-LEVEL`) | PASS on both partitions (3,655 and 5,425 bits) |
 | Four-state reset simulation (`make four-state`) | PASS |
-
-`make signoff` ended "not signed off", for the tops' open `ir` rows alone. Every own check passed in the run itself.
-
-The commits after `451f678` change no RTL and no layout. They add the testbench's directed cases for
-review rows F-6 and F-8 (Design review, Review of the flag change), the flag rules of the pipeline
-model (Protocol models), a routed repair at the top that judges slew at every corner in both modes,
-the floorplan check of the ceded strip with its damaged copies (Floorplan check on the second
-revision's routed layout, run record), and SPEF per corner, estimate notes and partition lists in the
-hand-off (Hand-off readback, run record). Both tops were rebuilt from detailed route with the new
-repair (runs `fence_tracker-20261226-1922` and `fence_tracker_rev2-20261226-1922`). The repair made the
-same changes, and the routed and final DEF equal those of layout `-20261226-1340`.
-
-`make signoff SIGNOFF_FLAGS=--record` then ran again in the working build at `73a7e22`, from 20:46 to
-22:48 UTC on 2026-12-26 (the later commits change only the hand-off recipes and scripts, documents and the layout picture). It
-was not a clean checkout. The partitions' release runs followed in the same build (22:57 to 23:30
-UTC), SIGNOFF PASS with 29 passed each and the release's mutant figures (`line_slice` 29 of 30 and
-15 of 20, `epoch_engine` 29 of 30 and 20 of 20). The tops' release runs were not repeated. The verdicts and figures equal those of
-release 1.0: `line_slice` and `epoch_engine` SIGNOFF PASS, 28 passed, and both tops SIGNOFF OPEN, 29
-passed, with only `ir` open. The top's mutants read 30 of 30 and 20 of 20 with the new cases, and
-`runs/signoff.csv` came out unchanged. Every own check passed with the same figures, and so did the
-new `make check-floorplan-faults` (19 damaged copies, each failing its own rule, and 2 intact
-copies, which pass). `make model` passed all 24 runs (the
-variant runs failing as they should), and `.ci/run` passed from a clean checkout of `73a7e22` with an
-empty HOME (CI from a clean checkout, run record).
-
-The tops' flow scales the partitions' setup arcs from global placement on
-(Steering placement against the views, run record), which moved the steering for `u_slice0` next to its
-pins and closed flat timing (func SS setup was -17.8 ps on the layout before). The earlier round of
-the flag change and its sign-off figures are in the run record Tops after the flag change.
-
-Sign-off's static drop check puts each partition's whole power at one node at the partition's centre
-and reads 5.05% on VDD and 4.92% on VSS at the top, against 2.0%, again in the runs above. The project
-takes this as a fault of the tool for this design: the row stands in `signoff/pending` with the
-reason 'tool:', and `make top-ir-TOP` stands in for the check with the current at the partitions'
-supply vias (Top power grid and bumps, run record).
-
-The second revision cedes the north tenth of the outline (26.19 um of 259.74 um) and keeps every pin
-of the base revision in place, the error outputs moved down to the new north edge. Its partitions are
-the same GDS files, and its RTL is the base revision's, so both latency bounds are unchanged
-(Floorplan, Second revision).
+| Tops' checks, flat timing and the drop stand-in | not ended at this commit |
 
 RTL freeze is declared at commit "Partitions register their reset at the port, since placement showed
 rst_n fan-out paths 134 ps short in the engine" (`1f98410`). Changes after freeze, each with its
@@ -99,21 +58,22 @@ reason:
 |---|---|---|
 | `f55d69c` | each unit of the top takes the core reset from a register copy of its own | the top's first tree missed setup by 0.56 ns on the core reset's fan-out to the clock gates (review L-08, Top clock tree, first pass, run record) |
 | `ef5000f` | the slice's snoop-queue arrays packed | sign-off's `rtl` check found 219 registers named differently from the RTL, because synthesis took the unpacked arrays as memories |
-| `cd1c8e5`, `21f50a5` | flags no longer leave east in one order over all slices: no two slices hold flags of one domain, the merge takes flags freely, released flags stay out of the slices after a cycle in which `is_*` waited, and the domain check is registered | review L-07: a flag waiting for a way stopped every slice, and the workload's write rate was 97.35% and 98.09% at seeds 20 and 7 of 30; now 99.33% or more at seeds 1 to 30 (Bench seed sweep, run record) |
+| `cd1c8e5`, `21f50a5` | flags no longer leave east in one order over all slices: no two slices hold flags of one domain, the merge takes flags freely, released flags stay out of the slices after a cycle in which `is_*` waited, and the domain check is registered | review L-07: a flag waiting for a way stopped every slice, and the workload's write rate was 97.35% and 98.09% at seeds 20 and 7 of 30 |
+| `d3993e2` | the snoop credit check leaves out the grant shown in the judging cycle | review P-1: a snoop sent the cycle before its grant was answered, and the next legal snoop dropped |
+| `d3993e2` | the set-conflict buffer offers the oldest entry that may try among the first entries of their sets | review P-2: an entry of a set with a freed way waited behind another set's entry, and with a flag at the head the descriptor input stopped |
+| `e36ee9c`, `72ca658` | only a domain's released flags keep their release order, and an aged flag is picked without a credit | reviews P-3 (F-3) and P-8: a released flag that could not enter held back every later one, and the descriptor rate fell to 56% to 59% |
+| `3ff269d`, `62041f0` | the core reset enters `hclk` through a synchronizer without a clear, `ERR_MASK` crosses as one word under a handshake and its core copy is cleared with the `hclk` reset, a query cut short by a core reset is sent again | reviews P-4 to P-7: a lost write answered OKAY, a one-cycle drop of an error output, an unknown error output after power-up |
+| `a50b3d4` to `2134d41` | the aged flag's line compare moved off the paths into the slices' `wr_valid` | the tops' placement and clock tree read -38 to -51 ps at SS on these paths (Port and crossing fixes, run record) |
+| `13214e5` | the slice keeps the outline that the top was planned with | the conflict buffer's pick made the slice's cells need a die of 13,357 um2 at 52%, against its goal of 13,260 um2 and the top's goal |
 
-The change touched only the top's RTL, so the partitions keep their signed-off layouts and both
-revisions were rebuilt from synthesis. It had a review of its own (Design review, rows F-1
-to F-10), and the message model was extended to two slices and the engine's skid entry
-(Protocol models).
-
-Outlines at the stated utilization (cells and macros over the core, from the routed DEF):
+Outlines (cells and macros over the core, from the routed DEF):
 
 | Level | Outline (um) | Utilization | Outline goal (um2) |
 |---|---|---|---|
-| `line_slice` | 249.102 x 52.920 | 52% planned, 53.4% routed | 13,182 of at most 13,260 |
+| `line_slice` | 249.102 x 52.920 | 52.7% at floorplan (the outline is held, so it lies above the 52% target), 54.3% routed | 13,182 of at most 13,260 |
 | `epoch_engine` | 56.484 x 218.160 | 54% planned, 55.4% routed | 12,322 of at most 12,330 |
-| `fence_tracker` | 332.586 x 259.740, with a north reserve of 26.19 | 87.4% (own cells and partitions) | 86,386 of at most 86,390 |
-| `fence_tracker_rev2` | 332.586 x 233.550 | 87.4% at global route (own cells and partitions) | 77,675 of at most 77,676 (its own goal) |
+| `fence_tracker` | 332.586 x 259.740, with a north reserve of 26.19 | 86.7% at floorplan (own cells and partitions) | 86,386 of at most 86,390 |
+| `fence_tracker_rev2` | 332.586 x 233.550 | 86.7% at floorplan (own cells and partitions) | 77,675 of at most 77,676 (its own goal) |
 
 Figures name the run that made them (rows of `runs/runs.csv`, records in `runs/`). The SRAM and
 register-file macros have one typical Liberty view, which the flow and sign-off use at SS, TT and FF
@@ -123,55 +83,59 @@ notes that comes from them.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Write rate, spread addresses | at least 99% | 99.33% to 99.65% over seeds 1 to 30 (99.42% at seed 1) | 30-seed sweep on the RTL of `21f50a5`, which `451f678` keeps (Bench seed sweep, run record); seed 1 again in `make signoff` at `451f678` |
-| GO rate | at least 99% | 99.34% or more over seeds 1 to 30 | the same sweep; 99.43% at seed 1 in `make signoff` at `451f678` |
+| Write rate, spread addresses | at least 99% | 99.41% to 99.65% over seeds 1 to 30 (99.46% at seed 1) | 30-seed sweep on the RTL of `72ca658` (Bench seed sweep, run record), whose steering is proved equivalent to `39e9fec`; seed 1 again in sign-off |
+| GO rate | at least 99% | 99.40% or more over seeds 1 to 30 | the same sweep; 99.49% at seed 1 in sign-off |
 | Plain write, west to east | at most 7 cycles | 4 at every seed | `+test=latency` at seeds 1 to 30 in the same sweep |
 | Snoop miss, east to east | at most 6 cycles | 5 at every seed | the same |
-| Setup, every mode and corner, routed (estimate) | met | partitions +0.013 and +0.011 ns; base top +0.0129 ns in sign-off; flat +0.0098 ns (base) and +0.0111 ns (second revision) at SS | `make signoff` at `451f678` (Clean sign-off run with the pin step, run record), layouts `line_slice-20261226-1141`, `epoch_engine-20261226-1141`, `fence_tracker-20261226-1340` and `fence_tracker_rev2-20261226-1340` |
-| Hold, every mode and corner, routed (estimate) | met | partitions +0.003 and +0.006 ns; base top +0.0101 ns at FF in sign-off; flat +0.0275 ns at SS and +0.0061 ns at FF on both revisions | the same run and layouts |
-| Slew (estimate) | Liberty's 320 ps, clock pins 60 ps at TT, partition inputs 60 ps | met at every level in sign-off, at SS, TT and FF in func and shift (worst partition input 56.4 ps at SS) | the same run and layouts |
-| Utilization | 52% slices, 54% engine | 53.4%, 55.4% routed | `make check-final-LEVEL` in `make signoff` at `451f678`, layouts `line_slice-20261226-1141` and `epoch_engine-20261226-1141` |
-| Channel between partitions | at most 12 um | 10.80 um (west), 2.14 to 2.18 um (between slices), routed | `make check-final-fence_tracker` in `make signoff` at `451f678`, layout `fence_tracker-20261226-1340` |
-| SLVT share of cells | at most 35% | 14.8% and 11.0% in the partitions, 5.1% of the base top's 16,611 cells | `make check-final-LEVEL` in `make signoff` at `451f678`, the same layouts |
-| Static IR drop (estimate, from the typical power) | 1.0% each partition, 2.0% top | 0.431% slice, 0.523% engine; top 5.05% and 4.92% by sign-off's solver (a fault of the tool), 1.03% and 1.09% by `make top-ir-TOP` | `make signoff` at `451f678`, the same layouts (Top power grid and bumps, run record) |
-| Coverage, lines and branches | at least 90% | 100% of lines and branches at every level | sign-off's `coverage` in `make signoff` at `451f678` |
-| Mutants caught (bars 85% of all, 70% of control) | every level | `line_slice` 30 and 17 of 30 and 20 with its own testbench as an extra bench, 29 and 15 by the design's bench alone (what a release counts), `epoch_engine` 29 and 20, `fence_tracker` 30 and 20 | `make signoff` at `451f678` and its release runs (Mutants with the slice testbench, Mutants after the packed snoop queue and Mutants of the top after the flag change, run records) |
-| Scan chains | 12 | 12 stitched; every chain shifts on the final netlists (3,586 and 5,425 bits in the partitions, 1,699 in each top) | `make scan-shift-LEVEL` in `make signoff` at `451f678`, the same layouts |
-| Cells, placed total | about 111,000 (estimate) | about 179,000 (4 x 30,213, 42,005, 16,611) | the routed layouts of `make signoff` at `451f678` (their `eco` rows in `runs/runs.csv`) |
+| Setup, every mode and corner, routed (estimate) | met | partitions +0.0106 and +0.0111 ns in sign-off; tops not yet judged | partitions' sign-off at `a50b3d4`, layouts `line_slice-20261227-1211` and `epoch_engine-20261227-1035` |
+| Hold, every mode and corner, routed (estimate) | met | partitions +0.0024 and +0.0061 ns at FF in sign-off | the same |
+| Utilization | 52% slices, 54% engine | slice 52.7% at floorplan (outline held at its goal), 54.3% routed; engine 54.0% and 55.4% | `make check-final-LEVEL`, the same layouts |
+| SLVT share of cells | at most 35% | 16.2% and 11.0% in the partitions | `make check-final-LEVEL`, the same layouts |
+| Static IR drop (estimate, from the typical power) | 1.0% each partition, 2.0% top | 0.431% slice, 0.523% engine | partitions' sign-off, the same layouts |
+| Coverage, lines and branches | at least 90% | 100% of lines and branches at every level | sign-off's `coverage` |
+| Mutants caught (bars 85% of all, 70% of control) | every level | `line_slice` 29 and 19 of 30 and 20 with its own testbench as an extra bench, 28 and 17 by the design's bench alone (what a release counts), `epoch_engine` 29 and 20 | partitions' sign-off and release runs at `a50b3d4` |
+| Scan chains | 12 | 12 stitched; the partitions' chains shift on their final netlists (3,655 and 5,425 bits) | `make scan-shift-LEVEL` on the partitions' sign-off netlists |
+| Cells, placed total | about 111,000 (estimate) | about 184,000 (4 x 30,944, 42,005, and the second revision's 17,999) | the routed layouts (their `eco` rows in `runs/runs.csv`) |
 
 Cell counts are estimates in the specification. At the lowest accepted `SNOOP_QUEUE_DEPTH` (8) the
 placed total is still well above 111,000, mainly in the epoch engine (about 42,000 against 19,000)
-and the slices (about 30,000 each against 20,000). The count is recorded, not met, and nothing was
+and the slices (about 31,000 each against 20,000). The count is recorded, not met, and nothing was
 cut or added to move it.
 
 ## Open items
 
-These stay open in release 1.0.
+These stay open.
 
+* The tops' sign-off of this round, which had not ended at this commit.
 * The top's static drop with sign-off's solver, a fault of the tool listed in `signoff/pending`
-  (5.05% on VDD and 4.92% on VSS against 2.0%), with `make top-ir-TOP` standing in (1.03% and 1.09%).
-  It fails each top's release run.
-* The link run's rate check at seeds 5, 8 and 9 of 30: nine writes held in one set within a round trip
-  stop the in-order input (Link run, full-set phase, run record).
-* Review rows F-3 and F-10: a released flag whose domain already has a flag in a slice holds back the
-  later released flags, and while a flag waits for a way every other flag loses the bypass (97.95% of
-  the descriptor rate with one flag in 48 descriptors). Both rest in the epoch engine's rules.
+  (5.05% on VDD and 4.92% on VSS against 2.0% on the layouts of release 1.0), with `make top-ir-TOP`
+  standing in (1.03% and 1.09% there).
+* The link run's rate check at seeds 8 and 19 of 30, and its five-writes check at seed 27: nine
+  writes held in one set within a round trip stop the in-order input (Link run, full-set phase, and
+  Bench seed sweep, run records).
+* Review row F-10: while a flag waits for a way every other flag loses the engine's bypass (97.95% of
+  the descriptor rate with one flag in 48 descriptors); it rests in the epoch engine's rules. Row F-3
+  is fixed in part: a third flag released for a slice whose two buffered flags both wait holds the
+  engine's release output, and every later release waits behind it.
+* Review row P-9: when a slice's credit comes back in the cycle in which a plain write to that slice
+  waits on `is_*`, the skid rule of F-1 keeps released flags out in the next cycle and the write takes
+  the credit, so a repeated pattern of that kind holds an aged flag back without limit.
+* The P-5 case (`mask_rewrite_keeps_errors`) failed before its fix only with a synchronizer model
+  kept outside the repository, since a simulation without delays resolves every bit at one edge.
+  The P-8 case runs only in a bench of the steering alone, outside the repository.
 * Mutant survivors in the partitions' draws. At a release, which counts the design's bench alone,
-  `line_slice` keeps six (29 of 30 and 15 of 20, release run of `451f678`). Mutants 9 and 91 change
-  the upper entries of a slice's immediate-answer buffer, which holds eight answers. At the top, the
-  eight snoop credits and the two answers that the response merge holds leave at most six answers in a
-  slice, so only the slice's own testbench catches them. Mutant 101 keeps a slice's input buffer out
-  of reset, which shows only after a reset shorter than the eight-cycle minimum, and the slice's
-  testbench catches it with resets of one to three cycles. 95 and 110 are equivalent at the slice's
-  ports, and 105 needs a fifth GO credit, which the contract never gives. With the slice's testbench
-  as an extra bench the slice catches 30 of 30 and 17 of 20 (Mutants with the slice testbench, run
-  record). `epoch_engine` keeps 6 (29 of 30), which the engine's own testbench does not reach either,
-  since a pop never reads the entry being written (Unit testbenches of the engine and the register file, run record).
-* The `hclk` registers reach their clock over 297.1 to 381.8 ps at SS, a spread of 84.7 ps (flat
-  timing in `make signoff` at `451f678`, layout `fence_tracker-20261226-1340`). The earliest and the
-  latest of them are both behind the copy gate, because the tree builder gives that gate one tree over
-  registers strewn along the south and east strips. No target rests on it, and every
-  `hclk` path meets setup and hold in sign-off and in flat timing.
+  `line_slice` keeps five (28 of 30 and 17 of 20, release run at `a50b3d4`). Mutant 1 changes the
+  default read of the set-conflict buffer's pick, which is used only when nothing is offered, so it
+  is equivalent at the slice's ports. Mutants 9 and 91 change the upper entries of a slice's
+  immediate-answer buffer, which holds eight answers; at the top the eight snoop credits and the two
+  answers that the response merge holds leave at most six answers in a slice, so only the slice's own
+  testbench catches them. Mutant 100 keeps a slice's input buffer out of reset, which shows only after
+  a reset shorter than the eight-cycle minimum, and the slice's testbench catches it with resets of
+  one to three cycles. Mutant 104 clears the GO queue's fourth entry when a push meets a pop of a full
+  queue, which needs a fifth GO credit that the contract never gives. With the slice's testbench as an
+  extra bench the slice catches 29 of 30 and 19 of 20. `epoch_engine` keeps 6 (29 of 30), which the
+  engine's own testbench does not reach either, since a pop never reads the entry being written
+  (Unit testbenches of the engine and the register file, run record).
 
 ## Tools
 
