@@ -107,13 +107,13 @@ reason = "the counter snapshot is held stable while the acknowledge is high, and
 [[crossing]]
 scheme = "reset"
 from = ["hresetn"]
-to = ["u_hclk_reset.held", "u_hclk_reset.meta", "u_core_hclk_reset.u_sync.q", "u_core_hclk_reset.u_sync.meta"]
+to = ["u_hclk_reset.held", "u_hclk_reset.meta", "u_core_hclk_reset.u_sync.meta"]
 modes = ["func"]
 reason = "hresetn is asserted asynchronously and released through its own two-flop synchronizer in hclk, and enters core_clk through a two-flop synchronizer without a clear, which clears the core's copy of ERR_MASK while the hclk reset lasts"
 
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-to = ["u_core_reset.held", "u_core_reset.meta", "u_hclk_core_reset.u_sync.q", "u_hclk_core_reset.u_sync.meta"]
+to = ["u_core_reset.held", "u_core_reset.meta", "u_hclk_core_reset.u_sync.meta"]
 modes = ["func"]
 reason = "core_rst_n is asserted asynchronously and released through a two-flop synchronizer in core_clk, and enters hclk through a two-flop synchronizer without a clear, which samples both its fall and its rise for the register file"
