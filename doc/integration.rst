@@ -408,12 +408,22 @@ The results and the checksums of the views that were read are in the run record 
 What is not signed off and why
 ------------------------------
 
-Release 1.0 was judged on the layouts ``line_slice-20261226-1141``, ``epoch_engine-20261226-1141``,
-``fence_tracker-20261226-1340`` and ``fence_tracker_rev2-20261226-1340``. Both partitions give SIGNOFF
-PASS, also in their release runs. Both tops give SIGNOFF OPEN, with every item passed but the static
-drop (``ir``), and each top's release run fails on that item alone, because a release run fails every
-open item. The block is therefore not signed off in full. The open items are also listed in the
-README, Open items.
+The port and crossing fixes were judged on the layouts ``line_slice-20261227-1211``,
+``epoch_engine-20261227-1035`` and ``fence_tracker_rev2-20261227-1427``; the base revision's layout of
+these fixes is not yet built (README, Status). Both partitions give SIGNOFF PASS, also in their
+release runs. The tops' items that stay open are the static drop
+(``ir``) and the clock arrival of the scan-out register of chain 0 (``clocks``), both below. The
+block is therefore not signed off in full. The open items are also listed in the README, Open items.
+
+Clock arrival of the scan-out register
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The scan stitch orders each chain of the top by clock-gate groups from west to east, and on both
+tops chain 0 ends on ``u_register_file.u_core_regs.snapshot_occupancy[8]``, behind the snapshot's
+clock gate. ``scan_out[0]`` makes it a port register, and its clock arrives 83.8 ps from the mean of
+the port registers at SS and 63.6 ps at TT, against 62.5 ps (second revision's sign-off). No path
+to ``scan_out[0]`` misses its budget. The fix is to start and end each chain in a group on the plain
+tree, which needs a new layout of both tops from placement.
 
 Static drop at the top
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -183,7 +183,42 @@ that follows such an ending stayed at 68 violations from its fourth iteration to
    [INFO DRT-0199]   Number of violations = 68.
    Error: eco_hold.tcl, 297 eco_hold: 68 routing violations after the incremental route
 
-The repair now takes up the net of such a pin and tries the incremental route again, up to four
-times, before it routes every net (commit ``e76dd9d``). The second revision's repair met no such pin,
-so the change does not touch its path. The base revision was routed again from its global route with
-the change.
+A first change took the pin's name from the router's message and its net up for a second
+incremental route (commit ``e76dd9d``). The base revision was routed again from its global route with
+it, and the repair stopped the same way, because the message that reaches the script is only
+``DRT-1231``, without the pin:
+
+.. code-block:: text
+
+   eco: incremental route stopped: DRT-1231
+   eco: incremental route ended with DRT-1231, every net routed again
+
+The repair now takes up the nets of every cell within 1 um of a new or moved cell after such a stop
+and runs the incremental route once more, before it routes every net. The second revision's repair
+met no such stop, so neither change touches its path, and its layout is the one that the repair
+builds now. The base revision is being routed again from its global route with the change.
+
+Second revision sign-off
+------------------------
+
+The first sign-off run on ``fence_tracker_rev2-20261227-1427`` failed ``crossings`` on two endpoints
+that the lists named wrongly, the second stage of each sampled reset synchronizer, which does not
+take the pin:
+
+.. code-block:: text
+
+   fail reset/hresetn: u_core_hclk_reset.u_sync.q: matches no crossing that an earlier entry has not taken
+   fail reset/core_rst_n: u_hclk_core_reset.u_sync.q: matches no crossing that an earlier entry has not taken
+
+With the lists corrected, ``signoff run --only crossings`` passed 11 of 11 on the same layout. The
+same run failed ``clocks`` on one port register:
+
+.. code-block:: text
+
+   fail port_skew/func/SS/core_clk: 0.083771 ns (at most 0.0625), u_register_file.u_core_regs.snapshot_occupancy[8]$_DFF_P_/CLK at 0.5332, mean 0.4495; 1 of 183 port registers over
+   fail port_skew/func/TT/core_clk: 0.063574 ns (at most 0.0625), u_register_file.u_core_regs.snapshot_occupancy[8]$_DFF_P_/CLK at 0.4103, mean 0.3467; 1 of 183 port registers over
+
+The scan stitch orders the top's chain 0 by clock-gate groups from west to east, and on both tops it
+ends on that register, behind the snapshot's clock gate, so ``scan_out[0]`` makes it a port register.
+The fix is to start and end each chain in a group on the plain tree, which needs a new layout from
+placement. The item stands in the pending list for both tops.

@@ -246,6 +246,30 @@ if {[llength $added] + [llength $resized] > 0} {
   }
 }
 
+# the nets of cells beside a new or moved cell, for a second incremental route below
+set neighbours {}
+if {[info exists moved] && [llength $moved] > 0} {
+  set reach [ord::microns_to_dbu 1.0]
+  set boxes [lmap inst $moved {$inst getBBox}]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach near $boxes {
+      if {[$box xMax] + $reach >= [$near xMin] && [$box xMin] - $reach <= [$near xMax] &&
+          [$box yMax] + $reach >= [$near yMin] && [$box yMin] - $reach <= [$near yMax]} {
+        foreach iterm [$inst getITerms] {
+          if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+            dict set neighbours [[$iterm getNet] getName] 1
+          }
+        }
+        break
+      }
+    }
+  }
+}
+
 # incremental route of every net whose pins changed or moved; the new cells' nets are found from
 # their pins, because insert_buffer numbers the net names that it is given
 foreach name [dict keys $touched] {
@@ -263,17 +287,16 @@ if {[dict size $touched] > 0} {
   # can leave violations around the new cells. Then every wire is taken up and the whole layout is
   # routed again along the guides
   set routed [expr {![catch {detailed_route -output_drc $reports/eco_hold_drc.rpt -drc_report_iter_step 5 -verbose 1} message]}]
-  # a pin that has no access point belongs to a net that the incremental route was not given, so
-  # that net is taken up as well and the incremental route is tried again
-  for {set retry 0} {!$routed && $retry < 4 && [regexp {Pin (\S+) does not have access point} $message -> pin_name]} {incr retry} {
-    set iterm [$block findITerm $pin_name]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      break
-    }
-    set net [$iterm getNet]
-    puts "eco: [$net getName] taken up for the pin without an access point, incremental route again"
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+  # A new cell can take the access point of a neighbour's pin whose net the route was not given
+  # (DRT-1231 on a flop's scan enable beside a delay cell), so the nets of the cells beside the new
+  # and moved ones are taken up as well and the incremental route is tried once more.
+  if {!$routed && [string match *DRT-1231* $message] && [dict size $neighbours] > 0} {
+    puts "eco: incremental route stopped on DRT-1231, [dict size $neighbours] nets of neighbouring cells taken up as well"
+    foreach name [dict keys $neighbours] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
     }
     set routed [expr {![catch {detailed_route -output_drc $reports/eco_hold_drc.rpt -drc_report_iter_step 5 -verbose 1} message]}]
   }

@@ -21,7 +21,8 @@ and the free north tenth under its routing blockage. The partitions are drawn as
 
 ## Status
 
-The port and crossing fixes are at commit `e76dd9d` for the RTL, constraints and flow scripts (the later commits change documents and records). It carries the fixes of the faults found at the ports after release 1.0
+The port and crossing fixes are at commit `a41af66` for the RTL; the constraints, sign-off lists
+and the tops' routed hold repair changed after it, as the run record says. It carries the fixes of the faults found at the ports after release 1.0
 (Design review, Port and crossing faults, P-1 to P-8), each with a testbench case that failed before
 its fix, and both revisions were built again from synthesis at every level. Sign-off ran in the
 working build, level by level with the targets of `make signoff` (Port and crossing fixes, run
@@ -32,8 +33,8 @@ SIGNOFF PASS, also under the release bars, and the tops' sign-off of this round 
 |---|---|---|
 | `line_slice` | `SIGNOFF PASS`, 28 passed; setup +10.6 ps, hold +2.4 ps; mutants 29 of 30 and 19 of 20 with its own testbench as an extra bench (layout `line_slice-20261227-1211`) | `SIGNOFF PASS`, 29 passed; mutants 28 of 30 and 17 of 20, by the design's bench alone as a release counts them |
 | `epoch_engine` | `SIGNOFF PASS`, 28 passed; setup +11.1 ps, hold +6.1 ps; mutants 29 of 30 and 20 of 20 (layout `epoch_engine-20261227-1035`) | `SIGNOFF PASS`, 29 passed |
-| `fence_tracker` | not ended at this commit; the layout is being routed again after a fix of the routed hold repair (Port and crossing fixes, run record) | not run |
-| `fence_tracker_rev2` | not ended at this commit; layout `fence_tracker_rev2-20261227-1427`, setup +0.011 ns and hold +0.010 ns after the routed repair, 17,999 cells, no routing violation | not run |
+| `fence_tracker` | no layout yet: the routed hold repair stopped twice on a pin without an access point (DRT-1231), and the layout is being routed again with the repair's second incremental route (Port and crossing fixes, run record) | not run |
+| `fence_tracker_rev2` | running at this commit on layout `fence_tracker_rev2-20261227-1427` (setup +0.011 ns and hold +0.010 ns after the routed repair, 17,999 cells, no routing violation); every check ended so far passes but `rebuilt` (the base revision's pin file does not exist yet), `clocks` (the port-register skew below, in the pending list) and `ir` (the tool row) | not run |
 
 The engine's RTL did not change, and its build gave the figures of release 1.0 at every stage
 (setup, hold, cells and area in `runs/runs.csv`); the DEF of release 1.0 was not at hand to compare.
