@@ -34,7 +34,7 @@ SIGNOFF PASS, also under the release bars, and the tops' sign-off of this round 
 | `line_slice` | `SIGNOFF PASS`, 28 passed; setup +10.6 ps, hold +2.4 ps; mutants 29 of 30 and 19 of 20 with its own testbench as an extra bench (layout `line_slice-20261227-1211`) | `SIGNOFF PASS`, 29 passed; mutants 28 of 30 and 17 of 20, by the design's bench alone as a release counts them |
 | `epoch_engine` | `SIGNOFF PASS`, 28 passed; setup +11.1 ps, hold +6.1 ps; mutants 29 of 30 and 20 of 20 (layout `epoch_engine-20261227-1035`) | `SIGNOFF PASS`, 29 passed |
 | `fence_tracker` | no layout yet: the routed hold repair stopped twice on a pin without an access point (DRT-1231), and the layout is being routed again with the repair's second incremental route (Port and crossing fixes, run record) | not run |
-| `fence_tracker_rev2` | running at this commit on layout `fence_tracker_rev2-20261227-1427` (setup +0.011 ns and hold +0.010 ns after the routed repair, 17,999 cells, no routing violation); every check ended so far passes but `rebuilt` (the base revision's pin file does not exist yet), `clocks` (the port-register skew below, in the pending list) and `ir` (the tool row) | not run |
+| `fence_tracker_rev2` | `SIGNOFF FAIL`, 26 passed, on layout `fence_tracker_rev2-20261227-1427`; setup +10.6 ps at SS, hold +10.0 ps at FF, `gatesim` 24 of 24, mutants 30 of 30 and 20 of 20, DRC and LVS passed, outline 77,675 um2. Open: `ir` (5.06% and 4.93%, the tool row) and `clocks` (the scan-out register of chain 0, 83.8 ps from the mean clock arrival against 62.5 ps, in the pending list). Failed: `rebuilt`, because the base revision's pin file did not exist yet, and `levels`, because the partitions' release reports predate the last steering commits | not run |
 
 The engine's RTL did not change, and its build gave the figures of release 1.0 at every stage
 (setup, hold, cells and area in `runs/runs.csv`); the DEF of release 1.0 was not at hand to compare.
@@ -49,7 +49,10 @@ The project's own checks:
 | Floorplan and layout (`make check-final-LEVEL`) | PASS on both partitions, 0 failures (utilization 54.3% and 55.4%, SLVT 16.2% of 30,944 and 11.0% of 42,005 cells, scan chains) |
 | Scan shift through every chain (`make scan-shift-LEVEL`) | PASS on both partitions (3,655 and 5,425 bits) |
 | Four-state reset simulation (`make four-state`) | PASS |
-| Tops' checks, flat timing and the drop stand-in | not ended at this commit |
+| Floorplan and layout, second revision (`scripts/check_floorplan.py` run directly, since `make check-final-fence_tracker_rev2` would route it again after the repair change) | PASS, 0 failures: channels of 10.80 um and 2.14 to 2.18 um, SLVT 7.9% of 17,999 cells, the ceded strip |
+| Scan shift, second revision (`make scan-shift-fence_tracker_rev2`) | PASS, 1,715 bits |
+| Top static drop standing in for sign-off's, second revision (`make top-ir-fence_tracker_rev2`) | PASS, 1.06% on VDD and VSS against 2.0% |
+| Base revision's checks and flat timing | not run: no layout yet |
 
 RTL freeze is declared at commit "Partitions register their reset at the port, since placement showed
 rst_n fan-out paths 134 ps short in the engine" (`1f98410`). Changes after freeze, each with its
