@@ -222,3 +222,36 @@ The scan stitch orders the top's chain 0 by clock-gate groups from west to east,
 ends on that register, behind the snapshot's clock gate, so ``scan_out[0]`` makes it a port register.
 The fix is to start and end each chain in a group on the plain tree, which needs a new layout from
 placement. The item stands in the pending list for both tops.
+
+The second revision's full sign-off with the corrected lists gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Result
+   * - verdict
+     - ``SIGNOFF FAIL``, 26 passed; failed ``rebuilt`` and ``levels``; open ``ir`` and ``clocks``
+   * - setup, hold
+     - +10.6 ps at SS, +10.0 ps at FF (+20.6 ps at SS)
+   * - ``gatesim``, ``mutants``
+     - 24 of 24; 30 of 30 and 20 of 20 (one equivalent in each draw)
+   * - ``drc``, ``lvs``, ``crossings``
+     - passed (11 of 11 crossings)
+   * - ``ir``
+     - 5.06% on VDD at ``u_slice2``, 4.93% on VSS at ``u_slice0`` (the tool row, as in release 1.0)
+   * - ``clocks``
+     - open on the scan-out register above, 83.8 ps at SS and 63.6 ps at TT against 62.5 ps
+   * - ``rebuilt``
+     - failed to run: ``there is no file build/fence_tracker/pins.csv``, which the base revision's
+       routed layout writes
+   * - ``levels``
+     - failed: the partitions' release reports were made at ``a50b3d4``, and their benches take
+       ``rtl/ftr_steer.sv``, which changed after it
+
+The partitions' release runs were started again at the last RTL. ``make scan-shift-fence_tracker_rev2``
+passed (1,715 bits), ``make top-ir-fence_tracker_rev2`` read 1.06% on VDD and on VSS against 2.0%,
+and ``scripts/check_floorplan.py`` on the routed layout passed with 0 failures (channels of 10.80 um
+and 2.14 to 2.18 um, SLVT 7.9% of 17,999 cells). The floorplan check was run directly, because
+``make check-final-fence_tracker_rev2`` would route the layout again after the change of the repair
+script, which does not touch its path.
