@@ -21,26 +21,28 @@ and the free north tenth under its routing blockage. The partitions are drawn as
 
 ## Status
 
-The port and crossing fixes are at commit `a41af66` for the RTL; the constraints, sign-off lists
-and the tops' routed hold repair changed after it, as the run record says. It carries the fixes of the faults found at the ports after release 1.0
-(Design review, Port and crossing faults, P-1 to P-8), each with a testbench case that failed before
-its fix, and both revisions were built again from synthesis at every level. Sign-off ran in the
-working build, level by level with the targets of `make signoff` (Port and crossing fixes, run
-record); it was not a clean checkout. The design is **not signed off** in full: both partitions give
-SIGNOFF PASS, also under the release bars, and the tops' sign-off of this round had not ended at this commit.
+Release 1.0 (commit `451f678`) is the last release. The commits after it fix the faults found at the
+ports (Design review, Port and crossing faults, P-1 to P-8), each with a testbench case that failed
+before its fix. Their RTL is that of commit `a41af66`; the sign-off lists, the tops' routed hold
+repair and the four-state script changed after it. Every level was built again from synthesis, and
+sign-off ran in the working build, level by level with the targets of `make signoff` (Port and
+crossing fixes, run record); it was not a clean checkout. The design is **not signed off**: both
+partitions give SIGNOFF PASS, also under the release bars, the second revision gives SIGNOFF FAIL
+with the items below, and the base revision has no routed layout of these fixes yet, so it was not
+judged and no release is declared at them.
 
 | Level | Sign-off | `signoff run --release` |
 |---|---|---|
-| `line_slice` | `SIGNOFF PASS`, 28 passed; setup +10.6 ps, hold +2.4 ps; mutants 29 of 30 and 19 of 20 with its own testbench as an extra bench (layout `line_slice-20261227-1211`) | `SIGNOFF PASS`, 29 passed; mutants 28 of 30 and 17 of 20, by the design's bench alone as a release counts them |
-| `epoch_engine` | `SIGNOFF PASS`, 28 passed; setup +11.1 ps, hold +6.1 ps; mutants 29 of 30 and 20 of 20 (layout `epoch_engine-20261227-1035`) | `SIGNOFF PASS`, 29 passed |
-| `fence_tracker` | no layout yet: the routed hold repair stopped twice on a pin without an access point (DRT-1231), and the layout is being routed again with the repair's second incremental route (Port and crossing fixes, run record) | not run |
-| `fence_tracker_rev2` | `SIGNOFF FAIL`, 26 passed, on layout `fence_tracker_rev2-20261227-1427`; setup +10.6 ps at SS, hold +10.0 ps at FF, `gatesim` 24 of 24, mutants 30 of 30 and 20 of 20, DRC and LVS passed, outline 77,675 um2. Open: `ir` (5.06% and 4.93%, the tool row) and `clocks` (the scan-out register of chain 0, 83.8 ps from the mean clock arrival against 62.5 ps, in the pending list). Failed: `rebuilt`, because the base revision's pin file did not exist yet, and `levels`, because the partitions' release reports predate the last steering commits | not run |
+| `line_slice` | `SIGNOFF PASS`, 28 passed; setup +10.6 ps, hold +2.4 ps; mutants 29 of 30 and 19 of 20 with its own testbench as an extra bench (layout `line_slice-20261227-1211`) | `SIGNOFF PASS`, 29 passed, at the last RTL; mutants 28 of 30 and 17 of 20, by the design's bench alone as a release counts them |
+| `epoch_engine` | `SIGNOFF PASS`, 28 passed; setup +11.1 ps, hold +6.1 ps; mutants 29 of 30 and 20 of 20 (layout `epoch_engine-20261227-1035`) | `SIGNOFF PASS`, 29 passed, at the last RTL |
+| `fence_tracker` | not run: no routed layout. The routed hold repair of run `fence_tracker-20261227-1427` (detailed route -0.034 ns, 65 delay cells) left the same 68 routing violations after its incremental route, a second incremental route over the nets of 1,351 neighbouring cells and the route of every net, 44 of them against the supply rails (Port and crossing fixes, run record) | not run |
+| `fence_tracker_rev2` | `SIGNOFF FAIL`, 26 passed, on layout `fence_tracker_rev2-20261227-1427`; setup +10.6 ps at SS, hold +10.0 ps at FF, `gatesim` 24 of 24, mutants 30 of 30 and 20 of 20, DRC and LVS passed, outline 77,675 um2. Open: `ir` (5.06% and 4.93%, the tool row) and `clocks` (the scan-out register of chain 0, 83.8 ps from the mean clock arrival against 62.5 ps, in the pending list). Failed: `rebuilt`, because the base revision's pin file does not exist, and `levels`, because the partitions' release reports then predated the last steering commits; `--only levels` passed 2 of 2 after the partitions' release runs at the last RTL | not run |
 
 The engine's RTL did not change, and its build gave the figures of release 1.0 at every stage
 (setup, hold, cells and area in `runs/runs.csv`); the DEF of release 1.0 was not at hand to compare.
-The partitions' sign-off ran at `a50b3d4`. The later commits change the top's steering only in timing
-structure (Port and crossing fixes, run record), the tops' routed hold repair, the four-state
-script and documents.
+The partitions' sign-off in the table ran at `a50b3d4`, and their release runs at the last RTL; the
+commits between change the top's steering only in timing structure (Port and crossing fixes, run
+record), the tops' routed hold repair, the four-state script and documents.
 
 The project's own checks:
 
@@ -52,7 +54,7 @@ The project's own checks:
 | Floorplan and layout, second revision (`scripts/check_floorplan.py` run directly, since `make check-final-fence_tracker_rev2` would route it again after the repair change) | PASS, 0 failures: channels of 10.80 um and 2.14 to 2.18 um, SLVT 7.9% of 17,999 cells, the ceded strip |
 | Scan shift, second revision (`make scan-shift-fence_tracker_rev2`) | PASS, 1,715 bits |
 | Top static drop standing in for sign-off's, second revision (`make top-ir-fence_tracker_rev2`) | PASS, 1.06% on VDD and VSS against 2.0% |
-| Base revision's checks and flat timing | not run: no layout yet |
+| Base revision's checks, flat timing of both revisions, `make check-floorplan-faults` | not run: no base layout |
 
 RTL freeze is declared at commit "Partitions register their reset at the port, since placement showed
 rst_n fan-out paths 134 ps short in the engine" (`1f98410`). Changes after freeze, each with its
@@ -76,8 +78,8 @@ Outlines (cells and macros over the core, from the routed DEF):
 |---|---|---|---|
 | `line_slice` | 249.102 x 52.920 | 52.7% at floorplan (the outline is held, so it lies above the 52% target), 54.3% routed | 13,182 of at most 13,260 |
 | `epoch_engine` | 56.484 x 218.160 | 54% planned, 55.4% routed | 12,322 of at most 12,330 |
-| `fence_tracker` | 332.586 x 259.740, with a north reserve of 26.19 | 86.7% at floorplan (own cells and partitions) | 86,386 of at most 86,390 |
-| `fence_tracker_rev2` | 332.586 x 233.550 | 86.7% at floorplan (own cells and partitions) | 77,675 of at most 77,676 (its own goal) |
+| `fence_tracker` | 332.586 x 259.740, with a north reserve of 26.19 | 86.7% at floorplan (own cells and partitions); no routed layout of these fixes | 86,386 of at most 86,390 |
+| `fence_tracker_rev2` | 332.586 x 233.550 | 86.7% at floorplan, 87.6% routed (own cells and partitions) | 77,675 of at most 77,676 (its own goal) |
 
 Figures name the run that made them (rows of `runs/runs.csv`, records in `runs/`). The SRAM and
 register-file macros have one typical Liberty view, which the flow and sign-off use at SS, TT and FF
@@ -91,15 +93,17 @@ notes that comes from them.
 | GO rate | at least 99% | 99.40% or more over seeds 1 to 30 | the same sweep; 99.49% at seed 1 in sign-off |
 | Plain write, west to east | at most 7 cycles | 4 at every seed | `+test=latency` at seeds 1 to 30 in the same sweep |
 | Snoop miss, east to east | at most 6 cycles | 5 at every seed | the same |
-| Setup, every mode and corner, routed (estimate) | met | partitions +0.0106 and +0.0111 ns in sign-off; tops not yet judged | partitions' sign-off at `a50b3d4`, layouts `line_slice-20261227-1211` and `epoch_engine-20261227-1035` |
-| Hold, every mode and corner, routed (estimate) | met | partitions +0.0024 and +0.0061 ns at FF in sign-off | the same |
+| Setup, every mode and corner, routed (estimate) | met | partitions +0.0106 and +0.0111 ns; second revision +0.0106 ns at SS; base revision not judged | sign-off, layouts `line_slice-20261227-1211`, `epoch_engine-20261227-1035` and `fence_tracker_rev2-20261227-1427` |
+| Hold, every mode and corner, routed (estimate) | met | partitions +0.0024 and +0.0061 ns at FF; second revision +0.0100 ns at FF | the same |
 | Utilization | 52% slices, 54% engine | slice 52.7% at floorplan (outline held at its goal), 54.3% routed; engine 54.0% and 55.4% | `make check-final-LEVEL`, the same layouts |
-| SLVT share of cells | at most 35% | 16.2% and 11.0% in the partitions | `make check-final-LEVEL`, the same layouts |
-| Static IR drop (estimate, from the typical power) | 1.0% each partition, 2.0% top | 0.431% slice, 0.523% engine | partitions' sign-off, the same layouts |
+| Channel between partitions | at most 12 um | 10.80 um (west), 2.14 to 2.18 um (between slices), routed | `scripts/check_floorplan.py` on layout `fence_tracker_rev2-20261227-1427` |
+| SLVT share of cells | at most 35% | 16.2% and 11.0% in the partitions, 7.9% of the second revision's 17,999 cells | `make check-final-LEVEL` and the same script, the same layouts |
+| Static IR drop (estimate, from the typical power) | 1.0% each partition, 2.0% top | 0.431% slice, 0.523% engine; second revision 5.06% and 4.93% by sign-off's solver (a fault of the tool), 1.06% by `make top-ir-fence_tracker_rev2` | sign-off and that check, the same layouts |
 | Coverage, lines and branches | at least 90% | 100% of lines and branches at every level | sign-off's `coverage` |
-| Mutants caught (bars 85% of all, 70% of control) | every level | `line_slice` 29 and 19 of 30 and 20 with its own testbench as an extra bench, 28 and 17 by the design's bench alone (what a release counts), `epoch_engine` 29 and 20 | partitions' sign-off and release runs at `a50b3d4` |
-| Scan chains | 12 | 12 stitched; the partitions' chains shift on their final netlists (3,655 and 5,425 bits) | `make scan-shift-LEVEL` on the partitions' sign-off netlists |
+| Mutants caught (bars 85% of all, 70% of control) | every level | `line_slice` 29 and 19 of 30 and 20 with its own testbench as an extra bench, 28 and 17 by the design's bench alone (what a release counts), `epoch_engine` 29 and 20, `fence_tracker` 30 and 20 | partitions' sign-off and release runs, the second revision's sign-off (the top's draw) |
+| Scan chains | 12 | 12 stitched; every chain shifts on the final netlists of the partitions and the second revision (3,655, 5,425 and 1,715 bits) | `make scan-shift-LEVEL` on sign-off's netlists |
 | Cells, placed total | about 111,000 (estimate) | about 184,000 (4 x 30,944, 42,005, and the second revision's 17,999) | the routed layouts (their `eco` rows in `runs/runs.csv`) |
+| Write and snoop bounds, outline, pins of the second revision | as specified | met in its sign-off (`goals` 6 of 6), outline 77,675 of at most 77,676 um2 | the second revision's sign-off |
 
 Cell counts are estimates in the specification. At the lowest accepted `SNOOP_QUEUE_DEPTH` (8) the
 placed total is still well above 111,000, mainly in the epoch engine (about 42,000 against 19,000)
@@ -110,10 +114,17 @@ cut or added to move it.
 
 These stay open.
 
-* The tops' sign-off of this round, which had not ended at this commit.
+* The base revision of the port and crossing fixes has no routed layout: its routed hold repair
+  leaves 68 routing violations whichever way it routes (Port and crossing fixes, run record). Its
+  sign-off, the second revision's `rebuilt` check, which reads the base revision's pin file, flat
+  timing of both revisions and the floorplan faults check wait for it.
+* The scan-out register of each top's chain 0 stands behind the snapshot's clock gate, 83.8 ps from
+  the mean clock arrival of the port registers at SS against 62.5 ps (`signoff/pending`). The scan
+  stitch is to start and end each chain in a group on the plain clock tree, which needs a new layout
+  of both tops from placement.
 * The top's static drop with sign-off's solver, a fault of the tool listed in `signoff/pending`
-  (5.05% on VDD and 4.92% on VSS against 2.0% on the layouts of release 1.0), with `make top-ir-TOP`
-  standing in (1.03% and 1.09% there).
+  (5.06% on VDD and 4.93% on VSS against 2.0% on the second revision of these fixes), with `make
+  top-ir-TOP` standing in (1.06% on each rail there).
 * The link run's rate check at seeds 8 and 19 of 30, and its five-writes check at seed 27: nine
   writes held in one set within a round trip stop the in-order input (Link run, full-set phase, and
   Bench seed sweep, run records).
