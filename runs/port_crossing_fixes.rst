@@ -255,3 +255,35 @@ and ``scripts/check_floorplan.py`` on the routed layout passed with 0 failures (
 and 2.14 to 2.18 um, SLVT 7.9% of 17,999 cells). The floorplan check was run directly, because
 ``make check-final-fence_tracker_rev2`` would route the layout again after the change of the repair
 script, which does not touch its path.
+
+Base revision
+-------------
+
+With the second incremental route, the base revision's repair stopped on the same pin, took up the
+nets of 1,351 cells beside its 65 delay cells and routed them again. That route went from 1,183
+violations to 68 in four iterations and stayed there, and the route of every net that followed
+began at 3,429, as before:
+
+.. code-block:: text
+
+   eco: incremental route stopped on DRT-1231, 1351 nets of neighbouring cells taken up as well
+   [INFO DRT-0199]   Number of violations = 1183.
+   [INFO DRT-0199]   Number of violations = 68.
+   eco: incremental route ended with 68 violations, every net routed again
+
+The 68 violations are the same whichever nets are routed: 50 metal spacing, 14 shorts, 3 end-of-line
+keep-outs and one cut spacing, 44 of them between a signal or clock wire and a supply rail on M1 and
+M2, spread over the west channel, the south strip and the east strip. They follow the placement that
+the repair leaves (the new cells, and the cells that the padded legalization moved), not the order of
+routing. The run was stopped there, and the base revision has no routed layout of these fixes. Its
+sign-off, the second revision's ``rebuilt`` check, flat timing and the floorplan faults check were
+not run.
+
+Not done
+--------
+
+* The base revision's layout, sign-off and own checks, above.
+* A new layout of both tops with the scan stitch that starts and ends each chain on the plain tree.
+* The tops' release runs, the hand-off views of this round (``make handoff``) and a clean-checkout
+  ``make signoff``.
+* ``.ci/run`` on these commits.
