@@ -286,4 +286,7 @@ Not done
 * A new layout of both tops with the scan stitch that starts and ends each chain on the plain tree.
 * The tops' release runs, the hand-off views of this round (``make handoff``) and a clean-checkout
   ``make signoff``.
-* ``.ci/run`` on these commits.
+
+``.ci/run`` passed from a clean clone of ``e1441e8`` with an empty HOME (17:07 to 17:21 UTC, beside
+the partitions' sign-off runs), and the partitions' sign-off at that commit gave SIGNOFF PASS, 28
+passed each, with the figures of their runs at ``a50b3d4``.

@@ -40,9 +40,9 @@ judged and no release is declared at them.
 
 The engine's RTL did not change, and its build gave the figures of release 1.0 at every stage
 (setup, hold, cells and area in `runs/runs.csv`); the DEF of release 1.0 was not at hand to compare.
-The partitions' sign-off in the table ran at `a50b3d4`, and their release runs at the last RTL; the
-commits between change the top's steering only in timing structure (Port and crossing fixes, run
-record), the tops' routed hold repair, the four-state script and documents.
+The partitions' sign-off in the table ran at `e1441e8` (their first runs at `a50b3d4` gave the same
+figures), and their release runs at the last RTL. `.ci/run` passed from a clean clone of `e1441e8`
+with an empty HOME, in about 15 minutes beside the partitions' sign-off.
 
 The project's own checks:
 
