@@ -278,9 +278,13 @@ Scan
 Synthesis maps every flop to ``DFFHQN``, and before global placement each is rebuilt as the ``SDFH``
 of the same drive and threshold with its scan enable on ``scan_en``. After global placement the scan
 flops of a partition are split by position into its two chains, and the top's flops by clock into
-chain 0 (``core_clk``) and chain 1 (``hclk``). Each chain snakes through bands of 40 rows. ``SDFH`` has
-only an inverted output, so every link inverts. A chain never ends on a synchronizer's first stage:
-where one would be last, it trades places with the flop before it. The reset synchronizers of the top
+chain 0 (``core_clk``) and chain 1 (``hclk``). Each chain snakes through bands of 40 rows. At the top,
+the flops behind one clock gate are linked together and the groups follow one another from west to
+east, because a link between two branches of the tree carries their skew into its hold check. The
+first and last flops of a top chain are port registers, so they are taken from the plain clock tree
+(the one nearest each end of the chain), where the clock arrives near the mean of the port
+registers. ``SDFH`` has only an inverted output, so every link inverts. A chain never ends on a
+synchronizer's first stage: where one would be last, it trades places with the flop before it. The reset synchronizers of the top
 keep their asynchronous flops, which have no scan twin, so they are not on a chain, and ``test_mode``
 bypasses them.
 

@@ -58,6 +58,12 @@ proc hold_misses {} {
 }
 
 remove_fillers
+# the incremental global route takes the routing layers and resources of the global route stage.
+# Without them, one repair's detailed route left 68 violations that no pass cleared, each on a clock
+# net (non-default rule, routed from M4 up), 44 of them against the rails on M1 and M2
+set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment M2 $::env(ROUTE_ADJUST_M2)
+set_global_routing_layer_adjustment M3-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_ADJUST)
 global_route -start_incremental
 set dbu [$tech getDbUnitsPerMicron]
 set touched {}
@@ -230,9 +236,9 @@ if {[llength $added] + [llength $resized] > 0} {
   foreach inst $moved {
     $inst setPlacementStatus PLACED
   }
-  # a site free on each side of a new cell, since a delay cell abutting a flop once took the access
-  # points of the flop's D pin (DRT-1231)
-  set_placement_padding -instances [get_cells [lmap inst $moved {$inst getName}]] -left 1 -right 1
+  # two sites free on each side of a new cell, since a delay cell abutting a flop once took the
+  # access points of the flop's D pin, and one a site away those of a flop's scan enable (DRT-1231)
+  set_placement_padding -instances [get_cells [lmap inst $moved {$inst getName}]] -left 2 -right 2
   detailed_placement
   foreach inst $held {
     $inst setPlacementStatus PLACED
@@ -328,6 +334,8 @@ if {[dict size $touched] > 0} {
     set violations [regexp -all -line {^\s*violation type:} [read $channel]]
     close $channel
     if {$violations > 0} {
+      # the layout as the route left it, for a look at the violations in the layout viewer
+      write_db $::env(BUILD_DIR)/eco_hold_failed.odb
       error "eco_hold: $violations routing violations after the incremental route"
     }
   }

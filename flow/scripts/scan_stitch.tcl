@@ -67,6 +67,28 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       lappend keyed [list [expr {$sum / [llength $entries]}] $entries]
     }
     set ordered [concat {*}[lmap group [lsort -real -index 0 $keyed] {lindex $group 1}]]
+
+    # chain ends
+    # the first and the last flop of a chain are port registers (of scan_in and scan_out), whose
+    # clock arrival sign-off holds near the mean of the level's port registers, while a clock
+    # gate's branch arrives later. So the chain starts on the flop on the plain tree nearest its
+    # start and ends on the one nearest its end, other than a synchronizer's first stage.
+    set plain {}
+    for {set index 0} {$index < [llength $ordered]} {incr index} {
+      set inst [lindex $ordered $index 2]
+      set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+      if {($driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]])
+          && ![regexp {u_\w*sync[./]meta} [$inst getName]]} {
+        lappend plain $index
+      }
+    }
+    if {[llength $plain] < 2} {
+      error "scan chain $chain: fewer than two flops on the plain clock tree of $domain for its ends"
+    }
+    set first [lindex $plain 0]
+    set last [lindex $plain end]
+    set ordered [concat [list [lindex $ordered $first]] \
+      [lreplace [lreplace $ordered $last $last] $first $first] [list [lindex $ordered $last]]]
   }
 
   # a synchronizer's first stage may go anywhere in a chain but at its end, where scan_out would
