@@ -411,6 +411,8 @@ four-state:
 # its dut is not a sign-off top, so it is built and judged here. The clock gate is taken from the
 # gate-level models, because Verilator can't read the kit's latch primitive. Lines that start with
 # '- ' are Verilator's own, printed after $finish, and are left out when the last line is read.
+# Functions are not split, because Verilator splits the bench's long initial block and then loses a
+# fork's handle between the parts (the C++ compile fails).
 UNIT_REGS_DIR := build/unit_regs
 UNIT_REGS_BENCH ?= tb/unit/fence_tracker_regs_tb.sv
 UNIT_REGS_FILES := rtl/ftr_pkg.sv rtl/sync_2ff.sv rtl/reset_sync.sv rtl/sampled_reset_sync.sv rtl/clock_gate.sv rtl/ftr_handshake.sv \
@@ -421,7 +423,7 @@ unit-regs:
 	rm -rf $(UNIT_REGS_DIR)
 	mkdir -p $(UNIT_REGS_DIR)
 	awk '/^module ICGx1_ASAP7_75t_R /,/^endmodule/' scripts/scan_cells.v > $(UNIT_REGS_DIR)/icg.v
-	verilator --binary -j 2 --timescale 1ns/1ps -Wno-fatal --top-module fence_tracker_regs_tb \
+	verilator --binary -j 2 --timescale 1ns/1ps -Wno-fatal --output-split-cfuncs 0 --top-module fence_tracker_regs_tb \
 	  --Mdir $(UNIT_REGS_DIR)/obj -o bench $(UNIT_REGS_DIR)/icg.v $(UNIT_REGS_FILES) $(UNIT_REGS_BENCH) \
 	  > $(UNIT_REGS_DIR)/build.log 2>&1 || { tail -n 20 $(UNIT_REGS_DIR)/build.log; exit 1; }
 	$(UNIT_REGS_DIR)/obj/bench > $(UNIT_REGS_DIR)/run.log 2>&1 || { cat $(UNIT_REGS_DIR)/run.log; exit 1; }
@@ -430,6 +432,83 @@ unit-regs:
 	    [ "$$(grep -v '^- ' $(UNIT_REGS_DIR)/run.log | tail -n 1)" != "BENCH PASS" ]; then \
 	  echo "unit-regs: FAIL"; exit 1; fi
 	@echo "unit-regs: PASS"
+
+# the same testbench with a model of the synchronizer whose first stage takes a changing input one
+# edge late at random, so that bits which cross together can resolve a cycle apart. Each seed gives
+# every synchronizer a stream of its own. A seed passes with one BENCH PASS line, no BENCH FAIL line
+# and at least one late edge, so that a model that never acts fails too.
+UNIT_SYNC_DIR := build/unit_regs_sync
+UNIT_SYNC_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16
+UNIT_SYNC_FILES := $(filter-out rtl/sync_2ff.sv,$(UNIT_REGS_FILES)) tb/models/sync_2ff_late.sv
+
+.PHONY: unit-regs-sync
+unit-regs-sync:
+	rm -rf $(UNIT_SYNC_DIR)
+	mkdir -p $(UNIT_SYNC_DIR)
+	awk '/^module ICGx1_ASAP7_75t_R /,/^endmodule/' scripts/scan_cells.v > $(UNIT_SYNC_DIR)/icg.v
+	verilator --binary -j 2 --timescale 1ns/1ps -Wno-fatal --output-split-cfuncs 0 --top-module fence_tracker_regs_tb \
+	  --Mdir $(UNIT_SYNC_DIR)/obj -o bench $(UNIT_SYNC_DIR)/icg.v $(UNIT_SYNC_FILES) $(UNIT_REGS_BENCH) \
+	  > $(UNIT_SYNC_DIR)/build.log 2>&1 || { tail -n 20 $(UNIT_SYNC_DIR)/build.log; exit 1; }
+	@failed=0; \
+	for seed in $(UNIT_SYNC_SEEDS); do \
+	  log=$(UNIT_SYNC_DIR)/run_$$seed.log; \
+	  $(UNIT_SYNC_DIR)/obj/bench +sync_seed=$$seed > $$log 2>&1 || echo "exit status $$?" >> $$log; \
+	  late=$$(awk '/^sync_2ff / {n += $$3} END {print n + 0}' $$log); \
+	  if grep -q 'BENCH FAIL' $$log || [ "$$(grep -c '^BENCH PASS$$' $$log)" != 1 ] || [ $$late = 0 ]; then \
+	    result=FAIL; failed=1; else result=PASS; fi; \
+	  echo "seed $$seed: $$result, $$late late edges, $$(grep -m 1 '^FIGURE mask' $$log || echo 'no mask figure')"; \
+	  grep -m 10 'BENCH FAIL' $$log || true; \
+	done; \
+	if [ $$failed != 0 ]; then echo "unit-regs-sync: FAIL"; exit 1; fi
+	@echo "unit-regs-sync: PASS"
+
+# the top-level testbench with the same model, on the error and reset crossing cases. It is built
+# without C++ optimization, so that the build takes about a minute, since these runs are short.
+BENCH_SYNC_DIR := build/bench_sync
+BENCH_SYNC_RUNS ?= $(foreach seed,1 2 3 4 5 6 7 8,+test=errors+sync_seed=$(seed)) +test=resets_handshakes+seed=3+sync_seed=1
+BENCH_SYNC_FILES = $(filter-out rtl/sync_2ff.sv,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')) \
+  models/fakeram7_128x64.v models/fakeregfile_128x64.v models/fakeregfile_64x64.v tb/models/sync_2ff_late.sv tb/fence_tracker_tb.sv
+
+.PHONY: bench-sync
+bench-sync:
+	rm -rf $(BENCH_SYNC_DIR)
+	mkdir -p $(BENCH_SYNC_DIR)
+	awk '/^module ICGx1_ASAP7_75t_R /,/^endmodule/' scripts/scan_cells.v > $(BENCH_SYNC_DIR)/icg.v
+	verilator --binary -j 2 --timescale 1ns/1ps -Wno-fatal --top-module fence_tracker_tb \
+	  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+	  --Mdir $(BENCH_SYNC_DIR)/obj -o bench $(BENCH_SYNC_DIR)/icg.v $(BENCH_SYNC_FILES) \
+	  > $(BENCH_SYNC_DIR)/build.log 2>&1 || { tail -n 20 $(BENCH_SYNC_DIR)/build.log; exit 1; }
+	@failed=0; \
+	for run in $(BENCH_SYNC_RUNS); do \
+	  plusargs=$$(echo "$$run" | sed 's/+/ +/g; s/^ //'); log=$(BENCH_SYNC_DIR)/$$(echo "$$run" | sed 's/^+//' | tr -c 'a-z0-9_\n' '_').log; \
+	  $(BENCH_SYNC_DIR)/obj/bench $$plusargs > $$log 2>&1 || echo "exit status $$?" >> $$log; \
+	  late=$$(awk '/^sync_2ff / {n += $$3} END {print n + 0}' $$log); \
+	  if grep -q 'BENCH FAIL' $$log || [ "$$(grep -c '^BENCH PASS$$' $$log)" != 1 ] || [ $$late = 0 ]; then \
+	    result=FAIL; failed=1; else result=PASS; fi; \
+	  echo "$$plusargs: $$result, $$late late edges$$(grep -m 1 '^mask rewrites' $$log | sed 's/^/, /')"; \
+	  grep -m 10 'BENCH FAIL' $$log || true; \
+	done; \
+	if [ $$failed != 0 ]; then echo "bench-sync: FAIL"; exit 1; fi
+	@echo "bench-sync: PASS"
+
+# the steering's own testbench, with the flag bits of the top
+UNIT_STEER_DIR := build/unit_steer
+UNIT_STEER_FILES := rtl/ftr_pkg.sv rtl/clock_gate.sv rtl/ftr_steer.sv rtl/ftr_flag_order.sv tb/unit/ftr_steer_tb.sv
+
+.PHONY: unit-steer
+unit-steer:
+	rm -rf $(UNIT_STEER_DIR)
+	mkdir -p $(UNIT_STEER_DIR)
+	awk '/^module ICGx1_ASAP7_75t_R /,/^endmodule/' scripts/scan_cells.v > $(UNIT_STEER_DIR)/icg.v
+	verilator --binary -j 2 --timescale 1ns/1ps -Wno-fatal --top-module ftr_steer_tb \
+	  --Mdir $(UNIT_STEER_DIR)/obj -o bench $(UNIT_STEER_DIR)/icg.v $(UNIT_STEER_FILES) \
+	  > $(UNIT_STEER_DIR)/build.log 2>&1 || { tail -n 20 $(UNIT_STEER_DIR)/build.log; exit 1; }
+	$(UNIT_STEER_DIR)/obj/bench > $(UNIT_STEER_DIR)/run.log 2>&1 || { cat $(UNIT_STEER_DIR)/run.log; exit 1; }
+	@cat $(UNIT_STEER_DIR)/run.log
+	@if grep -q 'BENCH FAIL' $(UNIT_STEER_DIR)/run.log || \
+	    [ "$$(grep -v '^- ' $(UNIT_STEER_DIR)/run.log | tail -n 1)" != "BENCH PASS" ]; then \
+	  echo "unit-steer: FAIL"; exit 1; fi
+	@echo "unit-steer: PASS"
 
 # flat timing across the hierarchy, from the levels' final netlists and parasitics as sign-off wrote them
 flat-timing:
@@ -502,7 +581,7 @@ signoff-check-%:
 	$(MAKE) --no-print-directory $* > build/signoff/$*.log 2>&1
 	@echo PASS > build/signoff/$*.result
 
-ci-function: model-test four-state unit-regs $(addprefix function-,$(DESIGNS))
+ci-function: model-test four-state unit-regs unit-regs-sync bench-sync unit-steer $(addprefix function-,$(DESIGNS))
 
 ci-early: $(addprefix early-,$(DESIGNS))
 

@@ -392,6 +392,56 @@ module fence_tracker_regs_tb;
     start_time = $realtime;
   endtask
 
+  // error outputs, counted low in every core cycle of a watched stretch
+  bit watch_errors = 0;
+  int link_low_cycles = 0;
+  int descriptor_low_cycles = 0;
+
+  always @(negedge core_clk) begin
+    if (watch_errors) begin
+      if (!err_link) begin
+        link_low_cycles++;
+      end
+      if (!err_descriptor) begin
+        descriptor_low_cycles++;
+      end
+    end
+  end
+
+  // ERR_MASK moves between two masks that each leave one link error and one descriptor error
+  // unmasked, while all four of those errors stay set, so both outputs stay high throughout
+  task automatic mask_rewrite();
+    $display("test mask rewrite");
+    pulse_error(5'b11011);
+    write_register(ADDR_ERR_MASK, 32'h09);
+    repeat (12) @(negedge core_clk);
+    check(err_link && err_descriptor, "both outputs high with ERR_MASK 0x09");
+    watch_errors = 1;
+    for (int rewrite = 0; rewrite < 32; rewrite++) begin
+      logic [31:0] mask;
+      int link_before;
+      int descriptor_before;
+      mask = rewrite % 2 == 0 ? 32'h12 : 32'h09;
+      link_before = link_low_cycles;
+      descriptor_before = descriptor_low_cycles;
+      repeat (rewrite % 5) @(negedge core_clk);
+      write_register(ADDR_ERR_MASK, mask);
+      repeat (12) @(negedge core_clk);
+      check(link_low_cycles == link_before && descriptor_low_cycles == descriptor_before,
+            $sformatf("ERR_MASK rewrite %0d to 0x%02h with ERR_STAT 0x1b: err_link low in %0d cycles, err_descriptor in %0d",
+                      rewrite, mask, link_low_cycles - link_before, descriptor_low_cycles - descriptor_before));
+    end
+    watch_errors = 0;
+    $display("FIGURE mask rewrites 32, err_link low in %0d cycles, err_descriptor in %0d",
+             link_low_cycles, descriptor_low_cycles);
+    expect_register(ADDR_ERR_STAT, 32'h1b);
+    write_register(ADDR_ERR_STAT, 32'h1b);
+    write_register(ADDR_ERR_MASK, 32'h00);
+    expect_register(ADDR_ERR_STAT, 32'h00);
+    repeat (8) @(negedge core_clk);
+    check(!err_link && !err_descriptor, "both outputs low after the mask rewrites");
+  endtask
+
   // watchdog
   initial begin
     #400000;
@@ -488,6 +538,8 @@ module fence_tracker_regs_tb;
     expect_register(ADDR_ERR_STAT, 32'h00);
     repeat (4) @(negedge core_clk);
     check(!err_link && !err_descriptor, "full clear drops both outputs");
+
+    mask_rewrite();
 
     // core reset alone: core registers answer ERROR, the rest go on
     $display("test core reset alone");
