@@ -433,9 +433,10 @@ P-9 in the design before them.
        crossed one by one, and a core cycle that sees 5'b00011 drops ``err_link`` for a cycle.
      - medium
      - The mask crosses as one word under a four-phase handshake (Errors).
-     - ``+test=errors``, ``mask_rewrite_keeps_errors``. It failed before the fix only with a
-       synchronizer model that resolves bits a cycle apart, kept outside the repository, since a
-       simulation without delays resolves every bit at one edge.
+     - ``+test=errors``, ``mask_rewrite_keeps_errors``, and the register file's testbench,
+       ``mask_rewrite``, each run with a synchronizer model that takes a changing input one edge
+       late at random (``make bench-sync``, ``make unit-regs-sync``). Without it every bit resolves
+       at one edge and neither case can fail.
    * - P-6
      - Found in the fix of P-5. The core's copy of the mask had no reset and was loaded only by a
        crossing, which can't start before both resets end. After power-up, or during an ``hclk``
@@ -458,8 +459,8 @@ P-9 in the design before them.
        to plain writes to other lines, and an aged flag never entered.
      - medium
      - An aged flag is picked without a credit and takes the slice's next one.
-     - a bench of ``ftr_steer`` alone, outside the repository (no run of the top-level bench makes
-       this credit pattern)
+     - the steering's testbench, ``aged_flag_on_returning_credit`` (``make unit-steer``), since no
+       run of the top-level bench makes this credit pattern
    * - P-9
      - Found by the same review, in the design before P-3. When the credit comes back in the cycle in
        which a plain write to the aged flag's slice waits on ``is_*``, the F-1 rule keeps released

@@ -135,9 +135,10 @@ These stay open.
 * Review row P-9: when a slice's credit comes back in the cycle in which a plain write to that slice
   waits on `is_*`, the skid rule of F-1 keeps released flags out in the next cycle and the write takes
   the credit, so a repeated pattern of that kind holds an aged flag back without limit.
-* The P-5 case (`mask_rewrite_keeps_errors`) failed before its fix only with a synchronizer model
-  kept outside the repository, since a simulation without delays resolves every bit at one edge.
-  The P-8 case runs only in a bench of the steering alone, outside the repository.
+* Sign-off's bench runs can't fail the P-5 and P-8 cases. P-5 fails only with the synchronizer
+  model that resolves a changing input one edge late (`make bench-sync`, `make unit-regs-sync`),
+  and the P-8 credit pattern is made only by the steering's testbench (`make unit-steer`). The three
+  targets run in `ci-function` (Testbench cases of P-5 and P-8, run record).
 * Mutant survivors in the partitions' draws. At a release, which counts the design's bench alone,
   `line_slice` keeps five (28 of 30 and 17 of 20, release run at `a50b3d4`). Mutant 1 changes the
   default read of the set-conflict buffer's pick, which is used only when nothing is offered, so it
@@ -170,7 +171,7 @@ simulation, the four-state reset simulation and the floorplan and layout checks 
 | Command | Result |
 |---|---|
 | `.ci/run` | the continuous-integration test, which runs `make ci` in a clean checkout with an empty HOME |
-| `make ci` | model test, four-state simulation, the register file's testbench, lock, design, bench, coverage and mutants of `line_slice`, `epoch_engine` and `fence_tracker`, `line_slice` through placement with its log and floorplan checks, and `signoff run --early` on those three levels (the second revision has the base revision's RTL and testbench) |
+| `make ci` | model test, four-state simulation, the register file's and the steering's testbenches, the register file's and the top-level testbenches with the late synchronizer model, lock, design, bench, coverage and mutants of `line_slice`, `epoch_engine` and `fence_tracker`, `line_slice` through placement with its log and floorplan checks, and `signoff run --early` on those three levels (the second revision has the base revision's RTL and testbench) |
 | `make signoff` | every level rebuilt to its GDS, the partitions side by side and then both revisions of the top, with the partitions' full `signoff run` beside the tops' builds; then the tops' two runs with the floorplan checks and the four-state simulation, then the checks that read sign-off's netlists, parasitics and power (scan shift, flat timing, the drop stand-in); `build/signoff/summary.txt` holds the outcome (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make release`, `release-run-LEVEL` | `signoff run --release` on every level, or on one, into `build/signoff/release_LEVEL` |
 | `make place`, `make gds-LEVEL` | every level through placement, or one level to its GDS |
@@ -178,6 +179,9 @@ simulation, the four-state reset simulation and the floorplan and layout checks 
 | `make function-LEVEL` | `signoff run` of lock, design, bench, coverage and mutants for one level |
 | `make four-state` | the four-state reset simulation of the RTL in Icarus |
 | `make unit-regs` | the register file's own testbench in Verilator (the partitions' own testbenches run as extra benches of their sign-off) |
+| `make unit-regs-sync` | the register file's testbench with a synchronizer model whose first stage takes a changing input one edge late at random, at 16 seeds (`UNIT_SYNC_SEEDS`) |
+| `make bench-sync` | the top-level testbench with the same model, `+test=errors` at 8 seeds and `+test=resets_handshakes` at one (`BENCH_SYNC_RUNS`) |
+| `make unit-steer` | the steering's own testbench with the top's flag bits, in Verilator |
 | `make scan-shift-LEVEL` | the scan shift simulation through every chain of a level's final netlist |
 | `make flat-timing`, `flat-timing-rev2` | flat timing across the hierarchy from the levels' final netlists and parasitics, for each revision |
 | `make top-ir-TOP` | the top's static drop with each partition's current at its supply vias (`scripts/top_ir.tcl`), standing in for sign-off's check |
