@@ -220,16 +220,24 @@ $(BUILD_DIR)/groute.odb: $(BUILD_DIR)/groute.hash
 DROUTE_SCRIPTS := $(SCRIPTS)/load.tcl $(SCRIPTS)/droute.tcl $(SCRIPTS)/stage_figures.tcl
 DROUTE_VARIABLES := $(ROUTE_VARIABLES) FILL_CELLS
 ifdef ECO_HOLD_BUFFER
-DROUTE_SCRIPTS += $(SCRIPTS)/eco_hold.tcl
+DROUTE_SCRIPTS += $(SCRIPTS)/eco_hold.tcl $(SCRIPTS)/hold_groute.tcl $(SCRIPTS)/hold_droute.tcl
 DROUTE_VARIABLES += ECO_HOLD_BUFFER ECO_PIN_BUFFER ECO_HOLD_MARGIN TYPICAL_LIB_FILES ADDITIONAL_LIBS ECO_PIN_REACH
 endif
 
 $(BUILD_DIR)/droute.hash: $(BUILD_DIR)/groute.odb FORCE
 	$(call stamp,$< $(SDC_FILE) $(DROUTE_SCRIPTS),$(DROUTE_VARIABLES))
 
+# a repair is routed again from a global route of its own, and routed.odb is taken away when a
+# later step fails, so that the stage runs again
 $(BUILD_DIR)/routed.odb: $(BUILD_DIR)/droute.hash
 	$(call openroad,droute)
-	$(if $(ECO_HOLD_BUFFER),$(call openroad,eco_hold))
+ifdef ECO_HOLD_BUFFER
+	rm -f $(BUILD_DIR)/hold_placed.odb $(BUILD_DIR)/hold_groute.odb
+	cd $(BUILD_DIR) && $(OPENROAD) $(SCRIPTS)/eco_hold.tcl 2>&1 | tee $(BUILD_DIR)/logs/eco_hold.log || { rm -f $@; exit 1; }
+	if [ -f $(BUILD_DIR)/hold_placed.odb ]; then \
+	  cd $(BUILD_DIR) && $(OPENROAD) $(SCRIPTS)/hold_groute.tcl 2>&1 | tee $(BUILD_DIR)/logs/hold_groute.log && \
+	  $(OPENROAD) $(SCRIPTS)/hold_droute.tcl 2>&1 | tee $(BUILD_DIR)/logs/hold_droute.log || { rm -f $@; exit 1; }; fi
+endif
 	tail -n +2 $(BUILD_DIR)/reports/droute.csv | sed 's/^[^,]*/$(RUN),$(LEVEL)/' >> runs/runs.csv
 
 # repair on the routed layout

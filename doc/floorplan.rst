@@ -387,13 +387,13 @@ keeps 100 ps, and each buffer or inverter that drives a pin above 95% of the sle
 corner in either mode takes the next larger size. A partition input pin above 95% of its view's limit
 at any corner in either mode gets a ``BUFx4f`` of its own, beside the pin, or halfway along the net where the driver stands more than 60 um away
 (``ECO_PIN_REACH``), since a buffer beside the pin takes the long wire's slow edge at its input. The
-new and resized cells alone are legalized, and the nets on their pins are routed again
-incrementally in the router's own database. A repair that added buffers to a database read back from
-its DEF had left the router with more than 200,000 violations after half a pass, so this step runs
-before the DEF is written. Where the incremental route stops on a pin without access point
-(DRT-1231) or leaves violations, every wire is taken up and the layout is routed again along its
-guides. The second revision's repair had stopped so in three tries with narrower measures
-(Tops after the flag change, run record).
+new and resized cells alone are legalized, with two free sites on each side. Every wire is then taken
+up, and the layout is routed again from a global route of its own with the resources of the global
+route stage (``hold_groute.tcl``) and by the detailed route stage itself (``hold_droute.tcl``), each in
+a session of its own, as in the stages before. The router is never run incrementally on a routed
+layout that it reads back, because it then reports violations at the clock gates' pins in wires that
+its own session passed, and can stop on a pin without an access point (DRT-1231). A violation left
+after the second route stops the stage.
 
 A last repair on the routed layout makes threshold swaps only, which keep every cell's footprint and
 pins. It is judged in func with ``scan_en`` held low, as sign-off judges it. At the top, a path under

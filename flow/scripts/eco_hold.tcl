@@ -58,15 +58,7 @@ proc hold_misses {} {
 }
 
 remove_fillers
-# the incremental global route takes the routing layers and resources of the global route stage.
-# Without them, one repair's detailed route left 68 violations that no pass cleared, each on a clock
-# net (non-default rule, routed from M4 up), 44 of them against the rails on M1 and M2
-set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment M2 $::env(ROUTE_ADJUST_M2)
-set_global_routing_layer_adjustment M3-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_ADJUST)
-global_route -start_incremental
 set dbu [$tech getDbUnitsPerMicron]
-set touched {}
 set added {}
 set before {}
 foreach inst [$block getInsts] {
@@ -209,7 +201,6 @@ foreach inst [$block getInsts] {
         }
       }
       puts [format "slew %.1f ps at %s against %s ps, a buffer %s" $slew $pin_name [dict get $pin_limits $key] $place]
-      dict set touched [[$iterm getNet] getName] 1
       insert_buffer -buffer_cell $::env(ECO_PIN_BUFFER) -net [[$iterm getNet] getName] -load_pins [list $pin_name] \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
         -buffer_name eco_pin_[incr repeaters] -net_name eco_pin_${repeaters}_net
@@ -237,117 +228,29 @@ if {[llength $added] + [llength $resized] > 0} {
     $inst setPlacementStatus PLACED
   }
   # two sites free on each side of a new cell, since a delay cell abutting a flop once took the
-  # access points of the flop's D pin, and one a site away those of a flop's scan enable (DRT-1231)
+  # access points of the flop's D pin (DRT-1231)
   set_placement_padding -instances [get_cells [lmap inst $moved {$inst getName}]] -left 2 -right 2
   detailed_placement
   foreach inst $held {
     $inst setPlacementStatus PLACED
   }
-  foreach inst $moved {
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
-        dict set touched [[$iterm getNet] getName] 1
-      }
-    }
-  }
 }
 
-# the nets of cells beside a new or moved cell, for a second incremental route below
-set neighbours {}
+# route again
+# after a repair the layout is routed again from the global route, in sessions of its own as in the
+# stages before. The router of a session that reads a routed layout back finds violations at the
+# clock gates' pins in wires that its own routing session passed, and an incremental route met them
+# and stopped, so no wire is kept.
 if {[info exists moved] && [llength $moved] > 0} {
-  set reach [ord::microns_to_dbu 1.0]
-  set boxes [lmap inst $moved {$inst getBBox}]
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      continue
-    }
-    set box [$inst getBBox]
-    foreach near $boxes {
-      if {[$box xMax] + $reach >= [$near xMin] && [$box xMin] - $reach <= [$near xMax] &&
-          [$box yMax] + $reach >= [$near yMin] && [$box yMin] - $reach <= [$near yMax]} {
-        foreach iterm [$inst getITerms] {
-          if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
-            dict set neighbours [[$iterm getNet] getName] 1
-          }
-        }
-        break
-      }
+  set taken 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr taken
     }
   }
+  puts "eco: [llength $added] cells added, [llength $resized] drivers resized, $taken wires taken up"
+  write_db $::env(BUILD_DIR)/hold_placed.odb
+} else {
+  puts "eco: no repair"
 }
-
-# incremental route of every net whose pins changed or moved; the new cells' nets are found from
-# their pins, because insert_buffer numbers the net names that it is given
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-global_route -end_incremental
-puts "eco: [llength $added] delay cells, [llength $resized] drivers resized, [dict size $touched] nets rerouted"
-if {[dict size $touched] > 0} {
-  set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
-  # the router can stop on a pin of an untouched net that it rips up in a later pass, because the
-  # incremental route looks for access points only on the nets that it was given (DRT-1231), or it
-  # can leave violations around the new cells. Then every wire is taken up and the whole layout is
-  # routed again along the guides
-  set routed [expr {![catch {detailed_route -output_drc $reports/eco_hold_drc.rpt -drc_report_iter_step 5 -verbose 1} message]}]
-  # A new cell can take the access point of a neighbour's pin whose net the route was not given
-  # (DRT-1231 on a flop's scan enable beside a delay cell), so the nets of the cells beside the new
-  # and moved ones are taken up as well and the incremental route is tried once more.
-  if {!$routed && [string match *DRT-1231* $message] && [dict size $neighbours] > 0} {
-    puts "eco: incremental route stopped on DRT-1231, [dict size $neighbours] nets of neighbouring cells taken up as well"
-    foreach name [dict keys $neighbours] {
-      set net [$block findNet $name]
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    set routed [expr {![catch {detailed_route -output_drc $reports/eco_hold_drc.rpt -drc_report_iter_step 5 -verbose 1} message]}]
-  }
-  if {!$routed && ![string match *DRT-1231* $message]} {
-    error $message
-  }
-  set violations 0
-  if {$routed && [file exists $reports/eco_hold_drc.rpt]} {
-    set channel [open $reports/eco_hold_drc.rpt]
-    set violations [regexp -all -line {^\s*violation type:} [read $channel]]
-    close $channel
-  }
-  if {!$routed || $violations > 0} {
-    puts "eco: incremental route ended with [expr {$routed ? "$violations violations" : "DRT-1231"}], every net routed again"
-    set rerouted 0
-    foreach net [$block getNets] {
-      if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr rerouted
-      }
-    }
-    puts "eco: $rerouted wires taken up"
-    detailed_route -output_drc $reports/eco_hold_drc.rpt -drc_report_iter_step 5 -verbose 1
-  }
-  # the stage's own count of violations is read later from the first route's report, so a
-  # violation here stops the stage
-  if {[file exists $reports/eco_hold_drc.rpt]} {
-    set channel [open $reports/eco_hold_drc.rpt]
-    set violations [regexp -all -line {^\s*violation type:} [read $channel]]
-    close $channel
-    if {$violations > 0} {
-      # the layout as the route left it, for a look at the violations in the layout viewer
-      write_db $::env(BUILD_DIR)/eco_hold_failed.odb
-      error "eco_hold: $violations routing violations after the incremental route"
-    }
-  }
-}
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-# the routed layout again, as the detailed route stage leaves it for the repair that follows
-write_db $::env(BUILD_DIR)/routed.odb
-write_def $::env(BUILD_DIR)/routed.def
-write_verilog $::env(BUILD_DIR)/routed.v
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(BUILD_DIR)/routed.spef

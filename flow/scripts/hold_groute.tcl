@@ -1,0 +1,25 @@
+set load_database $::env(BUILD_DIR)/hold_placed.odb
+source [file join [file dirname [info script]] load.tcl]
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+set reports $::env(BUILD_DIR)/reports
+
+# global route of the repaired layout, with the resources of the global route stage
+set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment M2 $::env(ROUTE_ADJUST_M2)
+set_global_routing_layer_adjustment M3-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_ADJUST)
+pin_access
+global_route -congestion_iterations 100 -allow_congestion \
+  -congestion_report_file $reports/hold_congestion.rpt -verbose
+
+# an overflow stops the stage, since the detailed route would follow it
+if {[file exists $reports/hold_congestion.rpt]} {
+  set channel [open $reports/hold_congestion.rpt]
+  set overflow [regexp -all -line {^\s*violation type:.*congestion} [read $channel]]
+  close $channel
+  if {$overflow > 0} {
+    error "hold_groute: $overflow congested edges"
+  }
+}
+write_db $::env(BUILD_DIR)/hold_groute.odb
