@@ -335,3 +335,19 @@ fence_tracker_rev2-20261227-1427,fence_tracker_rev2,groute,0.000,0.000,0.010,0,1
 fence_tracker-20261227-1427,fence_tracker,groute,0.000,0.000,0.010,0,1900.0,87.6,17941,7,n/a
 fence_tracker_rev2-20261227-1427,fence_tracker_rev2,droute,-0.032,-0.281,-0.011,n/a,1900.0,87.6,17941,7,0
 fence_tracker_rev2-20261227-1427,fence_tracker_rev2,eco,0.011,0.000,0.010,n/a,1904.4,87.6,17999,7,0
+fence_tracker_rev2-20261227-1734,fence_tracker_rev2,place,0.048,0.000,-0.030,n/a,1563.7,87.1,14548,7,n/a
+fence_tracker-20261227-1734,fence_tracker,place,0.048,0.000,-0.030,n/a,1563.7,87.1,14548,7,n/a
+fence_tracker-20261227-1734,fence_tracker,cts,0.015,0.000,0.010,n/a,1874.1,87.5,17663,7,n/a
+fence_tracker_rev2-20261227-1734,fence_tracker_rev2,cts,0.015,0.000,0.010,n/a,1874.1,87.5,17663,7,n/a
+fence_tracker-20261227-1734,fence_tracker,groute,0.014,0.000,0.009,0,1899.3,87.6,17925,7,n/a
+fence_tracker_rev2-20261227-1734,fence_tracker_rev2,groute,0.014,0.000,0.009,0,1899.3,87.6,17925,7,n/a
+fence_tracker-20261227-1855,fence_tracker,droute,-0.010,-0.049,0.004,n/a,1903.9,87.6,17985,7,0
+fence_tracker_rev2-20261227-1855,fence_tracker_rev2,droute,-0.006,-0.021,0.004,n/a,1903.9,87.6,17985,7,0
+line_slice-20261227-1939,line_slice,eco,0.010,0.000,0.002,n/a,3914.8,54.3,30944,4,0
+epoch_engine-20261227-1939,epoch_engine,eco,0.011,0.000,0.006,n/a,5425.5,55.4,42005,4,0
+fence_tracker_rev2-20261227-1941,fence_tracker_rev2,eco,-0.005,-0.016,0.010,n/a,1903.9,87.6,17985,7,0
+fence_tracker-20261227-1941,fence_tracker,eco,-0.005,-0.013,0.010,n/a,1903.9,87.6,17985,7,0
+line_slice-20261227-1950,line_slice,eco,0.010,0.000,0.002,n/a,3914.8,54.3,30944,4,0
+epoch_engine-20261227-1950,epoch_engine,eco,0.011,0.000,0.006,n/a,5425.5,55.4,42005,4,0
+fence_tracker-20261227-1951,fence_tracker,eco,0.012,0.000,0.010,n/a,1903.9,87.6,17985,7,0
+fence_tracker_rev2-20261227-1951,fence_tracker_rev2,eco,0.026,0.000,0.010,n/a,1903.9,87.6,17985,7,0

@@ -151,7 +151,36 @@ if {[info exists ::env(ECO_HOLD_MARGIN)]} {
 # setup
 set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
-repair_timing -setup -match_cell_footprint -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "vt_swap"
+# the kit gives the sizes of some cells one footprint, so the threshold swap can also change the
+# drive (OR4x1 to OR4x2), and the wider cell would overlap its neighbour. Such a cell keeps its size
+# and the threshold that it had, is held from later swaps, and the repair runs again, so that it
+# finds thresholds elsewhere on the path.
+set held {}
+for {set round 1} {$round <= 4} {incr round} {
+  repair_timing -setup -match_cell_footprint -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "vt_swap"
+  set changed 0
+  foreach inst [$block getInsts] {
+    set before [dict get $masters [$inst getName]]
+    set after [[$inst getMaster] getName]
+    if {$after ne $before && [regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $before -> stem] &&
+        ![string match $stem* $after]} {
+      puts "drive change of [$inst getName] from $before to $after taken back"
+      replace_cell [$inst getName] $before
+      set_dont_touch [get_cells [$inst getName]]
+      lappend held [$inst getName]
+      incr changed
+    }
+  }
+  if {$changed == 0} {
+    break
+  }
+}
+if {$changed > 0} {
+  error "eco: the threshold swap still changed a drive after four rounds"
+}
+foreach name $held {
+  unset_dont_touch [get_cells $name]
+}
 
 set swaps [open $::env(BUILD_DIR)/eco_swaps.txt w]
 set count 0
