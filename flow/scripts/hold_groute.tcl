@@ -9,6 +9,22 @@ set reports $::env(BUILD_DIR)/reports
 set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment M2 $::env(ROUTE_ADJUST_M2)
 set_global_routing_layer_adjustment M3-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_ADJUST)
+
+# M2 is kept out of the channels between the slices, which hold no cells, since a net that crossed the
+# die there on M2 (247 um) reached its far end with a 340 ps edge against 320 ps, where the long runs
+# on M4 and M6 stay within it
+set slices [lsort -integer -index 1 [lmap inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || ![string match u_slice* [$inst getName]]} continue
+  set box [$inst getBBox]
+  list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}]]
+for {set index 1} {$index < [llength $slices]} {incr index} {
+  lassign [lindex $slices [expr {$index - 1}]] x_min - x_max y_min
+  lassign [lindex $slices $index] - y_max
+  set region [lmap value [list $x_min $y_min $x_max $y_max] {ord::dbu_to_microns $value}]
+  puts "channel $index: M2 kept out of $region"
+  set_global_routing_region_adjustment $region -layer M2 -adjustment 0.9
+}
 pin_access
 global_route -congestion_iterations 100 -allow_congestion \
   -congestion_report_file $reports/hold_congestion.rpt -verbose
