@@ -273,20 +273,56 @@ began at 3,429, as before:
 
 The 68 violations are the same whichever nets are routed: 50 metal spacing, 14 shorts, 3 end-of-line
 keep-outs and one cut spacing, 44 of them between a signal or clock wire and a supply rail on M1 and
-M2, spread over the west channel, the south strip and the east strip. They follow the placement that
-the repair leaves (the new cells, and the cells that the padded legalization moved), not the order of
-routing. The run was stopped there, and the base revision has no routed layout of these fixes. Its
-sign-off, the second revision's ``rebuilt`` check, flat timing and the floorplan faults check were
-not run.
+M2, spread over the west channel, the south strip and the east strip. The run was stopped there. The
+cause was found in the next round (Routed hold repair, below): the violations are not the repair's,
+since the router reports them on the unchanged routed layout once it reads it back.
 
-Not done
---------
 
-* The base revision's layout, sign-off and own checks, above.
-* A new layout of both tops with the scan stitch that starts and ends each chain on the plain tree.
-* The tops' release runs, the hand-off views of this round (``make handoff``) and a clean-checkout
-  ``make signoff``.
+Routed hold repair
+------------------
 
-``.ci/run`` passed from a clean clone of ``e1441e8`` with an empty HOME (17:07 to 17:21 UTC, beside
-the partitions' sign-off runs), and the partitions' sign-off at that commit gave SIGNOFF PASS, 28
-passed each, with the figures of their runs at ``a50b3d4``.
+Both tops were laid out again from placement with the new scan stitch (``fence_tracker-20261227-1734``
+and ``fence_tracker_rev2-20261227-1734``, from the RTL of ``a41af66``). The first route was clean in
+both, and the hold repair put 58 delay cells ahead of 49 endpoints (23 of them below 0 ps, the worst
+-10.2 ps at ``u_register_file.u_core_regs.snapshot_count[75]`` in func at FF), resized two drivers
+and added two pin buffers. Its incremental route stopped on DRT-1231 at
+``u_register_file.u_ahb_regs.count_copy[13]/SE`` in both tops, as in the round before, although no new
+cell stands beside that flop, and the routes that followed left 87 and 86 violations, again on clock
+nets at the clock gates' pins.
+
+Two runs outside the build then found the cause:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - The base top's clean routed layout read into a new session and routed again with nothing changed
+     - the router stopped on DRT-1231 at ``count_copy[13]/SE`` after reporting 51 violations at 40%
+       of its first pass. The wire of ``clock_tap_west_net`` at the first reported violation is the
+       same in the first route and after the repair, tapered at the pin.
+   * - The same repair placed, every wire taken up, a global route in one session and the detailed
+       route in a second, as the stages before do it
+     - 3,754 violations after the first pass, then 385, 347, 32 and 0
+
+The violations were the router's reading of a routed layout that it reads back, not the repair's.
+The repair now takes every wire up and routes the layout again in two sessions of its own
+(``hold_groute.tcl`` and ``hold_droute.tcl``, commit ``61978d8``), and the route left 0 violations in
+both tops.
+
+The last repair then failed in both tops: ``repair_timing -sequence vt_swap`` with matched footprints
+changed ``_12408_`` from ``OR4x1_ASAP7_75t_SL`` to ``OR4x2_ASAP7_75t_SL``, a wider cell, which
+overlapped a filler when the swaps were written into the DEF (DPL-0033). Such a change is now taken
+back, the cell is held and the swap runs again. The path (``sr_ready`` to
+``u_response_merge.skid_id[3]``) then closed at +12 ps in the base top and +26 ps in the second
+revision, with other thresholds.
+
+Sign-off of those layouts (``fence_tracker-20261227-1951`` and ``fence_tracker_rev2-20261227-1951``)
+passed ``ir`` (2 of 2) in both, so its two ``tool:`` rows were taken out of the pending list, and
+``clocks`` found nothing under the port-skew rows, which were taken out as well. ``electrical`` failed
+in both on one pin: ``net6073``, a link of scan chain 0 from ``u_iw_merge.iw_addr[28]`` in the east
+strip to ``u_retire_merge.rt_domain[0]`` in the west channel, crossed the die on M2 in the channel
+between ``u_slice1`` and ``u_slice2`` (247 um) and reached ``wire3300/A`` with a 340 ps edge at SS
+against 320 ps. It was the only M2 run longer than 150 um; the long runs on M4 (76) and M6 (9) kept
+within the limit. The second global route now keeps M2 out of the three channels between the slices
+(adjustment 0.9), where no cell stands.

@@ -351,3 +351,7 @@ line_slice-20261227-1950,line_slice,eco,0.010,0.000,0.002,n/a,3914.8,54.3,30944,
 epoch_engine-20261227-1950,epoch_engine,eco,0.011,0.000,0.006,n/a,5425.5,55.4,42005,4,0
 fence_tracker-20261227-1951,fence_tracker,eco,0.012,0.000,0.010,n/a,1903.9,87.6,17985,7,0
 fence_tracker_rev2-20261227-1951,fence_tracker_rev2,eco,0.026,0.000,0.010,n/a,1903.9,87.6,17985,7,0
+fence_tracker_rev2-20261227-2017,fence_tracker_rev2,droute,-0.002,-0.002,0.004,n/a,1903.9,87.6,17985,7,0
+fence_tracker_rev2-20261227-2017,fence_tracker_rev2,eco,0.029,0.000,0.010,n/a,1903.9,87.6,17985,7,0
+fence_tracker-20261227-2017,fence_tracker,droute,-0.003,-0.006,0.004,n/a,1903.9,87.6,17985,7,0
+fence_tracker-20261227-2017,fence_tracker,eco,0.014,0.000,0.010,n/a,1903.9,87.6,17985,7,0

@@ -25,12 +25,18 @@ epoch_engine,wire_length_um,272620
 fence_tracker,bench_bank_snoop_go_rate_pct,100
 fence_tracker,bench_bank_snoop_write_rate_pct,100
 fence_tracker,bench_cycles,12339
-fence_tracker,bench_desc_rate_pct,99.92
+fence_tracker,bench_desc_rate_pct,99.96
 fence_tracker,bench_fence8_desc_rate_pct,100
 fence_tracker,bench_flag_blocked_issue_rate_pct,100
 fence_tracker,bench_flag_blocked_write_rate_pct,100
-fence_tracker,bench_flag_issue_cycles,112
-fence_tracker,bench_flag_release_order_wait_cycles,1413
+fence_tracker,bench_flag_issue_cycles,7
+fence_tracker,bench_flag_past_waiting_slice0_flag_cycles,43
+fence_tracker,bench_flag_past_waiting_slice0_write_rate_pct,98
+fence_tracker,bench_flag_past_waiting_slice3_flag_cycles,43
+fence_tracker,bench_flag_past_waiting_slice3_write_rate_pct,98
+fence_tracker,bench_flag_release_cycles_max,51
+fence_tracker,bench_flag_release_cycles_min,49
+fence_tracker,bench_flag_release_order_wait_cycles,44
 fence_tracker,bench_flag_way_wait_128_issue_rate_pct,99.25
 fence_tracker,bench_flag_way_wait_128_other_flag_cycles,43
 fence_tracker,bench_flag_way_wait_128_other_flags,16
@@ -43,24 +49,24 @@ fence_tracker,bench_flag_way_wait_48_issue_rate_pct,97.95
 fence_tracker,bench_flag_way_wait_48_other_flag_cycles,43
 fence_tracker,bench_flag_way_wait_48_other_flags,41
 fence_tracker,bench_flag_way_wait_48_write_rate_pct,97.95
-fence_tracker,bench_go_rate_pct,99.43
+fence_tracker,bench_go_rate_pct,99.49
 fence_tracker,bench_sequential_write_rate_pct,100
 fence_tracker,bench_snoop_latency_cycles,5
 fence_tracker,bench_write_latency_cycles,4
-fence_tracker,bench_write_rate_pct,99.42
-fence_tracker,cell_area_um2,1611.29
+fence_tracker,bench_write_rate_pct,99.46
+fence_tracker,cell_area_um2,1750.4
 fence_tracker,core_area_um2,76457.3
 fence_tracker,die_area_um2,86385.9
-fence_tracker,excepted_endpoints,1120
+fence_tracker,excepted_endpoints,1124
 fence_tracker,exceptions,9
-fence_tracker,hold_slack_ns,0.010078
+fence_tracker,hold_slack_ns,0.010012
 fence_tracker,max_delays_ns,1.25
 fence_tracker,period_ns,1.25
-fence_tracker,power_mw,198.534
-fence_tracker,setup_slack_ns,0.012873
-fence_tracker,synth_cells,7348
-fence_tracker,timed_endpoints,8130
-fence_tracker,wire_length_um,129061
+fence_tracker,power_mw,4.26845
+fence_tracker,setup_slack_ns,0.014027
+fence_tracker,synth_cells,8358
+fence_tracker,timed_endpoints,8186
+fence_tracker,wire_length_um,133989
 fence_tracker_rev2,bench_bank_snoop_go_rate_pct,100
 fence_tracker_rev2,bench_bank_snoop_write_rate_pct,100
 fence_tracker_rev2,bench_cycles,12339
@@ -93,19 +99,19 @@ fence_tracker_rev2,bench_sequential_write_rate_pct,100
 fence_tracker_rev2,bench_snoop_latency_cycles,5
 fence_tracker_rev2,bench_write_latency_cycles,4
 fence_tracker_rev2,bench_write_rate_pct,99.46
-fence_tracker_rev2,cell_area_um2,1750.82
+fence_tracker_rev2,cell_area_um2,1750.4
 fence_tracker_rev2,core_area_um2,76457.3
 fence_tracker_rev2,die_area_um2,77675.5
 fence_tracker_rev2,excepted_endpoints,1124
 fence_tracker_rev2,exceptions,9
-fence_tracker_rev2,hold_slack_ns,0.010016
+fence_tracker_rev2,hold_slack_ns,0.01001
 fence_tracker_rev2,max_delays_ns,1.25
 fence_tracker_rev2,period_ns,1.25
-fence_tracker_rev2,power_mw,199.003
-fence_tracker_rev2,setup_slack_ns,0.010575
+fence_tracker_rev2,power_mw,4.2692
+fence_tracker_rev2,setup_slack_ns,0.026411
 fence_tracker_rev2,synth_cells,8358
 fence_tracker_rev2,timed_endpoints,8186
-fence_tracker_rev2,wire_length_um,133651
+fence_tracker_rev2,wire_length_um,133965
 line_slice,bench_bank_snoop_go_rate_pct,100
 line_slice,bench_bank_snoop_write_rate_pct,100
 line_slice,bench_cycles,12339
