@@ -318,8 +318,11 @@ back, the cell is held and the swap runs again. The path (``sr_ready`` to
 revision, with other thresholds.
 
 Sign-off of those layouts (``fence_tracker-20261227-1951`` and ``fence_tracker_rev2-20261227-1951``)
-passed ``ir`` (2 of 2) in both, so its two ``tool:`` rows were taken out of the pending list, and
-``clocks`` found nothing under the port-skew rows, which were taken out as well. ``electrical`` failed
+found nothing under the port-skew rows in ``clocks``, which were taken out of the pending list. It
+passed ``ir`` at 0.69% and 0.59%, but its ``levels`` check found that no run of the partitions had
+judged their GDS, which the eco stage had written again (same DEF and figures), and the drop check
+then took no partition power. Once the partitions' runs had judged the GDS, ``ir`` read 5.06% and
+4.93% again, as before, so its ``tool:`` rows stand. ``electrical`` failed
 in both on one pin: ``net6073``, a link of scan chain 0 from ``u_iw_merge.iw_addr[28]`` in the east
 strip to ``u_retire_merge.rt_domain[0]`` in the west channel, crossed the die on M2 in the channel
 between ``u_slice1`` and ``u_slice2`` (247 um) and reached ``wire3300/A`` with a 340 ps edge at SS

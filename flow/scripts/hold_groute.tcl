@@ -10,21 +10,42 @@ set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROU
 set_global_routing_layer_adjustment M2 $::env(ROUTE_ADJUST_M2)
 set_global_routing_layer_adjustment M3-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_ADJUST)
 
-# M2 is kept out of the channels between the slices, which hold no cells, since a net that crossed the
-# die there on M2 (247 um) reached its far end with a 340 ps edge against 320 ps, where the long runs
-# on M4 and M6 stay within it
-set slices [lsort -integer -index 1 [lmap inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock] || ![string match u_slice* [$inst getName]]} continue
-  set box [$inst getBBox]
-  list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-}]]
-for {set index 1} {$index < [llength $slices]} {incr index} {
-  lassign [lindex $slices [expr {$index - 1}]] x_min - x_max y_min
-  lassign [lindex $slices $index] - y_max
-  set region [lmap value [list $x_min $y_min $x_max $y_max] {ord::dbu_to_microns $value}]
-  puts "channel $index: M2 kept out of $region"
-  set_global_routing_region_adjustment $region -layer M2 -adjustment 0.9
+# long nets
+# a net that crosses the die runs for more than 200 um beside other long runs, and their coupling
+# took one such edge from 226 ps to 340 ps between two routes of the same path, so every signal net
+# longer than 150 um (half perimeter) takes the clock tree's rule of double spacing
+set spaced [lindex [lsearch -all -inline [lmap rule [$block getNonDefaultRules] {$rule getName}] CTS_NDR*] 0]
+if {$spaced eq ""} {
+  error "hold_groute: no double-spacing rule in the layout"
 }
+set long 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net getNonDefaultRule] ne "NULL"} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  foreach bterm [$net getBTerms] {
+    lassign [$bterm getFirstPinLocation] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $xs] < 2} {
+    continue
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  if {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0] > 150 * [$tech getDbUnitsPerMicron]} {
+    assign_ndr -ndr $spaced -net [$net getName]
+    incr long
+  }
+}
+puts "long nets: $long with $spaced"
 pin_access
 global_route -congestion_iterations 100 -allow_congestion \
   -congestion_report_file $reports/hold_congestion.rpt -verbose
