@@ -390,13 +390,17 @@ at any corner in either mode gets a ``BUFx4f`` of its own, beside the pin, or ha
 new and resized cells alone are legalized, with two free sites on each side. Every wire is then taken
 up, and the layout is routed again from a global route of its own with the resources of the global
 route stage (``hold_groute.tcl``) and by the detailed route stage itself (``hold_droute.tcl``), each in
-a session of its own, as in the stages before. The router is never run incrementally on a routed
+a session of its own, as in the stages before. In that global route every signal net longer than
+150 um (half perimeter) takes the clock tree's double-spacing rule. These are the links that cross
+the die in the channels between the slices, where the coupling of a neighbour on the next track can
+slow a 250 um run on M2 past the slew limit. The router is never run incrementally on a routed
 layout that it reads back, because it then reports violations at the clock gates' pins in wires that
 its own session passed, and can stop on a pin without an access point (DRT-1231). A violation left
 after the second route stops the stage.
 
 A last repair on the routed layout makes threshold swaps only, which keep every cell's footprint and
-pins. It is judged in func with ``scan_en`` held low, as sign-off judges it. At the top, a path under
+pins. The kit gives some sizes of a cell one footprint, so a swap that also changes the drive (OR4x1
+to OR4x2, a wider cell) is taken back, and the cell is held while the repair runs again. It is judged in func with ``scan_en`` held low, as sign-off judges it. At the top, a path under
 the hold margin at FF first has one cell moved to the next slower threshold in each round, where setup
 through that cell keeps 100 ps, and a driver above 95% of the slew limit moves to the next faster one,
 where hold keeps its margin. Setup is repaired after that. The parasitics are read before the

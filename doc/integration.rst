@@ -409,33 +409,24 @@ What is not signed off and why
 ------------------------------
 
 The port and crossing fixes were judged on the layouts ``line_slice-20261227-1211``,
-``epoch_engine-20261227-1035`` and ``fence_tracker_rev2-20261227-1427``; the base revision's layout of
-these fixes is not yet built (README, Status). Both partitions give SIGNOFF PASS, also in their
-release runs. The tops' items that stay open are the static drop
-(``ir``) and the clock arrival of the scan-out register of chain 0 (``clocks``), both below. The
-block is therefore not signed off in full. The open items are also listed in the README, Open items.
-
-Clock arrival of the scan-out register
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The scan stitch orders each chain of the top by clock-gate groups from west to east, and on both
-tops chain 0 ends on ``u_register_file.u_core_regs.snapshot_occupancy[8]``, behind the snapshot's
-clock gate. ``scan_out[0]`` makes it a port register, and its clock arrives 83.8 ps from the mean of
-the port registers at SS and 63.6 ps at TT, against 62.5 ps (second revision's sign-off). No path
-to ``scan_out[0]`` misses its budget. The fix is to start and end each chain in a group on the plain
-tree, which needs a new layout of both tops from placement.
+``epoch_engine-20261227-1035``, ``fence_tracker-20261227-2118`` and
+``fence_tracker_rev2-20261227-2129`` (README, Status). Both partitions give SIGNOFF PASS. Both tops give SIGNOFF OPEN with one item open, the static
+drop (``ir``) below, so the block is not signed off in full. The open items are also listed in the
+README, Open items.
 
 Static drop at the top
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Sign-off's drop check puts the whole power of each partition at one node at the partition's centre,
-and on both tops it reads 5.05% on VDD (at ``u_slice2``) and 4.92% on VSS (at ``u_slice0``) against
+and on both tops it reads 5.06% on VDD (at ``u_slice2``) and 4.93% on VSS (at ``u_slice0``) against
 the top's 2.0%. In the layout a partition's current enters the top's grid through every via between
 the top's M7 straps and the partition's M6 supply pins. The project takes the reading as a fault of
 the tool, and the row stands open in sign-off's pending list with the reason ``tool:``. ``make
 top-ir-TOP`` solves the same grid, resistances and bumps with each partition's current at those vias
-and stands in for the check. It reads 1.03% on VDD and 1.09% on VSS on ``fence_tracker-20261226-1340``
-and on ``fence_tracker_rev2-20261226-1340`` (Top power grid and bumps).
+and stands in for the check. It reads 1.07% on VDD and 1.06% on VSS on ``fence_tracker-20261227-2118`` and on
+``fence_tracker_rev2-20261227-2129`` (Top power grid and bumps). In a run in
+which no run of the partitions has judged their GDS, the check takes no partition power and reads
+about 0.7%, which is not a judgment of the design.
 
 Link run at seeds 8, 19 and 27
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -327,5 +327,61 @@ in both on one pin: ``net6073``, a link of scan chain 0 from ``u_iw_merge.iw_add
 strip to ``u_retire_merge.rt_domain[0]`` in the west channel, crossed the die on M2 in the channel
 between ``u_slice1`` and ``u_slice2`` (247 um) and reached ``wire3300/A`` with a 340 ps edge at SS
 against 320 ps. It was the only M2 run longer than 150 um; the long runs on M4 (76) and M6 (9) kept
-within the limit. The second global route now keeps M2 out of the three channels between the slices
-(adjustment 0.9), where no cell stands.
+within the limit.
+
+A second round (``fence_tracker-20261227-2017`` and ``fence_tracker_rev2-20261227-2017``) cut M2 in
+the three channels between the slices to a tenth for the second global route. It did not move the
+net: sign-off of both layouts failed ``electrical`` on the same pin (339.5 ps at SS) and ``ir`` (5.06%
+and 4.93%, with the rows then out of the pending list), and passed every other check (28 passed,
+``clocks`` included). The net had taken the same path in the first route, where its edge was 226 ps.
+The extracted parasitics show why:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``net6073``
+     - Total capacitance
+     - Coupling
+     - Edge at ``wire3300/A``, SS
+   * - first route
+     - 18.4 fF
+     - 1.6 fF
+     - 225.8 ps
+   * - second route
+     - 25.2 fF
+     - 8.0 fF
+     - 339.5 ps
+
+Downsizing ``wire3300`` to ``BUFx2`` would have taken the edge to 308 ps, and a faster driver only
+to 333 ps. The second global route now gives every signal net longer than 150 um (half perimeter,
+29 nets) the double-spacing rule of the clock tree, in place of the cut (commit ``0c06ac0``).
+
+Tops of this round
+------------------
+
+The second route and the last repair of both tops ran from the scripts of ``0c06ac0`` in a separate
+checkout, on the repair database of run ``-2017``, whose first route and repair are the same at that
+commit: ``hold_groute.tcl``, ``hold_droute.tcl``, ``eco.tcl``, ``scripts/apply_swaps.py``,
+``eco_def.tcl`` and ``eco_apply.tcl`` in the order of the stage's recipe. Their outputs were carried
+into the build with the stage stamps of that commit, and the GDS was written by ``make gds-LEVEL``.
+These are the layouts ``fence_tracker-20261227-2118`` and ``fence_tracker_rev2-20261227-2129``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Route
+     - Last repair
+     - ``wire3300/A`` at SS
+   * - ``fence_tracker-20261227-2118``
+     - 0 violations, setup -6 ps, hold +2 ps
+     - setup +29 ps, hold +10 ps, 48 threshold swaps
+     - 211.7 ps
+   * - ``fence_tracker_rev2-20261227-2129``
+     - 0 violations, setup -4 ps, hold +3 ps
+     - setup +32 ps, hold +10 ps
+     - not read outside sign-off
+
+The floorplan and layout check gave 0 failures on both (SLVT 7.8% and 7.9% of 17,985 cells), and the
+floorplan faults check 21 cases, 0 wrong.
+

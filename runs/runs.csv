@@ -357,3 +357,5 @@ fence_tracker-20261227-2017,fence_tracker,droute,-0.003,-0.006,0.004,n/a,1903.9,
 fence_tracker-20261227-2017,fence_tracker,eco,0.014,0.000,0.010,n/a,1903.9,87.6,17985,7,0
 fence_tracker-20261227-2118,fence_tracker,droute,-0.006,-0.019,0.002,n/a,1903.9,87.6,17985,7,0
 fence_tracker-20261227-2118,fence_tracker,eco,0.029,0.000,0.010,n/a,1903.9,87.6,17985,7,0
+fence_tracker_rev2-20261227-2129,fence_tracker_rev2,droute,-0.004,-0.011,0.003,n/a,1903.9,87.6,17985,7,0
+fence_tracker_rev2-20261227-2129,fence_tracker_rev2,eco,0.032,0.000,0.010,n/a,1903.9,87.6,17985,7,0

@@ -59,14 +59,14 @@ fence_tracker,core_area_um2,76457.3
 fence_tracker,die_area_um2,86385.9
 fence_tracker,excepted_endpoints,1124
 fence_tracker,exceptions,9
-fence_tracker,hold_slack_ns,0.010126
+fence_tracker,hold_slack_ns,0.010005
 fence_tracker,max_delays_ns,1.25
 fence_tracker,period_ns,1.25
-fence_tracker,power_mw,199.009
-fence_tracker,setup_slack_ns,0.014348
+fence_tracker,power_mw,198.998
+fence_tracker,setup_slack_ns,0.024811
 fence_tracker,synth_cells,8358
 fence_tracker,timed_endpoints,8186
-fence_tracker,wire_length_um,134051
+fence_tracker,wire_length_um,134341
 fence_tracker_rev2,bench_bank_snoop_go_rate_pct,100
 fence_tracker_rev2,bench_bank_snoop_write_rate_pct,100
 fence_tracker_rev2,bench_cycles,12339
@@ -104,14 +104,14 @@ fence_tracker_rev2,core_area_um2,76457.3
 fence_tracker_rev2,die_area_um2,77675.5
 fence_tracker_rev2,excepted_endpoints,1124
 fence_tracker_rev2,exceptions,9
-fence_tracker_rev2,hold_slack_ns,0.010044
+fence_tracker_rev2,hold_slack_ns,0.010039
 fence_tracker_rev2,max_delays_ns,1.25
 fence_tracker_rev2,period_ns,1.25
-fence_tracker_rev2,power_mw,199.01
-fence_tracker_rev2,setup_slack_ns,0.028584
+fence_tracker_rev2,power_mw,198.995
+fence_tracker_rev2,setup_slack_ns,0.027447
 fence_tracker_rev2,synth_cells,8358
 fence_tracker_rev2,timed_endpoints,8186
-fence_tracker_rev2,wire_length_um,133986
+fence_tracker_rev2,wire_length_um,134259
 line_slice,bench_bank_snoop_go_rate_pct,100
 line_slice,bench_bank_snoop_write_rate_pct,100
 line_slice,bench_cycles,12339

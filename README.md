@@ -14,7 +14,7 @@ are in `doc/`.
 
 ![fence_tracker routed](runs/fence_tracker_final.png)
 
-The routed base revision of release 1.0 (layout `fence_tracker-20261226-1340`, drawn by
+The routed base revision (layout `fence_tracker-20261227-2118`, drawn by
 `make image-fence_tracker IMAGE_STAGE=final IMAGE_LAYERS=M7`) with the top's M7 routing: the engine on
 the west edge, the four slice lanes, the steering in the west channel, the east strip, the south strip
 and the free north tenth under its routing blockage. The partitions are drawn as their outlines.
@@ -23,38 +23,37 @@ and the free north tenth under its routing blockage. The partitions are drawn as
 
 Release 1.0 (commit `451f678`) is the last release. The commits after it fix the faults found at the
 ports (Design review, Port and crossing faults, P-1 to P-8), each with a testbench case that failed
-before its fix. Their RTL is that of commit `a41af66`; the sign-off lists, the tops' routed hold
-repair and the four-state script changed after it. Every level was built again from synthesis, and
-sign-off ran in the working build, level by level with the targets of `make signoff` (Port and
-crossing fixes, run record); it was not a clean checkout. The design is **not signed off**: both
-partitions give SIGNOFF PASS, also under the release bars, the second revision gives SIGNOFF FAIL
-with the items below, and the base revision has no routed layout of these fixes yet, so it was not
-judged and no release is declared at them.
+before its fix. Their RTL is that of commit `a41af66`; the flow changed after it (the scan stitch's
+chain ends, the tops' routed hold repair and the last repair's threshold swap, commits `0feef81` to
+`0c06ac0`). Every level was built again, and sign-off ran in the working build, level by level with
+the targets of `make signoff`; it was not a clean checkout. The tops' second route and last repair
+ran from the scripts of `0c06ac0` outside `make` and were carried into the build with its stamps
+(Port and crossing fixes, run record, Tops of this round). The design is **not signed off** in full: both partitions give SIGNOFF PASS, and both revisions of the top give SIGNOFF OPEN with 29 checks passed and only the static drop open, a fault of the tool listed in `signoff/pending`. No release is declared at these commits, and the tops' release runs were not run, since an open item fails a release run.
 
 | Level | Sign-off | `signoff run --release` |
 |---|---|---|
-| `line_slice` | `SIGNOFF PASS`, 28 passed; setup +10.6 ps, hold +2.4 ps; mutants 29 of 30 and 19 of 20 with its own testbench as an extra bench (layout `line_slice-20261227-1211`) | `SIGNOFF PASS`, 29 passed, at the last RTL; mutants 28 of 30 and 17 of 20, by the design's bench alone as a release counts them |
-| `epoch_engine` | `SIGNOFF PASS`, 28 passed; setup +11.1 ps, hold +6.1 ps; mutants 29 of 30 and 20 of 20 (layout `epoch_engine-20261227-1035`) | `SIGNOFF PASS`, 29 passed, at the last RTL |
-| `fence_tracker` | not run: no routed layout. The routed hold repair of run `fence_tracker-20261227-1427` (detailed route -0.034 ns, 65 delay cells) left the same 68 routing violations after its incremental route, a second incremental route over the nets of 1,351 neighbouring cells and the route of every net, 44 of them against the supply rails (Port and crossing fixes, run record) | not run |
-| `fence_tracker_rev2` | `SIGNOFF FAIL`, 26 passed, on layout `fence_tracker_rev2-20261227-1427`; setup +10.6 ps at SS, hold +10.0 ps at FF, `gatesim` 24 of 24, mutants 30 of 30 and 20 of 20, DRC and LVS passed, outline 77,675 um2. Open: `ir` (5.06% and 4.93%, the tool row) and `clocks` (the scan-out register of chain 0, 83.8 ps from the mean clock arrival against 62.5 ps, in the pending list). Failed: `rebuilt`, because the base revision's pin file does not exist, and `levels`, because the partitions' release reports then predated the last steering commits; `--only levels` passed 2 of 2 after the partitions' release runs at the last RTL | not run |
+| `line_slice` | `SIGNOFF PASS`, 28 passed; setup +10.6 ps, hold +2.4 ps; mutants 29 of 30 and 19 of 20 with its own testbench as an extra bench (layout `line_slice-20261227-1211`) | `SIGNOFF PASS`, 29 passed, at the last RTL, on the same DEF; mutants 28 of 30 and 17 of 20, by the design's bench alone as a release counts them |
+| `epoch_engine` | `SIGNOFF PASS`, 28 passed; setup +11.1 ps, hold +6.1 ps; mutants 29 of 30 and 20 of 20 (layout `epoch_engine-20261227-1035`) | `SIGNOFF PASS`, 29 passed, at the last RTL, on the same DEF |
+| `fence_tracker` | `SIGNOFF OPEN`, 29 passed, on layout `fence_tracker-20261227-2118`; setup +24.8 ps at SS, hold +10.0 ps at FF, `gatesim` 24 of 24, mutants 30 of 30 and 20 of 20, DRC and LVS passed, `levels` 2 of 2, `goals` 5 of 5. Open: `ir` (5.06% and 4.93%, the tool row) | not run |
+| `fence_tracker_rev2` | `SIGNOFF OPEN`, 29 passed, on layout `fence_tracker_rev2-20261227-2129`; setup +27.4 ps at SS, hold +10.0 ps at FF, `gatesim` 24 of 24, mutants 30 of 30 and 20 of 20, DRC and LVS passed, `rebuilt` and `levels` 2 of 2, `goals` 6 of 6, outline 77,675 um2. Open: `ir` (the tool row) | not run |
 
 The engine's RTL did not change, and its build gave the figures of release 1.0 at every stage
-(setup, hold, cells and area in `runs/runs.csv`); the DEF of release 1.0 was not at hand to compare.
-The partitions' sign-off in the table ran at `e1441e8` (their first runs at `a50b3d4` gave the same
-figures), and their release runs at the last RTL. `.ci/run` passed from a clean clone of `e1441e8`
-with an empty HOME, in about 15 minutes beside the partitions' sign-off.
+(setup, hold, cells and area in `runs/runs.csv`). The partitions' eco stage ran again after a change
+of the eco script that does not touch them, and wrote the same DEF and netlist; their GDS differ only
+in dates, so their sign-off ran again on it (`line_slice` and `epoch_engine` at 21:00 UTC, every
+figure as in their runs at `e1441e8`), and their release runs are those on the earlier GDS.
+`.ci/run` passed from a clean clone of `61978d8` with an empty HOME, in about 16 minutes.
 
 The project's own checks:
 
 | Check | Result |
 |---|---|
-| Floorplan and layout (`make check-final-LEVEL`) | PASS on both partitions, 0 failures (utilization 54.3% and 55.4%, SLVT 16.2% of 30,944 and 11.0% of 42,005 cells, scan chains) |
-| Scan shift through every chain (`make scan-shift-LEVEL`) | PASS on both partitions (3,655 and 5,425 bits) |
-| Four-state reset simulation (`make four-state`) | PASS |
-| Floorplan and layout, second revision (`scripts/check_floorplan.py` run directly, since `make check-final-fence_tracker_rev2` would route it again after the repair change) | PASS, 0 failures: channels of 10.80 um and 2.14 to 2.18 um, SLVT 7.9% of 17,999 cells, the ceded strip |
-| Scan shift, second revision (`make scan-shift-fence_tracker_rev2`) | PASS, 1,715 bits |
-| Top static drop standing in for sign-off's, second revision (`make top-ir-fence_tracker_rev2`) | PASS, 1.06% on VDD and VSS against 2.0% |
-| Base revision's checks, flat timing of both revisions, `make check-floorplan-faults` | not run: no base layout |
+| Floorplan and layout (`make check-final-LEVEL`) | PASS at every level, 0 failures (utilization 54.3% and 55.4% in the partitions, 87.6% at both tops; SLVT 16.2% of 30,944, 11.0% of 42,005, 7.8% and 7.9% of 17,985 cells; channels of 10.80 um and 2.14 to 2.18 um; the second revision's ceded strip) |
+| Floorplan faults (`make check-floorplan-faults`) | PASS, 21 damaged copies of the tops' layouts, each failing its own rule |
+| Scan shift through every chain (`make scan-shift-LEVEL`) | PASS at every level on sign-off's netlists (3,655, 5,425, 1,715 and 1,715 bits) |
+| Four-state reset simulation (`make four-state`) | PASS (in `.ci/run` at `61978d8`) |
+| Top static drop standing in for sign-off's (`make top-ir-TOP`) | PASS on both tops, 1.07% on VDD and 1.06% on VSS against 2.0% |
+| Flat timing across the hierarchy (`make flat-timing`, `make flat-timing-rev2`) | PASS on both revisions: worst setup +11.1 ps at SS, worst hold +6.1 ps at FF, no violation in either mode |
 
 RTL freeze is declared at commit "Partitions register their reset at the port, since placement showed
 rst_n fan-out paths 134 ps short in the engine" (`1f98410`). Changes after freeze, each with its
@@ -78,7 +77,7 @@ Outlines (cells and macros over the core, from the routed DEF):
 |---|---|---|---|
 | `line_slice` | 249.102 x 52.920 | 52.7% at floorplan (the outline is held, so it lies above the 52% target), 54.3% routed | 13,182 of at most 13,260 |
 | `epoch_engine` | 56.484 x 218.160 | 54% planned, 55.4% routed | 12,322 of at most 12,330 |
-| `fence_tracker` | 332.586 x 259.740, with a north reserve of 26.19 | 86.7% at floorplan (own cells and partitions); no routed layout of these fixes | 86,386 of at most 86,390 |
+| `fence_tracker` | 332.586 x 259.740, with a north reserve of 26.19 | 86.7% at floorplan, 87.6% routed (own cells and partitions) | 86,386 of at most 86,390 |
 | `fence_tracker_rev2` | 332.586 x 233.550 | 86.7% at floorplan, 87.6% routed (own cells and partitions) | 77,675 of at most 77,676 (its own goal) |
 
 Figures name the run that made them (rows of `runs/runs.csv`, records in `runs/`). The SRAM and
@@ -93,17 +92,17 @@ notes that comes from them.
 | GO rate | at least 99% | 99.40% or more over seeds 1 to 30 | the same sweep; 99.49% at seed 1 in sign-off |
 | Plain write, west to east | at most 7 cycles | 4 at every seed | `+test=latency` at seeds 1 to 30 in the same sweep |
 | Snoop miss, east to east | at most 6 cycles | 5 at every seed | the same |
-| Setup, every mode and corner, routed (estimate) | met | partitions +0.0106 and +0.0111 ns; second revision +0.0106 ns at SS; base revision not judged | sign-off, layouts `line_slice-20261227-1211`, `epoch_engine-20261227-1035` and `fence_tracker_rev2-20261227-1427` |
-| Hold, every mode and corner, routed (estimate) | met | partitions +0.0024 and +0.0061 ns at FF; second revision +0.0100 ns at FF | the same |
+| Setup, every mode and corner, routed (estimate) | met | partitions +0.0106 and +0.0111 ns; tops +0.0248 and +0.0274 ns at SS; flat across the hierarchy +0.0111 ns | sign-off, layouts `line_slice-20261227-1211`, `epoch_engine-20261227-1035`, `fence_tracker-20261227-2118` and `fence_tracker_rev2-20261227-2129`, and `make flat-timing` |
+| Hold, every mode and corner, routed (estimate) | met | partitions +0.0024 and +0.0061 ns at FF; tops +0.0100 ns at FF; flat +0.0061 ns | the same |
 | Utilization | 52% slices, 54% engine | slice 52.7% at floorplan (outline held at its goal), 54.3% routed; engine 54.0% and 55.4% | `make check-final-LEVEL`, the same layouts |
-| Channel between partitions | at most 12 um | 10.80 um (west), 2.14 to 2.18 um (between slices), routed | `scripts/check_floorplan.py` on layout `fence_tracker_rev2-20261227-1427` |
-| SLVT share of cells | at most 35% | 16.2% and 11.0% in the partitions, 7.9% of the second revision's 17,999 cells | `make check-final-LEVEL` and the same script, the same layouts |
-| Static IR drop (estimate, from the typical power) | 1.0% each partition, 2.0% top | 0.431% slice, 0.523% engine; second revision 5.06% and 4.93% by sign-off's solver (a fault of the tool), 1.06% by `make top-ir-fence_tracker_rev2` | sign-off and that check, the same layouts |
+| Channel between partitions | at most 12 um | 10.80 um (west), 2.14 to 2.18 um (between slices), routed | `make check-final-LEVEL` on both tops |
+| SLVT share of cells | at most 35% | 16.2% and 11.0% in the partitions, 7.8% and 7.9% of the tops' 17,985 cells | `make check-final-LEVEL`, the same layouts |
+| Static IR drop (estimate, from the typical power) | 1.0% each partition, 2.0% top | 0.431% slice, 0.523% engine; tops 5.06% and 4.93% by sign-off's solver (a fault of the tool), 1.07% and 1.06% by `make top-ir-TOP` | sign-off and that check, the same layouts |
 | Coverage, lines and branches | at least 90% | 100% of lines and branches at every level | sign-off's `coverage` |
-| Mutants caught (bars 85% of all, 70% of control) | every level | `line_slice` 29 and 19 of 30 and 20 with its own testbench as an extra bench, 28 and 17 by the design's bench alone (what a release counts), `epoch_engine` 29 and 20, `fence_tracker` 30 and 20 | partitions' sign-off and release runs, the second revision's sign-off (the top's draw) |
-| Scan chains | 12 | 12 stitched; every chain shifts on the final netlists of the partitions and the second revision (3,655, 5,425 and 1,715 bits) | `make scan-shift-LEVEL` on sign-off's netlists |
-| Cells, placed total | about 111,000 (estimate) | about 184,000 (4 x 30,944, 42,005, and the second revision's 17,999) | the routed layouts (their `eco` rows in `runs/runs.csv`) |
-| Write and snoop bounds, outline, pins of the second revision | as specified | met in its sign-off (`goals` 6 of 6), outline 77,675 of at most 77,676 um2 | the second revision's sign-off |
+| Mutants caught (bars 85% of all, 70% of control) | every level | `line_slice` 29 and 19 of 30 and 20 with its own testbench as an extra bench, 28 and 17 by the design's bench alone (what a release counts), `epoch_engine` 29 and 20, `fence_tracker` 30 and 20 | partitions' sign-off and release runs, the tops' sign-off |
+| Scan chains | 12 | 12 stitched; every chain shifts on the final netlists of every level (3,655, 5,425 and 1,715 bits at each top) | `make scan-shift-LEVEL` on sign-off's netlists |
+| Cells, placed total | about 111,000 (estimate) | about 184,000 (4 x 30,944, 42,005 and 17,985) | the routed layouts (their `eco` rows in `runs/runs.csv`) |
+| Write and snoop bounds, outline, pins of the second revision | as specified | met in both tops' sign-off (`goals` 5 of 5 and 6 of 6), outline 77,675 of at most 77,676 um2 | the tops' sign-off |
 
 Cell counts are estimates in the specification. At the lowest accepted `SNOOP_QUEUE_DEPTH` (8) the
 placed total is still well above 111,000, mainly in the epoch engine (about 42,000 against 19,000)
@@ -114,17 +113,9 @@ cut or added to move it.
 
 These stay open.
 
-* The base revision of the port and crossing fixes has no routed layout: its routed hold repair
-  leaves 68 routing violations whichever way it routes (Port and crossing fixes, run record). Its
-  sign-off, the second revision's `rebuilt` check, which reads the base revision's pin file, flat
-  timing of both revisions and the floorplan faults check wait for it.
-* The scan-out register of each top's chain 0 stands behind the snapshot's clock gate, 83.8 ps from
-  the mean clock arrival of the port registers at SS against 62.5 ps (`signoff/pending`). The scan
-  stitch is to start and end each chain in a group on the plain clock tree, which needs a new layout
-  of both tops from placement.
 * The top's static drop with sign-off's solver, a fault of the tool listed in `signoff/pending`
-  (5.06% on VDD and 4.93% on VSS against 2.0% on the second revision of these fixes), with `make
-  top-ir-TOP` standing in (1.06% on each rail there).
+  (5.06% on VDD and 4.93% on VSS against 2.0% on both tops of this round, signoff 1.6d, tried again),
+  with `make top-ir-TOP` standing in (1.07% on VDD and 1.06% on VSS on both).
 * The link run's rate check at seeds 8 and 19 of 30, and its five-writes check at seed 27: nine
   writes held in one set within a round trip stop the in-order input (Link run, full-set phase, and
   Bench seed sweep, run records).
