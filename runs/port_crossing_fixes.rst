@@ -385,3 +385,41 @@ These are the layouts ``fence_tracker-20261227-2118`` and ``fence_tracker_rev2-2
 The floorplan and layout check gave 0 failures on both (SLVT 7.8% and 7.9% of 17,985 cells), and the
 floorplan faults check 21 cases, 0 wrong.
 
+
+Sign-off of this round
+----------------------
+
+``make signoff-run-LEVEL SIGNOFF_FLAGS=--record`` in the working build, the partitions at 20:59 UTC on
+their GDS written again, the tops at about 21:58 and 22:08 UTC:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Figures
+   * - ``line_slice``
+     - SIGNOFF PASS, 28 passed
+     - setup +10.6 ps, hold +2.4 ps, as in its runs at ``e1441e8``
+   * - ``epoch_engine``
+     - SIGNOFF PASS, 28 passed
+     - setup +11.1 ps, hold +6.1 ps, as before
+   * - ``fence_tracker``
+     - SIGNOFF OPEN, 29 passed, open ``ir``
+     - setup +24.8 ps, hold +10.0 ps, ``ir`` 5.06% and 4.93% (tool row), mutants 30 of 30 and 20 of 20
+   * - ``fence_tracker_rev2``
+     - SIGNOFF OPEN, 29 passed, open ``ir``
+     - setup +27.4 ps, hold +10.0 ps, the same ``ir``, mutants 30 of 30 and 20 of 20, ``goals`` 6 of 6
+
+The own checks after them: ``make scan-shift-LEVEL`` passed at every level (3,655, 5,425, 1,715 and
+1,715 bits), ``make flat-timing`` and ``make flat-timing-rev2`` passed (worst setup +11.1 ps at SS,
+worst hold +6.1 ps at FF), ``make top-ir-TOP`` read 1.07% on VDD and 1.06% on VSS on both tops, and
+``make handoff`` with ``make handoff-check`` passed at all four levels.
+
+Not done
+--------
+
+* The tops' release runs, which fail on the open ``ir`` row, and a clean-checkout ``make signoff``
+  of these commits.
+* ``.ci/run`` ran from a clean clone of ``61978d8`` with an empty HOME and passed (about 16 minutes);
+  the commits after it change the tops' flow scripts, which CI does not run, and the documents.
