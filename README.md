@@ -28,7 +28,11 @@ chain ends, the tops' routed hold repair and the last repair's threshold swap, c
 `0c06ac0`). Every level was built again, and sign-off ran in the working build, level by level with
 the targets of `make signoff`; it was not a clean checkout. The tops' second route and last repair
 ran from the scripts of `0c06ac0` outside `make` and were carried into the build with its stamps
-(Port and crossing fixes, run record, Tops of this round). The design is **not signed off** in full: both partitions give SIGNOFF PASS, and both revisions of the top give SIGNOFF OPEN with 29 checks passed and only the static drop open, a fault of the tool listed in `signoff/pending`. No release is declared at these commits, and the tops' release runs were not run, since an open item fails a release run.
+(Port and crossing fixes, run record, Tops of this round). The design is **not signed off** in
+full: both partitions give SIGNOFF PASS, and both revisions of the top give SIGNOFF OPEN with 29
+checks passed and only the static drop open, a fault of the tool listed in `signoff/pending`. No
+release is declared at these commits, and the tops' release runs were not run, since an open item
+fails a release run.
 
 | Level | Sign-off | `signoff run --release` |
 |---|---|---|
@@ -39,9 +43,10 @@ ran from the scripts of `0c06ac0` outside `make` and were carried into the build
 
 The engine's RTL did not change, and its build gave the figures of release 1.0 at every stage
 (setup, hold, cells and area in `runs/runs.csv`). The partitions' eco stage ran again after a change
-of the eco script that does not touch them, and wrote the same DEF and netlist; their GDS differ only
-in dates, so their sign-off ran again on it (`line_slice` and `epoch_engine` at 21:00 UTC, every
-figure as in their runs at `e1441e8`), and their release runs are those on the earlier GDS.
+of the eco script that made no change in them, and gave the same stage figures and the same
+abstract views (the tops' stamps, which hash those views, stayed the same). Their GDS was written
+again, so their sign-off ran again on it (`line_slice` and `epoch_engine` at 21:00 UTC, every figure
+as in their runs at `e1441e8`), and their release runs are those on the earlier GDS.
 `.ci/run` passed from a clean clone of `61978d8` with an empty HOME, in about 16 minutes.
 
 The project's own checks:
