@@ -36,8 +36,8 @@ fails a release run.
 
 | Level | Sign-off | `signoff run --release` |
 |---|---|---|
-| `line_slice` | `SIGNOFF PASS`, 28 passed; setup +10.6 ps, hold +2.4 ps; mutants 29 of 30 and 19 of 20 with its own testbench as an extra bench (layout `line_slice-20261227-1211`) | `SIGNOFF PASS`, 29 passed, at the last RTL, on the same DEF; mutants 28 of 30 and 17 of 20, by the design's bench alone as a release counts them |
-| `epoch_engine` | `SIGNOFF PASS`, 28 passed; setup +11.1 ps, hold +6.1 ps; mutants 29 of 30 and 20 of 20 (layout `epoch_engine-20261227-1035`) | `SIGNOFF PASS`, 29 passed, at the last RTL, on the same DEF |
+| `line_slice` | `SIGNOFF PASS`, 28 passed; setup +10.6 ps, hold +2.4 ps; mutants 29 of 30 and 19 of 20 with its own testbench as an extra bench (layout `line_slice-20261227-1211`) | `SIGNOFF PASS`, 29 passed, at the last RTL, on the earlier GDS of the same layout; mutants 28 of 30 and 17 of 20, by the design's bench alone as a release counts them |
+| `epoch_engine` | `SIGNOFF PASS`, 28 passed; setup +11.1 ps, hold +6.1 ps; mutants 29 of 30 and 20 of 20 (layout `epoch_engine-20261227-1035`) | `SIGNOFF PASS`, 29 passed, at the last RTL, on the earlier GDS of the same layout |
 | `fence_tracker` | `SIGNOFF OPEN`, 29 passed, on layout `fence_tracker-20261227-2118`; setup +24.8 ps at SS, hold +10.0 ps at FF, `gatesim` 24 of 24, mutants 30 of 30 and 20 of 20, DRC and LVS passed, `levels` 2 of 2, `goals` 5 of 5. Open: `ir` (5.06% and 4.93%, the tool row) | not run |
 | `fence_tracker_rev2` | `SIGNOFF OPEN`, 29 passed, on layout `fence_tracker_rev2-20261227-2129`; setup +27.4 ps at SS, hold +10.0 ps at FF, `gatesim` 24 of 24, mutants 30 of 30 and 20 of 20, DRC and LVS passed, `rebuilt` and `levels` 2 of 2, `goals` 6 of 6, outline 77,675 um2. Open: `ir` (the tool row) | not run |
 
