@@ -421,5 +421,5 @@ Not done
 
 * The tops' release runs, which fail on the open ``ir`` row, and a clean-checkout ``make signoff``
   of these commits.
-* ``.ci/run`` ran from a clean clone of ``61978d8`` with an empty HOME and passed (about 16 minutes);
-  the commits after it change the tops' flow scripts, which CI does not run, and the documents.
+``.ci/run`` passed from clean clones of ``61978d8`` (about 16 minutes, beside layout runs) and
+``514fd74`` (about 7 minutes) with an empty HOME.

@@ -47,7 +47,7 @@ of the eco script that made no change in them, and gave the same stage figures a
 abstract views (the tops' stamps, which hash those views, stayed the same). Their GDS was written
 again, so their sign-off ran again on it (`line_slice` and `epoch_engine` at 21:00 UTC, every figure
 as in their runs at `e1441e8`), and their release runs are those on the earlier GDS.
-`.ci/run` passed from a clean clone of `61978d8` with an empty HOME, in about 16 minutes.
+`.ci/run` passed from clean clones of `61978d8` and `514fd74` with an empty HOME (16 and 7 minutes).
 
 The project's own checks:
 
