@@ -552,7 +552,10 @@ the completion of the flag's epoch before it rewrites that line. That completion
 the flag.
 
 A fence completes when its epoch has drained, which includes the GO of every flag of that epoch. A
-fence that closes an epoch with no writes completes as soon as every older epoch of its domain has.
+fence closes its epoch when it leaves the west input register, behind the descriptors taken before it,
+so while a write ahead of it waits for its slice (for example for issued-write credits) the fence waits
+too. A fence that closes an epoch with no writes completes as soon as it has closed it and every older
+epoch of its domain has completed.
 A fence is held at the descriptor input while three epochs of its domain are closed and not yet
 reported, which limits a domain to three outstanding completions.
 
