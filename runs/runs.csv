@@ -359,3 +359,27 @@ fence_tracker-20261227-2118,fence_tracker,droute,-0.006,-0.019,0.002,n/a,1903.9,
 fence_tracker-20261227-2118,fence_tracker,eco,0.029,0.000,0.010,n/a,1903.9,87.6,17985,7,0
 fence_tracker_rev2-20261227-2129,fence_tracker_rev2,droute,-0.004,-0.011,0.003,n/a,1903.9,87.6,17985,7,0
 fence_tracker_rev2-20261227-2129,fence_tracker_rev2,eco,0.032,0.000,0.010,n/a,1903.9,87.6,17985,7,0
+line_slice-20261227-2348,line_slice,synth,n/a,n/a,n/a,n/a,6203.5,n/a,28455,4,n/a
+epoch_engine-20261227-2348,epoch_engine,synth,n/a,n/a,n/a,n/a,5917.4,n/a,38923,4,n/a
+line_slice-20261227-2348,line_slice,place,0.007,0.000,0.000,n/a,3812.4,53.5,30077,4,n/a
+epoch_engine-20261227-2348,epoch_engine,place,0.035,0.000,-0.012,n/a,5285.8,54.2,40852,4,n/a
+line_slice-20261227-2348,line_slice,cts,0.004,0.000,0.010,n/a,3905.9,54.2,30837,4,n/a
+epoch_engine-20261227-2348,epoch_engine,cts,0.023,0.000,0.009,n/a,5420.0,55.4,41933,4,n/a
+line_slice-20261227-2348,line_slice,groute,0.002,0.000,0.000,0,3914.8,54.3,30944,4,n/a
+epoch_engine-20261227-2348,epoch_engine,groute,0.008,0.000,0.010,0,5425.5,55.4,42005,4,n/a
+line_slice-20261227-2348,line_slice,droute,-0.002,-0.002,0.002,n/a,3914.8,54.3,30944,4,0
+line_slice-20261227-2348,line_slice,eco,0.010,0.000,0.002,n/a,3914.8,54.3,30944,4,0
+epoch_engine-20261227-2348,epoch_engine,droute,-0.002,-0.007,0.005,n/a,5425.5,55.4,42005,4,0
+epoch_engine-20261227-2348,epoch_engine,eco,0.011,0.000,0.006,n/a,5425.5,55.4,42005,4,0
+fence_tracker_rev2-20261228-0034,fence_tracker_rev2,synth,n/a,n/a,n/a,n/a,33899.8,n/a,8363,7,n/a
+fence_tracker-20261228-0034,fence_tracker,synth,n/a,n/a,n/a,n/a,33899.8,n/a,8363,7,n/a
+fence_tracker_rev2-20261228-0034,fence_tracker_rev2,place,0.048,0.000,-0.030,n/a,1563.7,87.1,14548,7,n/a
+fence_tracker-20261228-0034,fence_tracker,place,0.048,0.000,-0.030,n/a,1563.7,87.1,14548,7,n/a
+fence_tracker_rev2-20261228-0034,fence_tracker_rev2,cts,0.015,0.000,0.010,n/a,1874.1,87.5,17663,7,n/a
+fence_tracker-20261228-0034,fence_tracker,cts,0.015,0.000,0.010,n/a,1874.1,87.5,17663,7,n/a
+fence_tracker_rev2-20261228-0034,fence_tracker_rev2,groute,0.014,0.000,0.009,0,1899.3,87.6,17925,7,n/a
+fence_tracker-20261228-0034,fence_tracker,groute,0.014,0.000,0.009,0,1899.3,87.6,17925,7,n/a
+fence_tracker_rev2-20261228-0034,fence_tracker_rev2,droute,-0.004,-0.011,0.003,n/a,1903.9,87.6,17985,7,0
+fence_tracker-20261228-0034,fence_tracker,droute,-0.006,-0.019,0.002,n/a,1903.9,87.6,17985,7,0
+fence_tracker_rev2-20261228-0034,fence_tracker_rev2,eco,0.032,0.000,0.010,n/a,1903.9,87.6,17985,7,0
+fence_tracker-20261228-0034,fence_tracker,eco,0.029,0.000,0.010,n/a,1903.9,87.6,17985,7,0
