@@ -408,10 +408,11 @@ The results and the checksums of the views that were read are in the run record 
 What is not signed off and why
 ------------------------------
 
-The port and crossing fixes were judged on the layouts ``line_slice-20261227-1211``,
-``epoch_engine-20261227-1035``, ``fence_tracker-20261227-2118`` and
-``fence_tracker_rev2-20261227-2129`` (README, Status). Both partitions give SIGNOFF PASS. Both tops give SIGNOFF OPEN with one item open, the static
-drop (``ir``) below, so the block is not signed off in full. The open items are also listed in the
+Release 1.1 was judged on the layouts ``line_slice-20261227-2348``,
+``epoch_engine-20261227-2348``, ``fence_tracker-20261228-0034`` and
+``fence_tracker_rev2-20261228-0034`` (README, Status). Both partitions give SIGNOFF PASS. Both tops
+give SIGNOFF OPEN with one item open, the static drop (``ir``) below, so the block is not signed off
+in full. The open items are also listed in the
 README, Open items.
 
 Static drop at the top
@@ -423,8 +424,8 @@ the top's 2.0%. In the layout a partition's current enters the top's grid throug
 the top's M7 straps and the partition's M6 supply pins. The project takes the reading as a fault of
 the tool, and the row stands open in sign-off's pending list with the reason ``tool:``. ``make
 top-ir-TOP`` solves the same grid, resistances and bumps with each partition's current at those vias
-and stands in for the check. It reads 1.07% on VDD and 1.06% on VSS on ``fence_tracker-20261227-2118`` and on
-``fence_tracker_rev2-20261227-2129`` (Top power grid and bumps). In a run in
+and stands in for the check. It reads 1.07% on VDD and 1.06% on VSS on ``fence_tracker-20261228-0034`` and on
+``fence_tracker_rev2-20261228-0034`` (Top power grid and bumps). In a run in
 which no run of the partitions has judged their GDS, the check takes no partition power and reads
 about 0.7%, which is not a judgment of the design.
 

@@ -14,49 +14,47 @@ are in `doc/`.
 
 ![fence_tracker routed](runs/fence_tracker_final.png)
 
-The routed base revision (layout `fence_tracker-20261227-2118`, drawn by
+The routed base revision (layout `fence_tracker-20261228-0034` of release 1.1, drawn by
 `make image-fence_tracker IMAGE_STAGE=final IMAGE_LAYERS=M7`) with the top's M7 routing: the engine on
 the west edge, the four slice lanes, the steering in the west channel, the east strip, the south strip
 and the free north tenth under its routing blockage. The partitions are drawn as their outlines.
 
 ## Status
 
-Release 1.0 (commit `451f678`) is the last release. The commits after it fix the faults found at the
-ports (Design review, Port and crossing faults, P-1 to P-8), each with a testbench case that failed
-before its fix. Their RTL is that of commit `a41af66`; the flow changed after it (the scan stitch's
-chain ends, the tops' routed hold repair and the last repair's threshold swap, commits `0feef81` to
-`0c06ac0`). Every level was built again, and sign-off ran in the working build, level by level with
-the targets of `make signoff`; it was not a clean checkout. The tops' second route and last repair
-ran from the scripts of `0c06ac0` outside `make` and were carried into the build with its stamps
-(Port and crossing fixes, run record, Tops of this round). The design is **not signed off** in
-full: both partitions give SIGNOFF PASS, and both revisions of the top give SIGNOFF OPEN with 29
-checks passed and only the static drop open, a fault of the tool listed in `signoff/pending`. No
-release is declared at these commits, and the tops' release runs were not run, since an open item
-fails a release run.
+Release 1.1 (commit `80fd904`) is the last release, and release 1.0 (commit `451f678`) the one before
+it. Release 1.1 holds the fixes of the faults found at the ports (Design review, Port and crossing
+faults, P-1 to P-8), each with a testbench case that failed before its fix, on the RTL of commit
+`a41af66`, and the flow's changes since release 1.0: the scan stitch's chain ends, the tops' routed
+hold repair and the last repair's threshold swap (commits `0feef81` to `0c06ac0`). `make signoff
+SIGNOFF_FLAGS=--record` rebuilt every level from synthesis in a clean checkout of `80fd904`, with no
+stage run by hand, and the release runs, hand-off and hand-off readback ran in the same checkout
+(Release 1.1 from a clean checkout, run record). The design is **not signed off** in full: both
+partitions give SIGNOFF PASS, and both revisions of the top give SIGNOFF OPEN with 29 checks passed
+and only the static drop open, a fault of the tool listed in `signoff/pending`. An open item fails a
+release run, so the tops' release runs fail on that item alone.
 
 | Level | Sign-off | `signoff run --release` |
 |---|---|---|
-| `line_slice` | `SIGNOFF PASS`, 28 passed; setup +10.6 ps, hold +2.4 ps; mutants 29 of 30 and 19 of 20 with its own testbench as an extra bench (layout `line_slice-20261227-1211`) | `SIGNOFF PASS`, 29 passed, at the last RTL, on the earlier GDS of the same layout; mutants 28 of 30 and 17 of 20, by the design's bench alone as a release counts them |
-| `epoch_engine` | `SIGNOFF PASS`, 28 passed; setup +11.1 ps, hold +6.1 ps; mutants 29 of 30 and 20 of 20 (layout `epoch_engine-20261227-1035`) | `SIGNOFF PASS`, 29 passed, at the last RTL, on the earlier GDS of the same layout |
-| `fence_tracker` | `SIGNOFF OPEN`, 29 passed, on layout `fence_tracker-20261227-2118`; setup +24.8 ps at SS, hold +10.0 ps at FF, `gatesim` 24 of 24, mutants 30 of 30 and 20 of 20, DRC and LVS passed, `levels` 2 of 2, `goals` 5 of 5. Open: `ir` (5.06% and 4.93%, the tool row) | not run |
-| `fence_tracker_rev2` | `SIGNOFF OPEN`, 29 passed, on layout `fence_tracker_rev2-20261227-2129`; setup +27.4 ps at SS, hold +10.0 ps at FF, `gatesim` 24 of 24, mutants 30 of 30 and 20 of 20, DRC and LVS passed, `rebuilt` and `levels` 2 of 2, `goals` 6 of 6, outline 77,675 um2. Open: `ir` (the tool row) | not run |
+| `line_slice` | `SIGNOFF PASS`, 28 passed; setup +10.6 ps, hold +2.4 ps; mutants 29 of 30 and 19 of 20 with its own testbench as an extra bench (layout `line_slice-20261227-2348`) | `SIGNOFF PASS`, 29 passed; mutants 28 of 30 and 17 of 20, by the design's bench alone as a release counts them |
+| `epoch_engine` | `SIGNOFF PASS`, 28 passed; setup +11.1 ps, hold +6.1 ps; mutants 29 of 30 and 20 of 20 (layout `epoch_engine-20261227-2348`) | `SIGNOFF PASS`, 29 passed |
+| `fence_tracker` | `SIGNOFF OPEN`, 29 passed, on layout `fence_tracker-20261228-0034`; setup +24.8 ps at SS, hold +10.0 ps at FF, `gatesim` 24 of 24, mutants 30 of 30 and 20 of 20, DRC and LVS passed, `rebuilt` 1 of 1, `levels` 2 of 2, `goals` 5 of 5. Open: `ir` (5.06% and 4.93%, the tool row) | `SIGNOFF FAIL`, 30 passed, failed only `ir` (the open item); mutants 30 of 30 and 20 of 20 |
+| `fence_tracker_rev2` | `SIGNOFF OPEN`, 29 passed, on layout `fence_tracker_rev2-20261228-0034`; setup +27.4 ps at SS, hold +10.0 ps at FF, `gatesim` 24 of 24, mutants 30 of 30 and 20 of 20, DRC and LVS passed, `rebuilt` 2 of 2, `levels` 2 of 2, `goals` 6 of 6, outline 77,675 um2. Open: `ir` (the tool row) | `SIGNOFF FAIL`, 30 passed, failed only `ir` (the open item); mutants 30 of 30 and 20 of 20 |
 
-The engine's RTL did not change, and its build gave the figures of release 1.0 at every stage
-(setup, hold, cells and area in `runs/runs.csv`). The partitions' eco stage ran again after a change
-of the eco script that made no change in them, and gave the same stage figures and the same
-abstract views (the tops' stamps, which hash those views, stayed the same). Their GDS was written
-again, so their sign-off ran again on it (`line_slice` and `epoch_engine` at 21:00 UTC, every figure
-as in their runs at `e1441e8`), and their release runs are those on the earlier GDS.
-`.ci/run` passed from clean clones of `61978d8` and `514fd74` with an empty HOME (16 and 7 minutes).
+Every stage of the release build has the figures of the layouts signed off before it in the working
+build (`line_slice-20261227-1211`, `epoch_engine-20261227-1035`, `fence_tracker-20261227-2118` and
+`fence_tracker_rev2-20261227-2129`), whose tops were partly built by scripts run outside `make`, and
+the base top's layout picture from the release build is the same, pixel for pixel; the earlier
+files were not on the machine to be compared byte for byte. `.ci/run` passed from a clean clone of
+`80fd904` with an empty HOME (6 minutes).
 
-The project's own checks:
+The project's own checks, in `make signoff` of release 1.1:
 
 | Check | Result |
 |---|---|
 | Floorplan and layout (`make check-final-LEVEL`) | PASS at every level, 0 failures (utilization 54.3% and 55.4% in the partitions, 87.6% at both tops; SLVT 16.2% of 30,944, 11.0% of 42,005, 7.8% and 7.9% of 17,985 cells; channels of 10.80 um and 2.14 to 2.18 um; the second revision's ceded strip) |
 | Floorplan faults (`make check-floorplan-faults`) | PASS, 21 damaged copies of the tops' layouts, each failing its own rule |
 | Scan shift through every chain (`make scan-shift-LEVEL`) | PASS at every level on sign-off's netlists (3,655, 5,425, 1,715 and 1,715 bits) |
-| Four-state reset simulation (`make four-state`) | PASS (in `.ci/run` at `61978d8`) |
+| Four-state reset simulation (`make four-state`) | PASS |
 | Top static drop standing in for sign-off's (`make top-ir-TOP`) | PASS on both tops, 1.07% on VDD and 1.06% on VSS against 2.0% |
 | Flat timing across the hierarchy (`make flat-timing`, `make flat-timing-rev2`) | PASS on both revisions: worst setup +11.1 ps at SS, worst hold +6.1 ps at FF, no violation in either mode |
 
@@ -97,7 +95,7 @@ notes that comes from them.
 | GO rate | at least 99% | 99.40% or more over seeds 1 to 30 | the same sweep; 99.49% at seed 1 in sign-off |
 | Plain write, west to east | at most 7 cycles | 4 at every seed | `+test=latency` at seeds 1 to 30 in the same sweep |
 | Snoop miss, east to east | at most 6 cycles | 5 at every seed | the same |
-| Setup, every mode and corner, routed (estimate) | met | partitions +0.0106 and +0.0111 ns; tops +0.0248 and +0.0274 ns at SS; flat across the hierarchy +0.0111 ns | sign-off, layouts `line_slice-20261227-1211`, `epoch_engine-20261227-1035`, `fence_tracker-20261227-2118` and `fence_tracker_rev2-20261227-2129`, and `make flat-timing` |
+| Setup, every mode and corner, routed (estimate) | met | partitions +0.0106 and +0.0111 ns; tops +0.0248 and +0.0274 ns at SS; flat across the hierarchy +0.0111 ns | sign-off of release 1.1, layouts `line_slice-20261227-2348`, `epoch_engine-20261227-2348`, `fence_tracker-20261228-0034` and `fence_tracker_rev2-20261228-0034`, and `make flat-timing` |
 | Hold, every mode and corner, routed (estimate) | met | partitions +0.0024 and +0.0061 ns at FF; tops +0.0100 ns at FF; flat +0.0061 ns | the same |
 | Utilization | 52% slices, 54% engine | slice 52.7% at floorplan (outline held at its goal), 54.3% routed; engine 54.0% and 55.4% | `make check-final-LEVEL`, the same layouts |
 | Channel between partitions | at most 12 um | 10.80 um (west), 2.14 to 2.18 um (between slices), routed | `make check-final-LEVEL` on both tops |
@@ -119,7 +117,7 @@ cut or added to move it.
 These stay open.
 
 * The top's static drop with sign-off's solver, a fault of the tool listed in `signoff/pending`
-  (5.06% on VDD and 4.93% on VSS against 2.0% on both tops of this round, signoff 1.6d, tried again),
+  (5.06% on VDD and 4.93% on VSS against 2.0% on both tops of release 1.1, signoff 1.6d, tried again),
   with `make top-ir-TOP` standing in (1.07% on VDD and 1.06% on VSS on both).
 * The link run's rate check at seeds 8 and 19 of 30, and its five-writes check at seed 27: nine
   writes held in one set within a round trip stop the in-order input (Link run, full-set phase, and
