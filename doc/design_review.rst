@@ -296,18 +296,21 @@ F-10 was found by the bench's case for L-07.
        flag. Once a slice's release buffer is full the engine's release output waits, the flag queue
        fills and the descriptor input stops.
      - medium
-     - Partly fixed. Only the flags of one domain keep their release order, through a count in
-       each buffered flag of the older released flags of its domain. Any other released flag can
-       enter, from either entry of its slice's buffer (Top logic, Steering), so a flag that can't
-       enter holds back only the flags behind it for its slice. The release output still waits
-       while both buffered flags of a slice can't enter and a third is released for that slice.
-       With flags released to every slice while one flag waits for a way, that third flag comes
-       after a few releases, and the flag queue then fills as before.
+     - Only the flags of one domain keep their release order, through a count in each buffered flag
+       of the older released flags of its domain. Any other released flag can enter, from either
+       entry of its slice's buffer (Top logic, Steering). The engine holds a release credit for each
+       entry of each slice's buffer and passes over the domains whose first flag is for a slice with
+       no credit (Flag queue and release), so flags for a slice whose buffered flags can't enter wait
+       in the flag queue, and the flags for other slices are released past them.
      - ``+test=flags``, ``flags_past_waiting`` (with a flag waiting for a way in slice 0 and then 3,
        and a flag of another domain for that slice and a second flag of the waiting flag's domain for
        the next slice held behind it, 37 of 37 flags of new domains leave within 43 cycles of
-       intake), case (d) (``FIGURE flag_release_order_wait_cycles``, 44 cycles at seed 1), message
-       model (``no_release_order`` fails), pipeline model (``no_pipeline_release`` fails)
+       intake), ``+test=order``, ``flags_past_full_release`` (a flag waits for a way in slice 2 while
+       one flag in 48 descriptors is released for each slice in turn, 42 of 42 flags for the other
+       slices leave within 43 cycles of intake and 14 wait for slice 2), case (d)
+       (``FIGURE flag_release_order_wait_cycles``, 44 cycles at seed 1), the engine's and the
+       steering's testbenches (release credits), message model (``no_release_order`` fails),
+       pipeline model (``no_pipeline_release`` fails)
    * - F-4
      - A domain's flags pass the slices one at a time, one every four cycles, and flags of random
        domains and slices would run at about 0.6 writes a cycle if every descriptor were a flag.
@@ -363,9 +366,9 @@ F-10 was found by the bench's case for L-07.
        domain then takes an intake slot and later a steering slot, and the descriptor rate falls to
        97.95% with one flag in 48 descriptors (99.25% with one in 128) for as long as the wait lasts.
      - medium
-     - None in this revision. The bypass could allow flags in slices of other domains, but the rule
-       lives in the epoch engine, and the partitions keep their signed-off layouts. The rate is stated
-       in the interface.
+     - None in this revision. The bypass could allow flags in slices of other domains, which would
+       change the engine's bypass rules and the protocol models' checks of them. The rate is stated in
+       the interface.
      - ``+test=flags`` case (c)
 
 The review also worked these cases through and found them sound: a flag that skips the queue never

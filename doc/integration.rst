@@ -443,15 +443,16 @@ The row stands in sign-off's pending list, and the run list uses seed 1 (Link ru
 Flag release and bypass
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-One finding of the review of the flag change is not fixed in this revision, because it rests in the
-epoch engine's rules and the partitions keep their signed-off layouts (Design review, Review of the
-flag change). While one domain's flag waits in a slice for a way, no flag can skip the queue (F-10).
-The descriptor rate then falls to 97.95% with one flag in 48 descriptors, and to 99.25% with one in
-128, for as long as the wait lasts.
+The top buffers two released flags for each slice, and the engine releases a flag only while its
+slice has one of its two release credits, which ``fr_done`` gives back. While one domain's flag waits
+in a slice for a way, later flags for that slice stay in the flag queue and the flags for the other
+slices are released past them. The queue holds 64 flags, so a stream that queues more flags for the
+waiting flag's slice than that stops the descriptor input until the way frees.
 
-The top buffers two released flags for each slice. A third flag released for a slice whose two
-buffered flags both wait holds the engine's release output, and every later release, until one of
-them enters.
+One finding of the review of the flag change is not fixed in this revision (Design review, Review of
+the flag change). While one domain's flag waits in a slice for a way, no flag can skip the queue
+(F-10). The descriptor rate then falls to 97.95% with one flag in 48 descriptors, and to 99.25% with
+one in 128, for as long as the wait lasts.
 
 Mutant survivors in the partitions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

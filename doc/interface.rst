@@ -573,19 +573,24 @@ for the bank, and each released flag or plain write to the flag's line that goes
 adds one cycle. Under such a stream with the other GOs returning after 64 cycles, 40 flags took 49
 to 51 cycles (``+test=flags``).
 
-At most one flag of a domain is in the slices at a time, and a slice holds one flag. A flag whose set is
-full waits in its slice for a GO that frees a way. Meanwhile later flags of its domain, and the released
-flags for its slice, wait in the top. Plain writes of every slice, the flags already in other slices and
-the released flags of other domains for other slices go on (Design review, L-07 and F-3). The top
-buffers two released flags for each slice, and a third flag released for a slice whose two buffered
-flags both wait holds every later release until one of them enters. A flag of another domain taken
-meanwhile can't skip the queue, because a flag is in a slice, so it takes a second steering slot later
-and costs the descriptor input about one cycle. With one flag in 48 descriptors the descriptor rate was
-97.95% while a flag waited for a way, and 99.25% with one in 128 (``+test=flags``). It was 98.00% with
-one flag in 48 while a flag waited for a way and two more flags waited in the top, one for the same
-slice and one of the same domain. Because of this rule a domain's flags leave east one every four
-cycles at best, and a descriptor stream whose flags of one domain come faster than that fills the flag
-queue, after which the descriptor input takes one descriptor for each flag that leaves.
+At most one flag of a domain is in the slices at a time, and a slice holds one flag. Because of this
+rule a domain's flags leave east one every four cycles at best, and a descriptor stream whose flags of
+one domain come faster than that fills the flag queue, after which the descriptor input takes one
+descriptor for each flag that leaves.
+
+A flag whose set is full waits in its slice for a GO that frees a way. Meanwhile later flags of its
+domain, and the released flags for its slice, wait in the block. The top buffers two released flags
+for each slice, and further flags for that slice stay in the flag queue, which releases the flags for
+the other slices past them. Plain writes of every slice, the flags already in other slices and the
+flags of other domains for other slices go on (Design review, L-07 and F-3). A flag of another domain
+taken meanwhile can't skip the queue, because a flag is in a slice, so it takes a second steering slot
+later and costs the descriptor input about one cycle. With one flag in 48 descriptors the descriptor
+rate was 97.95% while a flag waited for a way, and 99.25% with one in 128 (``+test=flags``). It was
+98.00% with one flag in 48 while a flag waited for a way and two more flags waited in the top, one for
+the same slice and one of the same domain. With one flag in 48 for each slice in turn while a flag
+waited for a way, the flags for the other three slices left east within 43 cycles of intake, the 14
+flags for the waiting flag's slice stayed in the block, and the descriptor rate was 98.50%
+(``+test=order``).
 
 A snoop and a write to one line
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -733,15 +738,15 @@ RTL and the chains are stitched in the flow.
      - 1, 1, 2, 46, 7, 2, 1
      - valid/ready, intake order, ``is_flag`` marks a flag that skipped the queue
    * - flag releases
-     - ``fr_valid``, ``fr_ready``, ``fr_slice``, ``fr_addr``, ``fr_domain``, ``fr_epoch``
-     - out, in, out, out, out, out
-     - 1, 1, 2, 46, 7, 2
-     - valid/ready
+     - ``fr_valid``, ``fr_slice``, ``fr_addr``, ``fr_domain``, ``fr_epoch``
+     - out
+     - 1, 2, 46, 7, 2
+     - valid for one cycle a flag, always taken, at most two a slice without ``fr_done``
    * - flag status
      - ``fr_done``, ``flag_inside``
      - in, in
-     - 1, 1
-     - from top registers: a released flag entered its slice (pulse), a slice holds a flag
+     - 4, 1
+     - from top registers: a released flag entered slice s (``fr_done[s]``, pulse), a slice holds a flag
    * - retires
      - ``rt_valid``, ``rt_domain``, ``rt_epoch``
      - in
@@ -758,8 +763,7 @@ RTL and the chains are stitched in the flow.
      - 7, 10
      - ``query_state`` registered, as in ``QSTATE[9:0]``
 
-``is_ready`` and ``fr_ready`` may be formed in the top from top registers and ``is_slice`` or
-``fr_slice``.
+``is_ready`` may be formed in the top from top registers and ``is_slice``.
 
 .. list-table:: ``line_slice``
    :header-rows: 1

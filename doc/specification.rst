@@ -242,14 +242,22 @@ completions, and leave on ``fr_*`` with the flag's slice, line, domain and epoch
 leave in intake order, while flags of different domains leave in any order. A flag that waits in one
 domain does not hold the flags of another.
 
+The engine holds two release credits for each slice, one for each entry of that slice's release
+buffer in the top. A flag is picked only while its slice has a credit, and the pick takes it.
+``fr_done[s]`` gives it back once a released flag has entered slice s. Every released flag thus finds
+room in the top, so ``fr_*`` has no ready and is valid for one cycle a flag. A domain whose first flag
+is for a slice with no credit is passed over, and a group's pick whose slice has run out of credits
+is dropped and made again, so flags for a slice whose buffered flags can't enter wait in the queue
+while the flags for other slices are released.
+
 A flag that is free when it is taken skips the queue and leaves on ``is_*`` with ``is_flag`` high,
 in intake order with the plain writes, so that it needs no steering slot of its own. It is free when
 ``head`` equals ``tail`` in its domain and no flag of its domain is in the queue or its push stage.
 So that it can't overtake an earlier flag of its domain further on, it also takes the queue while any
 released flag has not yet entered its slice, while any slice holds a flag (``flag_inside``) and
 while a flag is in the ``is_*`` register or its skid entry. The engine counts a release when the
-queue pops it and uncounts it on ``fr_done``, a pulse from the top when a released flag enters its
-slice. The top raises ``fr_done`` and ``flag_inside`` in the same cycle, the one after the flag
+queue pops it and uncounts it on ``fr_done``, which the top pulses for the slice that a released flag
+has entered. The top raises ``fr_done`` and ``flag_inside`` in the same cycle, the one after the flag
 enters, so the engine's release count and ``flag_inside`` overlap and no flag can skip the queue
 between them.
 
@@ -422,7 +430,8 @@ The top steers plain writes from the engine's ``is_*`` register to the slice giv
 It is formed in the top from top registers and ``is_slice``.
 
 A flag on ``is_*`` (``is_flag`` high) is steered like a plain write, with ``wr_flag`` set. Released
-flags wait in a two-entry release buffer for each slice, filled from ``fr_*``. A released
+flags wait in a two-entry release buffer for each slice, filled from ``fr_*``, which never sends a
+slice more flags than its buffer has room for (Flag queue and release). A released
 flag enters its slice only in a cycle in which no plain write is steered to any slice. At most one
 write thus enters the slices in a cycle, and writes reach the issued-write merge one a cycle, which
 keeps the plain-write latency fixed. New descriptors do not wait for released flags (Design review,
@@ -472,15 +481,12 @@ older than the flag and writes to one line must keep their order (Design review,
 
 A flag in a slice therefore never waits for a flag in another slice, and the issued-write merge takes
 every flag as soon as it reaches its slice's output (Design review, L-07). A flag that waits in its
-slice's set-conflict buffer for a way holds back only the later flags of its domain and the released
-flags for its slice, which wait in the release buffers. Plain writes of every slice, the merge and
-the released flags of other domains for other slices go on (Design review, F-3). Flags of one domain
+slice's set-conflict buffer for a way holds back only the later flags of its domain and the flags for
+its slice, which wait in the release buffer and the flag queue, with the later flags of their domains.
+Plain writes of every slice, the merge and the flags of other domains for other slices go on (Design
+review, F-3). Flags of one domain
 leave east in intake order, because at most one of them is in the slices at a time and they enter in
 release order. Flags of different domains leave in any order.
-
-Each release buffer holds two flags, and the engine's release output is a single register. When
-both flags for a slice can't enter and a third flag is released for that slice, the release output
-waits until one of them enters, and every later release waits behind it.
 
 A domain's flags pass through the slices one at a time. The pick is made one cycle ahead, from
 registers, so the next flag of a domain enters in the second cycle after the merge takes the one

@@ -11,10 +11,9 @@ module epoch_flag_queue
   output logic                                 full,
   output logic [(1<<DOMAIN_W)-1:0]             held,
   output logic                                 releasing,
-  input  logic                                 done,
+  input  logic [3:0]                           done,
   input  logic [(1<<DOMAIN_W)-1:0][EPOCH_W-1:0] head,
   output logic                                 fr_valid,
-  input  logic                                 fr_ready,
   output logic [1:0]                           fr_slice,
   output logic [ADDR_W-1:0]                    fr_addr,
   output logic [DOMAIN_W-1:0]                  fr_domain,
@@ -29,17 +28,22 @@ module epoch_flag_queue
   localparam int GROUP_W = 3;
   localparam int MEMBER_W = DOMAIN_W - GROUP_W;
   localparam int WORD_W = 2 + EPOCH_W + DOMAIN_W + ADDR_W;
+  // each slice's release buffer in the top holds two flags
+  localparam int RELEASE_CREDITS = 2;
+  localparam int RELEASE_CREDIT_W = 2;
 
   // per-domain lists
   logic [DOMAINS-1:0]               list_valid;
   logic [DOMAINS-1:0][ENTRY_W-1:0]  list_head;
   logic [DOMAINS-1:0][ENTRY_W-1:0]  list_tail;
   logic [DOMAINS-1:0][EPOCH_W-1:0]  list_epoch;
+  logic [DOMAINS-1:0][1:0]          list_slice;
 
   // per-entry links, each with the epoch of the entry it points to
   logic [ENTRIES-1:0]               link_valid;
   logic [ENTRIES-1:0][ENTRY_W-1:0]  link;
   logic [ENTRIES-1:0][EPOCH_W-1:0]  link_epoch;
+  logic [ENTRIES-1:0][1:0]          link_slice;
   logic [ENTRIES-1:0]               free;
 
   logic                             stage_valid;
@@ -57,6 +61,8 @@ module epoch_flag_queue
   logic [GROUPS-1:0]                pick_valid;
   logic [GROUPS-1:0][MEMBER_W-1:0]  pick_member;
   logic [GROUPS-1:0][ENTRY_W-1:0]   pick_entry;
+  logic [GROUPS-1:0][1:0]           pick_slice;
+  logic [GROUPS-1:0]                pick_ready;
   logic [GROUPS-1:0]                pick_taken;
   logic                             final_valid;
   logic [GROUP_W-1:0]               final_group;
@@ -70,13 +76,14 @@ module epoch_flag_queue
   logic                             pop_next_valid;
   logic [ENTRY_W-1:0]               pop_next_entry;
   logic [EPOCH_W-1:0]               pop_next_epoch;
+  logic [1:0]                       pop_next_slice;
+
+  logic [3:0][RELEASE_CREDIT_W-1:0] credit;
+  logic [3:0][RELEASE_CREDIT_W-1:0] credit_next;
+  logic [3:0]                       credit_ok;
 
   logic                             read_valid;
-  logic                             read_advance;
   logic [63:0]                      read_data;
-  logic                             fr_skid_valid;
-  logic [WORD_W-1:0]                fr_skid_word;
-  logic                             fr_take;
   logic [3:0]                       released;
   logic [3:0]                       released_next;
 
@@ -154,7 +161,7 @@ module epoch_flag_queue
   end
 
   // flags popped and not yet in a slice: read stage, release output and the top's buffers
-  assign released_next = released + 4'(pop) - 4'(done);
+  assign released_next = released + 4'(pop) - 4'(|done);
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
@@ -179,6 +186,29 @@ module epoch_flag_queue
     .wmask ({64{1'b1}})
   );
 
+  // release credits, one for each entry of a slice's release buffer in the top. A flag takes its
+  // slice's credit when the final pick takes it and gives it back with the top's done for that slice,
+  // so every popped flag finds room in the top and a domain whose first flag is for a slice with no
+  // credit is passed over, while the flags of other slices go on
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      credit_next[s] = credit[s] + RELEASE_CREDIT_W'(done[s]) -
+                       RELEASE_CREDIT_W'(consume && pick_slice[final_group] == 2'(s));
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int s = 0; s < 4; s++) begin
+      if (!rst_n) begin
+        credit[s] <= RELEASE_CREDIT_W'(RELEASE_CREDITS);
+        credit_ok[s] <= 1'b1;
+      end else begin
+        credit[s] <= credit_next[s];
+        credit_ok[s] <= credit_next[s] != '0;
+      end
+    end
+  end
+
   // release pick in groups of domains
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
     logic [GROUP_SIZE-1:0] request;
@@ -187,15 +217,19 @@ module epoch_flag_queue
     logic [MEMBER_W-1:0]   group_index;
     logic [DOMAIN_W-1:0]   group_domain;
 
-    // a domain stays out while its pop is pending, because its list is stale until then
+    // a domain stays out while its pop is pending, because its list is stale until then, and while
+    // its first flag's slice has no release credit
     for (genvar i = 0; i < GROUP_SIZE; i++) begin : g_request
       assign request[i] = list_valid[g*GROUP_SIZE+i] &&
                           list_epoch[g*GROUP_SIZE+i] == head[g*GROUP_SIZE+i] &&
+                          credit_ok[list_slice[g*GROUP_SIZE+i]] &&
                           !(grant_valid && grant_domain == DOMAIN_W'(g*GROUP_SIZE+i));
     end
 
-    // a group picks again only after its pick was taken, to keep the final choice off this path
-    assign load = !pick_valid[g];
+    // a group picks again only after its pick was taken, or once its pick's slice has no credit,
+    // to keep the final choice off this path
+    assign pick_ready[g] = pick_valid[g] && credit_ok[pick_slice[g]];
+    assign load = !pick_ready[g];
     assign group_domain = {GROUP_W'(g), group_index};
 
     epoch_arbiter #(
@@ -224,6 +258,7 @@ module epoch_flag_queue
       if (load) begin
         pick_member[g] <= group_index;
         pick_entry[g] <= list_head[group_domain];
+        pick_slice[g] <= list_slice[group_domain];
       end
     end
   end
@@ -234,13 +269,14 @@ module epoch_flag_queue
   ) u_final (
     .core_clk    (core_clk),
     .rst_n       (rst_n),
-    .request     (pick_valid),
+    .request     (pick_ready),
     .advance     (consume),
     .grant_valid (final_valid),
     .grant_index (final_group)
   );
 
-  assign consume = final_valid && (!grant_valid || pop);
+  // the release output never waits, since every popped flag has a credit, so a grant pops at once
+  assign consume = final_valid;
 
   always_comb begin
     pick_taken = '0;
@@ -251,14 +287,14 @@ module epoch_flag_queue
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       grant_valid <= 1'b0;
-    end else if (!grant_valid || pop) begin
+    end else begin
       grant_valid <= final_valid;
     end
   end
 
   // the one-hot copy selects the link of the popped entry
   always_ff @(posedge core_clk) begin
-    if (!grant_valid || pop) begin
+    if (final_valid) begin
       grant_domain <= {final_group, pick_member[final_group]};
       grant_entry <= pick_entry[final_group];
       for (int e = 0; e < ENTRIES; e++) begin
@@ -268,15 +304,17 @@ module epoch_flag_queue
   end
 
   // pop reads the entry and unlinks it
-  assign pop = grant_valid && (!read_valid || read_advance);
+  assign pop = grant_valid;
   always_comb begin
     pop_next_valid = 1'b0;
     pop_next_entry = '0;
     pop_next_epoch = '0;
+    pop_next_slice = '0;
     for (int e = 0; e < ENTRIES; e++) begin
       pop_next_valid = pop_next_valid | (grant_select[e] & link_valid[e]);
       pop_next_entry = pop_next_entry | ({ENTRY_W{grant_select[e]}} & link[e]);
       pop_next_epoch = pop_next_epoch | ({EPOCH_W{grant_select[e]}} & link_epoch[e]);
+      pop_next_slice = pop_next_slice | ({2{grant_select[e]}} & link_slice[e]);
     end
   end
 
@@ -308,10 +346,12 @@ module epoch_flag_queue
       if (pop && grant_domain == DOMAIN_W'(d) && pop_next_valid) begin
         list_head[d] <= pop_next_entry;
         list_epoch[d] <= pop_next_epoch;
+        list_slice[d] <= pop_next_slice;
       end else if (stage_valid && stage_domain == DOMAIN_W'(d) &&
                    (!list_valid[d] || (pop && grant_domain == DOMAIN_W'(d)))) begin
         list_head[d] <= alloc_entry;
         list_epoch[d] <= stage_epoch;
+        list_slice[d] <= stage_slice;
       end
       if (stage_valid && stage_domain == DOMAIN_W'(d)) begin
         list_tail[d] <= alloc_entry;
@@ -327,36 +367,25 @@ module epoch_flag_queue
         link_valid[e] <= 1'b1;
         link[e] <= alloc_entry;
         link_epoch[e] <= stage_epoch;
+        link_slice[e] <= stage_slice;
       end
     end
   end
 
-  // read stage and release output with skid
-  assign read_advance = read_valid && !fr_skid_valid;
-  assign fr_take = fr_valid && fr_ready;
-
+  // read stage and release output
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       read_valid <= 1'b0;
       fr_valid <= 1'b0;
-      fr_skid_valid <= 1'b0;
     end else begin
-      read_valid <= pop || (read_valid && !read_advance);
-      if (!fr_valid || fr_take) begin
-        fr_valid <= fr_skid_valid || read_advance;
-        fr_skid_valid <= 1'b0;
-      end else if (read_advance) begin
-        fr_skid_valid <= 1'b1;
-      end
+      read_valid <= pop;
+      fr_valid <= read_valid;
     end
   end
 
   always_ff @(posedge core_clk) begin
-    if (!fr_valid || fr_take) begin
-      {fr_slice, fr_epoch, fr_domain, fr_addr} <= fr_skid_valid ? fr_skid_word : read_data[WORD_W-1:0];
-    end
-    if (!fr_skid_valid) begin
-      fr_skid_word <= read_data[WORD_W-1:0];
+    if (read_valid) begin
+      {fr_slice, fr_epoch, fr_domain, fr_addr} <= read_data[WORD_W-1:0];
     end
   end
 

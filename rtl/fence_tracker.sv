@@ -74,12 +74,11 @@ module fence_tracker
   logic [EPOCH_W-1:0]    is_epoch;
   logic                  is_flag;
   logic                  fr_valid;
-  logic                  fr_ready;
   logic [1:0]            fr_slice;
   logic [ADDR_W-1:0]     fr_addr;
   logic [DOMAIN_W-1:0]   fr_domain;
   logic [EPOCH_W-1:0]    fr_epoch;
-  logic                  fr_done;
+  logic [3:0]            fr_done;
   logic                  rt_valid;
   logic [DOMAIN_W-1:0]   rt_domain;
   logic [EPOCH_W-1:0]    rt_epoch;
@@ -217,7 +216,6 @@ module fence_tracker
     .is_epoch      (is_epoch),
     .is_flag       (is_flag),
     .fr_valid      (fr_valid),
-    .fr_ready      (fr_ready),
     .fr_slice      (fr_slice),
     .fr_addr       (fr_addr),
     .fr_domain     (fr_domain),
@@ -399,7 +397,6 @@ module fence_tracker
     .is_epoch     (is_epoch),
     .is_flag      (is_flag),
     .fr_valid     (fr_valid),
-    .fr_ready     (fr_ready),
     .fr_slice     (fr_slice),
     .fr_addr      (fr_addr),
     .fr_domain    (fr_domain),

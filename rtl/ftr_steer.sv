@@ -14,12 +14,11 @@ module ftr_steer
   input  logic                         is_flag,
 
   input  logic                         fr_valid,
-  output logic                         fr_ready,
   input  logic [1:0]                   fr_slice,
   input  logic [ADDR_W-1:0]            fr_addr,
   input  logic [DOMAIN_W-1:0]          fr_domain,
   input  logic [EPOCH_W-1:0]           fr_epoch,
-  output logic                         fr_done,
+  output logic [3:0]                   fr_done,
 
   output logic [3:0]                   wr_valid,
   output logic [3:0][ADDR_W-1:0]       wr_addr,
@@ -84,7 +83,6 @@ module ftr_steer
   logic [2:0]               moved_slot;
   logic                     pick_valid_next;
   logic [2:0]               pick_slot_next;
-  logic [1:0]               left_slice;
 
   logic                     stalled;
   logic                     aged_go;
@@ -148,7 +146,7 @@ module ftr_steer
       release_match[i] = slot_valid[i] && slot_domain[i] == fr_domain;
       release_older = release_older + OLDER_W'(release_match[i]);
       slot_older_next[i] = slot_older[i];
-      if (fr_done && slot_match[i][left_slice] && slot_older[i] != '0) begin
+      if (|(fr_done & slot_match[i]) && slot_older[i] != '0) begin
         slot_older_next[i] = slot_older[i] - 1'b1;
       end
     end
@@ -191,12 +189,6 @@ module ftr_steer
       pick_valid <= pick_valid_next;
       pick_slice <= pick_slot_next[1:0];
       pick_tail <= pick_slot_next[2];
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
-    if (flag_go) begin
-      left_slice <= pick_slice;
     end
   end
 
@@ -329,17 +321,18 @@ module ftr_steer
     end
   end
 
-  // released flag in its slice, for the engine's release count
+  // released flag in its slice, for the engine's release count and its slice's release credit
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      fr_done <= 1'b0;
+      fr_done <= '0;
     end else begin
-      fr_done <= flag_go;
+      fr_done <= flag_grant;
     end
   end
 
   // release buffers
-  assign fr_ready = !tail_valid[fr_slice];
+  // the engine sends a slice at most as many released flags as its buffer has entries, through a
+  // credit for each entry that fr_done gives back, so every released flag is taken
   assign release_entry = {fr_addr, fr_domain, fr_epoch};
 
   for (genvar s = 0; s < 4; s++) begin : g_release
@@ -350,8 +343,8 @@ module ftr_steer
     logic [AGE_W-1:0]   head_age_next;
     logic [AGE_W-1:0]   tail_age_next;
 
-    // a push finds the tail empty, because fr_ready is low while it holds a flag
-    assign push[s] = fr_valid && fr_ready && fr_slice == 2'(s);
+    // a push finds the tail empty, since the engine holds the credit of the pushed flag's entry
+    assign push[s] = fr_valid && fr_slice == 2'(s);
     assign pop_head[s] = flag_grant[s] && !pick_tail;
     assign pop_tail[s] = flag_grant[s] && pick_tail;
 

@@ -2469,6 +2469,10 @@ module fence_tracker_tb;
       fail($sformatf("sequential addresses: write rate %0.2f%%, GO rate %0.2f%%", wr, gr));
     addr_mode = 0;
     drain(4000);
+
+    // flags of other domains pass a flag that can't enter, once more flags are released for its
+    // slice than that slice's release buffer holds
+    flags_past_full_release(2);
   endtask
 
   // line in a chosen slice, away from one place
@@ -3000,6 +3004,130 @@ module fence_tracker_tb;
     wait_issued(behind, 1, 400);
     $display("flags past waiting, slice %0d: domain 127 flags issued at %0d and %0d, domain 1 flag at %0d",
              slice, issue_time(fw), issue_time(fs), issue_time(fb));
+    drain(4000);
+  endtask
+
+  // a flag of domain 127 waits for a way in one slice behind four held writes of domain 126. Plain
+  // writes then come at one a cycle to lines of every slice, and every 48th descriptor is a flag of
+  // a new domain, with no older epoch open, for each slice in turn, so that the waiting flag's slice
+  // is released far more flags than its release buffer holds. Only that slice's flags may wait: each
+  // flag for another slice must leave within the ageing bound, and the input must lose no more
+  // cycles than the flags that took a steering slot. Once the way frees, every held flag leaves.
+  task automatic flags_past_full_release(int slice);
+    logic [45:0] held;
+    logic [45:0] waiting;
+    logic [45:0] stream_flags [$];
+    int stream_slices [$];
+    int stream_writes [$];
+    int place;
+    int window;
+    int first;
+    int w0;
+    int f0;
+    int fw;
+    int issued;
+    int late;
+    int early;
+    int held_back;
+    int wait_max;
+    int taken;
+    int lost;
+    int flags_then;
+    real wr;
+    sr_ready_pct = 100;
+    fc_ready_pct = 100;
+    latency_check = 1'b0;
+    snoop_on = 1'b0;
+    rtt_min = 100;
+    rtt_max = 150;
+    held = line_in_slice(slice, -1);
+    place = place_of(held);
+    waiting = line_at(slice, set_of(held), rnd36());
+    flag_on_full_set(held, 126, waiting, 127);
+
+    window = 2400;
+    first = rnd(4);
+    for (int i = 0; i < window + 300; i++) begin
+      if (i % 48 == 47) begin
+        logic [45:0] l;
+        int s;
+        s = (first + stream_flags.size()) % 4;
+        l = line_in_slice(s, place);
+        stream_flags.push_back(l);
+        stream_slices.push_back(s);
+        stream_writes.push_back(-1);
+        push_write(1, 2 + stream_flags.size() % 120, l);
+      end else begin
+        push_write(0, rnd(90), line_in_slice(rnd(4), place));
+      end
+    end
+    wait_core(150);
+    w0 = cnt_write;
+    f0 = cnt_flag_issue;
+    // a write's history is pruned a while after its GO, so each flag is looked up while it is young
+    for (int n = 0; n < window / 100; n++) begin
+      wait_core(100);
+      foreach (stream_flags[k])
+        if (stream_writes[k] < 0)
+          stream_writes[k] = write_of_line(stream_flags[k], 1);
+    end
+    taken = cnt_write - w0;
+    wr = 100.0 * real'(taken) / real'(window);
+    lost = window - taken;
+    flags_then = cnt_flag_issue - f0;
+    wait_west_empty();
+    wait_core(FLAG_AGE_LIMIT + 24);
+    foreach (stream_flags[k])
+      if (stream_writes[k] < 0)
+        stream_writes[k] = write_of_line(stream_flags[k], 1);
+
+    fw = write_of_line(waiting, 1);
+    if (fw < 0 || issue_time(fw) >= 0)
+      fail($sformatf("flags past a full release buffer, slice %0d: domain 127 flag not waiting (issued at %0d)",
+                     slice, issue_time(fw)));
+
+    // every flag for another slice leaves within the ageing bound, and those for the waiting
+    // flag's slice stay in the block
+    issued = 0;
+    late = 0;
+    early = 0;
+    held_back = 0;
+    wait_max = 0;
+    foreach (stream_writes[k]) begin
+      int f;
+      f = stream_writes[k];
+      if (stream_slices[k] == slice) begin
+        held_back++;
+        if (f >= 0 && issue_time(f) >= 0)
+          early++;
+      end else if (f >= 0 && issue_time(f) >= 0) begin
+        issued++;
+        if (issue_time(f) - w_ta[f % NW] > wait_max)
+          wait_max = issue_time(f) - w_ta[f % NW];
+        if (issue_time(f) - w_ta[f % NW] > FLAG_AGE_LIMIT + 24)
+          late++;
+      end
+    end
+    $display("flags past a full release buffer, slice %0d: %0d of %0d flags for other slices issued, %0d of them in the window, longest %0d cycles; %0d flags for slice %0d held; %0d writes taken in %0d cycles",
+             slice, issued, stream_flags.size() - held_back, flags_then, wait_max, held_back, slice, taken, window);
+    $display("FIGURE flag_past_full_release_write_rate_pct %0.2f", wr);
+    $display("FIGURE flag_past_full_release_flag_cycles %0d", wait_max);
+    if (issued != stream_flags.size() - held_back || late != 0)
+      fail($sformatf("flags past a full release buffer, slice %0d: %0d of %0d flags for other slices issued, %0d after more than %0d cycles",
+                     slice, issued, stream_flags.size() - held_back, late, FLAG_AGE_LIMIT + 24));
+    if (early != 0)
+      fail($sformatf("flags past a full release buffer, slice %0d: %0d flags issued from the slice while it held a waiting flag",
+                     slice, early));
+    if (lost > flags_then + 8)
+      fail($sformatf("flags past a full release buffer, slice %0d: input lost %0d of %0d cycles with %0d flags issued",
+                     slice, lost, window, flags_then));
+
+    // the way frees, and every held flag leaves
+    release_line(held);
+    wait_issued(waiting, 1, 400);
+    foreach (stream_flags[k])
+      if (stream_slices[k] == slice)
+        wait_issued(stream_flags[k], 1, 2000);
     drain(4000);
   endtask
 

@@ -26,6 +26,9 @@ export FAST_MACRO_LIBS = $(ADDITIONAL_LIBS)
 # the engine is as tall as the slice stack: four slice outlines of 52.92 um and three 2.16 um gaps
 export CORE_UTILIZATION = 54
 export CORE_HEIGHT = 216.00
+# the engine's die goal leaves no room for a wider engine, so it keeps the die of 56.484 x 218.160 um
+# that the top was planned with, and its utilization rises instead
+export CORE_WIDTH_MAX = 54.324
 export CORE_MARGIN = 1.08
 export MACRO_HALO = 1.08
 export MACRO_CHANNEL = 6.48

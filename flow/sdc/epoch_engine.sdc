@@ -70,11 +70,11 @@ if {$mode eq "func"} {
   set outputs [get_ports {fr_valid fr_slice[*] fr_addr[*] fr_domain[*] fr_epoch[*]}]
   set_output_delay {*}$outside -max 965 $outputs
   set_output_delay {*}$outside -min 0 $outputs
-  set_input_delay {*}$outside -max 550 [get_ports {is_ready fr_ready}]
-  set_input_delay {*}$outside -min 0 [get_ports {is_ready fr_ready}]
+  set_input_delay {*}$outside -max 550 [get_ports is_ready]
+  set_input_delay {*}$outside -min 0 [get_ports is_ready]
 
   # flag release and flag order state from the steering, east
-  set inputs [get_ports {fr_done flag_inside}]
+  set inputs [get_ports {fr_done[*] flag_inside}]
   set_input_delay {*}$outside -max 550 $inputs
   set_input_delay {*}$outside -min 0 $inputs
 

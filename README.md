@@ -123,9 +123,7 @@ These stay open.
   writes held in one set within a round trip stop the in-order input (Link run, full-set phase, and
   Bench seed sweep, run records).
 * Review row F-10: while a flag waits for a way every other flag loses the engine's bypass (97.95% of
-  the descriptor rate with one flag in 48 descriptors); it rests in the epoch engine's rules. Row F-3
-  is fixed in part: a third flag released for a slice whose two buffered flags both wait holds the
-  engine's release output, and every later release waits behind it.
+  the descriptor rate with one flag in 48 descriptors); it rests in the epoch engine's rules.
 * Review row P-9: when a slice's credit comes back in the cycle in which a plain write to that slice
   waits on `is_*`, the skid rule of F-1 keeps released flags out in the next cycle and the write takes
   the credit, so a repeated pattern of that kind holds an aged flag back without limit.
