@@ -6,6 +6,7 @@ module epoch_arbiter #(
   input  logic               rst_n,
   input  logic [WIDTH-1:0]   request,
   input  logic               advance,
+  input  logic [INDEX_W-1:0] advance_index,
   output logic               grant_valid,
   output logic [INDEX_W-1:0] grant_index
 );
@@ -38,7 +39,7 @@ module epoch_arbiter #(
     if (!rst_n) begin
       last <= INDEX_W'(WIDTH - 1);
     end else if (advance) begin
-      last <= grant_index;
+      last <= advance_index;
     end
   end
 

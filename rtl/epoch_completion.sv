@@ -55,12 +55,13 @@ module epoch_completion
       .WIDTH   (GROUP_SIZE),
       .INDEX_W (MEMBER_W)
     ) u_arbiter (
-      .core_clk    (core_clk),
-      .rst_n       (rst_n),
-      .request     (request),
-      .advance     (load && grant_valid),
-      .grant_valid (grant_valid),
-      .grant_index (grant_index)
+      .core_clk      (core_clk),
+      .rst_n         (rst_n),
+      .request       (request),
+      .advance       (load && grant_valid),
+      .advance_index (grant_index),
+      .grant_valid   (grant_valid),
+      .grant_index   (grant_index)
     );
 
     // head less due stays fixed until the report
@@ -87,12 +88,13 @@ module epoch_completion
     .WIDTH   (GROUPS),
     .INDEX_W (GROUP_W)
   ) u_final (
-    .core_clk    (core_clk),
-    .rst_n       (rst_n),
-    .request     (pick_valid),
-    .advance     (take_valid),
-    .grant_valid (final_valid),
-    .grant_index (final_group)
+    .core_clk      (core_clk),
+    .rst_n         (rst_n),
+    .request       (pick_valid),
+    .advance       (take_valid),
+    .advance_index (final_group),
+    .grant_valid   (final_valid),
+    .grant_index   (final_group)
   );
 
   assign take_valid = final_valid && !fc_skid_valid;

@@ -227,7 +227,8 @@ module epoch_flag_queue
     end
 
     // a group picks again only after its pick was taken, or once its pick's slice has no credit,
-    // to keep the final choice off this path
+    // to keep the final choice off this path. The turn passes only with a taken pick, so a domain
+    // whose pick is dropped keeps its place in the rotation
     assign pick_ready[g] = pick_valid[g] && credit_ok[pick_slice[g]];
     assign load = !pick_ready[g];
     assign group_domain = {GROUP_W'(g), group_index};
@@ -236,12 +237,13 @@ module epoch_flag_queue
       .WIDTH   (GROUP_SIZE),
       .INDEX_W (MEMBER_W)
     ) u_arbiter (
-      .core_clk    (core_clk),
-      .rst_n       (rst_n),
-      .request     (request),
-      .advance     (load && group_valid),
-      .grant_valid (group_valid),
-      .grant_index (group_index)
+      .core_clk      (core_clk),
+      .rst_n         (rst_n),
+      .request       (request),
+      .advance       (pick_taken[g]),
+      .advance_index (pick_member[g]),
+      .grant_valid   (group_valid),
+      .grant_index   (group_index)
     );
 
     always_ff @(posedge core_clk) begin
@@ -267,12 +269,13 @@ module epoch_flag_queue
     .WIDTH   (GROUPS),
     .INDEX_W (GROUP_W)
   ) u_final (
-    .core_clk    (core_clk),
-    .rst_n       (rst_n),
-    .request     (pick_ready),
-    .advance     (consume),
-    .grant_valid (final_valid),
-    .grant_index (final_group)
+    .core_clk      (core_clk),
+    .rst_n         (rst_n),
+    .request       (pick_ready),
+    .advance       (consume),
+    .advance_index (final_group),
+    .grant_valid   (final_valid),
+    .grant_index   (final_group)
   );
 
   // the release output never waits, since every popped flag has a credit, so a grant pops at once

@@ -19,8 +19,9 @@ model = ["models/fakeregfile_64x64.v"]
 name = "fakeram7_128x64"
 model = ["models/fakeram7_128x64.v"]
 
-# the engine's own testbench, which drives retires, releases and resets at the engine's ports: resets
-# with a completion, a release and a write held there, shorter resets, and a reset during the zeroing
+# the engine's own testbench, which drives retires, release credits and resets at the engine's ports:
+# resets with a completion, a write and a release not yet done there, shorter resets, and a reset
+# during the zeroing
 [[extra_bench]]
 top = "epoch_engine_tb"
 files = ["tb/unit/epoch_engine_tb.sv"]

@@ -9,6 +9,8 @@ module epoch_engine_tb;
   localparam int IS_LATENCY = 2;
   localparam int FC_LATENCY = 7;
   localparam int FR_LATENCY = 9;
+  localparam int RELEASE_CREDITS = 2;
+  localparam int CREDIT_LOOP = 6;
 
   typedef struct {
     logic [45:0] addr;
@@ -44,12 +46,11 @@ module epoch_engine_tb;
   logic [6:0]  is_domain;
   logic [1:0]  is_epoch;
   logic        fr_valid;
-  logic        fr_ready = 1'b1;
   logic [1:0]  fr_slice;
   logic [45:0] fr_addr;
   logic [6:0]  fr_domain;
   logic [1:0]  fr_epoch;
-  logic        fr_done = 1'b0;
+  logic [3:0]  fr_done = '0;
   logic        flag_inside = 1'b0;
   logic        rt_valid = 1'b0;
   logic [6:0]  rt_domain = '0;
@@ -81,7 +82,6 @@ module epoch_engine_tb;
     .is_epoch      (is_epoch),
     .is_flag       (is_flag),
     .fr_valid      (fr_valid),
-    .fr_ready      (fr_ready),
     .fr_slice      (fr_slice),
     .fr_addr       (fr_addr),
     .fr_domain     (fr_domain),
@@ -101,10 +101,10 @@ module epoch_engine_tb;
   logic [63:0] desc_queue[$];
   int  desc_gap_pct = 0;
   int  is_ready_pct = 100;
-  int  fr_ready_pct = 100;
   int  fc_ready_pct = 100;
   int  rt_delay_max = 0;
   int  done_delay_max = 4;
+  bit  done_hold[4];
   int  inside_pct = 0;
   bit  hold_all = 1'b0;
   bit  hold[DOMAINS];
@@ -127,9 +127,14 @@ module epoch_engine_tb;
   int          flags_bypassed;
   int          intake_seq;
   int          last_is_seq;
-  int          done_due[$];
-  int          done_domain[$];
+  int          done_due[4][$];
+  int          done_domain[4][$];
+  int          done_turn;
   int          in_top[DOMAINS];
+  int          slice_out[4];
+  int          slice_released[4];
+  int          last_release_cycle;
+  int          most_out;
   int          fences_done;
   int          writes_seen;
   int          fc_order[$];
@@ -147,7 +152,6 @@ module epoch_engine_tb;
   int ready_cycles;
   int release_cycle;
   bit prev_is_stall;
-  bit prev_fr_stall;
   bit prev_fc_stall;
   logic [57:0] prev_is;
   logic [56:0] prev_fr;
@@ -173,6 +177,14 @@ module epoch_engine_tb;
 
   function automatic logic [45:0] random_addr();
     return {14'($urandom), $urandom};
+  endfunction
+
+  // flip the lowest address bits so that the folded address selects the wanted slice
+  function automatic logic [45:0] slice_addr(input int slice);
+    logic [45:0] addr;
+    addr = random_addr();
+    addr[1:0] = addr[1:0] ^ addr_slice(addr) ^ 2'(slice);
+    return addr;
   endfunction
 
   function automatic bit chance(input int pct);
@@ -201,8 +213,12 @@ module epoch_engine_tb;
       allow[d] = 0;
     end
     hold_all = 1'b0;
-    done_due.delete();
-    done_domain.delete();
+    for (int s = 0; s < 4; s++) begin
+      done_due[s].delete();
+      done_domain[s].delete();
+      slice_out[s] = 0;
+      done_hold[s] = 1'b0;
+    end
     for (int d = 0; d < DOMAINS; d++) begin
       in_top[d] = 0;
     end
@@ -275,17 +291,26 @@ module epoch_engine_tb;
       if (desc_queue.size() > 0) desc_data = desc_queue[0];
     end
     is_ready = chance(is_ready_pct);
-    fr_ready = chance(fr_ready_pct);
     fc_ready = chance(fc_ready_pct);
     flag_inside = chance(inside_pct);
 
-    // the top's release buffers: a taken release reports its slice entry later, one a cycle
-    fr_done = 1'b0;
-    if (rst_n && prev_rst_n && done_due.size() > 0 && done_due[0] <= cycle) begin
-      fr_done = 1'b1;
-      in_top[done_domain[0]]--;
-      void'(done_due.pop_front());
-      void'(done_domain.pop_front());
+    // the top's release buffers: each release enters its slice later and reports it on that
+    // slice's done bit, one bit a cycle over all slices, taken in turn
+    fr_done = '0;
+    if (rst_n && prev_rst_n) begin
+      for (int i = 0; i < 4; i++) begin
+        int s;
+        s = (done_turn + i) % 4;
+        if (!done_hold[s] && done_due[s].size() > 0 && done_due[s][0] <= cycle) begin
+          fr_done[s] = 1'b1;
+          in_top[done_domain[s][0]]--;
+          slice_out[s]--;
+          void'(done_due[s].pop_front());
+          void'(done_domain[s].pop_front());
+          done_turn = (s + 1) % 4;
+          break;
+        end
+      end
     end
     rt_valid = 1'b0;
     if (rst_n && prev_rst_n) begin
@@ -319,7 +344,6 @@ module epoch_engine_tb;
 
       // a valid stays high until its transfer
       if (prev_is_stall && !is_valid) fail("is_valid fell without a transfer");
-      if (prev_fr_stall && !fr_valid) fail("fr_valid fell without a transfer");
       if (prev_fc_stall && !fc_valid) fail("fc_valid fell without a transfer");
 
       // issued writes
@@ -381,12 +405,26 @@ module epoch_engine_tb;
       if (fr_valid && !prev_fr_valid) begin
         fr_latency = cycle - rt_cycle[fr_domain];
       end
-      if (prev_fr_stall && {fr_slice, fr_addr, fr_domain, fr_epoch} != prev_fr) begin
-        fail("fr_* changed while stalled");
-      end
-      if (fr_valid && fr_ready) begin
+      if (fr_valid) begin
         int domain;
         domain = int'(fr_domain);
+
+        // one cycle per release, and no more than its credits in a slice's buffer
+        if (prev_fr_valid && {fr_slice, fr_addr, fr_domain, fr_epoch} == prev_fr) begin
+          fail($sformatf("flag %h of domain %0d on fr_* for a second cycle", fr_addr, domain));
+        end
+        slice_out[fr_slice]++;
+        slice_released[fr_slice]++;
+        last_release_cycle = cycle;
+        if (slice_out[fr_slice] > most_out) most_out = slice_out[fr_slice];
+        if (slice_out[fr_slice] > RELEASE_CREDITS) begin
+          fail($sformatf("slice %0d holds %0d released flags not yet done, over its %0d credits", fr_slice,
+                         slice_out[fr_slice], RELEASE_CREDITS));
+        end
+        in_top[domain]++;
+        done_due[fr_slice].push_back(cycle + 1 + int'($urandom_range(done_delay_max)));
+        done_domain[fr_slice].push_back(domain);
+
         if (expect_flag[domain].size() == 0) begin
           fail($sformatf("unexpected flag %h domain %0d", fr_addr, domain));
         end else begin
@@ -403,9 +441,6 @@ module epoch_engine_tb;
           schedule_retire(domain, item.epoch);
           flags_released++;
           fr_order.push_back(domain);
-          in_top[domain]++;
-          done_due.push_back(cycle + 1 + int'($urandom_range(done_delay_max)));
-          done_domain.push_back(domain);
         end
       end
 
@@ -476,7 +511,6 @@ module epoch_engine_tb;
     prev_fc_valid = fc_valid;
     prev_fr_valid = fr_valid;
     prev_is_stall = is_valid && !is_ready;
-    prev_fr_stall = fr_valid && !fr_ready;
     prev_fc_stall = fc_valid && !fc_ready;
     prev_is = {is_flag, is_slice, is_addr, is_domain, is_epoch};
     prev_fr = {fr_slice, fr_addr, fr_domain, fr_epoch};
@@ -495,6 +529,14 @@ module epoch_engine_tb;
 
   task automatic send(input int kind, input int domain);
     desc_queue.push_back(make_desc(kind, domain, random_addr()));
+  endtask
+
+  task automatic send_flag(input int domain, input int slice);
+    desc_queue.push_back(make_desc(1, domain, slice_addr(slice)));
+  endtask
+
+  task automatic set_done_hold(input bit value);
+    for (int s = 0; s < 4; s++) done_hold[s] = value;
   endtask
 
   function automatic bit idle();
@@ -708,26 +750,35 @@ module epoch_engine_tb;
     $display("release latency: last retire of the older epoch to fr_valid sampled %0d cycles", fr_latency);
     wait_idle("flag streams", 400);
 
-    // a backlog of flags over 32 domains leaves in rotation, each behind a closed epoch
-    fr_ready_pct = 0;
+    // a backlog of flags over 32 domains, each behind a closed epoch, leaves in rotation. The
+    // flags share one slice so that a missing credit masks every domain alike. With every done
+    // bit withheld only that slice's two flags leave before the rotation is recorded
     hold_all = 1'b1;
+    set_done_hold(1'b1);
     for (int d = 0; d < DOMAINS; d += 4) begin
       send(0, d);
       send(2, d);
     end
     for (int round = 0; round < 2; round++) begin
       for (int d = 0; d < DOMAINS; d += 4) begin
-        send(1, d);
+        send_flag(d, 1);
       end
     end
     step(150);
+    released_start = flags_released;
     hold_all = 1'b0;
     step(150);
+    if (flags_released - released_start != RELEASE_CREDITS) begin
+      fail($sformatf("%0d flags released with every done withheld, expected %0d", flags_released - released_start,
+                     RELEASE_CREDITS));
+    end
     fr_order.delete();
-    fr_ready_pct = 100;
+    done_delay_max = 0;
+    set_done_hold(1'b0);
     step(200);
     check_rotation("flag releases", fr_order, 48);
     wait_idle("flag rotation", 400);
+    done_delay_max = 4;
   endtask
 
   // flags that are free on arrival take the plain path, others the queue
@@ -761,22 +812,25 @@ module epoch_engine_tb;
     wait_idle("bypass closed epoch", 400);
     if (flags_released - released_start != 2) fail("flags behind a closed epoch did not use the queue");
 
-    // a released flag still in the top holds back the next flag of its domain
+    // a released flag still in the top holds back the next flag of its domain and closes the
+    // plain path for every other domain
     hold[33] = 1'b1;
     done_delay_max = 0;
     send(0, 33);
     send(2, 33);
     send(1, 33);
     step(20);
-    fr_ready_pct = 0;
+    set_done_hold(1'b1);
+    released_start = flags_released;
     hold[33] = 1'b0;
     step(40);
+    if (flags_released - released_start != 1 || in_top[33] != 1) fail("flag of domain 33 not released");
     bypassed_start = flags_bypassed;
     send(1, 33);
     send(1, 34);
     step(20);
     if (flags_bypassed - bypassed_start != 0) fail("flag bypassed while a release was pending");
-    fr_ready_pct = 100;
+    set_done_hold(1'b0);
     done_delay_max = 40;
     step(4);
     send(1, 33);
@@ -793,6 +847,149 @@ module epoch_engine_tb;
     wait_idle("bypass slice busy", 400);
     if (flags_bypassed != bypassed_start || flags_released - released_start != 8) fail("flag bypassed while a slice held one");
     inside_pct = 0;
+  endtask
+
+  // with one slice's done withheld, domains whose first flag is for that slice are passed over and
+  // the other slices' flags go on; then the same backlog with every done withheld
+  task automatic test_flag_pass_over();
+    int held_slice;
+    int others[3];
+    int set[$];
+    int kind[DOMAINS];
+    int released_start;
+    int slice_start[4];
+    int queued_start[DOMAINS];
+    int open_cycle;
+    int waited;
+    int free_flags;
+    int bound;
+    int intact;
+    bit opened;
+    held_slice = 2;
+    others = '{0, 1, 3};
+    for (int d = 0; d < DOMAINS; d += 4) set.push_back(d);
+
+    for (int pass = 0; pass < 2; pass++) begin
+      // every domain of the set behind a closed epoch, four domains of each group
+      done_delay_max = 0;
+      hold_all = 1'b1;
+      if (pass == 0) begin
+        done_hold[held_slice] = 1'b1;
+      end else begin
+        set_done_hold(1'b1);
+      end
+      foreach (set[i]) begin
+        send(0, set[i]);
+        send(2, set[i]);
+      end
+
+      // first flag for the held slice, two free flags, a free flag ahead of a held one, one free flag
+      foreach (set[i]) begin
+        int d;
+        d = set[i];
+        kind[d] = i % 4;
+        case (kind[d])
+          0: begin
+            send_flag(d, held_slice);
+            send_flag(d, others[i % 3]);
+          end
+          1: begin
+            send_flag(d, others[i % 3]);
+            send_flag(d, others[(i + 1) % 3]);
+          end
+          2: begin
+            send_flag(d, others[i % 3]);
+            send_flag(d, held_slice);
+          end
+          default: begin
+            send_flag(d, others[i % 3]);
+          end
+        endcase
+      end
+      released_start = flags_released;
+      step(200);
+      if (flags_released != released_start || desc_queue.size() != 0) begin
+        fail($sformatf("pass-over %0d: %0d flags released behind closed epochs, %0d descriptors left", pass,
+                       flags_released - released_start, desc_queue.size()));
+      end
+
+      // open the epochs, one retire a cycle
+      for (int s = 0; s < 4; s++) slice_start[s] = slice_released[s];
+      foreach (set[i]) queued_start[set[i]] = expect_flag[set[i]].size();
+      hold_all = 1'b0;
+      opened = 1'b0;
+      waited = 0;
+      while (!opened && waited < 200) begin
+        step(1);
+        waited++;
+        opened = 1'b1;
+        foreach (set[i]) begin
+          if (m_head[set[i]] != m_tail[set[i]]) opened = 1'b0;
+        end
+      end
+      if (!opened) fail($sformatf("pass-over %0d: epochs not open after %0d cycles", pass, waited));
+      open_cycle = cycle;
+      free_flags = 0;
+      foreach (set[i]) begin
+        foreach (expect_flag[set[i]][j]) begin
+          if (addr_slice(expect_flag[set[i]][j].addr) != 2'(held_slice)) free_flags++;
+        end
+      end
+
+      // the last flag to open waits FR_LATENCY from its retire to fr_valid. A slice sends two flags
+      // per credit round trip of CREDIT_LOOP cycles with the done one cycle after fr_valid (final
+      // pick, grant, read, fr_valid, done, credit). The bound charges every flag for the other
+      // slices still queued when the last epoch opens half a round trip, as if all went through
+      // one slice.
+      bound = FR_LATENCY + free_flags * CREDIT_LOOP / RELEASE_CREDITS;
+      step(bound);
+
+      if (pass == 0) begin
+        // the three other slices' flags all out, two of the held slice, blocked domains untouched
+        intact = 0;
+        foreach (set[i]) begin
+          int d;
+          d = set[i];
+          if (expect_flag[d].size() != 0 && addr_slice(expect_flag[d][0].addr) != 2'(held_slice)) begin
+            fail($sformatf("pass-over: domain %0d still holds a flag for slice %0d %0d cycles after the last epoch opened",
+                           d, addr_slice(expect_flag[d][0].addr), bound));
+          end
+          if (kind[d] == 0 && expect_flag[d].size() == queued_start[d]) intact++;
+          if (kind[d] == 0 && expect_flag[d].size() != queued_start[d] && expect_flag[d].size() != 0) begin
+            fail($sformatf("pass-over: domain %0d released %0d of its flags", d, queued_start[d] - expect_flag[d].size()));
+          end
+        end
+        if (slice_released[held_slice] - slice_start[held_slice] != RELEASE_CREDITS) begin
+          fail($sformatf("pass-over: %0d flags of the held slice %0d released, expected %0d",
+                         slice_released[held_slice] - slice_start[held_slice], held_slice, RELEASE_CREDITS));
+        end
+        if (intact < set.size() / 4 - RELEASE_CREDITS) fail($sformatf("pass-over: only %0d blocked domains untouched", intact));
+        $display("pass-over: %0d flags for other slices queued as the last epoch opened at cycle %0d, last release at cycle %0d (bound %0d cycles), %0d of %0d blocked domains untouched",
+                 free_flags, open_cycle, last_release_cycle, bound, intact, set.size() / 4);
+      end else begin
+        // every slice's two credits used, nothing more
+        for (int s = 0; s < 4; s++) begin
+          if (slice_released[s] - slice_start[s] != RELEASE_CREDITS) begin
+            fail($sformatf("pass-over, every done withheld: %0d flags of slice %0d released, expected %0d",
+                           slice_released[s] - slice_start[s], s, RELEASE_CREDITS));
+          end
+        end
+        $display("every done withheld: %0d/%0d/%0d/%0d flags released for slices 0-3", slice_released[0] - slice_start[0],
+                 slice_released[1] - slice_start[1], slice_released[2] - slice_start[2], slice_released[3] - slice_start[3]);
+      end
+
+      // nothing further while the done bits stay withheld
+      released_start = flags_released;
+      step(200);
+      if (flags_released != released_start) begin
+        fail($sformatf("pass-over %0d: %0d more flags released with done withheld", pass, flags_released - released_start));
+      end
+
+      // the rest leaves in each domain's intake order once the done bits resume
+      done_delay_max = 4;
+      set_done_hold(1'b0);
+      wait_idle($sformatf("pass-over %0d resumed", pass), 1000);
+    end
   endtask
 
   // a full flag queue stops intake
@@ -882,14 +1079,15 @@ module epoch_engine_tb;
     rt_delay_max = 0;
   endtask
 
-  // resets with a completion, a release and a write held at the ports, at the minimum length and
-  // shorter, then one during the zeroing; afterwards every domain is idle at epoch 0 and traffic
-  // runs from there
+  // resets with a completion and a write held at the ports and a release whose done is withheld,
+  // at the minimum length and shorter, then one during the zeroing; afterwards every domain is idle
+  // at epoch 0 with its release credits back, and traffic runs from there
   task automatic test_resets();
     int lengths[4] = '{8, 3, 2, 8};
     foreach (lengths[r]) begin
+      int outstanding;
       is_ready_pct = 100;
-      fr_ready_pct = 0;
+      set_done_hold(1'b1);
       fc_ready_pct = 0;
       send(0, 50 + r);
       send(2, 50 + r);
@@ -900,14 +1098,15 @@ module epoch_engine_tb;
       is_ready_pct = 0;
       send(0, 70 + r);
       step(10);
-      if (!(fc_valid && fr_valid && is_valid && desc_ready)) begin
-        fail($sformatf("reset %0d: fc_valid %b, fr_valid %b, is_valid %b, desc_ready %b before it", r, fc_valid,
-                       fr_valid, is_valid, desc_ready));
+      outstanding = 0;
+      for (int s = 0; s < 4; s++) outstanding += slice_out[s];
+      if (!(fc_valid && outstanding == 1 && is_valid && desc_ready)) begin
+        fail($sformatf("reset %0d: fc_valid %b, releases not done %0d, is_valid %b, desc_ready %b before it", r,
+                       fc_valid, outstanding, is_valid, desc_ready));
       end
 
       apply_reset(lengths[r]);
       is_ready_pct = 100;
-      fr_ready_pct = 100;
       fc_ready_pct = 100;
       if (r == 3) begin
         step(40);
@@ -938,13 +1137,13 @@ module epoch_engine_tb;
     inside_pct = int'($urandom_range(20));
     desc_gap_pct = int'($urandom_range(30));
     is_ready_pct = 50 + int'($urandom_range(50));
-    fr_ready_pct = 40 + int'($urandom_range(60));
     fc_ready_pct = 30 + int'($urandom_range(70));
     rt_delay_max = int'($urandom_range(40));
     for (int chunk = 0; chunk < chunks; chunk++) begin
       int waited;
       if (chunk % 4 == 1) begin
         hold[$urandom_range(domains - 1)] = 1'b1;
+        done_hold[$urandom_range(3)] = 1'b1;
       end
       for (int i = 0; i < 100; i++) begin
         int r;
@@ -967,13 +1166,16 @@ module epoch_engine_tb;
         waited++;
         if (waited == 400) begin
           for (int d = 0; d < DOMAINS; d++) hold[d] = 1'b0;
+          set_done_hold(1'b0);
         end
       end
       if (chunk % 4 == 3) begin
         for (int d = 0; d < DOMAINS; d++) hold[d] = 1'b0;
+        set_done_hold(1'b0);
       end
     end
     for (int d = 0; d < DOMAINS; d++) hold[d] = 1'b0;
+    set_done_hold(1'b0);
     wait_idle("random", 20000);
   endtask
 
@@ -1000,6 +1202,7 @@ module epoch_engine_tb;
     end else if (test == "flags") begin
       test_flag_streams();
       test_flag_bypass();
+      test_flag_pass_over();
       test_flag_full();
     end else if (test == "fences") begin
       test_fence_burst();
@@ -1019,8 +1222,8 @@ module epoch_engine_tb;
     if (seen_err_type != expect_err_type || seen_err_bits != expect_err_bits) begin
       fail($sformatf("error pulses %0d/%0d, expected %0d/%0d", seen_err_type, seen_err_bits, expect_err_type, expect_err_bits));
     end
-    $display("writes %0d, flags released %0d, flags bypassed %0d, fences %0d, cycles %0d", writes_seen, flags_released,
-             flags_bypassed, fences_done, cycle);
+    $display("writes %0d, flags released %0d, flags bypassed %0d, fences %0d, cycles %0d, most releases not done in a slice %0d",
+             writes_seen, flags_released, flags_bypassed, fences_done, cycle, most_out);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin

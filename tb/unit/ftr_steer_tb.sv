@@ -9,6 +9,11 @@ module ftr_steer_tb;
   localparam int CREDIT_ROUNDS = 16;
   localparam int AGED_BOUND = FLAG_AGE_LIMIT + CREDIT_GAP + 2;
   localparam int MAX_FLAGS = 4096;
+  localparam int RELEASE_CREDITS = 2;
+  localparam int ISSUE_DELAY = 4;
+  localparam int HOLD_CYCLES = 400;
+  localparam int SLICE_PERIOD = ISSUE_DELAY + 3;
+  localparam int ENTRY_BOUND = 2 * SLICE_PERIOD + 4;
 
   typedef struct {
     logic [ADDR_W-1:0]   addr;
@@ -33,12 +38,11 @@ module ftr_steer_tb;
   logic [EPOCH_W-1:0]       is_epoch = '0;
   logic                     is_flag = 1'b0;
   logic                     fr_valid = 1'b0;
-  logic                     fr_ready;
   logic [1:0]               fr_slice = '0;
   logic [ADDR_W-1:0]        fr_addr = '0;
   logic [DOMAIN_W-1:0]      fr_domain = '0;
   logic [EPOCH_W-1:0]       fr_epoch = '0;
-  logic                     fr_done;
+  logic [3:0]               fr_done;
   logic [3:0]               wr_valid;
   logic [3:0][ADDR_W-1:0]   wr_addr;
   logic [3:0][DOMAIN_W-1:0] wr_domain;
@@ -62,7 +66,6 @@ module ftr_steer_tb;
     .is_epoch     (is_epoch),
     .is_flag      (is_flag),
     .fr_valid     (fr_valid),
-    .fr_ready     (fr_ready),
     .fr_slice     (fr_slice),
     .fr_addr      (fr_addr),
     .fr_domain    (fr_domain),
@@ -142,7 +145,6 @@ module ftr_steer_tb;
   write_t is_queue [$];
   write_t is_write;
   bit     is_taken = 1'b0;
-  bit     fr_taken = 1'b0;
   int     fr_index = -1;
   logic [3:0] background = '0;
   int     background_next = 0;
@@ -166,6 +168,12 @@ module ftr_steer_tb;
   bit  issue_pulse [4];
   bit  last_stalled = 1'b0;
 
+  // release credits of the engine, one per entry of a slice's release buffer
+  int         release_credit [4];
+  logic [3:0] released_entered = '0;
+  int         done_count = 0;
+  int         passed_over = 0;
+
   function automatic int release_flag(input int slice, input int domain, input logic [ADDR_W-1:0] addr);
     int index;
     check(flag_count < MAX_FLAGS, "room for another released flag");
@@ -180,6 +188,21 @@ module ftr_steer_tb;
     flag_entered[index] = -1;
     release_queue.push_back(index);
     return index;
+  endfunction
+
+  // the engine's release pick: the first queued flag whose slice has a credit, passing over a
+  // domain whose first queued flag has none, so that each domain's flags leave in intake order
+  function automatic int release_pick();
+    bit blocked [int];
+    foreach (release_queue[i]) begin
+      int domain;
+      domain = int'(flags[release_queue[i]].domain);
+      if (!blocked.exists(domain) && release_credit[flags[release_queue[i]].slice] > 0) begin
+        return i;
+      end
+      blocked[domain] = 1'b1;
+    end
+    return -1;
   endfunction
 
   function automatic int random_below(input int limit);
@@ -232,11 +255,16 @@ module ftr_steer_tb;
         is_flag = is_write.flag && is_valid;
       end
 
-      if (!fr_valid || fr_taken) begin
-        fr_valid = 1'b0;
-        if (release_queue.size() > 0) begin
+      fr_valid = 1'b0;
+      begin
+        int pick;
+        pick = release_pick();
+        if (pick >= 0) begin
           int index;
-          index = release_queue.pop_front();
+          index = release_queue[pick];
+          release_queue.delete(pick);
+          release_credit[flags[index].slice]--;
+          passed_over += int'(pick > 0);
           fr_index = index;
           fr_valid = 1'b1;
           fr_slice = flags[index].slice;
@@ -263,9 +291,12 @@ module ftr_steer_tb;
     if (rst_n) begin
       bit released_may_enter;
       logic [3:0] entered_flag;
+      logic [3:0] entered_released;
       logic [3:0][DOMAIN_W-1:0] entered_domain;
+      int buffered_before [4];
       cycle++;
       entered_flag = '0;
+      entered_released = '0;
       entered_domain = '0;
 
       check($countones(wr_valid) <= 1, $sformatf("one write a cycle into the slices (wr_valid %b)", wr_valid));
@@ -273,8 +304,19 @@ module ftr_steer_tb;
         check(flag_holding[s] == holding[s] && (!holding[s] || flag_domain[s] == DOMAIN_W'(holding_domain[s])),
               $sformatf("flag bit of slice %0d", s));
       end
-      check(fr_ready == (slice_buffered[fr_slice].size() < 2),
-            $sformatf("fr_ready %b with %0d flags buffered for slice %0d", fr_ready, slice_buffered[fr_slice].size(), fr_slice));
+
+      // release credits come back the cycle after a released flag enters its slice
+      check($onehot0(fr_done), $sformatf("at most one fr_done bit a cycle (fr_done %b)", fr_done));
+      check(fr_done == released_entered,
+            $sformatf("fr_done %b follows the released flags that entered slices %b a cycle before", fr_done, released_entered));
+      for (int s = 0; s < 4; s++) begin
+        if (fr_done[s]) begin
+          release_credit[s]++;
+          done_count++;
+          check(release_credit[s] <= RELEASE_CREDITS, $sformatf("release credits of slice %0d at most %0d", s, RELEASE_CREDITS));
+        end
+        buffered_before[s] = slice_buffered[s].size();
+      end
 
       // a released flag stays out in the cycle after is_* waited or held a flag, and while a flag is on is_*
       released_may_enter = !last_stalled && !(is_valid && is_flag);
@@ -304,6 +346,7 @@ module ftr_steer_tb;
             int place;
             slot = buffered_index(s, wr_addr[s]);
             check(wr_flag[s], $sformatf("write to slice %0d without is_* is a released flag", s));
+            entered_released[s] = wr_flag[s];
             check(slot >= 0, $sformatf("released flag 0x%0h for slice %0d was buffered", wr_addr[s], s));
             if (slot >= 0) begin
               index = slice_buffered[s][slot];
@@ -342,8 +385,12 @@ module ftr_steer_tb;
         check(!(wr_valid[is_slice] && !wr_flag[is_slice] && wr_addr[is_slice] == is_addr), "write on is_* enters without is_ready");
       end
 
-      fr_taken = fr_valid && fr_ready;
-      if (fr_taken) begin
+      // every release is taken. Flags that enter in this cycle still count, because a full buffer
+      // drops a push even when one of its flags leaves in the same cycle
+      if (fr_valid) begin
+        check(buffered_before[fr_slice] < RELEASE_CREDITS,
+              $sformatf("flag %0d released for slice %0d with %0d flags already buffered there",
+                        fr_index, fr_slice, buffered_before[fr_slice]));
         flag_buffered[fr_index] = cycle;
         slice_buffered[fr_slice].push_back(fr_index);
         domain_waiting[int'(flags[fr_index].domain)].push_back(fr_index);
@@ -362,6 +409,7 @@ module ftr_steer_tb;
         end
       end
       last_stalled = is_valid && (!is_ready || is_flag);
+      released_entered = entered_released;
     end
   end
 
@@ -398,6 +446,8 @@ module ftr_steer_tb;
     check(limit < 400, "is_* drains");
   endtask
 
+  int drained_count = 0;
+
   task automatic drain(input string what);
     int limit;
     limit = 0;
@@ -416,14 +466,20 @@ module ftr_steer_tb;
     wait_cycles(40);
     for (int s = 0; s < 4; s++) begin
       check(credit_available[s] == WR_CREDITS, $sformatf("slice %0d has its %0d credits back (%s)", s, WR_CREDITS, what));
+      check(release_credit[s] == RELEASE_CREDITS,
+            $sformatf("engine has the %0d release credits of slice %0d back (%s, %0d)", RELEASE_CREDITS, s, what, release_credit[s]));
     end
+    for (int i = drained_count; i < flag_count; i++) begin
+      check(flag_entered[i] >= 0, $sformatf("released flag %0d entered slice %0d (%s)", i, flags[i].slice, what));
+    end
+    drained_count = flag_count;
   endtask
 
   function automatic void slices_default();
     for (int s = 0; s < 4; s++) begin
       credit_delay[s] = 3;
       credit_hold[s] = 1'b0;
-      issue_delay[s] = 4;
+      issue_delay[s] = ISSUE_DELAY;
       issue_hold[s] = 1'b0;
     end
     credit_delay_spread = 0;
@@ -592,10 +648,104 @@ module ftr_steer_tb;
     drain("flag on is_*");
   endtask
 
+  // Slice 2 holds a flag of domain 30 for HOLD_CYCLES cycles, well past the age limit, while the
+  // engine keeps a flag queued for every slice. Slice 2's buffer fills with two flags of domain 31
+  // and its third waits at the engine without a credit, and the flags of slices 0, 1 and 3 (one
+  // domain each) must go on entering.
+  //
+  // A slice that takes a flag in cycle t issues it in t + ISSUE_DELAY + 1, its flag bit falls in the
+  // next cycle and its next flag is picked for the one after, so it takes a flag every SLICE_PERIOD
+  // cycles at best. A flag buffered in cycle b has at most one flag ahead of it in its slice, and
+  // then its slice took its last flag no later than b - 1. The two other free slices can each take
+  // the single pick ahead of a flag once per entry, which adds two cycles to each. So every flag of
+  // a free slice enters within 2 * (SLICE_PERIOD + 2) - 1 cycles of being buffered, and ENTRY_BOUND
+  // allows one more. Each free slice then takes a flag at least every SLICE_PERIOD + 2 cycles.
+  task automatic held_slice_and_full_buffer();
+    int held;
+    int start;
+    int window_start;
+    int window_end;
+    int entered_count [4];
+    int longest;
+    int over_bound;
+    $display("test held slice with a full release buffer");
+    slices_default();
+    issue_hold[2] = 1'b1;
+    held = release_flag(2, 30, new_line(2));
+    wait_until_entered(held, 20);
+    check(flag_entered[held] >= 0, "flag of domain 30 enters slice 2");
+
+    start = flag_count;
+    window_start = cycle;
+    for (int c = 0; c < HOLD_CYCLES; c++) begin
+      @(posedge core_clk);
+      for (int s = 0; s < 4; s++) begin
+        int queued;
+        queued = 0;
+        foreach (release_queue[i]) begin
+          queued += int'(flags[release_queue[i]].slice == 2'(s));
+        end
+        if (queued == 0) begin
+          void'(release_flag(s, s == 2 ? 31 : 40 + s, new_line(s)));
+        end
+      end
+    end
+    window_end = cycle;
+
+    // held slice
+    check(holding[2] && holding_domain[2] == 30, "slice 2 still holds the flag of domain 30");
+    check(slice_buffered[2].size() == RELEASE_CREDITS && release_credit[2] == 0,
+          $sformatf("slice 2 has %0d flags buffered and no release credit (%0d buffered, %0d credits)",
+                    RELEASE_CREDITS, slice_buffered[2].size(), release_credit[2]));
+    foreach (slice_buffered[2][i]) begin
+      check(window_end - flag_buffered[slice_buffered[2][i]] > FLAG_AGE_LIMIT,
+            $sformatf("buffered flag %0d of slice 2 has aged", slice_buffered[2][i]));
+    end
+    check(release_queue.size() > 0 && flags[release_queue[0]].slice == 2'd2,
+          "third flag of slice 2 waits at the engine");
+
+    // free slices
+    longest = 0;
+    over_bound = 0;
+    entered_count = '{default: 0};
+    for (int i = start; i < flag_count; i++) begin
+      if (flags[i].slice != 2'd2 && flag_buffered[i] >= 0 && flag_buffered[i] + ENTRY_BOUND <= window_end) begin
+        int waited;
+        waited = flag_entered[i] >= 0 ? flag_entered[i] - flag_buffered[i] : window_end - flag_buffered[i];
+        if (waited > longest) begin
+          longest = waited;
+        end
+        over_bound += int'(flag_entered[i] < 0 || waited > ENTRY_BOUND);
+        check(flag_entered[i] >= 0 && waited <= ENTRY_BOUND,
+              $sformatf("flag %0d of slice %0d enters within %0d cycles of being buffered at cycle %0d (%s)",
+                        i, flags[i].slice, ENTRY_BOUND, flag_buffered[i],
+                        flag_entered[i] >= 0 ? $sformatf("entered at cycle %0d", flag_entered[i]) : "not entered"));
+      end
+      if (flag_entered[i] > window_start && flag_entered[i] <= window_end) begin
+        entered_count[flags[i].slice]++;
+      end
+    end
+    foreach (entered_count[s]) begin
+      if (s != 2) begin
+        check(entered_count[s] >= HOLD_CYCLES / (SLICE_PERIOD + 2) - 1,
+              $sformatf("slice %0d takes at least %0d flags in %0d cycles (%0d)",
+                        s, HOLD_CYCLES / (SLICE_PERIOD + 2) - 1, HOLD_CYCLES, entered_count[s]));
+      end
+    end
+    check(entered_count[2] == 0, "no flag enters the held slice");
+    $display("FIGURE held slice 2 for %0d cycles: flags entered in slices 0/1/3 %0d/%0d/%0d, longest buffered wait %0d cycles (bound %0d, %0d over)",
+             HOLD_CYCLES, entered_count[0], entered_count[1], entered_count[3], longest, ENTRY_BOUND, over_bound);
+
+    issue_pulse[2] = 1'b1;
+    issue_hold[2] = 1'b0;
+    drain("held slice and full buffer");
+  endtask
+
   // plain writes and released flags of six domains at random, with random credit and issue delays
   task automatic random_traffic(input int cycles);
     int released;
     int start;
+    int passed;
     $display("test random traffic");
     slices_default();
     for (int s = 0; s < 4; s++) begin
@@ -608,12 +758,13 @@ module ftr_steer_tb;
     released = 0;
     start = flag_count;
     longest_wait = 0;
+    passed = passed_over;
     for (int c = 0; c < cycles; c++) begin
       @(posedge core_clk);
       for (int s = 0; s < 4; s++) begin
         issue_delay[s] = 1 + random_below(random_below(10) == 0 ? 80 : 12);
       end
-      if (release_queue.size() < 2 && random_below(100) < 12) begin
+      if (release_queue.size() < 6 && random_below(100) < 12) begin
         int slice;
         slice = random_below(4);
         void'(release_flag(slice, 20 + random_below(6), new_line(slice)));
@@ -624,8 +775,8 @@ module ftr_steer_tb;
     for (int i = start; i < flag_count; i++) begin
       check(flag_entered[i] >= 0, $sformatf("released flag %0d entered", i));
     end
-    $display("FIGURE random traffic: %0d cycles, %0d flags released, longest buffered wait %0d cycles",
-             cycles, released, longest_wait);
+    $display("FIGURE random traffic: %0d cycles, %0d flags released, %0d of them past a queued flag, longest buffered wait %0d cycles",
+             cycles, released, passed_over - passed, longest_wait);
   endtask
 
   // watchdog
@@ -642,6 +793,7 @@ module ftr_steer_tb;
     void'($urandom(seed));
     for (int s = 0; s < 4; s++) begin
       credit_available[s] = WR_CREDITS;
+      release_credit[s] = RELEASE_CREDITS;
       credit_pulse[s] = 1'b0;
       holding[s] = 1'b0;
       holding_domain[s] = -1;
@@ -659,9 +811,12 @@ module ftr_steer_tb;
     aged_flag_and_own_line(1'b0);
     aged_flag_and_own_line(1'b1);
     flag_on_is();
+    held_slice_and_full_buffer();
     random_traffic(20000);
 
-    $display("FIGURE checks %0d, plain writes %0d, released flags %0d", checks, plain_entered, flag_count);
+    check(done_count == flag_count, $sformatf("one fr_done pulse for each released flag (%0d for %0d)", done_count, flag_count));
+    $display("FIGURE checks %0d, plain writes %0d, released flags %0d, fr_done pulses %0d",
+             checks, plain_entered, flag_count, done_count);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
