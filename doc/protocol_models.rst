@@ -30,14 +30,14 @@ The model contains:
 * the epoch engine, with its open and head epochs, the count of unreported
   completions, the outstanding count of every epoch, the ``is_*`` register and
   the skid entry behind it, the flag queue kept in intake order with release
-  of the first flag of any domain whose epoch is the head, the intake bypass
-  of free flags onto ``is_*``, and the fence limit of three closed and
-  unreported epochs;
-* the top steering, with a write credit for each slice, the released flags in
-  release order with an age each, the flag age priority and its yield to a
-  write to its own line on ``is_*`` (L-01), the flag-held bit and domain of
-  each slice, the entry rules for released flags, and the record that
-  ``is_*`` waited;
+  of the first flag of any domain whose epoch is the head and whose slice has
+  fewer than ``RELEASE_DEPTH`` released flags, the intake bypass of free flags
+  onto ``is_*``, and the fence limit of three closed and unreported epochs;
+* the top steering, with a write credit for each slice, the released flags of
+  every slice in release order with an age each, the flag age priority and its
+  yield to a write to its own line on ``is_*`` (L-01), the flag-held bit and
+  domain of each slice, the entry rules for released flags, and the record
+  that ``is_*`` waited;
 * each slice, with its input buffer, set-conflict buffer, the ways of one set,
   allocation of the first free way, the issue register, the GO queue (which is
   the GO credit), the snoop queue, the queued-answer register and the
@@ -53,7 +53,7 @@ The model contains:
 The full size is the smallest at which requests collide: two slices, one line
 in each, two domains, two ways of one set (so that a third write to the set
 meets a full set), four epoch slots, two flag queue entries, two released
-flags, a two-entry ``is_*``, one write credit a slice, one entry of
+flags a slice, a two-entry ``is_*``, one write credit a slice, one entry of
 set-conflict buffer, slice input and GO queue, one issued-write credit and a
 snoop limit of two. Lines are identified by slice and line, so two slices
 never share a line. ``WRITE_LIMIT`` bounds the writes that are taken and not
@@ -170,12 +170,13 @@ Properties
 The checker must also reach the following states, each of which is declared as
 a cover and fails the run when it is missing: a held flag passed by a younger
 write to its line, a flag of one domain released past a waiting flag of
-another, a released flag that can enter ahead of an older released flag of
-another domain that can't, a free flag taken onto ``is_*``, a flag that left east past a flag
-that entered another slice before it, a snoop queued behind an earlier snoop
-to its line with its own wait mask empty, and three closed and unreported
-epochs in one domain. A cover is not required in a run whose settings exclude
-it.
+another, a flag that can be released while the first flag of another domain
+waits because its slice has ``RELEASE_DEPTH`` released flags, a released flag
+that can enter ahead of an older released flag of another domain that can't, a
+free flag taken onto ``is_*``, a flag that left east past a flag that entered
+another slice before it, a snoop queued behind an earlier snoop to its line
+with its own wait mask empty, and three closed and unreported epochs in one
+domain. A cover is not required in a run whose settings exclude it.
 
 Pipeline model
 --------------
@@ -232,32 +233,43 @@ B from the issue write stage when that stage writes the same slot in the cycle
 of the read. Head advance, the unreported counts and round-robin completion
 reporting run from the flip-flops.
 
-The flag queue keeps each domain's flags in intake order. A domain requests a
-release while its first flag's epoch equals ``head`` and no grant for it is
-pending. The pick register loads when it is empty, round robin over the
-requests (one group of domains), the grant register loads from it, and a pop
-moves the flag into the read stage and from there to ``fr_*`` or its skid
-entry. The release count goes up with a pop and down with ``fr_done``.
+The flag queue keeps each domain's flags in intake order. The engine holds
+``RELEASE_DEPTH`` release credits for each slice, one for each entry of that
+slice's release buffer in the top. A domain requests a release while its first
+flag's epoch equals ``head``, that flag's slice has a credit, and no grant for
+the domain is pending. The pick register loads round robin over the requests
+(one group of domains) when it is empty, and also when its flag's slice has no
+credit, which drops the pick. The rotation moves on only with a pick that is
+taken. A pick whose slice has a credit moves into the grant register and takes
+the credit. The grant pops the flag in its own cycle,
+and the flag goes through the read stage to ``fr_*``, which is valid for one
+cycle and has no handshake. A domain whose first flag waits for a credit holds
+its own later flags, and the flags of other domains go on. The release count
+goes up with a pop and down with ``fr_done``, and the ``fr_done`` bit of a
+slice gives that slice's credit back.
 
 The steering of the top is modelled as built:
 
 * the write credits of slice 0, returned two cycles after the slice input
   frees an entry;
-* a release buffer for each slice, filled from ``fr_*`` while it has room,
-  with the age of each flag and its count of the older buffered flags of its
+* a release buffer for each slice, which takes every flag on ``fr_*``, with
+  the age of each flag and its count of the older buffered flags of its
   domain, which goes down in the cycle after ``fr_done`` when the slice that
   the flag entered shows that domain;
 * the registered pick, formed for a cycle in which the picked flag stays and
   for one in which it enters, from the buffered flags that meet the entry
-  rules and the flag being buffered;
+  rules and the flag being buffered. An aged flag is picked without a write
+  credit of its slice and holds back the plain writes to that slice until the
+  credit comes;
 * ``is_ready``, the aged pick's priority and its yield to a write to its own
   line on ``is_*`` (L-01), and the entry of the picked flag only in a cycle in
   which no plain write is steered;
 * the flag bit and domain of each slice, set in the cycle after a flag enters
   and cleared in the cycle after the merge takes it, with ``flag_inside`` as
   their OR;
-* ``stalled`` (``is_*`` waited or held a flag in the previous cycle) and
-  ``fr_done``.
+* ``stalled`` (``is_*`` waited or held a flag in the previous cycle), and
+  ``fr_done``, one bit for each slice, set in the cycle after a released flag
+  enters that slice.
 
 The age counter is left out. Any buffered flag can reach the limit at any edge
 after the one at which it was buffered, one flag at an edge, which covers every
@@ -308,6 +320,9 @@ Each flag rule has a constant that switches it off, for the variant runs.
    * - ``RELEASE_WAITS_AFTER_IS_FLAG``
      - A released flag waits in the cycle after one in which a flag was on
        ``is_*``.
+   * - ``RELEASE_CREDITS``
+     - A domain requests a release, and a pick is granted, only while the
+       slice of its first flag has a release credit.
 
 ``FLAG_BYPASS`` switches the intake bypass off as a whole, and
 ``GO_READ_BYPASS`` and ``ACK_FORWARDS_ISSUE`` switch off the two forwarding
@@ -346,8 +361,14 @@ model.
        way back add up to the credit count, and no write enters a full slice
        input or a full skid entry.
    * - Release count
-     - The release count equals the flags in the read stage, ``fr_*`` and its
-       skid, the release buffers, and the one whose ``fr_done`` is pending.
+     - The release count equals the flags in the read stage, on ``fr_*`` and
+       in the release buffers, and those whose ``fr_done`` bit is pending.
+   * - Release credits
+     - The credits of a slice and its flags in the grant register, the read
+       stage, on ``fr_*``, in its release buffer and with a pending
+       ``fr_done`` bit add up to ``RELEASE_DEPTH``. A flag on ``fr_*`` always
+       finds room in its slice's release buffer, which is checked also with
+       ``RELEASE_CREDITS`` false.
    * - Flags in the slices
      - A slice holds at most one flag, no two slices hold flags of one domain,
        and the flag bit of a slice is set exactly when the slice holds a flag
@@ -358,10 +379,11 @@ Covers require a GO read whose entry is still in the write buffer,
 back-to-back updates of one slot in the issue and in the ack pipeline, an ack
 read in the cycle in which the issue pipeline writes copy B of its slot, three
 closed epochs in one domain, a free flag on ``is_*`` and one in the skid entry,
-a released flag entering its slice, an aged flag picked while ``is_*`` holds a
-write, a flag picked while a buffered flag in another slice can't enter, and a
-write in the slice input behind a flag. A cover
-is not required in a run whose settings exclude it.
+a released flag entering its slice, a flag granted while the first flag of
+another domain, at its head epoch, waits for a credit of another slice, an aged
+flag picked while ``is_*`` holds a write, a flag picked while a buffered flag
+in another slice can't enter, and a write in the slice input behind a flag. A
+cover is not required in a run whose settings exclude it.
 
 Runs
 ----
@@ -372,17 +394,21 @@ takes longer than 300 s is cut down until it fits, and the table says what it
 leaves out. The runs named ``no_*`` switch one rule off and pass only when
 the verifier fails with the expected message. The table gives the states
 explored and the time of each run, including generation and compilation, on
-two threads, on a machine shared with other jobs. The rows are from one pass
-of ``run_models.sh`` in parts, the message runs beside the pipeline runs and
-then the variants, at most two runs at a time (load average 4 to 12 on 15
-cores). A run that fails stops at its first error, after a number of states
+two threads, on a machine shared with other jobs. The message rows are from
+one pass of ``run_models.sh`` in parts, the message runs and their variants
+beside the pipeline runs and theirs, at most two runs at a time (load average
+3 to 7 on 15 cores). The pipeline rows are from a later pass of the pipeline
+runs alone, three and then four at a time beside a layout run (load average
+about 6 before they started). A run that fails stops at its first error, after a number of states
 that depends on the order of the threads.
 
 The ``is_*`` register, its skid entry and the credit loop made the first two
 pipeline runs larger. ``pipeline_slice`` went over the limit without
 ``REDUCE_STATE``. ``pipeline_engine`` went over it with no bound on the writes
 in the block (325 s), and took 276 s (2,736,261 states) with four, which leaves
-too little margin under that load, so it runs with three.
+too little margin under that load, so it runs with three. ``pipeline_credits``
+took 231 s (1,567,956 states) with four writes in the block, which leaves
+little margin under the same load, so it also runs with three.
 
 .. list-table::
    :header-rows: 1
@@ -397,45 +423,46 @@ too little margin under that load, so it runs with three.
      - one slice, one domain, one line, flags and fences, no snoops, no
        skid entry, one released flag, at most five writes in the block
      - 4,025,456
-     - 181
+     - 120
      - pass
    * - messages_domains
      - one slice, two domains, one line, flags in both, fences in one, no
        plain writes, no snoops, no skid entry, one released flag
      - 611,620
-     - 39
+     - 32
      - pass
    * - messages_snoops
      - one slice, one domain, two lines, plain writes and snoops, no
        flags or fences, no skid entry
      - 236,746
-     - 26
+     - 19
      - pass
    * - messages_slices
      - two slices, two domains, one line a slice, one way, plain writes
        in one domain, flags in both, no fences, no snoops, one flag queue
-       entry, one released flag, at most five writes in the block
-     - 1,872,674
-     - 123
+       entry, one released flag a slice, at most five writes in the block
+     - 3,584,538
+     - 193
      - pass
    * - messages_release
      - two slices, two domains, one line a slice, one way, plain writes
        in one domain, flags in both, no fences, no snoops, two flag queue
-       entries, two released flags, at most four writes in the block
-     - 888,990
-     - 73
+       entries, two released flags a slice, at most four writes in the
+       block
+     - 1,045,654
+     - 63
      - pass
    * - messages_fences
      - as ``messages_slices`` with fences in one domain and at most three
        writes in the block
-     - 1,237,784
-     - 84
+     - 1,366,424
+     - 71
      - pass
    * - pipeline_slice
      - slice 0 only, one domain, two lines, plain writes and snoops, no
        fences or flags, ``REDUCE_STATE``
      - 334,596
-     - 89
+     - 74
      - pass
    * - pipeline_engine
      - slice 0 only, one domain, one line, three epoch slots with a fence
@@ -443,7 +470,7 @@ too little margin under that load, so it runs with three.
        write buffer and GO queue of one entry, at most two writes
        outstanding an epoch and three in the block, counts modulo three
      - 1,604,286
-     - 163
+     - 129
      - pass
    * - pipeline_flags
      - slice 0 only, one domain, one line, one way, two epoch slots,
@@ -451,143 +478,159 @@ too little margin under that load, so it runs with three.
        entries, flag queue, release buffer, write buffer and GO queue of one
        entry, at most four writes in the block, counts modulo five,
        ``REDUCE_STATE``
-     - 144,464
-     - 28
+     - 149,504
+     - 19
      - pass
    * - pipeline_steering
      - slices 0 and 1, two domains, one line a slice, one way, one epoch
        slot, plain writes in one domain, flags in both, no fences or snoops,
        sizes and counts as ``pipeline_flags``
-     - 1,086,175
-     - 186
+     - 1,213,331
+     - 188
+     - pass
+   * - pipeline_credits
+     - as ``pipeline_steering`` with two flag queue entries and at most
+       three writes in the block
+     - 104,462
+     - 25
      - pass
    * - no_yield
      - ``messages_ordering`` with ``AGED_FLAG_YIELDS`` false, must fail
        on line order
-     - 12,232
-     - 16
+     - 11,424
+     - 15
      - fails as expected (line order)
    * - no_wait_rule
      - ``messages_slices`` with ``RELEASE_WAITS_AFTER_IS_WAIT`` false,
        must fail on flag or line order
-     - 12,721
-     - 20
+     - 13,501
+     - 16
      - fails as expected (flag order)
    * - no_domain_rule
      - ``messages_slices`` with ``ONE_SLICE_PER_DOMAIN`` false, must fail
        on flag order
-     - 7,338
-     - 19
+     - 8,684
+     - 15
      - fails as expected (flag order)
    * - no_is_flag_rule
      - ``messages_slices`` with ``RELEASE_WAITS_FOR_IS_FLAG`` false, must
        fail on flag order or two slices holding flags of one domain
-     - 3,139
-     - 18
+     - 2,958
+     - 15
      - fails as expected (two slices hold flags of one domain)
    * - no_one_flag_rule
      - ``messages_slices`` with ``ONE_FLAG_PER_SLICE`` false, must fail
        on flag order or two slices holding flags of one domain
-     - 37,404
-     - 18
+     - 47,108
+     - 15
      - fails as expected (two slices hold flags of one domain)
    * - no_release_order
      - ``messages_release`` with ``RELEASE_DOMAIN_ORDER`` false, must
        fail on flag order
-     - 8,707
-     - 17
+     - 23,367
+     - 15
      - fails as expected (flag order)
    * - no_push_stage
      - ``pipeline_flags`` with ``BYPASS_SEES_PUSH_STAGE`` false, must
        fail on flag order
-     - 6,495
-     - 13
+     - 6,507
+     - 12
      - fails as expected (flag order)
    * - no_released_wait
      - ``pipeline_flags`` with ``BYPASS_WAITS_FOR_RELEASED`` false, must
        fail on flag order
-     - 42,709
-     - 15
+     - 12,098
+     - 12
      - fails as expected (flag order)
    * - no_inside_wait
      - ``pipeline_steering`` with ``BYPASS_WAITS_FOR_SLICES`` false, must
        fail on flag order or two slices holding flags of one
        domain
-     - 2,236
-     - 15
+     - 4,448
+     - 11
      - fails as expected (two slices hold flags of one domain)
    * - no_is_flag_bypass
      - ``pipeline_steering`` with ``BYPASS_WAITS_FOR_IS_FLAG`` false,
        must fail on flag order or two slices holding flags of one
        domain
-     - 2,719
-     - 13
+     - 2,073
+     - 11
      - fails as expected (two slices hold flags of one domain)
    * - no_pipeline_yield
      - ``pipeline_steering`` with ``AGED_FLAG_YIELDS`` false, must fail
        on line order
-     - 754,140
-     - 116
+     - 841,786
+     - 122
      - fails as expected (line order)
    * - no_pipeline_wait
      - ``pipeline_steering`` with ``RELEASE_WAITS_AFTER_IS_WAIT`` false,
        must fail on flag or line order
-     - 399,338
-     - 70
-     - fails as expected (line order)
+     - 517,906
+     - 73
+     - fails as expected (flag order)
    * - no_pipeline_is_flag
      - ``pipeline_steering`` with ``RELEASE_WAITS_FOR_IS_FLAG`` false,
        must fail on flag order or two slices holding flags of one
        domain
-     - 492,540
-     - 78
+     - 641,300
+     - 89
      - fails as expected (flag order)
    * - no_pipeline_one
      - ``pipeline_steering`` with ``ONE_FLAG_PER_SLICE`` false, must fail
        on flag order or two slices holding flags of one domain
-     - 371,444
-     - 70
+     - 377,755
+     - 51
      - fails as expected (two slices hold flags of one domain)
    * - no_pipeline_domain
      - ``pipeline_steering`` with ``ONE_SLICE_PER_DOMAIN`` false, must
        fail on flag order
-     - 458,249
-     - 83
+     - 271,998
+     - 37
      - fails as expected (flag order)
    * - no_after_is_flag
      - ``pipeline_steering`` with ``RELEASE_WAITS_AFTER_IS_FLAG`` false,
        must fail on a slice holding two flags, two slices holding flags of
        one domain or flag order
-     - 344,237
-     - 73
-     - fails as expected (a slice holds two flags)
+     - 300,558
+     - 43
+     - fails as expected (two slices hold flags of one domain)
    * - no_pipeline_release
      - ``pipeline_steering`` with ``RELEASE_DOMAIN_ORDER`` false, must
        fail on flag order or two slices holding flags of one domain
-     - 662,779
-     - 134
+     - 406,849
+     - 55
      - fails as expected (two slices hold flags of one domain)
+   * - no_release_credit
+     - ``pipeline_flags`` with ``RELEASE_CREDITS`` false, must fail on a
+       flag released into a full release buffer
+     - 39,823
+     - 11
+     - fails as expected (release buffer full)
 
 All message runs other than ``messages_slices``, ``messages_release`` and
 ``messages_fences`` have one slice and no skid entry, so they check the flag
-rules only within a slice. Only ``messages_release`` has two released flags.
-The split leaves out these combinations, which no run checks: snoops together
-with flags or fences, two lines together with two domains, fences in two
-domains at once, two slices with snoops, with two ways, two released flags
-together with fences or more than four writes in the block, or two slices
-with more than five writes in the block (three with fences).
+rules only within a slice. The two-slice runs hold a released flag for each
+slice, and only ``messages_release`` holds two for one slice. The split leaves
+out these combinations, which no run checks: snoops together with flags or
+fences, two lines together with two domains, fences in two domains at once,
+two slices with snoops, with two ways, two released flags of one slice
+together with fences or more than four writes in the block, or two slices with
+more than five writes in the block (three with fences).
 
 In the pipeline model no run checks snoops together with fences or flags, more
 than one domain in the engine run, the fourth epoch slot and counts that wrap
 at four in the engine run (the message model keeps all four slots), fences
-together with two slices, two ways or two lines together with flags, a flag
-queue or release buffer of two entries, or more than four writes in the block
-(three in the engine run). Slice 1 holds one write, so a second flag in one
-slice is checked only in slice 0. The top's release buffers have two entries
-and the flag queue's pick works in groups of 16 domains, which these runs do
-not reach, so the entry of a buffer's tail ahead of its head is checked only
-in the message model, where the release list has no order by slice. The descriptor skid entry of the west port, the set-conflict buffer
-and a stalled issued-write merge are left out of the pipeline model.
+together with two slices, two ways or two lines together with flags, a
+release buffer of two entries (so every run has one release credit a slice), a
+flag queue of two entries with more than three writes in the block, or more
+than four writes in the block (three in the engine run). Slice 1 holds one
+write, so a second flag in one slice is checked only in slice 0. The top's
+release buffers have two entries and the flag queue's pick works in groups of
+16 domains, which these runs do not reach, so the entry of a buffer's tail
+ahead of its head is checked only in the message model, where the release list
+has no order by slice. The descriptor skid entry of the west port, the
+set-conflict buffer and a stalled issued-write merge are left out of the
+pipeline model.
 Forwarding between updates of different domains is therefore checked only as
 forwarding between different epochs of one domain. The models contain at most
 two slices, so the steering of writes and snoops over four slices (DR-04,
@@ -711,7 +754,10 @@ Flag path at cycle level
   domain. The count of older flags is what keeps the younger flag out in that
   cycle. ``no_inside_wait`` and
   ``no_is_flag_bypass`` fail only with two slices, because one slice keeps the
-  order of the writes that enter it.
+  order of the writes that enter it. In ``no_release_credit`` flag F1 waits in
+  the one-entry release buffer of slice 0 while plain writes take the slice's
+  write credits, and flag F2 of its domain is granted at the head epoch and
+  reaches ``fr_*`` with that buffer full.
 
 Within one slice, the snoop limit counted from credit to response keeps the
 snoop queue and the immediate-answer buffer from overflowing (DR-05), and a
@@ -755,11 +801,14 @@ These decisions were made to write the models. The specification states them.
 
 The message model also makes these abstractions:
 
-* The release buffers of the slices are kept as one list of
-  ``RELEASE_SLOTS`` flags in release order, from which any flag can enter
-  that has no older flag of its domain ahead of it. The design has two
-  entries for each slice, and a slice whose entries are full holds the
-  release output, which the list does not show.
+* The release buffers of the slices are kept as one list in release order,
+  from which any flag can enter that has no older flag of its domain ahead of
+  it. A flag is released only while the list holds fewer than
+  ``RELEASE_DEPTH`` flags of its slice, which stands for the engine's release
+  credits, and the pick, grant, read stage and ``fr_*`` are one step. The
+  design returns a credit in the cycle after the entry, where the model makes
+  the room in the step of the entry. That cycle only delays releases, which
+  the model can also do in any step.
 * The age counter is left out. Any released flag can become aged in any
   step, which includes every step in which the 32-cycle limit can be reached.
 * ``is_waited`` stands for the first part of ``stalled`` as described under

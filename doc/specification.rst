@@ -248,7 +248,8 @@ buffer in the top. A flag is picked only while its slice has a credit, and the p
 room in the top, so ``fr_*`` has no ready and is valid for one cycle a flag. A domain whose first flag
 is for a slice with no credit is passed over, and a group's pick whose slice has run out of credits
 is dropped and made again, so flags for a slice whose buffered flags can't enter wait in the queue
-while the flags for other slices are released.
+while the flags for other slices are released. A group's turn passes only when the final pick takes
+its pick, so a domain whose pick was dropped keeps its place in the rotation.
 
 A flag that is free when it is taken skips the queue and leaves on ``is_*`` with ``is_flag`` high,
 in intake order with the plain writes, so that it needs no steering slot of its own. It is free when

@@ -5,7 +5,8 @@ const
   WAYS: 2;
   EPOCHS: 4;
   FLAG_SLOTS: 2;
-  RELEASE_SLOTS: 2;
+  RELEASE_DEPTH: 2;
+  RELEASE_SLOTS: SLICES * RELEASE_DEPTH;
   IS_DEPTH: 2;
   SNOOP_LIMIT: 2;
   WR_CREDITS: 1;
@@ -114,8 +115,8 @@ var
   -- cleared when is_* moves
   is_waited: boolean;
 
-  -- top steering: released flags in release order, each with its age,
-  -- flag bits of the slices
+  -- top steering: released flags of every slice in release order, each
+  -- with its age, flag bits of the slices
   release: array [0..RELEASE_SLOTS-1] of write_t;
   release_count: 0..RELEASE_SLOTS;
   release_aged: array [0..RELEASE_SLOTS-1] of boolean;
@@ -371,10 +372,28 @@ begin
   clear_write(w);
 end;
 
+-- released flags of one slice, which the engine's release credits keep
+-- within the depth of that slice's release buffer
+function slice_released(s: slice_t): 0..RELEASE_SLOTS;
+var n: 0..RELEASE_SLOTS;
+begin
+  n := 0;
+  for i := 0 to RELEASE_SLOTS-1 do
+    if i < release_count & release[i].slice = s then n := n + 1; endif;
+  endfor;
+  return n;
+end;
+
+-- the first queued flag of its domain, at the head epoch
+function flag_first(i: 0..FLAG_SLOTS-1): boolean;
+begin
+  return i < flag_count & head(flag_queue[i].domain) = flag_queue[i].epoch &
+    !(exists j: 0..FLAG_SLOTS-1 do j < i & flag_queue[j].domain = flag_queue[i].domain endexists);
+end;
+
 function flag_ready(i: 0..FLAG_SLOTS-1): boolean;
 begin
-  return i < flag_count & release_count < RELEASE_SLOTS & head(flag_queue[i].domain) = flag_queue[i].epoch &
-    !(exists j: 0..FLAG_SLOTS-1 do j < i & flag_queue[j].domain = flag_queue[i].domain endexists);
+  return flag_first(i) & slice_released(flag_queue[i].slice) < RELEASE_DEPTH;
 end;
 
 function snoop_ready(s: slice_t; i: 0..SNOOP_LIMIT-1): boolean;
@@ -994,6 +1013,12 @@ cover "held flag passed by a younger write to its line"
 cover "flag of one domain released past a waiting flag of another"
   !ORDER_TRAFFIC | DOMAINS = 1 | FLAG_SLOTS = 1 |
   exists i: 0..FLAG_SLOTS-1 do i < flag_count & flag_queue[i].bypassed endexists;
+
+cover "flag may be released past a flag whose slice has no room"
+  !ORDER_TRAFFIC | SLICES = 1 | DOMAINS = 1 | FLAG_SLOTS = 1 |
+  exists i: 0..FLAG_SLOTS-1 do exists j: 0..FLAG_SLOTS-1 do
+    flag_ready(i) & flag_first(j) & slice_released(flag_queue[j].slice) = RELEASE_DEPTH
+  endexists endexists;
 
 cover "released flag may enter ahead of an older released flag of another domain"
   !ORDER_TRAFFIC | DOMAINS = 1 | RELEASE_SLOTS = 1 |

@@ -33,6 +33,7 @@ const
   RELEASE_WAITS_FOR_IS_FLAG: true;
   RELEASE_WAITS_AFTER_IS_WAIT: true;
   RELEASE_WAITS_AFTER_IS_FLAG: true;
+  RELEASE_CREDITS: true;
   -- traffic a run may switch off
   SNOOP_TRAFFIC: true;
   FENCE_TRAFFIC: true;
@@ -84,6 +85,7 @@ type
   pick_t: record
     valid: boolean;
     domain: domain_t;
+    slice: slice_t;
   end;
 
   -- a buffered flag: head (slot 0) or tail of its slice's release buffer
@@ -151,7 +153,8 @@ var
   issue_last: update_t;
 
   -- flag queue: push stage, lists kept in intake order, release pick,
-  -- grant, read stage and the fr_* output with its skid
+  -- grant, read stage, the fr_* output and a release credit for each entry
+  -- of a slice's release buffer
   push_stage: write_t;
   flag_queue: array [0..FLAG_SLOTS-1] of write_t;
   flag_count: 0..FLAG_SLOTS;
@@ -160,7 +163,7 @@ var
   grant: pick_t;
   flag_read: write_t;
   fr_out: write_t;
-  fr_skid: write_t;
+  release_credit: array [slice_t] of 0..RELEASE_DEPTH;
   released: 0..SLICES*RELEASE_DEPTH+4;
 
   -- ack pipeline
@@ -188,9 +191,8 @@ var
   release_aged: array [slice_t] of array [slot_t] of boolean;
   release_older: array [slice_t] of array [slot_t] of older_t;
   steer_pick: steer_pick_t;
-  left_slice: slice_t;
   stalled: boolean;
-  fr_done: boolean;
+  fr_done: array [slice_t] of boolean;
   holding: array [slice_t] of boolean;
   held_domain: array [slice_t] of domain_t;
 
@@ -408,14 +410,15 @@ begin
   return exists u: slice_t do holding[u] & held_domain[u] = d endexists;
 end;
 
--- a buffered flag that the pick may choose, from registers only
+-- a buffered flag that the pick may choose, from registers only. An aged
+-- flag is picked without a write credit and waits there for the next one
 function eligible(t: slice_t; i: slot_t): boolean;
 begin
   return i < release_count[t] &
     (!RELEASE_DOMAIN_ORDER | release_older[t][i] = 0) &
     (!ONE_SLICE_PER_DOMAIN | !slice_holds_flag_of(release[t][i].word.domain)) &
     (!ONE_FLAG_PER_SLICE | !holding[t]) &
-    credit_ok(t);
+    (credit_ok(t) | release_aged[t][i]);
 end;
 
 function pick_entry(): write_t;
@@ -461,16 +464,49 @@ begin
 end;
 
 -- the release pick of the engine's flag queue
+function release_credit_ok(s: slice_t): boolean;
+begin
+  return !RELEASE_CREDITS | release_credit[s] > 0;
+end;
+
+-- a domain at its head epoch whose first flag's slice has no credit
+function flag_waits_for_credit(d: domain_t): boolean;
+var i: 0..FLAG_SLOTS;
+begin
+  i := first_queued(d);
+  return i < FLAG_SLOTS & flag_queue[i].word.epoch = head[d] & !release_credit_ok(flag_queue[i].slice);
+end;
+
 function flag_request(d: domain_t): boolean;
 var i: 0..FLAG_SLOTS;
 begin
   i := first_queued(d);
-  return i < FLAG_SLOTS & flag_queue[i].word.epoch = head[d] & !(grant.valid & grant.domain = d);
+  return i < FLAG_SLOTS & flag_queue[i].word.epoch = head[d] & release_credit_ok(flag_queue[i].slice) &
+    !(grant.valid & grant.domain = d);
 end;
 
-function flag_pop(): boolean;
+-- a pick whose slice has lost its credit is dropped and picked again
+function pick_ready(): boolean;
 begin
-  return grant.valid & (!flag_read.valid | !fr_skid.valid);
+  return pick.valid & release_credit_ok(pick.slice);
+end;
+
+-- popped flags for slice s in the read stage and on fr_*
+function release_in_flight(s: slice_t): 0..2;
+var n: 0..2;
+begin
+  n := 0;
+  if flag_read.valid & flag_read.slice = s then n := n + 1; endif;
+  if fr_out.valid & fr_out.slice = s then n := n + 1; endif;
+  return n;
+end;
+
+function done_count(): 0..SLICES;
+var n: 0..SLICES;
+begin
+  n := 0;
+  for t: slice_t do if fr_done[t] then n := n + 1; endif; endfor;
+  return n;
 end;
 
 -- reference checks of a write that leaves east: a flag must be the oldest
@@ -595,7 +631,7 @@ begin
   grant.valid := false;
   clear_write(flag_read);
   clear_write(fr_out);
-  clear_write(fr_skid);
+  for t: slice_t do release_credit[t] := RELEASE_DEPTH; endfor;
   released := 0;
 
   undefine retire;
@@ -620,9 +656,8 @@ begin
   endfor;
   undefine steer_pick;
   steer_pick.valid := false;
-  undefine left_slice;
   stalled := false;
-  fr_done := false;
+  for t: slice_t do fr_done[t] := false; endfor;
   undefine other;
   other.valid := false;
 
@@ -726,13 +761,11 @@ var
   entered: array [slice_t] of boolean;
   issued: array [slice_t] of boolean;
   pop: boolean;
-  read_advance: boolean;
-  fr_take: boolean;
+  consume: boolean;
   popped: write_t;
   found: 0..FLAG_SLOTS;
   chosen: boolean;
   choice: domain_t;
-  next_pick: pick_t;
   delivered: write_t;
   is_waiting: boolean;
   is_flag_now: boolean;
@@ -838,17 +871,16 @@ begin
   -- buffered: aged flags first, heads before tails, slices in order, and
   -- the buffered flag when no other is eligible. When the picked flag
   -- enters, its slice is left out
-  fr_take := fr_out.valid & release_count[fr_out.slice] < RELEASE_DEPTH;
   delivered := fr_out;
   fresh := 0;
-  if fr_take then
+  if delivered.valid then
     for t: slice_t do
       for i := 0 to RELEASE_DEPTH-1 do
         if i < release_count[t] & release[t][i].word.domain = delivered.word.domain then fresh := fresh + 1; endif;
       endfor;
     endfor;
   endif;
-  fresh_free := fr_take & (!RELEASE_DOMAIN_ORDER | fresh = 0) &
+  fresh_free := delivered.valid & (!RELEASE_DOMAIN_ORDER | fresh = 0) &
     (!ONE_SLICE_PER_DOMAIN | !slice_holds_flag_of(delivered.word.domain)) &
     (!ONE_FLAG_PER_SLICE | !holding[delivered.slice]) & credit_ok(delivered.slice);
   for version := 0 to 1 do
@@ -938,16 +970,16 @@ begin
     is_skid := taken;
   endif;
 
-  -- flag release: pick, grant, pop and read, fr_* output with its skid
-  pop := flag_pop();
-  read_advance := flag_read.valid & !fr_skid.valid;
-  fr_take := fr_out.valid & release_count[fr_out.slice] < RELEASE_DEPTH;
-  delivered := fr_out;
+  -- flag release: a pick whose slice has a credit is granted and takes the
+  -- credit, the grant pops at once, and the read stage goes out on fr_*
+  pop := grant.valid;
+  consume := pick_ready();
   clear_write(popped);
   if pop then
     found := first_queued(grant.domain);
     if found = FLAG_SLOTS then error "grant for a domain with no queued flag"; endif;
     popped := flag_queue[found];
+    assert popped.slice = grant.slice "grant holds the slice of another flag";
     assert popped.word.epoch = head[popped.word.domain] "flag released ahead of its epoch";
     epochs_before(popped.word.domain, popped.word.epoch, true);
     for j := 0 to FLAG_SLOTS-1 do
@@ -957,7 +989,8 @@ begin
     flag_count := flag_count - 1;
   endif;
 
-  -- round robin over the domains whose first flag is free
+  -- round robin over the domains whose first flag is free and has a credit,
+  -- whose turn passes only with a pick that is taken
   chosen := false;
   undefine choice;
   for i := 1 to DOMAINS do
@@ -966,37 +999,32 @@ begin
       choice := (pick_last + i) % DOMAINS;
     endif;
   endfor;
-  next_pick := pick;
-  if !pick.valid then
-    if chosen then
-      next_pick.valid := true;
-      next_pick.domain := choice;
-      pick_last := choice;
-    endif;
-  elsif !grant.valid | pop then
-    undefine next_pick;
-    next_pick.valid := false;
+  if RELEASE_CREDITS then
+    for t: slice_t do
+      release_credit[t] := release_credit[t] + (fr_done[t] ? 1 : 0) - (consume & pick.slice = t ? 1 : 0);
+    endfor;
   endif;
-  if !grant.valid | pop then
+  if consume then
     grant := pick;
-  endif;
-  pick := next_pick;
-
-  if !fr_out.valid | fr_take then
-    if fr_skid.valid then
-      fr_out := fr_skid;
-    elsif read_advance then
-      fr_out := flag_read;
-    else
-      clear_write(fr_out);
+    pick_last := pick.domain;
+    undefine pick;
+    pick.valid := false;
+  else
+    undefine grant;
+    grant.valid := false;
+    undefine pick;
+    pick.valid := false;
+    if chosen then
+      pick.valid := true;
+      pick.domain := choice;
+      pick.slice := flag_queue[first_queued(choice)].slice;
     endif;
-    clear_write(fr_skid);
-  elsif read_advance then
-    fr_skid := flag_read;
   endif;
+
+  fr_out := flag_read;
   if pop then
     flag_read := popped;
-  elsif read_advance then
+  else
     clear_write(flag_read);
   endif;
 
@@ -1338,15 +1366,17 @@ begin
 
   -- each count of older flags goes down in the cycle after a flag of its
   -- domain entered, when that slice's flag bit shows the domain
-  if fr_done then
-    for t: slice_t do
-      for i := 0 to RELEASE_DEPTH-1 do
-        if i < release_count[t] & release_older[t][i] > 0 & release[t][i].word.domain = held_domain[left_slice] then
-          release_older[t][i] := release_older[t][i] - 1;
-        endif;
+  for u: slice_t do
+    if fr_done[u] then
+      for t: slice_t do
+        for i := 0 to RELEASE_DEPTH-1 do
+          if i < release_count[t] & release_older[t][i] > 0 & release[t][i].word.domain = held_domain[u] then
+            release_older[t][i] := release_older[t][i] - 1;
+          endif;
+        endfor;
       endfor;
-    endfor;
-  endif;
+    endif;
+  endfor;
 
   -- release buffers
   if steer_flag then
@@ -1362,9 +1392,7 @@ begin
     release_older[go_slice][RELEASE_DEPTH-1] := 0;
     release_count[go_slice] := release_count[go_slice] - 1;
   endif;
-  -- read only with fr_done
-  if steer_flag then left_slice := go_slice; else undefine left_slice; endif;
-  if fr_take then
+  if delivered.valid then
     release[delivered.slice][release_count[delivered.slice]] := delivered;
     release_aged[delivered.slice][release_count[delivered.slice]] := false;
     release_older[delivered.slice][release_count[delivered.slice]] := fresh;
@@ -1373,8 +1401,9 @@ begin
   if steer_flag then steer_pick := after; else steer_pick := stay; endif;
 
   stalled := (RELEASE_WAITS_AFTER_IS_WAIT & is_waiting) | (RELEASE_WAITS_AFTER_IS_FLAG & is_flag_now);
-  released := released + (pop ? 1 : 0) - (fr_done ? 1 : 0);
-  fr_done := steer_flag;
+  released := released + (pop ? 1 : 0) - done_count();
+  for t: slice_t do fr_done[t] := false; endfor;
+  if steer_flag then fr_done[go_slice] := true; endif;
   for t: slice_t do
     if entered[t] then
       holding[t] := true;
@@ -1467,8 +1496,18 @@ invariant "write credits conserved"
   credit_count + slice_in_count + (credit_return ? 1 : 0) = SLICE_IN_DEPTH;
 
 invariant "release count covers the flags between pop and their slice"
-  released = (flag_read.valid ? 1 : 0) + (fr_out.valid ? 1 : 0) + (fr_skid.valid ? 1 : 0) + buffered_flags() +
-             (fr_done ? 1 : 0);
+  released = (flag_read.valid ? 1 : 0) + (fr_out.valid ? 1 : 0) + buffered_flags() + done_count();
+
+invariant "release credits cover the flags between grant and their slice"
+  !RELEASE_CREDITS |
+  forall t: slice_t do
+    release_credit[t] + (grant.valid & grant.slice = t ? 1 : 0) + release_in_flight(t) + release_count[t] +
+    (fr_done[t] ? 1 : 0) = RELEASE_DEPTH
+  endforall;
+
+-- fr_* has no handshake, and the top takes every released flag
+invariant "released flag finds room in its release buffer"
+  !fr_out.valid | release_count[fr_out.slice] < RELEASE_DEPTH;
 
 invariant "a slice holds at most one flag"
   !ONE_FLAG_PER_SLICE |
@@ -1506,7 +1545,14 @@ cover "free flag taken onto is_*"
   !FLAG_TRAFFIC | !FLAG_BYPASS | is_flag(is_out) | is_flag(is_skid);
 
 cover "released flag entered its slice"
-  !FLAG_TRAFFIC | fr_done;
+  !FLAG_TRAFFIC | exists t: slice_t do fr_done[t] endexists;
+
+cover "flag granted while a flag for a slice with no credit waits"
+  !FLAG_TRAFFIC | !RELEASE_CREDITS | SLICES = 1 | DOMAINS = 1 | FLAG_DOMAINS < 2 | FLAG_SLOTS = 1 |
+  (grant.valid &
+   exists d: domain_t do
+     d != grant.domain & flag_waits_for_credit(d) & flag_queue[first_queued(d)].slice != grant.slice
+   endexists);
 
 cover "aged flag picked while is_* holds a write"
   !FLAG_TRAFFIC | (steer_pick.valid & release_aged[steer_pick.slice][steer_pick.slot] & is_out.valid);
@@ -1529,7 +1575,7 @@ begin
   return !west.valid & !is_out.valid & !is_skid.valid & !issue.valid & slice_in_count = 0 &
     write_buffer_count = 0 & (forall w: way_t do !pending[w] endforall) & !retire.valid & !ack.valid &
     !push_stage.valid & flag_count = 0 & !flag_read.valid & !fr_out.valid & buffered_flags() = 0 &
-    !pick.valid & !grant.valid & !other.valid & !fr_done &
+    !pick.valid & !grant.valid & !other.valid & done_count() = 0 &
     snoops_in_block() = 0 & !completion.valid &
     (forall d: domain_t do head[d] = tail[d] & unreported[d] = 0 endforall);
 end;
@@ -1538,11 +1584,10 @@ function can_progress(): boolean;
 begin
   return
     west_accept() | issue.valid | retire.valid | ack.valid | go_done.valid | iw_out.valid |
-    plain_go() | flag_go() | fr_done | credit_return |
+    plain_go() | flag_go() | done_count() > 0 | credit_return |
     (steer_pick.valid != (exists t: slice_t do exists i: slot_t do eligible(t, i) endexists endexists)) |
     (exists t: slice_t do exists i: slot_t do i < release_count[t] & !release_aged[t][i] endexists endexists) |
-    push_stage.valid | pick.valid | grant.valid | flag_read.valid |
-    (fr_out.valid & release_count[fr_out.slice] < RELEASE_DEPTH) |
+    push_stage.valid | pick.valid | grant.valid | flag_read.valid | fr_out.valid |
     (exists d: domain_t do flag_request(d) endexists) |
     other.valid |
     (slice_in_count > 0 & write_buffer_count < WRITE_BUFFER_DEPTH & exists w: way_t do !pending[w] endexists) |

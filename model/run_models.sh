@@ -12,22 +12,24 @@ mkdir -p "$build"
 # take longer than the limit, so they are checked in these parts. A run
 # followed by "~ text" has one rule switched off and passes only when it
 # fails with a message that matches the text.
-ordering="SLICES=1 DOMAINS=1 LINES=1 SNOOP_TRAFFIC=false FENCE_DOMAINS=1 PLAIN_DOMAINS=1 IS_DEPTH=1 RELEASE_SLOTS=1 WRITE_LIMIT=5"
-slices="SLICES=2 DOMAINS=2 LINES=1 WAYS=1 SNOOP_TRAFFIC=false FENCE_DOMAINS=0 PLAIN_DOMAINS=1 FLAG_SLOTS=1 RELEASE_SLOTS=1 WRITE_LIMIT=5"
+ordering="SLICES=1 DOMAINS=1 LINES=1 SNOOP_TRAFFIC=false FENCE_DOMAINS=1 PLAIN_DOMAINS=1 IS_DEPTH=1 RELEASE_DEPTH=1 WRITE_LIMIT=5"
+slices="SLICES=2 DOMAINS=2 LINES=1 WAYS=1 SNOOP_TRAFFIC=false FENCE_DOMAINS=0 PLAIN_DOMAINS=1 FLAG_SLOTS=1 RELEASE_DEPTH=1 WRITE_LIMIT=5"
 flags="SLICES=1 DOMAINS=1 LINES=1 WAYS=1 EPOCHS=2 SNOOP_TRAFFIC=false FENCE_DOMAINS=1 SLICE_IN_DEPTH=2 WRITE_BUFFER_DEPTH=1 GO_QUEUE_DEPTH=1 FLAG_SLOTS=1 RELEASE_DEPTH=1 WRITE_LIMIT=4 COUNT_MOD=5 OUTSTANDING_LIMIT=4 REDUCE_STATE=true"
-release="SLICES=2 DOMAINS=2 LINES=1 WAYS=1 SNOOP_TRAFFIC=false FENCE_DOMAINS=0 PLAIN_DOMAINS=1 FLAG_SLOTS=2 RELEASE_SLOTS=2 WRITE_LIMIT=4"
+release="SLICES=2 DOMAINS=2 LINES=1 WAYS=1 SNOOP_TRAFFIC=false FENCE_DOMAINS=0 PLAIN_DOMAINS=1 FLAG_SLOTS=2 RELEASE_DEPTH=2 WRITE_LIMIT=4"
 steering="SLICES=2 DOMAINS=2 LINES=1 WAYS=1 EPOCHS=1 FENCE_TRAFFIC=false SNOOP_TRAFFIC=false SLICE_IN_DEPTH=2 WRITE_BUFFER_DEPTH=1 GO_QUEUE_DEPTH=1 FLAG_SLOTS=1 RELEASE_DEPTH=1 WRITE_LIMIT=4 COUNT_MOD=5 OUTSTANDING_LIMIT=4 PLAIN_DOMAINS=1 REDUCE_STATE=true"
+credits="SLICES=2 DOMAINS=2 LINES=1 WAYS=1 EPOCHS=1 FENCE_TRAFFIC=false SNOOP_TRAFFIC=false SLICE_IN_DEPTH=2 WRITE_BUFFER_DEPTH=1 GO_QUEUE_DEPTH=1 FLAG_SLOTS=2 RELEASE_DEPTH=1 WRITE_LIMIT=3 COUNT_MOD=5 OUTSTANDING_LIMIT=4 PLAIN_DOMAINS=1 REDUCE_STATE=true"
 runs=(
   "messages_ordering   ftr_messages $ordering"
-  "messages_domains    ftr_messages SLICES=1 DOMAINS=2 LINES=1 SNOOP_TRAFFIC=false FENCE_DOMAINS=1 PLAIN_DOMAINS=0 IS_DEPTH=1 RELEASE_SLOTS=1"
+  "messages_domains    ftr_messages SLICES=1 DOMAINS=2 LINES=1 SNOOP_TRAFFIC=false FENCE_DOMAINS=1 PLAIN_DOMAINS=0 IS_DEPTH=1 RELEASE_DEPTH=1"
   "messages_snoops     ftr_messages SLICES=1 DOMAINS=1 LINES=2 ORDER_TRAFFIC=false IS_DEPTH=1"
   "messages_slices     ftr_messages $slices"
   "messages_release    ftr_messages $release"
-  "messages_fences     ftr_messages SLICES=2 DOMAINS=2 LINES=1 WAYS=1 SNOOP_TRAFFIC=false FENCE_DOMAINS=1 PLAIN_DOMAINS=1 FLAG_SLOTS=1 RELEASE_SLOTS=1 WRITE_LIMIT=3"
+  "messages_fences     ftr_messages SLICES=2 DOMAINS=2 LINES=1 WAYS=1 SNOOP_TRAFFIC=false FENCE_DOMAINS=1 PLAIN_DOMAINS=1 FLAG_SLOTS=1 RELEASE_DEPTH=1 WRITE_LIMIT=3"
   "pipeline_slice      ftr_pipeline SLICES=1 DOMAINS=1 FENCE_TRAFFIC=false FLAG_TRAFFIC=false REDUCE_STATE=true"
   "pipeline_engine     ftr_pipeline SLICES=1 DOMAINS=1 LINES=1 EPOCHS=3 SNOOP_TRAFFIC=false FLAG_TRAFFIC=false SLICE_IN_DEPTH=1 WRITE_BUFFER_DEPTH=1 GO_QUEUE_DEPTH=1 OUTSTANDING_LIMIT=2 COUNT_MOD=3 WRITE_LIMIT=3"
   "pipeline_flags      ftr_pipeline $flags"
   "pipeline_steering   ftr_pipeline $steering"
+  "pipeline_credits    ftr_pipeline $credits"
   "no_yield            ftr_messages $ordering AGED_FLAG_YIELDS=false ~ line order: write issued ahead"
   "no_wait_rule        ftr_messages $slices RELEASE_WAITS_AFTER_IS_WAIT=false ~ (flag|line) order: "
   "no_domain_rule      ftr_messages $slices ONE_SLICE_PER_DOMAIN=false ~ flag order: "
@@ -45,6 +47,7 @@ runs=(
   "no_pipeline_domain  ftr_pipeline $steering ONE_SLICE_PER_DOMAIN=false ~ flag order: "
   "no_after_is_flag    ftr_pipeline $steering RELEASE_WAITS_AFTER_IS_FLAG=false ~ a slice holds at most one flag|no two slices hold flags of one domain|flag order: "
   "no_pipeline_release ftr_pipeline $steering RELEASE_DOMAIN_ORDER=false ~ flag order: |no two slices hold flags of one domain"
+  "no_release_credit   ftr_pipeline $flags RELEASE_CREDITS=false ~ released flag finds room in its release buffer"
 )
 if [ -n "${EXTRA_RUNS:-}" ]; then
   IFS=';' read -r -a extra <<< "$EXTRA_RUNS"

@@ -73,6 +73,7 @@ reason:
 | `3ff269d`, `62041f0` | the core reset enters `hclk` through a synchronizer without a clear, `ERR_MASK` crosses as one word under a handshake and its core copy is cleared with the `hclk` reset, a query cut short by a core reset is sent again | reviews P-4 to P-7: a lost write answered OKAY, a one-cycle drop of an error output, an unknown error output after power-up |
 | `a50b3d4` to `2134d41` | the aged flag's line compare moved off the paths into the slices' `wr_valid` | the tops' placement and clock tree read -38 to -51 ps at SS on these paths (Port and crossing fixes, run record) |
 | `13214e5` | the slice keeps the outline that the top was planned with | the conflict buffer's pick made the slice's cells need a die of 13,357 um2 at 52%, against its goal of 13,260 um2 and the top's goal |
+| `546df60`, `246c142` | the engine holds two release credits for each slice, passes over the domains whose first flag is for a slice with none, and releases without a ready; `fr_done` has a bit for each slice, and a dropped pick keeps its domain's turn | review F-3: a third flag released for a slice whose two buffered flags waited held every later release, then the flag queue and the descriptor input |
 
 Outlines (cells and macros over the core, from the routed DEF):
 
