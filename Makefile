@@ -205,7 +205,7 @@ $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts.hash
 	tail -n +2 $(BUILD_DIR)/reports/cts.csv | sed 's/^[^,]*/$(RUN),$(LEVEL)/' >> runs/runs.csv
 
 # global route
-ROUTE_VARIABLES := ROUTE_ADJUST_M2 ROUTE_ADJUST $(CTS_VARIABLES)
+ROUTE_VARIABLES := ROUTE_ADJUST_M2 ROUTE_ADJUST REPAIR_DESIGN_AFTER_TIMING $(CTS_VARIABLES)
 
 $(BUILD_DIR)/groute.hash: $(BUILD_DIR)/cts.odb FORCE
 	$(call stamp,$< $(SDC_FILE) $(SCRIPTS)/load.tcl $(SCRIPTS)/groute.tcl $(SCRIPTS)/stage_figures.tcl,$(ROUTE_VARIABLES))

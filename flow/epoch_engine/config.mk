@@ -61,6 +61,8 @@ export ROUTE_SETUP_MARGIN = 0
 # slew and load repaired to 75% and 80% of the limits ahead of routing
 export REPAIR_SLEW_MARGIN = 25
 export REPAIR_CAP_MARGIN = 20
+# repaired once more after the timing repair of the global route
+export REPAIR_DESIGN_AFTER_TIMING = 1
 
 # routing
 export ROUTE_ADJUST_M2 = 0.5

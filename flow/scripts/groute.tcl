@@ -44,6 +44,17 @@ global_route -start_incremental
 detailed_placement -max_displacement {500 200}
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_repair_timing.rpt
 
+# slew and load again
+# the setup repair's unbuffering and the moves since can leave nets past the limit, which the router
+# only lengthens: the engine's scan_en net to its release output registers left this stage at 340 ps
+if {[info exists ::env(REPAIR_DESIGN_AFTER_TIMING)]} {
+  estimate_parasitics -global_routing
+  repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
+  global_route -start_incremental
+  detailed_placement -max_displacement {500 200}
+  global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_repair_timing.rpt
+}
+
 # reports
 # the router writes a congestion report only when an edge overflows, one violation an edge
 set overflow 0
