@@ -310,7 +310,8 @@ F-10 was found by the bench's case for L-07.
        slices leave within 43 cycles of intake and 14 wait for slice 2), case (d)
        (``FIGURE flag_release_order_wait_cycles``, 44 cycles at seed 1), the engine's and the
        steering's testbenches (release credits), message model (``no_release_order`` fails),
-       pipeline model (``no_pipeline_release`` fails)
+       pipeline model (``no_pipeline_release`` and ``no_release_credit`` fail, ``pipeline_credits``
+       reaches a release past a slice with no credit)
    * - F-4
      - A domain's flags pass the slices one at a time, one every four cycles, and flags of random
        domains and slices would run at about 0.6 writes a cycle if every descriptor were a flag.

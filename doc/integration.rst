@@ -458,31 +458,36 @@ Mutant survivors in the partitions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A release counts only the mutants that the design's own testbench catches. ``line_slice`` then
-catches 29 of 30 and 15 of 20 control mutants, against bars of 85% and 70%, and mutants 9, 91, 95,
-101, 105 and 110 survive. ``epoch_engine`` catches 29 of 30 and 20 of 20, and mutant 6 survives.
+catches 28 of 30 and 17 of 20 control mutants, against bars of 85% and 70%. Mutants 1, 9, 91, 100
+and 104 survive, and 95 is proved equivalent. ``epoch_engine`` catches 29 of 30 and 19 of 20, and
+mutants 6 and 95 survive. The figures are from the release runs of release 1.2.
 
 .. list-table::
    :header-rows: 1
 
    * - Level and mutant
      - Reason
-   * - ``line_slice`` 9, 91 and 101
+   * - ``line_slice`` 1
+     - It changes the default read of the set-conflict buffer's pick, which is used only when nothing
+       is offered, so it is equivalent at the slice's ports.
+   * - ``line_slice`` 9, 91 and 100
      - 9 and 91 change the upper entries of a slice's immediate-answer buffer, which holds eight
        answers. The top's eight snoop credits and the two answers that its response merge holds leave
-       at most six in a slice. 101 keeps a slice's input buffer out of reset, which shows only after a
+       at most six in a slice. 100 keeps a slice's input buffer out of reset, which shows only after a
        reset shorter than the eight-cycle minimum. The slice's own testbench, an extra bench of its
        sign-off, catches all three, but an extra bench does not count at a release (Mutants with the
        slice testbench).
-   * - ``line_slice`` 95 and 110
-     - The retry bits of the conflict buffer that they change are equivalent at the slice's ports
-       (Mutants with the slice testbench, Survivors).
-   * - ``line_slice`` 105
-     - A push into the full GO queue would need a fifth GO credit, which the top never gives
-       (Mutants with the slice testbench, Survivors).
+   * - ``line_slice`` 104
+     - It clears the GO queue's fourth entry when a push meets a pop of a full queue, which needs a
+       fifth GO credit that the top never gives (Mutants with the slice testbench, Survivors).
    * - ``epoch_engine`` 6
      - The flag store's write clock is inverted, which changes a port only if a pop reads the entry
        being written, and a pop never does (Unit testbenches of the engine and the register file,
        Survivor).
+   * - ``epoch_engine`` 95
+     - The release output's registers load in every cycle instead of only after a read, which changes
+       ``fr_slice``, ``fr_addr``, ``fr_domain`` and ``fr_epoch`` only while ``fr_valid`` is low. The
+       top reads them only with ``fr_valid``, and the engine's own testbench misses it too.
 
 Typical-only macro models
 ~~~~~~~~~~~~~~~~~~~~~~~~~

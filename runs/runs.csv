@@ -383,3 +383,31 @@ fence_tracker_rev2-20261228-0034,fence_tracker_rev2,droute,-0.004,-0.011,0.003,n
 fence_tracker-20261228-0034,fence_tracker,droute,-0.006,-0.019,0.002,n/a,1903.9,87.6,17985,7,0
 fence_tracker_rev2-20261228-0034,fence_tracker_rev2,eco,0.032,0.000,0.010,n/a,1903.9,87.6,17985,7,0
 fence_tracker-20261228-0034,fence_tracker,eco,0.029,0.000,0.010,n/a,1903.9,87.6,17985,7,0
+epoch_engine-20261228-0530,epoch_engine,synth,n/a,n/a,n/a,n/a,6337.8,n/a,42353,4,n/a
+epoch_engine-20261228-0530,epoch_engine,place,-0.105,-33.550,-0.012,n/a,5789.4,58.5,44181,4,n/a
+epoch_engine-20261228-0530,epoch_engine,cts,0.001,0.000,0.009,n/a,5934.8,59.8,45326,4,n/a
+epoch_engine-20261228-0530,epoch_engine,groute,0.001,0.000,0.009,0,5940.1,59.8,45441,4,n/a
+epoch_engine-20261228-0547,epoch_engine,synth,n/a,n/a,n/a,n/a,6219.8,n/a,41306,4,n/a
+epoch_engine-20261228-0547,epoch_engine,place,-0.019,-0.517,-0.009,n/a,5668.6,57.5,43235,4,n/a
+epoch_engine-20261228-0547,epoch_engine,cts,0.003,0.000,0.010,n/a,5808.5,58.7,44354,4,n/a
+epoch_engine-20261228-0547,epoch_engine,groute,0.002,0.000,0.010,0,5818.7,58.8,44493,4,n/a
+epoch_engine-20261228-0547,epoch_engine,droute,-0.055,-5.348,0.005,n/a,5818.7,58.8,44493,4,0
+epoch_engine-20261228-0547,epoch_engine,eco,0.011,0.000,0.005,n/a,5818.7,58.8,44493,4,0
+line_slice-20261228-0654,line_slice,groute,0.002,0.000,0.000,0,3914.8,54.3,30944,4,n/a
+epoch_engine-20261228-0654,epoch_engine,groute,0.002,0.000,0.010,0,5819.8,58.8,44496,4,n/a
+line_slice-20261228-0654,line_slice,droute,-0.002,-0.002,0.002,n/a,3914.8,54.3,30944,4,0
+line_slice-20261228-0654,line_slice,eco,0.010,0.000,0.002,n/a,3914.8,54.3,30944,4,0
+epoch_engine-20261228-0654,epoch_engine,droute,-0.045,-2.611,0.007,n/a,5819.8,58.8,44496,4,0
+epoch_engine-20261228-0654,epoch_engine,eco,0.026,0.000,0.007,n/a,5819.8,58.8,44496,4,0
+fence_tracker-20261228-0741,fence_tracker,synth,n/a,n/a,n/a,n/a,34278.3,n/a,8209,7,n/a
+fence_tracker_rev2-20261228-0741,fence_tracker_rev2,synth,n/a,n/a,n/a,n/a,34278.3,n/a,8209,7,n/a
+fence_tracker-20261228-0741,fence_tracker,place,0.050,0.000,-0.030,n/a,1551.6,87.1,14396,7,n/a
+fence_tracker_rev2-20261228-0741,fence_tracker_rev2,place,0.050,0.000,-0.030,n/a,1551.6,87.1,14396,7,n/a
+fence_tracker-20261228-0741,fence_tracker,cts,0.018,0.000,0.010,n/a,1831.2,87.5,17123,7,n/a
+fence_tracker_rev2-20261228-0741,fence_tracker_rev2,cts,0.018,0.000,0.010,n/a,1831.2,87.5,17123,7,n/a
+fence_tracker-20261228-0741,fence_tracker,groute,0.016,0.000,0.010,0,1850.7,87.5,17314,7,n/a
+fence_tracker_rev2-20261228-0741,fence_tracker_rev2,groute,0.016,0.000,0.010,0,1850.7,87.5,17314,7,n/a
+fence_tracker-20261228-0741,fence_tracker,droute,-0.006,-0.028,0.004,n/a,1852.9,87.5,17341,7,0
+fence_tracker_rev2-20261228-0741,fence_tracker_rev2,droute,-0.000,-0.000,0.001,n/a,1852.7,87.5,17339,7,0
+fence_tracker_rev2-20261228-0741,fence_tracker_rev2,eco,0.020,0.000,0.010,n/a,1852.7,87.5,17339,7,0
+fence_tracker-20261228-0741,fence_tracker,eco,0.015,0.000,0.010,n/a,1852.9,87.5,17341,7,0

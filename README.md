@@ -14,12 +14,36 @@ are in `doc/`.
 
 ![fence_tracker routed](runs/fence_tracker_final.png)
 
-The routed base revision (layout `fence_tracker-20261228-0034` of release 1.1, drawn by
+The routed base revision (layout `fence_tracker-20261228-0741`, drawn by
 `make image-fence_tracker IMAGE_STAGE=final IMAGE_LAYERS=M7`) with the top's M7 routing: the engine on
 the west edge, the four slice lanes, the steering in the west channel, the east strip, the south strip
 and the free north tenth under its routing blockage. The partitions are drawn as their outlines.
 
 ## Status
+
+The design at this commit carries the fix of review row F-3 (release credits in the epoch engine,
+commits `546df60` and `246c142`) and is **not released**: its tops miss two items that release 1.1
+met. `make signoff SIGNOFF_FLAGS=--record` ran at `a0aab5e` in a separate checkout whose build folder
+held release 1.1's build, so stages with unchanged inputs were kept (`line_slice` to its clock tree)
+and every other stage was rebuilt by `make`, with no stage run by hand (Release credits, run record).
+Later commits change only documents, models and `signoff/pending`.
+
+| Level | Sign-off at `a0aab5e` |
+|---|---|
+| `line_slice` | `SIGNOFF PASS`, 28 passed, and release run `SIGNOFF PASS`, 29 passed (layout `line_slice-20261228-0654`, the same figures as release 1.1) |
+| `epoch_engine` | `SIGNOFF PASS`, 28 passed, setup +25.7 ps, hold +6.7 ps, mutants 29 of 30 and 19 of 20, and release run `SIGNOFF PASS`, 29 passed (layout `epoch_engine-20261228-0654`, die unchanged, utilization 58.8% routed) |
+| `fence_tracker` | `SIGNOFF FAIL`, 28 passed, failed `electrical` (slew 64.3 ps at `u_slice0/go_tag[3]` against the slice view's 60 ps), open `ir` (tool row); setup +15.4 ps, hold +10.1 ps, mutants 30 of 30 and 20 of 20, DRC, LVS, `gatesim`, `goals` 5 of 5 passed (layout `fence_tracker-20261228-0741`) |
+| `fence_tracker_rev2` | `SIGNOFF FAIL`, 28 passed, failed `electrical` (65.0 ps and 62.3 ps at two `u_slice0` inputs), open `ir`; setup +20.1 ps, hold +10.0 ps, mutants 30 of 30 and 20 of 20, `goals` 6 of 6, outline 77,675 um2 (layout `fence_tracker_rev2-20261228-0741`) |
+
+Own checks in that run: `check-final` at every level, floorplan faults (21 cases, 0 wrong), four-state,
+scan shift at every level and `top-ir` on both tops (1.02% on VDD, 1.19% on VSS) passed. Flat timing
+failed on both revisions: setup misses by 7.0 ps and 6.4 ps at SS on paths from the engine's
+`is_valid` register through the steering into `u_slice0`'s input buffer, where the tops' sign-off on
+the partitions' views meets setup. Both misses and the electrical items are listed in
+`signoff/pending`. The tops' release runs and the hand-off of this build were not run. `.ci/run`
+passed from a clean clone of `a0aab5e` with an empty HOME (9 minutes, beside layout runs).
+
+The sections below describe release 1.1, the last release.
 
 Release 1.1 (commit `80fd904`) is the last release, and release 1.0 (commit `451f678`) the one before
 it. Release 1.1 holds the fixes of the faults found at the ports (Design review, Port and crossing
@@ -123,6 +147,9 @@ These stay open.
 * The link run's rate check at seeds 8 and 19 of 30, and its five-writes check at seed 27: nine
   writes held in one set within a round trip stop the in-order input (Link run, full-set phase, and
   Bench seed sweep, run records).
+* The tops' slew at `u_slice0` inputs after the second detailed route (electrical, above 60 ps at
+  one or two pins) and flat timing's setup misses of 7.0 ps and 6.4 ps into `u_slice0`'s input buffer,
+  on the layouts of `a0aab5e` (`signoff/pending`).
 * Review row F-10: while a flag waits for a way every other flag loses the engine's bypass (97.95% of
   the descriptor rate with one flag in 48 descriptors); it rests in the epoch engine's rules.
 * Review row P-9: when a slice's credit comes back in the cycle in which a plain write to that slice
@@ -133,7 +160,7 @@ These stay open.
   and the P-8 credit pattern is made only by the steering's testbench (`make unit-steer`). The three
   targets run in `ci-function` (Testbench cases of P-5 and P-8, run record).
 * Mutant survivors in the partitions' draws. At a release, which counts the design's bench alone,
-  `line_slice` keeps five (28 of 30 and 17 of 20, release run at `a50b3d4`). Mutant 1 changes the
+  `line_slice` keeps five (28 of 30 and 17 of 20, release run of release 1.2). Mutant 1 changes the
   default read of the set-conflict buffer's pick, which is used only when nothing is offered, so it
   is equivalent at the slice's ports. Mutants 9 and 91 change the upper entries of a slice's
   immediate-answer buffer, which holds eight answers; at the top the eight snoop credits and the two
@@ -142,9 +169,11 @@ These stay open.
   a reset shorter than the eight-cycle minimum, and the slice's testbench catches it with resets of
   one to three cycles. Mutant 104 clears the GO queue's fourth entry when a push meets a pop of a full
   queue, which needs a fifth GO credit that the contract never gives. With the slice's testbench as an
-  extra bench the slice catches 29 of 30 and 19 of 20. `epoch_engine` keeps 6 (29 of 30), which the
-  engine's own testbench does not reach either, since a pop never reads the entry being written
-  (Unit testbenches of the engine and the register file, run record).
+  extra bench the slice catches 29 of 30 and 19 of 20. `epoch_engine` keeps 6 and 95 (29 of 30 and
+  19 of 20), which the engine's own testbench does not reach either. Mutant 6 inverts the flag
+  store's write clock, and a pop never reads the entry being written (Unit testbenches of the engine
+  and the register file, run record). Mutant 95 loads the release output's registers in every cycle,
+  which changes them only while `fr_valid` is low, when the top does not read them.
 
 ## Tools
 
